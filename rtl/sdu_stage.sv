@@ -1,0 +1,25 @@
+module sdu_stage (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         srst_n,
+  input  logic         tm_valid,
+  output logic         tm_ready,
+  input  logic [127:0] tm_data,
+  input  logic         tm_first,
+  input  logic         tm_last,
+  input  logic [3:0]   tm_bytes,
+  input  logic [12:0]  tm_length,
+  input  logic [15:0]  tm_port_id,
+  output logic         sdu_valid,
+  output logic [15:0]  sdu_port_id,
+  output logic [12:0]  sdu_length,
+  output logic [8:0]   sdu_addr,
+  input  logic         sdu_pop,
+  input  logic         stage_rd_en,
+  input  logic [8:0]   stage_rd_addr,
+  output logic [127:0] stage_rd_data,
+  input  logic         stage_release,
+  input  logic [8:0]   stage_release_addr,
+  output logic         stage_clk_en_next
+);
+endmodule
