@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and read only the requirements and the plan. Each finding below comes with
+the concrete case that failed. The plan was changed as stated, and no
+requirement was eased. The covers are planned and have not been run yet.
+Bench runs are named by their ``+test=`` argument, and the model cases in
+``tests/cases/`` give the expected maps and frames that they check.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - In an idle frame a report arrives at cycle 5,000 while software reads
+       descriptor 7. With the report FIFO and the table arbiter behind the DBA
+       gate, the report is lost or ``usr_rpt_ready`` stays low for 11,400
+       cycles, and the AXI read hangs.
+     - high
+     - The DBA gate covers only the pass pipeline, the history macro and the
+       builder. The report FIFO, the table arbiter and the three single-port
+       DBA macros with their read registers are on the free-running branch.
+     - ``test=r1_idle``, planned
+   * - R2
+     - Windows at 12,000 (400 words) and 12,500 (300 words), the accumulator
+       at 11,700 and a group of 600 words. Comparing only the next window puts
+       the group at 12,400, over the second window.
+     - high
+     - After passing a window the builder loads the next one and compares
+       again, one cycle per window. A window owner's group is placed directly
+       after its window.
+     - ``test=r2_windows``, planned (model case ``map_windows``)
+   * - R3
+     - A full frame with windows at start, middle and end and 300 requesting
+       Alloc-IDs. The last groups run past the frame end, the map overflows
+       256 entries, and the passes have recorded grants that were never sent.
+     - high
+     - The passes cap dynamic entries at 256 less the windows and the words at
+       the free words. The builder trims or drops what does not fit and
+       records only the grant it placed, which is all the estimate uses.
+     - ``test=r3_overload``, planned (model case ``map_overload``)
+   * - R4
+     - Software inserts a T-CONT and shifts indices, so a report for an old
+       index lands on another T-CONT. A fixed-list edit across a frame start
+       leaves the list unordered for one frame.
+     - high
+     - A T-CONT keeps its descriptor index for life, and each ONU has a
+       consecutive index range. The fixed list is double-buffered and switched
+       at a frame start after a commit.
+     - ``test=r4_edits``, planned
+   * - R5
+     - Index ``i`` is read at edge ``2i``, its data is registered at ``2i+1``,
+       and the new value would be written at ``2i+2``, the read of ``i+1``.
+     - medium
+     - Reads on even edges, write-back three edges later on odd edges, through
+       the bit mask. Report writes use the free odd edges.
+     - ``test=r5_reports`` with an assertion of one request a cycle on the
+       credit macro, planned
+   * - R6
+     - A 1-byte SDU makes a 12-byte XGEM frame and can leave 4 bytes at the
+       payload end, where no XGEM frame fits.
+     - high
+     - The packer never leaves exactly 4 bytes. It cuts a fragment or sizes an
+       idle frame so that 0 or at least 8 bytes remain.
+     - ``test=r6_ends``, planned (model case ``frame_ends``)
+   * - R7
+     - The PHY's frame start for frame ``N+1`` is missing. The sys side
+       free-runs and builds map ``N+2`` while ``phy_if`` waits, so every later
+       FS frame carries the map one frame after the one sent north.
+     - high
+     - ``phy_if`` counts its own line frames and resynchronizes to the pulse.
+       Frame starts carry a number, and the framer picks the map by number.
+     - ``test=r7_phy``, planned
+   * - R8
+     - A table read is pending when ``cfg_rst_n`` is pulsed alone. A new read
+       is accepted after release, and the old read's data returns as its
+       answer. cfg registers that reset asynchronously change at any time
+       relative to sys.
+     - medium
+     - The cfg reset reaches sys as a synchronized request that drops pending
+       table requests. cfg registers that sys reads reset synchronously.
+     - ``test=rst_cfg``, planned
+   * - R9
+     - The stated core of 2,535 x 1,600 um is too small. The macro rows with
+       halos are 2,576 um wide, and the column did not contain the die centre.
+     - high
+     - The floorplan is derived from the macro sizes, 2,576 um wide with the
+       height set by the 53% target, and the column and root are placed where
+       they are drawn.
+     - floorplan check and trial placement, planned
+   * - R10
+     - With the pin-to-root run and the root gate's buffer included, the sys
+       insertion delay came to 3.07 ns with derate, against 3.0 ns.
+     - medium
+     - The pulse gate and the idle gate are one cell, the trunk is built by our
+       own script on Metal4 and Metal5, and the budget lists every part
+       (2.42 ns with derate).
+     - insertion and skew script on the clock-tree database, not run yet
+   * - R11
+     - In a write-back pass the credit macro is busy for 1,024 cycles, while
+       16.9 reports arrive on average and a burst of two groups brings 32.
+     - medium
+     - Reports are written on every free odd edge of pass 1 and in one step
+       of every 16 indices of passes 2 to 4, so ``usr_rpt_ready`` is low for
+       at most 40 cycles.
+     - ``test=r5_reports`` with an assertion on that bound, planned
+   * - R12
+     - The scan flop's setup at the DOUT slew is 0.33 ns and the macro's
+       branch adds 0.06 ns of derate, so the read margin is 0.42 ns, not 0.6 ns.
+     - medium
+     - The budget says 0.42 ns. Each macro's clock pin is kept within 0.2 ns
+       of its read registers, early but never late.
+     - SRAM read paths in the placed timing report, planned
+
+Second review
+-------------
+
+A second pass over the plan, working through the DBA and reset rules with
+concrete cases, found five more faults. All are fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - An Alloc-ID reports 0 once and is never granted again, so the ONU can
+       never report that data has arrived.
+     - high
+     - Every enabled class 1 to 3 index left with no grant after pass 4 gets a
+       one-word grant when ``(N+1+i) mod 2^P = 0`` and an entry and a word are
+       left. It is asked for its status at least every ``2^P`` frames.
+     - ``test=r1_idle``, planned (model case ``map_poll``)
+   * - S2
+     - One large ONU group cannot fit before the next window and skips it,
+       every frame. The gaps before the windows stay empty, and the same group
+       always comes first.
+     - medium
+     - A group that does not fit is trimmed to the gap when the gap holds
+       ``min_burst`` plus the guard words, and the walk starts each frame at
+       the group after the one that started the previous frame.
+     - ``test=r3_overload``, planned (model case ``map_overload``)
+   * - S3
+     - A window owner's group comes late in index order. By the time the
+       builder reaches it, the accumulator has passed the window, so the
+       group cannot be placed after its window.
+     - high
+     - The builder runs after pass 4. Pass 1 tags the owner group, the
+       index-order walk skips tagged groups, and the builder fetches the owner
+       group when it places the window.
+     - ``test=r2_windows``, planned (model case ``map_windows``)
+   * - S4
+     - Pass 4 must cap an index by its grant so far and the maximum rate, but
+       the grants of passes 2 and 3 are not stored anywhere pass 4 can read.
+     - high
+     - The credit word keeps a running grant field that passes 2, 3 and 4
+       write through the bit mask, and the final grant is left there for the
+       builder.
+     - ``test=r5_reports``, planned (model case ``map_basic``)
+   * - S5
+     - An asynchronous sys reset changes SRAM enables, addresses and data
+       beside a running macro clock, and changes sys data that cfg_clk
+       registers are sampling.
+     - medium
+     - Every sys register that drives an SRAM input or is read by cfg logic
+       uses the synchronous sys reset, and the gated branches stay open while
+       it is asserted.
+     - ``test=rst_sys``, planned

@@ -1,0 +1,14 @@
+xgtc_ds
+=======
+
+XGS-PON downstream framer and bandwidth-map scheduler for one PON port.
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   dba
+   framer
+   clocking
+   design_review
