@@ -7,6 +7,14 @@
     "rtl/frame_timer.sv",
     "rtl/dba_engine.sv",
     "rtl/map_builder.sv",
+    "rtl/dba_report_fifo.sv",
+    "rtl/dba_ports.sv",
+    "rtl/dba_passes.sv",
+    "rtl/map_walk.sv",
+    "rtl/map_window.sv",
+    "rtl/map_owner.sv",
+    "rtl/map_place.sv",
+    "rtl/map_emit.sv",
     "rtl/sdu_stage.sv",
     "rtl/framer.sv",
     "rtl/tx_fifo.sv",
@@ -22,28 +30,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "sys_clk", "period_ns": 8.0376, "target_ns": 8.0376},
-    {"port": "line_clk", "period_ns": 6.4301, "target_ns": 6.4301},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "sys_clk",
+      "period_ns": 8.0376,
+      "target_ns": 8.0376
+    },
+    {
+      "port": "line_clk",
+      "period_ns": 6.4301,
+      "target_ns": 6.4301
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "sys_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "sys_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "line_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "line_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "xgtc_ds_tb",
-    "files": ["tb/xgtc_ds_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/xgtc_ds_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/framer.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,353 @@
+// Ports of the three single-port DBA macros on the free-running branch.
+// Every cycle one request per macro is chosen and registered in front of the
+// macro: the passes first, then the builder, a table access from cfg_regs
+// (outside the DBA window) and, on the credit macro only, a status report.
+// The DBA window, the fixed-half switch and the table handshake with
+// cfg_regs are kept here as well.
+module dba_ports (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        srst_n,
+  input  logic        cfg_rst_sys_n,
+
+  input  logic        frame_start,
+  input  logic        sequencer_busy,
+  output logic        start_pending,
+  output logic        reset_hold,
+  output logic        table_busy,
+
+  input  logic        fixed_commit_toggle,
+  output logic        fixed_commit_seen,
+  output logic        fixed_half,
+
+  input  logic        tbl_req_toggle,
+  input  logic        tbl_write,
+  input  logic [1:0]  tbl_sel,
+  input  logic [8:0]  tbl_index,
+  input  logic        tbl_upper,
+  input  logic [31:0] tbl_wdata,
+  input  logic [3:0]  tbl_wstrb,
+  output logic        tbl_done_toggle,
+  output logic [31:0] tbl_rdata,
+  output logic        tbl_error,
+
+  input  logic        pass_desc_read,
+  input  logic [8:0]  pass_desc_index,
+  input  logic        pass_cred_read,
+  input  logic        pass_cred_write,
+  input  logic [8:0]  pass_cred_index,
+  input  logic [1:0]  pass_cred_kind,
+  input  logic [9:0]  pass_cred_tag,
+  input  logic        pass_fixed_read,
+  input  logic [7:0]  pass_fixed_entry,
+
+  input  logic        bld_rd_en,
+  input  logic [8:0]  bld_rd_index,
+  input  logic        bld_fx_rd_en,
+  input  logic [7:0]  bld_fx_index,
+
+  input  logic        report_valid,
+  input  logic [8:0]  report_index,
+  input  logic [23:0] report_bufocc,
+  output logic        report_pop,
+
+  output logic        desc_enable,
+  output logic        desc_write,
+  output logic [8:0]  desc_addr,
+  output logic [63:0] desc_wdata,
+  output logic [63:0] desc_wmask,
+  input  logic [63:0] desc_rdata,
+
+  output logic        cred_enable,
+  output logic        cred_write,
+  output logic [8:0]  cred_addr,
+  output logic [63:0] cred_wdata,
+  output logic [63:0] cred_wmask,
+  output logic        cred_late,
+  input  logic [63:0] cred_rdata,
+
+  output logic        fixed_enable,
+  output logic        fixed_write,
+  output logic [8:0]  fixed_addr,
+  output logic [63:0] fixed_wdata,
+  output logic [63:0] fixed_wmask,
+  input  logic [63:0] fixed_rdata
+);
+
+  typedef enum logic [2:0] {
+    CRED_TABLE,
+    CRED_REPORT,
+    CRED_TAG,
+    CRED_PASS_TWO,
+    CRED_PASS_LATER
+  } cred_kind_t;
+
+  typedef enum logic [1:0] {
+    TABLE_IDLE,
+    TABLE_WAIT,
+    TABLE_DONE
+  } table_state_t;
+
+  table_state_t table_state;
+  logic [1:0]   table_wait;
+  logic         table_pending;
+  logic         table_issue;
+  logic         window;
+  logic [31:0]  table_data;
+  logic [3:0]   table_strobe;
+  logic         table_upper;
+  logic [63:0]  table_mask;
+  logic [63:0]  table_word;
+  cred_kind_t   cred_kind;
+  logic [23:0]  cred_payload;
+  logic [63:0]  table_read_word;
+  logic         table_to_desc;
+  logic         table_to_cred;
+  logic         table_to_fixed;
+  logic         cred_taken;
+
+  // DBA window
+  assign window = start_pending | sequencer_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (frame_start && !sequencer_busy) begin
+      start_pending <= 1'b1;
+    end else if (sequencer_busy) begin
+      start_pending <= 1'b0;
+    end
+  end
+
+  // Fixed half switch
+  always_ff @(posedge clk) begin
+    if (!srst_n || !cfg_rst_sys_n) begin
+      fixed_commit_seen <= fixed_commit_toggle;
+      if (!srst_n) begin
+        fixed_half <= 1'b0;
+      end
+    end else if (frame_start && (fixed_commit_toggle != fixed_commit_seen)) begin
+      fixed_commit_seen <= fixed_commit_toggle;
+      fixed_half <= ~fixed_half;
+    end
+  end
+
+  // Keep the DBA branch running during a sys reset, because its SRAM-facing
+  // registers reset synchronously.
+  always_ff @(posedge clk) begin
+    reset_hold <= !srst_n;
+  end
+
+  // Table request from cfg_regs
+  assign table_pending = (tbl_req_toggle != tbl_done_toggle);
+  assign table_issue = (table_state == TABLE_IDLE) && table_pending && !window;
+  assign table_busy = (table_state != TABLE_IDLE);
+  assign table_to_desc = table_issue && (tbl_sel == 2'd0);
+  assign table_to_cred = table_issue && (tbl_sel == 2'd1);
+  assign table_to_fixed = table_issue && tbl_sel[1];
+
+  // Table write payload
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      table_data <= '0;
+      table_strobe <= '0;
+      table_upper <= 1'b0;
+    end else if (table_issue) begin
+      table_data <= tbl_wdata;
+      table_strobe <= tbl_wstrb;
+      table_upper <= tbl_upper;
+    end
+  end
+
+  assign table_mask = table_upper ? {{8{table_strobe[3]}}, {8{table_strobe[2]}}, {8{table_strobe[1]}}, {8{table_strobe[0]}}, 32'd0}
+                                  : {32'd0, {8{table_strobe[3]}}, {8{table_strobe[2]}}, {8{table_strobe[1]}}, {8{table_strobe[0]}}};
+  assign table_word = {table_data, table_data};
+
+  always_comb begin
+    case (tbl_sel)
+      2'd0: table_read_word = desc_rdata;
+      2'd1: table_read_word = cred_rdata;
+      default: table_read_word = fixed_rdata;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_state <= TABLE_IDLE;
+      table_wait <= '0;
+    end else if (!cfg_rst_sys_n) begin
+      table_state <= TABLE_IDLE;
+    end else begin
+      case (table_state)
+        TABLE_IDLE: begin
+          if (table_issue) begin
+            table_state <= tbl_write ? TABLE_DONE : TABLE_WAIT;
+            table_wait <= 2'd1;
+          end
+        end
+        TABLE_WAIT: begin
+          table_wait <= table_wait - 2'd1;
+          if (table_wait == 2'd0) begin
+            table_state <= TABLE_DONE;
+          end
+        end
+        default: begin
+          table_state <= TABLE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // A sys reset answers a request with SLVERR, and a cfg reset drops it.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      tbl_done_toggle <= tbl_req_toggle;
+      tbl_error <= 1'b1;
+      tbl_rdata <= '0;
+    end else if (!cfg_rst_sys_n) begin
+      tbl_done_toggle <= tbl_req_toggle;
+    end else if (table_state == TABLE_DONE) begin
+      tbl_done_toggle <= ~tbl_done_toggle;
+      tbl_error <= 1'b0;
+      if (!tbl_write) begin
+        tbl_rdata <= tbl_upper ? table_read_word[63:32] : table_read_word[31:0];
+      end
+    end
+  end
+
+  // Descriptor macro
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      desc_enable <= 1'b0;
+      desc_write <= 1'b0;
+      desc_addr <= '0;
+    end else if (pass_desc_read) begin
+      desc_enable <= 1'b1;
+      desc_write <= 1'b0;
+      desc_addr <= pass_desc_index;
+    end else if (bld_rd_en) begin
+      desc_enable <= 1'b1;
+      desc_write <= 1'b0;
+      desc_addr <= bld_rd_index;
+    end else if (table_to_desc) begin
+      desc_enable <= 1'b1;
+      desc_write <= tbl_write;
+      desc_addr <= tbl_index;
+    end else begin
+      desc_enable <= 1'b0;
+      desc_write <= 1'b0;
+    end
+  end
+
+  // Credit macro
+  assign cred_taken = pass_cred_read | pass_cred_write | bld_rd_en | table_to_cred;
+  assign report_pop = report_valid & !cred_taken;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      cred_enable <= 1'b0;
+      cred_write <= 1'b0;
+      cred_addr <= '0;
+      cred_kind <= CRED_TABLE;
+      cred_payload <= '0;
+    end else begin
+      if (pass_cred_read || pass_cred_write) begin
+        cred_enable <= 1'b1;
+        cred_write <= pass_cred_write;
+        cred_addr <= pass_cred_index;
+        cred_payload <= {14'd0, pass_cred_tag};
+        case (pass_cred_kind)
+          2'd1: cred_kind <= CRED_PASS_TWO;
+          2'd2: cred_kind <= CRED_PASS_LATER;
+          default: cred_kind <= CRED_TAG;
+        endcase
+      end else if (bld_rd_en) begin
+        cred_enable <= 1'b1;
+        cred_write <= 1'b0;
+        cred_addr <= bld_rd_index;
+      end else if (table_to_cred) begin
+        cred_enable <= 1'b1;
+        cred_write <= tbl_write;
+        cred_addr <= tbl_index;
+        cred_kind <= CRED_TABLE;
+      end else if (report_pop) begin
+        cred_enable <= 1'b1;
+        cred_write <= 1'b1;
+        cred_addr <= report_index;
+        cred_kind <= CRED_REPORT;
+        cred_payload <= report_bufocc;
+      end else begin
+        cred_enable <= 1'b0;
+        cred_write <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    case (cred_kind)
+      CRED_REPORT: begin
+        cred_wdata = {cred_payload, 40'd0};
+        cred_wmask = {24'hFF_FFFF, 40'd0};
+      end
+      CRED_TAG: begin
+        cred_wdata = {54'd0, cred_payload[9:0]};
+        cred_wmask = 64'h3FF;
+      end
+      CRED_PASS_TWO: begin
+        cred_wdata = table_word;
+        cred_wmask = 64'hFF_FFFF_FFFF;
+      end
+      CRED_PASS_LATER: begin
+        cred_wdata = table_word;
+        cred_wmask = 64'hFF_FF00_0000;
+      end
+      default: begin
+        cred_wdata = table_word;
+        cred_wmask = table_mask;
+      end
+    endcase
+  end
+
+  // Late write data select
+  assign cred_late = (cred_kind == CRED_PASS_TWO) || (cred_kind == CRED_PASS_LATER);
+
+  assign desc_wdata = table_word;
+  assign desc_wmask = table_mask;
+  assign fixed_wdata = table_word;
+  assign fixed_wmask = table_mask;
+
+  // Fixed schedule macro
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      fixed_enable <= 1'b0;
+      fixed_write <= 1'b0;
+      fixed_addr <= '0;
+    end else if (pass_fixed_read) begin
+      fixed_enable <= 1'b1;
+      fixed_write <= 1'b0;
+      fixed_addr <= {fixed_half, pass_fixed_entry};
+    end else if (bld_fx_rd_en) begin
+      fixed_enable <= 1'b1;
+      fixed_write <= 1'b0;
+      fixed_addr <= {fixed_half, bld_fx_index};
+    end else if (table_to_fixed) begin
+      fixed_enable <= 1'b1;
+      fixed_write <= tbl_write;
+      fixed_addr <= tbl_index;
+    end else begin
+      fixed_enable <= 1'b0;
+      fixed_write <= 1'b0;
+    end
+  end
+
+  // One requester per macro and cycle
+  always_ff @(posedge clk) begin
+    if (srst_n) begin
+      assert (!((pass_cred_read || pass_cred_write) && bld_rd_en))
+        else $error("credit macro: two requests in one cycle");
+      assert (!(pass_cred_read && pass_cred_write))
+        else $error("credit macro: pass read and write in one cycle");
+    end
+  end
+
+endmodule
