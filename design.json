@@ -3,6 +3,7 @@
   "files": [
     "rtl/xgtc_pkg.sv",
     "rtl/xgtc_ds.sv",
+    "rtl/clk_domain_ctrl.sv",
     "rtl/clk_ctrl.sv",
     "rtl/frame_timer.sv",
     "rtl/dba_engine.sv",

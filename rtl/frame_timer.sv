@@ -1,3 +1,7 @@
+// Frame counter of the sys domain, aligned to the numbered frame starts of phy_if.
+// A change of the synchronized line toggle samples the line frame number, and one cycle
+// later the timer starts that frame. Without line starts it wraps after 15,551 and counts
+// the number on. build_phase steps at every frame start, modulo the fixed-schedule cycle.
 module frame_timer
   import xgtc_pkg::*;
 (
@@ -12,4 +16,98 @@ module frame_timer
   output logic [13:0]                  frame_cycle,
   output logic [2:0]                   build_phase
 );
+
+  localparam logic [13:0] LAST_CYCLE = 14'(FRAME_CYCLES - 1);
+
+  logic                         toggle_sync;
+  logic                         toggle_seen;
+  logic                         line_start;
+  logic                         line_pending;
+  logic [FRAME_NUMBER_BITS-1:0] line_number;
+  logic                         line_repeat;
+  logic                         line_new;
+  logic                         wrap;
+  logic                         next_start;
+  logic [3:0]                   cycle_length;
+  logic [3:0]                   phase_step;
+
+  // Line frame toggle
+  sync_2ff u_toggle_sync (
+    .clk   (clk),
+    .rst_n (xfer_rst_n),
+    .d     (line_frame_toggle),
+    .q     (toggle_sync)
+  );
+
+  always_ff @(posedge clk or negedge xfer_rst_n) begin
+    if (!xfer_rst_n) begin
+      toggle_seen <= 1'b0;
+      line_pending <= 1'b0;
+    end else begin
+      toggle_seen <= toggle_sync;
+      line_pending <= line_start;
+    end
+  end
+
+  assign line_start = toggle_sync ^ toggle_seen;
+
+  // Line frame number, held by phy_if for the whole frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_number <= '0;
+    end else if (line_start) begin
+      line_number <= line_frame_number;
+    end
+  end
+
+  // Frame start
+  // A line start that brings the number already shown comes just after our own
+  // wrap, when sys_clk runs a little fast against line_clk. It only sets
+  // frame_cycle back to 0, so no frame starts twice.
+  assign line_repeat = line_pending & (line_number == frame_number);
+  assign line_new = line_pending & ~line_repeat;
+  assign wrap = frame_cycle == LAST_CYCLE;
+  assign next_start = line_new | (wrap & ~line_pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+      frame_number <= '0;
+      frame_cycle <= '0;
+    end else begin
+      frame_start <= next_start;
+      if (line_new) begin
+        frame_number <= line_number;
+      end else if (next_start) begin
+        frame_number <= frame_number + 1'b1;
+      end
+      if (next_start || line_repeat) begin
+        frame_cycle <= '0;
+      end else begin
+        frame_cycle <= frame_cycle + 1'b1;
+      end
+    end
+  end
+
+  // Fixed-schedule phase
+  always_comb begin
+    if (fixed_cycle == 4'd0) begin
+      cycle_length = 4'd1;
+    end else if (fixed_cycle > 4'd8) begin
+      cycle_length = 4'd8;
+    end else begin
+      cycle_length = fixed_cycle;
+    end
+  end
+
+  assign phase_step = {1'b0, build_phase} + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_phase <= 3'd0;
+    end else if (next_start) begin
+      build_phase <= (phase_step >= cycle_length) ? 3'd0 : phase_step[2:0];
+    end
+  end
+
 endmodule

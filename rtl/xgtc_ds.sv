@@ -83,6 +83,7 @@ module xgtc_ds (
   logic frm_clk_en_next;
   logic fifo_clk_en_next;
   logic line_dp_clk_en_next;
+  logic [1:0] capture_enable;
 
   // Frame timing
   logic                         line_frame_toggle;
@@ -187,6 +188,7 @@ module xgtc_ds (
     .sys_rst_n           (sys_rst_n),
     .line_rst_n          (line_rst_n),
     .cfg_rst_n           (cfg_rst_n),
+    .capture_enable      (capture_enable),
     .dba_clk_en_next     (dba_clk_en_next),
     .frm_clk_en_next     (frm_clk_en_next),
     .fifo_clk_en_next    (fifo_clk_en_next),
@@ -468,7 +470,8 @@ module xgtc_ds (
     .tbl_done_toggle     (tbl_done_toggle),
     .tbl_rdata           (tbl_rdata),
     .tbl_error           (tbl_error),
-    .frame_number        (frame_number)
+    .frame_number        (frame_number),
+    .capture_enable      (capture_enable)
   );
 
   // Scan chains are stitched after synthesis

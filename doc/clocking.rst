@@ -1,0 +1,290 @@
+Clocks, resets and registers
+============================
+
+The block has two fast clocks from outside, sys_clk (124.416 MHz) and line_clk
+(155.52 MHz), which are asynchronous to each other. cfg_clk is sys_clk divided
+by two inside the block, so the two are related and every path between them
+is timed. scan_clk (25 MHz) shifts the scan chains and clocks the cfg
+registers in both test modes. All of this sits in ``clk_ctrl`` (instance
+``u_clk``), together with every reset synchronizer.
+
+Clock branches
+--------------
+
+Each fast domain has one controller (``clk_domain_ctrl``). Its root mux picks
+scan_clk in shift and the functional clock otherwise, and one clock gate
+(``clk_gate``) per branch follows the mux. The gate's enable comes straight
+from a register beside it, with no logic in between, because the enable path
+has only about 4.3 ns once the tree is built. The gate's test enable is
+``scan_en``, so shift passes every branch.
+
+============== ========= ======================================================== ===========================
+branch         domain    loads                                                    enable register input
+============== ========= ======================================================== ===========================
+sys_clk_free   sys_clk   frame timer, report FIFO, table arbiter, single-port     1
+                         DBA macros and their read registers, reset synchronizers
+sys_clk_dba    sys_clk   DBA pass pipeline, history macro, map builder            ``dba_clk_en_next``
+sys_clk_frm    sys_clk   staging, framer, map macros and their read registers     ``frm_clk_en_next``
+sys_clk_fifo   sys_clk   TX FIFO write side                                       ``fifo_clk_en_next``
+line_clk_free  line_clk  ``phy_if``, reset synchronizers                          1
+line_clk_dp    line_clk  TX FIFO read side, line datapath                         ``line_dp_clk_en_next``
+cfg_clk        cfg_clk   ``cfg_regs``, ``cfg_clk_out``                            not gated
+============== ========= ======================================================== ===========================
+
+A unit asks for its branch one cycle ahead. When ``*_clk_en_next`` is 1 in
+cycle ``t``, the enable register is 1 in cycle ``t+1``, the gate's latch opens
+in the low phase of that cycle, and the branch gets the rising edge that ends
+cycle ``t+1``. So the registers on the branch load the values that their logic
+computed in cycle ``t+1``, exactly as if they were on the free branch.
+
+::
+
+   sys_clk            _/-\_/-\_/-\_/-\_/-\_
+   edge                 k   k+1 k+2 k+3
+   dba_clk_en_next    ___/---\_____________     cycle t
+   enable register    _______/---\_________     cycle t+1
+   sys_clk_dba        ___________/-\_______     edge k+2 only
+
+The three gated sys branches stay open while ``sys_srst_n`` is low, whatever
+their units ask, so that the registers with a synchronous reset on those
+branches see clock edges during a reset.
+
+The divider is one register on the functional sys_clk, ahead of the scan mux,
+toggling on every edge. Its output drives only the cfg mux, which selects
+scan_clk when ``test_mode`` is 1. The constraints create cfg_clk on that mux,
+and ``cfg_clk_out`` is the same net, so an AXI master on ``cfg_clk_out`` sees
+the clock that our registers use. The divider has its own reset synchronizer,
+whose input is low only while all three reset pins are low. A reset of one
+domain alone therefore never stops cfg_clk.
+
+Resets
+------
+
+Every reset pin reaches only the first stages of synchronizer chains. Each
+reset is asserted as soon as its pin falls (or, for the synchronous ones, two
+edges later) and released on a clock edge of the domain that uses it. In
+``test_mode`` the ``rst_sync`` wrappers pass their input straight through, so
+the tester controls every asynchronous reset from the pins.
+
+=================== =========== ========================= ============================ ==========================
+reset               domain      low while                 asserted                     released
+=================== =========== ========================= ============================ ==========================
+``sys_rst_n_s``     sys_clk     ``sys_rst_n``             at once                      2nd sys edge after the pin
+``sys_srst_n``      sys_clk     ``sys_rst_n_s``           2 sys edges later            4th sys edge after the pin
+``line_rst_n_s``    line_clk    ``line_rst_n``            at once                      2nd line edge after the pin
+``cfg_rst_n_s``     cfg_clk     ``cfg_rst_n``             at once                      2nd cfg edge after the pin
+``cfg_srst_n``      cfg_clk     ``cfg_rst_n_s``           2 cfg edges later            4th cfg edge after the pin
+``xfer_sys_rst_n``  sys_clk     ``sys_rst_n`` or          at once                      2nd sys edge after both
+                                ``line_rst_n``                                         pins are high
+``xfer_line_rst_n`` line_clk    ``sys_rst_n`` or          at once                      2nd line edge after both
+                                ``line_rst_n``                                         pins are high
+``cfg_rst_sys_n``   sys_clk     ``cfg_rst_n_s`` or        2 sys edges later            2 sys edges after
+                                ``cfg_srst_n``                                         ``cfg_srst_n``
+=================== =========== ========================= ============================ ==========================
+
+The asynchronous resets (``*_rst_n_s``, ``xfer_*``) clear control state. The
+synchronous ones (``sys_srst_n``, ``cfg_srst_n``) clear every register that
+drives an SRAM input or that the other side of the sys and cfg pair samples.
+Such a register then changes only on a clock edge.
+
+``cfg_rst_sys_n`` tells the sys side that cfg is in reset. It stays low until
+two sys edges after ``cfg_srst_n`` is released, so it covers every cycle in
+which a cfg register that sys reads can still hold a stale value. This matters
+when all three pins were low together. cfg_clk is then stopped, and the
+synchronous cfg reset only takes effect once cfg_clk runs again.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**sys reset.** ``sys_rst_n_s``, ``sys_srst_n`` and both ``xfer_*`` resets are
+asserted. The DBA engine, map builder, staging and framer return to idle,
+``map_valid`` is cleared, and the frame timer restarts at frame number 0 and
+cycle 0. The TX FIFO is flushed on both sides and ``phy_if`` drops the frame in
+progress, then restarts with the next FS frame at a frame start. ``tm_ready``
+and ``usr_rpt_ready`` are 0 and ``usr_alloc_valid`` is 0. cfg_clk keeps
+running and every cfg register keeps its value. A table access that is
+pending answers SLVERR at once, and one that arrives during the reset answers
+SLVERR without reaching the sys side. A pending fixed-schedule commit is
+cancelled (FIXED_CTRL [8] reads 0), and STATUS shows half 0 and frame number 0.
+The PLOAM valid bits are kept, so a message waiting to be sent goes out after
+the reset. The sys ports may accept a transfer in the first cycle after
+``sys_rst_n_s`` rises.
+
+**line reset.** ``line_rst_n_s`` and both ``xfer_*`` resets are asserted.
+``phy_if`` restarts its frame count and ``phy_valid`` is 0. The TX FIFO is
+flushed on both sides. The frame timer's synchronizer is cleared together with
+its edge detector, so no frame start comes from the reset, and the timer
+keeps free-running with its own number until the first line start after the
+reset brings the line number. The DBA, the builder and cfg are not affected.
+
+**cfg reset.** ``cfg_rst_n_s`` clears the AXI channels at once. The ready
+outputs fall with it and stay 0 until ``cfg_srst_n`` is released, because a
+write accepted earlier would be undone by the synchronous reset. Every
+register then returns to its reset value, including CTRL, so the DBA and the
+framer are disabled until software enables them again. The PLOAM valid bits
+are cleared, and the PLOAM message words keep their contents. The table
+request toggle is set equal to the answer toggle, which withdraws any request
+in flight, and ``cfg_rst_sys_n`` makes the sys side drop it without an answer.
+The first AXI transfer may be accepted in the cycle after the fourth cfg_clk
+edge after ``cfg_rst_n`` rises.
+
+Test modes
+----------
+
+================ =========== ========= =====================================================
+mode             test_mode   scan_en   clocks
+================ =========== ========= =====================================================
+functional       0           0         sys_clk, line_clk, cfg_clk from the divider
+shift            1           1         scan_clk on every branch and on cfg_clk
+capture          1           0         two sys_clk or line_clk pulses per enabled domain,
+                                       scan_clk on cfg_clk
+================ =========== ========= =====================================================
+
+The capture enable of each domain is a bit of TEST_CTRL (bit 0 for sys, bit 1
+for line). It is an ordinary scan flop on the cfg chain, loaded by the last
+shift, and software can also write it. In functional mode ``test_mode`` masks
+it.
+
+The pulse logic runs on the functional clock of its domain. A two-stage
+synchronizer samples ``scan_en``, and a two-bit counter counts the edges after
+the synchronized ``scan_en`` has fallen. The root mux returns to the
+functional clock only after that synchronizer output has fallen, two edges
+after ``scan_en``. By then every gate has closed, because its test enable fell
+with ``scan_en``. If the mux switched together with the test enable, a
+functional clock that was high at that moment could pass a runt edge. The
+enable registers open for the counter values 0 and 1, so the branch gets the
+rising edges E4 (launch) and E5 (capture), one functional period apart.
+
+::
+
+   scan_en         ---________________________________________-------------
+   scan_clk        /\__________________________________________/-\_/-\_/-\_
+   functional clk  _/-\_/-\_/-\_/-\_/-\_/-\_/-\_/-\_/-\_/-\_/-\_/-\_/-\_/-\
+                        E1  E2  E3  E4  E5  E6  E7  E8
+   scan_en sync    ----------________________________________________------
+   root mux        scan_clk  | functional clock               | scan_clk
+   pulse_count           0   0   1   2   3   3   3   3
+   enable register ______________--------__________________________________
+   every branch    _________________/-\_/-\____________________/-\_/-\_/-\_
+
+A domain whose capture bit is 0 gets no edge at all between the two shifts.
+scan_clk must be low while ``scan_en`` falls and while it rises. The cfg
+registers take their capture edge from scan_clk between the two, after the
+fast pulses, and that edge reaches no sys or line branch because both root
+muxes then select the functional clocks.
+
+These registers are left out of the scan chains, because they must keep their
+state through shift. Their instance names under ``u_clk`` contain ``pulse`` or
+``div``:
+
+=============================================== ==============================================
+registers                                       reason
+=============================================== ==============================================
+``u_sys_ctrl.u_scan_en_pulse_sync``,            ``scan_en`` synchronizer of the capture window,
+``u_line_ctrl.u_scan_en_pulse_sync``            on the functional clock
+``u_sys_ctrl.pulse_count``,                     capture edge counters
+``u_line_ctrl.pulse_count``
+``u_sys_ctrl.pulse_enable``,                    branch gate enables, which shift data would
+``u_line_ctrl.pulse_enable``                    open at the start of capture
+``divider``, ``u_divider_rst``                  cfg_clk divider and its reset synchronizer,
+                                                on the functional sys_clk
+=============================================== ==============================================
+
+Frame timer
+-----------
+
+``frame_timer`` runs on sys_clk_free. It synchronizes ``line_frame_toggle``
+with ``sync_2ff``, and when the synchronized toggle changes it samples
+``line_frame_number``, which ``phy_if`` holds for the whole frame. In the next
+cycle it starts that frame: ``frame_start`` is 1 for one cycle, with
+``frame_number`` set to the sampled number and ``frame_cycle`` at 0. Without
+line starts the timer wraps after cycle 15,551, gives ``frame_start`` and
+counts the number on.
+
+Because sys_clk and line_clk drift slowly against each other, our own wrap
+can come a few cycles before the line start of the same frame. A line start
+that brings the number already shown therefore sets ``frame_cycle`` back to 0
+and gives no second ``frame_start``. Units must start frame work on
+``frame_start``, and never on ``frame_cycle`` being 0.
+
+``build_phase`` steps at every frame start, modulo ``fixed_cycle``. A
+``fixed_cycle`` of 0 counts as 1, and values above 8 count as 8.
+
+Registers
+---------
+
+``cfg_regs`` is an AXI4-Lite slave on cfg_clk with 16-bit byte addresses and
+32-bit data. Reserved bits read 0 and ignore writes, and every register write
+honours ``WSTRB`` byte by byte.
+
+============= ============== ====== =========================================================== ==============
+address       name           access fields                                                      reset
+============= ============== ====== =========================================================== ==============
+0x0000        ID             RO     0x58475443                                                  0x58475443
+0x0004        CTRL           RW     [0] ``dba_enable``, [1] ``framer_enable``                   0
+0x0008        STATUS         RO     [15:0] sys frame number, [16] active fixed half,            0
+                                    [17] commit pending
+0x000C        FRAME_WORDS    RW     [15:0] upstream words in a frame                            38,880
+0x0010        GUARD_WORDS    RW     [7:0] words after each burst                                0
+0x0014        FIXED_CTRL     RW     [3:0] ``fixed_cycle``, [8] write 1 to commit,               1
+                                    reads 1 while the commit is pending
+0x0018        MIN_BURST      RW     [15:0] smallest trimmed burst in words                      16
+0x0020        PLOAM_CTRL     RW     [1:0] valid, write 1 sets a bit, the framer clears it       0
+0x0024        TEST_CTRL      RW     [0] sys capture enable, [1] line capture enable             0
+0x0100-0x012C PLOAM0         RW     12 words, word ``w`` holds bytes 4w to 4w+3, big-endian     not reset
+0x0140-0x016C PLOAM1         RW     12 words, same layout                                       not reset
+0x4000-0x4FFF DESC table     RW     index ``i`` at 0x4000 + 8i, +0 bits [63:32], +4 bits [31:0] not reset
+0x5000-0x5FFF CRED table     RW     same layout                                                 not reset
+0x6000-0x6FFF FIXED table    RW     entry ``h*256 + j``, same layout                            not reset
+============= ============== ====== =========================================================== ==============
+
+STATUS [15:0], STATUS [16] and the commit acknowledge are sys registers that
+cfg samples directly, which is a timed path because cfg_clk is derived from
+sys_clk. A write to ID or STATUS answers OKAY and changes nothing. A write of
+0 to PLOAM_CTRL changes nothing, and a set in the same cfg cycle as the
+hardware clear wins, because it announces a new message. A commit written
+while one is pending is ignored.
+
+AXI behaviour
+-------------
+
+Each channel takes one transfer at a time. ``axi_awready`` and ``axi_wready``
+are 1 while the block holds no write address or write data, and they stay 0
+from the handshake until the write response has been taken. AW and W may come
+in either order, or together. ``axi_arready`` behaves the same way for reads.
+The slave registers the address and data at the handshake and works from
+those registers, so the AXI inputs see a whole cfg_clk period.
+
+A register access answers one cfg_clk cycle after the slave holds both its
+address and, for a write, its data. A read and a write executed in the same
+cycle are independent, and the read returns the value before the write.
+
+A table access becomes a request to the sys side. In the cycle after the
+address (and data) are held, ``cfg_regs`` loads ``tbl_write``, ``tbl_sel``,
+``tbl_index``, ``tbl_upper``, ``tbl_wdata`` and ``tbl_wstrb``, and flips
+``tbl_req_toggle``. The fields stay unchanged while the request is pending,
+which is while ``tbl_req_toggle`` differs from ``tbl_done_toggle``. The sys
+side serves the access outside the DBA window and then sets
+``tbl_done_toggle`` equal to the request toggle, with ``tbl_rdata`` and
+``tbl_error``. The response is given in the cfg cycle after the toggles become
+equal. ``BVALID`` or ``RVALID`` stays 0 until then, so an access that arrives
+inside the DBA window waits until the map of that frame is complete. The
+longest wait follows from the map deadline of 6,000 sys_clk cycles after a
+frame start, and :doc:`interface` states it. Only one table request is
+outstanding. When a table read and a table write both wait for it in the same
+cycle, the write goes first.
+
+================================================ ========================================
+case                                             response
+================================================ ========================================
+register or PLOAM word                           OKAY
+table access served by the sys side              OKAY, or SLVERR when ``tbl_error`` is 1
+table access pending when sys enters reset       SLVERR at once, read data 0
+table access arriving while sys is in reset      SLVERR at once, no request to sys
+address not in the map, or bits [1:0] not 0      DECERR, read data 0, nothing written
+================================================ ========================================
+
+``cfg_regs`` counts sys as in reset while it samples ``sys_srst_n`` low and for
+one cfg cycle after. During that time the request toggle follows the answer
+toggle, and the commit toggle follows ``fixed_commit_seen``, so that neither
+side is left with a request after the sys side has cleared its own toggles.
