@@ -1,7 +1,13 @@
+// phy_if counts the 125 us line frame itself and lets an FS frame out only in
+// the line frame whose number it carries. The frame counter runs on the
+// ungated line clock and is pulled into step by phy_frame_start. The word
+// path from the FIFO to the PHY runs on the gated branch and drops whatever
+// belongs to a frame that missed its slot.
 module phy_if
   import xgtc_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         clk_dp,
   input  logic                         rst_n,
   input  logic                         xfer_rst_n,
   input  logic                         fifo_rd_valid,
@@ -18,4 +24,126 @@ module phy_if
   output logic [FRAME_NUMBER_BITS-1:0] line_frame_number,
   output logic                         line_dp_clk_en_next
 );
+
+  localparam logic [14:0] LAST_COUNT = 15'(LINE_FRAME_CYCLES - 1);
+  localparam logic [14:0] HALF_COUNT = 15'(LINE_FRAME_CYCLES / 2);
+
+  // ---------------------------------------------------------------------
+  // Line frame counter
+
+  logic [14:0] count;
+  logic        wrap;
+  logic        early;
+  logic        late;
+  logic        frame_started;
+
+  assign wrap = count == LAST_COUNT;
+  assign early = phy_frame_start && count >= HALF_COUNT;
+  assign late = phy_frame_start && count != '0 && count < HALF_COUNT;
+
+  // An early or late pulse marks its own cycle as count 0, so the count
+  // after it is 1 and the next pulse on time meets count 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      line_frame_number <= '0;
+      line_frame_toggle <= 1'b0;
+      frame_started <= 1'b0;
+    end else begin
+      if (early || late) begin
+        count <= 15'd1;
+      end else if (wrap) begin
+        count <= '0;
+      end else begin
+        count <= count + 15'd1;
+      end
+
+      frame_started <= wrap || early;
+      if (wrap || early) begin
+        line_frame_number <= line_frame_number + 1'b1;
+        line_frame_toggle <= !line_frame_toggle;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Word path
+
+  logic awake;
+  logic head;
+  logic gate_open;
+  logic gate_toggle;
+  logic dropping;
+  logic frame_current;
+  logic take;
+  logic load;
+  logic pop;
+
+  // awake is set only in cycles whose dp clock edge was requested, so the
+  // FIFO is never popped by an edge that does not come.
+  assign head = fifo_rd_valid && awake;
+  assign frame_current = gate_open && gate_toggle == line_frame_toggle;
+  assign take = phy_valid && phy_ready;
+
+  always_comb begin
+    load = 1'b0;
+    pop = 1'b0;
+    if (head) begin
+      if (frame_started) begin
+        pop = 1'b1;
+        load = fifo_rd_sof && fifo_rd_number == line_frame_number[3:0];
+      end else if (!fifo_rd_sof) begin
+        if (dropping || !frame_current) begin
+          pop = 1'b1;
+        end else if (!phy_valid || take) begin
+          pop = 1'b1;
+          load = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign fifo_rd_ready = pop;
+  assign line_dp_clk_en_next = fifo_rd_valid || phy_valid;
+
+  always_ff @(posedge clk_dp or negedge xfer_rst_n) begin
+    if (!xfer_rst_n) begin
+      awake <= 1'b0;
+      gate_open <= 1'b0;
+      gate_toggle <= 1'b0;
+      dropping <= 1'b0;
+      phy_valid <= 1'b0;
+      phy_sof <= 1'b0;
+    end else begin
+      awake <= line_dp_clk_en_next;
+
+      // A frame start closes the frame before it and drops its last word
+      // if the PHY has not taken it.
+      if (frame_started) begin
+        gate_open <= load;
+        gate_toggle <= line_frame_toggle;
+        dropping <= head && !load;
+        phy_valid <= load;
+        phy_sof <= load;
+      end else begin
+        if (head && fifo_rd_sof) begin
+          dropping <= 1'b0;
+        end
+        if (load) begin
+          phy_valid <= 1'b1;
+          phy_sof <= 1'b0;
+        end else if (take) begin
+          phy_valid <= 1'b0;
+          phy_sof <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (load) begin
+      phy_data <= fifo_rd_data;
+    end
+  end
+
 endmodule

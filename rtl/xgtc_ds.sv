@@ -154,13 +154,11 @@ module xgtc_ds (
   logic         sdu_valid;
   logic [15:0]  sdu_port_id;
   logic [12:0]  sdu_length;
-  logic [8:0]   sdu_addr;
   logic         sdu_pop;
-  logic         stage_rd_en;
-  logic [8:0]   stage_rd_addr;
+  logic [3:0]   stage_rd_en;
+  logic [10:0]  stage_rd_addr;
   logic [127:0] stage_rd_data;
-  logic         stage_release;
-  logic [8:0]   stage_release_addr;
+  logic [11:0]  stage_release_addr;
   logic         stage_clk_en_next;
   logic         framer_clk_en_next;
 
@@ -332,12 +330,10 @@ module xgtc_ds (
     .sdu_valid          (sdu_valid),
     .sdu_port_id        (sdu_port_id),
     .sdu_length         (sdu_length),
-    .sdu_addr           (sdu_addr),
     .sdu_pop            (sdu_pop),
     .stage_rd_en        (stage_rd_en),
     .stage_rd_addr      (stage_rd_addr),
     .stage_rd_data      (stage_rd_data),
-    .stage_release      (stage_release),
     .stage_release_addr (stage_release_addr),
     .stage_clk_en_next  (stage_clk_en_next)
   );
@@ -367,12 +363,10 @@ module xgtc_ds (
     .sdu_valid          (sdu_valid),
     .sdu_port_id        (sdu_port_id),
     .sdu_length         (sdu_length),
-    .sdu_addr           (sdu_addr),
     .sdu_pop            (sdu_pop),
     .stage_rd_en        (stage_rd_en),
     .stage_rd_addr      (stage_rd_addr),
     .stage_rd_data      (stage_rd_data),
-    .stage_release      (stage_release),
     .stage_release_addr (stage_release_addr),
     .fifo_wr_valid      (fifo_wr_valid),
     .fifo_wr_ready      (fifo_wr_ready),
@@ -398,6 +392,7 @@ module xgtc_ds (
     .wr_idle_phase (fifo_wr_idle_phase),
     .wr_number     (fifo_wr_number),
     .rd_clk        (line_clk_dp),
+    .rd_clk_free   (line_clk_free),
     .rd_rst_n      (xfer_line_rst_n),
     .rd_valid      (fifo_rd_valid),
     .rd_ready      (fifo_rd_ready),
@@ -408,6 +403,7 @@ module xgtc_ds (
 
   phy_if u_phy (
     .clk                 (line_clk_free),
+    .clk_dp              (line_clk_dp),
     .rst_n               (line_rst_n_s),
     .xfer_rst_n          (xfer_line_rst_n),
     .fifo_rd_valid       (fifo_rd_valid),

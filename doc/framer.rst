@@ -1,0 +1,404 @@
+Framer, staging, TX FIFO and PHY interface
+==========================================
+
+These four units carry the downstream traffic. ``sdu_stage`` stores the
+traffic manager's SDUs, ``framer`` builds each FS frame from the map, the
+PLOAM buffers and the staged SDUs as 128-bit beats on ``sys_clk``,
+``tx_fifo`` moves the beats to ``line_clk`` as 64-bit words, and ``phy_if``
+sends every FS frame in the line frame whose number it carries. The framer
+sustains one beat per cycle inside a frame, so an FS frame takes 8,465
+cycles of the 15,552 in a frame.
+
+All fields are big-endian. Byte 0 of a beat is bits [127:120] and the first
+64-bit word of a beat is bits [127:64].
+
+FS frame layout
+---------------
+
+An FS frame is 135,432 bytes, or 33,858 words of 32 bits. With N allocations
+in the map and P PLOAM messages it is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - First byte
+     - Bytes
+     - Content
+   * - HLend
+     - 0
+     - 4
+     - [31:21] N, [20:13] P, [12:0] HEC of the 19 count bits
+   * - BWmap
+     - 4
+     - 8N
+     - allocation structures of map K in entry order
+   * - PLOAM
+     - 4 + 8N
+     - 48P
+     - buffer 0 first when both are valid
+   * - Payload
+     - 4 + 8N + 48P
+     - 135,424 - 8N - 48P
+     - XGEM frames
+   * - BIP
+     - 135,428
+     - 4
+     - XOR of the 33,857 words before it
+
+The payload always ends at byte 135,428, which is word 0 of the last beat
+(beat 8,464). The BIP is word 1 of that beat, and the beat is written with
+``wr_half`` so that only its upper 64 bits are sent.
+
+An XGEM header is [63:50] PLI, [49:48] key index 0, [47:32] port ID, [31:14]
+options 0, [13] LF and [12:0] HEC over bits [63:13]. The payload follows with
+zero bytes up to a multiple of 4. An idle XGEM frame has port ID 0xFFFF, LF 1
+and a payload of zero bytes. The framer uses idle frames of 8, 12 and 16 bytes
+(PLI 0, 4 and 8).
+
+Packing rules
+-------------
+
+The packer works at XGEM boundaries. Rm is the number of payload bytes left
+in the frame, always a multiple of 4. For the SDU at the head of the queue,
+L is the number of bytes still to send and need = 8 + 4 * ceil(L / 4).
+The rules are applied in order:
+
+1. If need <= Rm - 8 or need = Rm, the remainder is sent whole with LF 1.
+2. If need > Rm and Rm >= 12, a fragment of Rm - 8 bytes is sent with LF 0.
+   The frame is then full, and the rest of the SDU starts the next frame's
+   payload.
+3. If need = Rm - 4 and Rm >= 20, a fragment of Rm - 16 bytes is sent with
+   LF 0, followed by one 8-byte idle frame.
+4. Otherwise Rm is 8 or 16, and one idle frame of Rm bytes fills the payload.
+   The SDU starts the next frame.
+
+With no SDU at the head, the packer places an 8-byte idle frame, or a 12-byte
+one when Rm = 12. These rules never leave exactly 4 bytes.
+
+The following examples show the end of a payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rm
+     - Head SDU
+     - need
+     - Result
+   * - 40
+     - L = 25
+     - 36
+     - Rule 3: a 24-byte fragment (PLI 24, LF 0) and an 8-byte idle frame.
+       The last byte goes out in the next frame in a 12-byte XGEM frame.
+   * - 40
+     - L = 30
+     - 40
+     - Rule 1: the SDU fills the payload exactly.
+   * - 16
+     - L = 1
+     - 12
+     - Rule 4: need would leave 4 bytes and Rm is below 20, so a 16-byte idle
+       frame (PLI 8) is sent and the SDU waits for the next frame.
+   * - 12
+     - L = 100
+     - 108
+     - Rule 2: a 4-byte fragment.
+   * - 12
+     - none
+     -
+     - A 12-byte idle frame (PLI 4).
+   * - 8
+     - L = 1
+     - 12
+     - Rule 4: an 8-byte idle frame (PLI 0).
+
+SDUs leave in arrival order. An SDU is taken only when its last beat is
+staged, and the packer sees only the SDU in its head register. A descriptor
+reaches that register no earlier than four cycles after the SDU's last beat
+is accepted. The packer also starts at most one SDU, or the continuation of
+a fragment, in a beat. At any other boundary it places idle fill as if no SDU
+were staged. This matters only for short SDUs, whose ingress rate of one beat
+each is below the packer's, so it costs no throughput.
+
+Idle fill
+---------
+
+A beat whose four words are two whole 8-byte idle frames is written to the
+FIFO as a flag (``wr_idle``) and not through the 128-bit data path, so the
+datapath does not toggle while no SDUs arrive. ``wr_idle_phase`` = 0 means
+that the beat starts with an idle header (words H, L, H, L), and 1 means that
+it starts with the second half of one (L, H, L, H). Such a beat adds nothing
+to the BIP, because its four words XOR to zero. Idle frames that share a beat
+with other content, and 12 or 16-byte idle frames, go through the data path.
+
+Staging
+-------
+
+The staging holds 8 KB as a ring of 2,048 words in four ``sram_tp512x32``
+lanes (``u_sdu_ram0`` to ``u_sdu_ram3``). Word address w is in lane w mod 4
+at row w / 4, and lane l carries bits [127-32l -: 32] of a beat. SDUs are
+packed word by word: each SDU starts in the word after the previous one, and
+the bytes after its end in its last word are written as zeros. Any four
+consecutive words are in four different lanes, so the framer reads the next
+four words of the stream in one cycle whatever their alignment.
+
+Port A writes. An accepted beat is rotated to the write pointer in the next
+cycle and written with one enable per lane. The SDU's length is counted from
+its beats (``tm_bytes`` on the last one, 0 meaning 16), so ``tm_length`` is
+not used. When the last beat is written, the port ID and length are queued
+in a 16-entry descriptor queue with one output register.
+
+``tm_ready`` is a register. It is 1 when at most 2,036 words are in use, so
+that the beat being written, the beat accepted now and the next one all fit,
+and when the descriptor queue has room for three more SDUs. It is 0 in
+reset, and it is 1 only in cycles whose clock edge the unit has requested.
+After a cycle without ``tm_valid`` it therefore rises one cycle after
+``tm_valid`` does.
+
+Beat pipeline
+-------------
+
+The framer has four stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Planner
+     - decides the content of every slot of the next beat and counts its
+       data words
+   * - 1
+     - holds the plan and drives the staging and map reads; the staging read
+       pointer advances as the beat leaves; the XGEM header's HEC is formed
+   * - 2
+     - forms every slot word that does not come from an SRAM (headers, idle
+       headers, HLend, PLOAM words, zeros)
+   * - 3
+     - takes the data and map words from the SRAM read registers, inserts the
+       BIP and updates the BIP sum
+
+The planner keeps, for the SDU at the head and the one after it, delta =
+(words left in the payload at the start of the beat) - need / 4. Because the
+slot of a boundary inside a beat is 0 to 3, every packing rule then reduces to
+a compare of delta with a constant of 0 to 6, which keeps the planner inside
+one cycle. The HECs of the XGEM headers and of HLend come from ``hec13``, whose check
+bits are XOR reductions over constant masks, six gates deep.
+
+The pipeline advances when the output register is empty or the FIFO accepts
+it. The read enables of the staging and map macros are qualified with the
+advance, so a beat issues its read once. The SRAM wrappers register their
+read data at every edge, so a beat that reaches stage 3 in a stall is
+assembled into a hold register in the next cycle and written from there.
+Staging words are released to the writer once their read has been issued.
+
+Map read
+--------
+
+The framer reads map K for FS frame K from half K mod 2, two allocations a
+beat. In a cycle with ``map_rd_en`` high the macros sample ``map_rd_half``
+and ``map_rd_pair`` = k (entries 2k on port A and 2k+1 on port B of both map
+macros), and ``map_rd_data`` is used two cycles later. ``map_rd_en`` is
+combinational from a stage-1 register and the advance, so the builder must
+connect it to the macros without a register.
+
+``map_rd_active`` is raised when the next map is complete (``map_valid`` of
+its half with the right number) and ``map_wr_active`` is 0, either in the last
+64 beats of a frame or while the framer waits between frames. The first read
+comes no earlier than two cycles after a cycle in which ``map_rd_active`` was
+1 and ``map_wr_active`` was 0. The builder must therefore not start a write in a
+cycle after one in which ``map_rd_active`` was 1. ``map_rd_active`` falls when
+the last header beat has been assembled.
+
+PLOAM messages
+--------------
+
+The framer samples ``ploam_valid`` when it starts a frame and places the
+valid buffers in the header, buffer 0 first. When the last header beat has
+been assembled it flips ``ploam_sent_toggle`` of each buffer that it sent.
+The buffer contents must not change before that toggle is seen.
+
+Frame numbering
+---------------
+
+The framer builds FS frame K with map K. After reset, or after
+``framer_enable`` rises, it waits for a frame start with frame number N and
+then builds frame N+1, whose map is built during frame N. Frame K+1 starts in
+the cycle after the last beat of frame K when map K+1 is ready, so the framer
+runs ahead of the line and is paced by the FIFO. While it waits for a map, a
+frame start whose number is not K-1 moves its target to that number plus 1,
+because frame K can no longer be sent on time. With ``framer_enable`` at 0 no
+new frame is started, and a frame under way is finished.
+
+The first beat of a frame carries ``wr_sof`` and ``wr_number`` = K[3:0].
+
+TX FIFO
+-------
+
+The FIFO holds eight beats of 128 bits with their flags. Its 4-bit Gray
+pointers cross through ``sync_2ff``. The write pointer is synchronized on the
+ungated ``line_clk``, so that ``rd_valid`` can wake the gated read branch.
+``wr_ready`` is 0 in reset and in the first cycle after it. The read side
+gives two 64-bit words for a beat and one for a half beat, and it expands an
+idle beat from its flag (H, L or L, H in each word). ``rd_sof`` marks the first
+word of a frame, with ``rd_number``.
+
+PHY interface
+-------------
+
+``phy_if`` counts 19,440 ``line_clk`` cycles. A ``phy_frame_start`` pulse
+resynchronizes the count as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count at the pulse
+     - Effect
+   * - 0
+     - none
+   * - 1 to 9,719
+     - late pulse: the pulse's cycle becomes count 0, no frame start
+   * - 9,720 to 19,439
+     - early start: the pulse's cycle becomes count 0, frame start
+
+Without pulses the count wraps from 19,439 to 0, which is a frame start. A
+frame start increments ``line_frame_number`` and flips
+``line_frame_toggle``, and the number is held for the whole frame.
+
+A word with ``rd_sof`` waits at the FIFO head. At the next frame start it is
+loaded if ``rd_number`` equals the new frame number's low 4 bits, and
+``phy_valid`` and ``phy_sof`` are then high from count 1 (count 2 after an early
+pulse). If the number differs, the word is dropped and the frame's words are
+dropped up to the next ``rd_sof``. Words without ``rd_sof`` are sent only
+while the frame that they belong to is open. A frame start closes the open
+frame, and its words that are still in the FIFO, or in the output register
+and not taken by the PHY, are dropped. The drops are not counted in a
+register, because the register map has no field for them.
+
+Clock branches
+--------------
+
+Staging and framer run on ``sys_clk_frm``, the FIFO write side on
+``sys_clk_fifo``, and the FIFO read side and the PHY word path on
+``line_clk_dp``. The frame counter and the FIFO's write pointer synchronizer
+run on ``line_clk_free``. The requests are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - High while
+   * - ``framer_clk_en_next``
+     - ``framer_enable``, a frame is under way, a beat is in the pipeline,
+       or the sys reset is asserted
+   * - ``stage_clk_en_next``
+     - ``tm_valid``, a beat is being written, or the sys reset is asserted
+   * - ``fifo_clk_en_next``
+     - a frame is under way or a beat is in the pipeline or output register
+   * - ``line_dp_clk_en_next``
+     - the FIFO is not empty or ``phy_valid`` is high
+
+The sys reset is part of the frm request because the registers that drive the
+SRAM inputs reset synchronously and need a clock edge to do so.
+
+Resets
+------
+
+A sys reset alone clears the staging (its SDUs are lost), the framer and the
+FIFO, and it resets ``phy_if``'s word path, which drops any frame in progress
+at the PHY. The line frame count and number keep running. After the reset the
+framer starts again as after power-up, with the frame after the next frame
+start. ``tm_ready`` is 0 during the reset.
+
+A line reset alone clears ``phy_if`` (count 0, number 0) and the FIFO. The
+framer is not reset. It stalls while the FIFO is in reset and then finishes
+its frame, whose remaining words ``phy_if`` drops because they have no
+``rd_sof``. The frame timer follows the new line numbering, and the framer
+moves its target at the next frame start. In the unit test the line carried
+complete, correctly numbered frames again from the third frame start after
+the reset.
+
+Interface between the units
+---------------------------
+
+These signals connect ``sdu_stage`` and ``framer``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sdu_valid``, ``sdu_port_id``, ``sdu_length``
+     - 1, 16, 13
+     - descriptor queue output register
+   * - ``sdu_pop``
+     - 1
+     - the framer takes the descriptor
+   * - ``stage_rd_en``
+     - 4
+     - read enable of each lane, combinational with the advance
+   * - ``stage_rd_addr``
+     - 11
+     - word address of the first of four words; lane l reads row
+       (address + 3 - l) / 4
+   * - ``stage_rd_data``
+     - 128
+     - lane read registers, lane l in bits [127-32l -: 32]
+   * - ``stage_release_addr``
+     - 12
+     - word pointer (with wrap bit) up to which the reads are issued
+
+``tx_fifo`` has the extra input ``rd_clk_free`` (``line_clk_free``) for its
+write pointer synchronizer, and ``phy_if`` has ``clk_dp`` (``line_clk_dp``)
+for its word path.
+
+Unit test
+---------
+
+A unit testbench (Verilator, not part of the repository's bench) runs the four
+units with behavioural SRAMs, a map builder and frame timer model, PLOAM
+buffers and a PHY, with ``line_clk`` at twice ``sys_clk`` in a fixed phase.
+Every frame at the PHY is parsed: HLend and allocation HECs, the map's number
+against the line frame, PLOAMs, every XGEM header and its HEC, the packing
+rule at each boundary, the reassembled SDUs against those sent, and the BIP.
+The frame cycles are counted from the first to the last word of a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Frame cycles
+     - Result
+   * - mixed SDU sizes, ``phy_ready`` high, 20 seeds
+     - 6 each
+     - 8,465
+     - no error
+   * - SDUs of 1 to 24 bytes, 20 seeds
+     - 6 each
+     - 8,465
+     - no error
+   * - traffic then idle
+     - 5
+     - 8,465
+     - no error
+   * - PHY ready pattern with PSBd and FEC gaps
+     - 5
+     - 9,717
+     - no error, the frame fills the ready slots
+   * - sys reset in mid-traffic
+     - 6
+     - 8,465
+     - the frame at the PHY is cut, the next frames are complete
+   * - line reset in mid-traffic
+     - 6
+     - 8,465
+     - the frame at the PHY is cut, the next frames are complete
+   * - one ``phy_frame_start`` pulse missing
+     - 6
+     - 8,465
+     - no error, numbering unchanged
+
+Across the seeds every packing rule, the exact fit and the 12 and 16-byte idle
+frames were seen.
