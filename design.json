@@ -77,7 +77,18 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=rst_sys",
+      "+test=rst_line",
+      "+test=rst_cfg",
+      "+test=r1_idle",
+      "+test=r2_windows",
+      "+test=r3_overload",
+      "+test=r4_edits",
+      "+test=r5_reports",
+      "+test=r6_ends",
+      "+test=r7_phy"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,551 @@
+// Clocks, resets, the PHY, the traffic manager, the upstream receiver and the AXI master
+
+  // Clocks
+  task automatic read_plusargs();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("period_ns=%f", sys_period));
+    throughput_mode = test_name == "throughput";
+    if (throughput_mode) begin
+      line_period = sys_period / 2.0;
+    end
+  endtask
+
+  // Delays round to 1 ps, so in the throughput run line_clk is made from
+  // the sys_clk edges to keep exactly twice its rate in one phase.
+  task automatic start_clocks();
+    fork
+      forever begin
+        #(sys_period / 2.0);
+        sys_clk = ~sys_clk;
+      end
+      begin
+        #1.7;
+        forever begin
+          if (throughput_mode) begin
+            @(sys_clk);
+            #(sys_period / 8.0);
+            line_clk = 1'b1;
+            #(sys_period / 4.0);
+            line_clk = 1'b0;
+          end else begin
+            #(line_period / 2.0);
+            line_clk = ~line_clk;
+          end
+        end
+      end
+      phy_model();
+      sdu_driver();
+      report_driver();
+    join_none
+  endtask
+
+  task automatic watchdog();
+    while ($realtime < run_limit_ns) begin
+      #(10000.0);
+    end
+    fail($sformatf("watchdog: run still busy after %0.0f ns", run_limit_ns));
+    finish_run();
+  endtask
+
+  // Resets
+  int      cfg_reset_events = 0;
+  realtime cfg_release_time = 0;
+  realtime disruption_release = 0;
+
+  task automatic sys_edge();
+    @(posedge sys_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic line_edge();
+    @(posedge line_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic sys_cycles(input int count);
+    repeat (count) begin
+      @(posedge sys_clk);
+    end
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic initial_reset();
+    sys_cycles(12);
+    sys_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cfg_release_time = $realtime;
+    line_edge();
+    line_rst_n = 1'b1;
+    phy_restart = 1'b1;
+  endtask
+
+  task automatic pulse_sys_reset(input int cycles);
+    sys_edge();
+    sys_rst_n = 1'b0;
+    mark_disruption();
+    sys_cycles(cycles);
+    sys_rst_n = 1'b1;
+    disruption_release = $realtime;
+  endtask
+
+  // The PHY restarts its frame with the block: its pulse goes out in the
+  // first line cycle after release.
+  task automatic pulse_line_reset(input int cycles);
+    line_edge();
+    line_rst_n = 1'b0;
+    mark_disruption();
+    repeat (cycles) begin
+      @(posedge line_clk);
+    end
+    #(DRIVE_DELAY / 2.0);
+    line_rst_n = 1'b1;
+    phy_pulse_now = 1'b1;
+    disruption_release = $realtime;
+  endtask
+
+  task automatic pulse_cfg_reset(input int cycles);
+    sys_edge();
+    cfg_rst_n = 1'b0;
+    cfg_reset_events++;
+    mark_disruption();
+    sys_cycles(cycles);
+    cfg_rst_n = 1'b1;
+    cfg_release_time = $realtime;
+    disruption_release = $realtime;
+  endtask
+
+  // PHY: one frame start a frame, ready slots of the FEC codewords
+  int  phy_cycle = 0;
+  int  phy_period = LINE_FRAME_CYCLES;
+  int  phy_fast_limit = 0;
+  bit  phy_restart = 0;
+  bit  phy_skip_pulse = 0;
+  int  phy_late_cycle = -1;
+  bit  phy_pulse_now = 0;
+  int  phy_pulses = 0;
+
+  // phy_if as the specification describes it, for numbering the frames
+  int      line_count = 0;
+  int      line_index = 0;
+  int      line_start_events = 0;
+  realtime line_start_time = 0;
+
+  function automatic bit phy_ready_slot(input int cycle);
+    if (throughput_mode) begin
+      return 1'b1;
+    end
+    return cycle >= 3 && (cycle - 3) % 31 < 27;
+  endfunction
+
+  function automatic void line_frame_begins();
+    line_count = 0;
+    line_index++;
+    line_start_events++;
+    line_start_time = $realtime;
+  endfunction
+
+  function automatic void line_model_step(input bit pulse);
+    if (!line_rst_n) begin
+      line_count = 0;
+      return;
+    end
+    line_count++;
+    if (line_count == LINE_FRAME_CYCLES) begin
+      line_frame_begins();
+    end
+    if (pulse && line_count != 0) begin
+      if (line_count >= EARLY_THRESHOLD) begin
+        line_frame_begins();
+      end else begin
+        line_count = 0;
+      end
+    end
+  endfunction
+
+  task automatic phy_model();
+    bit pulse;
+    forever begin
+      @(posedge line_clk);
+      line_model_step(phy_frame_start);
+      #(DRIVE_DELAY);
+      pulse = 1'b0;
+      phy_cycle++;
+      if (phy_restart) begin
+        phy_restart = 1'b0;
+        phy_cycle = phy_period;
+      end
+      if (phy_cycle >= phy_period) begin
+        phy_cycle = 0;
+        phy_period = line_index + 1 < phy_fast_limit ? FAST_FRAME_CYCLES : LINE_FRAME_CYCLES;
+        pulse = !phy_skip_pulse;
+        phy_skip_pulse = 1'b0;
+      end
+      if (phy_cycle == phy_late_cycle) begin
+        phy_cycle = 0;
+        phy_late_cycle = -1;
+        pulse = 1'b1;
+      end
+      if (phy_pulse_now) begin
+        phy_pulse_now = 1'b0;
+        phy_cycle = 0;
+        pulse = 1'b1;
+      end
+      if (pulse) begin
+        phy_pulses++;
+      end
+      phy_frame_start = pulse;
+      phy_ready = phy_ready_slot(phy_cycle);
+    end
+  endtask
+
+  // Traffic manager: SDUs back to back on tm_
+  typedef struct {
+    int      id;
+    int      seed;
+    int      length;
+    int      port;
+    realtime accepted;
+  } sdu_record_t;
+
+  sdu_record_t sdu_plan [$];
+  sdu_record_t sdu_expected [$];
+  int          sdu_next_id = 0;
+  int          sdus_accepted = 0;
+  int          sdus_received = 0;
+  int          sdus_dropped_at_reset = 0;
+  bit          tm_taken = 0;
+  int          tm_beats_accepted = 0;
+
+  function automatic void sdu_push(input int length, input int port, input int seed);
+    sdu_record_t record;
+    record.id = sdu_next_id;
+    record.seed = seed;
+    record.length = length;
+    record.port = port;
+    record.accepted = 0;
+    sdu_next_id++;
+    sdu_plan.push_back(record);
+  endfunction
+
+  function automatic void sdu_push_own(input int length);
+    sdu_push(length, 16'h0100 + sdu_next_id % 16'hEE00, (sdu_next_id * 37 + 11) & 8'hFF);
+  endfunction
+
+  task automatic sdu_driver();
+    sdu_record_t current;
+    bit          active = 1'b0;
+    int          beat = 0;
+    int          beats = 0;
+    forever begin
+      @(posedge sys_clk);
+      if (active && tm_taken) begin
+        if (beat == beats - 1) begin
+          current.accepted = $realtime;
+          sdu_expected.push_back(current);
+          sdus_accepted++;
+          active = 1'b0;
+        end else begin
+          beat++;
+        end
+        tm_beats_accepted++;
+      end
+
+      // A partly accepted SDU is lost with the sys reset
+      if (!sys_rst_n && active && beat > 0) begin
+        active = 1'b0;
+        sdus_dropped_at_reset++;
+      end
+
+      #(DRIVE_DELAY);
+      if (!active && sdu_plan.size() > 0) begin
+        current = sdu_plan.pop_front();
+        active = 1'b1;
+        beat = 0;
+        beats = (current.length + 15) / 16;
+      end
+      tm_valid = active;
+      if (active) begin
+        for (int k = 0; k < 16; k++) begin
+          tm_data[127 - 8 * k -: 8] = 16 * beat + k < current.length ? sdu_byte(current.seed, 16 * beat + k) : 8'h00;
+        end
+        tm_first = beat == 0;
+        tm_last = beat == beats - 1;
+        tm_bytes = 4'(current.length % 16);
+        tm_length = 13'(current.length);
+        tm_port_id = 16'(current.port);
+      end
+    end
+  endtask
+
+  always @(negedge sys_clk) begin
+    tm_taken = tm_valid && tm_ready;
+  end
+
+  // Upstream receiver: status reports on usr_rpt_
+  typedef struct {
+    int index;
+    int value;
+  } report_t;
+
+  report_t report_plan [$];
+  int      report_value [512];
+  int      reports_accepted = 0;
+  bit      report_taken = 0;
+
+  function automatic void report_push(input int index, input int value);
+    report_t report;
+    report.index = index;
+    report.value = value;
+    report_plan.push_back(report);
+  endfunction
+
+  task automatic report_driver();
+    report_t current = '{0, 0};
+    bit      active = 1'b0;
+    forever begin
+      @(posedge sys_clk);
+      if (active && report_taken) begin
+        report_value[current.index] = current.value;
+        reports_accepted++;
+        active = 1'b0;
+      end
+      #(DRIVE_DELAY);
+      if (!active && report_plan.size() > 0) begin
+        current = report_plan.pop_front();
+        active = 1'b1;
+      end
+      usr_rpt_valid = active;
+      usr_rpt_index = 9'(current.index);
+      usr_rpt_bufocc = 24'(current.value);
+    end
+  endtask
+
+  always @(negedge sys_clk) begin
+    report_taken = usr_rpt_valid && usr_rpt_ready;
+  end
+
+  task automatic reports_drain();
+    while (report_plan.size() > 0 || usr_rpt_valid) begin
+      sys_edge();
+    end
+  endtask
+
+  // AXI4-Lite master on cfg_clk_out. Inputs change 1 ns after the edge and
+  // the outputs are sampled 5 ns later, well before the next edge.
+  localparam realtime AXI_SAMPLE = 5.0;
+
+  realtime axi_aligned_at = -1.0;
+  bit      axi_busy = 0;
+  realtime axi_address_time = 0;
+  bit      axi_read_outstanding = 0;
+  bit      axi_write_outstanding = 0;
+  int      axi_last_wait = 0;
+  int      table_wait_max = 0;
+
+  task automatic cfg_edge();
+    @(posedge cfg_clk_out);
+    #(DRIVE_DELAY);
+    axi_aligned_at = $realtime;
+  endtask
+
+  task automatic cfg_align();
+    if ($realtime != axi_aligned_at) begin
+      cfg_edge();
+    end
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit aborted);
+    bit address_done;
+    bit data_done;
+    bit taken_address;
+    bit taken_data;
+    bit answered;
+    int resets;
+    while (axi_busy) begin
+      @(posedge sys_clk);
+    end
+    axi_busy = 1'b1;
+    resets = cfg_reset_events;
+    aborted = 1'b0;
+    response = RESP_OKAY;
+    cfg_align();
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    while (!(address_done && data_done)) begin
+      #(AXI_SAMPLE);
+      taken_address = axi_awvalid && axi_awready;
+      taken_data = axi_wvalid && axi_wready;
+      cfg_edge();
+      if (taken_address) begin
+        axi_awvalid = 1'b0;
+        address_done = 1'b1;
+        axi_write_outstanding = 1'b1;
+      end
+      if (taken_data) begin
+        axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (cfg_reset_events != resets) begin
+        aborted = 1'b1;
+        break;
+      end
+    end
+    axi_last_wait = 0;
+    answered = 1'b0;
+    while (!answered && !aborted) begin
+      #(AXI_SAMPLE);
+      answered = axi_bvalid;
+      response = axi_bresp;
+      cfg_edge();
+      axi_last_wait++;
+      if (cfg_reset_events != resets) begin
+        aborted = 1'b1;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_write_outstanding = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  // A response with nothing outstanding would be a stale answer
+  always @(negedge sys_clk) begin
+    if (cfg_rst_n && axi_rvalid && !axi_read_outstanding) begin
+      fail("RVALID with no read outstanding");
+    end
+    if (cfg_rst_n && axi_bvalid && !axi_write_outstanding) begin
+      fail("BVALID with no write outstanding");
+    end
+  end
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit aborted);
+    bit taken_address;
+    bit answered;
+    int resets;
+    while (axi_busy) begin
+      @(posedge sys_clk);
+    end
+    axi_busy = 1'b1;
+    resets = cfg_reset_events;
+    aborted = 1'b0;
+    data = '0;
+    response = RESP_OKAY;
+    cfg_align();
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    taken_address = 1'b0;
+    while (!taken_address) begin
+      #(AXI_SAMPLE);
+      taken_address = axi_arready;
+      cfg_edge();
+      if (taken_address) begin
+        axi_address_time = $realtime;
+        axi_read_outstanding = 1'b1;
+      end
+      if (cfg_reset_events != resets) begin
+        aborted = 1'b1;
+        break;
+      end
+    end
+    axi_arvalid = 1'b0;
+    axi_last_wait = 0;
+    answered = 1'b0;
+    while (!answered && !aborted) begin
+      #(AXI_SAMPLE);
+      answered = axi_rvalid;
+      data = axi_rdata;
+      response = axi_rresp;
+      cfg_edge();
+      axi_last_wait++;
+      if (cfg_reset_events != resets) begin
+        aborted = 1'b1;
+      end
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    axi_read_outstanding = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  // Register and table access with the checks of every transaction
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit         aborted;
+    axi_write(address, data, 4'hF, response, aborted);
+    if (!aborted && response != RESP_OKAY) begin
+      fail($sformatf("AXI write of 0x%04h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit         aborted;
+    axi_read(address, data, response, aborted);
+    if (!aborted && response != RESP_OKAY) begin
+      fail($sformatf("AXI read of 0x%04h answered %0d", address, response));
+    end
+  endtask
+
+  function automatic void table_wait_check(input logic [15:0] address);
+    if (axi_last_wait > table_wait_max) begin
+      table_wait_max = axi_last_wait;
+    end
+    if (axi_last_wait > TABLE_WAIT_LIMIT) begin
+      fail($sformatf("table access to 0x%04h waited %0d cfg cycles", address, axi_last_wait));
+    end
+  endfunction
+
+  task automatic table_write_word(input logic [15:0] address, input logic [31:0] data);
+    reg_write(address, data);
+    table_wait_check(address);
+  endtask
+
+  task automatic table_write(input logic [15:0] base, input int index, input logic [63:0] value);
+    table_write_word(base + 16'(8 * index), value[63:32]);
+    table_write_word(base + 16'(8 * index + 4), value[31:0]);
+  endtask
+
+  task automatic table_read(input logic [15:0] base, input int index, output logic [63:0] value);
+    logic [31:0] upper;
+    logic [31:0] lower;
+    reg_read(base + 16'(8 * index), upper);
+    table_wait_check(base + 16'(8 * index));
+    reg_read(base + 16'(8 * index + 4), lower);
+    table_wait_check(base + 16'(8 * index + 4));
+    value = {upper, lower};
+  endtask
+
+  // PLOAM buffers, as the framer must send them
+  logic [383:0] ploam_message [2];
+  bit           ploam_armed [2];
+  int           ploam_armed_label [2];
+  int           ploams_sent = 0;
+
+  task automatic ploam_load(input int buffer, input logic [383:0] message);
+    for (int w = 0; w < 12; w++) begin
+      reg_write((buffer == 0 ? REG_PLOAM0 : REG_PLOAM1) + 16'(4 * w), message[383 - 32 * w -: 32]);
+    end
+    ploam_message[buffer] = message;
+  endtask
+
+  task automatic ploam_send(input logic [1:0] mask);
+    for (int b = 0; b < 2; b++) begin
+      if (mask[b]) begin
+        ploam_armed[b] = 1'b1;
+        ploam_armed_label[b] = line_index;
+      end
+    end
+    reg_write(REG_PLOAM_CTRL, {30'd0, mask});
+  endtask

@@ -1,0 +1,648 @@
+// The runs, one task each
+
+  // Small configuration: ONUs of four T-CONTs, huge reports, an optional window
+  function automatic void small_config(input int onus, input bit with_window);
+    int i;
+    clear_shadows();
+    for (int onu = 0; onu < onus; onu++) begin
+      i = 4 * onu;
+      desc_shadow[i] = descriptor(16'h0400 + i, onu + 1, CLASS_ASSURED, 150 + 10 * onu, 0, 0, 0, 1'b1);
+      desc_shadow[i + 1] = descriptor(16'h0400 + i + 1, onu + 1, CLASS_NON_ASSURED, 40, 300, 1, 0, 1'b1);
+      desc_shadow[i + 2] = descriptor(16'h0400 + i + 2, onu + 1, CLASS_BEST_EFFORT, 0, 500, 2, 0, 1'b1);
+      desc_shadow[i + 3] = descriptor(16'h0400 + i + 3, onu + 1, CLASS_ASSURED, 60, 0, 0, 0, 1'b1);
+    end
+    desc_shadow[100] = descriptor(16'h0500, 200, CLASS_FIXED, 0, 0, 0, 0, 1'b1);
+    desc_shadow[101] = descriptor(16'h0501, 201, CLASS_FIXED, 0, 0, 0, 0, 1'b1);
+    if (with_window) begin
+      fixed_shadow[0] = fixed_entry(30000, 1000, 100, 100, 1, 8'h01);
+    end
+    frame_words_value = 38880;
+    guard_words_value = 4;
+    min_burst_value = 16;
+    fixed_cycle_value = 1;
+    compute_groups();
+  endfunction
+
+  task automatic send_large_reports(input int count);
+    for (int i = 0; i < count; i++) begin
+      if (desc_shadow[i][63]) begin
+        report_push(i, REPORT_LARGE);
+      end
+    end
+  endtask
+
+  // Reports of the same values once a frame, outside the DBA window
+  bit report_refresh = 0;
+
+  task automatic report_refresher();
+    int last_frame;
+    last_frame = -1;
+    forever begin
+      sys_edge();
+      if (report_refresh && sys_index != last_frame && sys_cycle > 7000 && sys_cycle < 9000) begin
+        last_frame = sys_index;
+        for (int i = 0; i < 512; i++) begin
+          if (desc_shadow[i][63] && desc_shadow[i][38:37] != 2'd0) begin
+            report_push(i, report_value[i]);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic start_own_traffic(input int reported);
+    fork
+      sdu_feeder();
+      report_refresher();
+    join_none
+    bring_up(1'b0);
+    write_registers();
+    write_tables(1'b0);
+    send_large_reports(reported);
+    reports_drain();
+    set_control(1'b1, 1'b1);
+    sdu_load = 1'b1;
+    report_refresh = 1'b1;
+  endtask
+
+  task automatic stop_own_traffic();
+    sdu_load = 1'b0;
+    wait_sdus_delivered(2);
+    report_refresh = 1'b0;
+  endtask
+
+  // 1. Full load, then idle
+  task automatic test_workload();
+    int          onu;
+    int          member;
+    realtime     load_start;
+    realtime     load_end;
+    realtime     idle_start;
+    realtime     idle_end;
+    logic [383:0] message;
+    logic [31:0] value;
+    clear_shadows();
+    for (int i = 0; i < 64; i++) begin
+      onu = 1 + i / 8;
+      member = i % 8;
+      if (member == 0) begin
+        desc_shadow[i] = descriptor(16'h0300 + i, onu, CLASS_ASSURED, 300, 0, 0, 0, 1'b1);
+      end else if (member < 3) begin
+        desc_shadow[i] = descriptor(16'h0300 + i, onu, CLASS_ASSURED, 120, 0, 0, 0, 1'b1);
+      end else if (member < 5) begin
+        desc_shadow[i] = descriptor(16'h0300 + i, onu, CLASS_NON_ASSURED, 60, 250, 1, 0, 1'b1);
+      end else begin
+        desc_shadow[i] = descriptor(16'h0300 + i, onu, CLASS_BEST_EFFORT, 0, 400, 2, 0, 1'b1);
+      end
+    end
+
+    // Two T-CONTs whose grant is set by the share of the words left
+    desc_shadow[4] = descriptor(16'h0304, 1, CLASS_NON_ASSURED, 60, 8191, 2, 0, 1'b1);
+    desc_shadow[5] = descriptor(16'h0305, 1, CLASS_BEST_EFFORT, 0, 8191, 2, 0, 1'b1);
+    desc_shadow[64] = descriptor(16'h0340, 9, CLASS_FIXED, 0, 0, 0, 0, 1'b1);
+    fixed_shadow[0] = fixed_entry(36000, 1200, 64, 64, 1, 8'h01);
+    guard_words_value = 4;
+    compute_groups();
+    exact_grants = 1'b1;
+    run_limit_ns = 1200000.0;
+
+    start_own_traffic(64);
+    for (int b = 0; b < 2; b++) begin
+      for (int w = 0; w < 12; w++) begin
+        message[383 - 32 * w -: 32] = 32'h1234_0000 + 32'(256 * b + w);
+      end
+      ploam_load(b, message);
+    end
+    ploam_send(2'b11);
+
+    // Load window: two frames of full maps and SDUs back to back
+    wait_line_starts(2);
+    load_start = line_start_time;
+    wait_line_starts(2);
+    load_end = line_start_time;
+    reg_read(REG_PLOAM_CTRL, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("PLOAM_CTRL reads %0d after both messages were sent", value[1:0]));
+    end
+
+    // Idle: no SDUs, reports of zero, frames still sent
+    sdu_load = 1'b0;
+    report_refresh = 1'b0;
+    wait_sys_frame(sys_index, 7000);
+    for (int i = 0; i < 64; i++) begin
+      report_push(i, 0);
+    end
+    reports_drain();
+    wait_sdus_delivered(2);
+    wait_line_starts(1);
+    idle_start = line_start_time;
+    wait_line_starts(1);
+    idle_end = line_start_time;
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    if (ploams_sent != 2) begin
+      fail($sformatf("%0d PLOAM messages sent, 2 expected", ploams_sent));
+    end
+  endtask
+
+  // 2. One FS frame full of SDU payload with line_clk at twice the sys rate
+  task automatic test_throughput();
+    bring_up(1'b0);
+    for (int k = 0; k < 64; k++) begin
+      sdu_push_own(1500);
+    end
+    set_control(1'b0, 1'b0);
+    wait_line_starts(1);
+    while (tm_ready) begin
+      sys_edge();
+    end
+    fork
+      begin
+        forever begin
+          sys_edge();
+          if (sdu_plan.size() < 8 && fs_frames < 2) begin
+            sdu_push_own(1500);
+          end
+        end
+      end
+    join_none
+    set_control(1'b0, 1'b1);
+    while (fs_frames < 2) begin
+      sys_edge();
+    end
+    if (frame_cycles_label < 0) begin
+      fail("no FS frame measured");
+    end
+    if (frame_idle_count > 1) begin
+      fail($sformatf("the measured FS frame holds %0d idle XGEM frames", frame_idle_count));
+    end
+    $display("FIGURE frame_cycles %0d", frame_cycles_measured);
+    wait_sdus_delivered(3);
+  endtask
+
+  // 3 to 5. Each reset alone in mid-traffic
+  task automatic wait_stream(input int frames);
+    int target;
+    int limit;
+    target = fs_frames + frames;
+    limit = line_index + frames + 3;
+    while (fs_frames < target && line_index <= limit) begin
+      sys_edge();
+    end
+    if (fs_frames < target) begin
+      fail($sformatf("%0d FS frames in %0d line frames", frames + fs_frames - target, frames + 3));
+    end
+  endtask
+
+  // The first FS frame after a reset, against the frame the specification gives
+  task automatic check_resume(input string what, input int expected);
+    while (resume_label < 0 && line_index <= expected + 1) begin
+      sys_edge();
+    end
+    if (resume_label < 0 || resume_label > expected) begin
+      fail($sformatf("after the %s reset the first FS frame is in line frame %0d, expected %0d", what,
+                     resume_label, expected));
+    end else begin
+      note($sformatf("after the %s reset the first FS frame is in line frame %0d (the latest allowed is %0d)",
+                     what, resume_label, expected));
+    end
+  endtask
+
+  task automatic check_first_accept(input string port, input int count_before, input int count_after);
+    if (count_after == count_before) begin
+      fail($sformatf("%s accepts nothing in the first cycles after the reset", port));
+    end
+  endtask
+
+  task automatic test_reset_sys();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          aborted;
+    realtime     reset_time;
+    realtime     answer_time;
+    int          beats;
+    int          reports;
+    int          resume_from;
+    small_config(4, 1'b0);
+    exact_grants = 1'b1;
+    run_limit_ns = 1000000.0;
+    start_own_traffic(16);
+    wait_stream(1);
+
+    // A table read waits in the DBA window when the reset comes
+    wait_sys_frame(sys_index + 1, 300);
+    fork
+      begin
+        axi_read(TABLE_DESC + 16'(8 * 5), data, response, aborted);
+        answer_time = $realtime;
+        note($sformatf("table read pending over the sys reset: response %0d after %0d cfg cycles", response,
+                       axi_last_wait));
+        if (response != RESP_SLVERR) begin
+          fail($sformatf("table read pending over the sys reset answered %0d", response));
+        end
+      end
+    join_none
+    sys_cycles(300);
+    for (int i = 0; i < 64; i++) begin
+      report_push(i % 16, REPORT_LARGE);
+    end
+    sys_cycles(2);
+    reset_time = $realtime;
+    beats = tm_beats_accepted;
+    reports = reports_accepted;
+    resume_label = -1;
+    pulse_sys_reset(40);
+    resume_from = line_index + 2;
+    beats = tm_beats_accepted;
+    reports = reports_accepted;
+    sys_cycles(RELEASE_CYCLES);
+    check_first_accept("tm_", beats, tm_beats_accepted);
+    check_first_accept("usr_rpt_", reports, reports_accepted);
+    if (answer_time == 0 || answer_time > reset_time + 40 * sys_period) begin
+      fail("the pending table read is not answered during the sys reset");
+    end
+
+    // The first map after release comes with the first frame start
+    check_resume("sys", resume_from);
+    wait_stream(1);
+    stop_own_traffic();
+  endtask
+
+  task automatic test_reset_line();
+    int pulses;
+    small_config(4, 1'b0);
+    exact_grants = 1'b1;
+    run_limit_ns = 1500000.0;
+    start_own_traffic(16);
+    wait_stream(1);
+    wait_line_starts(1);
+    while (line_count < 5000) begin
+      sys_edge();
+    end
+    pulses = phy_pulses;
+    resume_label = -1;
+    pulse_line_reset(30);
+    line_edge();
+    if (phy_pulses == pulses) begin
+      fail("no phy_frame_start in the first cycle after the line reset");
+    end
+
+    // The line numbers restart, so FS frames resume a frame after the first start
+    check_resume("line", line_index + 2);
+    wait_stream(1);
+    stop_own_traffic();
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0]  response;
+    bit          aborted;
+    bit          stale_done;
+    small_config(4, 1'b0);
+    desc_shadow[9] = descriptor(16'h0777, 3, CLASS_ASSURED, 55, 0, 0, 0, 1'b1);
+    compute_groups();
+    exact_grants = 1'b1;
+    run_limit_ns = 1000000.0;
+    start_own_traffic(16);
+    wait_stream(1);
+
+    // A table read is still waiting in the DBA window when cfg resets
+    wait_sys_frame(sys_index + 1, 300);
+    fork
+      begin
+        axi_read(TABLE_DESC + 16'(8 * 5), data, response, aborted);
+        stale_done = 1'b1;
+        if (!aborted) begin
+          fail("the table read pending over the cfg reset was answered");
+        end
+      end
+    join_none
+    sys_cycles(300);
+    fork
+      pulse_cfg_reset(100);
+    join_none
+    sys_cycles(2);
+
+    // Read descriptor 9, held on the port through the reset
+    while (!stale_done) begin
+      sys_edge();
+    end
+    axi_read(TABLE_DESC + 16'(8 * 9), data, response, aborted);
+    expected = desc_shadow[9][63:32];
+    if (aborted || response != RESP_OKAY || data != expected) begin
+      fail($sformatf("descriptor 9 after the cfg reset reads %08h (response %0d), written %08h", data, response,
+                     expected));
+    end
+    if (axi_address_time - cfg_release_time > 2 * RELEASE_CYCLES * sys_period) begin
+      fail($sformatf("the read held over the cfg reset was taken %0.1f ns after release",
+                     axi_address_time - cfg_release_time));
+    end
+
+    // Registers back at their reset values
+    reg_read(REG_CTRL, data);
+    if (data[1:0] != 2'b00) begin
+      fail($sformatf("CTRL reads %0d after the cfg reset", data[1:0]));
+    end
+    reg_read(REG_FRAME_WORDS, data);
+    if (data[15:0] != 16'd38880) begin
+      fail($sformatf("FRAME_WORDS reads %0d after the cfg reset", data[15:0]));
+    end
+    guard_words_value = 0;
+    set_control(1'b1, 1'b1);
+    wait_stream(2);
+    stop_own_traffic();
+  endtask
+
+  // 6. Reports and table reads at idle, polling of zero reports
+  int      idle_reads = 0;
+
+  task automatic idle_activity();
+    logic [31:0] data;
+    int          frame;
+    frame = -1;
+    forever begin
+      sys_edge();
+      if (case_first_label > 0 && sys_index >= case_first_label - 1 && sys_index != frame && sys_cycle == 150) begin
+        frame = sys_index;
+
+        // Inside the window: answered only once the map is complete
+        reg_read(TABLE_DESC + 16'(8 * 2), data);
+        table_wait_check(TABLE_DESC + 16'(8 * 2));
+        if (data != desc_shadow[2][63:32]) begin
+          fail($sformatf("descriptor 2 reads %08h inside the window", data));
+        end
+        if (north_label[(frame + 1) & 15] != frame + 1) begin
+          fail($sformatf("a table read in the window of frame %0d was answered before the map", frame));
+        end
+
+        // Outside the window: reports to idle indices and a quick table read
+        wait_sys_frame(frame, 9000);
+        for (int i = 200; i < 216; i++) begin
+          report_push(i, 0);
+        end
+        reports_drain();
+        reg_read(TABLE_DESC + 16'(8 * 4), data);
+        if (axi_last_wait > TABLE_IDLE_LIMIT) begin
+          fail($sformatf("table read outside the window took %0d cfg cycles", axi_last_wait));
+        end
+        if (data != desc_shadow[4][63:32]) begin
+          fail($sformatf("descriptor 4 reads %08h outside the window", data));
+        end
+        idle_reads++;
+      end
+    end
+  endtask
+
+  task automatic test_r1_idle();
+    run_limit_ns = 1400000.0;
+    fork
+      idle_activity();
+    join_none
+    run_map_case("map_poll", 1'b0);
+    if (idle_reads < 2) begin
+      fail("table reads at idle not done");
+    end
+  endtask
+
+  // 7. Adjacent windows and a window-owning ONU
+  task automatic test_r2_windows();
+    run_limit_ns = 1000000.0;
+    run_map_case("map_windows", 1'b0);
+  endtask
+
+  // 8. Overload: more than 256 requesting Alloc-IDs, windows at start, middle and end
+  task automatic test_r3_overload();
+    run_limit_ns = 1200000.0;
+    fork
+      sdu_feeder();
+    join_none
+    sdu_load = 1'b1;
+    run_map_case("map_overload", 1'b1);
+    sdu_load = 1'b0;
+    wait_sdus_delivered(3);
+  endtask
+
+  // 9. Descriptor edits and a fixed-list commit across a frame start
+  int commit_label = -1;
+  int switch_label = -1;
+  int edit_old [4];
+  int edit_new [4];
+  int edit_done_label = -1;
+
+  function automatic void edits_map_hook(input int slot);
+    int label;
+    int size;
+    int index;
+    label = north_label[slot];
+    if (window_half_seen < 0) begin
+      return;
+    end
+    if (window_half_seen != 0 && switch_label < 0) begin
+      switch_label = label;
+    end
+    if (switch_label >= 0 && label >= switch_label && window_half_seen != 1) begin
+      fail($sformatf("map %0d goes back to the old fixed list", label));
+    end
+    for (int k = 0; k < north_count[slot]; k++) begin
+      index = north_index[slot][k];
+      size = int'(north_data[slot][k][31:16]);
+      if (north_data[slot][k][49] && index % 4 == 0 && index < 16) begin
+        if (size != edit_old[index / 4] && size != edit_new[index / 4]) begin
+          fail($sformatf("map %0d: index %0d granted %0d, neither %0d nor %0d", label, index, size,
+                         edit_old[index / 4], edit_new[index / 4]));
+        end
+        if (edit_done_label >= 0 && label >= edit_done_label && size != edit_new[index / 4]) begin
+          fail($sformatf("map %0d: index %0d still has the old assured rate", label, index));
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_r4_edits();
+    logic [31:0] value;
+    logic [63:0] edited;
+    int          frame;
+    small_config(4, 1'b1);
+    fixed_shadow[FIXED_ENTRIES + 0] = fixed_entry(20000, 700, 100, 100, 1, 8'h01);
+    fixed_shadow[FIXED_ENTRIES + 1] = fixed_entry(33000, 100, 101, 101, 1, 8'h01);
+    window_either_half = 1'b1;
+    run_limit_ns = 1000000.0;
+    for (int i = 0; i < 4; i++) begin
+      edit_old[i] = int'(desc_shadow[4 * i][36:24]);
+      edit_new[i] = edit_old[i] + 15 * (i + 1);
+    end
+    fork
+      sdu_feeder();
+      report_refresher();
+    join_none
+    bring_up(1'b0);
+    write_registers();
+    write_tables(1'b1);
+    send_large_reports(16);
+    reports_drain();
+    set_control(1'b1, 1'b1);
+    report_refresh = 1'b1;
+    wait_stream(1);
+
+    // Edits of A fit in the lower word, so each is one write.
+    // Two edits land before the frame start, the commit just ahead of it, two after.
+    frame = sys_index + 1;
+    wait_sys_frame(frame, FRAME_CYCLES - 400);
+    for (int i = 0; i < 2; i++) begin
+      edited = desc_shadow[4 * i];
+      edited[36:24] = 13'(edit_new[i]);
+      table_write_word(TABLE_DESC + 16'(8 * 4 * i + 4), edited[31:0]);
+      desc_shadow[4 * i] = edited;
+    end
+    note($sformatf("edits before the frame start done in bench frame %0d cycle %0d", sys_index, sys_cycle));
+    wait_sys_frame(frame, FRAME_CYCLES - 60);
+    reg_write(REG_FIXED_CTRL, 32'h0000_0100 | fixed_cycle_value);
+    commit_label = frame + 2;
+    reg_read(REG_FIXED_CTRL, value);
+    if (!value[8]) begin
+      fail("FIXED_CTRL does not show the commit pending");
+    end
+    wait_sys_frame(frame + 1, 10);
+    for (int i = 2; i < 4; i++) begin
+      edited = desc_shadow[4 * i];
+      edited[36:24] = 13'(edit_new[i]);
+      table_write_word(TABLE_DESC + 16'(8 * 4 * i + 4), edited[31:0]);
+      desc_shadow[4 * i] = edited;
+    end
+    note($sformatf("edits after the frame start done in bench frame %0d cycle %0d", sys_index, sys_cycle));
+    edit_done_label = frame + 3;
+    if (sys_index != frame + 1) begin
+      fail("the edits after the frame start did not wait for the DBA window");
+    end
+
+    wait_sys_frame(frame + 2, 8000);
+    reg_read(REG_FIXED_CTRL, value);
+    if (value[8]) begin
+      fail("the commit is still pending a frame later");
+    end
+    reg_read(REG_STATUS, value);
+    if (!value[16] || value[17]) begin
+      fail($sformatf("STATUS reads %08h after the commit", value));
+    end
+    active_half = 1;
+    window_either_half = 1'b1;
+    wait_sys_frame(frame + 3, 8000);
+    if (switch_label != commit_label) begin
+      fail($sformatf("the new fixed list takes effect in map %0d, expected map %0d", switch_label, commit_label));
+    end
+    stop_own_traffic();
+  endtask
+
+  // 10. Report bursts in passes 2 and 4 against the stall bound
+  task automatic report_bursts();
+    int frame;
+    frame = -1;
+    forever begin
+      sys_edge();
+      if (case_first_label > 0 && sys_index >= case_first_label - 1 && sys_index < case_first_label + case_maps - 1
+          && sys_index != frame && sys_cycle == 600) begin
+        frame = sys_index;
+        for (int burst = 0; burst < 2; burst++) begin
+          for (int k = 0; k < 24; k++) begin
+            report_push(k, report_value[k]);
+            report_push(200 + k, 1000 * sys_index + 100 * burst + k);
+          end
+          reports_drain();
+          wait_sys_frame(frame, 2900);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_r5_reports();
+    logic [63:0] value;
+    run_limit_ns = 1200000.0;
+    fork
+      report_bursts();
+    join_none
+    run_map_case("map_basic", 1'b0);
+
+    // Every report of the bursts landed, the last one of each index holding
+    for (int k = 0; k < 24; k++) begin
+      table_read(TABLE_CRED, 200 + k, value);
+      if (int'(value[63:40]) != report_value[200 + k]) begin
+        fail($sformatf("credit word %0d holds report %0d, the last one sent was %0d", 200 + k, value[63:40],
+                       report_value[200 + k]));
+      end
+    end
+  endtask
+
+  // 11. Frame ends that leave 4, 8 and 12 bytes
+  task automatic test_r6_ends();
+    run_limit_ns = 1400000.0;
+    run_frame_case("frame_ends");
+    wait_sdus_delivered(2);
+    if (rule_three_count == 0 || rule_two_count == 0) begin
+      fail($sformatf("closing rules seen: rule 2 %0d, rule 3 %0d", rule_two_count, rule_three_count));
+    end
+  endtask
+
+  // 12. Missing and late phy_frame_start pulses
+  task automatic test_r7_phy();
+    int first;
+    small_config(4, 1'b1);
+    exact_grants = 1'b1;
+    run_limit_ns = 1200000.0;
+    start_own_traffic(16);
+    wait_stream(1);
+    first = fs_frames;
+
+    // One pulse left out, then one that comes 3,000 line cycles late
+    phy_skip_pulse = 1'b1;
+    wait_line_starts(1);
+    phy_late_cycle = 3000;
+    wait_line_starts(2);
+    wait_stream(2);
+    if (fs_frames - first < 3) begin
+      fail($sformatf("%0d FS frames around the missing and late pulses", fs_frames - first));
+    end
+    stop_own_traffic();
+  endtask
+
+  // Checks that depend on the run
+  function automatic void test_map_hook(input int slot);
+    if (exact_grants) begin
+      check_grants(slot);
+    end
+    if (test_name == "r4_edits") begin
+      edits_map_hook(slot);
+    end
+  endfunction
+
+  // End of run
+  task automatic finish_run();
+    if (run_finished) begin
+      return;
+    end
+    run_finished = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      if (ploam_armed[b]) begin
+        fail($sformatf("PLOAM buffer %0d never sent", b));
+      end
+    end
+    if (case_first_label > 0 && !case_frame_mode && case_maps_checked < case_maps) begin
+      fail($sformatf("case %s: %0d of %0d maps seen", case_name, case_maps_checked, case_maps));
+    end
+    if (fs_frames == 0) begin
+      fail("no FS frame seen");
+    end
+    note($sformatf("maps %0d, FS frames %0d, SDUs accepted %0d received %0d cut by a reset %0d, XGEM frames skipped %0d, reports %0d",
+                   maps_received, fs_frames, sdus_accepted, sdus_received, sdus_dropped_at_reset, sdus_skipped,
+                   reports_accepted));
+    note($sformatf("longest map %0d cycles, report stall %0d cycles, table wait %0d cfg cycles",
+                   map_cycles_max, report_stall_max, table_wait_max));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
