@@ -11,4 +11,5 @@ XGS-PON downstream framer and bandwidth-map scheduler for one PON port.
    dba
    framer
    clocking
+   constraints
    design_review

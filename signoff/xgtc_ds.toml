@@ -1,4 +1,4 @@
-include = ["signoff/xgtc_ds.limits.toml"]
+include = ["signoff/xgtc_ds.limits.toml", "signoff/timing.toml"]
 design = "design.json"
 
 [files]
