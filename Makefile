@@ -1,0 +1,92 @@
+# xgtc_ds: implementation flow, checks and sign-off
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+STAGE = $(PYTHON) flow/scripts/stage.py
+
+# STANDIN_DIR=<folder> runs the flow on a stand-in top (variant "standin") instead of the RTL
+VARIANT = $(if $(STANDIN_DIR),standin,base)
+RESULTS = build/flow/results/ihp-sg13g2/xgtc_ds/$(VARIANT)
+REPORTS = build/flow/reports/ihp-sg13g2/xgtc_ds/$(VARIANT)
+PLACED_GP = $(RESULTS)/3_3_place_gp.odb
+PLACED = $(RESULTS)/3_place.odb
+
+.PHONY: synth floorplan global-place place cts route final trial image
+.PHONY: ci ci-bench ci-model ci-flow check-floorplan check-floorplan-placed check-floorplan-wrong
+.PHONY: signoff signoff-early clean-stamps
+
+# Flow stages
+# Each stage runs only when the hash of its inputs differs from its stamp in build/flow/stamps.
+synth:
+	$(STAGE) synth
+
+floorplan: synth
+	$(STAGE) floorplan
+
+global-place: floorplan
+	$(STAGE) global-place
+
+place: global-place
+	$(STAGE) place
+
+cts: place
+	$(STAGE) cts
+
+route: cts
+	$(STAGE) route
+
+final: route
+	$(STAGE) final
+
+trial: place image
+	$(PYTHON) flow/scripts/synth_count.py $(REPORTS)/synth_stat.txt build/flow/synth_count_$(VARIANT).txt
+	TIMING_ODB=$(PLACED) TIMING_SDC=$(RESULTS)/3_place.sdc TIMING_REPORT=$(REPORTS)/placed_timing.rpt \
+	  $(OPENROAD) -no_init -exit -threads 8 flow/scripts/placed_timing.tcl
+
+# Placed layout picture, 800 px wide
+image: place
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/layout_dump.py $(PLACED) build/flow/placed_$(VARIANT).json
+	$(PYTHON_EXE) flow/scripts/layout_image.py build/flow/placed_$(VARIANT).json build/flow/xgtc_ds_placed_$(VARIANT).png
+
+# CI: the flow through global placement and its checks
+ci-flow: global-place
+	CHECK_ODB=$(PLACED_GP) CHECK_SDC=$(RESULTS)/2_floorplan.sdc CHECK_LOG=build/flow/ci_checks_$(VARIANT).log \
+	  $(OPENROAD) -no_init -exit -threads 8 flow/scripts/ci_checks.tcl > build/flow/ci_checks_$(VARIANT).out 2>&1 \
+	  || { tail -40 build/flow/ci_checks_$(VARIANT).out; exit 1; }
+	cat build/flow/ci_checks_$(VARIANT).log
+
+check-floorplan:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py $(PLACED_GP)
+
+# Shows the floorplan check failing on purpose: a wrong utilization range and orientation must give
+# exit status 1 with exactly those two checks marked FAIL. Not part of CI.
+check-floorplan-wrong:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py $(PLACED_GP) \
+	  --utilization 70 80 --orientations R90 > build/flow/check_floorplan_wrong.out 2>&1; \
+	status=$$?; cat build/flow/check_floorplan_wrong.out; \
+	test $$status -eq 1 && grep -q '^utilization *FAIL' build/flow/check_floorplan_wrong.out \
+	  && grep -q '^orientation *FAIL' build/flow/check_floorplan_wrong.out \
+	  && echo "check_floorplan rejected the wrong expectation as it should"
+
+signoff-early: global-place
+	signoff run signoff/xgtc_ds.toml --out build/signoff/xgtc_ds.flow_early --early $(PLACED_GP)
+
+check-floorplan-placed: global-place
+	$(MAKE) check-floorplan
+
+# The test command of the repository, run by .ci/run as 'make -k ci' so that every part reports
+ci-bench:
+	signoff run signoff/xgtc_ds.toml --out build/signoff/xgtc_ds.ci --only lock,design,bench
+
+ci-model:
+	$(PYTHON) -m pytest model
+
+ci: ci-bench ci-model ci-flow signoff-early check-floorplan-placed
+
+signoff: trial
+	signoff run signoff/xgtc_ds.toml
+
+clean-stamps:
+	rm -rf build/flow/stamps

@@ -1,0 +1,96 @@
+# OpenROAD-flow-scripts settings of xgtc_ds
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = xgtc_ds
+export DESIGN_NICKNAME = xgtc_ds
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow/scripts
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# STANDIN_DIR holds a stand-in top with the ten macros, used until the units synthesize
+ifeq ($(STANDIN_DIR),)
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE = $(PROJECT_DIR)/build/flow/sdc/flow.sdc
+else
+export FLOW_VARIANT = standin
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/xgtc_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/sram_*.sv) \
+                       $(addprefix $(PROJECT_DIR)/rtl/,clk_gate.sv clk_mux.sv sync_2ff.sv rst_sync.sv) \
+                       $(wildcard $(STANDIN_DIR)/*.sv)
+export SDC_FILE = $(STANDIN_DIR)/trial.sdc
+endif
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8037.6
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# ABC maps against the slow corner, the one that sign-off closes setup at
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# Floorplan
+# Width from the macro rows, height in rows of 3.78 um (413 rows is the trial's 1,561 um).
+# The margins are whole rows and sites, so the tracks below line up with the rows.
+CORE_WIDTH := 2576.64
+CORE_ROWS ?= 413
+CORE_MARGIN_X := 10.08
+CORE_MARGIN_Y := 11.34
+CORE_AREA_UM := $(shell $(PYTHON_EXE) -c 'x, y = $(CORE_MARGIN_X), $(CORE_MARGIN_Y); print(x, y, round(x + $(CORE_WIDTH), 2), round(y + $(CORE_ROWS) * 3.78, 2))')
+export CORE_AREA = $(CORE_AREA_UM)
+export DIE_AREA = 0 0 $(shell $(PYTHON_EXE) -c 'c = "$(CORE_AREA_UM)".split(); print(round(float(c[2]) + $(CORE_MARGIN_X), 2), round(float(c[3]) + $(CORE_MARGIN_Y), 2))')
+
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_HALO = 40
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_constraints.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export SCAN_CHAINS = sys:6 cfg:1 line:1
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Timing-driven global placement stays off on this kit while our own scripts swap and stitch scan
+export GPL_TIMING_DRIVEN = 0
+# Global routing of the placed design found no overflow (Metal2 to Metal5 at 24%) while the placer's
+# own estimate marked 30% of its tiles as overflowed, so its routability loop only cost time.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
