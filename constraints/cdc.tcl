@@ -35,9 +35,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks line_clk] 
 # Asynchronous clocks, sampled through sync_2ff
 set_false_path -hold -from [get_clocks line_clk] -to $toggle_sync
 
+# Frame fresh flag
+# line_frame_fresh marks the first half of a line frame and enters the frame timer's synchronizer.
+set fresh_sync [matched get_pins u_timer.u_fresh_sync.u_stage1/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks line_clk] -to $fresh_sync
+# Asynchronous clocks, sampled through sync_2ff
+set_false_path -hold -from [get_clocks line_clk] -to $fresh_sync
+
 # Frame number
 # line_frame_number is held for the whole frame and sampled only when the synchronized toggle changes,
-# at least two sys_clk edges after it was written.
+# or after a sys reset while the synchronized fresh flag is 1, at least two sys_clk edges after it was
+# written either way.
 set frame_number [matched get_cells u_phy.line_frame_number*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $frame_number -to [get_clocks sys_clk]
 # Asynchronous clocks, qualified by the synchronized toggle

@@ -66,23 +66,27 @@ edges later) and released on a clock edge of the domain that uses it. In
 ``test_mode`` the ``rst_sync`` wrappers pass their input straight through, so
 the tester controls every asynchronous reset from the pins.
 
-=================== =========== ========================= ============================ ==========================
-reset               domain      low while                 asserted                     released
-=================== =========== ========================= ============================ ==========================
-``sys_rst_n_s``     sys_clk     ``sys_rst_n``             at once                      2nd sys edge after the pin
-``sys_srst_n``      sys_clk     ``sys_rst_n_s``           2 sys edges later            4th sys edge after the pin
-``line_rst_n_s``    line_clk    ``line_rst_n``            at once                      2nd line edge after the pin
-``cfg_rst_n_s``     cfg_clk     ``cfg_rst_n``             at once                      2nd cfg edge after the pin
-``cfg_srst_n``      cfg_clk     ``cfg_rst_n_s``           2 cfg edges later            4th cfg edge after the pin
-``xfer_sys_rst_n``  sys_clk     ``sys_rst_n`` or          at once                      2nd sys edge after both
-                                ``line_rst_n``                                         pins are high
-``xfer_line_rst_n`` line_clk    ``sys_rst_n`` or          at once                      2nd line edge after both
-                                ``line_rst_n``                                         pins are high
-``cfg_rst_sys_n``   sys_clk     ``cfg_rst_n_s`` or        2 sys edges later            2 sys edges after
-                                ``cfg_srst_n``                                         ``cfg_srst_n``
-=================== =========== ========================= ============================ ==========================
+===================== =========== ========================= ============================ ==========================
+reset                 domain      low while                 asserted                     released
+===================== =========== ========================= ============================ ==========================
+``sys_rst_n_s``       sys_clk     ``sys_rst_n``             at once                      2nd sys edge after the pin
+``sys_srst_n``        sys_clk     ``sys_rst_n_s``           2 sys edges later            4th sys edge after the pin
+``line_rst_n_s``      line_clk    ``line_rst_n``            at once                      2nd line edge after the pin
+``line_number_rst_n`` line_clk    ``sys_rst_n`` and         at once                      2nd line edge after either
+                                  ``line_rst_n``                                         pin is high
+``cfg_rst_n_s``       cfg_clk     ``cfg_rst_n``             at once                      2nd cfg edge after the pin
+``cfg_srst_n``        cfg_clk     ``cfg_rst_n_s``           2 cfg edges later            4th cfg edge after the pin
+``xfer_sys_rst_n``    sys_clk     ``sys_rst_n`` or          at once                      2nd sys edge after both
+                                  ``line_rst_n``                                         pins are high
+``xfer_line_rst_n``   line_clk    ``sys_rst_n`` or          at once                      2nd line edge after both
+                                  ``line_rst_n``                                         pins are high
+``cfg_rst_sys_n``     sys_clk     ``cfg_rst_n_s`` or        2 sys edges later            2 sys edges after
+                                  ``cfg_srst_n``                                         ``cfg_srst_n``
+===================== =========== ========================= ============================ ==========================
 
-The asynchronous resets (``*_rst_n_s``, ``xfer_*``) clear control state. The
+The asynchronous resets (``*_rst_n_s``, ``xfer_*``) clear control state.
+``line_number_rst_n`` clears only the line frame number and toggle in
+``phy_if``, so the numbering runs on through a reset of sys or line alone. The
 synchronous ones (``sys_srst_n``, ``cfg_srst_n``) clear every register that
 drives an SRAM input or that the other side of the sys and cfg pair samples.
 Such a register then changes only on a clock edge.
@@ -99,7 +103,9 @@ Reset of one domain alone
 **sys reset.** ``sys_rst_n_s``, ``sys_srst_n`` and both ``xfer_*`` resets are
 asserted. The DBA engine, map builder, staging and framer return to idle,
 ``map_valid`` is cleared, and the frame timer restarts at frame number 0 and
-cycle 0. The TX FIFO is flushed on both sides and ``phy_if`` drops the frame in
+cycle 0. If the line frame under way is still in its first half at release,
+the timer starts it with its number a few cycles later, so the DBA builds the
+map for the next line frame at once. The TX FIFO is flushed on both sides and ``phy_if`` drops the frame in
 progress, then restarts with the next FS frame at a frame start. ``tm_ready``
 and ``usr_rpt_ready`` are 0 and ``usr_alloc_valid`` is 0. cfg_clk keeps
 running and every cfg register keeps its value. A table access that is
@@ -111,11 +117,12 @@ the reset. The sys ports may accept a transfer in the first cycle after
 ``sys_rst_n_s`` rises.
 
 **line reset.** ``line_rst_n_s`` and both ``xfer_*`` resets are asserted.
-``phy_if`` restarts its frame count and ``phy_valid`` is 0. The TX FIFO is
-flushed on both sides. The frame timer's synchronizer is cleared together with
-its edge detector, so no frame start comes from the reset, and the timer
-keeps free-running with its own number until the first line start after the
-reset brings the line number. The DBA, the builder and cfg are not affected.
+``phy_if`` restarts its frame count and ``phy_valid`` is 0, and it keeps the
+line frame number. The TX FIFO is flushed on both sides, and the framer
+discards the rest of the frame under way. The frame timer holds
+``frame_cycle`` at 0 while ``xfer_sys_rst_n`` is low and gives no frame start,
+so its frame lasts until the first line start after the reset. That start
+brings the next number. The DBA, the builder and cfg are not affected.
 
 **cfg reset.** ``cfg_rst_n_s`` clears the AXI channels at once. The ready
 outputs fall with it and stay 0 until ``cfg_srst_n`` is released, because a
@@ -206,6 +213,17 @@ can come a few cycles before the line start of the same frame. A line start
 that brings the number already shown therefore sets ``frame_cycle`` back to 0
 and gives no second ``frame_start``. Units must start frame work on
 ``frame_start``, and never on ``frame_cycle`` being 0.
+
+The synchronizer, the edge detector and ``frame_cycle`` are cleared by
+``xfer_sys_rst_n``. After that reset the timer takes the first synchronized
+toggle as its reference, so the toggle that ``phy_if`` kept gives no edge.
+It also synchronizes ``line_frame_fresh``. If that level is 1 when the
+synchronizers first hold valid data, the frame under way is in its first half,
+so the timer samples the number and starts that frame as if its line start had
+just arrived. After a line reset this brings the number already shown and only
+sets ``frame_cycle`` to 0. After a sys reset it starts the line's frame. With
+the pulses on time at least 9,720 line cycles, and with them the map deadline,
+then remain before the next line start.
 
 ``build_phase`` steps at every frame start, modulo ``fixed_cycle``. A
 ``fixed_cycle`` of 0 counts as 1, and values above 8 count as 8.

@@ -227,8 +227,10 @@ then builds frame N+1, whose map is built during frame N. Frame K+1 starts in
 the cycle after the last beat of frame K when map K+1 is ready, so the framer
 runs ahead of the line and is paced by the FIFO. While it waits for a map, a
 frame start whose number is not K-1 moves its target to that number plus 1,
-because frame K can no longer be sent on time. With ``framer_enable`` at 0 no
-new frame is started, and a frame under way is finished.
+because frame K can no longer be sent on time. After a flush of the FIFO the
+target becomes the current sys frame number plus 1 in the same way. With
+``framer_enable`` at 0 no new frame is started, and a frame under way is
+finished.
 
 The first beat of a frame carries ``wr_sof`` and ``wr_number`` = K[3:0].
 
@@ -263,7 +265,15 @@ resynchronizes the count as follows.
 
 Without pulses the count wraps from 19,439 to 0, which is a frame start. A
 frame start increments ``line_frame_number`` and flips
-``line_frame_toggle``, and the number is held for the whole frame.
+``line_frame_toggle``, and the number is held for the whole frame. A line
+reset clears the count but not the number, which is reset only while the sys
+and line reset pins are both low.
+
+``line_frame_fresh`` is a register that is 1 while the count is below 9,704.
+It rises one cycle after the number changes and falls 16 cycles before an
+early pulse could change it, so the frame timer can sample the number
+whenever the synchronized level is 1. The timer uses it after a reset to join
+the frame under way.
 
 A word with ``rd_sof`` waits at the FIFO head. At the next frame start it is
 loaded if ``rd_number`` equals the new frame number's low 4 bits, and
@@ -310,13 +320,22 @@ at the PHY. The line frame count and number keep running. After the reset the
 framer starts again as after power-up, with the frame after the next frame
 start. ``tm_ready`` is 0 during the reset.
 
-A line reset alone clears ``phy_if`` (count 0, number 0) and the FIFO. The
-framer is not reset. It stalls while the FIFO is in reset and then finishes
-its frame, whose remaining words ``phy_if`` drops because they have no
-``rd_sof``. The frame timer follows the new line numbering, and the framer
-moves its target at the next frame start. In the unit test the line carried
-complete, correctly numbered frames again from the third frame start after
-the reset.
+A line reset alone clears ``phy_if``'s count and word path and the FIFO. The
+line frame number is kept, so the first line frame start after the reset
+carries the next number. The framer is not reset, but it sees the FIFO reset
+(``fifo_rst_n``) through a ``sync_2ff`` and discards the rest of its frame.
+It still plans every remaining beat, one a cycle, so that an SDU under way
+ends cleanly, but it starts no SDU, writes no beat to the FIFO and flips no
+``ploam_sent_toggle``. An SDU accepted after the reset is therefore never
+put into a frame that the PHY drops, and a PLOAM that was in the discarded
+header goes out in the next frame. When the pipeline is empty, the framer
+targets the frame after the current sys frame. The frame timer holds its
+cycle count at 0 during the reset, so that frame is the one for the first
+line frame start and its map is already built. In the top-level testbench
+(run ``rst_line``) the first FS frame after the reset goes out at the first
+line frame start. We got the same result in a copy of that run with the reset
+moved to count 19,436, after the framer had started the next frame, and with
+a reset of 45,000 line cycles.
 
 Interface between the units
 ---------------------------
@@ -350,8 +369,10 @@ These signals connect ``sdu_stage`` and ``framer``.
      - word pointer (with wrap bit) up to which the reads are issued
 
 ``tx_fifo`` has the extra input ``rd_clk_free`` (``line_clk_free``) for its
-write pointer synchronizer, and ``phy_if`` has ``clk_dp`` (``line_clk_dp``)
-for its word path.
+write pointer synchronizer. ``phy_if`` has ``clk_dp`` (``line_clk_dp``) for its
+word path, ``number_rst_n`` (``line_number_rst_n``) for the frame number and
+the output ``line_frame_fresh`` to the frame timer. The framer has
+``fifo_rst_n`` (``xfer_sys_rst_n``), the reset of the FIFO's write side.
 
 Unit test
 ---------

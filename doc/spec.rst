@@ -215,18 +215,27 @@ sys          Frame timer, DBA, builder, staging and framer restart. Staged
              the report FIFO is emptied. A pending table access completes at
              once with SLVERR, and a pending fixed-schedule commit is
              cancelled. The TX FIFO is cleared on both sides, and
-             ``phy_if`` drops the words of the unfinished FS frame. The frame timer restarts at frame number 0, and STATUS
-             shows fixed half 0. cfg registers keep their values, and a PLOAM
-             waiting to be sent goes out after the reset. The first map after
-             release is built in the frame of the first frame start, so FS
-             frames resume one frame later.
-line         ``phy_if`` and its frame count restart, and the TX FIFO is
-             cleared on both sides. The line frame number restarts from 0, and
-             the sys frame timer takes the new number at the next line frame
-             start. The frame in progress is lost at the PHY, which waits for
-             the next word with ``sof``. The maps built under the old numbers
-             no longer match, so FS frames resume one frame after the first
-             line frame start. The DBA and the tables are not disturbed.
+             ``phy_if`` drops the words of the unfinished FS frame. The frame
+             timer restarts at frame number 0, and STATUS shows fixed half 0.
+             cfg registers keep their values, and a PLOAM waiting to be sent
+             goes out after the reset. When the release comes in the first
+             half of a line frame (``phy_if`` count below 9,704), the frame
+             timer starts that frame with its number a few cycles after
+             release. The first map is then built for the next line frame,
+             and FS frames resume at the first line frame start. After a
+             later release the timer waits for the next line frame start, and
+             FS frames resume one frame after it.
+line         ``phy_if`` restarts its frame count and its word path, and the TX
+             FIFO is cleared on both sides. The line frame number keeps its
+             value, so the first line frame start after release brings the
+             next number and the maps built before the reset stay valid. The
+             sys frame timer holds its cycle count at 0 during the reset, so
+             the frame under way lasts until that line frame start. The FS
+             frame in progress is lost at the PHY. The framer completes the
+             frame under way without writing it and without starting an SDU
+             in it, then builds the frame for the first line frame start, and
+             FS frames resume there. SDUs accepted after release are never
+             lost. The DBA and the tables are not disturbed.
 cfg          Registers return to their reset values, so ``dba_enable`` and
              ``framer_enable`` are 0, the PLOAM valid bits are 0 and
              ``FRAME_WORDS``, ``GUARD_WORDS``, ``MIN_BURST`` and
@@ -238,7 +247,9 @@ cfg          Registers return to their reset values, so ``dba_enable`` and
 ============ =================================================================
 
 The TX FIFO and the frame crossing are cleared when either sys or line is in
-reset, and the side that was not reset restarts at the next frame start.
+reset, and the side that was not reset resumes at a line frame start. The line
+frame number is reset only while ``sys_rst_n`` and ``line_rst_n`` are both low,
+as at power-up.
 
 Memories
 --------

@@ -27,6 +27,7 @@ module clk_ctrl (
   output logic       sys_rst_n_s,
   output logic       sys_srst_n,
   output logic       line_rst_n_s,
+  output logic       line_number_rst_n,
   output logic       cfg_rst_n_s,
   output logic       cfg_srst_n,
   output logic       xfer_sys_rst_n,
@@ -42,6 +43,7 @@ module clk_ctrl (
   logic       divider_rst_n;
   logic       divider;
   logic       xfer_rst_n;
+  logic       number_rst_n;
   logic       cfg_reset_done;
 
   // sys branches
@@ -139,6 +141,18 @@ module clk_ctrl (
     .rst_in_n  (line_rst_n),
     .test_mode (test_mode),
     .rst_out_n (line_rst_n_s)
+  );
+
+  // Line frame numbering
+  // The line frame number survives a reset of sys or line alone, so it is
+  // reset only while both pins are low.
+  assign number_rst_n = sys_rst_n | line_rst_n;
+
+  rst_sync u_line_number_rst (
+    .clk       (line_clk_free),
+    .rst_in_n  (number_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (line_number_rst_n)
   );
 
   // cfg resets

@@ -10,6 +10,7 @@ module frame_timer
   input  logic                         xfer_rst_n,
   input  logic                         line_frame_toggle,
   input  logic [FRAME_NUMBER_BITS-1:0] line_frame_number,
+  input  logic                         line_frame_fresh,
   input  logic [3:0]                   fixed_cycle,
   output logic                         frame_start,
   output logic [FRAME_NUMBER_BITS-1:0] frame_number,
@@ -21,6 +22,10 @@ module frame_timer
 
   logic                         toggle_sync;
   logic                         toggle_seen;
+  logic                         fresh_sync;
+  logic [1:0]                   settle;
+  logic                         settled;
+  logic                         resume;
   logic                         line_start;
   logic                         line_pending;
   logic [FRAME_NUMBER_BITS-1:0] line_number;
@@ -39,17 +44,35 @@ module frame_timer
     .q     (toggle_sync)
   );
 
+  sync_2ff u_fresh_sync (
+    .clk   (clk),
+    .rst_n (xfer_rst_n),
+    .d     (line_frame_fresh),
+    .q     (fresh_sync)
+  );
+
+  // After a reset the first synchronized values are taken as the reference, so
+  // the toggle that phy_if kept gives no edge. Instead we join the line frame
+  // under way when it is still in its first half, which leaves the DBA time for
+  // the next map. Later in the frame we wait for the next line start.
+  assign settled = settle == 2'd3;
+  assign resume = settle == 2'd2 && fresh_sync;
+
   always_ff @(posedge clk or negedge xfer_rst_n) begin
     if (!xfer_rst_n) begin
+      settle <= '0;
       toggle_seen <= 1'b0;
       line_pending <= 1'b0;
     end else begin
+      if (!settled) begin
+        settle <= settle + 2'd1;
+      end
       toggle_seen <= toggle_sync;
       line_pending <= line_start;
     end
   end
 
-  assign line_start = toggle_sync ^ toggle_seen;
+  assign line_start = settled ? toggle_sync ^ toggle_seen : resume;
 
   // Line frame number, held by phy_if for the whole frame
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,7 +96,6 @@ module frame_timer
     if (!rst_n) begin
       frame_start <= 1'b0;
       frame_number <= '0;
-      frame_cycle <= '0;
     end else begin
       frame_start <= next_start;
       if (line_new) begin
@@ -81,11 +103,18 @@ module frame_timer
       end else if (next_start) begin
         frame_number <= frame_number + 1'b1;
       end
-      if (next_start || line_repeat) begin
-        frame_cycle <= '0;
-      end else begin
-        frame_cycle <= frame_cycle + 1'b1;
-      end
+    end
+  end
+
+  // A line reset holds the cycle count at 0, so the frame under way lasts
+  // until the first line start after the reset, which brings the next number.
+  always_ff @(posedge clk or negedge xfer_rst_n) begin
+    if (!xfer_rst_n) begin
+      frame_cycle <= '0;
+    end else if (next_start || line_repeat) begin
+      frame_cycle <= '0;
+    end else begin
+      frame_cycle <= frame_cycle + 1'b1;
     end
   end
 

@@ -9,6 +9,7 @@ module framer
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         srst_n,
+  input  logic                         fifo_rst_n,
   input  logic                         framer_enable,
   input  logic                         frame_start,
   input  logic [FRAME_NUMBER_BITS-1:0] frame_number,
@@ -82,11 +83,12 @@ module framer
   logic step;
   logic out_valid;
   logic hold_valid;
+  logic discard;
 
   // The whole pipeline stops while the FIFO refuses the output beat. The
   // staging and map read enables are qualified with advance, so a stalled beat
   // never issues a second read and the SRAM outputs keep their data.
-  assign advance = !out_valid || fifo_wr_ready;
+  assign advance = !out_valid || fifo_wr_ready || discard;
 
   // ---------------------------------------------------------------------
   // Planner state
@@ -128,6 +130,7 @@ module framer
   logic [16:0] second_delta;
   logic        fragment_fix;
   logic [10:0] fragment_words;
+  logic        head_ready;
 
   // ---------------------------------------------------------------------
   // Next frame setup
@@ -211,6 +214,9 @@ module framer
     idle_lo = SLOT_IDLE0_LO + {1'b0, variant, 1'b0};
   endfunction
 
+  // No SDU is started in a frame that will be discarded
+  assign head_ready = head_valid && !discard;
+
   assign left_small = words_left[15:4] == '0;
   assign left_low = words_left[3:0];
 
@@ -227,11 +233,11 @@ module framer
                 && (!left_small || left_low >= {2'b0, boundary_slot} + 4'd3);
     fragment_idle = !whole && delta_eq(head_delta, {2'b0, boundary_slot} + 4'd1)
                  && (!left_small || left_low >= {2'b0, boundary_slot} + 4'd5);
-    first_sdu = head_valid && (whole || fragment_end || fragment_idle);
+    first_sdu = head_ready && (whole || fragment_end || fragment_idle);
 
     // Idle fill at the first boundary: 12 bytes at Rm 12, 16 bytes by rule 4
     first_variant = 2'd0;
-    if (!head_valid) begin
+    if (!head_ready) begin
       if (left_small && left_low == {2'b0, boundary_slot} + 4'd3) begin
         first_variant = 2'd1;
       end
@@ -244,7 +250,7 @@ module framer
     // Slot after the first frame, 8 standing for the next beat or later
     if (first_sdu && whole) begin
       first_end = (head_need < 11'd5) ? {2'b0, boundary_slot} + head_need[3:0] : 4'd8;
-    end else if ((first_sdu && fragment_end) || (head_valid && !first_sdu)) begin
+    end else if ((first_sdu && fragment_end) || (head_ready && !first_sdu)) begin
       first_end = left_small ? ((left_low > 4'd8) ? 4'd8 : left_low) : 4'd8;
     end else if (first_sdu) begin
       first_end = left_small ? ((left_low > 4'd10) ? 4'd8 : left_low - 4'd2) : 4'd8;
@@ -288,7 +294,7 @@ module framer
         item_left_next = {1'b0, head_need} + {10'd0, boundary_slot} - 12'd4;
       end else if (first_sdu && fragment_idle) begin
         item_left_next = words_left[11:0] - 12'd6;
-      end else if (first_sdu || head_valid) begin
+      end else if (first_sdu || head_ready) begin
         item_left_next = words_left[11:0] - 12'd4;
       end else begin
         item_left_next = {8'd0, first_end} - 12'd4;
@@ -357,7 +363,12 @@ module framer
   // ---------------------------------------------------------------------
   // Frame control
 
-  assign step = advance && (frame_active || go);
+  logic retarget;
+
+  // A frame start that overtook the frame we were waiting for, or a flush of
+  // the FIFO, moves the target to the frame after the current one.
+  assign retarget = !frame_active && (discard || (frame_start && frame_number + 16'd1 != next_number));
+  assign step = advance && (frame_active || (go && !discard));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,7 +377,7 @@ module framer
       next_number <= '0;
       go <= 1'b0;
     end else begin
-      go <= framer_enable && read_active && !map_wr_active && map_ready;
+      go <= framer_enable && read_active && !map_wr_active && map_ready && !discard;
       if (step) begin
         if (!frame_active) begin
           frame_active <= 1'b1;
@@ -375,8 +386,7 @@ module framer
           frame_active <= 1'b0;
           next_number <= active_number + 16'd1;
         end
-      end else if (!frame_active && frame_start && frame_number + 16'd1 != next_number) begin
-        // A frame start overtook the frame we were waiting for
+      end else if (retarget) begin
         next_number <= frame_number + 16'd1;
         go <= 1'b0;
       end
@@ -513,12 +523,12 @@ module framer
     end else if (!framer_enable && !frame_active) begin
       read_active <= 1'b0;
     end else if (!read_active) begin
-      if (map_ready && !map_wr_active && (!frame_active || words_left[15:8] == '0)) begin
+      if (map_ready && !map_wr_active && !discard && (!frame_active || words_left[15:8] == '0)) begin
         read_active <= 1'b1;
       end
     end else if (header_done) begin
       read_active <= 1'b0;
-    end else if (!frame_active && frame_start && frame_number + 16'd1 != next_number) begin
+    end else if (retarget) begin
       read_active <= 1'b0;
     end
   end
@@ -942,7 +952,7 @@ module framer
     end
   end
 
-  assign fifo_wr_valid = out_valid;
+  assign fifo_wr_valid = out_valid && !discard;
 
   // Running state of the assembly: map carry word and BIP
   always_ff @(posedge clk or negedge rst_n) begin
@@ -963,8 +973,34 @@ module framer
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       ploam_sent_toggle <= '0;
-    end else if (header_done) begin
+    end else if (header_done && !discard) begin
       ploam_sent_toggle <= ploam_sent_toggle ^ frame_take;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // TX FIFO flush
+
+  logic fifo_live;
+
+  sync_2ff u_flush_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fifo_rst_n),
+    .q     (fifo_live)
+  );
+
+  // A reset of the FIFO cuts the frame under way at the PHY. We still plan the
+  // rest of it, so that the SDU in progress ends cleanly, but start no new SDU
+  // in it and write none of its beats. Otherwise SDUs taken after the reset
+  // would be lost in a frame that the PHY drops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b0;
+    end else if (!fifo_live) begin
+      discard <= 1'b1;
+    end else if (!frame_active && !s1_valid && !s2_valid && !s3_valid && !hold_valid && !out_valid) begin
+      discard <= 1'b0;
     end
   end
 

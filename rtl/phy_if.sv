@@ -9,6 +9,7 @@ module phy_if
   input  logic                         clk,
   input  logic                         clk_dp,
   input  logic                         rst_n,
+  input  logic                         number_rst_n,
   input  logic                         xfer_rst_n,
   input  logic                         fifo_rd_valid,
   output logic                         fifo_rd_ready,
@@ -22,11 +23,13 @@ module phy_if
   input  logic                         phy_frame_start,
   output logic                         line_frame_toggle,
   output logic [FRAME_NUMBER_BITS-1:0] line_frame_number,
+  output logic                         line_frame_fresh,
   output logic                         line_dp_clk_en_next
 );
 
   localparam logic [14:0] LAST_COUNT = 15'(LINE_FRAME_CYCLES - 1);
   localparam logic [14:0] HALF_COUNT = 15'(LINE_FRAME_CYCLES / 2);
+  localparam logic [14:0] FRESH_COUNT = HALF_COUNT - 15'd16;
 
   // ---------------------------------------------------------------------
   // Line frame counter
@@ -46,8 +49,6 @@ module phy_if
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-      line_frame_number <= '0;
-      line_frame_toggle <= 1'b0;
       frame_started <= 1'b0;
     end else begin
       if (early || late) begin
@@ -59,10 +60,30 @@ module phy_if
       end
 
       frame_started <= wrap || early;
-      if (wrap || early) begin
-        line_frame_number <= line_frame_number + 1'b1;
-        line_frame_toggle <= !line_frame_toggle;
-      end
+    end
+  end
+
+  // line_frame_fresh is 1 in the first half of a frame, so with the pulses on
+  // time the next frame start is at least 9,720 cycles away. It rises a cycle
+  // after the number changes and falls 16 cycles before an early pulse can
+  // change it, so the number is stable while the synchronized level is 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_frame_fresh <= 1'b0;
+    end else begin
+      line_frame_fresh <= count < FRESH_COUNT;
+    end
+  end
+
+  // The number runs on through a line reset, so the frame after the reset
+  // carries the next number and the maps built for it stay valid.
+  always_ff @(posedge clk or negedge number_rst_n) begin
+    if (!number_rst_n) begin
+      line_frame_number <= '0;
+      line_frame_toggle <= 1'b0;
+    end else if (wrap || early) begin
+      line_frame_number <= line_frame_number + 1'b1;
+      line_frame_toggle <= !line_frame_toggle;
     end
   end
 

@@ -74,6 +74,7 @@ module xgtc_ds (
   logic sys_rst_n_s;
   logic sys_srst_n;
   logic line_rst_n_s;
+  logic line_number_rst_n;
   logic cfg_rst_n_s;
   logic cfg_srst_n;
   logic xfer_sys_rst_n;
@@ -88,6 +89,7 @@ module xgtc_ds (
   // Frame timing
   logic                         line_frame_toggle;
   logic [FRAME_NUMBER_BITS-1:0] line_frame_number;
+  logic                         line_frame_fresh;
   logic                         frame_start;
   logic [FRAME_NUMBER_BITS-1:0] frame_number;
   logic [13:0]                  frame_cycle;
@@ -202,6 +204,7 @@ module xgtc_ds (
     .sys_rst_n_s         (sys_rst_n_s),
     .sys_srst_n          (sys_srst_n),
     .line_rst_n_s        (line_rst_n_s),
+    .line_number_rst_n   (line_number_rst_n),
     .cfg_rst_n_s         (cfg_rst_n_s),
     .cfg_srst_n          (cfg_srst_n),
     .xfer_sys_rst_n      (xfer_sys_rst_n),
@@ -218,6 +221,7 @@ module xgtc_ds (
     .xfer_rst_n        (xfer_sys_rst_n),
     .line_frame_toggle (line_frame_toggle),
     .line_frame_number (line_frame_number),
+    .line_frame_fresh  (line_frame_fresh),
     .fixed_cycle       (fixed_cycle),
     .frame_start       (frame_start),
     .frame_number      (frame_number),
@@ -342,6 +346,7 @@ module xgtc_ds (
     .clk                (sys_clk_frm),
     .rst_n              (sys_rst_n_s),
     .srst_n             (sys_srst_n),
+    .fifo_rst_n         (xfer_sys_rst_n),
     .framer_enable      (framer_enable),
     .frame_start        (frame_start),
     .frame_number       (frame_number),
@@ -405,6 +410,7 @@ module xgtc_ds (
     .clk                 (line_clk_free),
     .clk_dp              (line_clk_dp),
     .rst_n               (line_rst_n_s),
+    .number_rst_n        (line_number_rst_n),
     .xfer_rst_n          (xfer_line_rst_n),
     .fifo_rd_valid       (fifo_rd_valid),
     .fifo_rd_ready       (fifo_rd_ready),
@@ -418,6 +424,7 @@ module xgtc_ds (
     .phy_frame_start     (phy_frame_start),
     .line_frame_toggle   (line_frame_toggle),
     .line_frame_number   (line_frame_number),
+    .line_frame_fresh    (line_frame_fresh),
     .line_dp_clk_en_next (line_dp_clk_en_next)
   );
 

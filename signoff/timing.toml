@@ -91,9 +91,14 @@ from = ["u_phy.line_frame_toggle*"]
 reason = "line frame start toggle, through sync_2ff in the frame timer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_phy.line_frame_fresh*"]
+reason = "line frame fresh flag, 1 in the first half of a line frame, through sync_2ff in the frame timer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_phy.line_frame_number*"]
-reason = "line frame number, held for the whole frame and sampled when the synchronized toggle changes"
+reason = "line frame number, held for the whole frame and sampled when the synchronized toggle changes, or after a sys reset while the synchronized fresh flag is 1"
 
 # Resets
 
