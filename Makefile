@@ -90,3 +90,6 @@ signoff: trial
 
 clean-stamps:
 	rm -rf build/flow/stamps
+
+# Our own checks beside sign-off
+include mk/checks.mk

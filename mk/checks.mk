@@ -1,0 +1,72 @@
+# The project's own checks beside sign-off, with outputs in build/checks
+
+PYTHON ?= python3
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/xgtc_ds/base
+CHECKS_REPORTS ?= build/flow/reports/ihp-sg13g2/xgtc_ds/base
+CHECKS_OPENROAD = openroad -no_init -no_splash -exit
+
+.PHONY: checks checks-layout
+.PHONY: check-fourstate check-fourstate-netlist check-fourstate-bad
+.PHONY: check-capture check-capture-bad
+.PHONY: check-scan check-scan-bad
+.PHONY: check-clock-skew check-clock-skew-final check-clock-skew-bad
+.PHONY: check-idle-power check-idle-power-bad
+.PHONY: check-utilization check-utilization-bad
+
+# What runs on the RTL, and what needs the flow's results
+checks: check-fourstate check-capture
+
+checks-layout: check-fourstate-netlist check-scan check-clock-skew check-clock-skew-final check-idle-power check-utilization
+
+# Each *-bad target runs its check against a deliberately bad input and passes only when the
+# check fails with status 1 (a missed target). Status 2 (the check could not run) fails it too.
+
+# No control output unknown after reset
+check-fourstate:
+	$(PYTHON) scripts/fourstate_sim.py
+
+check-fourstate-netlist:
+	$(PYTHON) scripts/fourstate_sim.py --netlist $(CHECKS_RESULTS)/6_final.v
+
+check-fourstate-bad:
+	$(PYTHON) scripts/fourstate_sim.py --no-reset; test $$? -eq 1
+
+# Two capture pulses per enabled domain
+check-capture:
+	$(PYTHON) scripts/capture_check.py
+
+check-capture-bad:
+	$(PYTHON) scripts/capture_check.py --three-pulses; test $$? -eq 1
+
+# Scan shift through every chain
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --odb $(CHECKS_RESULTS)/6_final.odb --chains $(CHECKS_REPORTS)/scan_chains.rpt
+
+check-scan-bad:
+	$(PYTHON) scripts/scan_shift.py --odb $(CHECKS_RESULTS)/6_final.odb --chains $(CHECKS_REPORTS)/scan_chains.rpt \
+	  --cut-chain 0; test $$? -eq 1
+
+# Clock skew and insertion delay, after the tree and on the extracted final layout
+check-clock-skew:
+	CLOCK_ODB=$(CHECKS_RESULTS)/4_cts.odb $(CHECKS_OPENROAD) scripts/clock_skew.tcl
+
+check-clock-skew-final:
+	CLOCK_ODB=$(CHECKS_RESULTS)/6_final.odb CLOCK_SPEF=$(CHECKS_RESULTS)/6_final.spef $(CHECKS_OPENROAD) scripts/clock_skew.tcl
+
+# The placed database has no clock tree yet
+check-clock-skew-bad:
+	CLOCK_ODB=$(CHECKS_RESULTS)/3_place.odb $(CHECKS_OPENROAD) scripts/clock_skew.tcl; test $$? -eq 1
+
+# Idle over full-load standard-cell power
+check-idle-power:
+	$(PYTHON) scripts/idle_power.py
+
+check-idle-power-bad:
+	$(PYTHON) scripts/idle_power.py --swap-windows; test $$? -eq 1
+
+# (standard cells + macros) / core
+check-utilization:
+	$(CHECKS_OPENROAD) -python scripts/utilization.py $(CHECKS_RESULTS)/3_place.odb --range 52 54
+
+check-utilization-bad:
+	$(CHECKS_OPENROAD) -python scripts/utilization.py $(CHECKS_RESULTS)/3_place.odb --range 70 80; test $$? -eq 1

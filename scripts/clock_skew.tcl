@@ -1,0 +1,171 @@
+# Clock skew and insertion delay of xgtc_ds at the slow corner, from the clock pins' own arrivals
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+set skew_target [expr {[info exists ::env(CLOCK_SKEW_NS)] ? $::env(CLOCK_SKEW_NS) : 0.6}]
+set insertion_target [expr {[info exists ::env(CLOCK_INSERTION_NS)] ? $::env(CLOCK_INSERTION_NS) : 3.0}]
+set clocks {sys_clk line_clk cfg_clk}
+
+# Earliest and latest arrival (ns) of a rising edge at a clock pin, per clock: {clock {early late}}
+proc pin_arrivals { pin } {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] } {
+        continue
+      }
+      set edge [[sta::find_clock $clock] time rise]
+      set time [expr { ([$path arrival] - $edge) * 1e9 }]
+      if { ![dict exists $found $clock] } {
+        dict set found $clock [list $time $time]
+      }
+      lassign [dict get $found $clock] early late
+      if { $side == "min" } {
+        set early [expr { min($early, $time) }]
+      } else {
+        set late [expr { max($late, $time) }]
+      }
+      dict set found $clock [list $early $late]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+set status [catch {
+  if { ![info exists ::env(CLOCK_ODB)] || ![file exists $::env(CLOCK_ODB)] } {
+    error "set CLOCK_ODB to a database with a clock tree"
+  }
+  read_db $::env(CLOCK_ODB)
+
+  # Slow corner, cells and macros
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+  # Functional mode constraints, with the port budgets taken after the tree
+  set ::clock_tree_built 1
+  read_sdc $project/constraints/func.sdc
+  set_propagated_clock [all_clocks]
+
+  # 5% on-chip variation, set here again so that the figure does not depend on the SDC
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+
+  # Parasitics
+  if { [info exists ::env(CLOCK_SPEF)] } {
+    read_spef $::env(CLOCK_SPEF)
+  } else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # Sinks: register clock pins (clock gates aside) and the macros' clock pins
+  set sinks {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if { ![string match "*lgcp*" [get_property [$pin instance] ref_name]] } {
+      lappend sinks $pin
+    }
+  }
+  set block [ord::get_db_block]
+  set macro_pins 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach name {A_CLK B_CLK} {
+      if { [$inst findITerm $name] != "NULL" } {
+        lappend sinks [get_pins [$inst getName]/$name]
+        incr macro_pins
+      }
+    }
+  }
+  if { $macro_pins != 17 } {
+    error "found $macro_pins macro clock pins, expected 17 (3 single-port, 7 two-port macros)"
+  }
+
+  # A net that still drives many sinks means that no tree was built. The bad-input run
+  # (make check-clock-skew-bad) gives the placed database, which must fail here.
+  set largest 0
+  foreach pin $sinks {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set pins_on_net [llength [$net getITerms]]
+    if { $pins_on_net > $largest } {
+      set largest $pins_on_net
+      set largest_net [$net getName]
+    }
+  }
+
+  # Arrivals by clock
+  foreach clock $clocks {
+    set sink_count($clock) 0
+  }
+  foreach pin $sinks {
+    dict for {clock times} [pin_arrivals $pin] {
+      if { $clock ni $clocks } {
+        continue
+      }
+      lassign $times early late
+      if { $sink_count($clock) == 0 } {
+        set earliest($clock) [list $early [get_full_name $pin]]
+        set latest($clock) [list $late [get_full_name $pin]]
+        set earliest_late($clock) $late
+      }
+      incr sink_count($clock)
+      if { $early < [lindex $earliest($clock) 0] } {
+        set earliest($clock) [list $early [get_full_name $pin]]
+      }
+      if { $late > [lindex $latest($clock) 0] } {
+        set latest($clock) [list $late [get_full_name $pin]]
+      }
+      set earliest_late($clock) [expr { min($earliest_late($clock), $late) }]
+    }
+  }
+} message]
+
+# A check that could not run exits with 2, a missed target with 1
+if { $status } {
+  puts "CLOCK SKEW NOT RUN: $message"
+  exit 2
+}
+if { $largest > 64 } {
+  puts "CLOCK SKEW FAIL: no clock tree in $::env(CLOCK_ODB), net $largest_net reaches $largest pins"
+  exit 1
+}
+
+# Results
+puts ""
+puts [format "%-9s %6s %10s %10s %10s %10s" clock sinks earliest latest insertion skew]
+set failures {}
+foreach clock $clocks {
+  if { $sink_count($clock) == 0 } {
+    lappend failures "$clock reaches no register"
+    continue
+  }
+  set early [lindex $earliest($clock) 0]
+  set late [lindex $latest($clock) 0]
+  set skew [expr { $late - $early }]
+  puts [format "%-9s %6d %10.3f %10.3f %10.3f %10.3f" $clock $sink_count($clock) $early $late $late $skew]
+  puts "          earliest at [lindex $earliest($clock) 1]"
+  puts "          latest at [lindex $latest($clock) 1]"
+  puts [format "          spread of the late arrivals alone %.3f ns" [expr { $late - $earliest_late($clock) }]]
+  if { $late > $insertion_target } {
+    lappend failures [format "%s insertion %.3f ns over %.3f" $clock $late $insertion_target]
+  }
+  if { $skew > $skew_target } {
+    lappend failures [format "%s skew %.3f ns over %.3f" $clock $skew $skew_target]
+  }
+}
+puts "Skew is the latest late arrival less the earliest early arrival, with 5% derates, in ns from the clock port."
+if { [llength $failures] } {
+  puts "CLOCK SKEW FAIL: [join $failures {; }]"
+  exit 1
+}
+puts "CLOCK SKEW PASS"

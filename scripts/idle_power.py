@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Idle power of xgtc_ds: standard-cell power in the workload's idle window over its full-load window."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+import simulation
+from simulation import CheckError
+
+RESULTS = simulation.PROJECT / "build" / "flow" / "results" / "ihp-sg13g2" / "xgtc_ds" / "base"
+LIMIT_PERCENT = 18.0
+CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
+WINDOWS = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
+
+
+def liberty_cells(folder):
+    """Verilog models of the kit's cells, made by Yosys from the typical Liberty."""
+    liberty = simulation.kit() / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+    output = folder / "liberty_cells.v"
+    log = folder / "liberty_cells.log"
+    result = simulation.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {output}"],
+                            log, 300)
+    if result.returncode != 0 or not output.exists():
+        raise CheckError(f"Yosys could not read {liberty}, see {log}")
+    return output
+
+
+def build(folder, netlist):
+    design = json.loads((simulation.PROJECT / "design.json").read_text())
+    bench = design["bench"]
+    packages = [simulation.PROJECT / name for name in design["files"] if name.endswith("_pkg.sv")]
+
+    # Only the netlist is traced: not the bench's own signals, and not the package, which would
+    # be a second top instance in the SAIF that openroad can't read
+    config = folder / "trace.vlt"
+    lines = ["`verilator_config", f'tracing_off -scope "{bench["top"]}" -levels 1']
+    lines += [f'tracing_off -file "{path}"' for path in packages]
+    config.write_text("\n".join(lines) + "\n")
+
+    sources = [config] + packages + [liberty_cells(folder), simulation.PROJECT / "tests" / "clock_gate_models.v", netlist]
+    sources += simulation.sram_models()
+    sources += [simulation.PROJECT / name for name in bench["files"]]
+    sources.append(simulation.PROJECT / "tests" / "power_trace.sv")
+    includes = [f"-I{simulation.PROJECT / name}" for name in bench["inc"]]
+    # With tracing on, Verilator 5.046 stops with an internal error in V3Localize on the bench's
+    # forked tasks unless every signal is public.
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--public", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-j", "2",
+               "--top-module", bench["top"], "--Mdir", str(folder / "obj"), "-o", "bench"]
+    command += includes + [str(path) for path in sources]
+    log = folder / "verilator.log"
+    result = simulation.run(command, log, 7200)
+    binary = folder / "obj" / "bench"
+    if result.returncode != 0 or not binary.exists():
+        raise CheckError(f"Verilator could not build the netlist bench, see {log}")
+    return binary
+
+
+def simulate(binary, folder, name, plusargs):
+    log = folder / f"{name}.log"
+    result = simulation.run([str(binary)] + plusargs, log, 7200)
+    if result.returncode != 0:
+        raise CheckError(f"the {name} run stopped with status {result.returncode}, see {log}")
+    return result.stdout
+
+
+def trace(binary, folder, name, plusargs, start, end):
+    """One window's activity as SAIF, with its times set to the window.
+
+    Verilator 5.046 counts the times at 0 and 1, and in some runs the duration, from time 0 even
+    when the dump starts later. That would dilute every toggle rate by the time before the window,
+    so the duration is rewritten and the times are scaled to it.
+    """
+    saif = folder / f"{name}.saif"
+    output = simulate(binary, folder, name, plusargs + [f"+trace_from_ns={start}", f"+trace_to_ns={end}",
+                                                          f"+trace_file={saif}"])
+    if "TRACE DONE" not in output or not saif.exists():
+        raise CheckError(f"the {name} run wrote no activity")
+    text = saif.read_text()
+    scale = re.search(r"\(TIMESCALE 1(ps|ns)\)", text)
+    if not scale:
+        raise CheckError(f"{saif} has no TIMESCALE of 1ps or 1ns")
+    duration = round((end - start) * (1000 if scale.group(1) == "ps" else 1))
+    text, count = re.subn(r"\(DURATION \d+\)", f"(DURATION {duration})", text, count=1)
+    if count != 1:
+        raise CheckError(f"{saif} has no DURATION")
+
+    def scale_times(match):
+        low = int(match.group(1))
+        high = int(match.group(2))
+        high = round(high * duration / max(low + high, 1))
+        return f"(T0 {duration - high}) (T1 {high})"
+
+    text = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\)", scale_times, text)
+    saif.write_text(text)
+    return saif
+
+
+def power(folder, odb, spef, activities, scope):
+    """Standard-cell power (W) of each activity file, from openroad's report_power."""
+    kit = simulation.kit()
+    script = [f"read_db {odb}",
+              f"read_liberty {kit}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+    script += [f"read_liberty {kit}/sg13g2_sram/lib/{macro}_typ_1p20V_25C.lib" for macro in simulation.SRAM_MACROS]
+    script += ["set ::clock_tree_built 1",
+               f"read_sdc {simulation.PROJECT / 'constraints' / 'func.sdc'}",
+               f"read_spef {spef}"]
+    for name, saif in activities.items():
+        script += [f"read_saif -scope {scope} {saif}", f"puts \"WINDOW {name}\"", "report_power"]
+    (folder / "power.tcl").write_text("\n".join(script) + "\n")
+    log = folder / "power.log"
+    result = simulation.run(["openroad", "-no_init", "-no_splash", "-exit", str(folder / "power.tcl")], log, 3600)
+    if result.returncode != 0:
+        raise CheckError(f"openroad stopped with status {result.returncode}, see {log}")
+
+    found = {}
+    for part in result.stdout.split("WINDOW ")[1:]:
+        name = part.split()[0]
+        groups = {}
+        for line in part.splitlines():
+            fields = line.split()
+            if len(fields) >= 5 and fields[0] in CELL_GROUPS + ["Macro", "Total"]:
+                groups[fields[0]] = float(fields[4])
+        missing = [group for group in CELL_GROUPS + ["Total"] if group not in groups]
+        if missing:
+            raise CheckError(f"report_power for {name} has no row {', '.join(missing)}, see {log}")
+        found[name] = groups
+    if sorted(found) != sorted(activities):
+        raise CheckError(f"report_power gave windows {sorted(found)}, see {log}")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", type=Path, default=RESULTS / "6_final.odb")
+    parser.add_argument("--netlist", type=Path, default=RESULTS / "6_final.v")
+    parser.add_argument("--spef", type=Path, default=RESULTS / "6_final.spef")
+    # The bad-input run takes the full-load activity as the idle one, which must miss the limit.
+    # make check-idle-power-bad shows that.
+    parser.add_argument("--swap-windows", action="store_true", help="judge the load window as idle (must fail)")
+    args = parser.parse_args()
+
+    folder = simulation.BUILD / "power"
+    folder.mkdir(parents=True, exist_ok=True)
+    try:
+        for path in (args.odb, args.netlist, args.spef):
+            if not path.exists():
+                raise CheckError(f"{path} does not exist")
+        binary = build(folder, args.netlist.resolve())
+
+        # The first run gives the windows, two more trace them
+        plusargs = ["+test=workload", "+period_ns=8.0376"]
+        output = simulate(binary, folder, "workload", plusargs)
+        figures = dict(re.findall(r"^FIGURE (\w+) (\d+)$", output, re.M))
+        missing = [name for name in WINDOWS if name not in figures]
+        if missing:
+            raise CheckError(f"the workload run printed no {', '.join(missing)}")
+        if "BENCH PASS" not in output or "BENCH FAIL" in output:
+            raise CheckError(f"the workload run on the netlist did not pass, see {folder / 'workload.log'}")
+        window = {name: int(figures[name]) for name in WINDOWS}
+        activities = {
+            "load": trace(binary, folder, "load", plusargs, window["load_start_ns"], window["load_end_ns"]),
+            "idle": trace(binary, folder, "idle", plusargs, window["idle_start_ns"], window["idle_end_ns"]),
+        }
+        if args.swap_windows:
+            print("note: windows swapped, the load activity is judged as idle")
+            activities = {"load": activities["idle"], "idle": activities["load"]}
+        scope = json.loads((simulation.PROJECT / "design.json").read_text())["bench"]["top"] + "/dut"
+        groups = power(folder, args.odb.resolve(), args.spef.resolve(), activities, scope)
+    except CheckError as error:
+        print(f"IDLE POWER NOT RUN: {error}")
+        return simulation.NOT_RUN
+
+    print(f"Netlist: {args.netlist}")
+    print(f"{'window':8s} {'from ns':>10s} {'to ns':>10s} {'cells mW':>10s} {'macros mW':>10s}")
+    cells = {}
+    for name in ("load", "idle"):
+        cells[name] = sum(groups[name][group] for group in CELL_GROUPS)
+        start = window[f"{name}_start_ns"]
+        end = window[f"{name}_end_ns"]
+        print(f"{name:8s} {start:10d} {end:10d} {cells[name] * 1e3:10.3f} {groups[name].get('Macro', 0.0) * 1e3:10.3f}")
+    if cells["load"] <= 0:
+        print("IDLE POWER NOT RUN: no standard-cell power at full load")
+        return simulation.NOT_RUN
+    ratio = 100.0 * cells["idle"] / cells["load"]
+    print(f"idle / load {ratio:.1f}% (limit {LIMIT_PERCENT:g}%)")
+    if ratio > LIMIT_PERCENT:
+        print("IDLE POWER FAIL")
+        return simulation.FAILED
+    print("IDLE POWER PASS")
+    return simulation.PASSED
+
+
+if __name__ == "__main__":
+    sys.exit(main())
