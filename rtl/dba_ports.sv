@@ -121,11 +121,11 @@ module dba_ports (
 
   // Fixed half switch
   always_ff @(posedge clk) begin
-    if (!srst_n || !cfg_rst_sys_n) begin
+    if (!srst_n) begin
+      fixed_commit_seen <= 1'b0;
+      fixed_half <= 1'b0;
+    end else if (!cfg_rst_sys_n) begin
       fixed_commit_seen <= fixed_commit_toggle;
-      if (!srst_n) begin
-        fixed_half <= 1'b0;
-      end
     end else if (frame_start && (fixed_commit_toggle != fixed_commit_seen)) begin
       fixed_commit_seen <= fixed_commit_toggle;
       fixed_half <= ~fixed_half;
@@ -201,7 +201,7 @@ module dba_ports (
   // A sys reset answers a request with SLVERR, and a cfg reset drops it.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      tbl_done_toggle <= tbl_req_toggle;
+      tbl_done_toggle <= 1'b0;
       tbl_error <= 1'b1;
       tbl_rdata <= '0;
     end else if (!cfg_rst_sys_n) begin
