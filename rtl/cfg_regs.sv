@@ -97,17 +97,20 @@ module cfg_regs
     return merged;
   endfunction
 
-  logic                  accept;
+  logic                  reset_released;
   logic                  aw_held;
+  logic                  aw_held_next;
   logic [13:0]           aw_word;
   logic                  aw_unaligned;
   logic                  w_held;
+  logic                  w_held_next;
   logic [31:0]           w_data;
   logic [3:0]            w_strb;
   logic                  b_valid;
   logic [1:0]            b_resp;
   logic                  write_wait;
   logic                  ar_held;
+  logic                  ar_held_next;
   logic [13:0]           ar_word;
   logic                  ar_unaligned;
   logic                  r_valid;
@@ -137,13 +140,7 @@ module cfg_regs
   logic [31:0]           ploam_buffer1 [PLOAM_WORDS];
   logic [31:0]           register_word;
 
-  // Ready and response outputs
-  // Transfers are refused until the synchronous cfg reset has also ended,
-  // because a register written earlier would be cleared again by it.
-  assign accept = rst_n & srst_n;
-  assign axi_awready = accept & ~aw_held;
-  assign axi_wready = accept & ~w_held;
-  assign axi_arready = accept & ~ar_held;
+  // Response outputs
   assign axi_bvalid = b_valid;
   assign axi_bresp = b_resp;
   assign axi_rvalid = r_valid;
@@ -163,18 +160,53 @@ module cfg_regs
 
   assign sys_reset = ~sys_srst_n | sys_reset_seen;
 
+  // Channel hold flags
+  always_comb begin
+    if (b_valid && axi_bready) begin
+      aw_held_next = 1'b0;
+      w_held_next = 1'b0;
+    end else begin
+      aw_held_next = aw_held | (axi_awvalid & axi_awready);
+      w_held_next = w_held | (axi_wvalid & axi_wready);
+    end
+
+    if (r_valid && axi_rready) begin
+      ar_held_next = 1'b0;
+    end else begin
+      ar_held_next = ar_held | (axi_arvalid & axi_arready);
+    end
+  end
+
+  // Ready outputs
+  // The ready outputs are registers, so no reset pin reaches a port through
+  // logic. reset_released rises one edge before srst_n, so ready rises with
+  // srst_n and no transfer is taken that the synchronous reset would undo.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_released <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_arready <= 1'b0;
+    end else begin
+      reset_released <= 1'b1;
+      axi_awready <= reset_released & ~aw_held_next;
+      axi_wready <= reset_released & ~w_held_next;
+      axi_arready <= reset_released & ~ar_held_next;
+    end
+  end
+
   // Write address and data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_held <= 1'b0;
       aw_word <= '0;
       aw_unaligned <= 1'b0;
-    end else if (b_valid && axi_bready) begin
-      aw_held <= 1'b0;
-    end else if (axi_awvalid && axi_awready) begin
-      aw_held <= 1'b1;
-      aw_word <= axi_awaddr[15:2];
-      aw_unaligned <= |axi_awaddr[1:0];
+    end else begin
+      aw_held <= aw_held_next;
+      if (axi_awvalid && axi_awready) begin
+        aw_word <= axi_awaddr[15:2];
+        aw_unaligned <= |axi_awaddr[1:0];
+      end
     end
   end
 
@@ -183,12 +215,12 @@ module cfg_regs
       w_held <= 1'b0;
       w_data <= '0;
       w_strb <= '0;
-    end else if (b_valid && axi_bready) begin
-      w_held <= 1'b0;
-    end else if (axi_wvalid && axi_wready) begin
-      w_held <= 1'b1;
-      w_data <= axi_wdata;
-      w_strb <= axi_wstrb;
+    end else begin
+      w_held <= w_held_next;
+      if (axi_wvalid && axi_wready) begin
+        w_data <= axi_wdata;
+        w_strb <= axi_wstrb;
+      end
     end
   end
 
@@ -198,12 +230,12 @@ module cfg_regs
       ar_held <= 1'b0;
       ar_word <= '0;
       ar_unaligned <= 1'b0;
-    end else if (r_valid && axi_rready) begin
-      ar_held <= 1'b0;
-    end else if (axi_arvalid && axi_arready) begin
-      ar_held <= 1'b1;
-      ar_word <= axi_araddr[15:2];
-      ar_unaligned <= |axi_araddr[1:0];
+    end else begin
+      ar_held <= ar_held_next;
+      if (axi_arvalid && axi_arready) begin
+        ar_word <= axi_araddr[15:2];
+        ar_unaligned <= |axi_araddr[1:0];
+      end
     end
   end
 

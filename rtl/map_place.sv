@@ -91,9 +91,11 @@ module map_place
   logic [3:0]  run_last;
   logic [16:0] run_room;
   logic [17:0] run_position;
+  logic [17:0] run_limit;
   logic [17:0] run_acc_after;
 
   logic [16:0] decide_sum;
+  logic [19:0] gap_room;
   logic [18:0] decide_end;
   logic [18:0] decide_floor_end;
   logic        decide_over;
@@ -101,13 +103,20 @@ module map_place
   logic        decide_trims;
   logic [16:0] decide_room;
   logic [17:0] decide_acc_trim;
+  logic [17:0] decide_limit;
+  logic [17:0] decide_trim_limit;
+  logic [17:0] decide_run_limit;
   logic [17:0] window_end;
 
+  logic [12:0] owner_member_grant;
+  logic [13:0] owner_member_alloc_id;
   logic [12:0] member_words;
   logic [13:0] member_id;
+  logic [17:0] room_left_owner;
+  logic [17:0] room_left_walk;
+  logic [17:0] room_left;
   logic        member_cut;
   logic [16:0] member_taken;
-  logic [17:0] position_with_room;
   logic [17:0] position_with_words;
 
   logic [9:0]  blank_index;
@@ -139,20 +148,50 @@ module map_place
   assign decide_end = {1'b0, acc} + {2'd0, decide_sum} + {11'd0, words_guard};
   assign decide_floor_end = {1'b0, acc} + {2'd0, burst_floor};
   assign decide_over = (acc >= {2'd0, gap_end});
-  assign decide_fits = !decide_over && (decide_end <= {3'd0, gap_end});
+  assign gap_room = {4'd0, gap_end} - {2'd0, acc} - {12'd0, words_guard};
+
+  // The fit is tested as sum <= gap_end - acc - guard, because the owner sum
+  // arrives late through the buffer select and should meet a compare only.
+  assign decide_fits = !decide_over && !gap_room[19] && ({3'd0, decide_sum} <= gap_room);
   assign decide_trims = decide_over ? (burst_floor == 17'd0) : (decide_floor_end <= {3'd0, gap_end});
-  assign decide_room = decide_over ? 17'd0 : 17'({2'd0, gap_end} - acc - {10'd0, words_guard});
+  assign decide_room = decide_over ? 17'd0 : gap_room[16:0];
   assign decide_acc_trim = decide_over ? acc : {2'd0, gap_end};
+  assign decide_limit = acc + {1'b0, decide_sum};
+  assign decide_trim_limit = decide_over ? acc : {2'd0, gap_end} - {10'd0, words_guard};
   assign window_end = {2'd0, head_start} + {2'd0, head_size} + {10'd0, words_guard};
 
+  always_comb begin
+    if (decide_fits) begin
+      decide_run_limit = decide_limit;
+    end else if (decide_trims) begin
+      decide_run_limit = decide_trim_limit;
+    end else begin
+      decide_run_limit = acc;
+    end
+  end
+
+  // Owner member fetch
+  // The owner buffer is read one cycle ahead into registers, because its
+  // 16-way select on top of the cut arithmetic does not fit in a cycle.
+  assign owner_slot = (state == PLACE_EMIT) ? run_member + 4'd1 : 4'd0;
+
+  always_ff @(posedge clk) begin
+    owner_member_grant <= owner_grant;
+    owner_member_alloc_id <= owner_alloc_id;
+  end
+
   // Member cut
-  assign member_words = from_owner ? owner_grant : member_grant;
-  assign member_id = from_owner ? owner_alloc_id : member_alloc_id;
-  assign member_cut = ({4'd0, member_words} > run_room);
+  // run_limit is run_position + run_room, fixed for the whole run, so a cut
+  // member ends at run_limit and no second adder waits for the compare. The
+  // room is taken from both member sources at once and selected after.
+  assign member_words = from_owner ? owner_member_grant : member_grant;
+  assign member_id = from_owner ? owner_member_alloc_id : member_alloc_id;
+  assign room_left_owner = {1'b0, run_room} - {5'd0, owner_member_grant};
+  assign room_left_walk = {1'b0, run_room} - {5'd0, member_grant};
+  assign room_left = from_owner ? room_left_owner : room_left_walk;
+  assign member_cut = room_left[17];
   assign member_taken = member_cut ? run_room : {4'd0, member_words};
-  assign position_with_room = run_position + {1'b0, run_room};
   assign position_with_words = run_position + {5'd0, member_words};
-  assign owner_slot = run_member;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,6 +210,7 @@ module map_place
       run_last <= '0;
       run_room <= '0;
       run_position <= '0;
+      run_limit <= '0;
       run_acc_after <= '0;
       blank_index <= '0;
       finished <= 1'b0;
@@ -214,6 +254,7 @@ module map_place
               run_last <= group_last;
               run_room <= '0;
               run_position <= acc;
+              run_limit <= acc;
               run_acc_after <= acc;
               state <= PLACE_EMIT;
             end else begin
@@ -236,6 +277,7 @@ module map_place
             run_member <= '0;
             run_last <= group_last_held;
             run_position <= acc;
+            run_limit <= decide_run_limit;
             if (decide_fits) begin
               run_room <= group_sum_held;
               run_acc_after <= decide_end[17:0];
@@ -276,6 +318,7 @@ module map_place
             run_member <= '0;
             run_last <= owner_last;
             run_position <= acc;
+            run_limit <= acc;
             if (owner_sum == 17'd0) begin
               run_room <= '0;
               run_acc_after <= acc;
@@ -289,6 +332,7 @@ module map_place
         // An owner group never passes another window
         PLACE_OWNER_DECIDE: begin
           if (gap_known) begin
+            run_limit <= decide_run_limit;
             if (decide_fits) begin
               run_room <= owner_sum;
               run_acc_after <= decide_end[17:0];
@@ -311,8 +355,8 @@ module map_place
           emit_alloc_id <= member_id;
           emit_start <= run_position[15:0];
           emit_grant <= member_taken[15:0];
-          run_room <= member_cut ? 17'd0 : (run_room - {4'd0, member_words});
-          run_position <= member_cut ? position_with_room : position_with_words;
+          run_room <= member_cut ? 17'd0 : room_left[16:0];
+          run_position <= member_cut ? run_limit : position_with_words;
           run_member <= run_member + 4'd1;
           // Next group without a pause
           if (run_ending) begin
@@ -331,6 +375,7 @@ module map_place
                 group_loaded <= 1'b0;
                 run_room <= '0;
                 run_position <= run_acc_after;
+                run_limit <= run_acc_after;
                 state <= PLACE_EMIT;
               end else begin
                 group_loaded <= 1'b1;

@@ -50,6 +50,7 @@ module map_walk
   logic [12:0] ring_grant [RING];
   logic [3:0]  ring_write;
   logic [3:0]  ring_read;
+  logic [3:0]  ring_read_next;
   logic [4:0]  ring_used;
   logic [4:0]  ring_released;
 
@@ -184,6 +185,7 @@ module map_walk
   end
 
   assign ring_released = {4'd0, member_release};
+  assign ring_read_next = start ? 4'd0 : ring_read + ring_released[3:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,13 +200,19 @@ module map_walk
       if (store_member) begin
         ring_write <= ring_write + 4'd1;
       end
-      ring_read <= ring_read + ring_released[3:0];
+      ring_read <= ring_read_next;
       ring_used <= ring_used + {4'd0, store_member} - ring_released;
     end
   end
 
-  assign member_alloc_id = ring_alloc_id[ring_read];
-  assign member_grant = ring_grant[ring_read];
+  // Ring head, registered
+  // The head is read at the next read pointer, so the placer gets the member
+  // from a register. A member is written at least two edges before the placer
+  // uses it (its group is queued only after it), so the copy is never stale.
+  always_ff @(posedge clk) begin
+    member_alloc_id <= ring_alloc_id[ring_read_next];
+    member_grant <= ring_grant[ring_read_next];
+  end
 
   // Closed groups
   always_ff @(posedge clk) begin

@@ -75,10 +75,20 @@ module tx_fifo (
   // ---------------------------------------------------------------------
   // Read side
 
+  localparam int FLAG_IDLE = 5;
+
   logic [3:0]  write_gray_sync;
   logic        second_word;
+  logic [7:0]  read_position;
+  logic [15:0] word_select;
+  logic [7:0]  entry_select;
+  logic [7:0][7:0]  flag_terms;
+  logic [7:0][63:0] word_terms;
+  logic [7:0][63:0] data_terms;
   logic        pop;
-  logic [2:0]  head;
+  logic [7:0]  head_flags;
+  logic [63:0] head_word;
+  logic [63:0] idle_word;
   logic        head_sof;
   logic        head_half;
   logic        head_idle;
@@ -104,27 +114,66 @@ module tx_fifo (
 
   assign idle_header = {14'd0, 2'b00, 16'hFFFF, 18'd0, 1'b1, idle_hec};
 
-  assign head = read_bin[2:0];
-  assign {head_sof, head_half, head_idle, head_idle_phase, rd_number} = entry_flags[head];
+  // Head word select
+  // read_position counts the words (entry, second_word) as an 8-bit Johnson
+  // counter, so each of the 16 word selects is one 2-input gate on registers
+  // rather than a binary decode that fans out to every entry bit. The reset
+  // state is all zeros, so a simulation that starts from zeros without a
+  // reset edge (the read clock is gated off in reset) still begins at word 0.
+  // An idle entry gives a zero word, so the idle pattern is simply ORed in.
+  for (genvar k = 0; k < 8; k++) begin : g_word_select
+    if (k == 0) begin : g_wrap
+      assign word_select[0] = !read_position[7] && !read_position[0];
+      assign word_select[8] = read_position[7] && read_position[0];
+    end else begin : g_step
+      assign word_select[k] = read_position[k-1] && !read_position[k];
+      assign word_select[k+8] = !read_position[k-1] && read_position[k];
+    end
+  end
+
+  // The flags take their own entry decode, so that rd_sof and rd_number,
+  // which phy_if turns into the load enable of phy_data, stay off the
+  // heavily loaded word selects.
+  for (genvar m = 0; m < 4; m++) begin : g_entry_select
+    if (m == 0) begin : g_wrap
+      assign entry_select[0] = !read_position[7] && !read_position[1];
+      assign entry_select[4] = read_position[7] && read_position[1];
+    end else begin : g_step
+      assign entry_select[m] = read_position[2*m-1] && !read_position[2*m+1];
+      assign entry_select[m+4] = !read_position[2*m-1] && read_position[2*m+1];
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry_terms
+    assign flag_terms[i] = {8{entry_select[i]}} & entry_flags[i];
+    assign word_terms[i] = ({64{word_select[2*i]}} & entry_data[i][127:64])
+                           | ({64{word_select[2*i+1]}} & entry_data[i][63:0]);
+    assign data_terms[i] = entry_flags[i][FLAG_IDLE] ? 64'd0 : word_terms[i];
+  end
+
+  always_comb begin
+    head_flags = '0;
+    head_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      head_flags = head_flags | flag_terms[i];
+      head_word = head_word | data_terms[i];
+    end
+  end
+
+  assign {head_sof, head_half, head_idle, head_idle_phase, rd_number} = head_flags;
   assign rd_valid = write_gray_sync != read_gray;
   assign rd_sof = head_sof && !second_word;
   assign pop = rd_valid && rd_ready;
 
-  always_comb begin
-    if (head_idle) begin
-      rd_data = head_idle_phase ? {idle_header[31:0], idle_header[63:32]} : idle_header;
-    end else if (second_word) begin
-      rd_data = entry_data[head][63:0];
-    end else begin
-      rd_data = entry_data[head][127:64];
-    end
-  end
+  assign idle_word = head_idle_phase ? {idle_header[31:0], idle_header[63:32]} : idle_header;
+  assign rd_data = head_word | ({64{head_idle}} & idle_word);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_bin <= '0;
       read_gray <= '0;
       second_word <= 1'b0;
+      read_position <= '0;
     end else if (pop) begin
       if (second_word || head_half) begin
         second_word <= 1'b0;
@@ -132,6 +181,13 @@ module tx_fifo (
         read_gray <= (read_bin + 4'd1) ^ ((read_bin + 4'd1) >> 1);
       end else begin
         second_word <= 1'b1;
+      end
+
+      // A half beat skips its second word
+      if (head_half && !second_word) begin
+        read_position <= {read_position[5:0], !read_position[7], !read_position[6]};
+      end else begin
+        read_position <= {read_position[6:0], !read_position[7]};
       end
     end
   end
