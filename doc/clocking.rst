@@ -135,6 +135,51 @@ in flight, and ``cfg_rst_sys_n`` makes the sys side drop it without an answer.
 The first AXI transfer may be accepted in the cycle after the fourth cfg_clk
 edge after ``cfg_rst_n`` rises.
 
+Synchronous reset at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An asynchronous reset clears its registers as soon as the pin falls, at any
+point of the clock period. That is what we want for control state, but not
+for a register that drives an SRAM input. The macro clocks keep running
+through a sys reset, and an enable or address that changes beside a macro
+clock edge can corrupt a word of a table that software loaded. The same holds
+for a sys register that a cfg_clk register samples, because cfg_clk keeps
+running as well. Timing analysis only covers launches from a clock edge, and
+RTL simulation shows a clean change, so neither of them finds this case.
+
+Every register whose output reaches an SRAM input (enable, write, read,
+address, data or bit mask) through logic alone must therefore have no
+asynchronous set or reset, and neither may a sys register that a cfg_clk
+register samples. These registers are cleared by ``sys_srst_n`` (or
+``cfg_srst_n`` on the cfg side) as a synchronous reset, so they change only on
+a clock edge. Note that ``xfer_sys_rst_n`` is asynchronous too, and a line
+reset alone asserts it. A synchronizer output should not reach an SRAM input
+without a register in between.
+
+``scripts/check_sram_resets.py`` holds the netlist to this rule. It reads the
+database of synthesis or of any later stage and traces every SRAM input,
+except the clocks, the tied ``*_DLY`` pins and the BIST pins, back through
+combinational cells to the registers that drive it. Each of them must have
+``RESET_B`` (and ``SET_B`` where present) tied high. The check then traces
+the data pins of the cfg_clk registers, and the enables of the clock gates in
+front of them, back to the registers on the sys branches, which must meet the
+same condition. It finds the clock of a register by following its clock pin
+back through buffers and clock gates to ``clk_ctrl``.
+
+``make check-sram-resets`` runs it on the synthesized netlist.
+``make check-sram-resets-bad`` first moves the reset of
+``u_dba.u_ports.cred_enable`` to ``sys_rst_n_s`` in memory, and passes only
+when the check reports that register and exits with 1.
+
+====== ===============================================================
+status result
+====== ===============================================================
+0      ``SRAM_RESETS PASS``
+1      ``SRAM_RESETS FAIL`` with one line for each register in error
+2      ``SRAM_RESETS NOT RUN``, for example no SRAM, an undriven net or
+       a clock that does not trace back to ``clk_ctrl``
+====== ===============================================================
+
 Test modes
 ----------
 

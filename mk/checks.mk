@@ -12,6 +12,7 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -exit
 .PHONY: check-clock-skew check-clock-skew-final check-clock-skew-bad
 .PHONY: check-idle-power check-idle-power-bad
 .PHONY: check-utilization check-utilization-bad
+.PHONY: check-sram-resets check-sram-resets-bad
 
 # What runs on the RTL, and what needs the flow's results
 checks: check-fourstate check-capture
@@ -70,3 +71,12 @@ check-utilization:
 
 check-utilization-bad:
 	$(CHECKS_OPENROAD) -python scripts/utilization.py $(CHECKS_RESULTS)/3_place.odb --range 70 80; test $$? -eq 1
+
+# No asynchronous reset at SRAM inputs or on sys registers that cfg_clk samples
+SRAM_RESETS_ODB ?= $(CHECKS_RESULTS)/1_synth.odb
+
+check-sram-resets:
+	$(CHECKS_OPENROAD) -python scripts/check_sram_resets.py $(SRAM_RESETS_ODB)
+
+check-sram-resets-bad:
+	$(CHECKS_OPENROAD) -python scripts/check_sram_resets.py $(SRAM_RESETS_ODB) --inject u_dba.u_ports.cred_enable; test $$? -eq 1

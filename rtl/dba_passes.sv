@@ -176,8 +176,10 @@ module dba_passes
   assign last_item = (item == item_count - 10'd1);
 
   // Sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The pass number and map parity reach the credit and history macros' data
+  // and mask pins, so the sequencer resets synchronously (srst_n).
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       sequence_state <= SEQUENCE_IDLE;
       slot_state <= SLOT_PRE;
       pass_number <= '0;

@@ -7,6 +7,7 @@ module frame_timer
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         srst_n,
   input  logic                         xfer_rst_n,
   input  logic                         line_frame_toggle,
   input  logic [FRAME_NUMBER_BITS-1:0] line_frame_number,
@@ -92,8 +93,9 @@ module frame_timer
   assign wrap = frame_cycle == LAST_CYCLE;
   assign next_start = line_new | (wrap & ~line_pending);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // STATUS shows frame_number to cfg_clk logic, so it resets synchronously
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       frame_start <= 1'b0;
       frame_number <= '0;
     end else begin

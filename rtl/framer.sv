@@ -994,8 +994,8 @@ module framer
   // rest of it, so that the SDU in progress ends cleanly, but start no new SDU
   // in it and write none of its beats. Otherwise SDUs taken after the reset
   // would be lost in a frame that the PHY drops.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       discard <= 1'b0;
     end else if (!fifo_live) begin
       discard <= 1'b1;

@@ -218,6 +218,7 @@ module xgtc_ds (
   frame_timer u_timer (
     .clk               (sys_clk_free),
     .rst_n             (sys_rst_n_s),
+    .srst_n            (sys_srst_n),
     .xfer_rst_n        (xfer_sys_rst_n),
     .line_frame_toggle (line_frame_toggle),
     .line_frame_number (line_frame_number),
