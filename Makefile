@@ -13,7 +13,7 @@ REPORTS = build/flow/reports/ihp-sg13g2/xgtc_ds/$(VARIANT)
 PLACED_GP = $(RESULTS)/3_3_place_gp.odb
 PLACED = $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan global-place place cts route final trial image
+.PHONY: synth floorplan global-place place cts global-route route final trial cts-timing image
 .PHONY: ci ci-bench ci-model ci-flow check-floorplan check-floorplan-placed check-floorplan-wrong
 .PHONY: signoff signoff-early clean-stamps
 
@@ -34,7 +34,10 @@ place: global-place
 cts: place
 	$(STAGE) cts
 
-route: cts
+global-route: cts
+	$(STAGE) global-route
+
+route: global-route
 	$(STAGE) route
 
 final: route
@@ -43,6 +46,11 @@ final: route
 trial: place image
 	$(PYTHON) flow/scripts/synth_count.py $(REPORTS)/synth_stat.txt build/flow/synth_count_$(VARIANT).txt
 	TIMING_ODB=$(PLACED) TIMING_SDC=$(RESULTS)/3_place.sdc TIMING_REPORT=$(REPORTS)/placed_timing.rpt \
+	  $(OPENROAD) -no_init -exit -threads 8 flow/scripts/placed_timing.tcl
+
+# Timing on the clock tree, with the constraints read again for the tree
+cts-timing: cts
+	TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_SDC=build/flow/sdc/flow.sdc TIMING_TREE=1 TIMING_REPORT=$(REPORTS)/cts_timing.rpt \
 	  $(OPENROAD) -no_init -exit -threads 8 flow/scripts/placed_timing.tcl
 
 # Placed layout picture, 800 px wide

@@ -32,3 +32,12 @@ set_clock_groups -logically_exclusive \
 source $constraints/common.tcl
 source $constraints/ports.tcl
 source $constraints/cdc.tcl
+
+# Capture enables
+# TEST_CTRL reaches the line controller's pulse registers only with test_mode high, where the cfg registers
+# run on scan_clk and the capture constraints bound the bit to one line_clk period. With test_mode free the
+# flow would otherwise time cfg_clk against the asynchronous line_clk, so the same bound is kept here.
+set capture_enables [matched get_cells u_cfg.capture_enable*]
+set_max_delay 6.4301 -ignore_clock_latency -from $capture_enables -to [get_clocks line_clk]
+# Held value, loaded by the last shift and sampled only after scan_clk has stopped
+set_false_path -hold -from $capture_enables -to [get_clocks line_clk]

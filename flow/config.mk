@@ -70,10 +70,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_constraints.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_anchors.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export SCAN_CHAINS = sys:6 cfg:1 line:1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
@@ -89,8 +88,23 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
+# Liberty's fanout limit of 8 binds the tree too: leaves of 8 sinks, and buffers every 100 um on the trunk.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+
+# The builder's latency balancer put 35 delay buffers (3.8 ns) ahead of the cfg_clk divider to line its clock
+# pin up with the deepest sys registers, and the cfg_clk tree then came on top of that (cfg_clk 7 ns late).
+# Without it cfg_clk lands within the spread of sys_clk. CTS_ARGS replaces the flags that the variables above
+# would give, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -no_insertion_delay
+
+# The stock repair after the tree runs before the port budgets follow it, so the project's own hook repairs
+# instead, with the constraints read again. SDC_FILE is no longer set at that stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export FLOW_SDC = $(PROJECT_DIR)/build/flow/sdc/flow.sdc
 
 # Routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

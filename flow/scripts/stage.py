@@ -24,13 +24,18 @@ STAGES = {
     "floorplan": ("synth", ["Floorplan"],
                   ["scan_replace.tcl", "srams.tcl", "macro_place.tcl", "tapcell.tcl", "pdn.tcl", "make_tracks.tcl", "fastroute.tcl"],
                   ["do-floorplan"], "2_floorplan.odb"),
-    "global-place": ("floorplan", ["Placement"], ["srams.tcl", "io_constraints.tcl", "scan_stitch.tcl", "global_connect.tcl"],
+    "global-place": ("floorplan", ["Placement"],
+                     ["srams.tcl", "io_constraints.tcl", "scan_stitch.tcl", "global_connect.tcl", "place_anchors.tcl"],
                      ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"], "3_3_place_gp.odb"),
-    "place": ("global-place", ["Placement"], ["global_connect.tcl"],
-              ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_6_place_repair_timing", "do-3_place.sdc"],
+    # The timing repair after placement is the project's own script, run through the flow's 'run' target
+    "place": ("global-place", ["Placement"], ["global_connect.tcl", "place_repair.tcl"],
+              ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place.sdc", "run",
+               f"RUN_SCRIPT={SCRIPTS / 'place_repair.tcl'}", "RUN_LOG_NAME_STEM=3_6_place_repair_timing"],
               "3_place.odb"),
-    "cts": ("place", ["Clock tree"], [], ["do-cts"], "4_cts.odb"),
-    "route": ("cts", ["Routing"], [], ["do-route"], "5_route.odb"),
+    "cts": ("place", ["Clock tree"], ["cts_setup.tcl", "cts_repair.tcl"], ["do-cts"], "4_cts.odb"),
+    "global-route": ("cts", ["Routing"], ["fastroute.tcl"], ["do-5_1_grt"], "5_1_grt.odb"),
+    "route": ("global-route", ["Routing"], [], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+              "5_route.odb"),
     "final": ("route", ["Routing"], [], ["do-finish"], "6_final.odb"),
 }
 
