@@ -146,6 +146,9 @@
     end
     reg_read(REG_STATUS, value);
     number_offset = int'(value[15:0]) - sys_index;
+    if (number_offset != 0) begin
+      fail($sformatf("STATUS gives frame number %0d after %0d line frame starts", value[15:0], sys_index));
+    end
   endtask
 
   // Map cases: the passes of the frame before map M must be the first that
@@ -351,7 +354,7 @@
     end
   end
 
-  function automatic void expected_grants(output int grant [512], output bit known [512]);
+  function automatic void expected_grants(input int map_number, output int grant [512], output bit known [512]);
     int          words_left;
     int          entries_left;
     int          cap3;
@@ -374,8 +377,7 @@
     end
     for (int i = 0; i < 512; i++) begin
       grant[i] = 0;
-      known[i] = !desc_shadow[i][63] || (report_at_start[i] == 0 && desc_shadow[i][7:5] == 0)
-                 || report_at_start[i] >= REPORT_LARGE;
+      known[i] = !desc_shadow[i][63] || report_at_start[i] == 0 || report_at_start[i] >= REPORT_LARGE;
     end
 
     // Pass 2
@@ -424,8 +426,8 @@
         grant[i] += take;
         words_left -= take;
       end
-      if (desc_shadow[i][63] && service != CLASS_FIXED && grant[i] == 0 && desc_shadow[i][7:5] == 0
-          && entries_left > 0 && words_left > 0) begin
+      if (desc_shadow[i][63] && service != CLASS_FIXED && grant[i] == 0
+          && (map_number + i) % (1 << int'(desc_shadow[i][7:5])) == 0 && entries_left > 0 && words_left > 0) begin
         grant[i] = 1;
         words_left--;
         entries_left--;
@@ -447,7 +449,7 @@
     bit known [512];
     bit placed [512];
     int index;
-    expected_grants(grant, known);
+    expected_grants(north_label[slot] + number_offset, grant, known);
     for (int i = 0; i < 512; i++) begin
       placed[i] = 1'b0;
     end

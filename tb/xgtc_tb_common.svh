@@ -60,7 +60,8 @@
   localparam int MAP_ENTRIES = 256;
   localparam int FIXED_ENTRIES = 256;
   localparam int EARLY_THRESHOLD = LINE_FRAME_CYCLES / 2;
-  localparam int FAST_FRAME_CYCLES = 9800;
+  // Short frames end with a pulse at exactly the first count of an early start
+  localparam int FAST_FRAME_CYCLES = EARLY_THRESHOLD;
   localparam int MAP_DEADLINE = 6000;
 
   // The sys frame start lags phy_frame_start by the input register of

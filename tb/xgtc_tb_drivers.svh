@@ -130,6 +130,7 @@
   int      line_count = 0;
   int      line_index = 0;
   int      line_start_events = 0;
+  int      line_release_edges = 0;
   realtime line_start_time = 0;
 
   function automatic bit phy_ready_slot(input int cycle);
@@ -146,9 +147,16 @@
     line_start_time = $realtime;
   endfunction
 
+  // The count leaves reset on the second edge after the pin and counts from
+  // the third, so a pulse before that meets count 0.
   function automatic void line_model_step(input bit pulse);
     if (!line_rst_n) begin
       line_count = 0;
+      line_release_edges = 0;
+      return;
+    end
+    if (line_release_edges < 3) begin
+      line_release_edges++;
       return;
     end
     line_count++;
@@ -475,6 +483,88 @@
     end
     axi_arvalid = 1'b0;
     axi_rready = 1'b0;
+    axi_read_outstanding = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  // A write and a read offered in the same cycle, on their own channels
+  task automatic axi_write_and_read(input logic [15:0] write_address, input logic [31:0] write_data,
+                                    input logic [15:0] read_address, output logic [1:0] write_response,
+                                    output logic [31:0] read_data, output logic [1:0] read_response);
+    bit taken_address;
+    bit taken_data;
+    bit taken_read;
+    bit write_done;
+    bit read_done;
+    bit answered_write;
+    bit answered_read;
+    while (axi_busy) begin
+      @(posedge sys_clk);
+    end
+    axi_busy = 1'b1;
+    write_response = RESP_OKAY;
+    read_response = RESP_OKAY;
+    read_data = '0;
+    cfg_align();
+    axi_awaddr = write_address;
+    axi_awvalid = 1'b1;
+    axi_wdata = write_data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    axi_araddr = read_address;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    axi_last_wait = 0;
+    while (!(write_done && read_done) && axi_last_wait <= 2 * TABLE_WAIT_LIMIT) begin
+      #(AXI_SAMPLE);
+      taken_address = axi_awvalid && axi_awready;
+      taken_data = axi_wvalid && axi_wready;
+      taken_read = axi_arvalid && axi_arready;
+      answered_write = axi_bready && axi_bvalid;
+      answered_read = axi_rready && axi_rvalid;
+      if (answered_write) begin
+        write_response = axi_bresp;
+      end
+      if (answered_read) begin
+        read_data = axi_rdata;
+        read_response = axi_rresp;
+      end
+      cfg_edge();
+      axi_last_wait++;
+      if (taken_address) begin
+        axi_awvalid = 1'b0;
+        axi_write_outstanding = 1'b1;
+      end
+      if (taken_data) begin
+        axi_wvalid = 1'b0;
+      end
+      if (taken_read) begin
+        axi_arvalid = 1'b0;
+        axi_read_outstanding = 1'b1;
+      end
+      if (answered_write) begin
+        axi_bready = 1'b0;
+        axi_write_outstanding = 1'b0;
+        write_done = 1'b1;
+      end
+      if (answered_read) begin
+        axi_rready = 1'b0;
+        axi_read_outstanding = 1'b0;
+        read_done = 1'b1;
+      end
+    end
+    if (!(write_done && read_done)) begin
+      fail($sformatf("write of 0x%04h and read of 0x%04h not both answered", write_address, read_address));
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_write_outstanding = 1'b0;
     axi_read_outstanding = 1'b0;
     axi_busy = 1'b0;
   endtask

@@ -273,6 +273,11 @@
       end
     end
 
+    // An owner group follows the last active window that names it
+    if (window_half_seen >= 0) begin
+      check_owner_groups(slot, window_half_seen);
+    end
+
     // Each group's dynamic allocations contiguous in index order
     for (int k = 0; k < count; k++) begin
       if (dynamic[order[k]]) begin
@@ -291,6 +296,45 @@
   endfunction
 
   bit window_either_half = 0;
+
+  function automatic void check_owner_groups(input int slot, input int half);
+    int          owner_window [512];
+    int          first;
+    int          length;
+    int          window_end;
+    int          lowest;
+    int          index;
+    logic [63:0] entry;
+    for (int i = 0; i < 512; i++) begin
+      owner_window[i] = -1;
+    end
+    for (int j = 0; j < FIXED_ENTRIES; j++) begin
+      entry = fixed_shadow[half * FIXED_ENTRIES + j];
+      if (entry[63] && entry[55]) begin
+        owner_window[int'(entry[13:5])] = j;
+      end
+    end
+    for (int f = 0; f < 512; f++) begin
+      if (owner_window[f] >= 0) begin
+        entry = fixed_shadow[half * FIXED_ENTRIES + owner_window[f]];
+        first = int'(entry[13:5]);
+        length = int'(entry[4:0]) + 1;
+        window_end = int'(entry[54:39]) + int'(entry[38:23]) + guard_words_value;
+        lowest = -1;
+        for (int k = 0; k < north_count[slot]; k++) begin
+          index = north_index[slot][k];
+          if (north_data[slot][k][49] && index >= first && index < first + length
+              && (lowest < 0 || int'(north_data[slot][k][47:32]) < lowest)) begin
+            lowest = int'(north_data[slot][k][47:32]);
+          end
+        end
+        if (lowest >= 0 && lowest != window_end) begin
+          fail($sformatf("map %0d: owner group of index %0d starts at %0d, its window ends at %0d", north_label[slot],
+                         first, lowest, window_end));
+        end
+      end
+    end
+  endfunction
 
   // FS frames at the PHY port
   logic [63:0] fs_words [FS_WORDS];

@@ -461,6 +461,24 @@
     end
   endfunction
 
+  // One edit goes out together with a read of a fixed entry, and both wait
+  // for the DBA window to close
+  task automatic edit_with_read(input logic [15:0] address, input logic [31:0] data, input int entry);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] value;
+    axi_write_and_read(address, data, TABLE_FIXED + 16'(8 * entry), write_response, value, read_response);
+    table_wait_check(address);
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY) begin
+      fail($sformatf("write of 0x%04h answered %0d, read of fixed entry %0d answered %0d", address, write_response,
+                     entry, read_response));
+    end
+    if (value != fixed_shadow[entry][63:32]) begin
+      fail($sformatf("fixed entry %0d reads %08h beside a descriptor write, written %08h", entry, value,
+                     fixed_shadow[entry][63:32]));
+    end
+  endtask
+
   task automatic test_r4_edits();
     logic [31:0] value;
     logic [63:0] edited;
@@ -509,7 +527,11 @@
     for (int i = 2; i < 4; i++) begin
       edited = desc_shadow[4 * i];
       edited[36:24] = 13'(edit_new[i]);
-      table_write_word(TABLE_DESC + 16'(8 * 4 * i + 4), edited[31:0]);
+      if (i == 2) begin
+        edit_with_read(TABLE_DESC + 16'(8 * 4 * i + 4), edited[31:0], FIXED_ENTRIES + 1);
+      end else begin
+        table_write_word(TABLE_DESC + 16'(8 * 4 * i + 4), edited[31:0]);
+      end
       desc_shadow[4 * i] = edited;
     end
     note($sformatf("edits after the frame start done in bench frame %0d cycle %0d", sys_index, sys_cycle));
@@ -536,7 +558,58 @@
     stop_own_traffic();
   endtask
 
-  // 10. Report bursts in passes 2 and 4 against the stall bound
+  // 10. Reports offered in every cycle of passes 2 to 4
+  localparam int SLOTS_FROM = 700;
+  localparam int SLOTS_TO = 3700;
+
+  int report_accept_cycles [$];
+  bit report_accept_record = 0;
+
+  always @(negedge sys_clk) begin
+    if (report_accept_record && usr_rpt_valid && usr_rpt_ready && sys_rst_n) begin
+      report_accept_cycles.push_back(sys_cycle);
+    end
+  end
+
+  // With the FIFO full, a report is taken for each free cycle of the credit
+  // macro. Inside passes 2 to 4 the free cycles come as the pair of an empty
+  // slot, or as the six cycles of the two empty slots that end a pass and the
+  // slot that starts the next.
+  function automatic void check_report_slots(input int frame);
+    int sizes [$];
+    int size;
+    int last;
+    int pairs;
+    int boundaries;
+    string listing;
+    size = 0;
+    last = -1000;
+    foreach (report_accept_cycles[k]) begin
+      if (report_accept_cycles[k] >= SLOTS_FROM && report_accept_cycles[k] <= SLOTS_TO) begin
+        if (report_accept_cycles[k] - last > 8 && size > 0) begin
+          sizes.push_back(size);
+          size = 0;
+        end
+        size++;
+        last = report_accept_cycles[k];
+      end
+    end
+    pairs = 0;
+    boundaries = 0;
+    listing = "";
+    for (int k = 1; k < sizes.size(); k++) begin
+      listing = {listing, $sformatf(" %0d", sizes[k])};
+      if (sizes[k] == 2) begin
+        pairs++;
+      end else if (sizes[k] == 6) begin
+        boundaries++;
+      end
+    end
+    if (boundaries != 2 || pairs + boundaries != sizes.size() - 1) begin
+      fail($sformatf("frame %0d: reports taken in runs of%s in passes 2 to 4", frame, listing));
+    end
+  endfunction
+
   task automatic report_bursts();
     int frame;
     frame = -1;
@@ -545,14 +618,16 @@
       if (case_first_label > 0 && sys_index >= case_first_label - 1 && sys_index < case_first_label + case_maps - 1
           && sys_index != frame && sys_cycle == 600) begin
         frame = sys_index;
-        for (int burst = 0; burst < 2; burst++) begin
-          for (int k = 0; k < 24; k++) begin
-            report_push(k, report_value[k]);
-            report_push(200 + k, 1000 * sys_index + 100 * burst + k);
-          end
-          reports_drain();
-          wait_sys_frame(frame, 2900);
+        report_accept_cycles.delete();
+        report_accept_record = 1'b1;
+        for (int k = 0; k < 150; k++) begin
+          report_push(k % 24, report_value[k % 24]);
+          report_push(200 + k % 24, 1000 * sys_index + k);
         end
+        wait_sys_frame(frame, SLOTS_TO + 1);
+        report_accept_record = 1'b0;
+        check_report_slots(frame);
+        reports_drain();
       end
     end
   endtask
@@ -585,24 +660,64 @@
     end
   endtask
 
-  // 12. Missing and late phy_frame_start pulses
+  // 12. Short frames, missing and late phy_frame_start pulses, a shared owner group
+  localparam int POLL_MAP = 16;
+
+  bit poll_map_seen = 0;
+
+  function automatic void poll_map_hook(input int slot);
+    if (north_label[slot] + number_offset == POLL_MAP) begin
+      poll_map_seen = 1'b1;
+    end
+  endfunction
+
   task automatic test_r7_phy();
     int first;
     small_config(4, 1'b1);
+
+    // Index 7 owns two windows for the ONU group 4 to 7, and index 16 is
+    // polled only in map 16 of the first 32.
+    desc_shadow[7] = descriptor(16'h0407, 2, CLASS_FIXED, 0, 0, 0, 0, 1'b1);
+    desc_shadow[16] = descriptor(16'h0410, 5, CLASS_BEST_EFFORT, 0, 200, 0, 5, 1'b1);
+    fixed_shadow[0] = fixed_entry(20000, 500, 7, 4, 4, 8'h01);
+    fixed_shadow[1] = fixed_entry(30000, 1000, 7, 4, 4, 8'h01);
+    compute_groups();
     exact_grants = 1'b1;
-    run_limit_ns = 1200000.0;
-    start_own_traffic(16);
+    run_limit_ns = 2200000.0;
+
+    // Short frames until frame 13, whose start is the last with the DBA off
+    fork
+      sdu_feeder();
+      report_refresher();
+    join_none
+    bring_up(1'b1);
+    phy_fast_limit = POLL_MAP - 3;
+    write_registers();
+    write_tables(1'b0);
+    send_large_reports(16);
+    reports_drain();
+    wait_sys_frame(POLL_MAP - 3, 200);
+    set_control(1'b1, 1'b1);
+    align_numbers();
+    if (sys_index != POLL_MAP - 3) begin
+      fail("dba_enable set too late for map 15");
+    end
+    sdu_load = 1'b1;
+    report_refresh = 1'b1;
     wait_stream(1);
     first = fs_frames;
 
-    // One pulse left out, then one that comes 3,000 line cycles late
+    // One pulse left out, then one at the last count of a late pulse
     phy_skip_pulse = 1'b1;
     wait_line_starts(1);
-    phy_late_cycle = 3000;
+    phy_late_cycle = EARLY_THRESHOLD - 1;
     wait_line_starts(2);
     wait_stream(2);
     if (fs_frames - first < 3) begin
       fail($sformatf("%0d FS frames around the missing and late pulses", fs_frames - first));
+    end
+    if (!poll_map_seen) begin
+      fail($sformatf("map %0d not seen", POLL_MAP));
     end
     stop_own_traffic();
   endtask
@@ -614,6 +729,9 @@
     end
     if (test_name == "r4_edits") begin
       edits_map_hook(slot);
+    end
+    if (test_name == "r7_phy") begin
+      poll_map_hook(slot);
     end
   endfunction
 
