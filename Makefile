@@ -86,12 +86,16 @@ check-floorplan-placed: global-place
 
 # The test command of the repository, run by .ci/run as 'make -k ci' so that every part reports
 ci-bench:
-	signoff run signoff/xgtc_ds.toml --out build/signoff/xgtc_ds.ci --only lock,design,bench
+	signoff run signoff/xgtc_ds.toml --out build/signoff/xgtc_ds.ci -j 8 --only lock,design,bench,coverage,mutants
+
+# Own checks that need only the RTL or the synthesized netlist
+ci-checks: global-place
+	$(MAKE) checks check-sram-resets
 
 ci-model:
 	$(PYTHON) -m pytest model
 
-ci: ci-bench ci-model ci-flow signoff-early check-floorplan-placed
+ci: ci-bench ci-model ci-flow signoff-early check-floorplan-placed ci-checks
 
 signoff: trial
 	signoff run signoff/xgtc_ds.toml
