@@ -122,26 +122,83 @@ module sdu_stage (
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     assign read_row[l] = 9'((stage_rd_addr + 11'(3 - l)) >> 2);
-
-    sram_tp512x32 u_sdu_ram (
-      .a_clk   (clk),
-      .a_rst_n (rst_n),
-      .a_enable(lane_write[l]),
-      .a_write (lane_write[l]),
-      .a_addr  (lane_row[l]),
-      .a_wdata (lane_data[l]),
-      .a_wmask ('1),
-      .a_rdata (unused_rdata[l]),
-      .b_clk   (clk),
-      .b_rst_n (rst_n),
-      .b_enable(stage_rd_en[l]),
-      .b_write (1'b0),
-      .b_addr  (read_row[l]),
-      .b_wdata ('0),
-      .b_wmask ('0),
-      .b_rdata (stage_rd_data[127 - 32 * l -: 32])
-    );
   end
+
+  sram_tp512x32 u_sdu_ram0 (
+    .a_clk    (clk),
+    .a_rst_n  (rst_n),
+    .a_enable (lane_write[0]),
+    .a_write  (lane_write[0]),
+    .a_addr   (lane_row[0]),
+    .a_wdata  (lane_data[0]),
+    .a_wmask  ('1),
+    .a_rdata  (unused_rdata[0]),
+    .b_clk    (clk),
+    .b_rst_n  (rst_n),
+    .b_enable (stage_rd_en[0]),
+    .b_write  (1'b0),
+    .b_addr   (read_row[0]),
+    .b_wdata  ('0),
+    .b_wmask  ('0),
+    .b_rdata  (stage_rd_data[127:96])
+  );
+
+  sram_tp512x32 u_sdu_ram1 (
+    .a_clk    (clk),
+    .a_rst_n  (rst_n),
+    .a_enable (lane_write[1]),
+    .a_write  (lane_write[1]),
+    .a_addr   (lane_row[1]),
+    .a_wdata  (lane_data[1]),
+    .a_wmask  ('1),
+    .a_rdata  (unused_rdata[1]),
+    .b_clk    (clk),
+    .b_rst_n  (rst_n),
+    .b_enable (stage_rd_en[1]),
+    .b_write  (1'b0),
+    .b_addr   (read_row[1]),
+    .b_wdata  ('0),
+    .b_wmask  ('0),
+    .b_rdata  (stage_rd_data[95:64])
+  );
+
+  sram_tp512x32 u_sdu_ram2 (
+    .a_clk    (clk),
+    .a_rst_n  (rst_n),
+    .a_enable (lane_write[2]),
+    .a_write  (lane_write[2]),
+    .a_addr   (lane_row[2]),
+    .a_wdata  (lane_data[2]),
+    .a_wmask  ('1),
+    .a_rdata  (unused_rdata[2]),
+    .b_clk    (clk),
+    .b_rst_n  (rst_n),
+    .b_enable (stage_rd_en[2]),
+    .b_write  (1'b0),
+    .b_addr   (read_row[2]),
+    .b_wdata  ('0),
+    .b_wmask  ('0),
+    .b_rdata  (stage_rd_data[63:32])
+  );
+
+  sram_tp512x32 u_sdu_ram3 (
+    .a_clk    (clk),
+    .a_rst_n  (rst_n),
+    .a_enable (lane_write[3]),
+    .a_write  (lane_write[3]),
+    .a_addr   (lane_row[3]),
+    .a_wdata  (lane_data[3]),
+    .a_wmask  ('1),
+    .a_rdata  (unused_rdata[3]),
+    .b_clk    (clk),
+    .b_rst_n  (rst_n),
+    .b_enable (stage_rd_en[3]),
+    .b_write  (1'b0),
+    .b_addr   (read_row[3]),
+    .b_wdata  ('0),
+    .b_wmask  ('0),
+    .b_rdata  (stage_rd_data[31:0])
+  );
 
   // ---------------------------------------------------------------------
   // Descriptor queue, written when the last beat is in the SRAM
