@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and read only the requirements and the plan. Each finding below comes with
 the concrete case that failed. The plan was changed as stated, and no
-requirement was eased. The covers are planned and have not been run yet.
-Bench runs are named by their ``+test=`` argument, and the model cases in
-``tests/cases/`` give the expected maps and frames that they check.
+requirement was eased. Bench runs are named by their ``+test=`` argument,
+and the model cases in ``tests/cases/`` give the expected maps and frames that
+they check. "passes" means that the run passed on the RTL of commit d31eb35
+(``signoff run --only bench``, all twelve runs). The clock-tree cover of R10
+has not been run, because no clock tree has been closed yet.
 
 First review
 ------------
@@ -29,7 +31,7 @@ First review
      - The DBA gate covers only the pass pipeline, the history macro and the
        builder. The report FIFO, the table arbiter and the three single-port
        DBA macros with their read registers are on the free-running branch.
-     - ``test=r1_idle``, planned
+     - ``test=r1_idle``, passes
    * - R2
      - Windows at 12,000 (400 words) and 12,500 (300 words), the accumulator
        at 11,700 and a group of 600 words. Comparing only the next window puts
@@ -38,7 +40,7 @@ First review
      - After passing a window the builder loads the next one and compares
        again, one cycle per window. A window owner's group is placed directly
        after its window.
-     - ``test=r2_windows``, planned (model case ``map_windows``)
+     - ``test=r2_windows``, passes (model case ``map_windows``)
    * - R3
      - A full frame with windows at start, middle and end and 300 requesting
        Alloc-IDs. The last groups run past the frame end, the map overflows
@@ -47,7 +49,7 @@ First review
      - The passes cap dynamic entries at 256 less the windows and the words at
        the free words. The builder trims or drops what does not fit and
        records only the grant it placed, which is all the estimate uses.
-     - ``test=r3_overload``, planned (model case ``map_overload``)
+     - ``test=r3_overload``, passes (model case ``map_overload``)
    * - R4
      - Software inserts a T-CONT and shifts indices, so a report for an old
        index lands on another T-CONT. A fixed-list edit across a frame start
@@ -56,22 +58,22 @@ First review
      - A T-CONT keeps its descriptor index for life, and each ONU has a
        consecutive index range. The fixed list is double-buffered and switched
        at a frame start after a commit.
-     - ``test=r4_edits``, planned
+     - ``test=r4_edits``, passes
    * - R5
      - Index ``i`` is read at edge ``2i``, its data is registered at ``2i+1``,
        and the new value would be written at ``2i+2``, the read of ``i+1``.
      - medium
      - Reads on even edges, write-back three edges later on odd edges, through
        the bit mask. Report writes use the free odd edges.
-     - ``test=r5_reports`` with an assertion of one request a cycle on the
-       credit macro, planned
+     - ``test=r5_reports``, passes, with assertions in ``dba_ports`` that the
+       credit macro never gets two requests in a cycle
    * - R6
      - A 1-byte SDU makes a 12-byte XGEM frame and can leave 4 bytes at the
        payload end, where no XGEM frame fits.
      - high
      - The packer never leaves exactly 4 bytes. It cuts a fragment or sizes an
        idle frame so that 0 or at least 8 bytes remain.
-     - ``test=r6_ends``, planned (model case ``frame_ends``)
+     - ``test=r6_ends``, passes (model case ``frame_ends``)
    * - R7
      - The PHY's frame start for frame ``N+1`` is missing. The sys side
        free-runs and builds map ``N+2`` while ``phy_if`` waits, so every later
@@ -79,7 +81,7 @@ First review
      - high
      - ``phy_if`` counts its own line frames and resynchronizes to the pulse.
        Frame starts carry a number, and the framer picks the map by number.
-     - ``test=r7_phy``, planned
+     - ``test=r7_phy``, passes
    * - R8
      - A table read is pending when ``cfg_rst_n`` is pulsed alone. A new read
        is accepted after release, and the old read's data returns as its
@@ -88,7 +90,7 @@ First review
      - medium
      - The cfg reset reaches sys as a synchronized request that drops pending
        table requests. cfg registers that sys reads reset synchronously.
-     - ``test=rst_cfg``, planned
+     - ``test=rst_cfg``, passes
    * - R9
      - The stated core of 2,535 x 1,600 um is too small. The macro rows with
        halos are 2,576 um wide, and the column did not contain the die centre.
@@ -96,7 +98,7 @@ First review
      - The floorplan is derived from the macro sizes, 2,576 um wide with the
        height set by the 53% target, and the column and root are placed where
        they are drawn.
-     - floorplan check and trial placement, planned
+     - floorplan check, passes on trial placement 2
    * - R10
      - With the pin-to-root run and the root gate's buffer included, the sys
        insertion delay came to 3.07 ns with derate, against 3.0 ns.
@@ -111,15 +113,15 @@ First review
      - medium
      - Reports are written on every free odd edge of pass 1 and in one step
        of every 16 indices of passes 2 to 4, so ``usr_rpt_ready`` is low for
-       at most 40 cycles.
-     - ``test=r5_reports`` with an assertion on that bound, planned
+       at most 30 cycles (the bench allows 40).
+     - ``test=r5_reports`` with a check of that bound, passes
    * - R12
      - The scan flop's setup at the DOUT slew is 0.33 ns and the macro's
        branch adds 0.06 ns of derate, so the read margin is 0.42 ns, not 0.6 ns.
      - medium
      - The budget says 0.42 ns. Each macro's clock pin is kept within 0.2 ns
        of its read registers, early but never late.
-     - SRAM read paths in the placed timing report, planned
+     - SRAM read paths in the placed timing report, +0.53 to +0.68 ns at trial placement 2
 
 Second review
 -------------
@@ -143,7 +145,7 @@ concrete cases, found five more faults. All are fixed in the specification.
      - Every enabled class 1 to 3 index left with no grant after pass 4 gets a
        one-word grant when ``(N+1+i) mod 2^P = 0`` and an entry and a word are
        left. It is asked for its status at least every ``2^P`` frames.
-     - ``test=r1_idle``, planned (model case ``map_poll``)
+     - ``test=r1_idle``, passes (model case ``map_poll``)
    * - S2
      - One large ONU group cannot fit before the next window and skips it,
        every frame. The gaps before the windows stay empty, and the same group
@@ -152,7 +154,7 @@ concrete cases, found five more faults. All are fixed in the specification.
      - A group that does not fit is trimmed to the gap when the gap holds
        ``min_burst`` plus the guard words, and the walk starts each frame at
        the group after the one that started the previous frame.
-     - ``test=r3_overload``, planned (model case ``map_overload``)
+     - ``test=r3_overload``, passes (model case ``map_overload``)
    * - S3
      - A window owner's group comes late in index order. By the time the
        builder reaches it, the accumulator has passed the window, so the
@@ -161,7 +163,7 @@ concrete cases, found five more faults. All are fixed in the specification.
      - The builder runs after pass 4. Pass 1 tags the owner group, the
        index-order walk skips tagged groups, and the builder fetches the owner
        group when it places the window.
-     - ``test=r2_windows``, planned (model case ``map_windows``)
+     - ``test=r2_windows``, passes (model case ``map_windows``)
    * - S4
      - Pass 4 must cap an index by its grant so far and the maximum rate, but
        the grants of passes 2 and 3 are not stored anywhere pass 4 can read.
@@ -169,7 +171,7 @@ concrete cases, found five more faults. All are fixed in the specification.
      - The credit word keeps a running grant field that passes 2, 3 and 4
        write through the bit mask, and the final grant is left there for the
        builder.
-     - ``test=r5_reports``, planned (model case ``map_basic``)
+     - ``test=r5_reports``, passes (model case ``map_basic``)
    * - S5
      - An asynchronous sys reset changes SRAM enables, addresses and data
        beside a running macro clock, and changes sys data that cfg_clk
@@ -178,4 +180,6 @@ concrete cases, found five more faults. All are fixed in the specification.
      - Every sys register that drives an SRAM input or is read by cfg logic
        uses the synchronous sys reset, and the gated branches stay open while
        it is asserted.
-     - ``test=rst_sys``, planned
+     - ``test=rst_sys``, passes, and ``scripts/check_sram_resets.py`` on the
+       synthesized netlist, passes for the four DBA table macros and the
+       cfg-sampled registers

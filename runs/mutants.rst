@@ -1,0 +1,36 @@
+Mutants
+=======
+
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 more
+in control logic, and needs 26 and 14 of them caught by the bench.
+
+============ ======================== ========= ============= =================
+run          RTL and bench            all (30)  control (20)  note
+============ ======================== ========= ============= =================
+first        e6465de, bench 141c911   20        15            2 proved equal
+second       d31eb35, bench 35e878e   21        18            2 proved equal
+============ ======================== ========= ============= =================
+
+The second run followed new bench checks, each stating a behaviour of the
+specification: an early pulse at count 9,720 (the early/late boundary), an
+index polled in map 16 (poll exponent 5), an owner group after the last
+window that names it, an AXI write and read offered in one cycle, and the
+report spacing during passes 2 to 4 with the FIFO full. They caught five of
+the survivors.
+
+Nine survivors of the 30 remain. A comparison of port traces between the
+design and each mutant on the workload, throughput and reset runs found no
+difference for five of them, and the reasons for all nine are in
+``tb/README.rst``: the capture controller acts only in test mode, the branch
+enables held open during reset change only the cycle in which ``tm_ready``
+may rise, a line synchronizer clocked on the other edge releases half a
+cycle earlier, a read register and a pointer synchronizer are written before
+they are read, the map-valid clear is covered by the map number, a trimmed
+position is only used by members that are dropped, and the table error flag
+is answered by cfg itself. The check stays open with this figure.
+
+While writing these tests an early frame start in the middle of traffic
+was tried. The FS frame under way is cut as specified, but afterwards the
+framer stays one frame behind and every frame is dropped for its number.
+The specification does not state the recovery, so no test was kept; it is
+listed as open in the README.

@@ -1,0 +1,123 @@
+# xgtc_ds: XGS-PON downstream framer and bandwidth-map scheduler
+
+xgtc_ds is the downstream side of one XGS-PON port of an industrial OLT. Every
+125 us frame it computes the upstream bandwidth map of the next frame in four
+DBA passes (fixed, assured, non-assured, best effort) over 512 T-CONT
+descriptors and the ONUs' status reports, places software-loaded fixed
+windows and the dynamic grants around them, and sends the downstream FS frame
+(HLend, map, PLOAM messages, XGEM-packed SDUs with fragmentation and idle
+fill, BIP-32) to the PHY adaptation block at one 128-bit beat a cycle. It is
+one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
+SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
+scan and repair scripts.
+
+![placed layout](runs/trial2_placed.png)
+
+The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
+[interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
+[framer](doc/framer.rst), [clocking](doc/clocking.rst),
+[constraints](doc/constraints.rst) and the [design review](doc/design_review.rst).
+
+## Status
+
+Nothing is signed off yet: no clock tree, routing, GDS or whole `signoff run`
+has been closed, so the block is at the trial netlist stage. The figures below
+come from the commits named in each row; the runs behind them are recorded in
+[runs/](runs/runs.rst).
+
+Closed:
+- The whole RTL of every unit of the plan, at full size (ALLOC_IDS = 512, ten
+  SRAM macros), and the twelve bench runs pass on it, among them the reset of
+  each domain alone, every finding of the design review and the five cases of
+  its second pass ([doc/design_review.rst](doc/design_review.rst)).
+- Throughput: 8,465 sys_clk cycles for one FS frame at the PHY port.
+- Trial placement on the planned floorplan meets the trial targets (sys_clk
+  worst slack -0.022 ns, line_clk +0.001 ns, slow corner, ideal clocks).
+- `signoff run --early` on the placed database and the floorplan and scan
+  check run in CI.
+
+Open:
+- Mutants: 21 of 30 caught over all modules (26 needed), 18 of 20 in control
+  logic. The nine survivors change nothing at the ports in functional mode by
+  our analysis ([runs/mutants.rst](runs/mutants.rst)); listed in
+  signoff/pending.
+- Utilization is 58.95% of the planned core (2,576.6 x 1,561 um) against 53%:
+  the outline is sized at RTL freeze, about 1,732 um high for the measured
+  0.866 mm2 of cells.
+- Clock tree, routing, GDS, the whole sign-off run in the three modes, IR
+  drop, skew and insertion, idle power and the scan shift on the final
+  netlist are not run. A trial estimate of idle power on an early netlist
+  without a clock tree gave about 85% of full load, far above the 18% limit:
+  most registers are still clocked at idle, which the branch enables must
+  fix.
+- Weaknesses found by probes and reasoning, not yet fixed: after an early
+  `phy_frame_start` in the middle of traffic the framer stays one frame
+  behind and every frame is dropped for its number; a CTRL write that changes
+  `dba_enable` between pass 1 and the end of pass 4 gives one map in which the
+  passes and the builder disagree; owner tags are not cleared while the DBA
+  stays disabled for two or more frames, so one map after re-enabling can
+  skip a tagged group; the builder takes its map number at the end of pass 4,
+  which would mislabel a map if a sys frame were shorter than the passes.
+- Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
+
+## Targets and results
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| cells | about 31,000 | 31,885 without buffers, 8,414 flip-flops, 287 clock gates | trial placement 2 (synthesis) | 479bce4 |
+| ALLOC_IDS | 256 to 512, nearest 31,000 cells | 512 (256 saves 27 cells) | first synthesis | 972eac5 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | bench, test=throughput | d31eb35 |
+| map complete | within 6,000 cycles | 4,640 (full table), 5,641 (256 windows with owner groups) | DBA unit runs; the bench checks every map | f96e43b |
+| `usr_rpt_ready` low | bound stated: 40 cycles | 30 cycles | DBA unit runs, bench test=r5_reports | f96e43b |
+| placed WNS sys_clk | trial: no worse than -0.40 ns | -0.022 ns (TNS -0.054, 4 endpoints) | trial placement 2 | 479bce4 |
+| placed WNS line_clk | trial: no worse than -0.32 ns | +0.001 ns | trial placement 2 | 479bce4 |
+| placed WNS cfg_clk, scan_clk | | +0.046, +0.279 ns | trial placement 2 | 479bce4 |
+| SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks | trial placement 2 | 479bce4 |
+| utilization | 53% | 58.95% (planned core, outline not frozen) | trial placement 2 | 479bce4 |
+| bench | every run passes | 12 of 12 | `signoff run --only bench` | d31eb35 |
+| coverage | 90% lines and branches | 96.8% lines, 94.6% branches | `signoff run --only coverage` | e6465de |
+| mutants | 26 of 30, 14 of 20 | 21 of 30, 18 of 20 (open) | `signoff run --only mutants` | d31eb35 |
+| four-state, no control output unknown | pass | RTL: pass | `make check-fourstate` | e029d81 |
+| capture, two pulses per controller | pass | RTL: pass | `make check-capture` | b875942 |
+| synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | d31eb35 |
+| setup and hold, three modes, two corners | no negative slack | not run (no routed design) | | |
+| clock skew / insertion | 0.6 / 3.0 ns | not run (no clock tree) | | |
+| static IR drop | 3% per rail | not run | | |
+| idle power | at most 18% of full load | not run (trial estimate 85%, see Status) | | |
+| DRC, LVS | clean | not run | | |
+
+## Tools
+
+The project needs these tools on the PATH, as the machine image provides
+them: `signoff` (the sign-off command: only its SIGNOFF PASS counts as signed
+off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and
+the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs pytest and the Debian
+packages it uses.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command (`.ci/run` calls `make -k ci`): `signoff run --only lock,design,bench,coverage,mutants`, the model's self-checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state, capture and SRAM-reset checks |
+| `make trial` | synthesis, floorplan, grid, scan and placement, the placed timing report and the layout picture |
+| `make signoff` | the whole flow and the whole `signoff run` (routing stages are not closed yet) |
+| `python3 model/cases.py` | regenerates the bench's expected maps and frames in tests/cases |
+
+Each flow stage reruns only when the content of its inputs changes (the hash
+is kept in build/flow/stamps). `build` may be a link to a cache folder.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; wrappers hold the kit cells and SRAMs |
+| tb/ | the self-checking top-level testbench, twelve runs |
+| model/ | the Python reference model and the generator of tests/cases |
+| tests/ | generated cases and the benches of our own checks |
+| constraints/ | SDC by mode (func, shift, capture) and for the flow |
+| flow/ | ORFS settings and our scripts as hooks |
+| scripts/ | our own checks (floorplan, utilization, four-state, capture, scan shift, clock skew, idle power) |
+| signoff/ | the sign-off configuration, the specification's limits and the open items |
+| doc/ | the specification |
+| runs/ | the table of runs and a record of each run that decided something |
