@@ -66,7 +66,7 @@ Open:
 |---|---|---|---|---|
 | cells | about 31,000 | 31,885 without buffers, 8,414 flip-flops, 287 clock gates | trial placement 2 (synthesis) | 479bce4 |
 | ALLOC_IDS | 256 to 512, nearest 31,000 cells | 512 (256 saves 27 cells) | first synthesis | 972eac5 |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | bench, test=throughput | d31eb35 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | CI run, test=throughput | 89f93a2 |
 | map complete | within 6,000 cycles | 4,640 (full table), 5,641 (256 windows with owner groups) | DBA unit runs; the bench checks every map | f96e43b |
 | `usr_rpt_ready` low | bound stated: 40 cycles | 30 cycles | DBA unit runs, bench test=r5_reports | f96e43b |
 | placed WNS sys_clk | trial: no worse than -0.40 ns | -0.022 ns (TNS -0.054, 4 endpoints) | trial placement 2 | 479bce4 |
@@ -74,10 +74,10 @@ Open:
 | placed WNS cfg_clk, scan_clk | | +0.046, +0.279 ns | trial placement 2 | 479bce4 |
 | SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks | trial placement 2 | 479bce4 |
 | utilization | 53% | 58.95% (planned core, outline not frozen) | trial placement 2 | 479bce4 |
-| bench | every run passes | 12 of 12 | `signoff run --only bench` | d31eb35 |
-| coverage | 90% lines and branches | 96.8% lines, 94.6% branches | `signoff run --only coverage` | e6465de |
-| mutants | 26 of 30, 14 of 20 | 21 of 30, 18 of 20 (open) | `signoff run --only mutants` | d31eb35 |
-| four-state, no control output unknown | pass | RTL: pass | `make check-fourstate` | e029d81 |
+| bench | every run passes, under 40 s | 12 of 12, 23.3 s of simulation | CI's `signoff run --only lock,design,bench,coverage,mutants` | 89f93a2 |
+| coverage | 90% lines and branches | 97.3% lines, 95.1% branches | the same CI run | 89f93a2 |
+| mutants | 26 of 30, 14 of 20 | 21 of 30 (open), 18 of 20 | the same CI run | 89f93a2 |
+| four-state, no control output unknown | pass | RTL: pass; synthesized netlist: pass | `make check-fourstate`, `scripts/fourstate_sim.py --netlist` | e029d81, d31eb35 |
 | capture, two pulses per controller | pass | RTL: pass | `make check-capture` | b875942 |
 | synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | d31eb35 |
 | setup and hold, three modes, two corners | no negative slack | not run (no routed design) | | |
