@@ -7,22 +7,22 @@ read_liberty $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(TIMING_ODB)
 
 # Constraints
-# With a built tree the project's SDC is read again, so that the port budgets count from the tree's
-# mean arrival, and the clocks are propagated.
-set clocks "ideal clocks"
-if { [info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE) } {
+# On a built tree the project's SDC is read with ::clock_tree_built set, so that the port budgets count
+# from the tree's mean arrival, and the clocks are propagated.
+set tree [expr { [info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE) }]
+if { $tree } {
   set ::clock_tree_built 1
-  read_sdc $::env(TIMING_SDC)
+}
+read_sdc $::env(TIMING_SDC)
+if { $tree } {
   set_propagated_clock [all_clocks]
-  set clocks "propagated clocks"
-} else {
-  read_sdc $::env(TIMING_SDC)
 }
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
 set report [open $::env(TIMING_REPORT) w]
-puts $report "Timing of [file tail $::env(TIMING_ODB)], slow corner (1.08 V, 125 C), placement parasitics, $clocks\n"
+puts $report "Timing of [file tail $::env(TIMING_ODB)], slow corner (1.08 V, 125 C), placement parasitics,\
+ [expr { $tree ? "propagated" : "ideal" }] clocks\n"
 
 # Worst setup slack per capture clock
 puts $report [format "%-12s %10s %10s %8s" clock "WNS (ns)" "TNS (ns)" failing]
@@ -118,11 +118,11 @@ foreach macro $macros {
     set read_registers [get_cells -of_objects $read_pins]
     path_row $report "${port}_CLK to [llength $read_registers] registers" [worst_path -through $dout]
     path_row $report "${port} read registers onwards" [worst_path -from $read_registers]
-    if { $clocks == "propagated clocks" } {
+    if { $tree } {
       # The macro must not be clocked later than its read registers
       sta::redirect_string_begin
-      report_checks -path_delay max -through $dout -format full_clock
-      set latencies [regexp -all -inline {clock network delay \(propagated\)\s+([-0-9.]+)} [sta::redirect_string_end]]
+      report_checks -path_delay max -through $dout
+      set latencies [regexp -all -inline {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} [sta::redirect_string_end]]
       lassign $latencies - macro_latency - register_latency
       puts $report [format "  %-40s %8.3f  macro %.3f, read register %.3f" "${port}_CLK early against register" \
         [expr { $register_latency - $macro_latency }] $macro_latency $register_latency]
