@@ -2,9 +2,9 @@ Runs
 ====
 
 One row a flow run, newest last. WNS and TNS are setup figures at the slow
-corner in ns (sys_clk unless the note says otherwise), hold is not yet
-analysed (ideal clocks), and area is the standard-cell area after the stage.
-Overflow and DRC count need routing, which no run has reached yet.
+corner in ns (sys_clk unless the note says otherwise), hold is analysed only
+after the clock tree, and area is the standard-cell area after the stage.
+DRC counts need detailed routing, which no run has reached yet.
 
 =========== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 run         commit  stage     WNS      TNS      hold   overflow DRC   area mm2  record
@@ -12,6 +12,10 @@ run         commit  stage     WNS      TNS      hold   overflow DRC   area mm2  
 synthesis 1 972eac5 synthesis n/a      n/a      n/a    n/a      n/a   n/a       first-synthesis.rst
 trial 1     972eac5 placement -3.446   -65.1    n/a    n/a      n/a   0.864     trial-placement-1.rst
 trial 2     479bce4 placement -0.022   -0.054   n/a    n/a      n/a   0.866     trial-placement-2.rst
+tree 1      d31eb35 clock     -0.749   -9.0     n/a    n/a      n/a   n/a       trial-placement-3.rst
+groute 1    d31eb35 glob. rt. -0.386   n/a      -0.201 0        n/a   n/a       trial-placement-3.rst
+trial 3     251c43d placement -0.002   -0.005   n/a    n/a      n/a   0.869     trial-placement-3.rst
+tree 2      251c43d clock     -1.001   -12.2    +0.04  n/a      n/a   n/a       trial-placement-3.rst
 =========== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 Other records: ``mutants.rst`` (the bench against mutants) and

@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan and repair scripts.
 
-![placed layout](runs/trial2_placed.png)
+![placed layout](runs/trial3_placed.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -32,7 +32,7 @@ Closed:
   its second pass ([doc/design_review.rst](doc/design_review.rst)).
 - Throughput: 8,465 sys_clk cycles for one FS frame at the PHY port.
 - Trial placement on the planned floorplan meets the trial targets (sys_clk
-  worst slack -0.022 ns, line_clk +0.001 ns, slow corner, ideal clocks).
+  worst slack -0.002 ns, line_clk -0.010 ns, slow corner, ideal clocks).
 - `signoff run --early` on the placed database and the floorplan and scan
   check run in CI.
 
@@ -41,10 +41,13 @@ Open:
   logic. The nine survivors change nothing at the ports in functional mode by
   our analysis ([runs/mutants.rst](runs/mutants.rst)); listed in
   signoff/pending.
-- Utilization is 58.95% of the planned core (2,576.6 x 1,561 um) against 53%:
-  the outline is sized at RTL freeze, about 1,732 um high for the measured
-  0.866 mm2 of cells.
-- Clock tree, routing, GDS, the whole sign-off run in the three modes, IR
+- Utilization is 59.0% of the planned core (2,576.6 x 1,561 um) against 53%:
+  the outline is sized at RTL freeze, about 1,735 um high for the measured
+  0.869 mm2 of cells.
+- A first clock tree with the stock builder misses insertion delay and skew
+  and sys_clk setup by 1.00 ns; the worst path is the framer branch's enable,
+  which depends combinationally on `tm_valid` ([runs/trial-placement-3.rst](runs/trial-placement-3.rst)).
+- Detailed routing, GDS, the whole sign-off run in the three modes, IR
   drop, skew and insertion, idle power and the scan shift on the final
   netlist are not run. A trial estimate of idle power on an early netlist
   without a clock tree gave about 85% of full load, far above the 18% limit:
@@ -64,16 +67,16 @@ Open:
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 31,885 without buffers, 8,414 flip-flops, 287 clock gates | trial placement 2 (synthesis) | 479bce4 |
+| cells | about 31,000 | 31,993 without buffers, 8,414 flip-flops, 287 clock gates | trial placement 3 (synthesis) | 251c43d |
 | ALLOC_IDS | 256 to 512, nearest 31,000 cells | 512 (256 saves 27 cells) | first synthesis | 972eac5 |
 | throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | CI run, test=throughput | 89f93a2 |
 | map complete | within 6,000 cycles | 4,640 (full table), 5,641 (256 windows with owner groups) | DBA unit runs; the bench checks every map | f96e43b |
 | `usr_rpt_ready` low | bound stated: 40 cycles | 30 cycles | DBA unit runs, bench test=r5_reports | f96e43b |
-| placed WNS sys_clk | trial: no worse than -0.40 ns | -0.022 ns (TNS -0.054, 4 endpoints) | trial placement 2 | 479bce4 |
-| placed WNS line_clk | trial: no worse than -0.32 ns | +0.001 ns | trial placement 2 | 479bce4 |
-| placed WNS cfg_clk, scan_clk | | +0.046, +0.279 ns | trial placement 2 | 479bce4 |
-| SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks | trial placement 2 | 479bce4 |
-| utilization | 53% | 58.95% (planned core, outline not frozen) | trial placement 2 | 479bce4 |
+| placed WNS sys_clk | trial: no worse than -0.40 ns | -0.002 ns (TNS -0.005, 3 endpoints) | trial placement 3 | 251c43d |
+| placed WNS line_clk | trial: no worse than -0.32 ns | -0.010 ns (TNS -0.012) | trial placement 3 | 251c43d |
+| placed WNS cfg_clk, scan_clk | | -0.020, +0.453 ns | trial placement 3 | 251c43d |
+| SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks; +0.27 to +0.58 ns after a first tree, but each macro 0.09 to 0.49 ns late against its registers | trial placement 3 | 251c43d |
+| utilization | 53% | 59.0% (planned core, outline not frozen) | trial placement 3 | 251c43d |
 | bench | every run passes, under 40 s | 12 of 12, 23.3 s of simulation | CI's `signoff run --only lock,design,bench,coverage,mutants` | 89f93a2 |
 | coverage | 90% lines and branches | 97.3% lines, 95.1% branches | the same CI run | 89f93a2 |
 | mutants | 26 of 30, 14 of 20 | 21 of 30 (open), 18 of 20 | the same CI run | 89f93a2 |
@@ -81,7 +84,7 @@ Open:
 | capture, two pulses per controller | pass | RTL: pass | `make check-capture` | b875942 |
 | synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | d31eb35 |
 | setup and hold, three modes, two corners | no negative slack | not run (no routed design) | | |
-| clock skew / insertion | 0.6 / 3.0 ns | not run (no clock tree) | | |
+| clock skew / insertion | 0.6 / 3.0 ns | first stock tree: sys 3.62 / 4.11, line 2.14 / 2.73, cfg 1.14 / 3.69 ns (missed; the planned trunk is not built yet) | tree 1, `scripts/clock_skew.tcl` | d31eb35 |
 | static IR drop | 3% per rail | not run | | |
 | idle power | at most 18% of full load | not run (trial estimate 85%, see Status) | | |
 | DRC, LVS | clean | not run | | |
