@@ -232,6 +232,17 @@ target becomes the current sys frame number plus 1 in the same way. With
 ``framer_enable`` at 0 no new frame is started, and a frame under way is
 finished.
 
+A frame start with number N normally finds the framer on frame N, because
+the framer runs at most the FIFO and its own pipeline ahead of the PHY and
+so starts frame N near the end of line frame N-1. If the frame
+under way is behind N instead (K - N negative modulo 2^16), an early
+``phy_frame_start`` has begun line frame N before frame K was sent. The
+framer then discards the rest of frame K as after a flush of the FIFO (see
+Resets) and targets frame N+1. Without this it would go on to frame N, whose
+first word would reach the FIFO head after its line frame had begun, so
+``phy_if`` would drop it, and every later frame would miss its line frame in
+the same way.
+
 The first beat of a frame carries ``wr_sof`` and ``wr_number`` = K[3:0].
 
 TX FIFO
@@ -284,6 +295,30 @@ while the frame that they belong to is open. A frame start closes the open
 frame, and its words that are still in the FIFO, or in the output register
 and not taken by the PHY, are dropped. The drops are not counted in a
 register, because the register map has no field for them.
+
+An early pulse in the middle of an FS frame cuts that frame at the PHY, and
+starts line frame N while the framer is still on frame N-1. The sys frame
+start with number N makes the framer discard the rest of frame N-1 (see
+Frame numbering). For a pulse at count 12,000 about 3,200 beats are left,
+which it plans in about 3,200 cycles without writing them. It then waits for
+map N+1, which is complete no later than 6,000 cycles after the frame start,
+and builds frame N+1. Its first word reaches the FIFO head long before line
+frame N+1 begins, so FS frames resume there and only line frame N goes
+without one. An SDU that the framer had started in frame N-1 and that the
+PHY had not sent whole is lost. The SDUs that it had not started yet are
+sent from frame N+1 on.
+
+A pulse in the last few dozen cycles of a line frame comes after the framer
+has started frame N, whose first beats then wait in the FIFO behind the rest
+of frame N-1. ``phy_if`` drops that rest at the frame start, and it holds the
+first word of frame N to the next frame start and drops frame N there. The
+frame start N+1 then finds the framer behind on frame N, so FS frames resume
+in line frame N+2. A PLOAM in the header of frame N is lost in this case,
+because its buffer was released when the header was assembled. In the
+top-level testbench a pulse at count 19,400 still
+gives FS frames from line frame N+1, and one at 19,420 from N+2. A pulse at
+count 19,439 comes after the last word of frame N-1, and frame N is sent in
+line frame N.
 
 Clock branches
 --------------

@@ -122,7 +122,10 @@ steps at every frame start, modulo ``fixed_cycle`` (1 to 8, where 0 counts as
 
 A missing or late pulse therefore leaves both sides counting the same frames,
 and the number that crosses with each start keeps the map and FS frame
-numbers aligned.
+numbers aligned. An early pulse in the middle of traffic cuts the FS frame
+under way and loses line frame ``N``, the one it starts. The framer drops the
+frame it is still building and resumes with ``N+1`` (with ``N+2`` for a pulse
+in the last few dozen cycles of a frame), as :doc:`framer` describes.
 
 Clocks
 ------

@@ -365,8 +365,8 @@ module framer
 
   logic retarget;
 
-  // A frame start that overtook the frame we were waiting for, or a flush of
-  // the FIFO, moves the target to the frame after the current one.
+  // A frame start that overtook the frame we were waiting for, or the end of
+  // a discarded frame, moves the target to the frame after the current one.
   assign retarget = !frame_active && (discard || (frame_start && frame_number + 16'd1 != next_number));
   assign step = advance && (frame_active || (go && !discard));
 
@@ -979,9 +979,11 @@ module framer
   end
 
   // ---------------------------------------------------------------------
-  // TX FIFO flush
+  // Frames that the PHY drops
 
-  logic fifo_live;
+  logic        fifo_live;
+  logic [15:0] active_lead;
+  logic        overtaken;
 
   sync_2ff u_flush_sync (
     .clk   (clk),
@@ -990,14 +992,21 @@ module framer
     .q     (fifo_live)
   );
 
-  // A reset of the FIFO cuts the frame under way at the PHY. We still plan the
-  // rest of it, so that the SDU in progress ends cleanly, but start no new SDU
-  // in it and write none of its beats. Otherwise SDUs taken after the reset
-  // would be lost in a frame that the PHY drops.
+  // A frame start numbered past the frame under way comes from an early
+  // phy_frame_start. That frame's line slot has begun, so phy_if would hold
+  // its first word to the next frame start and drop it, and every later frame
+  // would follow one slot late.
+  assign active_lead = active_number - frame_number;
+  assign overtaken = frame_start && frame_active && active_lead[15];
+
+  // A reset of the FIFO, or an overtaken frame, cuts the frame under way at the
+  // PHY. We still plan the rest of it, so that the SDU in progress ends
+  // cleanly, but start no new SDU in it and write none of its beats. Otherwise
+  // SDUs taken after the cut would be lost in a frame that the PHY drops.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       discard <= 1'b0;
-    end else if (!fifo_live) begin
+    end else if (!fifo_live || overtaken) begin
       discard <= 1'b1;
     end else if (!frame_active && !s1_valid && !s2_valid && !s3_valid && !hold_valid && !out_valid) begin
       discard <= 1'b0;

@@ -122,7 +122,7 @@
   int  phy_fast_limit = 0;
   bit  phy_restart = 0;
   bit  phy_skip_pulse = 0;
-  int  phy_late_cycle = -1;
+  int  phy_pulse_cycle = -1;
   bit  phy_pulse_now = 0;
   int  phy_pulses = 0;
 
@@ -190,9 +190,9 @@
         pulse = !phy_skip_pulse;
         phy_skip_pulse = 1'b0;
       end
-      if (phy_cycle == phy_late_cycle) begin
+      if (phy_cycle == phy_pulse_cycle) begin
         phy_cycle = 0;
-        phy_late_cycle = -1;
+        phy_pulse_cycle = -1;
         pulse = 1'b1;
       end
       if (phy_pulse_now) begin

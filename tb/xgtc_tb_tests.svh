@@ -660,10 +660,13 @@
     end
   endtask
 
-  // 12. Short frames, missing and late phy_frame_start pulses, a shared owner group
+  // 12. Short frames, missing, late and early phy_frame_start pulses, a shared owner group
   localparam int POLL_MAP = 16;
 
+  localparam int EARLY_CUT_COUNT = 12000;
+
   bit poll_map_seen = 0;
+  int cut_label = 0;
 
   function automatic void poll_map_hook(input int slot);
     if (north_label[slot] + number_offset == POLL_MAP) begin
@@ -673,6 +676,7 @@
 
   task automatic test_r7_phy();
     int first;
+    int received;
     small_config(4, 1'b1);
 
     // Index 7 owns two windows for the ONU group 4 to 7, and index 16 is
@@ -683,7 +687,7 @@
     fixed_shadow[1] = fixed_entry(30000, 1000, 7, 4, 4, 8'h01);
     compute_groups();
     exact_grants = 1'b1;
-    run_limit_ns = 2200000.0;
+    run_limit_ns = 3200000.0;
 
     // Short frames until frame 13, whose start is the last with the DBA off
     fork
@@ -710,7 +714,7 @@
     // One pulse left out, then one at the last count of a late pulse
     phy_skip_pulse = 1'b1;
     wait_line_starts(1);
-    phy_late_cycle = EARLY_THRESHOLD - 1;
+    phy_pulse_cycle = EARLY_THRESHOLD - 1;
     wait_line_starts(2);
     wait_stream(2);
     if (fs_frames - first < 3) begin
@@ -718,6 +722,34 @@
     end
     if (!poll_map_seen) begin
       fail($sformatf("map %0d not seen", POLL_MAP));
+    end
+
+    // An early pulse cuts the FS frame under way
+    wait_line_starts(1);
+    phy_pulse_cycle = EARLY_CUT_COUNT;
+    wait_line_starts(1);
+    mark_disruption();
+    disruption_release = line_start_time;
+    resume_label = -1;
+    cut_label = line_index;
+    received = sdus_received;
+    wait_stream(3);
+
+    // Frames again from the next line frame, each with its own map
+    if (resume_label != cut_label + 1) begin
+      fail($sformatf("early pulse at count %0d starts line frame %0d, the first FS frame after it is in %0d",
+                     EARLY_CUT_COUNT, cut_label, resume_label));
+    end else begin
+      note($sformatf("early pulse at count %0d starts line frame %0d, FS frames resume in %0d", EARLY_CUT_COUNT,
+                     cut_label, resume_label));
+    end
+    for (int label = cut_label + 1; label <= fs_last_label; label++) begin
+      if (north_label[label & 15] != label || north_count[label & 15] == 0) begin
+        fail($sformatf("FS frame %0d after the early pulse has no map copied north", label));
+      end
+    end
+    if (sdus_received == received) begin
+      fail("no SDU delivered after the early pulse");
     end
     stop_own_traffic();
   endtask
