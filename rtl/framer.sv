@@ -76,7 +76,6 @@ module framer
   localparam logic [1:0] ITEM_SDU    = 2'd1;
   localparam logic [1:0] ITEM_IDLE   = 2'd2;
 
-  // ---------------------------------------------------------------------
   // Pipeline advance
 
   logic advance;
@@ -90,7 +89,6 @@ module framer
   // never issues a second read and the SRAM outputs keep their data.
   assign advance = !out_valid || fifo_wr_ready || discard;
 
-  // ---------------------------------------------------------------------
   // Planner state
 
   logic        frame_active;
@@ -132,7 +130,6 @@ module framer
   logic [10:0] fragment_words;
   logic        head_ready;
 
-  // ---------------------------------------------------------------------
   // Next frame setup
 
   logic        map_ready;
@@ -157,7 +154,6 @@ module framer
     .hec  (setup_hlend_hec)
   );
 
-  // ---------------------------------------------------------------------
   // Beat decision
 
   logic        boundary;
@@ -360,7 +356,6 @@ module framer
     map_read = item_kind == ITEM_HEADER && map_left > 11'd1;
   end
 
-  // ---------------------------------------------------------------------
   // Frame control
 
   logic retarget;
@@ -437,7 +432,6 @@ module framer
     end
   end
 
-  // ---------------------------------------------------------------------
   // SDU queue: head and second, with delta kept per beat
 
   logic        head_free;
@@ -512,7 +506,6 @@ module framer
     end
   end
 
-  // ---------------------------------------------------------------------
   // Map read ownership
 
   logic header_done;
@@ -533,7 +526,6 @@ module framer
     end
   end
 
-  // ---------------------------------------------------------------------
   // Stage 1: plan registers, which also drive the staging and map reads
 
   logic            s1_valid;
@@ -646,7 +638,6 @@ module framer
     end
   end
 
-  // ---------------------------------------------------------------------
   // Stage 2: every slot word that does not come from an SRAM
 
   logic [12:0] s1_hec;
@@ -796,7 +787,6 @@ module framer
     end
   end
 
-  // ---------------------------------------------------------------------
   // Stage 3: assembly from the SRAM read registers
 
   logic             s3_valid;
@@ -868,7 +858,6 @@ module framer
     beat_fold = word[0] ^ word[1] ^ word[2] ^ word[3];
   end
 
-  // ---------------------------------------------------------------------
   // Output register, and the hold register for a beat assembled in a stall
 
   logic         compose;
@@ -978,7 +967,6 @@ module framer
     end
   end
 
-  // ---------------------------------------------------------------------
   // Frames that the PHY drops
 
   logic        fifo_live;
@@ -1013,7 +1001,6 @@ module framer
     end
   end
 
-  // ---------------------------------------------------------------------
   // Clock requests
 
   assign framer_clk_en_next = framer_enable || frame_active || s1_valid || s2_valid || s3_valid

@@ -31,7 +31,6 @@ module phy_if
   localparam logic [14:0] HALF_COUNT = 15'(LINE_FRAME_CYCLES / 2);
   localparam logic [14:0] FRESH_COUNT = HALF_COUNT - 15'd16;
 
-  // ---------------------------------------------------------------------
   // Line frame counter
 
   logic [14:0] count;
@@ -87,7 +86,6 @@ module phy_if
     end
   end
 
-  // ---------------------------------------------------------------------
   // Word path
 
   logic awake;

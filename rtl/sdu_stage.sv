@@ -50,7 +50,6 @@ module sdu_stage (
   // Port A only writes
   logic [3:0][31:0] unused_rdata;
 
-  // ---------------------------------------------------------------------
   // Ingress register
 
   always_ff @(posedge clk) begin
@@ -73,7 +72,6 @@ module sdu_stage (
     end
   end
 
-  // ---------------------------------------------------------------------
   // Lane write: rotate the beat to the write pointer and zero the bytes past
   // the end of the SDU, which the framer sends as XGEM padding.
 
@@ -200,7 +198,6 @@ module sdu_stage (
     .b_rdata  (stage_rd_data[31:0])
   );
 
-  // ---------------------------------------------------------------------
   // Descriptor queue, written when the last beat is in the SRAM
 
   logic [DESCRIPTOR_DEPTH-1:0][28:0] descriptor_entry;
@@ -243,7 +240,6 @@ module sdu_stage (
     end
   end
 
-  // ---------------------------------------------------------------------
   // Ready: room for three more beats and three more descriptors
 
   logic [11:0] fill;

@@ -25,7 +25,6 @@ module tx_fifo (
   logic [3:0]        read_bin;
   logic [3:0]        read_gray;
 
-  // ---------------------------------------------------------------------
   // Write side
 
   logic [3:0] write_bin;
@@ -72,7 +71,6 @@ module tx_fifo (
     );
   end
 
-  // ---------------------------------------------------------------------
   // Read side
 
   localparam int FLAG_IDLE = 5;

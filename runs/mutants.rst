@@ -31,7 +31,7 @@ position is only used by members that are dropped, and the table error flag
 is answered by cfg itself. The check stays open with this figure.
 
 While writing these tests an early frame start in the middle of traffic
-was tried. The FS frame under way is cut as specified, but afterwards the
-framer stays one frame behind and every frame is dropped for its number.
-The specification does not state the recovery, so no test was kept; it is
-listed as open in the README.
+was tried. The FS frame under way was cut as specified, but afterwards the
+framer stayed one frame behind and every frame was dropped for its number.
+This was fixed in the framer (commit 6e95f88), and r7_phy now checks the
+recovery.

@@ -53,9 +53,7 @@ Open:
   without a clock tree gave about 85% of full load, far above the 18% limit:
   most registers are still clocked at idle, which the branch enables must
   fix.
-- Weaknesses found by probes and reasoning, not yet fixed: after an early
-  `phy_frame_start` in the middle of traffic the framer stays one frame
-  behind and every frame is dropped for its number; a CTRL write that changes
+- Weaknesses found by probes and reasoning, not yet fixed: a CTRL write that changes
   `dba_enable` between pass 1 and the end of pass 4 gives one map in which the
   passes and the builder disagree; owner tags are not cleared while the DBA
   stays disabled for two or more frames, so one map after re-enabling can
