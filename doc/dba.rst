@@ -72,6 +72,13 @@ When ``dba_enable`` is 0 at the frame start, the passes do not run and leave
 the credit table untouched. ``passes_done`` pulses at once and the builder
 publishes an empty map.
 
+The builder takes ``dba_enable``, ``FRAME_WORDS``, ``GUARD_WORDS`` and the map
+number from the pass sequencer, which holds them from the frame start until
+the map is complete. A CTRL write or a cfg reset inside the DBA window
+therefore acts from the next map on, and passes and builder always agree on
+the map under way. ``MIN_BURST`` is used by the builder only and is taken
+when it starts.
+
 Example
 ~~~~~~~
 
@@ -131,8 +138,11 @@ builder starts                      3,799            2,167
 
 Each of passes 2 to 4 takes ``1 + n + (n/16 - 1) + 2`` slots. A frame start
 that comes while the window of the previous frame is still open is ignored.
-This cannot happen in operation, because the shortest frame (an early PHY
-frame start) lasts 7,776 sys_clk cycles and the window at most 6,000.
+This cannot happen in steady operation, because the shortest frame (an early
+PHY frame start) lasts 7,776 sys_clk cycles and the window at most 6,000. A
+sys frame can only be shorter right after a sys reset, when the timer joins
+a line frame under way and the PHY then gives an early start. The map under
+way keeps the number ``N+1`` that its passes were started for.
 
 Map builder
 -----------
@@ -147,8 +157,19 @@ also ends at the wrap to index 0, so no group spans index 0. The next frame
 starts at the index after the first group of this frame, so the walk start
 moves by one group a frame. ``r`` is 0 after a sys reset and does not move in
 a frame built with ``dba_enable`` clear. Members whose grant is 0 give no
-allocation. A group whose first index carries an owner tag with parity ``p``
-is skipped by the walk, because it is placed with its window.
+allocation. A group whose first index carries the owner tag ``{1, p, j}`` is
+skipped by the walk when window ``j`` is active in this map, because it is
+placed with that window.
+
+The check on window ``j`` matters after maps built with ``dba_enable`` clear.
+Their passes do not run, so no pass 2 clears the tags of the last map before
+them, and after an odd number of such maps these tags have parity ``p``
+again. A tag whose window is no longer active is then ignored. Pass 1 keeps
+one bit per fixed entry for the check (entry ``j`` active in this map). A
+stale tag is still taken if its window is active again with another owner
+group, which needs a commit while the DBA is off. Software that commits in
+that state can clear the tags with a CRED write of the two low bytes of the
+lower word, because pass 2 rewrites the estimate in every map.
 
 Software must give each window an owner group (first index and length) that
 is exactly one ONU group of the walk. The builder writes the history of a
@@ -236,7 +257,9 @@ can carry ``usr_alloc_last``. ``usr_alloc_first`` marks entry 0, and both are
 set on the only entry of a one-entry map. Nothing is sent for an empty map.
 
 When the last entry is sent, ``map_valid[p]`` is set and ``map_numberP`` and
-``map_countP`` take ``N+1`` and the entry count, all in the same cycle.
+``map_countP`` take ``N+1`` and the entry count, all in the same cycle. The
+number is the one the passes were started for, not the frame number at the
+end of the passes.
 ``map_valid[p]`` is cleared when the builder starts, before the first write
 into that half. The DBA window closes one cycle after ``map_valid[p]`` is set.
 
@@ -355,7 +378,8 @@ module                contents
 ``dba_report_fifo``   16-entry report FIFO and ``usr_rpt_ready``
 ``dba_ports``         request registers of the single-port macros, table handshake,
                       DBA window, fixed half
-``dba_passes``        pass sequencer, grant steps, budget, pass 1 totals
+``dba_passes``        pass sequencer, grant steps, budget, pass 1 totals and
+                      window activity
 ``map_builder``       map macros, port A sharing, builder sequence, read slots
 ``map_walk``          group walk, member ring (16), closed-group queue (8)
 ``map_window``        fixed-entry scan, window queue (4), owner tag and Alloc-ID

@@ -46,6 +46,10 @@ module dba_engine
   input  logic [8:0]                   bld_hist_index,
   input  logic [15:0]                  bld_hist_grant,
   output logic                         passes_done,
+  output logic                         passes_enabled,
+  output logic [FRAME_NUMBER_BITS-1:0] passes_map_number,
+  output logic [15:0]                  passes_frame_words,
+  output logic [7:0]                   passes_guard_words,
   output logic [8:0]                   fixed_count,
   output logic [15:0]                  fixed_words,
   input  logic                         build_busy,
@@ -58,7 +62,8 @@ module dba_engine
   logic        sequencer_busy;
   logic        map_parity;
   logic [2:0]  active_phase;
-  logic        passes_enabled;
+  logic [255:0] active_windows;
+  logic        tag_window_active;
 
   logic        report_valid;
   logic [8:0]  report_index;
@@ -197,9 +202,13 @@ module dba_engine
     .passes_done      (passes_done),
     .fixed_count      (fixed_count),
     .fixed_words      (fixed_words),
+    .map_number       (passes_map_number),
     .map_parity       (map_parity),
     .active_phase     (active_phase),
     .passes_enabled   (passes_enabled),
+    .words_frame      (passes_frame_words),
+    .words_guard      (passes_guard_words),
+    .active_windows   (active_windows),
     .pass_desc_read   (pass_desc_read),
     .pass_desc_index  (pass_desc_index),
     .pass_cred_read   (pass_cred_read),
@@ -279,8 +288,12 @@ module dba_engine
   );
 
   // Builder view of the tables
+  // A tag counts only if its window is active in this map. No pass 2 runs in
+  // a map built with dba_enable clear, so a tag of the map before it can come
+  // back with the same parity.
+  assign tag_window_active = active_windows[cred_rdata[7:0]];
   assign bld_desc = desc_rdata;
-  assign bld_cred = cred_rdata;
+  assign bld_cred = {cred_rdata[63:10], cred_rdata[9] & tag_window_active, cred_rdata[8:0]};
   assign phase_mask = fixed_rdata[62:55];
   assign bld_fx_entry = {fixed_rdata[63] & phase_mask[active_phase] & passes_enabled, fixed_rdata[62:0]};
 

@@ -26,9 +26,13 @@ module dba_passes
   output logic                         passes_done,
   output logic [8:0]                   fixed_count,
   output logic [15:0]                  fixed_words,
+  output logic [FRAME_NUMBER_BITS-1:0] map_number,
   output logic                         map_parity,
   output logic [2:0]                   active_phase,
   output logic                         passes_enabled,
+  output logic [15:0]                  words_frame,
+  output logic [7:0]                   words_guard,
+  output logic [255:0]                 active_windows,
 
   output logic                         pass_desc_read,
   output logic [8:0]                   pass_desc_index,
@@ -80,10 +84,6 @@ module dba_passes
   logic            pass_one;
   logic            pass_two;
   logic            pass_four;
-
-  logic [FRAME_NUMBER_BITS-1:0] map_number;
-  logic [15:0]     words_frame;
-  logic [7:0]      words_guard;
 
   // Read pipeline tracking
   logic [2:0]      cred_issued;
@@ -467,6 +467,14 @@ module dba_passes
   always_ff @(posedge clk) begin
     window_active <= cred_arrive && pass_one && window_active_comb;
     window_words <= {1'b0, fixed_rdata[38:23]} + {9'd0, words_guard};
+  end
+
+  // Pass 1 reads every entry once and in order, so shifting its activity in
+  // leaves entry j at bit j. The builder checks owner tags against this.
+  always_ff @(posedge clk) begin
+    if (cred_arrive && pass_one) begin
+      active_windows <= {window_active_comb, active_windows[255:1]};
+    end
   end
 
   assign words_free = ({8'd0, words_frame} > fixed_words_sum) ? ({8'd0, words_frame} - fixed_words_sum) : 24'd0;

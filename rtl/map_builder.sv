@@ -16,6 +16,10 @@ module map_builder
   input  logic [7:0]                   guard_words,
   input  logic [15:0]                  min_burst,
   input  logic                         passes_done,
+  input  logic                         passes_enabled,
+  input  logic [FRAME_NUMBER_BITS-1:0] passes_map_number,
+  input  logic [15:0]                  passes_frame_words,
+  input  logic [7:0]                   passes_guard_words,
   input  logic [8:0]                   fixed_count,
   input  logic [15:0]                  fixed_words,
   output logic                         build_busy,
@@ -131,16 +135,19 @@ module map_builder
   logic [31:0] ram0_b_rdata;
   logic [31:0] ram1_b_rdata;
 
+  // The pass sequencer holds these from the frame start until the map is
+  // complete, so passes and builder always work on the same settings.
+  assign blank = !passes_enabled;
+  assign map_number = passes_map_number;
+  assign map_parity = passes_map_number[0];
+  assign words_frame = passes_frame_words;
+  assign words_guard = passes_guard_words;
+
   // Build sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= BUILD_IDLE;
       claim_wait <= 1'b0;
-      blank <= 1'b0;
-      map_parity <= 1'b0;
-      map_number <= '0;
-      words_frame <= '0;
-      words_guard <= '0;
       burst_min <= '0;
       walk_start_index <= '0;
       run_start <= 1'b0;
@@ -149,11 +156,6 @@ module map_builder
       case (state)
         BUILD_IDLE: begin
           if (passes_done) begin
-            blank <= !dba_enable;
-            map_number <= frame_number + 16'd1;
-            map_parity <= ~frame_number[0];
-            words_frame <= frame_words;
-            words_guard <= guard_words;
             burst_min <= min_burst;
             claim_wait <= 1'b1;
             state <= BUILD_CLAIM;

@@ -134,6 +134,10 @@ module xgtc_ds (
   logic [8:0]  bld_hist_index;
   logic [15:0] bld_hist_grant;
   logic        passes_done;
+  logic        passes_enabled;
+  logic [FRAME_NUMBER_BITS-1:0] passes_map_number;
+  logic [15:0] passes_frame_words;
+  logic [7:0]  passes_guard_words;
   logic [8:0]  fixed_count;
   logic [15:0] fixed_words;
   logic        build_busy;
@@ -271,6 +275,10 @@ module xgtc_ds (
     .bld_hist_index      (bld_hist_index),
     .bld_hist_grant      (bld_hist_grant),
     .passes_done         (passes_done),
+    .passes_enabled      (passes_enabled),
+    .passes_map_number   (passes_map_number),
+    .passes_frame_words  (passes_frame_words),
+    .passes_guard_words  (passes_guard_words),
     .fixed_count         (fixed_count),
     .fixed_words         (fixed_words),
     .build_busy          (build_busy),
@@ -288,6 +296,10 @@ module xgtc_ds (
     .guard_words        (guard_words),
     .min_burst          (min_burst),
     .passes_done        (passes_done),
+    .passes_enabled     (passes_enabled),
+    .passes_map_number  (passes_map_number),
+    .passes_frame_words (passes_frame_words),
+    .passes_guard_words (passes_guard_words),
     .fixed_count        (fixed_count),
     .fixed_words        (fixed_words),
     .build_busy         (build_busy),

@@ -409,8 +409,71 @@
 
   // 7. Adjacent windows and a window-owning ONU
   task automatic test_r2_windows();
-    run_limit_ns = 1000000.0;
+    run_limit_ns = 1400000.0;
     run_map_case("map_windows", 1'b0);
+    enable_checks();
+  endtask
+
+  // dba_enable is cleared inside a DBA window and set again one frame later.
+  // Then map first + 3 has the parity of map first + 1, whose tag for group
+  // 50 names window 1, and the switch to half 1 leaves that window out.
+  task automatic enable_checks();
+    int          first;
+    int          slot;
+    int          grant;
+    bit          placed;
+    logic [63:0] credit;
+    logic [63:0] word;
+
+    // Cleared after the passes have started
+    first = sys_index + 1;
+    wait_sys_frame(first, 1000);
+    set_control(1'b0, 1'b1);
+    if (sys_index != first || sys_cycle > 3000) begin
+      fail("dba_enable cleared too late for the passes of its frame");
+    end
+
+    // Set again, half 1 with window 0 only, a new report for index 51
+    wait_sys_frame(first + 1, 1000);
+    slot = (first + 1) & 15;
+    if (north_label[slot] != first + 1 || north_count[slot] == 0) begin
+      fail($sformatf("map %0d is empty, although dba_enable was set at its frame start", first + 1));
+    end
+    set_control(1'b1, 1'b1);
+    for (int j = 1; j < FIXED_ENTRIES; j++) begin
+      fixed_shadow[FIXED_ENTRIES + j] = '0;
+      table_write_word(TABLE_FIXED + 16'(8 * (FIXED_ENTRIES + j)), 32'd0);
+    end
+    report_push(51, 4000);
+    reports_drain();
+    reg_write(REG_FIXED_CTRL, 32'h0000_0100 | fixed_cycle_value);
+    if (sys_index != first + 1) begin
+      fail($sformatf("half 1 committed too late for map %0d", first + 3));
+    end
+    active_half = 1;
+
+    // Group 50 has no active window, so the walk must place it
+    wait_sys_frame(first + 2, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+    if (north_label[(first + 2) & 15] == first + 2) begin
+      fail($sformatf("map %0d has entries, although dba_enable was clear at its frame start", first + 2));
+    end
+    table_read(TABLE_CRED, 51, credit);
+    grant = int'(credit[39:24]);
+    slot = (first + 3) & 15;
+    placed = 1'b0;
+    if (north_label[slot] == first + 3) begin
+      for (int k = 0; k < north_count[slot]; k++) begin
+        word = north_data[slot][k];
+        if (north_index[slot][k] == 51 && word[49] && int'(word[31:16]) == grant) begin
+          placed = 1'b1;
+        end
+      end
+    end
+    if (grant == 0 || !placed) begin
+      fail($sformatf("map %0d: index 51 has grant %0d but no allocation of that size", first + 3, grant));
+    end else begin
+      note($sformatf("map %0d: index 51 placed with %0d words after a stale owner tag", first + 3, grant));
+    end
   endtask
 
   // 8. Overload: more than 256 requesting Alloc-IDs, windows at start, middle and end
