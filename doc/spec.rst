@@ -388,17 +388,21 @@ and at an average of 10 um2 the logic 0.25 mm2. Together that is the
 
 The first synthesis of the whole RTL gave 31,214 cells without buffers, with
 8,322 flip-flops and 289 clock gates (run record "First synthesis and the
-choice of ALLOC_IDS"). The cell count is on plan, but the design has about
-2,300 more flip-flops than planned and correspondingly less other logic. The
-largest register groups are the builder's owner-group buffers (about 960
-bits), the TX FIFO (8 x 128 data bits and flags), the two PLOAM buffers (768
-bits), the report FIFO (16 x 33 bits), the builder's member ring (432 bits),
-the SRAM read registers (416 bits) and the framer's 128-bit pipeline stages.
-After buffering and timing repair at placement the standard cells take about
-0.86 mm2 (run record "Trial placement 1"), so the planned 0.625 mm2 is
-corrected to 0.86 mm2. At 53% the core then needs (0.86 + 1.505) / 0.53 =
-4.46 mm2, a height of about 1,732 um at the same width. The trial still uses
-the planned height of 1,561 um, and the outline is fixed at RTL freeze.
+choice of ALLOC_IDS"), so the cell count was on plan. The timing fixes after
+the first placement and the owner-tag check against the active windows
+brought the trial netlist to 32,709 cells, with 8,637 flip-flops and 288
+clock gates (run record "Trial placement 4"). The design therefore has about
+2,600 more flip-flops than planned. The largest register groups are the
+builder's owner-group buffers (about 960 bits), the TX FIFO (8 x 128 data
+bits and flags), the two PLOAM buffers (768 bits), the report FIFO (16 x 33
+bits), the builder's member ring (432 bits), the SRAM read registers (416
+bits), the window activity register (256 bits) and the framer's 128-bit
+pipeline stages. After buffering and timing repair at placement the
+standard cells take 0.888 mm2, so the planned 0.625 mm2 is corrected to
+0.888 mm2 and the planned 31,000 cells to 32,700. At 53% the core then needs
+(0.888 + 1.505) / 0.53 = 4.515 mm2, a height of about 1,752 um at the same
+width. The trials still use the planned height of 1,561 um, and the outline
+is fixed at RTL freeze.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan and repair scripts.
 
-![placed layout](runs/trial3_placed.png)
+![placed layout](runs/trial4_placed.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -32,7 +32,7 @@ Closed:
   its second pass ([doc/design_review.rst](doc/design_review.rst)).
 - Throughput: 8,465 sys_clk cycles for one FS frame at the PHY port.
 - Trial placement on the planned floorplan meets the trial targets (sys_clk
-  worst slack -0.002 ns, line_clk -0.010 ns, slow corner, ideal clocks).
+  worst slack -0.042 ns, line_clk -0.009 ns, slow corner, ideal clocks).
 - `signoff run --early` on the placed database and the floorplan and scan
   check run in CI.
 
@@ -41,9 +41,13 @@ Open:
   logic. The nine survivors change nothing at the ports in functional mode by
   our analysis ([runs/mutants.rst](runs/mutants.rst)); listed in
   signoff/pending.
-- Utilization is 59.0% of the planned core (2,576.6 x 1,561 um) against 53%:
-  the outline is sized at RTL freeze, about 1,735 um high for the measured
-  0.869 mm2 of cells.
+- Utilization is 59.5% of the planned core (2,576.6 x 1,561 um) against 53%:
+  the outline is sized at RTL freeze, about 1,752 um high for the measured
+  0.888 mm2 of cells.
+- Cells: the first synthesis gave 31,214 without buffers, on plan; the
+  timing fixes and the owner-tag check brought it to 32,709 (5.5% over), and
+  the flip-flops to 8,637 against the planned 6,000. The specification's
+  budget is corrected to the measured figures.
 - A first clock tree with the stock builder misses insertion delay and skew
   and sys_clk setup by 1.00 ns; the worst path is the framer branch's enable,
   which depends combinationally on `tm_valid` ([runs/trial-placement-3.rst](runs/trial-placement-3.rst)).
@@ -53,28 +57,28 @@ Open:
   without a clock tree gave about 85% of full load, far above the 18% limit:
   most registers are still clocked at idle, which the branch enables must
   fix.
-- Weaknesses found by probes and reasoning, not yet fixed: a CTRL write that changes
-  `dba_enable` between pass 1 and the end of pass 4 gives one map in which the
-  passes and the builder disagree; owner tags are not cleared while the DBA
-  stays disabled for two or more frames, so one map after re-enabling can
-  skip a tagged group; the builder takes its map number at the end of pass 4,
-  which would mislabel a map if a sys frame were shorter than the passes.
+- A weakness left by reasoning: a stale owner tag still counts if its window
+  becomes active again with another owner group, which needs a fixed-list
+  commit while the DBA is disabled; software can clear the tags by a CRED
+  write ([doc/dba.rst](doc/dba.rst)). A map built after a frame shorter than
+  the passes is now labelled correctly, but no bench run produces such a
+  frame.
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 31,993 without buffers, 8,414 flip-flops, 287 clock gates | trial placement 3 (synthesis) | 251c43d |
+| cells | about 31,000 | 32,709 without buffers, 8,637 flip-flops, 288 clock gates (31,214 at the first synthesis) | trial placement 4 (synthesis) | 1bb2770 |
 | ALLOC_IDS | 256 to 512, nearest 31,000 cells | 512 (256 saves 27 cells) | first synthesis | 972eac5 |
 | throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | CI run, test=throughput | 89f93a2 |
 | map complete | within 6,000 cycles | 4,640 (full table), 5,641 (256 windows with owner groups) | DBA unit runs; the bench checks every map | f96e43b |
 | `usr_rpt_ready` low | bound stated: 40 cycles | 30 cycles | DBA unit runs, bench test=r5_reports | f96e43b |
-| placed WNS sys_clk | trial: no worse than -0.40 ns | -0.002 ns (TNS -0.005, 3 endpoints) | trial placement 3 | 251c43d |
-| placed WNS line_clk | trial: no worse than -0.32 ns | -0.010 ns (TNS -0.012) | trial placement 3 | 251c43d |
-| placed WNS cfg_clk, scan_clk | | -0.020, +0.453 ns | trial placement 3 | 251c43d |
-| SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks; +0.27 to +0.58 ns after a first tree, but each macro 0.09 to 0.49 ns late against its registers | trial placement 3 | 251c43d |
-| utilization | 53% | 59.0% (planned core, outline not frozen) | trial placement 3 | 251c43d |
+| placed WNS sys_clk | trial: no worse than -0.40 ns | -0.042 ns (TNS -0.103, 4 endpoints) | trial placement 4 | 1bb2770 |
+| placed WNS line_clk | trial: no worse than -0.32 ns | -0.009 ns (TNS -0.016) | trial placement 4 | 1bb2770 |
+| placed WNS cfg_clk, scan_clk | | -0.009, +0.048 ns | trial placement 4 | 1bb2770 |
+| SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks (trial 4); +0.27 to +0.58 ns after a first tree, but each macro 0.09 to 0.49 ns late against its registers (tree 2, 251c43d) | trial placement 4 | 1bb2770 |
+| utilization | 53% | 59.5% (planned core, outline not frozen) | trial placement 4 | 1bb2770 |
 | bench | every run passes, under 40 s | 12 of 12, 23.3 s of simulation | CI's `signoff run --only lock,design,bench,coverage,mutants` | 89f93a2 |
 | coverage | 90% lines and branches | 97.3% lines, 95.1% branches | the same CI run | 89f93a2 |
 | mutants | 26 of 30, 14 of 20 | 21 of 30 (open), 18 of 20 | the same CI run | 89f93a2 |
