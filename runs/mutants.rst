@@ -10,6 +10,7 @@ run          RTL and bench            all (30)  control (20)  note
 first        e6465de, bench 141c911   20        15            2 proved equal
 second       d31eb35, bench 35e878e   21        18            2 proved equal
 CI           89f93a2                  21        18            2 proved equal, 476 s at 8 cores
+CI           7965ffb                  22        18            2 proved equal, 557 s at 8 cores
 ============ ======================== ========= ============= =================
 
 The second run followed new bench checks, each stating a behaviour of the
@@ -19,7 +20,9 @@ window that names it, an AXI write and read offered in one cycle, and the
 report spacing during passes 2 to 4 with the FIFO full. They caught five of
 the survivors.
 
-Nine survivors of the 30 remain. A comparison of port traces between the
+Eight survivors of the 30 remain in the last run. The renaming of the
+staging macros moved the draw, so the read register's reset is no longer
+drawn and the mutant in its place was caught. A comparison of port traces between the
 design and each mutant on the workload, throughput and reset runs found no
 difference for five of them, and the reasons for all nine are in
 ``tb/README.rst``: the capture controller acts only in test mode, the branch

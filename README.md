@@ -20,7 +20,8 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 
 ## Status
 
-Nothing is signed off yet: no clock tree, routing, GDS or whole `signoff run`
+CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
+7965ffb in 878 s. Nothing is signed off yet: no clock tree, routing, GDS or whole `signoff run`
 has been closed, so the block is at the trial netlist stage. The figures below
 come from the commits named in each row; the runs behind them are recorded in
 [runs/](runs/runs.rst).
@@ -37,8 +38,8 @@ Closed:
   check run in CI.
 
 Open:
-- Mutants: 21 of 30 caught over all modules (26 needed), 18 of 20 in control
-  logic. The nine survivors change nothing at the ports in functional mode by
+- Mutants: 22 of 30 caught over all modules (26 needed), 18 of 20 in control
+  logic. The eight survivors change nothing at the ports in functional mode by
   our analysis ([runs/mutants.rst](runs/mutants.rst)); listed in
   signoff/pending.
 - Utilization is 59.5% of the planned core (2,576.6 x 1,561 um) against 53%:
@@ -71,7 +72,7 @@ Open:
 |---|---|---|---|---|
 | cells | about 31,000 | 32,709 without buffers, 8,637 flip-flops, 288 clock gates (31,214 at the first synthesis) | trial placement 4 (synthesis) | 1bb2770 |
 | ALLOC_IDS | 256 to 512, nearest 31,000 cells | 512 (256 saves 27 cells) | first synthesis | 972eac5 |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | CI run, test=throughput | 89f93a2 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | CI run, test=throughput | 7965ffb |
 | map complete | within 6,000 cycles | 4,640 (full table), 5,641 (256 windows with owner groups) | DBA unit runs; the bench checks every map | f96e43b |
 | `usr_rpt_ready` low | bound stated: 40 cycles | 30 cycles | DBA unit runs, bench test=r5_reports | f96e43b |
 | placed WNS sys_clk | trial: no worse than -0.40 ns | -0.042 ns (TNS -0.103, 4 endpoints) | trial placement 4 | 1bb2770 |
@@ -79,9 +80,9 @@ Open:
 | placed WNS cfg_clk, scan_clk | | -0.009, +0.048 ns | trial placement 4 | 1bb2770 |
 | SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks (trial 4); +0.27 to +0.58 ns after a first tree, but each macro 0.09 to 0.49 ns late against its registers (tree 2, 251c43d) | trial placement 4 | 1bb2770 |
 | utilization | 53% | 59.5% (planned core, outline not frozen) | trial placement 4 | 1bb2770 |
-| bench | every run passes, under 40 s | 12 of 12, 23.3 s of simulation | CI's `signoff run --only lock,design,bench,coverage,mutants` | 89f93a2 |
-| coverage | 90% lines and branches | 97.3% lines, 95.1% branches | the same CI run | 89f93a2 |
-| mutants | 26 of 30, 14 of 20 | 21 of 30 (open), 18 of 20 | the same CI run | 89f93a2 |
+| bench | every run passes, under 40 s | 12 of 12, 22.5 s of simulation | CI's `signoff run --only lock,design,bench,coverage,mutants` | 7965ffb |
+| coverage | 90% lines and branches | 97.4% lines, 95.3% branches | the same CI run | 7965ffb |
+| mutants | 26 of 30, 14 of 20 | 22 of 30 (open), 18 of 20 | the same CI run | 7965ffb |
 | four-state, no control output unknown | pass | RTL: pass; synthesized netlist: pass | `make check-fourstate`, `scripts/fourstate_sim.py --netlist` | e029d81, d31eb35 |
 | capture, two pulses per controller | pass | RTL: pass | `make check-capture` | b875942 |
 | synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | d31eb35 |
