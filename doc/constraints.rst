@@ -86,8 +86,8 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the registers. The SDC
-calls ``at_mean_arrival`` from the sign-off helper, which returns ``-clock``
-alone before the tree is built and adds the register clock pin nearest the
+calls ``at_mean_arrival`` from the sign-off SDC procedures, which return ``-clock``
+alone before the tree is built and add the register clock pin nearest the
 mean arrival as ``-reference_pin`` once it is. The flow must source the SDC
 again after clock tree synthesis for that reason. The minimum delays are 0. Every
 input is driven by ``sg13g2_buf_4`` and every output drives 10 fF.
