@@ -152,8 +152,10 @@ in a 16-entry descriptor queue with one output register.
 that the beat being written, the beat accepted now and the next one all fit,
 and when the descriptor queue has room for three more SDUs. It is 0 in
 reset, and it is 1 only in cycles whose clock edge the unit has requested.
-After a cycle without ``tm_valid`` it therefore rises one cycle after
-``tm_valid`` does.
+The wake-up request comes from a register on the free-running branch that
+samples ``tm_valid``, because the branch enable register is captured at the
+clock root, too early for a path from the port. After a cycle without
+``tm_valid`` the ready therefore rises two cycles after ``tm_valid`` does.
 
 Beat pipeline
 -------------
@@ -337,7 +339,8 @@ run on ``line_clk_free``. The requests are:
      - ``framer_enable``, a frame is under way, a beat is in the pipeline,
        or the sys reset is asserted
    * - ``stage_clk_en_next``
-     - ``tm_valid``, a beat is being written, or the sys reset is asserted
+     - ``tm_valid`` one cycle earlier (a register on the free branch), a beat
+       is being written, or the sys reset is asserted
    * - ``fifo_clk_en_next``
      - a frame is under way or a beat is in the pipeline or output register
    * - ``line_dp_clk_en_next``

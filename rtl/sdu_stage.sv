@@ -6,6 +6,7 @@
 // store-and-forward.
 module sdu_stage (
   input  logic         clk,
+  input  logic         clk_free,
   input  logic         rst_n,
   input  logic         srst_n,
   input  logic         tm_valid,
@@ -244,10 +245,21 @@ module sdu_stage (
 
   logic [11:0] fill;
   logic        ready_next;
+  logic        tm_valid_seen;
 
   assign descriptor_count = descriptor_stored + {4'd0, sdu_valid};
   assign fill = write_ptr - stage_release_addr;
-  assign stage_clk_en_next = tm_valid || in_valid || !srst_n;
+  // The branch enable register sits at the clock root, so the wake-up comes
+  // from a register on the free branch rather than from the tm_valid port.
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      tm_valid_seen <= 1'b0;
+    end else begin
+      tm_valid_seen <= tm_valid;
+    end
+  end
+
+  assign stage_clk_en_next = tm_valid_seen || in_valid || !srst_n;
 
   // tm_ready only rises in a cycle whose clock edge was requested, so a
   // transfer is never offered while the branch clock is stopped.

@@ -334,6 +334,7 @@ module xgtc_ds (
 
   sdu_stage u_stage (
     .clk                (sys_clk_frm),
+    .clk_free           (sys_clk_free),
     .rst_n              (sys_rst_n_s),
     .srst_n             (sys_srst_n),
     .tm_valid           (tm_valid),
