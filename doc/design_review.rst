@@ -6,8 +6,8 @@ it and read only the requirements and the plan. Each finding below comes with
 the concrete case that failed. The plan was changed as stated, and no
 requirement was eased. Bench runs are named by their ``+test=`` argument,
 and the model cases in ``tests/cases/`` give the expected maps and frames that
-they check. "passes" means that the run passed on the RTL of commit 1bb2770
-(``signoff run --only bench``, all twelve runs). The clock-tree cover of R10
+they check. "passes" means that the run passed on the RTL of commit dc34a83
+(``signoff run --only bench`` in CI, all twelve runs). The clock-tree cover of R10
 has not been run, because no clock tree has been closed yet.
 
 First review
@@ -98,7 +98,7 @@ First review
      - The floorplan is derived from the macro sizes, 2,576 um wide with the
        height set by the 53% target, and the column and root are placed where
        they are drawn.
-     - floorplan check, passes on trial placement 4
+     - floorplan check, passes on trial placement 5
    * - R10
      - With the pin-to-root run and the root gate's buffer included, the sys
        insertion delay came to 3.07 ns with derate, against 3.0 ns.
@@ -121,7 +121,7 @@ First review
      - medium
      - The budget says 0.42 ns. Each macro's clock pin is kept within 0.2 ns
        of its read registers, early but never late.
-     - SRAM read paths in the placed timing report, +0.53 to +0.68 ns at trial placement 4
+     - SRAM read paths in the placed timing report, +0.53 to +0.68 ns at trial placement 5
 
 Second review
 -------------

@@ -11,6 +11,7 @@ first        e6465de, bench 141c911   20        15            2 proved equal
 second       d31eb35, bench 35e878e   21        18            2 proved equal
 CI           89f93a2                  21        18            2 proved equal, 476 s at 8 cores
 CI           7965ffb                  22        18            2 proved equal, 557 s at 8 cores
+CI           dc34a83                  22        18            2 proved equal, 544 s at 8 cores
 ============ ======================== ========= ============= =================
 
 The second run followed new bench checks, each stating a behaviour of the

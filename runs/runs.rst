@@ -17,6 +17,7 @@ groute 1    d31eb35 glob. rt. -0.386   n/a      -0.201 0        n/a   n/a       
 trial 3     251c43d placement -0.002   -0.005   n/a    n/a      n/a   0.869     trial-placement-3.rst
 tree 2      251c43d clock     -1.001   -12.2    +0.04  n/a      n/a   n/a       trial-placement-3.rst
 trial 4     1bb2770 placement -0.042   -0.103   n/a    n/a      n/a   0.888     trial-placement-4.rst
+trial 5     dc34a83 placement -0.042   -0.144   n/a    n/a      n/a   0.889     trial-placement-5.rst
 =========== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 Other records: ``mutants.rst`` (the bench against mutants) and

@@ -45,4 +45,5 @@ were restructured in the RTL, the AXI outputs come straight from registers,
 the rebuffer chains are removed after repair, and the flow's SDC treats the
 test-only paths as sign-off does.
 
+
 .. image:: trial1_placed.png

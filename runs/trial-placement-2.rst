@@ -50,4 +50,3 @@ branch-gate enable registers to GATE        +5.78 to +7.34
 into the enable registers, worst            +0.95
 =========================================== =========
 
-.. image:: trial2_placed.png

@@ -54,4 +54,3 @@ d31eb35 gave no overflow on Metal2 to Metal5 (usage 49.8, 48.7, 17.6 and 20.0
 percent) and antenna repair took 236 violations to 0; hold was -0.20 ns after
 repair. Detailed routing has not been run.
 
-.. image:: trial3_placed.png

@@ -41,4 +41,3 @@ branch enable registers to GATE             +5.78 to +7.34
 
 ``trial4_placed_timing.rpt`` holds the full placed report.
 
-.. image:: trial4_placed.png

@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan and repair scripts.
 
-![placed layout](runs/trial4_placed.png)
+![placed layout](runs/trial5_placed.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -21,7 +21,7 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 ## Status
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-7965ffb in 878 s. Nothing is signed off yet: no clock tree, routing, GDS or whole `signoff run`
+dc34a83 in 865 s. Nothing is signed off yet: no clock tree, routing, GDS or whole `signoff run`
 has been closed, so the block is at the trial netlist stage. The figures below
 come from the commits named in each row; the runs behind them are recorded in
 [runs/](runs/runs.rst).
@@ -33,7 +33,7 @@ Closed:
   its second pass ([doc/design_review.rst](doc/design_review.rst)).
 - Throughput: 8,465 sys_clk cycles for one FS frame at the PHY port.
 - Trial placement on the planned floorplan meets the trial targets (sys_clk
-  worst slack -0.042 ns, line_clk -0.009 ns, slow corner, ideal clocks).
+  worst slack -0.042 ns, line_clk -0.004 ns, slow corner, ideal clocks).
 - `signoff run --early` on the placed database and the floorplan and scan
   check run in CI.
 
@@ -44,14 +44,16 @@ Open:
   signoff/pending.
 - Utilization is 59.5% of the planned core (2,576.6 x 1,561 um) against 53%:
   the outline is sized at RTL freeze, about 1,752 um high for the measured
-  0.888 mm2 of cells.
+  0.889 mm2 of cells.
 - Cells: the first synthesis gave 31,214 without buffers, on plan; the
-  timing fixes and the owner-tag check brought it to 32,709 (5.5% over), and
-  the flip-flops to 8,637 against the planned 6,000. The specification's
+  timing fixes and the owner-tag check brought it to 32,723 (5.6% over), and
+  the flip-flops to 8,638 against the planned 6,000. The specification's
   budget is corrected to the measured figures.
 - A first clock tree with the stock builder misses insertion delay and skew
-  and sys_clk setup by 1.00 ns; the worst path is the framer branch's enable,
-  which depends combinationally on `tm_valid` ([runs/trial-placement-3.rst](runs/trial-placement-3.rst)).
+  and sys_clk setup by 1.00 ns ([runs/trial-placement-3.rst](runs/trial-placement-3.rst)).
+  Its worst path, the staging branch's enable from the `tm_valid` port, is
+  fixed in the RTL (trial placement 5); the framer's `head_delta` (-0.82 ns)
+  and the report FIFO (-0.58 ns) are still open after the tree.
 - Detailed routing, GDS, the whole sign-off run in the three modes, IR
   drop, skew and insertion, idle power and the scan shift on the final
   netlist are not run. A trial estimate of idle power on an early netlist
@@ -70,19 +72,19 @@ Open:
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 32,709 without buffers, 8,637 flip-flops, 288 clock gates (31,214 at the first synthesis) | trial placement 4 (synthesis) | 1bb2770 |
+| cells | about 31,000 | 32,723 without buffers, 8,638 flip-flops, 288 clock gates (31,214 at the first synthesis) | trial placement 5 (synthesis) | dc34a83 |
 | ALLOC_IDS | 256 to 512, nearest 31,000 cells | 512 (256 saves 27 cells) | first synthesis | 972eac5 |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | CI run, test=throughput | 7965ffb |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | CI run, test=throughput | dc34a83 |
 | map complete | within 6,000 cycles | 4,640 (full table), 5,641 (256 windows with owner groups) | DBA unit runs; the bench checks every map | f96e43b |
 | `usr_rpt_ready` low | bound stated: 40 cycles | 30 cycles | DBA unit runs, bench test=r5_reports | f96e43b |
-| placed WNS sys_clk | trial: no worse than -0.40 ns | -0.042 ns (TNS -0.103, 4 endpoints) | trial placement 4 | 1bb2770 |
-| placed WNS line_clk | trial: no worse than -0.32 ns | -0.009 ns (TNS -0.016) | trial placement 4 | 1bb2770 |
-| placed WNS cfg_clk, scan_clk | | -0.009, +0.048 ns | trial placement 4 | 1bb2770 |
-| SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks (trial 4); +0.27 to +0.58 ns after a first tree, but each macro 0.09 to 0.49 ns late against its registers (tree 2, 251c43d) | trial placement 4 | 1bb2770 |
-| utilization | 53% | 59.5% (planned core, outline not frozen) | trial placement 4 | 1bb2770 |
-| bench | every run passes, under 40 s | 12 of 12, 22.5 s of simulation | CI's `signoff run --only lock,design,bench,coverage,mutants` | 7965ffb |
-| coverage | 90% lines and branches | 97.4% lines, 95.3% branches | the same CI run | 7965ffb |
-| mutants | 26 of 30, 14 of 20 | 22 of 30 (open), 18 of 20 | the same CI run | 7965ffb |
+| placed WNS sys_clk | trial: no worse than -0.40 ns | -0.042 ns (TNS -0.144, 9 endpoints) | trial placement 5 | dc34a83 |
+| placed WNS line_clk | trial: no worse than -0.32 ns | -0.004 ns (TNS -0.004) | trial placement 5 | dc34a83 |
+| placed WNS cfg_clk, scan_clk | | -0.027, +0.125 ns | trial placement 5 | dc34a83 |
+| SRAM read, clock pin to read registers | 0.42 ns of wire and skew | +0.53 to +0.68 ns slack, ideal clocks (trial 5); +0.27 to +0.58 ns after a first tree, but each macro 0.09 to 0.49 ns late against its registers (tree 2, 251c43d) | trial placement 5 | dc34a83 |
+| utilization | 53% | 59.5% (planned core, outline not frozen) | trial placement 5 | dc34a83 |
+| bench | every run passes, under 40 s | 12 of 12, 24.5 s of simulation | CI's `signoff run --only lock,design,bench,coverage,mutants` | dc34a83 |
+| coverage | 90% lines and branches | 97.4% lines, 95.3% branches | the same CI run | dc34a83 |
+| mutants | 26 of 30, 14 of 20 | 22 of 30 (open), 18 of 20 | the same CI run | dc34a83 |
 | four-state, no control output unknown | pass | RTL: pass; synthesized netlist: pass | `make check-fourstate`, `scripts/fourstate_sim.py --netlist` | e029d81, d31eb35 |
 | capture, two pulses per controller | pass | RTL: pass | `make check-capture` | b875942 |
 | synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | d31eb35 |
