@@ -50,8 +50,6 @@ module dba_engine
   output logic [FRAME_NUMBER_BITS-1:0] passes_map_number,
   output logic [15:0]                  passes_frame_words,
   output logic [7:0]                   passes_guard_words,
-  output logic [8:0]                   fixed_count,
-  output logic [15:0]                  fixed_words,
   input  logic                         build_busy,
   output logic                         dba_clk_en_next
 );
@@ -200,8 +198,6 @@ module dba_engine
     .build_busy       (build_busy),
     .sequencer_busy   (sequencer_busy),
     .passes_done      (passes_done),
-    .fixed_count      (fixed_count),
-    .fixed_words      (fixed_words),
     .map_number       (passes_map_number),
     .map_parity       (map_parity),
     .active_phase     (active_phase),

@@ -24,8 +24,6 @@ module dba_passes
 
   output logic                         sequencer_busy,
   output logic                         passes_done,
-  output logic [8:0]                   fixed_count,
-  output logic [15:0]                  fixed_words,
   output logic [FRAME_NUMBER_BITS-1:0] map_number,
   output logic                         map_parity,
   output logic [2:0]                   active_phase,
@@ -163,6 +161,7 @@ module dba_passes
   logic            window_active_comb;
   logic            window_active;
   logic [16:0]     window_words;
+  logic [8:0]      fixed_count;
   logic [23:0]     fixed_words_sum;
   logic [23:0]     words_free;
 
@@ -492,7 +491,6 @@ module dba_passes
     end
   end
 
-  assign fixed_words = (fixed_words_sum[23:16] != 8'd0) ? 16'hFFFF : fixed_words_sum[15:0];
 
   // Running budget
   always_ff @(posedge clk) begin

@@ -138,8 +138,6 @@ module xgtc_ds (
   logic [FRAME_NUMBER_BITS-1:0] passes_map_number;
   logic [15:0] passes_frame_words;
   logic [7:0]  passes_guard_words;
-  logic [8:0]  fixed_count;
-  logic [15:0] fixed_words;
   logic        build_busy;
 
   // Map read by the framer
@@ -279,8 +277,6 @@ module xgtc_ds (
     .passes_map_number   (passes_map_number),
     .passes_frame_words  (passes_frame_words),
     .passes_guard_words  (passes_guard_words),
-    .fixed_count         (fixed_count),
-    .fixed_words         (fixed_words),
     .build_busy          (build_busy),
     .dba_clk_en_next     (dba_clk_en_next)
   );
@@ -290,18 +286,12 @@ module xgtc_ds (
     .clk_map            (sys_clk_frm),
     .rst_n              (sys_rst_n_s),
     .srst_n             (sys_srst_n),
-    .frame_number       (frame_number),
-    .dba_enable         (dba_enable),
-    .frame_words        (frame_words),
-    .guard_words        (guard_words),
     .min_burst          (min_burst),
     .passes_done        (passes_done),
     .passes_enabled     (passes_enabled),
     .passes_map_number  (passes_map_number),
     .passes_frame_words (passes_frame_words),
     .passes_guard_words (passes_guard_words),
-    .fixed_count        (fixed_count),
-    .fixed_words        (fixed_words),
     .build_busy         (build_busy),
     .bld_rd_en          (bld_rd_en),
     .bld_rd_index       (bld_rd_index),
