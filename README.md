@@ -21,7 +21,7 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 ## Status
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-dc34a83 in 865 s. Nothing is signed off yet: no clock tree, routing, GDS or whole `signoff run`
+e6a35e7 in 937 s (and on dc34a83, which the figures below cite, in 865 s). Nothing is signed off yet: no clock tree, routing, GDS or whole `signoff run`
 has been closed, so the block is at the trial netlist stage. The figures below
 come from the commits named in each row; the runs behind them are recorded in
 [runs/](runs/runs.rst).
