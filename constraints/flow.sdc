@@ -41,3 +41,9 @@ set capture_enables [matched get_cells u_cfg.capture_enable*]
 set_max_delay 6.4301 -ignore_clock_latency -from $capture_enables -to [get_clocks line_clk]
 # Held value, loaded by the last shift and sampled only after scan_clk has stopped
 set_false_path -hold -from $capture_enables -to [get_clocks line_clk]
+
+# Transition bound for the repairs
+# The cells' own limit is 2.5 ns at the slow corner, and nets repaired only to that came out of routing
+# with slews of 1 to 1.5 ns that cost the framer's paths over a nanosecond. The flow keeps every
+# data net under 0.75 ns. Sign-off reads its own mode constraints, without this bound.
+set_max_transition 0.75 [current_design]

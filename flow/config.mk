@@ -32,6 +32,14 @@ export CORNERS = slow fast
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
 
+# Parasitics of the estimates at every stage, per corner, as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# The repairs built fanout trees of sg13g2_buf_1 that drove up to 240 fF of routed wire with 1.5 ns
+# slews (route 4), and those slews made the framer's and the reset's paths miss by up to 1.5 ns once
+# extracted. The smallest buffer is barred from the repairs, and the platform adds its own list.
+export DONT_USE_CELLS = sg13g2_buf_1
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
@@ -85,8 +93,10 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Route 4 missed hold by up to 0.16 ns at the map macros' data inputs after a repair to 0.05 ns, and
+# setup by 1.5 ns after a repair to 0.0 ns, so both repairs keep a margin for the routed wires.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.2
 
 # Every repair_design keeps a fifth of the slew and capacitance limits spare, because the routed nets of
 # the first layout came out longer than the estimates (the SDU read registers drove 408 fF against 300).

@@ -83,7 +83,7 @@ proc clock_delay { pin count } {
   for { set i 0 } { $i < $count } { incr i } {
     set inst [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -net [get_nets [[$iterm getNet] getName]] \
       -load_pins [sta::find_pin $pin] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name clk_delay -net_name clk_delay]
+      -buffer_name clk_delay -net_name clk_delay_net]
     [[ord::get_db_block] findInst [get_full_name $inst]] setSourceType NETLIST
   }
 }
@@ -116,7 +116,7 @@ proc clock_split_fanout { net } {
     lassign [clock_centroid $group] x y
     set pins [lmap load $group { sta::find_pin [lindex $load 0] }]
     set inst [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins \
-      -location [clock_free_location $x $y] -buffer_name clk_fanout -net_name clk_fanout]
+      -location [clock_free_location $x $y] -buffer_name clk_fanout -net_name clk_fanout_net]
     [[ord::get_db_block] findInst [get_full_name $inst]] setSourceType NETLIST
   }
   return [llength $groups]
@@ -212,3 +212,42 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     break
   }
 }
+
+# cfg against sys under scan_clk
+# In shift scan_clk reaches the cfg registers through the cfg mux and skips the divider, whose
+# clock-to-output the passes above count in the cfg arrival. The cfg registers would then be clocked
+# that much before the sys registers that take their data (route 4: hold -0.32 ns in shift), so the
+# scan input of the cfg mux is delayed until both muxes differ under scan_clk as they do in function.
+proc clock_scan_arrival { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set time {}
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ \S+ \S+ scan_clk \^ \(clock prop\)} [$path tag]] } {
+      set time [expr { ([$path arrival] - [[sta::find_clock scan_clk] time rise]) * 1e9 }]
+    }
+  }
+  $paths finish
+  return $time
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+set cfg_func [clock_late_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]]
+set sys_func [clock_late_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/X]]
+set cfg_scan [clock_scan_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/A1]]
+set sys_scan [clock_scan_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/A1]]
+foreach {name value} [list cfg_func $cfg_func sys_func $sys_func cfg_scan $cfg_scan sys_scan $sys_scan] {
+  if { $value == {} } {
+    utl::error FLW 973 "Clock balance: no clock arrival for $name."
+  }
+}
+set gap [expr { ($cfg_func - $sys_func) - ($cfg_scan - $sys_scan) }]
+set count [expr { int($gap / $balance_step) }]
+if { $count > 0 } {
+  clock_delay u_clk.u_cfg_mux.u_mux/A1 $count
+}
+utl::info FLW 974 [format "Clock balance: scan_clk at the cfg mux %.3f ns behind the sys mux in function, %.3f ns in shift, %d delay buffers." \
+  [expr { $cfg_func - $sys_func }] [expr { $cfg_scan - $sys_scan }] [expr { max($count, 0) }]]

@@ -99,7 +99,7 @@ proc clock_buffer { net cell loads x y name } {
     lappend pins [get_pins [lindex $load 0]]
   }
   set inst [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name $name]
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]
   set name [get_full_name $inst]
   set db_inst [[ord::get_db_block] findInst $name]
   [[$db_inst findITerm X] getNet] setSigType CLOCK

@@ -72,7 +72,7 @@ proc clock_root_registers { port_net domain name pattern } {
   lassign [clock_centroid $loads] x y
   set ::clock_branch $name
   set ::clock_buffers($name) {}
-  set pin [lindex [clock_buffer $port_net sg13g2_buf_2 $loads $x $y clk_pad_$name] 0]
+  set pin [lindex [clock_buffer $port_net sg13g2_buf_4 $loads $x $y clk_pad_$name] 0]
   lappend ::clock_groups [list $domain $name [lindex [split $pin /] 0] $pin]
 }
 
@@ -80,6 +80,9 @@ foreach {port domain} {sys_clk sys line_clk line} {
   set port_net [clock_port_run $port]
   clock_root_registers $port_net $domain root "^u_clk\\.u_${domain}_ctrl\\."
 }
+
+# scan_clk reaches only the three clock muxes at the root, through a port buffer of its own
+clock_port_run scan_clk
 clock_root_registers [[[$block findInst u_clk.u_sys_ctrl.u_root_mux.u_mux] findITerm A0] getNet] \
   cfg divider {^u_clk\.(divider|u_divider_rst)}
 
@@ -110,7 +113,7 @@ set cfg_net [[[$block findInst u_clk.u_cfg_mux.u_mux] findITerm X] getNet]
 set box [[$block findBTerm cfg_clk_out] getBBox]
 set inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$cfg_net getName]] \
   -load_pins [get_ports cfg_clk_out] -location [clock_free_location [expr { [$box xMin] / double($dbu) }] \
-  [expr { [$box yMax] / double($dbu) + 20 }]] -buffer_name clk_port_cfg_clk_out -net_name clk_port_cfg_clk_out]
+  [expr { [$box yMax] / double($dbu) + 20 }]] -buffer_name clk_port_cfg_clk_out -net_name clk_port_cfg_clk_out_net]
 set port_buffer [$block findInst [get_full_name $inst]]
 $port_buffer setSourceType NETLIST
 lassign [[[$block findInst u_clk.u_cfg_mux.u_mux] findITerm X] getAvgXY] - mux_x mux_y

@@ -1,14 +1,15 @@
 # Net names apart from instance names
-# insert_buffer numbers buffers and nets from separate counters, so a delay buffer's net can take the
-# name of another delay buffer (clk_delay16267), and Yosys then cannot read the written netlist. Such
-# nets are renamed before the netlist and the database are written.
+# Yosys cannot read a netlist in which a net has the name of an instance, which insert_buffer gives
+# when a buffer and its net share a base name. The clock scripts name their nets apart, and a clash
+# stops the stage here rather than at the sign-off.
 set block [ord::get_db_block]
-set renamed 0
+set clashes {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$block findInst $name] != "NULL" } {
-    $net rename "${name}_net"
-    incr renamed
+  if { [$block findInst [$net getName]] != "NULL" } {
+    lappend clashes [$net getName]
   }
 }
-utl::info FLW 990 "Final: $renamed nets renamed apart from an instance of the same name."
+if { [llength $clashes] > 0 } {
+  utl::error FLW 990 "Final: [llength $clashes] nets share an instance's name, first [lindex $clashes 0]."
+}
+utl::info FLW 991 "Final: no net shares an instance's name."

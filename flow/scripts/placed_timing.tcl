@@ -17,7 +17,7 @@ read_sdc $::env(TIMING_SDC)
 if { $tree } {
   set_propagated_clock [all_clocks]
 }
-source $platform/setRC.tcl
+source [file dirname [file normalize [info script]]]/set_rc.tcl
 estimate_parasitics -placement
 
 set report [open $::env(TIMING_REPORT) w]
