@@ -234,7 +234,8 @@ Frame numbering
 
 The framer builds FS frame K with map K. After reset, or after
 ``framer_enable`` rises, it waits for a frame start with frame number N and
-then builds frame N+1, whose map is built during frame N. Frame K+1 starts in
+then builds frame N+1, whose map is built during frame N. A frame start that
+comes while the framer is disabled does not count. Frame K+1 starts in
 the cycle after the last beat of frame K when map K+1 is ready, so the framer
 runs ahead of the line and is paced by the FIFO. While it waits for a map, a
 frame start whose number is not K-1 moves its target to that number plus 1,

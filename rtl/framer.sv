@@ -367,12 +367,28 @@ module framer
   // Frame control
 
   logic retarget;
+  logic start_seen;
+
+  // Frame start since the enable
+  // This is on the free branch and cleared while the framer is disabled, so a
+  // frame start seen before framer_enable rises never counts, whatever the
+  // datapath branch did at that time.
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      start_seen <= 1'b0;
+    end else if (!framer_enable) begin
+      start_seen <= 1'b0;
+    end else if (frame_start) begin
+      start_seen <= 1'b1;
+    end
+  end
 
   // A frame start that overtook the frame we were waiting for, or the end of
   // a discarded frame, moves the target to the frame after the current one.
   assign retarget = !frame_active && (discard || (frame_start && frame_number + 16'd1 != next_number));
   assign step = advance && (frame_active || (go && !discard));
-  assign go_next = framer_enable && read_active && !map_wr_active && map_ready && !discard && !(retarget && !step);
+  assign go_next = framer_enable && start_seen && read_active && !map_wr_active && map_ready && !discard
+                && !(retarget && !step);
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -578,7 +594,7 @@ module framer
     end else if (!framer_enable && !frame_active) begin
       read_active <= 1'b0;
     end else if (!read_active) begin
-      if (map_ready && !map_wr_active && !discard && (!frame_active || words_left[15:8] == '0)) begin
+      if (start_seen && map_ready && !map_wr_active && !discard && (!frame_active || words_left[15:8] == '0)) begin
         read_active <= 1'b1;
       end
     end else if (header_done) begin
