@@ -51,6 +51,14 @@ The three gated sys branches stay open while ``sys_srst_n`` is low, whatever
 their units ask, so that the registers with a synchronous reset on those
 branches see clock edges during a reset.
 
+The DBA engine asks for its branch from the cycle after a frame start until
+the DBA window closes. In a quiet map its pass sequencer sleeps between the
+shortened passes and the cycle in which full passes would end, and the branch
+is closed meanwhile. A pass timer on ``sys_clk_free`` then asks for the two
+edges that wake the sequencer and start the build (see Quiet maps in the DBA
+engine and map builder document). Its request is one term of
+``dba_clk_en_next``, so it still reaches the gate through the enable register.
+
 Behind the branch gates, synthesis puts a leaf clock gate (``sg13g2_slgcp_1``)
 in front of every group of at least four registers that share a load enable,
 so a register that loads only with valid data gets no edge in between. Yosys

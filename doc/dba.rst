@@ -144,6 +144,32 @@ sys frame can only be shorter right after a sys reset, when the timer joins
 a line frame under way and the PHY then gives an early start. The map under
 way keeps the number ``N+1`` that its passes were started for.
 
+Quiet maps
+~~~~~~~~~~
+
+At idle every report is 0, so pass 2 finds every estimate at 0 and grants
+nothing. Pass 3 then has nothing to add, and pass 4 can change an index only
+by its poll, which needs an enabled descriptor of class 1 to 3. During pass 2
+the sequencer records whether any estimate was above 0, and the lowest and the
+highest index whose descriptor is enabled with a class other than 0. If no
+estimate was above 0, it leaves out pass 3 and walks pass 4 only over that
+span, with the usual first slot, empty slots and two closing slots. A full
+pass 4 leaves the grant of every index outside the span as it is, and no pass
+after pass 2 reads the report field, so the credit words, the budgets and the
+map are exactly those of the full passes. If no index qualifies, pass 4 is
+left out as well.
+
+The sequencer then sleeps with the DBA branch closed. A pass timer on the free
+branch counts the cycles since the sequencer left idle and wakes it for the
+cycle in which the full passes would have ended, so ``passes_done`` and the
+builder keep the cycles of the table above, and so does everything that the
+block sends. While the sequencer sleeps, the credit macro takes reports in
+every cycle, and table accesses still wait for the window to close.
+
+For example, with 64 enabled T-CONTs at indices 0 to 63 and every report at 0,
+pass 4 takes 70 slots (140 cycles) and pass 3 none, so the DBA branch runs for
+about 2,470 cycles of the frame instead of about 4,510.
+
 Map builder
 -----------
 
@@ -352,9 +378,11 @@ The report FIFO, the table arbiter with the request registers of the three
 single-port macros, the DBA window and the fixed half run on
 ``sys_clk_free``. The pass sequencer and its datapath, the history macro and
 the builder run on ``sys_clk_dba``. ``dba_clk_en_next`` is 1 from the cycle
-after a frame start until the DBA window closes, and while ``srst_n`` is low,
-so that the branch runs during a sys reset and its synchronous resets act. At
-idle the DBA branch runs only during the window. The map macros and their read
+after a frame start until the DBA window closes, except while the sequencer
+sleeps after the passes of a quiet map, and while ``srst_n`` is low, so that
+the branch runs during a sys reset and its synchronous resets act. The pass
+timer asks for the branch in the two cycles before the sleeping sequencer has
+to act. At idle the DBA branch runs only during the window. The map macros and their read
 registers are on the framer branch, and ``map_wr_clk_en_next`` is 1 in the
 cycle before each map write.
 
@@ -377,9 +405,9 @@ module                contents
 ``dba_engine``        the four DBA macros, the builder's view of the tables
 ``dba_report_fifo``   16-entry report FIFO and ``usr_rpt_ready``
 ``dba_ports``         request registers of the single-port macros, table handshake,
-                      DBA window, fixed half
+                      DBA window, pass timer, fixed half
 ``dba_passes``        pass sequencer, grant steps, budget, pass 1 totals and
-                      window activity
+                      window activity, quiet map span
 ``map_builder``       map macros, port A sharing, builder sequence, read slots
 ``map_walk``          group walk, member ring (16), closed-group queue (8)
 ``map_window``        fixed-entry scan, window queue (4), owner tag and Alloc-ID
@@ -390,5 +418,6 @@ module                contents
 ===================== ================================================================
 
 An assertion in ``dba_ports`` checks that the passes and the builder never ask
-for the credit macro in one cycle, and one in ``map_builder`` that a framer
-read and a builder write never meet on port A.
+for the credit macro in one cycle, one in ``dba_passes`` that full passes end
+in the cycle at which the pass timer wakes a sleeping sequencer, and one in
+``map_builder`` that a framer read and a builder write never meet on port A.

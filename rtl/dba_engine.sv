@@ -58,6 +58,9 @@ module dba_engine
   logic        reset_hold;
   logic        table_busy;
   logic        sequencer_busy;
+  logic        sequencer_asleep;
+  logic        passes_wake;
+  logic        passes_resume;
   logic        map_parity;
   logic [2:0]  active_phase;
   logic [255:0] active_windows;
@@ -108,7 +111,9 @@ module dba_engine
   logic [7:0]  phase_mask;
 
   // DBA branch enable
-  assign dba_clk_en_next = reset_hold | start_pending | sequencer_busy;
+  // A sequencer that sleeps after shortened passes needs no edges until the
+  // pass timer wakes it.
+  assign dba_clk_en_next = reset_hold | start_pending | (sequencer_busy & ~sequencer_asleep) | passes_wake;
 
   dba_report_fifo u_reports (
     .clk            (clk_free),
@@ -130,6 +135,8 @@ module dba_engine
     .cfg_rst_sys_n       (cfg_rst_sys_n),
     .frame_start         (frame_start),
     .sequencer_busy      (sequencer_busy),
+    .passes_wake         (passes_wake),
+    .passes_resume       (passes_resume),
     .start_pending       (start_pending),
     .reset_hold          (reset_hold),
     .table_busy          (table_busy),
@@ -196,7 +203,9 @@ module dba_engine
     .frame_words      (frame_words),
     .guard_words      (guard_words),
     .build_busy       (build_busy),
+    .passes_resume    (passes_resume),
     .sequencer_busy   (sequencer_busy),
+    .sequencer_asleep (sequencer_asleep),
     .passes_done      (passes_done),
     .map_number       (passes_map_number),
     .map_parity       (map_parity),

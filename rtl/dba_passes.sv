@@ -5,7 +5,10 @@
 // history of item i+1 are read together with the credit word of item i, and
 // passes 2 to 4 leave one slot free after every 16 items for a report write.
 // The new grant is computed in two steps, the second of which drives the
-// credit macro's write data directly in the write cycle.
+// credit macro's write data directly in the write cycle. In a map where pass 2
+// finds no estimate above 0, pass 3 is left out and pass 4 walks only the
+// indices that can be polled, and the sequencer then sleeps with its branch
+// closed until the cycle in which the full passes would have ended.
 module dba_passes
   import xgtc_pkg::*;
 (
@@ -21,8 +24,10 @@ module dba_passes
   input  logic [15:0]                  frame_words,
   input  logic [7:0]                   guard_words,
   input  logic                         build_busy,
+  input  logic                         passes_resume,
 
   output logic                         sequencer_busy,
+  output logic                         sequencer_asleep,
   output logic                         passes_done,
   output logic [FRAME_NUMBER_BITS-1:0] map_number,
   output logic                         map_parity,
@@ -57,7 +62,8 @@ module dba_passes
   typedef enum logic [1:0] {
     SEQUENCE_IDLE,
     SEQUENCE_RUN,
-    SEQUENCE_BUILD
+    SEQUENCE_BUILD,
+    SEQUENCE_SLEEP
   } sequence_state_t;
 
   typedef enum logic [1:0] {
@@ -76,8 +82,19 @@ module dba_passes
   logic [1:0]      gap_count;
   logic [1:0]      build_wait;
   logic            bubble;
+  logic            sequence_start;
   logic            issue_item;
   logic            last_item;
+  logic [9:0]      first_item;
+  logic [9:0]      final_item;
+
+  // Quiet map: no estimate above 0 in pass 2, and the span of indices that
+  // pass 4 can change
+  logic            demand_seen;
+  logic            poll_found;
+  logic [8:0]      poll_first;
+  logic [8:0]      poll_last;
+  logic            short_pass;
 
   logic            pass_one;
   logic            pass_two;
@@ -107,6 +124,8 @@ module dba_passes
   // Descriptor and history, second step
   logic            ready_eligible;
   logic            ready_pollable;
+  logic            ready_served;
+  logic            pre_fresh;
   logic [12:0]     ready_assured;
   logic [12:0]     ready_maximum;
   logic [16:0]     ready_history;
@@ -169,10 +188,13 @@ module dba_passes
   assign pass_two = (pass_number == 2'd1);
   assign pass_four = (pass_number == 2'd3);
   assign item_count = pass_one ? 10'd256 : 10'(ALLOC_IDS);
+  assign first_item = short_pass ? {1'b0, poll_first} : 10'd0;
+  assign final_item = short_pass ? {1'b0, poll_last} : item_count - 10'd1;
 
+  assign sequence_start = (sequence_state == SEQUENCE_IDLE) && start_pending && !table_busy;
   assign bubble = !pass_one && (group_count == 5'd16);
   assign issue_item = (sequence_state == SEQUENCE_RUN) && issue_cycle && (slot_state == SLOT_ITEMS) && !bubble;
-  assign last_item = (item == item_count - 10'd1);
+  assign last_item = (item == final_item);
 
   // Sequencer
   // The pass number and map parity reach the credit and history macros' data
@@ -182,30 +204,20 @@ module dba_passes
       sequence_state <= SEQUENCE_IDLE;
       slot_state <= SLOT_PRE;
       pass_number <= '0;
+      short_pass <= 1'b0;
       issue_cycle <= 1'b0;
       item <= '0;
       group_count <= '0;
       gap_count <= '0;
       build_wait <= '0;
       passes_done <= 1'b0;
-      map_number <= '0;
-      map_parity <= 1'b0;
-      active_phase <= '0;
-      passes_enabled <= 1'b0;
-      words_frame <= '0;
-      words_guard <= '0;
     end else begin
       passes_done <= 1'b0;
       case (sequence_state)
         SEQUENCE_IDLE: begin
-          if (start_pending && !table_busy) begin
-            map_number <= frame_number + 16'd1;
-            map_parity <= ~frame_number[0];
-            active_phase <= build_phase;
-            passes_enabled <= dba_enable;
-            words_frame <= frame_words;
-            words_guard <= guard_words;
+          if (sequence_start) begin
             pass_number <= '0;
+            short_pass <= 1'b0;
             slot_state <= SLOT_PRE;
             issue_cycle <= 1'b1;
             build_wait <= 2'd3;
@@ -224,7 +236,7 @@ module dba_passes
             case (slot_state)
               SLOT_PRE: begin
                 slot_state <= SLOT_ITEMS;
-                item <= '0;
+                item <= first_item;
                 group_count <= '0;
               end
               SLOT_ITEMS: begin
@@ -243,15 +255,30 @@ module dba_passes
                 gap_count <= gap_count + 2'd1;
                 if (gap_count == 2'(GAP_SLOTS - 1)) begin
                   slot_state <= SLOT_PRE;
-                  if (pass_four) begin
+                  if (pass_four && short_pass) begin
+                    sequence_state <= SEQUENCE_SLEEP;
+                  end else if (pass_four) begin
                     sequence_state <= SEQUENCE_BUILD;
                     passes_done <= 1'b1;
+                  end else if (pass_two && !demand_seen && poll_found) begin
+                    pass_number <= 2'd3;
+                    short_pass <= 1'b1;
+                  end else if (pass_two && !demand_seen) begin
+                    sequence_state <= SEQUENCE_SLEEP;
                   end else begin
                     pass_number <= pass_number + 2'd1;
                   end
                 end
               end
             endcase
+          end
+        end
+
+        // The branch opens again for the cycle in which the full passes end
+        SEQUENCE_SLEEP: begin
+          if (passes_resume) begin
+            sequence_state <= SEQUENCE_BUILD;
+            passes_done <= 1'b1;
           end
         end
 
@@ -266,7 +293,29 @@ module dba_passes
     end
   end
 
+  // Full passes end in the cycle that the pass timer names
+  always_ff @(posedge clk) begin
+    if (srst_n && (sequence_state == SEQUENCE_RUN) && issue_cycle && (slot_state == SLOT_GAP)
+        && (gap_count == 2'(GAP_SLOTS - 1)) && pass_four && !short_pass) begin
+      assert (passes_resume)
+        else $error("dba_passes: the full passes do not end with the pass timer");
+    end
+  end
+
   assign sequencer_busy = (sequence_state != SEQUENCE_IDLE);
+  assign sequencer_asleep = (sequence_state == SEQUENCE_SLEEP);
+
+  // Settings of the map under way, taken at the start
+  always_ff @(posedge clk) begin
+    if (!srst_n || sequence_start) begin
+      map_number <= srst_n ? frame_number + 16'd1 : '0;
+      map_parity <= srst_n && !frame_number[0];
+      active_phase <= srst_n ? build_phase : '0;
+      passes_enabled <= srst_n && dba_enable;
+      words_frame <= srst_n ? frame_words : '0;
+      words_guard <= srst_n ? guard_words : '0;
+    end
+  end
 
   // Read requests
   always_comb begin
@@ -278,6 +327,7 @@ module dba_passes
     if ((sequence_state == SEQUENCE_RUN) && issue_cycle) begin
       if (slot_state == SLOT_PRE) begin
         pass_desc_read = !pass_one;
+        pass_desc_index = first_item[8:0];
       end else if (issue_item) begin
         if (pass_one) begin
           pass_fixed_read = 1'b1;
@@ -294,10 +344,14 @@ module dba_passes
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       hist_read_enable <= 1'b0;
-      hist_read_addr <= '0;
     end else begin
       hist_read_enable <= pass_desc_read & pass_two;
-      hist_read_addr <= pass_desc_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || (pass_desc_read && pass_two)) begin
+      hist_read_addr <= srst_n ? pass_desc_index : '0;
     end
   end
 
@@ -312,13 +366,27 @@ module dba_passes
     end
   end
 
+  // Each stage of the index pipes loads only behind a read, which is the
+  // only time that its value is used
   always_ff @(posedge clk) begin
-    cred_index_pipe[0] <= pass_fixed_read ? {1'b0, item[7:0]} : item[8:0];
-    cred_index_pipe[1] <= cred_index_pipe[0];
-    cred_index_pipe[2] <= cred_index_pipe[1];
-    desc_index_pipe[0] <= pass_desc_index;
-    desc_index_pipe[1] <= desc_index_pipe[0];
-    desc_index_pipe[2] <= desc_index_pipe[1];
+    if (pass_cred_read || pass_fixed_read) begin
+      cred_index_pipe[0] <= pass_fixed_read ? {1'b0, item[7:0]} : item[8:0];
+    end
+    if (cred_issued[0]) begin
+      cred_index_pipe[1] <= cred_index_pipe[0];
+    end
+    if (cred_issued[1]) begin
+      cred_index_pipe[2] <= cred_index_pipe[1];
+    end
+    if (pass_desc_read) begin
+      desc_index_pipe[0] <= pass_desc_index;
+    end
+    if (desc_issued[0]) begin
+      desc_index_pipe[1] <= desc_index_pipe[0];
+    end
+    if (desc_issued[1]) begin
+      desc_index_pipe[2] <= desc_index_pipe[1];
+    end
   end
 
   assign cred_arrive = cred_issued[2];
@@ -351,15 +419,28 @@ module dba_passes
     endcase
   end
 
+  // The second step changes only in the cycle after a descriptor arrives. A
+  // new pass or budget always comes with the descriptor of its first item.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_fresh <= 1'b0;
+    end else begin
+      pre_fresh <= desc_arrive;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    ready_eligible <= pre_eligible;
-    ready_pollable <= pass_four && pre_enable && (pre_class != 2'd0) && pre_poll_hit;
-    ready_assured <= pre_assured;
-    ready_maximum <= pre_maximum;
-    ready_history <= pre_history;
-    ready_history_assured <= {1'b0, pre_history} + {5'd0, pre_assured};
-    ready_history_saturated <= {1'b0, pre_history} + {4'd0, ESTIMATE_MAX};
-    ready_cap <= pass_two ? 16'hFFFF : (words_left_start >> pre_share);
+    if (pre_fresh) begin
+      ready_eligible <= pre_eligible;
+      ready_pollable <= pass_four && pre_enable && (pre_class != 2'd0) && pre_poll_hit;
+      ready_served <= pre_enable && (pre_class != 2'd0);
+      ready_assured <= pre_assured;
+      ready_maximum <= pre_maximum;
+      ready_history <= pre_history;
+      ready_history_assured <= {1'b0, pre_history} + {5'd0, pre_assured};
+      ready_history_saturated <= {1'b0, pre_history} + {4'd0, ESTIMATE_MAX};
+      ready_cap <= pass_two ? 16'hFFFF : (words_left_start >> pre_share);
+    end
   end
 
   // Grant, first step
@@ -406,6 +487,28 @@ module dba_passes
 
   assign tag_comb = (tag_stored[9] && (tag_stored[8] != map_parity)) ? 10'd0 : tag_stored;
 
+  // Quiet map detection
+  // With every estimate at 0, pass 2 grants nothing and pass 3 has nothing to
+  // add. Pass 4 can then change only an enabled index of class 1 to 3, by its
+  // poll, so the span of those indices is all that it has to walk.
+  always_ff @(posedge clk) begin
+    if ((sequence_state == SEQUENCE_RUN) && issue_cycle && (slot_state == SLOT_PRE) && pass_two) begin
+      demand_seen <= 1'b0;
+      poll_found <= 1'b0;
+    end else if (cred_arrive && pass_two) begin
+      if (estimate_comb != 14'd0) begin
+        demand_seen <= 1'b1;
+      end
+      if (ready_served) begin
+        poll_found <= 1'b1;
+        poll_last <= arrive_index;
+        if (!poll_found) begin
+          poll_first <= arrive_index;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
@@ -414,13 +517,17 @@ module dba_passes
     end
   end
 
+  // The write data of passes 2 to 4 comes from these registers in the cycle
+  // after the credit word arrives, so they load only then.
   always_ff @(posedge clk) begin
-    step_request <= request_comb;
-    step_base <= pass_two ? 16'd0 : grant_stored;
-    step_limit <= (words_left < ready_cap) ? words_left : ready_cap;
-    step_pollable <= ready_pollable;
-    step_estimate <= estimate_comb;
-    step_tag <= tag_comb;
+    if (cred_arrive && !pass_one) begin
+      step_request <= request_comb;
+      step_base <= pass_two ? 16'd0 : grant_stored;
+      step_limit <= (words_left < ready_cap) ? words_left : ready_cap;
+      step_pollable <= ready_pollable;
+      step_estimate <= estimate_comb;
+      step_tag <= tag_comb;
+    end
   end
 
   // Grant, second step
@@ -465,7 +572,12 @@ module dba_passes
 
   always_ff @(posedge clk) begin
     window_active <= cred_arrive && pass_one && window_active_comb;
-    window_words <= {1'b0, fixed_rdata[38:23]} + {9'd0, words_guard};
+  end
+
+  always_ff @(posedge clk) begin
+    if (cred_arrive && pass_one) begin
+      window_words <= {1'b0, fixed_rdata[38:23]} + {9'd0, words_guard};
+    end
   end
 
   // Pass 1 reads every entry once and in order, so shifting its activity in

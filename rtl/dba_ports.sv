@@ -4,7 +4,9 @@
 // (outside the DBA window) and, on the credit macro only, a status report.
 // The DBA window, the fixed-half switch and the table handshake with
 // cfg_regs are kept here as well.
-module dba_ports (
+module dba_ports
+  import xgtc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        srst_n,
@@ -12,6 +14,8 @@ module dba_ports (
 
   input  logic        frame_start,
   input  logic        sequencer_busy,
+  output logic        passes_wake,
+  output logic        passes_resume,
   output logic        start_pending,
   output logic        reset_hold,
   output logic        table_busy,
@@ -118,6 +122,30 @@ module dba_ports (
       start_pending <= 1'b0;
     end
   end
+
+  // Pass timer
+  // Cycles since the sequencer left idle, held at the end of the full passes.
+  // A sequencer that sleeps after shortened passes is woken by it for the
+  // cycle in which the full passes would have ended.
+  localparam int FIXED_PASS_SLOTS = 1 + 256 + 2;
+  localparam int PASS_SLOTS = 1 + ALLOC_IDS + (ALLOC_IDS / 16 - 1) + 2;
+  localparam logic [11:0] PASSES_END = 12'(2 * (FIXED_PASS_SLOTS + 3 * PASS_SLOTS) - 2);
+
+  logic [11:0] pass_timer;
+  logic        pass_timer_step;
+
+  assign pass_timer_step = sequencer_busy ? (pass_timer != PASSES_END + 12'd1) : (pass_timer != '0);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || pass_timer_step) begin
+      pass_timer <= (srst_n && sequencer_busy) ? pass_timer + 12'd1 : '0;
+    end
+  end
+
+  // The wake request covers the edge after the resume as well, because the
+  // branch would otherwise miss the first edge of the build.
+  assign passes_wake = (pass_timer == PASSES_END - 12'd1) || (pass_timer == PASSES_END);
+  assign passes_resume = (pass_timer == PASSES_END);
 
   // Fixed half switch
   always_ff @(posedge clk) begin

@@ -141,10 +141,17 @@ module map_window
     end
   end
 
+  // Index and slot pipes load only behind a read
   always_ff @(posedge clk) begin
-    scan_pipe[0] <= scan_index[7:0];
-    scan_pipe[1] <= scan_pipe[0];
-    scan_pipe[2] <= scan_pipe[1];
+    if (bld_fx_rd_en) begin
+      scan_pipe[0] <= scan_index[7:0];
+    end
+    if (scan_flight[0]) begin
+      scan_pipe[1] <= scan_pipe[0];
+    end
+    if (scan_flight[1]) begin
+      scan_pipe[2] <= scan_pipe[1];
+    end
   end
 
   assign scan_arrive = scan_flight[2];
@@ -197,9 +204,15 @@ module map_window
   end
 
   always_ff @(posedge clk) begin
-    slot_pipe[0] <= request_slot;
-    slot_pipe[1] <= slot_pipe[0];
-    slot_pipe[2] <= slot_pipe[1];
+    if (read_request && read_grant) begin
+      slot_pipe[0] <= request_slot;
+    end
+    if (kind_pipe[0] != READ_NONE) begin
+      slot_pipe[1] <= slot_pipe[0];
+    end
+    if (kind_pipe[1] != READ_NONE) begin
+      slot_pipe[2] <= slot_pipe[1];
+    end
   end
 
   assign arrive_kind = kind_pipe[2];
