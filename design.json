@@ -88,7 +88,9 @@
       "+test=r4_edits",
       "+test=r5_reports",
       "+test=r6_ends",
-      "+test=r7_phy"
+      "+test=r7_phy",
+      "+test=first_frame",
+      "+test=first_frame +busy"
     ]
   },
   "spec": "doc/spec.rst",

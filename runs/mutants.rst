@@ -13,6 +13,7 @@ CI           89f93a2                  21        18            2 proved equal, 47
 CI           7965ffb                  22        18            2 proved equal, 557 s at 8 cores
 CI           dc34a83                  22        18            2 proved equal, 544 s at 8 cores
 capture      72753bb, bench 9786146   24        19            2 proved equal, 804 s at 4 jobs
+wake-up      working tree             25        19            2 proved equal, 936 s at 4 jobs
 ============ ======================== ========= ============= =================
 
 The second run followed new bench checks, each stating a behaviour of the
@@ -57,3 +58,39 @@ open shows at the ports only in when ``tm_ready`` rises after idle and in
 which frame follows ``framer_enable``, and both depend on when the branch
 gate opens. An extra bench is not counted at a release, where the figures
 are 22 and 18.
+
+The wake-up run added two checks to the bench and no run. The first is the
+wake-up of ``tm_ready`` from the framer document: with the staging empty and
+the framer and DBA off, the ready is 1 from the third cycle after the one in
+which ``tm_valid`` rose, and 0 before. It caught ``~sys_srst_n`` stuck at 1
+in the frm branch request, which gives the ready a cycle sooner. The second
+offers the data of the MIN_BURST write four cycles before its address and
+reads the four registers back. It caught the GUARD_WORDS load enable stuck
+at 1 (control), which loads the data of that write into GUARD_WORDS while
+the address of the GUARD_WORDS write is still registered. That mutant also
+survives the bench of commit 02f1fcf, so the control draw of this run had
+two survivors before the change.
+
+The check stays open at 25 of 30, one short of the bar. At a release, where
+the capture bench does not count, the figures are 24 and 18. The five
+survivors of the 30 are the trim position, the line synchronizer's
+release phase, the DBA branch's reset hold, the pointer synchronizer's
+reset and the map-valid clear mask, with their reasons in
+``tb/README.rst``. The trim position is only used by members that get 0
+words, so it never reaches a map entry.
+
+A run of the framer document's first-frame rule (``+test=first_frame``,
+with ``tm_valid`` low, and with ``+busy`` high) fails on the present RTL
+in both cases: the framer's frame target follows every frame start while
+``framer_enable`` is 0, so after the enable it sends frame ``N`` instead of
+``N+1``. A failing run would stop the mutants check, so the run is kept in
+the bench but left out of the list. Report of the run:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 936 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+         note: all: 80.0% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 95 (control): rtl/dba_ports.sv:200: u_dba.u_ports.tbl_error stuck at 0
+

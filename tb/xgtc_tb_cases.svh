@@ -92,11 +92,35 @@
     end
   endtask
 
+  // The MIN_BURST write offers its data four cycles before its address, so
+  // the slave holds the data of one write while the address of the last one
+  // is still registered. Every register must read what was written to it.
   task automatic write_registers();
+    logic [31:0] value;
     reg_write(REG_FRAME_WORDS, frame_words_value);
     reg_write(REG_GUARD_WORDS, guard_words_value);
+    axi_data_lead = 4;
     reg_write(REG_MIN_BURST, min_burst_value);
+    axi_data_lead = 0;
     reg_write(REG_FIXED_CTRL, fixed_cycle_value);
+
+    // Read back
+    reg_read(REG_FRAME_WORDS, value);
+    if (value[15:0] != 16'(frame_words_value)) begin
+      fail($sformatf("FRAME_WORDS reads %0d, written %0d", value[15:0], frame_words_value));
+    end
+    reg_read(REG_GUARD_WORDS, value);
+    if (value[7:0] != 8'(guard_words_value)) begin
+      fail($sformatf("GUARD_WORDS reads %0d, written %0d", value[7:0], guard_words_value));
+    end
+    reg_read(REG_MIN_BURST, value);
+    if (value[15:0] != 16'(min_burst_value)) begin
+      fail($sformatf("MIN_BURST reads %0d, written %0d", value[15:0], min_burst_value));
+    end
+    reg_read(REG_FIXED_CTRL, value);
+    if (value[3:0] != 4'(fixed_cycle_value)) begin
+      fail($sformatf("FIXED_CTRL reads %0d, written %0d", value[3:0], fixed_cycle_value));
+    end
   endtask
 
   // Memories start unknown after power-up, so every word that decides a
@@ -131,9 +155,20 @@
   endtask
 
   task automatic set_control(input bit dba, input bit framer);
+    bit rising;
+    rising = framer && !control_framer;
+    if (rising) begin
+      enable_with_valid = tm_valid;
+      enable_watch = 1'b1;
+    end
     reg_write(REG_CTRL, {30'd0, framer, dba});
+    control_dba = dba;
+    control_framer = framer;
     if (framer) begin
       framer_enabled = 1'b1;
+    end
+    if (rising) begin
+      framer_enable_written();
     end
   endtask
 

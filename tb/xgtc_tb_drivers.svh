@@ -112,6 +112,8 @@
     cfg_rst_n = 1'b0;
     check_reset_asserted("cfg");
     cfg_reset_events++;
+    control_dba = 1'b0;
+    control_framer = 1'b0;
     mark_disruption();
     sys_cycles(cycles);
     cfg_rst_n = 1'b1;
@@ -352,6 +354,7 @@
 
   realtime axi_aligned_at = -1.0;
   bit      axi_busy = 0;
+  int      axi_data_lead = 0;
   realtime axi_address_time = 0;
   bit      axi_read_outstanding = 0;
   bit      axi_write_outstanding = 0;
@@ -387,13 +390,24 @@
     response = RESP_OKAY;
     cfg_align();
     axi_awaddr = address;
-    axi_awvalid = 1'b1;
     axi_wdata = data;
     axi_wstrb = strobe;
     axi_wvalid = 1'b1;
     axi_bready = 1'b1;
     address_done = 1'b0;
     data_done = 1'b0;
+
+    // The data may lead the address by a few cycles, as AXI allows
+    for (int k = 0; k < axi_data_lead; k++) begin
+      #(AXI_SAMPLE);
+      taken_data = axi_wvalid && axi_wready;
+      cfg_edge();
+      if (taken_data) begin
+        axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+    end
+    axi_awvalid = 1'b1;
     while (!(address_done && data_done)) begin
       #(AXI_SAMPLE);
       taken_address = axi_awvalid && axi_awready;

@@ -502,6 +502,7 @@
     if (fs_first_label_after_enable < 0) begin
       fs_first_label_after_enable = fs_label;
     end
+    check_first_frame(fs_label);
     if (fs_last_label >= 0 && fs_label != fs_last_label + 1 && !stream_disrupted) begin
       fail($sformatf("FS frame %0d follows FS frame %0d", fs_label, fs_last_label));
     end
@@ -792,4 +793,105 @@
     fail($sformatf("FS frame %0d: fragment of %0d bytes with %0d left, where no rule cuts SDU %0d", fs_label,
                    pli, left, sdu_expected[0].id));
     return 1'b0;
+  endfunction
+
+  // Wake-up of tm_ready
+  // After a cycle without tm_valid the ready rises two cycles after the edge
+  // that first samples tm_valid, so it is 1 from the third cycle after the one
+  // in which tm_valid rose. We judge this only while the staging holds no SDU
+  // and the framer and DBA are off. Any other request that holds sys_clk_frm
+  // open lets the ready rise a cycle sooner.
+  localparam int WAKE_IDLE = 8;
+  localparam int WAKE_DELAY = 3;
+
+  bit control_dba = 0;
+  bit control_framer = 0;
+  int tm_idle_cycles = 0;
+  int wake_cycle = -1;
+  bit wake_judged = 0;
+  int wakes_checked = 0;
+
+  always @(negedge sys_clk) begin
+    if (!sys_rst_n || sys_release_edges < 16) begin
+      wake_cycle = -1;
+      tm_idle_cycles = 0;
+    end else begin
+      if (wake_cycle >= 0) begin
+        wake_cycle++;
+        if (wake_judged && wake_cycle < WAKE_DELAY && tm_ready) begin
+          fail($sformatf("tm_ready high %0d cycles after tm_valid rose from idle", wake_cycle));
+        end
+        if (wake_judged && wake_cycle == WAKE_DELAY) begin
+          if (!tm_ready) begin
+            fail($sformatf("tm_ready low %0d cycles after tm_valid rose from idle", WAKE_DELAY));
+          end
+          wakes_checked++;
+        end
+        if (wake_cycle >= WAKE_DELAY) begin
+          wake_cycle = -1;
+        end
+      end
+      if (tm_valid && tm_idle_cycles >= WAKE_IDLE) begin
+        wake_cycle = 0;
+        wake_judged = !control_framer && !control_dba && sdu_expected.size() == 0;
+        if (wake_judged && tm_ready) begin
+          fail("tm_ready high in the cycle in which tm_valid rose from idle");
+        end
+      end
+      tm_idle_cycles = tm_valid ? 0 : tm_idle_cycles + 1;
+    end
+  end
+
+  // First FS frame after framer_enable rises
+  // The framer waits for the frame start with number N that follows the
+  // enable and builds frame N+1 first, so line frame N goes without an FS
+  // frame. An enable within 100 cycles of a frame start is not judged, because
+  // the bench cannot tell which side of the start it reached.
+  localparam int ENABLE_MARGIN = 100;
+
+  int  enable_label = -1;
+  bit  enable_with_valid = 0;
+  bit  enable_watch = 0;
+  int  enable_first_expected = -1;
+  int  enables_checked = 0;
+  bit  first_frame_judged = 0;
+
+  always @(negedge sys_clk) begin
+    if (enable_watch && tm_valid) begin
+      enable_with_valid = 1'b1;
+    end
+  end
+
+  task automatic framer_enable_written();
+    enable_label = sys_index;
+    if (!first_frame_judged || fs_frames > 0 || fs_active) begin
+      enable_first_expected = -1;
+    end else if (sys_cycle < ENABLE_MARGIN || sys_cycle > FRAME_CYCLES - ENABLE_MARGIN) begin
+      note($sformatf("framer_enable reached in cycle %0d of frame %0d, first FS frame not judged", sys_cycle,
+                     sys_index));
+      enable_first_expected = -1;
+    end else begin
+      enable_first_expected = sys_index + 2;
+    end
+    fork
+      begin
+        repeat (40) sys_edge();
+        enable_watch = 1'b0;
+      end
+    join_none
+  endtask
+
+  function automatic void check_first_frame(input int label);
+    if (enable_first_expected < 0) begin
+      return;
+    end
+    if (label != enable_first_expected) begin
+      fail($sformatf("framer_enable set in frame %0d with tm_valid %0d: first FS frame in line frame %0d, expected %0d",
+                     enable_label, enable_with_valid, label, enable_first_expected));
+    end else begin
+      note($sformatf("framer_enable set in frame %0d with tm_valid %0d: first FS frame in line frame %0d",
+                     enable_label, enable_with_valid, label));
+    end
+    enables_checked++;
+    enable_first_expected = -1;
   endfunction

@@ -896,6 +896,39 @@
     stop_own_traffic();
   endtask
 
+  // First FS frame after framer_enable, with tm_valid low or high at the enable
+  task automatic test_first_frame();
+    bit busy;
+    busy = $test$plusargs("busy");
+    small_config(4, 1'b0);
+    run_limit_ns = 900000.0;
+    first_frame_judged = 1'b1;
+    fork
+      sdu_feeder();
+    join_none
+    bring_up(1'b0);
+    write_registers();
+    write_tables(1'b0);
+    set_control(1'b1, 1'b0);
+
+    // The framer sees two frame starts while it is off
+    wait_line_starts(2);
+    sys_cycles(20);
+    wait_sys_frame(sys_index, 4000);
+    if (busy) begin
+      sdu_load = 1'b1;
+      sys_cycles(200);
+    end
+    set_control(1'b1, 1'b1);
+    sys_cycles(50);
+    sdu_load = 1'b1;
+    wait_stream(2);
+    if (enables_checked != 1) begin
+      fail("the first FS frame after framer_enable was not judged");
+    end
+    stop_own_traffic();
+  endtask
+
   // Checks that depend on the run
   function automatic void test_map_hook(input int slot);
     if (exact_grants) begin
@@ -931,8 +964,8 @@
                    reports_accepted));
     note($sformatf("longest map %0d cycles, report stall %0d cycles, table wait %0d cfg cycles",
                    map_cycles_max, report_stall_max, table_wait_max));
-    note($sformatf("readiness checked around %0d sys and %0d cfg releases", sys_releases_checked,
-                   cfg_releases_checked));
+    note($sformatf("readiness checked around %0d sys and %0d cfg releases, %0d tm_ready wake-ups", sys_releases_checked,
+                   cfg_releases_checked, wakes_checked));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
