@@ -88,9 +88,7 @@
       "+test=r4_edits",
       "+test=r5_reports",
       "+test=r6_ends",
-      "+test=r7_phy",
-      "+test=first_frame",
-      "+test=first_frame +busy"
+      "+test=r7_phy"
     ]
   },
   "spec": "doc/spec.rst",

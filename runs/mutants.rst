@@ -14,6 +14,7 @@ CI           7965ffb                  22        18            2 proved equal, 55
 CI           dc34a83                  22        18            2 proved equal, 544 s at 8 cores
 capture      72753bb, bench 9786146   24        19            2 proved equal, 804 s at 4 jobs
 wake-up      working tree             25        19            2 proved equal, 936 s at 4 jobs
+first frame  working tree on 3094047  23        19            2 proved equal, 920 s at 4 jobs
 ============ ======================== ========= ============= =================
 
 The second run followed new bench checks, each stating a behaviour of the
@@ -79,18 +80,33 @@ reset and the map-valid clear mask, with their reasons in
 ``tb/README.rst``. The trim position is only used by members that get 0
 words, so it never reaches a map entry.
 
-A run of the framer document's first-frame rule (``+test=first_frame``,
-with ``tm_valid`` low, and with ``+busy`` high) fails on the present RTL
-in both cases: the framer's frame target follows every frame start while
-``framer_enable`` is 0, so after the enable it sends frame ``N`` instead of
-``N+1``. A failing run would stop the mutants check, so the run is kept in
-the bench but left out of the list. Report of the run:
+The first-frame run moved the checks of the framer document's first-frame
+rule into the twelve runs, so the bench is back to twelve entries. The RTL
+now has the framer fix for that rule and the DBA's quiet maps. Every enable of
+the framer more than 100 cycles from a frame start is judged, with
+``tm_valid`` low in ``r1_idle``, ``r2_windows``, ``r5_reports`` and
+``r7_phy`` and high in ``r3_overload``, ``r6_ends`` and the re-enable after
+the cfg reset in ``rst_cfg``. ``rst_sys`` now also
+clears and sets ``framer_enable`` with the staging full, and holds the first
+FS frame after its sys reset to exactly the frame that the specification
+gives. Each check failed on a copy of the RTL: the framer without
+``start_seen``, the framer that keeps ``start_seen`` while disabled, and a
+frame timer that never joins the frame under way. The twelve runs took
+18.2 s of simulation.
+
+The check stays open at 23 of 30 and 19 of 20. At a release, where the
+capture bench does not count, the figures are 22 and 18. The survivors of
+the 30 are the trim position, the line synchronizer's release phase, the DBA
+branch's reset hold, the pointer synchronizer's reset, the map-valid clear
+mask, and two new ones in the quiet-map logic of the DBA passes
+(``desc_issued[2]`` stuck at 1, and ``issue_cycle`` inverted in the clear of
+``demand_seen``), which are not analysed yet. The survivor of the 20 is
+``tbl_error`` stuck at 0. Report of the run:
 
 .. code-block:: text
 
-   OPEN  mutants      1 of 2 items passed, 936 s
-         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
-         note: all: 80.0% by the design's own bench alone, which is what binds at a release
+   OPEN  mutants      1 of 2 items passed, 920 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+         note: all: 73.3% by the design's own bench alone, which is what binds at a release
          note: control: 90.0% by the design's own bench alone, which is what binds at a release
-         note: survivor 95 (control): rtl/dba_ports.sv:200: u_dba.u_ports.tbl_error stuck at 0
-
+         note: survivor 95 (control): rtl/dba_ports.sv:228: u_dba.u_ports.tbl_error stuck at 0

@@ -87,7 +87,6 @@ module xgtc_ds_tb;
       "r5_reports":  test_r5_reports();
       "r6_ends":     test_r6_ends();
       "r7_phy":      test_r7_phy();
-      "first_frame": test_first_frame();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -154,21 +154,27 @@
     note($sformatf("tables written in %0.1f us", ($realtime - begun) / 1000.0));
   endtask
 
+  // CTRL is a cfg register that the framer reads directly, so the enable
+  // takes effect during the write, and tm_valid is watched over the write.
   task automatic set_control(input bit dba, input bit framer);
     bit rising;
+    bit falling;
     rising = framer && !control_framer;
+    falling = !framer && control_framer;
     if (rising) begin
       enable_with_valid = tm_valid;
       enable_watch = 1'b1;
     end
     reg_write(REG_CTRL, {30'd0, framer, dba});
+    enable_watch = 1'b0;
     control_dba = dba;
     control_framer = framer;
-    if (framer) begin
-      framer_enabled = 1'b1;
-    end
+    framer_enabled = framer;
     if (rising) begin
       framer_enable_written();
+    end
+    if (falling) begin
+      framer_disable_written();
     end
   endtask
 

@@ -449,8 +449,8 @@
       if (fs_active && !stream_disrupted) begin
         fail($sformatf("FS frame %0d cut after %0d words", fs_label, fs_count));
       end
-      if (!framer_enabled && !stream_disrupted) begin
-        fail("an FS frame starts while the framer is disabled");
+      if (!framer_enabled && line_index > framer_off_label && !stream_disrupted) begin
+        fail($sformatf("FS frame %0d starts while the framer is disabled", line_index));
       end
       fs_active = 1'b1;
       fs_count = 0;
@@ -503,8 +503,11 @@
       fs_first_label_after_enable = fs_label;
     end
     check_first_frame(fs_label);
-    if (fs_last_label >= 0 && fs_label != fs_last_label + 1 && !stream_disrupted) begin
+    if (fs_last_label >= 0 && fs_label != fs_last_label + 1 && !stream_disrupted && !framer_gap) begin
       fail($sformatf("FS frame %0d follows FS frame %0d", fs_label, fs_last_label));
+    end
+    if (framer_enabled && fs_label > enable_label) begin
+      framer_gap = 1'b0;
     end
     if (fs_label <= fs_last_label) begin
       fail($sformatf("two FS frames in line frame %0d", fs_label));
@@ -843,18 +846,21 @@
   end
 
   // First FS frame after framer_enable rises
-  // The framer waits for the frame start with number N that follows the
-  // enable and builds frame N+1 first, so line frame N goes without an FS
-  // frame. An enable within 100 cycles of a frame start is not judged, because
-  // the bench cannot tell which side of the start it reached.
+  // The framer waits for the frame start N that follows the enable and builds
+  // frame N+1 first, so line frame N goes without an FS frame. This holds for
+  // the first enable and for every enable after a disable. A frame still under
+  // way at the enable carries a label no later than the enable's and is not
+  // counted. An enable within 100 cycles of a frame start is not judged,
+  // because the bench cannot tell which side of the start it reached.
   localparam int ENABLE_MARGIN = 100;
 
   int  enable_label = -1;
   bit  enable_with_valid = 0;
   bit  enable_watch = 0;
   int  enable_first_expected = -1;
-  int  enables_checked = 0;
-  bit  first_frame_judged = 0;
+  int  enables_checked [2] = '{0, 0};
+  int  framer_off_label = -1000;
+  bit  framer_gap = 0;
 
   always @(negedge sys_clk) begin
     if (enable_watch && tm_valid) begin
@@ -862,27 +868,27 @@
     end
   end
 
-  task automatic framer_enable_written();
+  function automatic void framer_enable_written();
     enable_label = sys_index;
-    if (!first_frame_judged || fs_frames > 0 || fs_active) begin
-      enable_first_expected = -1;
-    end else if (sys_cycle < ENABLE_MARGIN || sys_cycle > FRAME_CYCLES - ENABLE_MARGIN) begin
+    if (sys_cycle < ENABLE_MARGIN || sys_cycle > FRAME_CYCLES - ENABLE_MARGIN) begin
       note($sformatf("framer_enable reached in cycle %0d of frame %0d, first FS frame not judged", sys_cycle,
                      sys_index));
       enable_first_expected = -1;
     end else begin
       enable_first_expected = sys_index + 2;
     end
-    fork
-      begin
-        repeat (40) sys_edge();
-        enable_watch = 1'b0;
-      end
-    join_none
-  endtask
+  endfunction
+
+  // With framer_enable at 0 the frame under way is finished and no new one
+  // starts. A disable in the last cycles of a frame may come after the framer
+  // has begun the next one.
+  function automatic void framer_disable_written();
+    framer_off_label = sys_cycle > FRAME_CYCLES - ENABLE_MARGIN ? sys_index + 1 : sys_index;
+    framer_gap = 1'b1;
+  endfunction
 
   function automatic void check_first_frame(input int label);
-    if (enable_first_expected < 0) begin
+    if (enable_first_expected < 0 || label <= enable_label) begin
       return;
     end
     if (label != enable_first_expected) begin
@@ -892,6 +898,14 @@
       note($sformatf("framer_enable set in frame %0d with tm_valid %0d: first FS frame in line frame %0d",
                      enable_label, enable_with_valid, label));
     end
-    enables_checked++;
+    enables_checked[enable_with_valid]++;
     enable_first_expected = -1;
+  endfunction
+
+  // A run that relies on its enables being judged
+  function automatic void require_enables(input int low, input int high);
+    if (enables_checked[0] < low || enables_checked[1] < high) begin
+      fail($sformatf("first FS frame judged after %0d enables with tm_valid low and %0d with it high, expected %0d and %0d",
+                     enables_checked[0], enables_checked[1], low, high));
+    end
   endfunction

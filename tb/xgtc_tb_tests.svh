@@ -196,18 +196,53 @@
     end
   endtask
 
-  // The first FS frame after a reset, against the frame the specification gives
-  task automatic check_resume(input string what, input int expected);
+  // The first FS frame after a reset, against the frame the specification
+  // gives, either exactly or as the latest allowed
+  task automatic check_resume(input string what, input int expected, input bit exact);
     while (resume_label < 0 && line_index <= expected + 1) begin
       sys_edge();
     end
-    if (resume_label < 0 || resume_label > expected) begin
+    if (resume_label < 0 || resume_label > expected || (exact && resume_label != expected)) begin
       fail($sformatf("after the %s reset the first FS frame is in line frame %0d, expected %0d", what,
                      resume_label, expected));
+    end else if (exact) begin
+      note($sformatf("after the %s reset the first FS frame is in line frame %0d, as expected", what, resume_label));
     end else begin
-      note($sformatf("after the %s reset the first FS frame is in line frame %0d (the latest allowed is %0d)",
-                     what, resume_label, expected));
+      note($sformatf("after the %s reset the first FS frame is in line frame %0d (the latest allowed is %0d)", what,
+                     resume_label, expected));
     end
+  endtask
+
+  // After a sys reset the frame timer joins the line frame under way when
+  // phy_if's count is still below FRESH_COUNT, and the framer then builds the
+  // next frame. Otherwise the timer waits for the next line start. A release
+  // within 100 line cycles of that bound is not judged exactly.
+  localparam int FRESH_LINE_COUNT = EARLY_THRESHOLD - 16;
+  localparam int FRESH_MARGIN = 100;
+
+  function automatic int sys_resume_frame(output bit exact);
+    exact = line_count < FRESH_LINE_COUNT - FRESH_MARGIN || line_count > FRESH_LINE_COUNT + FRESH_MARGIN;
+    return exact && line_count < FRESH_LINE_COUNT ? line_index + 1 : line_index + 2;
+  endfunction
+
+  // framer_enable cleared inside a frame with SDUs flowing: the frame under
+  // way is finished, the next line frame goes without an FS frame, and no SDU
+  // is lost. The enable comes back inside the frame after, with the staging
+  // full, and the first FS frame must follow the next frame start.
+  task automatic framer_pause();
+    int off_label;
+    wait_sys_frame(sys_index + 1, 4000);
+    off_label = sys_index;
+    set_control(1'b1, 1'b0);
+    wait_sys_frame(off_label + 1, 4000);
+    if (!tm_valid || tm_ready) begin
+      fail("the staging is not full when the framer is enabled again");
+    end
+    if (fs_active || fs_last_label != off_label) begin
+      fail($sformatf("FS frame %0d, under way at the disable, is not finished", off_label));
+    end
+    set_control(1'b1, 1'b1);
+    wait_stream(1);
   endtask
 
   task automatic check_first_accept(input string port, input int count_before, input int count_after);
@@ -225,9 +260,10 @@
     int          beats;
     int          reports;
     int          resume_from;
+    bit          exact;
     small_config(4, 1'b0);
     exact_grants = 1'b1;
-    run_limit_ns = 1000000.0;
+    run_limit_ns = 1800000.0;
     start_own_traffic(16);
     wait_stream(1);
 
@@ -254,7 +290,7 @@
     reports = reports_accepted;
     resume_label = -1;
     pulse_sys_reset(40);
-    resume_from = line_index + 2;
+    resume_from = sys_resume_frame(exact);
     beats = tm_beats_accepted;
     reports = reports_accepted;
     sys_cycles(RELEASE_CYCLES);
@@ -265,9 +301,11 @@
     end
 
     // The first map after release comes with the first frame start
-    check_resume("sys", resume_from);
+    check_resume("sys", resume_from, exact);
     wait_stream(1);
+    framer_pause();
     stop_own_traffic();
+    require_enables(0, 1);
   endtask
 
   task automatic test_reset_line();
@@ -290,7 +328,7 @@
     end
 
     // The line numbers restart, so FS frames resume a frame after the first start
-    check_resume("line", line_index + 2);
+    check_resume("line", line_index + 2, 1'b0);
     wait_stream(1);
     stop_own_traffic();
   endtask
@@ -896,39 +934,6 @@
     stop_own_traffic();
   endtask
 
-  // First FS frame after framer_enable, with tm_valid low or high at the enable
-  task automatic test_first_frame();
-    bit busy;
-    busy = $test$plusargs("busy");
-    small_config(4, 1'b0);
-    run_limit_ns = 900000.0;
-    first_frame_judged = 1'b1;
-    fork
-      sdu_feeder();
-    join_none
-    bring_up(1'b0);
-    write_registers();
-    write_tables(1'b0);
-    set_control(1'b1, 1'b0);
-
-    // The framer sees two frame starts while it is off
-    wait_line_starts(2);
-    sys_cycles(20);
-    wait_sys_frame(sys_index, 4000);
-    if (busy) begin
-      sdu_load = 1'b1;
-      sys_cycles(200);
-    end
-    set_control(1'b1, 1'b1);
-    sys_cycles(50);
-    sdu_load = 1'b1;
-    wait_stream(2);
-    if (enables_checked != 1) begin
-      fail("the first FS frame after framer_enable was not judged");
-    end
-    stop_own_traffic();
-  endtask
-
   // Checks that depend on the run
   function automatic void test_map_hook(input int slot);
     if (exact_grants) begin
@@ -966,6 +971,8 @@
                    map_cycles_max, report_stall_max, table_wait_max));
     note($sformatf("readiness checked around %0d sys and %0d cfg releases, %0d tm_ready wake-ups", sys_releases_checked,
                    cfg_releases_checked, wakes_checked));
+    note($sformatf("first FS frame judged after %0d enables with tm_valid low and %0d with it high", enables_checked[0],
+                   enables_checked[1]));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
