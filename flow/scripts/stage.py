@@ -64,7 +64,7 @@ def design_files(standin):
         files += sorted(Path(standin).glob("*.sv")) + [Path(standin) / "trial.sdc"]
         return files
     design = json.loads((PROJECT / "design.json").read_text())
-    files = [PROJECT / "design.json"] + [PROJECT / name for name in design["files"]]
+    files = [PROJECT / name for name in design["files"]]
     return files + sorted((PROJECT / "constraints").glob("*"))
 
 
@@ -78,8 +78,13 @@ def stage_hash(stage, standin, sections):
     for script in scripts:
         digest.update((SCRIPTS / script).read_bytes())
     if stage == "synth":
+        # The top and the file list are what synthesis reads of design.json, and paths count from the
+        # project's root, so that the bench's settings or another checkout of the same sources reuse a stage
+        design = json.loads((PROJECT / "design.json").read_text())
+        digest.update(json.dumps([design.get("top"), design["files"]]).encode())
         for path in design_files(standin):
-            digest.update(str(path).encode())
+            name = path.relative_to(PROJECT) if path.is_relative_to(PROJECT) else path
+            digest.update(str(name).encode())
             digest.update(path.read_bytes() if path.exists() else b"missing")
         digest.update(os.environ.get("CORE_ROWS", "").encode())
     return digest.hexdigest()
