@@ -139,5 +139,8 @@ export FLOW_SDC = $(PROJECT_DIR)/build/flow/sdc/flow.sdc
 # Routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# The hold repair in shift after global routing reads the shift constraints
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

@@ -36,7 +36,10 @@ STAGES = {
     "cts": ("place", ["Clock tree"],
             ["cts_setup.tcl", "clock_tree_trunk.tcl", "clock_tree_balance.tcl", "cts_repair.tcl", "global_connect.tcl"],
             ["do-cts"], "4_cts.odb"),
-    "global-route": ("cts", ["Routing"], ["fastroute.tcl"], ["do-5_1_grt"], "5_1_grt.odb"),
+    # Hold in shift is repaired after the stock global route, by the project's own script
+    "global-route": ("cts", ["Routing"], ["fastroute.tcl", "shift_hold.tcl", "global_connect.tcl"],
+                     ["do-5_1_grt", "run", f"RUN_SCRIPT={SCRIPTS / 'shift_hold.tcl'}",
+                      "RUN_LOG_NAME_STEM=5_1_shift_hold"], "5_1_grt.odb"),
     "route": ("global-route", ["Routing"], [], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
               "5_route.odb"),
     "final": ("route", ["Final"], ["final_names.tcl"], ["do-finish", "do-gds"], "6_final.gds"),
@@ -136,6 +139,8 @@ def main():
     if args.stage == "place":
         # The placed database handed to the clock tree is the one after the flow's timing repair
         shutil.copyfile(results / "3_6_place_repair_timing.odb", results / "3_place.odb")
+    if args.stage == "global-route":
+        shutil.copyfile(results / "5_1_grt_shift_hold.odb", results / "5_1_grt.odb")
     stamp.parent.mkdir(parents=True, exist_ok=True)
     stamp.write_text(digest + "\n")
     print(f"{args.stage}: done")
