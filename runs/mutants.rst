@@ -15,6 +15,7 @@ CI           dc34a83                  22        18            2 proved equal, 54
 capture      72753bb, bench 9786146   24        19            2 proved equal, 804 s at 4 jobs
 wake-up      working tree             25        19            2 proved equal, 936 s at 4 jobs
 first frame  working tree on 3094047  23        19            2 proved equal, 920 s at 4 jobs
+quiet maps   working tree on 2a8d392  23        19            2 proved equal, 906 s at 4 jobs
 ============ ======================== ========= ============= =================
 
 The second run followed new bench checks, each stating a behaviour of the
@@ -110,3 +111,39 @@ mask, and two new ones in the quiet-map logic of the DBA passes
          note: all: 73.3% by the design's own bench alone, which is what binds at a release
          note: control: 90.0% by the design's own bench alone, which is what binds at a release
          note: survivor 95 (control): rtl/dba_ports.sv:228: u_dba.u_ports.tbl_error stuck at 0
+
+The quiet-maps run changed no RTL and no bench, and it drew the same
+mutants. It answers the two survivors in the quiet-map logic of the DBA
+passes and looks again at the trim position. All three change registers
+whose values never reach a port, for reasons that hold under any input:
+
+* ``desc_issued[2]`` stuck at 1 makes the descriptor and history registers
+  of the passes load in every cycle. The macros hold their read data, and
+  nothing but the passes reads them while the sequencer runs, so the extra
+  loads copy the same word.
+* ``issue_cycle`` inverted in the clear of ``demand_seen`` moves the clear
+  of the quiet-map flags to the other cycle of the slot that opens pass 2,
+  and no credit word arrives in that slot.
+* ``decide_trims`` stuck at 0 in ``decide_run_limit`` moves only the start
+  of the members after a trimmed one, and all of them have 0 words.
+
+To check the argument rather than rely on it, the twelve runs were also
+simulated on a copy of the RTL that keeps the mutated registers beside the
+real ones and compares them where they are used. It found no difference in
+about 91,800 credit words of passes 2 to 4, and in ``r3_overload`` the 45
+members whose start moved all had 0 words. No new check was added, because
+none can fail on these mutants. The twelve runs took 15.2 s of simulation.
+
+The check stays open at 23 of 30 and 19 of 20, and at a release at 22 and
+18. No test can reach the bar of 26 with this draw, because by our analysis
+none of the seven survivors of the 30 changes a port. The reasons are in
+``tb/README.rst``. Report of the run:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 906 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+         note: all: 73.3% by the design's own bench alone, which is what binds at a release
+         note: survivor 26 (all): rtl/dba_passes.sv:359: u_dba.u_passes.desc_issued[2] stuck at 1 (Yosys's $aldff, pin Q, bit 2 of 3)
+         note: survivor 28 (all): rtl/dba_passes.sv:495: u_dba.u_passes.issue_cycle inverted in '(sequence_state == SEQUENCE_RUN) && issue_cycle', in the logic of u_dba.u_passes.demand_seen
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
