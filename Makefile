@@ -13,7 +13,7 @@ REPORTS = build/flow/reports/ihp-sg13g2/xgtc_ds/$(VARIANT)
 PLACED_GP = $(RESULTS)/3_3_place_gp.odb
 PLACED = $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan global-place place cts global-route route final trial cts-timing image
+.PHONY: synth floorplan global-place place cts global-route route final eco trial cts-timing image
 .PHONY: ci ci-bench ci-model ci-flow check-floorplan check-floorplan-placed check-floorplan-wrong
 .PHONY: signoff signoff-run signoff-checks signoff-early clean-stamps
 
@@ -42,6 +42,12 @@ route: global-route
 
 final: route
 	$(STAGE) final
+
+# Sign-off's extraction of the final layout, and the repair and routing on it (variant "eco")
+eco: final
+	signoff run signoff/xgtc_ds.toml --only parasitics --out build/signoff/xgtc_ds.eco_spef \
+	  -D results=build/flow/results/ihp-sg13g2/xgtc_ds/base
+	$(STAGE) eco
 
 trial: place image
 	$(PYTHON) flow/scripts/synth_count.py $(REPORTS)/synth_stat.txt build/flow/synth_count_$(VARIANT).txt
@@ -102,10 +108,10 @@ ci: ci-bench ci-model ci-flow signoff-early check-floorplan-placed ci-checks
 # Run as 'make -k signoff' so that both parts report when one fails.
 signoff: signoff-run signoff-checks
 
-signoff-run: final
+signoff-run: eco
 	signoff run signoff/xgtc_ds.toml -j 8
 
-signoff-checks: final
+signoff-checks: eco
 	$(MAKE) -k checks checks-layout check-sram-resets check-floorplan
 
 clean-stamps:

@@ -144,3 +144,10 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
+
+# ECO
+# The final layout is extracted by sign-off, and the global route is repaired again on those parasitics
+# (route 6: -0.44 ns at sign-off after +0.20 ns at global route), then routed anew as the variant "eco".
+# The margins are smaller than the flow's, because the parasitics are the routed ones.
+export ECO_SETUP_MARGIN = 0.15
+export ECO_HOLD_MARGIN = 0.05

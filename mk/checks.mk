@@ -1,8 +1,8 @@
 # The project's own checks beside sign-off, with outputs in build/checks
 
 PYTHON ?= python3
-CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/xgtc_ds/base
-CHECKS_REPORTS ?= build/flow/reports/ihp-sg13g2/xgtc_ds/base
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/xgtc_ds/eco
+CHECKS_REPORTS ?= build/flow/reports/ihp-sg13g2/xgtc_ds/eco
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: checks checks-layout
@@ -60,10 +60,12 @@ check-clock-skew-bad:
 
 # Idle over full-load standard-cell power
 check-idle-power:
-	$(PYTHON) scripts/idle_power.py
+	$(PYTHON) scripts/idle_power.py --odb $(CHECKS_RESULTS)/6_final.odb --netlist $(CHECKS_RESULTS)/6_final.v \
+	  --spef $(CHECKS_RESULTS)/6_final.spef
 
 check-idle-power-bad:
-	$(PYTHON) scripts/idle_power.py --swap-windows; test $$? -eq 1
+	$(PYTHON) scripts/idle_power.py --odb $(CHECKS_RESULTS)/6_final.odb --netlist $(CHECKS_RESULTS)/6_final.v \
+	  --spef $(CHECKS_RESULTS)/6_final.spef --swap-windows; test $$? -eq 1
 
 # (standard cells + macros) / core
 check-utilization:

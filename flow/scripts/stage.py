@@ -43,14 +43,21 @@ STAGES = {
     "route": ("global-route", ["Routing"], [], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
               "5_route.odb"),
     "final": ("route", ["Final"], ["final_names.tcl"], ["do-finish", "do-gds"], "6_final.gds"),
+    # Repair of the global route on sign-off's extraction of the final layout, then routing again, as the
+    # flow variant "eco"
+    "eco": ("final", ["ECO"], ["eco_repair.tcl", "shift_hold.tcl", "global_connect.tcl", "final_names.tcl"],
+            ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc", "do-finish", "do-gds"],
+            "6_final.gds"),
 }
+ECO_SPEF = PROJECT / "build" / "signoff" / "xgtc_ds.eco_spef" / "parasitics"
+ECO_CORNERS = ("slow_1p08V_125C.spef", "fast_1p32V_m40C.spef")
 
 
 def config_sections():
     sections = {}
     name = None
     for line in CONFIG.read_text().splitlines():
-        match = re.fullmatch(r"# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Final)", line)
+        match = re.fullmatch(r"# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Final|ECO)", line)
         if match:
             name = match.group(1)
             continue
@@ -80,6 +87,12 @@ def stage_hash(stage, standin, sections):
         digest.update("\n".join(sections.get(name, [])).encode())
     for script in scripts:
         digest.update((SCRIPTS / script).read_bytes())
+    if stage == "eco":
+        # The parasitics without their date, which every extraction writes anew
+        for name in ECO_CORNERS:
+            path = ECO_SPEF / name
+            text = path.read_bytes() if path.exists() else b"missing"
+            digest.update(re.sub(rb"(?m)^\*DATE .*$", b"", text))
     if stage == "synth":
         # The top and the file list are what synthesis reads of design.json, and paths count from the
         # project's root, so that the bench's settings or another checkout of the same sources reuse a stage
@@ -91,6 +104,34 @@ def stage_hash(stage, standin, sections):
             digest.update(path.read_bytes() if path.exists() else b"missing")
         digest.update(os.environ.get("CORE_ROWS", "").encode())
     return digest.hexdigest()
+
+
+def run_eco(command, results, output):
+    # The variant starts from the base variant's global route; the earlier results are copied beside it
+    # for the checks that read them
+    for name in ECO_CORNERS:
+        if not (ECO_SPEF / name).exists():
+            print(f"eco: no parasitics {ECO_SPEF / name}", file=output, flush=True)
+            return 1
+    base = results.parent / "base"
+    results.mkdir(parents=True, exist_ok=True)
+    for path in sorted(base.glob("[1-4]_*")) + sorted(base.glob("5_1_grt.*")):
+        shutil.copyfile(path, results / path.name)
+    reports = WORK / "reports" / "ihp-sg13g2" / "xgtc_ds"
+    (reports / "eco").mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(reports / "base" / "scan_chains.rpt", reports / "eco" / "scan_chains.rpt")
+
+    command = command + ["FLOW_VARIANT=eco"]
+    environment = dict(os.environ, ECO_SPEF_DIR=str(ECO_SPEF), ECO_SPEF_SLOW=ECO_CORNERS[0],
+                       ECO_SPEF_FAST=ECO_CORNERS[1])
+    for script, stem, result in (("eco_repair.tcl", "5_1_eco", "5_1_grt_eco.odb"),
+                                 ("shift_hold.tcl", "5_1_shift_hold", "5_1_grt_shift_hold.odb")):
+        status = subprocess.call(command + ["run", f"RUN_SCRIPT={SCRIPTS / script}", f"RUN_LOG_NAME_STEM={stem}"],
+                                 stdout=output, stderr=subprocess.STDOUT, env=environment)
+        if status != 0:
+            return status
+        shutil.copyfile(results / result, results / "5_1_grt.odb")
+    return subprocess.call(command + STAGES["eco"][3], stdout=output, stderr=subprocess.STDOUT)
 
 
 def write_sdc_wrapper():
@@ -110,7 +151,7 @@ def main():
     parser.add_argument("--standin", default=os.environ.get("STANDIN_DIR", ""))
     args = parser.parse_args()
 
-    variant = "standin" if args.standin else "base"
+    variant = "standin" if args.standin else "eco" if args.stage == "eco" else "base"
     results = WORK / "results" / "ihp-sg13g2" / "xgtc_ds" / variant
     stamp = WORK / "stamps" / variant / f"{args.stage}.sha256"
     digest = stage_hash(args.stage, args.standin, config_sections())
@@ -130,7 +171,10 @@ def main():
     print(f"{args.stage}: running {' '.join(targets)} (log {log.relative_to(PROJECT)})", flush=True)
     stamp.unlink(missing_ok=True)
     with open(log, "w") as output:
-        status = subprocess.call(command + targets, stdout=output, stderr=subprocess.STDOUT)
+        if args.stage == "eco":
+            status = run_eco(command, results, output)
+        else:
+            status = subprocess.call(command + targets, stdout=output, stderr=subprocess.STDOUT)
     if status != 0:
         lines = log.read_text(errors="replace").splitlines()
         print("\n".join(lines[-30:]))

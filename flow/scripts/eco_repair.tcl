@@ -1,0 +1,34 @@
+# Repair of the global route on sign-off's extraction of the first routed layout
+# The global-route estimate misses long logic paths by up to 0.6 ns once they are routed (route 6:
+# +0.20 ns at global route, -0.44 ns at sign-off). The routed layout's extracted parasitics are read
+# onto the global-routed database, whose nets are the same, and setup and hold are repaired on them.
+# Nets that the repair changes fall back to the flow's estimate. Detailed routing then starts again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+source [file dirname [file normalize [info script]]]/global_connect.tcl
+write_db $::env(RESULTS_DIR)/5_1_grt_eco.odb
