@@ -75,7 +75,8 @@ check-utilization-bad:
 	$(CHECKS_OPENROAD) -python scripts/utilization.py $(CHECKS_RESULTS)/3_place.odb --range 70 80; test $$? -eq 1
 
 # No asynchronous reset at SRAM inputs or on sys registers that cfg_clk samples
-SRAM_RESETS_ODB ?= $(CHECKS_RESULTS)/1_synth.odb
+# Synthesis belongs to the base variant, which CI builds as far as placement
+SRAM_RESETS_ODB ?= build/flow/results/ihp-sg13g2/xgtc_ds/base/1_synth.odb
 
 check-sram-resets:
 	$(CHECKS_OPENROAD) -python scripts/check_sram_resets.py $(SRAM_RESETS_ODB)
