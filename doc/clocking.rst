@@ -141,30 +141,40 @@ outputs reach only the cfg mux and the divider's reset. Note that the script
 applies the 5% derates to the whole path, so about 0.27 ns of every skew
 figure below is derate on the shared part of the tree.
 
-The table gives the tree of the frozen RTL (commit a67cf66, route 4) on the
-clock-tree database, at the slow corner with 5% derates and placement
-parasitics, as ``scripts/clock_skew.tcl`` measures it. The same script on the
-routed layout with its extracted parasitics gives the figures in the README.
+The table gives the tree of route 6 (RTL of 4107b9b) on the clock-tree
+database, at the slow corner with 5% derates and placement parasitics, as
+``scripts/clock_skew.tcl`` measures it. The same script on the routed layout
+with its extracted parasitics gives the figures in the README.
 
 ========= ============== ========= =========================================
 clock     insertion (ns) skew (ns) latest group
 ========= ============== ========= =========================================
-sys_clk   3.04           0.50      every sys group is delayed to 3.02 ns
-line_clk  3.07           0.47      brought up to the sys tree
-cfg_clk   3.38           0.44      three cfg unit gates at 3.32 to 3.39 ns
+sys_clk   3.12           0.57      every sys group is delayed to 3.12 ns
+line_clk  3.04           0.37      brought up to the sys tree
+cfg_clk   3.07           0.44      cfg registers of the PLOAM buffers
 ========= ============== ========= =========================================
 
 All three miss the 3.0 ns insertion target, while the skew meets 0.6 ns in
 each domain. The balancing brings every group up to the latest of its domain,
-so the deepest few groups set the insertion of all. In cfg_clk three unit
-clock gates arrive at 3.32 to 3.39 ns and the next ones at 3.21 ns, and in
-sys_clk the deepest unit gates behind the DBA branch set 3.02 ns. Feeding
-those gates from their own trunk buffers, rather than delaying everything
-else, is the next step. The divider and its reset synchronizer arrive at 0.62
-to 0.70 ns. The tree has 7 roots with 473 trunk and tap loads, 423 leaf nets
-built by the flow's builder, and 1,662 delay buffers from the first balancing
-pass. Every SRAM read port is clocked 0.006 to 0.108 ns ahead of its read
-registers (both at their late arrival), so none is late.
+so the deepest few groups set the insertion of all; feeding those from their
+own trunk buffers, rather than delaying everything else, is the next step.
+The divider and its reset synchronizer, now at the root, arrive at 0.41 to
+0.45 ns. Every SRAM read port is clocked 0.003 to 0.086 ns ahead of its read
+registers (both at their late arrival), so none is late on this database.
+
+Extracted, the same tree spreads further: the late arrivals of sys_clk span
+0.73 ns instead of 0.30, the sys skew is 0.96 ns and the credit SRAM is
+clocked 0.24 ns after its read registers. The flow estimates the trunk's
+Metal5 wires at 0.086 fF/um, while route 4's extraction gave about 0.16, so
+the balancing sees the long trunk runs as faster than they are. Estimating
+Metal5 and Metal4 from the fit is the next change to the tree.
+
+In shift scan_clk enters the cfg mux directly and skips the divider, whose
+clock-to-output the cfg arrival includes in function. The balancing
+therefore delays the cfg mux's scan input until cfg trails sys under
+scan_clk by as much as it does in function (0.88 ns, 8 delay buffers on
+route 6). Route 4, without this, missed hold in shift by 0.32 ns on every
+path from cfg into sys.
 
 Resets
 ------

@@ -188,9 +188,26 @@ Flow constraints
 and ``test_mode`` against scan_clk, and puts scan_clk in a logically exclusive
 group with the functional clocks. The two only meet behind the controllers'
 root muxes and the cfg mux, and no register is clocked by both at once. This
-lets the flow repair hold on the shift paths, which the functional clocks
+lets the flow repair hold on most shift paths, which the functional clocks
 alone never see. The mode files then hold both pins by case analysis at
 sign-off.
+
+Note that cfg_clk is defined on the cfg mux output, which stops scan_clk
+there, so the flow constraints do not time scan_clk into the cfg registers.
+The AXI inputs into cfg, the scan paths into and out of cfg and the
+controllers' own registers are therefore repaired once more after global
+routing, in a session that reads ``shift.sdc`` (``flow/scripts/shift_hold.tcl``).
+Route 5 had missed hold there by up to 0.06 ns.
+
+Two more bounds are added in the flow only. ``flow.sdc`` limits every data
+net to 0.75 ns of slew, because nets repaired only to the cells' own limit of
+2.5 ns came out of routing with slews of 1 to 1.5 ns and cost the framer's
+paths over a nanosecond (route 4). After the clock tree the flow asks 0.35 ns
+of hold uncertainty at the SRAM clock pins and 0.35 ns of slew at their
+inputs, because route 5 missed hold at the map macros' data inputs by up to
+0.23 ns where the flow had read +0.13 ns. The SDC written after the tree
+carries both into global routing. Neither reaches sign-off, which reads the
+mode files.
 
 Crossings
 ---------

@@ -8,8 +8,9 @@ requirement was eased. Bench runs are named by their ``+test=`` argument,
 and the model cases in ``tests/cases/`` give the expected maps and frames that
 they check. "passes" means that the run passed on the RTL of commit a67cf66,
 the RTL freeze (``signoff run --only bench`` in the CI run of b3ddadc, all
-twelve runs). The layout covers of R9, R10 and R12 come from route 4, the
-layout of the frozen RTL (runs/route-4.rst).
+twelve runs). The layout covers of R9 come from route 4, the layout of the
+frozen RTL (runs/route-4.rst), and those of R10 and R12 from route 6 and its
+ECO variant (runs/route-6.rst, runs/route-6-eco.rst).
 
 First review
 ------------
@@ -108,9 +109,10 @@ First review
      - The pulse gate and the idle gate are one cell, the trunk is built by our
        own script on Metal4 and Metal5, and the budget lists every part
        (2.42 ns with derate).
-     - ``scripts/clock_skew.tcl`` on route 4: skew met in every domain
-       (0.50, 0.47, 0.44 ns), insertion missed (sys 3.04, line 3.07, cfg
-       3.38 ns), open
+     - ``scripts/clock_skew.tcl`` on route 6: on the clock-tree database
+       skew met in every domain (0.57, 0.37, 0.44 ns) and insertion missed
+       (sys 3.12, line 3.04, cfg 3.07 ns); extracted on route 6 eco, sys
+       skew 0.96 ns and insertion 3.20, 3.12, 3.08 ns, open
    * - R11
      - In a write-back pass the credit macro is busy for 1,024 cycles, while
        16.9 reports arrive on average and a burst of two groups brings 32.
@@ -125,9 +127,10 @@ First review
      - medium
      - The budget says 0.42 ns. Each macro's clock pin is kept within 0.2 ns
        of its read registers, early but never late.
-     - ``scripts/clock_skew.tcl`` on route 4: on the clock-tree database
-       every read port leads by 0.006 to 0.108 ns; extracted, the credit
-       and staging-3 ports are 0.066 and 0.037 ns late, open
+     - ``scripts/clock_skew.tcl`` on route 6: on the clock-tree database
+       every read port leads by 0.003 to 0.086 ns; extracted on route 6
+       eco, the credit and fixed-list ports are 0.240 and 0.033 ns late,
+       open
 
 Second review
 -------------

@@ -464,9 +464,11 @@ Idle power
 ~~~~~~~~~~
 
 At idle frames are still sent, but there are no SDUs and every report is
-zero. The limit is 18% of full-load standard-cell power. The DBA branch runs
-only for the pass window and the build, about 5,100 of 15,552 cycles (33%),
-and the data it moves at idle is mostly zero. The framer carries idle beats
+zero. The limit is 18% of full-load standard-cell power. When pass 2 finds
+no estimate above zero, pass 3 is left out and pass 4 walks only the span of
+enabled class 1 to 3 indices, so the DBA branch runs about 2,470 of the 15,552
+cycles of an idle frame (4,511 with full passes) and the data it moves is
+mostly zero. The framer carries idle beats
 as a flag, so its 128-bit registers and the staging macros are neither loaded
 nor toggled, and the line datapath only expands the flag. What remains at
 idle is the free-running branches, the clock trees of the gated branches

@@ -5,8 +5,12 @@ One row a flow run, newest last. WNS and TNS are setup figures at the slow
 corner in ns (sys_clk unless the note says otherwise), hold is analysed only
 after the clock tree, and area is the standard-cell area after the stage.
 Route rows give the sign-off's figures on the routed layout (hold at the fast
-corner). The kit's DRC deck did not finish on either layout (n/f); the router
-reported no violation on both.
+corner, func mode). The kit's DRC deck did not finish on routes 1 and 4
+(n/f) and was not run on routes 5 to 7 (n/r), whose sign-off covered slack,
+clocks and electrical only; on routes 6 eco and 7 eco its main rules found
+nothing. The router reported no violation on every route. Routes 6 and 7 and
+their ECO variants have the RTL of 4107b9b, the earlier routes that of
+a67cf66.
 
 =========== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 run         commit  stage     WNS      TNS      hold   overflow DRC   area mm2  record
@@ -22,8 +26,14 @@ trial 4     1bb2770 placement -0.042   -0.103   n/a    n/a      n/a   0.888     
 trial 5     dc34a83 placement -0.042   -0.144   n/a    n/a      n/a   0.889     trial-placement-5.rst
 route 1     72753bb sign-off  -1.171   -51.25   -0.104 0        n/f   n/a       route-1.rst
 route 4     a67cf66 sign-off  -1.512   -69.36   -0.084 0        n/f   1.061     route-4.rst
+route 5     1fd6307 sign-off  -0.400   -2.145   -0.060 0        n/r   n/a       route-5.rst
+route 6     3094047 sign-off  -0.444   -1.947   +0.009 0        n/r   n/a       route-6.rst
+route 7     037b068 sign-off  -0.216   -0.660   +0.010 0        n/r   n/a       route-7.rst
+route 6 eco 7d39b4b sign-off  -0.112   -0.204   +0.030 0        0     1.183     route-6-eco.rst
+route 7 eco 7d39b4b sign-off  +0.041   0        +0.039 0        0     1.193     route-7.rst
 =========== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
-Other records: ``signoff-route4.rst`` (the sign-off of route 4 in excerpts,
-with ``signoff.csv``, its figures), ``mutants.rst`` (the bench against
+Other records: ``signoff-route7eco.rst`` (the sign-off of route 7 eco in
+excerpts, with ``signoff.csv``, its figures), ``signoff-route4.rst`` (that of
+route 4), ``mutants.rst`` (the bench against
 mutants) and ``sram-resets.rst`` (the synchronous reset at the DBA tables).
