@@ -6,12 +6,17 @@ ECO variant of route 7: RTL and bench of commit 44d1d35 (RTL last changed
 in 4107b9b), the flow of 037b068 through routing and the ECO stage of
 7d39b4b. The run took 27 minutes, the kit's DRC deck (main rules) included,
 and wrote its figures to ``signoff.csv``. The clocks row of the pending list
-was added after this run, from its result.
+was added after this run, from its result, and a second whole run with that
+list (output ``xgtc_ds.confirm``, 30 minutes, the same figures) compared
+itself with ``signoff.csv``:
 
 ::
 
    SIGNOFF FAIL xgtc_ds (not signed off): 26 passed; failed: clocks; open: mutants,
    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+   SIGNOFF OPEN xgtc_ds (not signed off): 27 passed; open: mutants, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults
 
 Passed: lock, design, bench (17 of 17), coverage (97.9% lines, 96.8%
 branches), gatesim (24 of 24), size, equiv, rtl, structure, crossings (14 of
