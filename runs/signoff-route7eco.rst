@@ -7,7 +7,7 @@ in 4107b9b), the flow of 037b068 through routing and the ECO stage of
 7d39b4b. The run took 27 minutes, the kit's DRC deck (main rules) included,
 and wrote its figures to ``signoff.csv``. The clocks row of the pending list
 was added after this run, from its result, and a second whole run with that
-list (output ``xgtc_ds.confirm``, 30 minutes, the same figures) compared
+list (output ``xgtc_ds.confirm``, 21 minutes, the same figures) compared
 itself with ``signoff.csv``:
 
 ::
