@@ -45,8 +45,6 @@ final: route
 
 # Sign-off's extraction of the final layout, and the repair and routing on it (variant "eco")
 eco: final
-	signoff run signoff/xgtc_ds.toml --only parasitics --out build/signoff/xgtc_ds.eco_spef \
-	  -D results=build/flow/results/ihp-sg13g2/xgtc_ds/base
 	$(STAGE) eco
 
 trial: place image

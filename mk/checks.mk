@@ -59,13 +59,14 @@ check-clock-skew-bad:
 	CLOCK_ODB=$(CHECKS_RESULTS)/3_place.odb $(CHECKS_OPENROAD) scripts/clock_skew.tcl; test $$? -eq 1
 
 # Idle over full-load standard-cell power
+IDLE_POWER_INPUTS = --odb $(CHECKS_RESULTS)/6_final.odb --netlist $(CHECKS_RESULTS)/6_final.v \
+  --spef $(CHECKS_RESULTS)/6_final.spef
+
 check-idle-power:
-	$(PYTHON) scripts/idle_power.py --odb $(CHECKS_RESULTS)/6_final.odb --netlist $(CHECKS_RESULTS)/6_final.v \
-	  --spef $(CHECKS_RESULTS)/6_final.spef
+	$(PYTHON) scripts/idle_power.py $(IDLE_POWER_INPUTS)
 
 check-idle-power-bad:
-	$(PYTHON) scripts/idle_power.py --odb $(CHECKS_RESULTS)/6_final.odb --netlist $(CHECKS_RESULTS)/6_final.v \
-	  --spef $(CHECKS_RESULTS)/6_final.spef --swap-windows; test $$? -eq 1
+	$(PYTHON) scripts/idle_power.py $(IDLE_POWER_INPUTS) --swap-windows; test $$? -eq 1
 
 # (standard cells + macros) / core
 check-utilization:

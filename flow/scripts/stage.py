@@ -87,12 +87,6 @@ def stage_hash(stage, standin, sections):
         digest.update("\n".join(sections.get(name, [])).encode())
     for script in scripts:
         digest.update((SCRIPTS / script).read_bytes())
-    if stage == "eco":
-        # The parasitics without their date, which every extraction writes anew
-        for name in ECO_CORNERS:
-            path = ECO_SPEF / name
-            text = path.read_bytes() if path.exists() else b"missing"
-            digest.update(re.sub(rb"(?m)^\*DATE .*$", b"", text))
     if stage == "synth":
         # The top and the file list are what synthesis reads of design.json, and paths count from the
         # project's root, so that the bench's settings or another checkout of the same sources reuse a stage
@@ -106,9 +100,20 @@ def stage_hash(stage, standin, sections):
     return digest.hexdigest()
 
 
+def extract_final(output):
+    # Sign-off's extraction of the base variant's final layout, which the final stage's hash already covers
+    return subprocess.call(["signoff", "run", "signoff/xgtc_ds.toml", "--only", "parasitics",
+                            "--out", str(ECO_SPEF.parent.relative_to(PROJECT)),
+                            "-D", "results=build/flow/results/ihp-sg13g2/xgtc_ds/base"],
+                           cwd=PROJECT, stdout=output, stderr=subprocess.STDOUT)
+
+
 def run_eco(command, results, output):
     # The variant starts from the base variant's global route; the earlier results are copied beside it
     # for the checks that read them
+    status = extract_final(output)
+    if status != 0:
+        return status
     for name in ECO_CORNERS:
         if not (ECO_SPEF / name).exists():
             print(f"eco: no parasitics {ECO_SPEF / name}", file=output, flush=True)
