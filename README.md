@@ -40,8 +40,8 @@ again. Records: [runs/route-7.rst](runs/route-7.rst) and
 led there in [runs/runs.rst](runs/runs.rst) (routes 5 and 6, and route 6
 eco, which ran the ECO stage on route 6 and left -0.112 ns of setup).
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-ceee355 in 869 s, under the load of a sign-off run; later commits change only
-documents, records and the pending list.
+413cce4 in 639 s. That commit moved the ECO stage's extraction into the stage
+itself after route 7 eco was built; the layout and its figures are the same.
 
 **RTL freeze: commit a67cf66**, with two later changes, each with its reason:
 b0fb466 makes the first FS frame after `framer_enable` follow the next frame
