@@ -116,6 +116,9 @@ export CLOCK_TAP_SPAN = 400
 export CLOCK_BALANCE_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_STEP = 0.11
 export CLOCK_MACRO_LEAD = 0.1
+# Sinks farther than this from their leaf buffer get a copy of it (route 7: 161 ps of clock-pin slew at
+# typical on a cfg register 357 um from its buffer)
+export CLOCK_LEAF_REACH = 250
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 
 # The builder makes only the leaf trees, below the taps and the unit clock gates. Liberty's fanout limit

@@ -134,6 +134,110 @@ foreach net [$block getNets] {
 }
 utl::info FLW 972 "Clock balance: $split buffers added for the fanout limit of 8."
 
+# Long leaf nets
+# The builder's leaf buffers can stand far from some of their sinks where a gated branch's registers
+# are spread over the die: on route 7 one sg13g2_buf_16 drove four cfg registers up to 377 um away
+# over 252 fF of routed wire, and the farthest clock pin had 161 ps of slew at the typical corner
+# against sign-off's 150. Sinks farther than CLOCK_LEAF_REACH microns from their leaf buffer move to a
+# copy of that buffer, placed among them and driven from the leaf buffer's own input, so that they keep
+# the same number of buffers from the root. A copy is made only while the input net keeps 8 loads or fewer.
+proc clock_leaf_sinks { net } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    # The builder's dummy loads stay with the buffer
+    if { [string match clkload* [$inst getName]] } {
+      continue
+    }
+    if { [$inst findITerm X] != "NULL" && [[$inst findITerm X] getNet] != "NULL" } {
+      return {}
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend sinks [list $iterm [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+  return $sinks
+}
+
+proc clock_leaf_split { net reach index } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver [[$net getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  if { $parent == "NULL" } {
+    return 0
+  }
+  lassign [[$net getFirstOutput] getAvgXY] - dx dy
+  set dx [expr { $dx / double($dbu) }]
+  set dy [expr { $dy / double($dbu) }]
+  set far {}
+  foreach sink [clock_leaf_sinks $net] {
+    set distance [expr { abs([lindex $sink 1] - $dx) + abs([lindex $sink 2] - $dy) }]
+    if { $distance > $reach } {
+      lappend far [list {*}$sink $distance]
+    }
+  }
+  set far [lsort -real -decreasing -index 3 $far]
+  set copies 0
+  while { [llength $far] } {
+    # The sink farthest from the buffer and those within reach of it form one group
+    lassign [lindex $far 0] - sx sy
+    set group {}
+    set rest {}
+    foreach sink $far {
+      if { abs([lindex $sink 1] - $sx) + abs([lindex $sink 2] - $sy) <= $reach } {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads >= 8 } {
+      break
+    }
+    set name clk_leaf_${index}_[incr copies]
+    set inst [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$inst findITerm A] connect $parent
+    [$inst findITerm X] connect $copy_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [clock_centroid $group] x y
+    lassign [clock_free_location $x $y] x y
+    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $inst setPlacementStatus PLACED
+    $inst setSourceType NETLIST
+  }
+  return $copies
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" && [string match clkbuf_* [[$driver getInst] getName]] && [llength [clock_leaf_sinks $net]] } {
+    lappend leaf_nets $net
+  }
+}
+set copies 0
+set index 0
+foreach net $leaf_nets {
+  incr copies [clock_leaf_split $net $::env(CLOCK_LEAF_REACH) [incr index]]
+}
+utl::info FLW 975 "Clock balance: $copies leaf buffer copies for sinks over $::env(CLOCK_LEAF_REACH) um from their leaf buffer ([llength $leaf_nets] leaf nets)."
+
 # Each pass measures on a legal placement: a chain of delay buffers dropped on one spot spreads out
 # when it is legalized, and the wire between them adds delay.
 for { set pass 1 } { $pass <= 3 } { incr pass } {

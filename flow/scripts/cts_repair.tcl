@@ -14,8 +14,19 @@ set_propagated_clock [all_clocks]
 # this stage carry both to global routing; sign-off reads its own.
 set sram_clocks [get_pins {*/A_CLK */B_CLK}]
 set_clock_uncertainty -hold 0.35 $sram_clocks
-set_max_transition 0.35 [get_pins -filter "direction == input" {*/u_sram/A_* */u_sram/B_*}]
-utl::info FLW 943 "Repair: [llength $sram_clocks] SRAM clock pins with 0.35 ns of hold uncertainty."
+# The instance names are flat (u_map.u_map_ram1.u_sram); up to route 7 a pattern with a hierarchy
+# divider matched no pin here, and the bound was never set.
+set sram_inputs {}
+foreach pin [get_pins -filter "direction == input" {*u_sram/A_* *u_sram/B_*}] {
+  if { ![string match *CLK [get_property $pin lib_pin_name]] } {
+    lappend sram_inputs $pin
+  }
+}
+if { [llength $sram_clocks] == 0 || [llength $sram_inputs] == 0 } {
+  utl::error FLW 944 "Repair: SRAM pins not found ([llength $sram_clocks] clock pins, [llength $sram_inputs] inputs)."
+}
+set_max_transition 0.35 $sram_inputs
+utl::info FLW 943 "Repair: [llength $sram_clocks] SRAM clock pins with 0.35 ns of hold uncertainty, [llength $sram_inputs] SRAM inputs with a slew bound of 0.35 ns."
 estimate_parasitics -placement
 
 source [file dirname [file normalize [info script]]]/clock_tree_balance.tcl
@@ -55,6 +66,8 @@ if { [llength $chained] > 0 } {
   repair_timing_helper -skip_buffering
 }
 
+source [file dirname [file normalize [info script]]]/sram_inputs.tcl
+sram_input_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -34,10 +34,11 @@ STAGES = {
                f"RUN_SCRIPT={SCRIPTS / 'place_repair.tcl'}", "RUN_LOG_NAME_STEM=3_6_place_repair_timing"],
               "3_place.odb"),
     "cts": ("place", ["Clock tree"],
-            ["cts_setup.tcl", "clock_tree_trunk.tcl", "clock_tree_balance.tcl", "cts_repair.tcl", "global_connect.tcl"],
+            ["cts_setup.tcl", "clock_tree_trunk.tcl", "clock_tree_balance.tcl", "cts_repair.tcl", "sram_inputs.tcl",
+             "global_connect.tcl"],
             ["do-cts"], "4_cts.odb"),
     # Hold in shift is repaired after the stock global route, by the project's own script
-    "global-route": ("cts", ["Routing"], ["fastroute.tcl", "shift_hold.tcl", "global_connect.tcl"],
+    "global-route": ("cts", ["Routing"], ["fastroute.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl"],
                      ["do-5_1_grt", "run", f"RUN_SCRIPT={SCRIPTS / 'shift_hold.tcl'}",
                       "RUN_LOG_NAME_STEM=5_1_shift_hold"], "5_1_grt.odb"),
     "route": ("global-route", ["Routing"], [], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
@@ -45,7 +46,7 @@ STAGES = {
     "final": ("route", ["Final"], ["final_names.tcl"], ["do-finish", "do-gds"], "6_final.gds"),
     # Repair of the global route on sign-off's extraction of the final layout, then routing again, as the
     # flow variant "eco"
-    "eco": ("final", ["ECO"], ["eco_repair.tcl", "shift_hold.tcl", "global_connect.tcl", "final_names.tcl"],
+    "eco": ("final", ["ECO"], ["eco_repair.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl", "final_names.tcl"],
             ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc", "do-finish", "do-gds"],
             "6_final.gds"),
 }
