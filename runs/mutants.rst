@@ -16,6 +16,7 @@ capture      72753bb, bench 9786146   24        19            2 proved equal, 80
 wake-up      working tree             25        19            2 proved equal, 936 s at 4 jobs
 first frame  working tree on 3094047  23        19            2 proved equal, 920 s at 4 jobs
 quiet maps   working tree on 2a8d392  23        19            2 proved equal, 906 s at 4 jobs
+port search  working tree on 223c408  23        19            2 proved equal, 940 s at 3 jobs
 ============ ======================== ========= ============= =================
 
 The second run followed new bench checks, each stating a behaviour of the
@@ -147,3 +148,51 @@ none of the seven survivors of the 30 changes a port. The reasons are in
          note: survivor 26 (all): rtl/dba_passes.sv:359: u_dba.u_passes.desc_issued[2] stuck at 1 (Yosys's $aldff, pin Q, bit 2 of 3)
          note: survivor 28 (all): rtl/dba_passes.sv:495: u_dba.u_passes.issue_cycle inverted in '(sequence_state == SEQUENCE_RUN) && issue_cycle', in the logic of u_dba.u_passes.demand_seen
          note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+The port-search run changed no RTL and no bench code, and it drew the same
+mutants. It looked for inputs that the specification allows and the bench
+does not apply, under which one of the eight survivors changes a port value
+in any cycle. Three searches were made, as ``tb/README.rst`` describes:
+
+* the twelve runs, and runs with short sys resets at varied phases around
+  table accesses, short line resets while the framer streams and while it is
+  off, and runs of late ``phy_frame_start`` pulses, each simulated with the
+  design and the mutated netlist side by side and every output compared on
+  every falling clock edge;
+* a bounded check of a miter of the design and a survivor, with free
+  inputs, sys_clk and line_clk at a 5 to 4 period ratio and four-word SRAMs,
+  to step 174 for the line synchronizer and step 204 for the DBA reset hold
+  (a step is a tenth of a sys_clk period), after it had found a caught
+  mutant's difference at step 145 as a control;
+* a trace of each mutated signal to the ports by hand.
+
+The simulations found no difference for any survivor. The bounded check
+found one for ``tbl_error`` stuck at 0 (control): a table write that the sys
+side completes just before ``sys_rst_n`` falls is answered SLVERR by the
+design and OKAY by the mutant, when cfg samples the answer toggle one cfg
+cycle after the sys edge that sets it, as the timed hardware does. RTL and zero-delay netlist
+simulation take the toggle at the common sys and cfg edge and answer OKAY
+before the flag is set, so the bench cannot see it, and the specification
+does not fix the answer in that window. No check was added. The reasons, and
+what each survivor was tried with, are in the survivor table of
+``tb/README.rst``.
+
+The late-pulse runs showed one thing in the design itself. When late pulses
+in a row hold a line frame for more than two frame periods, the sys frame
+timer wraps twice and then steps back to the line number, one frame start
+meets a busy DBA sequencer, and with 13 late pulses at count 6,000 an FS
+frame carried a BWmap that differs from the map copied north for it. The
+specification's statement that a late pulse leaves both sides counting the
+same frames holds only while the delay stays under one frame, so this case is
+left out of the bench. The twelve runs took 17.1 s of simulation.
+
+The check stays open at 23 of 30 and 19 of 20, and at a release at 22 and
+18. Report of the run:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 940 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+         note: all: 73.3% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 95 (control): rtl/dba_ports.sv:228: u_dba.u_ports.tbl_error stuck at 0
