@@ -5,28 +5,19 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# SRAM inputs
+# SRAM hold
 # On route 5 the extracted layout missed hold at the map macros' data inputs by up to 0.23 ns where this
 # repair had left +0.13 ns: the macro clock came out 0.10 ns later and the launching registers 0.08 ns
 # earlier than estimated, and the sharper routed data slew raised the macro's hold time by 0.09 ns. The
-# flow therefore asks 0.3 ns more hold at the macro clock pins, and keeps the slew at the macro inputs,
-# whose own limit is 0.6 ns, under 0.35 ns (one pin came out at 0.63 ns). The constraints written after
-# this stage carry both to global routing; sign-off reads its own.
+# flow therefore asks 0.35 ns more hold at the macro clock pins. The constraints written after this
+# stage carry it to global routing; sign-off reads its own. OpenSTA sets no transition bound on pins,
+# so the slew at the macro inputs is kept by sram_input_buffers below.
 set sram_clocks [get_pins {*/A_CLK */B_CLK}]
+if { [llength $sram_clocks] == 0 } {
+  utl::error FLW 944 "Repair: no SRAM clock pins found."
+}
 set_clock_uncertainty -hold 0.35 $sram_clocks
-# The instance names are flat (u_map.u_map_ram1.u_sram); up to route 7 a pattern with a hierarchy
-# divider matched no pin here, and the bound was never set.
-set sram_inputs {}
-foreach pin [get_pins -filter "direction == input" {*u_sram/A_* *u_sram/B_*}] {
-  if { ![string match *CLK [get_property $pin lib_pin_name]] } {
-    lappend sram_inputs $pin
-  }
-}
-if { [llength $sram_clocks] == 0 || [llength $sram_inputs] == 0 } {
-  utl::error FLW 944 "Repair: SRAM pins not found ([llength $sram_clocks] clock pins, [llength $sram_inputs] inputs)."
-}
-set_max_transition 0.35 $sram_inputs
-utl::info FLW 943 "Repair: [llength $sram_clocks] SRAM clock pins with 0.35 ns of hold uncertainty, [llength $sram_inputs] SRAM inputs with a slew bound of 0.35 ns."
+utl::info FLW 943 "Repair: [llength $sram_clocks] SRAM clock pins with 0.35 ns of hold uncertainty."
 estimate_parasitics -placement
 
 source [file dirname [file normalize [info script]]]/clock_tree_balance.tcl
