@@ -22,8 +22,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
 detailed_placement
-source [file dirname [file normalize [info script]]]/sram_slew.tcl
+source [file dirname [file normalize [info script]]]/eco_slew.tcl
 sram_slow_input_buffers 0.5
+clock_slow_pin_buffers 0.16
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
