@@ -151,6 +151,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
 # ECO
 # The final layout is extracted by sign-off, and the global route is repaired again on those parasitics
 # (route 6: -0.44 ns at sign-off after +0.20 ns at global route), then routed anew as the variant "eco".
-# The margins are smaller than the flow's, because the parasitics are the routed ones.
-export ECO_SETUP_MARGIN = 0.15
+# Routing again moves the slack too: the repair's +0.16 ns at 0.15 ns of margin came out at +0.041 ns on
+# route 7 eco and at -0.031 ns on route 9 eco, so setup keeps 0.3 ns.
+export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05
