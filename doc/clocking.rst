@@ -107,6 +107,15 @@ synthesis and each SRAM's clock pins hang on the trunk directly, because a
 gate's own tree is the deepest part of the domain and a macro must be early.
 Below the taps and the unit gates the flow's builder makes the leaf trees
 only, in clusters of at most 8 sinks within 80 um, the Liberty fanout limit.
+Where a gated branch's registers are spread over the die, the builder can
+still leave a leaf buffer hundreds of microns from some of its sinks (route 7:
+a cfg register 357 um away, with 161 ps of clock-pin slew at the typical
+corner against 150). Sinks more than 250 um from their leaf buffer are
+therefore moved to a copy of that buffer, placed among them and fed from the
+same input, so that they keep the same depth (49 copies on route 9). The
+copies stop where that input net reaches 8 loads, so the ECO stage also puts
+a buffer beside any register clock pin whose extracted slew is over 0.16 ns
+at the slow corner (``flow/scripts/eco_slew.tcl``).
 The trunk repeaters and taps are placed outside the macro halos. The global
 router keeps the trunk, the clock nets that drive no register directly, on
 Metal4 and Metal5.
@@ -164,10 +173,14 @@ registers (both at their late arrival), so none is late on this database.
 
 Extracted, the same tree spreads further: the late arrivals of sys_clk span
 0.73 ns instead of 0.30, the sys skew is 0.96 ns and the credit SRAM is
-clocked 0.24 ns after its read registers. The flow estimates the trunk's
-Metal5 wires at 0.086 fF/um, while route 4's extraction gave about 0.16, so
-the balancing sees the long trunk runs as faster than they are. Estimating
-Metal5 and Metal4 from the fit is the next change to the tree.
+clocked 0.24 ns after its read registers. Up to route 8 the flow estimated
+Metal5 at 0.086 fF/um, where the extraction gives 0.16, and clock wires
+before routing at 2.49 ohm/um, where the trunk's long runs have 1.6. Route 9
+estimates both from a fit to the extraction, and its balancing ends at
+2.90 ns instead of 3.15 with 2,208 delay buffers instead of 2,627.
+Extracted, route 9 eco2 has 2.98 ns of sys insertion and 0.82 ns of sys skew.
+Its late arrivals still spread over 0.59 ns, so the balancing still
+misjudges part of the tree.
 
 In shift scan_clk enters the cfg mux directly and skips the divider, whose
 clock-to-output the cfg arrival includes in function. The balancing

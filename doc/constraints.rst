@@ -203,11 +203,18 @@ Two more bounds are added in the flow only. ``flow.sdc`` limits every data
 net to 0.75 ns of slew, because nets repaired only to the cells' own limit of
 2.5 ns came out of routing with slews of 1 to 1.5 ns and cost the framer's
 paths over a nanosecond (route 4). After the clock tree the flow asks 0.35 ns
-of hold uncertainty at the SRAM clock pins and 0.35 ns of slew at their
-inputs, because route 5 missed hold at the map macros' data inputs by up to
-0.23 ns where the flow had read +0.13 ns. The SDC written after the tree
-carries both into global routing. Neither reaches sign-off, which reads the
-mode files.
+of hold uncertainty at the SRAM clock pins, because route 5 missed hold at
+the map macros' data inputs by up to 0.23 ns where the flow had read
++0.13 ns. The SDC written after the tree carries it into global routing.
+Neither bound reaches sign-off, which reads the mode files.
+
+The hold repair meets that margin with delay cells, and a delay cell that
+drives an SRAM input across the 40 um halo has too slow an edge for the
+macro (route 7: 0.70 ns against 0.595 ns at the slow corner). OpenSTA takes
+no transition bound on a pin, so after every hold repair the flow puts an
+``sg13g2_buf_4`` between each such delay cell and the SRAM
+(``flow/scripts/sram_inputs.tcl``). Up to route 7 the flow also set a 0.35 ns
+bound on the SRAM inputs, but its pattern matched no pin, so it never acted.
 
 Crossings
 ---------

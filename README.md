@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan, clock-tree and repair scripts.
 
-![routed layout, route 7 eco](runs/route7eco_final.png)
+![routed layout, route 9 eco2](runs/route9eco_final.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -20,28 +20,33 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 
 ## Status
 
-The layout is not signed off. `signoff run` on route 7 eco, the layout that
-`make -k signoff` builds from this commit's flow, says SIGNOFF OPEN: 27
-checks pass, and three items stay open on the pending list. One clock pin's
-slew misses its limit (161 ps against 150), the slew at two data inputs of
-one map SRAM misses the macro's limit by up to 0.10 ns, and the mutants check
-catches 23 of 30 (26 needed). Setup and hold pass in all three modes at every
-corner. The passing checks include routing, antenna, DRC (the kit's main
-rules), LVS, IR drop, equivalence, the RTL match, the gate-level bench and
-the crossings. Of our own checks, clock insertion and skew, the idle power
-ratio and the placed utilization miss their targets.
+The layout is not signed off. `signoff run` on route 9 eco2, the layout that
+`make -k signoff` builds from this commit's flow, said SIGNOFF FAIL: 27
+checks pass, setup misses by 0.036 ns at the slow corner on two endpoints
+(func and capture, a framer path into a clock gate's enable), and the
+mutants check, open on the pending list, catches 23 of 30 (26 needed). The
+setup miss now stands on the pending list too. Hold passes in all three
+modes at every corner, and so do setup in shift and at the typical and fast
+corners. The clock-pin slew and the slew at the SRAM inputs, open on route 7
+eco, now meet their limits. The passing checks include routing, antenna,
+DRC (the kit's main rules), LVS, IR drop, equivalence, the RTL match, the
+gate-level bench and the crossings. Of our own checks, clock insertion (cfg)
+and skew (sys), the idle power ratio and the placed utilization miss their
+targets.
 
-The figures below come from route 7 eco unless a row names another run: RTL
+The figures below come from route 9 eco2 unless a row names another run: RTL
 and bench of commit 44d1d35 (RTL last changed in 4107b9b), the flow of
-037b068 through routing, then the ECO stage of 7d39b4b, which repairs the
-global route on sign-off's extraction of the first routed layout and routes
-again. Records: [runs/route-7.rst](runs/route-7.rst) and
-[runs/signoff-route7eco.rst](runs/signoff-route7eco.rst), with the runs that
-led there in [runs/runs.rst](runs/runs.rst) (routes 5 and 6, and route 6
-eco, which ran the ECO stage on route 6 and left -0.112 ns of setup).
-CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-413cce4 in 639 s. That commit moved the ECO stage's extraction into the stage
-itself after route 7 eco was built; the layout and its figures are the same.
+5a24da8 through routing (estimates fitted to the extraction), then the ECO
+stage of 5b70d97, which repairs the global route on sign-off's extraction of
+the first routed layout, buffers the SRAM inputs and clock pins whose
+extracted slew is too slow, and routes again. Records:
+[runs/route-9.rst](runs/route-9.rst) and
+[runs/signoff-route9eco.rst](runs/signoff-route9eco.rst), with the runs that
+led there in [runs/runs.rst](runs/runs.rst) (route 8 kept route 7's
+estimates and missed the same two slews again, route 9 eco1 missed setup by
+0.031 ns at the ECO stage's former 0.15 ns margin). CI (`.ci/run` from a
+clean clone with an empty HOME) passed on commit 5b70d97 in 815 s, with two
+flow runs sharing the machine.
 
 **RTL freeze: commit a67cf66**, with two later changes, each with its reason:
 b0fb466 makes the first FS frame after `framer_enable` follow the next frame
@@ -58,10 +63,8 @@ Closed:
 - Throughput: 8,465 sys_clk cycles for one FS frame at the PHY port.
 - Scan: eight chains stitched by location and domain (6 sys, 1 cfg, 1 line),
   shifted through on the final netlist; no chain ends on a synchronizer.
-- Setup and hold in func, shift and capture at the slow, typical and fast
-  corners; recovery and removal. The global-route estimate
-  read long framer paths 0.4 to 0.6 ns early; the ECO stage repairs them on
-  the routed layout's extraction.
+- Hold in func, shift and capture at the slow, typical and fast corners;
+  setup in shift, and at the typical and fast corners; recovery and removal.
 - Routing with no overflow and no router violation, antenna repair, fill and
   the GDS; DRC with the kit's main rules, LVS, IR drop, grid, equivalence and
   the gate-level bench pass.
@@ -69,38 +72,46 @@ Closed:
   the root in the column, a trunk of sg13g2_buf_16 repeaters on Metal4 and
   Metal5, each macro on its read registers' branch, no clock net over the
   fanout limit of 8, scan_clk buffered at its port, and cfg balanced against
-  sys under scan_clk as in function.
+  sys under scan_clk as in function. Every clock pin meets 150 ps of slew at
+  the typical corner (107 ps at worst).
+- Slew, capacitance and fanout within the cells' and the macros' limits at
+  every corner: the SRAM inputs behind hold delay cells or long wires are
+  buffered (flow/scripts/sram_inputs.tcl and eco_slew.tcl).
 
 Open (each in signoff/pending):
-- Electrical: two data inputs of `u_map.u_map_ram1` reach 0.697 and 0.600
-  ns of slew at the slow corner against the macro's 0.595 ns. Each is driven
-  directly by a hold delay cell that the flow's hold margin at the SRAM clock
-  pins added; route 6, without that margin, had no slew miss and passed hold
-  too, so the margin or the delay cell's drive is the next thing to change.
-- Clock-pin slew: one cfg register's clock pin (`u_cfg.tbl_wdata[18]`) has
-  161 ps at the typical corner against 150 ps; route 7 had 168 ps there
-  before the ECO stage, route 6 passed.
+- Setup at the slow corner in func and capture: -0.036 ns on two endpoints
+  (0.045 ns in all), from `u_framer.item_left[1]` into the enable of a
+  sys_free clock gate. The ECO stage had repaired the path to +0.29 ns on
+  the first layout's extraction, and routing again lost 0.33 ns of it; at the
+  former 0.15 ns margin (route 9 eco1) the miss was 0.031 ns on another
+  framer path. A repair on the routed database itself, which would not move
+  the other nets, is the next step.
 - Mutants: 23 of 30 caught over all modules (26 needed), 19 of 20 in control
   logic (14 needed). The seven survivors and why no port shows them are in
   tb/README.rst, with a shadow comparison over all bench runs for the three
-  in the DBA.
-- Clock insertion misses 3.0 ns (sys 3.15, line 3.11, cfg 3.03 ns
-  extracted) and the sys skew 0.6 ns (0.96 ns, with 0.73 ns between the late
-  arrivals alone); four SRAMs are clocked up to 0.216 ns (credit) after their
-  read registers. On the clock-tree database the skew meets 0.6 ns in every
-  domain; the flow underestimates the trunk's Metal5 capacitance by half
-  ([doc/clocking.rst](doc/clocking.rst)).
-- Idle power: 46.4% of full load (18.3 against 39.4 mW of standard cells)
-  against 18% (route 4: 53.0%). The quiet maps took the DBA branch from
-  4,511 to about 2,470 cycles of an idle frame; the ungated branch, the
-  DBA table read registers and the clock trunk still run at idle, and the
-  limit needs a change to the plan's clock structure, not just the DBA.
-- Utilization of the placed design: 54.75% (0.969 mm2 of cells and 1.505
+  in the DBA. A search with stimuli that the bench does not apply (resets one
+  at a time at varied phases, table accesses cut by a reset, late frame
+  starts), run on the design and each mutant side by side, and a bounded
+  check of a design-mutant miter found no port difference that the
+  specification rules on ([runs/mutants.rst](runs/mutants.rst)).
+- Clock insertion misses 3.0 ns in cfg (3.15 ns extracted; sys 2.98 and
+  line 2.82 ns meet it) and the sys skew misses 0.6 ns (0.82 ns, with 0.59 ns between the late arrivals alone);
+  the credit SRAM is clocked 0.211 ns after its read registers, map1 0.083 and one SDU SRAM 0.012 ns. The fitted estimates cut the balancing's delay buffers from
+  2,627 to 2,208, but the tree still looks better on its database than
+  extracted ([doc/clocking.rst](doc/clocking.rst)).
+- Idle power: 47.0% of full load (18.35 against 39.03 mW of standard
+  cells) on route 9 eco1, against 18%. The clock network takes about three quarters of the
+  idle power; the ungated branch, the DBA table read registers, the leaf
+  buffers and the balancing's delay buffers run at idle, and the limit needs
+  a change to the plan's clock structure, not just the DBA.
+- Utilization of the placed design: 54.45% (0.956 mm2 of cells and 1.505
   mm2 of macros on the 4.519 mm2 core), over the 52 to 54% that
   `make check-utilization` allows around the 53% the outline was sized for.
-  The repair after placement inserts about 2,900 more buffers under the
-  flow's 0.75 ns slew bound than without it (0.883 mm2 of cells on route
-  4); the floorplan check at global placement reads 51.9%.
+  The fitted estimates took 568 buffers off the repair after placement
+  (54.75% on route 7), and a trial without the repairs' slew margin reached
+  54.25%: most of the growth from 51.9% at global placement is the fanout
+  repair and the resizing. Keeping the limit needs a larger outline or fewer
+  fanout buffers.
 - DRC with the kit's extra rules (latch-up among them) is not run: those
   decks ran past sign-off's 180-minute time-out on this die, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
@@ -109,8 +120,15 @@ Open (each in signoff/pending):
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
 - The flow estimates parasitics as sign-off extracts them (via resistance,
-  the 1.12 and 0.88 corner scaling), from a fit over route 4's extraction
-  (flow/scripts/set_rc.tcl).
+  the 1.12 and 0.88 corner scaling), per layer from a fit over route 7 eco's
+  extraction (flow/scripts/set_rc.tcl, scripts/fit_wire_rc.py).
+- A weakness found by a probe: late `phy_frame_start` pulses in a row that
+  hold a line frame for more than two frame periods make the sys frame timer
+  wrap twice and step back; in one such run (13 late pulses at count 6,000)
+  an FS frame carried a BWmap that differed from the map sent north for it.
+  The specification's rule on late pulses holds only while the total delay
+  stays under one frame, and the bench applies no such run
+  ([runs/mutants.rst](runs/mutants.rst)).
 - The flow and sign-off time with the ORFS platform's copy of the cell
   Liberty (revision 0.1.3); the kit's own revision (0.1.4) reads up to 0.3 ns
   slower on the longest paths. Our clock skew script follows the platform's.
@@ -127,37 +145,37 @@ Notes:
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 32,387 without buffers, 8,680 flip-flops, 336 clock gates (39,639 with buffers) | route 6, synthesis (route 7 reuses it) | 4107b9b |
+| cells | about 31,000 | 32,385 without buffers, 8,680 flip-flops, 336 clock gates (39,629 with buffers) | sign-off of route 9 eco2 (synthesis of route 6, reused) | 4107b9b |
 | die outline at freeze | 53% utilization | 2,596.8 x 1,776.6 um, 4,613,475 um2 (core 2,576.64 x 1,753.92 um) | route 4 | a67cf66 |
-| utilization, (cells + macros) / core | 53% | 54.75% placed (`make check-utilization`, outside its 52 to 54%; open), 59.7% in the final layout with the tree | route 7 eco | 4107b9b, 7d39b4b |
-| cell area | | 1.193 mm2 final | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 7 eco | 44d1d35 |
-| setup WNS, func | no negative slack | slow +0.041, typical +1.540, fast +2.196 ns | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| hold WNS, func | no negative slack | slow +0.185, typical +0.106, fast +0.039 ns | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| setup, shift | no negative slack | +0.261, +2.676, +4.024 ns (slow, typical, fast) | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| hold, shift | no negative slack | +0.185, +0.106, +0.047 ns, output hold passes | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| setup, capture | no negative slack | slow +0.041, typical +1.540, fast +2.196 ns | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| hold, capture | no negative slack | +0.185, +0.106, +0.039 ns | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| recovery and removal | no negative slack | pass in every mode | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| clock-pin slew | 150 ps | 161 ps on one cfg register at the typical corner (open) | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| slew at macro inputs | the macro's 0.595 ns | 0.697 and 0.600 ns at two inputs of `u_map_ram1` (open) | sign-off of route 7 eco | 4107b9b, 7d39b4b |
-| global-route overflow | none | 0 (Metal2 45.8%, Metal3 43.3%) | route 7 | 037b068 |
-| router violations, antenna | none | 0, and no antenna violation after one antenna round | route 7 eco, sign-off | 7d39b4b |
-| DRC (kit deck, main rules) | clean | pass (extra rules not run, density not checked) | sign-off of route 7 eco | 7d39b4b |
-| LVS | clean | pass (11 of 11) | sign-off of route 7 eco | 7d39b4b |
-| static IR drop | 3% per rail | VDD 0.124% (1.48 mV), VSS 0.106% (1.27 mV) | sign-off of route 7 eco | 7d39b4b |
-| power, workload | | 33.2 mW (clock 19.6, macros 6.9) | sign-off of route 7 eco | 7d39b4b |
-| clock insertion (extracted, slow, 5% derate) | 3.0 ns | sys 3.15, line 3.11, cfg 3.03 ns | `make check-clock-skew-final`, route 7 eco | 7d39b4b |
-| clock skew (same) | 0.6 ns | sys 0.96, line 0.55, cfg 0.50 ns | the same | 7d39b4b |
-| SRAM read port against its read registers | early, never late | credit 0.216, map1 0.044, fixed-list 0.016, map0 0.006 ns late, the others early | the same | 7d39b4b |
-| idle power | at most 18% of full load | 46.4% (18.3 / 39.4 mW of standard cells; macros 0.08 / 6.18 mW) | `make check-idle-power`, route 7 eco | 4107b9b, 7d39b4b |
-| scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 7 eco | 7d39b4b |
-| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 7 eco | 7d39b4b |
+| utilization, (cells + macros) / core | 53% | 54.45% placed (`make check-utilization`, outside its 52 to 54%; open), 59.4% in the final layout with the tree | route 9 eco2 | 4107b9b, 5b70d97 |
+| cell area | | 1.180 mm2 final | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 9 eco2 | 44d1d35 |
+| setup WNS, func | no negative slack | slow -0.036 (open), typical +1.592, fast +2.202 ns | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| hold WNS, func | no negative slack | slow +0.259, typical +0.140, fast +0.062 ns | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| setup, shift | no negative slack | +0.630, +2.927, +4.208 ns (slow, typical, fast) | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| hold, shift | no negative slack | +0.245, +0.139, +0.060 ns, output hold passes | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| setup, capture | no negative slack | slow -0.036 (open), typical +1.592, fast +2.202 ns | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| hold, capture | no negative slack | +0.259, +0.140, +0.062 ns | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| recovery and removal | no negative slack | pass in every mode | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| clock-pin slew | 150 ps | 107 ps worst, at the typical corner | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| slew at macro inputs | the macro's 0.595 ns | pass (worst 0.479 ns, `u_map_ram1` `A_DIN[22]`, at the slow corner) | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| global-route overflow | none | 0 (Metal2 45.6%, Metal3 42.9%) | route 9 | 5a24da8 |
+| router violations, antenna | none | 0, and no antenna violation after one antenna round | route 9 eco2, sign-off | 5b70d97 |
+| DRC (kit deck, main rules) | clean | pass (extra rules not run, density not checked) | sign-off of route 9 eco2 | 5b70d97 |
+| LVS | clean | pass (11 of 11) | sign-off of route 9 eco2 | 5b70d97 |
+| static IR drop | 3% per rail | VDD 0.148% (1.77 mV), VSS 0.108% (1.30 mV) | sign-off of route 9 eco2 | 5b70d97 |
+| power, workload | | 33.1 mW (clock 19.5, macros 6.9) | sign-off of route 9 eco2 | 5b70d97 |
+| clock insertion (extracted, slow, 5% derate) | 3.0 ns | sys 2.98, line 2.82, cfg 3.15 ns (cfg open) | `make check-clock-skew-final`, route 9 eco2 | 5b70d97 |
+| clock skew (same) | 0.6 ns | sys 0.82 (open), line 0.38, cfg 0.52 ns | the same | 5b70d97 |
+| SRAM read port against its read registers | early, never late | credit 0.211, map1 0.083, one SDU SRAM 0.012 ns late (open), the others early | the same | 5b70d97 |
+| idle power | at most 18% of full load | 47.0% (18.35 / 39.03 mW of standard cells; macros 0.08 / 6.18 mW) (open) | `make check-idle-power`, route 9 eco1 | 4107b9b, 2076cda |
+| scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 eco2 | 5b70d97 |
+| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 eco2 | 5b70d97 |
 | capture | two pulses per enabled controller, none to the other | pass (RTL), and the capture bench at the ports | `make check-capture`, sign-off bench | 4107b9b |
-| floorplan and scan targets | | pass (51.9% at global placement) | `make check-floorplan` | 037b068 |
-| gate-level bench | every run, both netlists | 24 of 24 | sign-off of route 7 eco | 7d39b4b |
-| coverage | 90% lines and branches | 97.9% lines, 96.8% branches (97.6 and 96.3 by the design's own bench) | sign-off of route 7 eco | 44d1d35 |
-| mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 19 of 20 | sign-off of route 7 eco | 44d1d35 |
+| floorplan and scan targets | | pass (51.9% at global placement) | `make check-floorplan` | 5a24da8 |
+| gate-level bench | every run, both netlists | 24 of 24 | sign-off of route 9 eco2 | 5b70d97 |
+| coverage | 90% lines and branches | 97.9% lines, 96.8% branches (97.6 and 96.3 by the design's own bench) | sign-off of route 9 eco2 | 44d1d35 |
+| mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 19 of 20 | sign-off of route 9 eco2 | 44d1d35 |
 | synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | 4107b9b |
 
 ## Tools
