@@ -47,9 +47,9 @@ global route, end of repair         +0.118 ns      +0.180 ns
 =================================== ============== ==============
 
 A trial with the repairs' 20% slew margin taken off (trial 9m, not committed)
-inserted 7,758 buffers after placement and reached 54.25%. The bulk of the
-growth from 51.9% at global placement is the fanout repair of 712 nets and
-the resizing, not the slew bound, so the trial was stopped there.
+inserted 7,758 buffers after placement, resized 880 cells and reached
+54.25%, from 51.9% at global placement. The slew bound is not the main cost,
+so the trial was stopped there.
 
 Global routing found no overflow (Metal2 45.6%, Metal3 42.9%). The hold
 repair inserted 352 buffers and the shift repair 62. Detailed routing took
@@ -158,7 +158,7 @@ insertion sys / line / cfg          3.15/3.11/3.03    2.98/2.82/3.15
 skew sys / line / cfg               0.96/0.55/0.50    0.82/0.38/0.52
 spread of the late sys arrivals     0.73              0.59
 credit SRAM after its registers     0.216             0.211
-idle power                          46.4%             IDLEECO2
+idle power                          46.4%             47.0%
 placed utilization                  54.75%            54.45%
 =================================== ================= =================
 

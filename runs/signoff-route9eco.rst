@@ -6,10 +6,15 @@ second ECO variant of route 9: RTL and bench of commit 44d1d35 (RTL last
 changed in 4107b9b), the flow of 5a24da8 through routing and the ECO stage
 of 5b70d97. The run took 26 minutes, the kit's DRC deck (main rules)
 included, with the pending list before its slack row was added, and wrote its figures to
-``signoff.csv``::
+``signoff.csv``. The slack row of the pending list was added after this run,
+from its result, and a second whole run with that list (output
+``xgtc_ds.confirm``, 21 minutes) compared itself with ``signoff.csv``::
 
    SIGNOFF FAIL xgtc_ds (not signed off): 27 passed; failed: slack; open: mutants;
    not applicable: frozen, rebuilt, levels, faults, record
+
+   SIGNOFF OPEN xgtc_ds (not signed off): 28 passed; open: mutants, slack;
+   not applicable: frozen, rebuilt, levels, faults
 
 Passed: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, goals.
 

@@ -24,8 +24,10 @@ The layout is not signed off. `signoff run` on route 9 eco2, the layout that
 `make -k signoff` builds from this commit's flow, said SIGNOFF FAIL: 27
 checks pass, setup misses by 0.036 ns at the slow corner on two endpoints
 (func and capture, a framer path into a clock gate's enable), and the
-mutants check, open on the pending list, catches 23 of 30 (26 needed). The
-setup miss now stands on the pending list too. Hold passes in all three
+mutants check, open on the pending list, catches 23 of 30 (26 needed). With
+the setup miss added to the pending list, a second whole run (output
+`xgtc_ds.confirm`, 21 minutes) said SIGNOFF OPEN: 28 passed, the record
+among them, and mutants and slack open. Hold passes in all three
 modes at every corner, and so do setup in shift and at the typical and fast
 corners. The clock-pin slew and the slew at the SRAM inputs, open on route 7
 eco, now meet their limits. The passing checks include routing, antenna,
@@ -45,8 +47,8 @@ extracted slew is too slow, and routes again. Records:
 led there in [runs/runs.rst](runs/runs.rst) (route 8 kept route 7's
 estimates and missed the same two slews again, route 9 eco1 missed setup by
 0.031 ns at the ECO stage's former 0.15 ns margin). CI (`.ci/run` from a
-clean clone with an empty HOME) passed on commit 5b70d97 in 815 s, with two
-flow runs sharing the machine.
+clean clone with an empty HOME) passed on commit 5b70d97 in 815 s, while a
+flow run shared the machine.
 
 **RTL freeze: commit a67cf66**, with two later changes, each with its reason:
 b0fb466 makes the first FS frame after `framer_enable` follow the next frame
@@ -95,23 +97,25 @@ Open (each in signoff/pending):
   check of a design-mutant miter found no port difference that the
   specification rules on ([runs/mutants.rst](runs/mutants.rst)).
 - Clock insertion misses 3.0 ns in cfg (3.15 ns extracted; sys 2.98 and
-  line 2.82 ns meet it) and the sys skew misses 0.6 ns (0.82 ns, with 0.59 ns between the late arrivals alone);
-  the credit SRAM is clocked 0.211 ns after its read registers, map1 0.083 and one SDU SRAM 0.012 ns. The fitted estimates cut the balancing's delay buffers from
-  2,627 to 2,208, but the tree still looks better on its database than
-  extracted ([doc/clocking.rst](doc/clocking.rst)).
+  line 2.82 ns meet it) and the sys skew misses 0.6 ns (0.82 ns, with
+  0.59 ns between the late arrivals alone). The credit SRAM is clocked
+  0.211 ns after its read registers, map1 0.083 and one SDU SRAM 0.012 ns.
+  The fitted estimates cut the balancing's delay buffers from 2,627 to
+  2,208, but the tree still looks better on its database than extracted
+  ([doc/clocking.rst](doc/clocking.rst)).
 - Idle power: 47.0% of full load (18.35 against 39.03 mW of standard
-  cells) on route 9 eco1, against 18%. The clock network takes about three quarters of the
-  idle power; the ungated branch, the DBA table read registers, the leaf
+  cells) on route 9 eco2, against 18%. The clock network takes about three
+  quarters of the idle power; the ungated branch, the DBA table read registers, the leaf
   buffers and the balancing's delay buffers run at idle, and the limit needs
   a change to the plan's clock structure, not just the DBA.
 - Utilization of the placed design: 54.45% (0.956 mm2 of cells and 1.505
   mm2 of macros on the 4.519 mm2 core), over the 52 to 54% that
   `make check-utilization` allows around the 53% the outline was sized for.
   The fitted estimates took 568 buffers off the repair after placement
-  (54.75% on route 7), and a trial without the repairs' slew margin reached
-  54.25%: most of the growth from 51.9% at global placement is the fanout
-  repair and the resizing. Keeping the limit needs a larger outline or fewer
-  fanout buffers.
+  (54.75% on route 7). A trial without the repairs' slew margin still
+  inserted 7,758 buffers, resized 880 cells and reached 54.25%, from 51.9%
+  at global placement, so the slew bound is not the main cost. Keeping the
+  limit needs a larger outline or a leaner repair.
 - DRC with the kit's extra rules (latch-up among them) is not run: those
   decks ran past sign-off's 180-minute time-out on this die, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
@@ -168,7 +172,7 @@ Notes:
 | clock insertion (extracted, slow, 5% derate) | 3.0 ns | sys 2.98, line 2.82, cfg 3.15 ns (cfg open) | `make check-clock-skew-final`, route 9 eco2 | 5b70d97 |
 | clock skew (same) | 0.6 ns | sys 0.82 (open), line 0.38, cfg 0.52 ns | the same | 5b70d97 |
 | SRAM read port against its read registers | early, never late | credit 0.211, map1 0.083, one SDU SRAM 0.012 ns late (open), the others early | the same | 5b70d97 |
-| idle power | at most 18% of full load | 47.0% (18.35 / 39.03 mW of standard cells; macros 0.08 / 6.18 mW) (open) | `make check-idle-power`, route 9 eco1 | 4107b9b, 2076cda |
+| idle power | at most 18% of full load | 47.0% (18.35 / 39.03 mW of standard cells; macros 0.08 / 6.18 mW) (open) | `make check-idle-power`, route 9 eco2 | 4107b9b, 5b70d97 |
 | scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 eco2 | 5b70d97 |
 | four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 eco2 | 5b70d97 |
 | capture | two pulses per enabled controller, none to the other | pass (RTL), and the capture bench at the ports | `make check-capture`, sign-off bench | 4107b9b |
