@@ -13,7 +13,7 @@ REPORTS = build/flow/reports/ihp-sg13g2/xgtc_ds/$(VARIANT)
 PLACED_GP = $(RESULTS)/3_3_place_gp.odb
 PLACED = $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan global-place place cts global-route route final eco trial cts-timing image
+.PHONY: synth floorplan global-place place cts global-route route final eco patch trial cts-timing image
 .PHONY: ci ci-bench ci-model ci-flow check-floorplan check-floorplan-placed check-floorplan-wrong
 .PHONY: signoff signoff-run signoff-checks signoff-early clean-stamps
 
@@ -46,6 +46,11 @@ final: route
 # Sign-off's extraction of the final layout, and the repair and routing on it (variant "eco")
 eco: final
 	$(STAGE) eco
+
+# Sign-off's extraction of the eco variant's layout, sizing on it and routing only the changed nets
+# (variant "patch", the layout that sign-off reads)
+patch: eco
+	$(STAGE) patch
 
 trial: place image
 	$(PYTHON) flow/scripts/synth_count.py $(REPORTS)/synth_stat.txt build/flow/synth_count_$(VARIANT).txt
@@ -106,10 +111,10 @@ ci: ci-bench ci-model ci-flow signoff-early check-floorplan-placed ci-checks
 # Run as 'make -k signoff' so that both parts report when one fails.
 signoff: signoff-run signoff-checks
 
-signoff-run: eco
+signoff-run: patch
 	signoff run signoff/xgtc_ds.toml -j 8
 
-signoff-checks: eco
+signoff-checks: patch
 	$(MAKE) -k checks checks-layout check-sram-resets check-floorplan
 
 clean-stamps:

@@ -155,3 +155,12 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
 # route 7 eco and at -0.031 ns on route 9 eco, so setup keeps 0.3 ns.
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05
+# Patch
+# Setup repair on sign-off's extraction of the eco variant's routed layout, by sizing and input swaps only,
+# with only the changed cells' nets routed again, as the variant "patch" (flow/scripts/patch_route.tcl).
+# Cells within the reach of a resized cell may move to make room for it.
+export PATCH_SETUP_MARGIN = 0.1
+export PATCH_HOLD_MARGIN = 0.03
+export PATCH_SEQUENCE = sizeup,swap
+export PATCH_NEIGHBOUR_X = 10
+export PATCH_NEIGHBOUR_Y = 4

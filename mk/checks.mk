@@ -1,8 +1,8 @@
 # The project's own checks beside sign-off, with outputs in build/checks
 
 PYTHON ?= python3
-CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/xgtc_ds/eco
-CHECKS_REPORTS ?= build/flow/reports/ihp-sg13g2/xgtc_ds/eco
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/xgtc_ds/patch
+CHECKS_REPORTS ?= build/flow/reports/ihp-sg13g2/xgtc_ds/patch
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: checks checks-layout

@@ -1,10 +1,10 @@
 include = ["signoff/xgtc_ds.limits.toml", "signoff/timing.toml"]
 design = "design.json"
 
-# The flow's results folder, that of the variant repaired on the routed extraction; another one (the
-# base variant, or a copy kept for a run) by -D results=...
+# The flow's results folder, that of the variant sized on the routed extraction ("patch"); another one
+# (the base or eco variant, or a copy kept for a run) by -D results=...
 [vars]
-results = "build/flow/results/ihp-sg13g2/xgtc_ds/eco"
+results = "build/flow/results/ihp-sg13g2/xgtc_ds/patch"
 
 [files]
 synth = "$results/1_2_yosys.v"

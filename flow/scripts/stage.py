@@ -50,8 +50,13 @@ STAGES = {
              "final_names.tcl"],
             ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc", "do-finish", "do-gds"],
             "6_final.gds"),
+    # Sizing on sign-off's extraction of the eco variant's layout, rerouting only the changed cells' nets,
+    # as the flow variant "patch"
+    "patch": ("eco", ["Patch"], ["patch_route.tcl", "global_connect.tcl", "final_names.tcl"],
+              ["do-finish", "do-gds"], "6_final.gds"),
 }
 ECO_SPEF = PROJECT / "build" / "signoff" / "xgtc_ds.eco_spef" / "parasitics"
+PATCH_SPEF = PROJECT / "build" / "signoff" / "xgtc_ds.patch_spef" / "parasitics"
 ECO_CORNERS = ("slow_1p08V_125C.spef", "fast_1p32V_m40C.spef")
 
 
@@ -59,7 +64,7 @@ def config_sections():
     sections = {}
     name = None
     for line in CONFIG.read_text().splitlines():
-        match = re.fullmatch(r"# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Final|ECO)", line)
+        match = re.fullmatch(r"# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Final|ECO|Patch)", line)
         if match:
             name = match.group(1)
             continue
@@ -102,12 +107,18 @@ def stage_hash(stage, standin, sections):
     return digest.hexdigest()
 
 
-def extract_final(output):
-    # Sign-off's extraction of the base variant's final layout, which the final stage's hash already covers
-    return subprocess.call(["signoff", "run", "signoff/xgtc_ds.toml", "--only", "parasitics",
-                            "--out", str(ECO_SPEF.parent.relative_to(PROJECT)),
-                            "-D", "results=build/flow/results/ihp-sg13g2/xgtc_ds/base"],
-                           cwd=PROJECT, stdout=output, stderr=subprocess.STDOUT)
+def extract_final(output, variant="base", spef=ECO_SPEF):
+    # Sign-off's extraction of a variant's final layout, which that variant's stage hash already covers
+    status = subprocess.call(["signoff", "run", "signoff/xgtc_ds.toml", "--only", "parasitics",
+                              "--out", str(spef.parent.relative_to(PROJECT)),
+                              "-D", f"results=build/flow/results/ihp-sg13g2/xgtc_ds/{variant}"],
+                             cwd=PROJECT, stdout=output, stderr=subprocess.STDOUT)
+    if status == 0:
+        for name in ECO_CORNERS:
+            if not (spef / name).exists():
+                print(f"{variant}: no parasitics {spef / name}", file=output, flush=True)
+                return 1
+    return status
 
 
 def run_eco(command, results, output):
@@ -116,10 +127,6 @@ def run_eco(command, results, output):
     status = extract_final(output)
     if status != 0:
         return status
-    for name in ECO_CORNERS:
-        if not (ECO_SPEF / name).exists():
-            print(f"eco: no parasitics {ECO_SPEF / name}", file=output, flush=True)
-            return 1
     base = results.parent / "base"
     results.mkdir(parents=True, exist_ok=True)
     for path in sorted(base.glob("[1-4]_*")) + sorted(base.glob("5_1_grt.*")):
@@ -141,6 +148,35 @@ def run_eco(command, results, output):
     return subprocess.call(command + STAGES["eco"][3], stdout=output, stderr=subprocess.STDOUT)
 
 
+def run_patch(command, results, output):
+    # The variant starts from the eco variant's routed layout; the earlier results are copied beside it
+    # for the checks that read them
+    status = extract_final(output, "eco", PATCH_SPEF)
+    if status != 0:
+        return status
+    eco = results.parent / "eco"
+    results.mkdir(parents=True, exist_ok=True)
+    for path in sorted(eco.glob("[1-5]_*")):
+        shutil.copyfile(path, results / path.name)
+    reports = WORK / "reports" / "ihp-sg13g2" / "xgtc_ds"
+    (reports / "patch").mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(reports / "eco" / "scan_chains.rpt", reports / "patch" / "scan_chains.rpt")
+
+    command = command + ["FLOW_VARIANT=patch"]
+    environment = dict(os.environ, ECO_SPEF_DIR=str(PATCH_SPEF), ECO_SPEF_SLOW=ECO_CORNERS[0],
+                       ECO_SPEF_FAST=ECO_CORNERS[1])
+    status = subprocess.call(command + ["run", f"RUN_SCRIPT={SCRIPTS / 'patch_route.tcl'}",
+                                        "RUN_LOG_NAME_STEM=5_4_patch"],
+                             stdout=output, stderr=subprocess.STDOUT, env=environment)
+    if status != 0:
+        return status
+    if not (results / "5_route_patch.odb").exists():
+        print(f"patch: no {results / '5_route_patch.odb'}", file=output, flush=True)
+        return 1
+    shutil.copyfile(results / "5_route_patch.odb", results / "5_route.odb")
+    return subprocess.call(command + STAGES["patch"][3], stdout=output, stderr=subprocess.STDOUT)
+
+
 def write_sdc_wrapper():
     # ORFS copies SDC_FILE into its results folder; the project's SDC sources its neighbours by its
     # own location, so the flow reads it through this wrapper.
@@ -158,7 +194,7 @@ def main():
     parser.add_argument("--standin", default=os.environ.get("STANDIN_DIR", ""))
     args = parser.parse_args()
 
-    variant = "standin" if args.standin else "eco" if args.stage == "eco" else "base"
+    variant = "standin" if args.standin else args.stage if args.stage in ("eco", "patch") else "base"
     results = WORK / "results" / "ihp-sg13g2" / "xgtc_ds" / variant
     stamp = WORK / "stamps" / variant / f"{args.stage}.sha256"
     digest = stage_hash(args.stage, args.standin, config_sections())
@@ -180,6 +216,8 @@ def main():
     with open(log, "w") as output:
         if args.stage == "eco":
             status = run_eco(command, results, output)
+        elif args.stage == "patch":
+            status = run_patch(command, results, output)
         else:
             status = subprocess.call(command + targets, stdout=output, stderr=subprocess.STDOUT)
     if status != 0:
