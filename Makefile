@@ -12,10 +12,11 @@ RESULTS = build/flow/results/ihp-sg13g2/xgtc_ds/$(VARIANT)
 REPORTS = build/flow/reports/ihp-sg13g2/xgtc_ds/$(VARIANT)
 PLACED_GP = $(RESULTS)/3_3_place_gp.odb
 PLACED = $(RESULTS)/3_place.odb
+RESULTS_PATCH = build/flow/results/ihp-sg13g2/xgtc_ds/patch
 
 .PHONY: synth floorplan global-place place cts global-route route final eco patch trial cts-timing image
 .PHONY: ci ci-bench ci-model ci-flow check-floorplan check-floorplan-placed check-floorplan-wrong
-.PHONY: signoff signoff-run signoff-checks signoff-early clean-stamps
+.PHONY: signoff signoff-run signoff-checks signoff-early views views-bad clean-stamps
 
 # Flow stages
 # Each stage runs only when the hash of its inputs differs from its stamp in build/flow/stamps.
@@ -107,15 +108,27 @@ ci-model:
 
 ci: ci-bench ci-model ci-flow signoff-early check-floorplan-placed ci-checks
 
-# The whole sign-off: the flow to GDS, the signoff command, and our own checks beside it.
-# Run as 'make -k signoff' so that both parts report when one fails.
-signoff: signoff-run signoff-checks
+# The whole sign-off: the flow to GDS, the signoff command, our own checks beside it, and the hand-off
+# views. Run as 'make -k signoff' so that every part reports when one fails.
+signoff: signoff-run signoff-checks views
 
 signoff-run: patch
 	signoff run signoff/xgtc_ds.toml -j 8
 
 signoff-checks: patch
 	$(MAKE) -k checks checks-layout check-sram-resets check-floorplan
+
+# Hand-off views of the layout that sign-off reads (build/views): GDS, LEF abstract, Liberty and SDC per
+# mode and corner, netlist, SPEF per corner and the constraints' sources; build/views/MANIFEST lists them
+views: patch
+	signoff run signoff/xgtc_ds.toml --only parasitics --out build/signoff/xgtc_ds.views_spef
+	$(PYTHON) scripts/views.py --results $(RESULTS_PATCH) --spef build/signoff/xgtc_ds.views_spef/parasitics
+
+# Shows scripts/views.py refusing a results folder without a layout (exit status 2). Not part of CI.
+views-bad:
+	mkdir -p build/views_bad/results
+	$(PYTHON) scripts/views.py --results build/views_bad/results --spef build/views_bad --out build/views_bad/out; \
+	test $$? -eq 2 && echo "views.py refused the empty results folder as it should"
 
 clean-stamps:
 	rm -rf build/flow/stamps

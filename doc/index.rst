@@ -12,4 +12,5 @@ XGS-PON downstream framer and bandwidth-map scheduler for one PON port.
    framer
    clocking
    constraints
+   integration
    design_review
