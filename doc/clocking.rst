@@ -180,7 +180,13 @@ estimates both from a fit to the extraction, and its balancing ends at
 2.90 ns instead of 3.15 with 2,208 delay buffers instead of 2,627.
 Extracted, route 9 eco2 has 2.98 ns of sys insertion and 0.82 ns of sys skew.
 Its late arrivals still spread over 0.59 ns, so the balancing still
-misjudges part of the tree.
+misjudges part of the tree. Route 9 patch has the same tree. Sink by sink,
+its extracted late arrival at the slow corner is 0.04 to 0.25 ns earlier
+(5th to 95th percentile) than the tree database gives with the flow's fitted
+estimates, on which the built tree reads 0.559 ns of sys skew and 0.302 ns of
+late spread; the map emitter's registers came up to 0.34 ns
+earlier, the controller's own registers 0.07 ns later. The balance is made on
+the estimates, so the sinks' different errors become skew.
 
 In shift scan_clk enters the cfg mux directly and skips the divider, whose
 clock-to-output the cfg arrival includes in function. The balancing

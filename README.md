@@ -11,44 +11,39 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan, clock-tree and repair scripts.
 
-![routed layout, route 9 eco2](runs/route9eco_final.png)
+![routed layout, route 9 patch](runs/route9patch_final.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
 [framer](doc/framer.rst), [clocking](doc/clocking.rst),
-[constraints](doc/constraints.rst) and the [design review](doc/design_review.rst).
+[constraints](doc/constraints.rst), the [integration notes](doc/integration.rst)
+(hand-off views) and the [design review](doc/design_review.rst).
 
 ## Status
 
-The layout is not signed off. `signoff run` on route 9 eco2, the layout that
-`make -k signoff` builds from this commit's flow, said SIGNOFF FAIL: 27
-checks pass, setup misses by 0.036 ns at the slow corner on two endpoints
-(func and capture, a framer path into a clock gate's enable), and the
-mutants check, open on the pending list, catches 23 of 30 (26 needed). With
-the setup miss added to the pending list, a second whole run (output
-`xgtc_ds.confirm`, 21 minutes) said SIGNOFF OPEN: 28 passed, the record
-among them, and mutants and slack open. Hold passes in all three
-modes at every corner, and so do setup in shift and at the typical and fast
-corners. The clock-pin slew and the slew at the SRAM inputs, open on route 7
-eco, now meet their limits. The passing checks include routing, antenna,
-DRC (the kit's main rules), LVS, IR drop, equivalence, the RTL match, the
-gate-level bench and the crossings. Of our own checks, clock insertion (cfg)
-and skew (sys), the idle power ratio and the placed utilization miss their
-targets.
+The layout is not signed off. `signoff run` on route 9 patch, the layout
+that `make -k signoff` builds from this commit's flow, says SIGNOFF OPEN (29 checks passed):
+every check passes except mutants, which stays open on the pending list at
+23 of 30 caught (26 needed). Setup and hold pass in all three modes at the
+slow, typical and fast corners; the worst setup slack is +0.019 ns (func and
+capture, slow corner). The passing checks include routing, antenna, DRC (the
+kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the RTL
+match, the gate-level bench and the crossings. Of our own checks, clock
+insertion (cfg) and skew (sys), the SRAM clock lead, the idle power ratio and
+the placed utilization miss their targets.
 
-The figures below come from route 9 eco2 unless a row names another run: RTL
-and bench of commit 44d1d35 (RTL last changed in 4107b9b), the flow of
-5a24da8 through routing (estimates fitted to the extraction), then the ECO
-stage of 5b70d97, which repairs the global route on sign-off's extraction of
-the first routed layout, buffers the SRAM inputs and clock pins whose
-extracted slew is too slow, and routes again. Records:
-[runs/route-9.rst](runs/route-9.rst) and
-[runs/signoff-route9eco.rst](runs/signoff-route9eco.rst), with the runs that
-led there in [runs/runs.rst](runs/runs.rst) (route 8 kept route 7's
-estimates and missed the same two slews again, route 9 eco1 missed setup by
-0.031 ns at the ECO stage's former 0.15 ns margin). CI (`.ci/run` from a
-clean clone with an empty HOME) passed on commit 5b70d97 in 815 s, while a
-flow run shared the machine.
+The figures below come from route 9 patch unless a row names another run:
+RTL and bench of commit 44d1d35 (RTL last changed in 4107b9b), the flow of
+5a24da8 through routing (estimates fitted to the extraction), the ECO stage
+of 5b70d97, which repairs the global route on sign-off's extraction of the
+first routed layout, buffers slow SRAM inputs and clock pins and routes
+again, and the patch stage of 9ecbcb9, which sizes three cells on the
+extraction of that second layout and reroutes only their 42 nets. Records:
+[runs/route-9-patch.rst](runs/route-9-patch.rst) and
+[runs/signoff-route9patch.rst](runs/signoff-route9patch.rst), with the runs
+that led there in [runs/route-9.rst](runs/route-9.rst) and
+[runs/runs.rst](runs/runs.rst) (route 9 eco2 missed setup by 0.036 ns after
+routing the whole design again).
 
 **RTL freeze: commit a67cf66**, with two later changes, each with its reason:
 b0fb466 makes the first FS frame after `framer_enable` follow the next frame
@@ -65,8 +60,10 @@ Closed:
 - Throughput: 8,465 sys_clk cycles for one FS frame at the PHY port.
 - Scan: eight chains stitched by location and domain (6 sys, 1 cfg, 1 line),
   shifted through on the final netlist; no chain ends on a synchronizer.
-- Hold in func, shift and capture at the slow, typical and fast corners;
-  setup in shift, and at the typical and fast corners; recovery and removal.
+- Setup and hold in func, shift and capture at the slow, typical and fast
+  corners (worst setup +0.019 ns, worst hold +0.060 ns); recovery and
+  removal. The last 0.055 ns came from sizing three cells on the routed
+  layout (the patch stage, flow/scripts/patch_route.tcl).
 - Routing with no overflow and no router violation, antenna repair, fill and
   the GDS; DRC with the kit's main rules, LVS, IR drop, grid, equivalence and
   the gate-level bench pass.
@@ -79,15 +76,12 @@ Closed:
 - Slew, capacitance and fanout within the cells' and the macros' limits at
   every corner: the SRAM inputs behind hold delay cells or long wires are
   buffered (flow/scripts/sram_inputs.tcl and eco_slew.tcl).
+- Hand-off views (`make views`): GDS, LEF abstract, Liberty and SDC for each
+  mode at each corner, netlist, SPEF per corner and the constraints' sources
+  ([doc/integration.rst](doc/integration.rst)). The timing sessions' worst
+  slacks equal sign-off's.
 
 Open (each in signoff/pending):
-- Setup at the slow corner in func and capture: -0.036 ns on two endpoints
-  (0.045 ns in all), from `u_framer.item_left[1]` into the enable of a
-  sys_free clock gate. The ECO stage had repaired the path to +0.29 ns on
-  the first layout's extraction, and routing again lost 0.33 ns of it; at the
-  former 0.15 ns margin (route 9 eco1) the miss was 0.031 ns on another
-  framer path. A repair on the routed database itself, which would not move
-  the other nets, is the next step.
 - Mutants: 23 of 30 caught over all modules (26 needed), 19 of 20 in control
   logic (14 needed). The seven survivors and why no port shows them are in
   tb/README.rst, with a shadow comparison over all bench runs for the three
@@ -96,15 +90,17 @@ Open (each in signoff/pending):
   starts), run on the design and each mutant side by side, and a bounded
   check of a design-mutant miter found no port difference that the
   specification rules on ([runs/mutants.rst](runs/mutants.rst)).
-- Clock insertion misses 3.0 ns in cfg (3.15 ns extracted; sys 2.98 and
-  line 2.82 ns meet it) and the sys skew misses 0.6 ns (0.82 ns, with
-  0.59 ns between the late arrivals alone). The credit SRAM is clocked
+- Clock insertion misses 3.0 ns in cfg (3.145 ns extracted; sys 2.976 and
+  line 2.817 ns meet it) and the sys skew misses 0.6 ns (0.815 ns, with
+  0.587 ns between the late arrivals alone). The credit SRAM is clocked
   0.211 ns after its read registers, map1 0.083 and one SDU SRAM 0.012 ns.
-  The fitted estimates cut the balancing's delay buffers from 2,627 to
-  2,208, but the tree still looks better on its database than extracted
-  ([doc/clocking.rst](doc/clocking.rst)).
+  The tree looks better on its database than extracted: with the flow's
+  fitted estimates the built tree reads 0.559 ns of sys skew (0.302 ns of
+  late spread), and the extracted arrivals come 0.04 to 0.25 ns earlier
+  (5th to 95th percentile), by sink, so that the balance made on estimates
+  does not hold ([doc/clocking.rst](doc/clocking.rst)).
 - Idle power: 47.0% of full load (18.35 against 39.03 mW of standard
-  cells) on route 9 eco2, against 18%. The clock network takes about three
+  cells) on route 9 patch, against 18%. The clock network takes about three
   quarters of the idle power; the ungated branch, the DBA table read registers, the leaf
   buffers and the balancing's delay buffers run at idle, and the limit needs
   a change to the plan's clock structure, not just the DBA.
@@ -149,37 +145,37 @@ Notes:
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 32,385 without buffers, 8,680 flip-flops, 336 clock gates (39,629 with buffers) | sign-off of route 9 eco2 (synthesis of route 6, reused) | 4107b9b |
+| cells | about 31,000 | 32,385 without buffers, 8,680 flip-flops, 336 clock gates (39,629 with buffers) | sign-off of route 9 patch (synthesis of route 6, reused) | 4107b9b |
 | die outline at freeze | 53% utilization | 2,596.8 x 1,776.6 um, 4,613,475 um2 (core 2,576.64 x 1,753.92 um) | route 4 | a67cf66 |
-| utilization, (cells + macros) / core | 53% | 54.45% placed (`make check-utilization`, outside its 52 to 54%; open), 59.4% in the final layout with the tree | route 9 eco2 | 4107b9b, 5b70d97 |
-| cell area | | 1.180 mm2 final | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 9 eco2 | 44d1d35 |
-| setup WNS, func | no negative slack | slow -0.036 (open), typical +1.592, fast +2.202 ns | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| hold WNS, func | no negative slack | slow +0.259, typical +0.140, fast +0.062 ns | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| setup, shift | no negative slack | +0.630, +2.927, +4.208 ns (slow, typical, fast) | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| hold, shift | no negative slack | +0.245, +0.139, +0.060 ns, output hold passes | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| setup, capture | no negative slack | slow -0.036 (open), typical +1.592, fast +2.202 ns | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| hold, capture | no negative slack | +0.259, +0.140, +0.062 ns | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| recovery and removal | no negative slack | pass in every mode | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| clock-pin slew | 150 ps | 107 ps worst, at the typical corner | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
-| slew at macro inputs | the macro's 0.595 ns | pass (worst 0.479 ns, `u_map_ram1` `A_DIN[22]`, at the slow corner) | sign-off of route 9 eco2 | 4107b9b, 5b70d97 |
+| utilization, (cells + macros) / core | 53% | 54.45% placed (`make check-utilization`, outside its 52 to 54%; open), 59.4% in the final layout with the tree | route 9 patch (placement of route 9) | 4107b9b, 5a24da8 |
+| cell area | | 1.180 mm2 final | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 9 patch | 44d1d35 |
+| setup WNS, func | no negative slack | slow +0.019, typical +1.592, fast +2.203 ns | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| hold WNS, func | no negative slack | slow +0.259, typical +0.140, fast +0.062 ns | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| setup, shift | no negative slack | +0.630, +2.927, +4.209 ns (slow, typical, fast) | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| hold, shift | no negative slack | +0.245, +0.139, +0.060 ns, output hold passes | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| setup, capture | no negative slack | slow +0.019, typical +1.592, fast +2.203 ns | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| hold, capture | no negative slack | +0.259, +0.140, +0.062 ns | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| recovery and removal | no negative slack | pass in every mode | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| clock-pin slew | 150 ps | 107 ps worst, at the typical corner | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| slew at macro inputs | the macro's 0.595 ns | pass (worst 0.479 ns, `u_map_ram1` `A_DIN[22]`, at the slow corner) | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
 | global-route overflow | none | 0 (Metal2 45.6%, Metal3 42.9%) | route 9 | 5a24da8 |
-| router violations, antenna | none | 0, and no antenna violation after one antenna round | route 9 eco2, sign-off | 5b70d97 |
-| DRC (kit deck, main rules) | clean | pass (extra rules not run, density not checked) | sign-off of route 9 eco2 | 5b70d97 |
-| LVS | clean | pass (11 of 11) | sign-off of route 9 eco2 | 5b70d97 |
-| static IR drop | 3% per rail | VDD 0.148% (1.77 mV), VSS 0.108% (1.30 mV) | sign-off of route 9 eco2 | 5b70d97 |
-| power, workload | | 33.1 mW (clock 19.5, macros 6.9) | sign-off of route 9 eco2 | 5b70d97 |
-| clock insertion (extracted, slow, 5% derate) | 3.0 ns | sys 2.98, line 2.82, cfg 3.15 ns (cfg open) | `make check-clock-skew-final`, route 9 eco2 | 5b70d97 |
-| clock skew (same) | 0.6 ns | sys 0.82 (open), line 0.38, cfg 0.52 ns | the same | 5b70d97 |
-| SRAM read port against its read registers | early, never late | credit 0.211, map1 0.083, one SDU SRAM 0.012 ns late (open), the others early | the same | 5b70d97 |
-| idle power | at most 18% of full load | 47.0% (18.35 / 39.03 mW of standard cells; macros 0.08 / 6.18 mW) (open) | `make check-idle-power`, route 9 eco2 | 4107b9b, 5b70d97 |
-| scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 eco2 | 5b70d97 |
-| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 eco2 | 5b70d97 |
+| router violations, antenna | none | 0, and no antenna violation (the patch stage's reroute of 42 nets too) | route 9 patch, sign-off | 9ecbcb9 |
+| DRC (kit deck, main rules) | clean | pass (extra rules not run, density not checked) | sign-off of route 9 patch | 9ecbcb9 |
+| LVS | clean | pass (11 of 11) | sign-off of route 9 patch | 9ecbcb9 |
+| static IR drop | 3% per rail | VDD 0.148% (1.77 mV), VSS 0.108% (1.30 mV) | sign-off of route 9 patch | 9ecbcb9 |
+| power, workload | | 33.1 mW (clock 19.5, macros 6.9) | sign-off of route 9 patch | 9ecbcb9 |
+| clock insertion (extracted, slow, 5% derate) | 3.0 ns | sys 2.976, line 2.817, cfg 3.145 ns (cfg open) | `make check-clock-skew-final`, route 9 patch | 9ecbcb9 |
+| clock skew (same) | 0.6 ns | sys 0.815 (open), line 0.381, cfg 0.518 ns | the same | 9ecbcb9 |
+| SRAM read port against its read registers | early, never late | credit 0.211, map1 0.083, one SDU SRAM 0.012 ns late (open), the others early | the same | 9ecbcb9 |
+| idle power | at most 18% of full load | 47.0% (18.35 / 39.03 mW of standard cells; macros 0.08 / 6.18 mW) (open) | `make check-idle-power`, route 9 patch | 4107b9b, 9ecbcb9 |
+| scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 patch | 9ecbcb9 |
+| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 patch | 9ecbcb9 |
 | capture | two pulses per enabled controller, none to the other | pass (RTL), and the capture bench at the ports | `make check-capture`, sign-off bench | 4107b9b |
 | floorplan and scan targets | | pass (51.9% at global placement) | `make check-floorplan` | 5a24da8 |
-| gate-level bench | every run, both netlists | 24 of 24 | sign-off of route 9 eco2 | 5b70d97 |
-| coverage | 90% lines and branches | 97.9% lines, 96.8% branches (97.6 and 96.3 by the design's own bench) | sign-off of route 9 eco2 | 44d1d35 |
-| mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 19 of 20 | sign-off of route 9 eco2 | 44d1d35 |
+| gate-level bench | every run, both netlists | 24 of 24 | sign-off of route 9 patch | 9ecbcb9 |
+| coverage | 90% lines and branches | 97.9% lines, 96.8% branches (97.6 and 96.3 by the design's own bench) | sign-off of route 9 patch | 44d1d35 |
+| mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 19 of 20 | sign-off of route 9 patch | 44d1d35 |
 | synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | 4107b9b |
 
 ## Tools
@@ -196,9 +192,11 @@ off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls `make -k ci`): `signoff run --only lock,design,bench,coverage,mutants`, the model's self-checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state, capture and SRAM-reset checks |
-| `make -k signoff` | the whole flow to the GDS with the ECO variant, the whole `signoff run`, and our own checks on that layout (`make checks checks-layout check-sram-resets check-floorplan`) |
+| `make -k signoff` | the whole flow to the GDS with the ECO and patch variants, the whole `signoff run`, our own checks on that layout (`make checks checks-layout check-sram-resets check-floorplan`) and the hand-off views |
 | `make final` | the flow alone: synthesis, floorplan and grid, scan, placement, our clock tree, routing, fill and the GDS |
-| `make eco` | after `make final`: sign-off's extraction of the final layout, the repair of the global route on it, and routing again as the variant `eco`, which sign-off and our layout checks read |
+| `make eco` | after `make final`: sign-off's extraction of the final layout, the repair of the global route on it, and routing again as the variant `eco` |
+| `make patch` | after `make eco`: sign-off's extraction of the eco layout, sizing on it, and routing again only the changed cells' nets, as the variant `patch`, which sign-off and our layout checks read |
+| `make views` | after `make patch`: the hand-off views in build/views ([doc/integration.rst](doc/integration.rst)) |
 | `make trial` | the flow through placement, the placed timing report and the layout picture |
 | `python3 model/cases.py` | regenerates the bench's expected maps and frames in tests/cases |
 
@@ -217,7 +215,7 @@ bad input.
 | tests/ | generated cases and the benches of our own checks, and the capture bench |
 | constraints/ | SDC by mode (func, shift, capture) and for the flow |
 | flow/ | ORFS settings and our scripts as hooks |
-| scripts/ | our own checks (floorplan, utilization, four-state, capture, scan shift, clock skew, idle power, SRAM resets) |
+| scripts/ | our own checks (floorplan, utilization, four-state, capture, scan shift, clock skew, idle power, SRAM resets), the hand-off views and the wire RC fit |
 | signoff/ | the sign-off configuration, the specification's limits and the open items |
 | doc/ | the specification |
 | runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts |
