@@ -124,11 +124,16 @@ views: patch
 	signoff run signoff/xgtc_ds.toml --only parasitics --out build/signoff/xgtc_ds.views_spef
 	$(PYTHON) scripts/views.py --results $(RESULTS_PATCH) --spef build/signoff/xgtc_ds.views_spef/parasitics
 
-# Shows scripts/views.py refusing a results folder without a layout (exit status 2). Not part of CI.
+# Shows scripts/views.py refusing a results folder without a layout, and a copy of the views whose
+# func slow model lacks the phy_ready pin (exit status 2 each). Needs build/views. Not part of CI.
 views-bad:
-	mkdir -p build/views_bad/results
+	rm -rf build/views_bad && mkdir -p build/views_bad/results build/views_bad/copy
 	$(PYTHON) scripts/views.py --results build/views_bad/results --spef build/views_bad --out build/views_bad/out; \
 	test $$? -eq 2 && echo "views.py refused the empty results folder as it should"
+	cp build/views/xgtc_ds.lef build/views/xgtc_ds_func_slow_1p08V_125C.lib build/views_bad/copy/
+	sed -i '/pin("phy_ready")/,/^    }/d' build/views_bad/copy/xgtc_ds_func_slow_1p08V_125C.lib
+	$(PYTHON) scripts/views.py --read-back build/views_bad/copy; \
+	test $$? -eq 2 && echo "views.py refused the model without phy_ready as it should"
 
 clean-stamps:
 	rm -rf build/flow/stamps

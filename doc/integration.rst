@@ -5,7 +5,11 @@ Integration notes
 (the flow variant ``patch``) into ``build/views``, with ``MANIFEST`` listing
 each file with its SHA-256 and size. ``scripts/views.py`` writes them and
 stops with status 2 when one cannot be made; ``flow/scripts/views.tcl`` is its
-timing session.
+timing session. At the end the LEF abstract and the nine models are read
+back in one OpenROAD session, and each model must list the same signal pins
+as the abstract (bus bits by name; the models also list VDD and VSS as pins).
+``make views-bad`` shows the script refusing a results folder without a
+layout and a model with one pin taken out.
 
 ========================================= =====================================================
 file                                      contents
@@ -33,6 +37,12 @@ own, with only that corner's Liberty and extraction loaded: with several
 corners in one session, a fast model can take the slow corner's
 clock-to-output and hide hold misses at the top. The clocks are propagated
 through the block's own tree, so the arcs include its insertion delay.
+
+The models time the block from its clock ports: an input's setup and hold
+constraints and an output's clock-to-output include the block's own clock
+tree (about 2.7 ns at the slow corner), so that ``phy_ready``, for example,
+needs up to 1.98 ns of hold after ``line_clk`` at the port in the func model at the
+slow corner.
 
 The mode's constraints are read without their ``set_driving_cell``
 (``sg13g2_buf_4`` at every input): the model would otherwise count that

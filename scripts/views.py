@@ -11,6 +11,7 @@ import argparse
 import concurrent.futures
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -80,13 +81,53 @@ def timing_view(odb, spef_dir, out, logs, mode, corner):
     return model
 
 
+def read_back(out, logs, models):
+    """Each model and the abstract must read back with the same signal pins, bus bits by name (the
+    models also list the supplies as pins, which are left out)"""
+    script = logs / "read_back.tcl"
+    lines = [f"read_lef {os.environ.get('FLOW_HOME', '/opt/orfs/flow')}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+             f"read_lef {out / 'xgtc_ds.lef'}",
+             "set master [[ord::get_db] findMaster xgtc_ds]",
+             "set lef [lsort [lmap m [$master getMTerms] { expr { [$m getSigType] in {POWER GROUND} ? [continue] : [$m getName] } }]]",
+             "puts \"lef xgtc_ds pins [llength $lef]\""]
+    for model in models:
+        lines += [f"read_liberty {model}",
+                  f"set cell [get_lib_cells {model.stem}/xgtc_ds]",
+                  "set bits [lsort [lmap p [get_lib_pins -of_objects $cell] "
+                  "{ expr { [$p is_bus] || [get_name $p] in {VDD VSS} ? [continue] : [get_name $p] } }]]",
+                  f"puts \"lib {model.stem} ports [llength $bits] differ [expr {{$bits eq $lef ? 0 : 1}}]\""]
+    script.write_text("\n".join(lines) + "\n")
+    text = run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], logs / "read_back.log")
+    lef = re.findall(r"^lef xgtc_ds pins (\d+)$", text, re.MULTILINE)
+    libs = re.findall(r"^lib (\S+) ports (\d+) differ ([01])$", text, re.MULTILINE)
+    if len(lef) != 1 or len(libs) != len(models):
+        raise ViewError(f"read back {len(lef)} abstract and {len(libs)} of {len(models)} models, see {logs / 'read_back.log'}")
+    differ = [name for name, _, flag in libs if flag != "0"]
+    if differ:
+        raise ViewError(f"pins of {', '.join(differ)} differ from the LEF abstract's {lef[0]}")
+    print(f"views: the LEF and {len(models)} models read back with the same {lef[0]} signal pins")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--results", type=Path, required=True, help="the flow's results folder")
-    parser.add_argument("--spef", type=Path, required=True, help="sign-off's parasitics folder of that layout")
+    parser.add_argument("--results", type=Path, help="the flow's results folder")
+    parser.add_argument("--spef", type=Path, help="sign-off's parasitics folder of that layout")
     parser.add_argument("--out", type=Path, default=PROJECT / "build" / "views")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--read-back", type=Path, help="only read back the LEF and models of a views folder")
     args = parser.parse_args()
+
+    if args.read_back:
+        logs = args.read_back / "logs"
+        logs.mkdir(exist_ok=True)
+        try:
+            read_back(args.read_back, logs, sorted(args.read_back.glob("xgtc_ds_*.lib")))
+        except ViewError as error:
+            print(f"views: {error}", file=sys.stderr)
+            return 2
+        return 0
+    if args.results is None or args.spef is None:
+        parser.error("--results and --spef are needed to write the views")
 
     try:
         odb = need(args.results / "6_final.odb")
@@ -111,8 +152,8 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             jobs = [pool.submit(timing_view, odb, args.spef, args.out, logs, mode, corner)
                     for mode in MODES for corner in CORNERS]
-            for job in jobs:
-                job.result()
+            models = [job.result() for job in jobs]
+        read_back(args.out, logs, models)
     except ViewError as error:
         print(f"views: {error}", file=sys.stderr)
         return 2

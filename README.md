@@ -43,7 +43,8 @@ extraction of that second layout and reroutes only their 42 nets. Records:
 [runs/signoff-route9patch.rst](runs/signoff-route9patch.rst), with the runs
 that led there in [runs/route-9.rst](runs/route-9.rst) and
 [runs/runs.rst](runs/runs.rst) (route 9 eco2 missed setup by 0.036 ns after
-routing the whole design again).
+routing the whole design again). CI (`.ci/run` from a clean clone with an
+empty HOME) passed on commit cd07c58 in 599 s.
 
 **RTL freeze: commit a67cf66**, with two later changes, each with its reason:
 b0fb466 makes the first FS frame after `framer_enable` follow the next frame
@@ -79,7 +80,8 @@ Closed:
 - Hand-off views (`make views`): GDS, LEF abstract, Liberty and SDC for each
   mode at each corner, netlist, SPEF per corner and the constraints' sources
   ([doc/integration.rst](doc/integration.rst)). The timing sessions' worst
-  slacks equal sign-off's.
+  slacks equal sign-off's, and the LEF and the nine models read back with
+  the same 483 signal pins (`make views` on route 9 patch).
 
 Open (each in signoff/pending):
 - Mutants: 23 of 30 caught over all modules (26 needed), 19 of 20 in control
