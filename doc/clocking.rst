@@ -180,13 +180,18 @@ estimates both from a fit to the extraction, and its balancing ends at
 2.90 ns instead of 3.15 with 2,208 delay buffers instead of 2,627.
 Extracted, route 9 eco2 has 2.98 ns of sys insertion and 0.82 ns of sys skew.
 Its late arrivals still spread over 0.59 ns, so the balancing still
-misjudges part of the tree. Route 9 patch has the same tree. Sink by sink,
-its extracted late arrival at the slow corner is 0.04 to 0.25 ns earlier
-(5th to 95th percentile) than the tree database gives with the flow's fitted
-estimates, on which the built tree reads 0.559 ns of sys skew and 0.302 ns of
-late spread; the map emitter's registers came up to 0.34 ns
-earlier, the controller's own registers 0.07 ns later. The balance is made on
-the estimates, so the sinks' different errors become skew.
+misjudges part of the tree. Route 9 patch has the same tree; with
+sign-off's extraction at the slow corner (which ``make
+check-clock-skew-final`` reads from this commit on, in place of the flow's
+own extraction at nominal capacitance) it has 3.063 ns of sys insertion,
+3.249 ns of cfg insertion and 0.835 ns of sys skew. Sink by sink, the
+extracted late arrival differs from the tree database's, with the flow's
+fitted estimates, by -0.189 to +0.032 ns (5th to 95th percentile), and on
+those estimates the built tree reads 0.559 ns of sys skew. The balance is
+made on the estimates, so the sinks' different errors become skew. The
+global route's estimate follows the extraction more closely
+(``runs/clock-estimates.rst``), but balancing whole groups again on it would
+still leave about 0.62 ns of sys skew and 3.04 ns of insertion on route 9.
 
 In shift scan_clk enters the cfg mux directly and skips the divider, whose
 clock-to-output the cfg arrival includes in function. The balancing

@@ -47,12 +47,17 @@ check-scan-bad:
 	$(PYTHON) scripts/scan_shift.py --odb $(CHECKS_RESULTS)/6_final.odb --chains $(CHECKS_REPORTS)/scan_chains.rpt \
 	  --cut-chain 0; test $$? -eq 1
 
-# Clock skew and insertion delay, after the tree and on the extracted final layout
+# Clock skew and insertion delay, after the tree (the flow's estimates) and on the final layout with
+# sign-off's extraction at the slow corner (its own run of the parasitics check)
 check-clock-skew:
 	CLOCK_ODB=$(CHECKS_RESULTS)/4_cts.odb $(CHECKS_OPENROAD) scripts/clock_skew.tcl
 
+CLOCK_SPEF_DIR = build/signoff/xgtc_ds.clock_spef/parasitics
+
 check-clock-skew-final:
-	CLOCK_ODB=$(CHECKS_RESULTS)/6_final.odb CLOCK_SPEF=$(CHECKS_RESULTS)/6_final.spef $(CHECKS_OPENROAD) scripts/clock_skew.tcl
+	signoff run signoff/xgtc_ds.toml --only parasitics --out $(dir $(CLOCK_SPEF_DIR)) -D results=$(CHECKS_RESULTS)
+	CLOCK_ODB=$(CHECKS_RESULTS)/6_final.odb CLOCK_SPEF=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef \
+	  $(CHECKS_OPENROAD) scripts/clock_skew.tcl
 
 # The placed database has no clock tree yet
 check-clock-skew-bad:

@@ -60,11 +60,17 @@ set status [catch {
   set_timing_derate -late 1.05 -net_delay
 
   # Parasitics
+  # Without an extraction, the flow's own estimates (flow/scripts/set_rc.tcl, fitted to the extraction),
+  # from placement or, with CLOCK_ESTIMATE=global_routing, from the database's global route
   if { [info exists ::env(CLOCK_SPEF)] } {
     read_spef $::env(CLOCK_SPEF)
   } else {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
+    source $project/flow/scripts/set_rc.tcl
+    if { [info exists ::env(CLOCK_ESTIMATE)] && $::env(CLOCK_ESTIMATE) eq "global_routing" } {
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
   }
   report_worst_slack -max
   report_worst_slack -min
@@ -155,6 +161,19 @@ set status [catch {
   # Arrivals by clock
   foreach clock $clocks {
     set sink_count($clock) 0
+  }
+  # With CLOCK_ARRIVALS set, every sink's arrivals go to that file too (pin, clock, early, late), for
+  # scripts/clock_groups.py --sinks
+  if { [info exists ::env(CLOCK_ARRIVALS)] } {
+    set arrivals_file [open $::env(CLOCK_ARRIVALS) w]
+    foreach pin $sinks {
+      dict for {clock times} [pin_arrivals $pin] {
+        if { $clock in $clocks } {
+          puts $arrivals_file "[get_full_name $pin]\t$clock\t[join $times \t]"
+        }
+      }
+    }
+    close $arrivals_file
   }
   foreach pin $sinks {
     dict for {clock times} [pin_arrivals $pin] {

@@ -29,8 +29,8 @@ slow, typical and fast corners; the worst setup slack is +0.019 ns (func and
 capture, slow corner). The passing checks include routing, antenna, DRC (the
 kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the RTL
 match, the gate-level bench and the crossings. Of our own checks, clock
-insertion (cfg) and skew (sys), the SRAM clock lead, the idle power ratio and
-the placed utilization miss their targets.
+insertion (sys and cfg) and skew (sys), the SRAM clock lead, the idle power
+ratio and the placed utilization miss their targets.
 
 The figures below come from route 9 patch unless a row names another run:
 RTL and bench of commit 44d1d35 (RTL last changed in 4107b9b), the flow of
@@ -92,15 +92,20 @@ Open (each in signoff/pending):
   starts), run on the design and each mutant side by side, and a bounded
   check of a design-mutant miter found no port difference that the
   specification rules on ([runs/mutants.rst](runs/mutants.rst)).
-- Clock insertion misses 3.0 ns in cfg (3.145 ns extracted; sys 2.976 and
-  line 2.817 ns meet it) and the sys skew misses 0.6 ns (0.815 ns, with
-  0.587 ns between the late arrivals alone). The credit SRAM is clocked
-  0.211 ns after its read registers, map1 0.083 and one SDU SRAM 0.012 ns.
-  The tree looks better on its database than extracted: with the flow's
-  fitted estimates the built tree reads 0.559 ns of sys skew (0.302 ns of
-  late spread), and the extracted arrivals come 0.04 to 0.25 ns earlier
-  (5th to 95th percentile), by sink, so that the balance made on estimates
-  does not hold ([doc/clocking.rst](doc/clocking.rst)).
+- Clock insertion misses 3.0 ns in sys (3.063 ns) and cfg (3.249 ns;
+  line 2.874 ns meets it), and the sys skew misses 0.6 ns (0.835 ns, with
+  0.600 ns between the late arrivals alone), on sign-off's extraction at the
+  slow corner. The credit SRAM is clocked 0.228 ns after its read
+  registers, map1 0.098 and one SDU SRAM 0.027 ns. Until this commit the
+  check read the flow's own extraction at nominal wire capacitance, which
+  gave 2.976, 3.145 and 0.815 ns on the same layout. The tree looks better
+  on its database than extracted: with the flow's fitted estimates the built
+  tree reads 0.559 ns of sys skew, and the extracted late arrivals differ
+  from the estimate by -0.189 to +0.032 ns (5th to 95th percentile) from
+  sink to sink. A second balancing of whole groups on the global route would
+  still leave about 0.62 ns of skew and 3.04 ns of insertion
+  ([runs/clock-estimates.rst](runs/clock-estimates.rst),
+  [doc/clocking.rst](doc/clocking.rst)).
 - Idle power: 47.0% of full load (18.35 against 39.03 mW of standard
   cells) on route 9 patch, against 18%. The clock network takes about three
   quarters of the idle power; the ungated branch, the DBA table read registers, the leaf
@@ -167,9 +172,9 @@ Notes:
 | LVS | clean | pass (11 of 11) | sign-off of route 9 patch | 9ecbcb9 |
 | static IR drop | 3% per rail | VDD 0.148% (1.77 mV), VSS 0.108% (1.30 mV) | sign-off of route 9 patch | 9ecbcb9 |
 | power, workload | | 33.1 mW (clock 19.5, macros 6.9) | sign-off of route 9 patch | 9ecbcb9 |
-| clock insertion (extracted, slow, 5% derate) | 3.0 ns | sys 2.976, line 2.817, cfg 3.145 ns (cfg open) | `make check-clock-skew-final`, route 9 patch | 9ecbcb9 |
-| clock skew (same) | 0.6 ns | sys 0.815 (open), line 0.381, cfg 0.518 ns | the same | 9ecbcb9 |
-| SRAM read port against its read registers | early, never late | credit 0.211, map1 0.083, one SDU SRAM 0.012 ns late (open), the others early | the same | 9ecbcb9 |
+| clock insertion (sign-off's extraction, slow, 5% derate) | 3.0 ns | sys 3.063, line 2.874, cfg 3.249 ns (sys and cfg open) | `make check-clock-skew-final`, route 9 patch | 9ecbcb9 |
+| clock skew (same) | 0.6 ns | sys 0.835 (open), line 0.394, cfg 0.529 ns | the same | 9ecbcb9 |
+| SRAM read port against its read registers | early, never late | credit 0.228, map1 0.098, one SDU SRAM 0.027 ns late (open), the others early | the same | 9ecbcb9 |
 | idle power | at most 18% of full load | 47.0% (18.35 / 39.03 mW of standard cells; macros 0.08 / 6.18 mW) (open) | `make check-idle-power`, route 9 patch | 4107b9b, 9ecbcb9 |
 | scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 patch | 9ecbcb9 |
 | four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 patch | 9ecbcb9 |
@@ -217,7 +222,7 @@ bad input.
 | tests/ | generated cases and the benches of our own checks, and the capture bench |
 | constraints/ | SDC by mode (func, shift, capture) and for the flow |
 | flow/ | ORFS settings and our scripts as hooks |
-| scripts/ | our own checks (floorplan, utilization, four-state, capture, scan shift, clock skew, idle power, SRAM resets), the hand-off views and the wire RC fit |
+| scripts/ | our own checks (floorplan, utilization, four-state, capture, scan shift, clock skew, idle power, SRAM resets), the hand-off views, the wire RC fit and the clock-group analysis |
 | signoff/ | the sign-off configuration, the specification's limits and the open items |
 | doc/ | the specification |
 | runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts |
