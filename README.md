@@ -44,7 +44,7 @@ extraction of that second layout and reroutes only their 42 nets. Records:
 that led there in [runs/route-9.rst](runs/route-9.rst) and
 [runs/runs.rst](runs/runs.rst) (route 9 eco2 missed setup by 0.036 ns after
 routing the whole design again). CI (`.ci/run` from a clean clone with an
-empty HOME) passed on commit cd07c58 in 599 s.
+empty HOME) passed on commit b171192 in 657 s.
 
 **RTL freeze: commit a67cf66**, with two later changes, each with its reason:
 b0fb466 makes the first FS frame after `framer_enable` follow the next frame
