@@ -22,9 +22,9 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 ## Status
 
 The layout is not signed off. `signoff run` on route 9 patch, the layout
-that `make -k signoff` builds from this commit's flow, says SIGNOFF OPEN (29 checks passed):
-every check passes except mutants, which stays open on the pending list at
-23 of 30 caught (26 needed). Setup and hold pass in all three modes at the
+that `make -k signoff` builds from this commit's flow, says SIGNOFF OPEN: 29
+checks pass, four do not apply (frozen, rebuilt, levels, faults), and
+mutants stays open on the pending list at 23 of 30 caught (26 needed). Setup and hold pass in all three modes at the
 slow, typical and fast corners; the worst setup slack is +0.019 ns (func and
 capture, slow corner). The passing checks include routing, antenna, DRC (the
 kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the RTL
