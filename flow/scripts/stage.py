@@ -121,23 +121,27 @@ def extract_final(output, variant="base", spef=ECO_SPEF):
     return status
 
 
+def start_variant(results, source, patterns, spef):
+    """Copy a source variant's results that match the patterns, and its scan chain report, beside the new
+    variant for the checks that read them; return the environment that names the extraction to repair on"""
+    origin = results.parent / source
+    results.mkdir(parents=True, exist_ok=True)
+    for pattern in patterns:
+        for path in sorted(origin.glob(pattern)):
+            shutil.copyfile(path, results / path.name)
+    reports = WORK / "reports" / "ihp-sg13g2" / "xgtc_ds"
+    (reports / results.name).mkdir(parents=True, exist_ok=True)
+    shutil.copyfile(reports / source / "scan_chains.rpt", reports / results.name / "scan_chains.rpt")
+    return dict(os.environ, ECO_SPEF_DIR=str(spef), ECO_SPEF_SLOW=ECO_CORNERS[0], ECO_SPEF_FAST=ECO_CORNERS[1])
+
+
 def run_eco(command, results, output):
-    # The variant starts from the base variant's global route; the earlier results are copied beside it
-    # for the checks that read them
+    # The variant starts from the base variant's global route
     status = extract_final(output)
     if status != 0:
         return status
-    base = results.parent / "base"
-    results.mkdir(parents=True, exist_ok=True)
-    for path in sorted(base.glob("[1-4]_*")) + sorted(base.glob("5_1_grt.*")):
-        shutil.copyfile(path, results / path.name)
-    reports = WORK / "reports" / "ihp-sg13g2" / "xgtc_ds"
-    (reports / "eco").mkdir(parents=True, exist_ok=True)
-    shutil.copyfile(reports / "base" / "scan_chains.rpt", reports / "eco" / "scan_chains.rpt")
-
+    environment = start_variant(results, "base", ("[1-4]_*", "5_1_grt.*"), ECO_SPEF)
     command = command + ["FLOW_VARIANT=eco"]
-    environment = dict(os.environ, ECO_SPEF_DIR=str(ECO_SPEF), ECO_SPEF_SLOW=ECO_CORNERS[0],
-                       ECO_SPEF_FAST=ECO_CORNERS[1])
     for script, stem, result in (("eco_repair.tcl", "5_1_eco", "5_1_grt_eco.odb"),
                                  ("shift_hold.tcl", "5_1_shift_hold", "5_1_grt_shift_hold.odb")):
         status = subprocess.call(command + ["run", f"RUN_SCRIPT={SCRIPTS / script}", f"RUN_LOG_NAME_STEM={stem}"],
@@ -149,22 +153,12 @@ def run_eco(command, results, output):
 
 
 def run_patch(command, results, output):
-    # The variant starts from the eco variant's routed layout; the earlier results are copied beside it
-    # for the checks that read them
+    # The variant starts from the eco variant's routed layout
     status = extract_final(output, "eco", PATCH_SPEF)
     if status != 0:
         return status
-    eco = results.parent / "eco"
-    results.mkdir(parents=True, exist_ok=True)
-    for path in sorted(eco.glob("[1-5]_*")):
-        shutil.copyfile(path, results / path.name)
-    reports = WORK / "reports" / "ihp-sg13g2" / "xgtc_ds"
-    (reports / "patch").mkdir(parents=True, exist_ok=True)
-    shutil.copyfile(reports / "eco" / "scan_chains.rpt", reports / "patch" / "scan_chains.rpt")
-
+    environment = start_variant(results, "eco", ("[1-5]_*",), PATCH_SPEF)
     command = command + ["FLOW_VARIANT=patch"]
-    environment = dict(os.environ, ECO_SPEF_DIR=str(PATCH_SPEF), ECO_SPEF_SLOW=ECO_CORNERS[0],
-                       ECO_SPEF_FAST=ECO_CORNERS[1])
     status = subprocess.call(command + ["run", f"RUN_SCRIPT={SCRIPTS / 'patch_route.tcl'}",
                                         "RUN_LOG_NAME_STEM=5_4_patch"],
                              stdout=output, stderr=subprocess.STDOUT, env=environment)
