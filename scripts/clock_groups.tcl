@@ -25,25 +25,7 @@ set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
 
-proc arrivals { pin } {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] } { continue }
-      if { $clock ni {sys_clk line_clk cfg_clk} } { continue }
-      set t [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9 }]
-      if { ![dict exists $found $clock] } { dict set found $clock [list $t $t] }
-      lassign [dict get $found $clock] e l
-      if { $side == "min" } { set e [expr {min($e,$t)}] } else { set l [expr {max($l,$t)}] }
-      dict set found $clock [list $e $l]
-    }
-    $paths finish
-  }
-  return $found
-}
+source $project/scripts/clock_arrivals.tcl
 proc is_trunk { inst } {
   regexp {^(clk_trunk_|clk_root_|clk_pad_root)} [$inst getName]
 }
@@ -99,7 +81,8 @@ foreach inst [$block getInsts] {
     }
     set per {}
     foreach s $sinks {
-      dict for {clk t} [arrivals [sta::find_pin [$s getName]]] {
+      dict for {clk t} [pin_arrivals [sta::find_pin [$s getName]]] {
+        if { $clk ni {sys_clk line_clk cfg_clk} } { continue }
         lassign $t e l
         if { ![dict exists $per $clk] } { dict set per $clk [list $e $l 0] }
         lassign [dict get $per $clk] pe pl n

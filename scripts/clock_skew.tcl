@@ -5,34 +5,7 @@ set skew_target [expr {[info exists ::env(CLOCK_SKEW_NS)] ? $::env(CLOCK_SKEW_NS
 set insertion_target [expr {[info exists ::env(CLOCK_INSERTION_NS)] ? $::env(CLOCK_INSERTION_NS) : 3.0}]
 set clocks {sys_clk line_clk cfg_clk}
 
-# Earliest and latest arrival (ns) of a rising edge at a clock pin, per clock: {clock {early late}}
-proc pin_arrivals { pin } {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] } {
-        continue
-      }
-      set edge [[sta::find_clock $clock] time rise]
-      set time [expr { ([$path arrival] - $edge) * 1e9 }]
-      if { ![dict exists $found $clock] } {
-        dict set found $clock [list $time $time]
-      }
-      lassign [dict get $found $clock] early late
-      if { $side == "min" } {
-        set early [expr { min($early, $time) }]
-      } else {
-        set late [expr { max($late, $time) }]
-      }
-      dict set found $clock [list $early $late]
-    }
-    $paths finish
-  }
-  return $found
-}
+source $project/scripts/clock_arrivals.tcl
 
 set status [catch {
   if { ![info exists ::env(CLOCK_ODB)] || ![file exists $::env(CLOCK_ODB)] } {
