@@ -44,7 +44,7 @@ extraction of that second layout and reroutes only their 42 nets. Records:
 that led there in [runs/route-9.rst](runs/route-9.rst) and
 [runs/runs.rst](runs/runs.rst) (route 9 eco2 missed setup by 0.036 ns after
 routing the whole design again). CI (`.ci/run` from a clean clone with an
-empty HOME) passed on commit b171192 in 657 s.
+empty HOME) passed on commit 290343c in 615 s.
 
 **RTL freeze: commit a67cf66**, with two later changes, each with its reason:
 b0fb466 makes the first FS frame after `framer_enable` follow the next frame
@@ -172,9 +172,9 @@ Notes:
 | LVS | clean | pass (11 of 11) | sign-off of route 9 patch | 9ecbcb9 |
 | static IR drop | 3% per rail | VDD 0.148% (1.77 mV), VSS 0.108% (1.30 mV) | sign-off of route 9 patch | 9ecbcb9 |
 | power, workload | | 33.1 mW (clock 19.5, macros 6.9) | sign-off of route 9 patch | 9ecbcb9 |
-| clock insertion (sign-off's extraction, slow, 5% derate) | 3.0 ns | sys 3.063, line 2.874, cfg 3.249 ns (sys and cfg open) | `make check-clock-skew-final`, route 9 patch | 9ecbcb9 |
-| clock skew (same) | 0.6 ns | sys 0.835 (open), line 0.394, cfg 0.529 ns | the same | 9ecbcb9 |
-| SRAM read port against its read registers | early, never late | credit 0.228, map1 0.098, one SDU SRAM 0.027 ns late (open), the others early | the same | 9ecbcb9 |
+| clock insertion (sign-off's extraction, slow, 5% derate) | 3.0 ns | sys 3.063, line 2.874, cfg 3.249 ns (sys and cfg open) | `make check-clock-skew-final`, route 9 patch | 9ecbcb9 (layout), b171192 (check) |
+| clock skew (same) | 0.6 ns | sys 0.835 (open), line 0.394, cfg 0.529 ns | the same | 9ecbcb9 (layout), b171192 (check) |
+| SRAM read port against its read registers | early, never late | credit 0.228, map1 0.098, one SDU SRAM 0.027 ns late (open), the others early | the same | 9ecbcb9 (layout), b171192 (check) |
 | idle power | at most 18% of full load | 47.0% (18.35 / 39.03 mW of standard cells; macros 0.08 / 6.18 mW) (open) | `make check-idle-power`, route 9 patch | 4107b9b, 9ecbcb9 |
 | scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 patch | 9ecbcb9 |
 | four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 patch | 9ecbcb9 |
