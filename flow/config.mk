@@ -155,6 +155,12 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
 # route 7 eco and at -0.031 ns on route 9 eco, so setup keeps 0.3 ns.
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05
+# Before the repair, the clock groups are balanced again on the extraction (flow/scripts/eco_clock.tcl).
+# On route 9's extraction a CLOCK_BALANCE_CELL put in front of a clock gate added 0.094 to 0.100 ns at the
+# slow corner, and sg13g2_buf_4 in its place 0.020 to 0.026 ns more.
+export ECO_CLOCK_STEP = 0.10
+export ECO_CLOCK_FINE = 0.025
+export ECO_CLOCK_FINE_CELL = sg13g2_buf_4
 # Patch
 # Setup repair on sign-off's extraction of the eco variant's routed layout, by sizing and input swaps only,
 # with only the changed cells' nets routed again, as the variant "patch" (flow/scripts/patch_route.tcl).

@@ -25,6 +25,8 @@ detailed_placement
 source [file dirname [file normalize [info script]]]/eco_slew.tcl
 sram_slow_input_buffers 0.5
 clock_slow_pin_buffers 0.16
+source [file dirname [file normalize [info script]]]/eco_clock.tcl
+eco_clock_rebalance
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement

@@ -46,7 +46,7 @@ STAGES = {
     "final": ("route", ["Final"], ["final_names.tcl"], ["do-finish", "do-gds"], "6_final.gds"),
     # Repair of the global route on sign-off's extraction of the final layout, then routing again, as the
     # flow variant "eco"
-    "eco": ("final", ["ECO"], ["eco_repair.tcl", "eco_slew.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl",
+    "eco": ("final", ["ECO"], ["eco_repair.tcl", "eco_clock.tcl", "eco_slew.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl",
              "final_names.tcl"],
             ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc", "do-finish", "do-gds"],
             "6_final.gds"),

@@ -1,0 +1,542 @@
+# Clock tree balancing again, on sign-off's extraction of the first routed layout
+# The tree stage balances its groups on the placement estimate, which misjudges a group's arrival by
+# -0.19 to +0.03 ns once the clock nets are routed (route 9: 0.56 ns of sys_clk skew on the estimate,
+# 0.84 ns extracted), while routing the whole design again moves a sink's extracted arrival by less than
+# 0.02 ns (route 9 against route 9 patch, 5th to 95th percentile). The groups that took the balancing's
+# delay buffers are found again here: each load of the port runs, the root buffers, the trunk and the
+# fanout buffers, through the chain of delay buffers in front of it. Each group's latest arrival is read
+# with the extraction, and every group is brought to the latest arrival that its domain could have
+# without delay buffers: buffers come out of a chain where a group is late, go in where it is early, and
+# a larger buffer in place of a chain's gives the fine step (eco_clock_plan). The macros follow their
+# read registers (CLOCK_MACRO_LEAD ns ahead, never behind), cfg_clk_out the mean arrival of the cfg
+# registers, and the scan input of the cfg mux the offset between the cfg and sys muxes, as in the tree
+# stage (flow/scripts/clock_tree_balance.tcl); line_clk is held no earlier than sys_clk, and cfg_clk no
+# earlier than sys_clk, as there.
+# Before that, the cfg divider's feedback inverter goes behind a buffer beside the divider: route 9 placed
+# the inverter 300 um away, the divider's output rose in 0.47 ns at the slow corner, and that made the
+# whole cfg domain late.
+# The caller has read the extraction, started the incremental global route and legalized the placement.
+# Nets that change here are routed again by the incremental global route and estimated from it.
+
+set eco_clock_cell $::env(CLOCK_BALANCE_CELL)
+set eco_clock_fine_cell $::env(ECO_CLOCK_FINE_CELL)
+set eco_clock_add_step $::env(ECO_CLOCK_STEP)
+set eco_clock_fine_step $::env(ECO_CLOCK_FINE)
+set eco_clock_lead $::env(CLOCK_MACRO_LEAD)
+# A macro stays at least this far (ns) ahead of its earliest read register
+set eco_clock_margin 0.02
+
+# Earliest and latest arrival (ns) of a rising edge at a pin over the functional clocks at the slow
+# corner: {early late clock}. The caller updates the timing first (eco_clock_update).
+proc eco_clock_arrival { pin } {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock == "scan_clk" } {
+        continue
+      }
+      set time [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9 }]
+      if { $found == {} } {
+        set found [list $time $time $clock]
+      }
+      lassign $found early late
+      if { $side == "min" } {
+        set early [expr { min($early, $time) }]
+      } else {
+        set late [expr { max($late, $time) }]
+      }
+      set found [list $early $late $clock]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Arrival of scan_clk at a pin (latest), for the cfg mux's scan input
+proc eco_clock_scan_arrival { pin } {
+  set time {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ slow \S+ scan_clk \^ \(clock prop\)} [$path tag]] } {
+      set time [expr { ([$path arrival] - [[sta::find_clock scan_clk] time rise]) * 1e9 }]
+    }
+  }
+  $paths finish
+  return $time
+}
+
+# Arrivals are read from the timing graph, which a worst-slack query brings up to date
+proc eco_clock_update { } {
+  report_worst_slack -max
+}
+
+# Changed nets: routed again by the incremental global route and estimated from it, in place of the
+# extraction, which no longer fits them
+proc eco_clock_refresh { names } {
+  if { [llength $names] == 0 } {
+    eco_clock_update
+    return
+  }
+  global_route -end_incremental
+  foreach name [lsort -unique $names] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  sta::delays_invalid
+  global_route -start_incremental
+  eco_clock_update
+}
+
+# The nets that a group's chain of delay buffers drives, from the group pin up. The trunk's net above
+# the chain keeps its extraction: only one of its loads moves, by a few microns.
+proc eco_clock_chain_nets { pin } {
+  set block [ord::get_db_block]
+  set net [[$block findITerm $pin] getNet]
+  set names {}
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match clk_delay* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend names [$net getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $names
+}
+
+proc eco_clock_output { inst } {
+  foreach name {X GCLK} {
+    set iterm [$inst findITerm $name]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return {}
+}
+
+proc eco_clock_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The tree above the groups: port runs, root and trunk buffers, fanout buffers on trunk nets, and the
+# root's muxes and branch gates
+proc eco_clock_is_trunk { inst } {
+  set name [$inst getName]
+  expr { [regexp {^clk_(port|root|trunk|fanout)_} $name] || [regexp {^u_clk\..*u_(mux|icg)$} $name] }
+}
+
+# Register and macro clock pins below a group pin, through buffers and clock gates
+proc eco_clock_sinks { iterm } {
+  set inst [$iterm getInst]
+  set net [eco_clock_output $inst]
+  if { [[$inst getMaster] isBlock] || $net == {} } {
+    return [list $iterm]
+  }
+  set sinks {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach load [eco_clock_loads $net] {
+      set inst [$load getInst]
+      set output [eco_clock_output $inst]
+      set pin [[$load getMTerm] getName]
+      if { [[$inst getMaster] isBlock] || $output == {} } {
+        if { $pin ni {GATE D SCD SCE RESET_B} } {
+          lappend sinks $load
+        }
+      } elseif { $pin ne "GATE" } {
+        lappend nets $output
+      }
+    }
+  }
+  return $sinks
+}
+
+# Groups: {pin kind chain}, the chain from the top down
+proc eco_clock_groups { } {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if { ![eco_clock_is_trunk $inst] } {
+      continue
+    }
+    set net [eco_clock_output $inst]
+    if { $net == {} } {
+      continue
+    }
+    foreach load [eco_clock_loads $net] {
+      set chain {}
+      while { [string match clk_delay* [[$load getInst] getName]] } {
+        lappend chain [[$load getInst] getName]
+        set next [eco_clock_loads [eco_clock_output [$load getInst]]]
+        if { [llength $next] != 1 } {
+          utl::error FLW 990 "Clock ECO: delay buffer [[$load getInst] getName] drives [llength $next] loads."
+        }
+        set load [lindex $next 0]
+      }
+      set ginst [$load getInst]
+      set name [$ginst getName]
+      if { [eco_clock_is_trunk $ginst] } {
+        if { [$load getName] eq "u_clk.u_cfg_mux.u_mux/A1" } {
+          lappend groups [list [$load getName] scan $chain]
+        } elseif { [llength $chain] } {
+          utl::error FLW 991 "Clock ECO: delay buffers in front of the trunk at [$load getName]."
+        }
+        continue
+      }
+      if { [regexp {^clk_pad_root} $name] } {
+        set kind root
+      } elseif { [regexp {^clk_pad_divider} $name] } {
+        set kind divider
+      } elseif { [regexp {^clk_pad_cfg_clk_out} $name] } {
+        set kind port
+      } elseif { [regexp {^clk_macro_} $name] || [[$ginst getMaster] isBlock] } {
+        set kind macro
+      } elseif { [regexp {^clk_tap_} $name] } {
+        set kind tap
+      } elseif { [[$ginst getMaster] getName] eq $::env(CLOCK_GATE_CELL) } {
+        set kind gate
+      } else {
+        set kind register
+      }
+      lappend groups [list [$load getName] $kind $chain]
+    }
+  }
+  return $groups
+}
+
+# How to move a group by gap ns: {remove R add A upsize U shift S}. R buffers come out of its chain, each
+# worth the chain's mean delay, or A new ones go in (ECO_CLOCK_STEP each); U of the buffers left, new ones
+# first, become ECO_CLOCK_FINE_CELL, ECO_CLOCK_FINE later each. The plan closest to the gap wins, and of
+# those within 5 ps of each other the one with the fewest changes. With a limit, no plan moves the group
+# further than that.
+proc eco_clock_plan { record gap { limit {} } } {
+  set length [llength [dict get $record chain]]
+  set per [expr { $length ? [dict get $record chain_delay] / $length : 0.0 }]
+  set most [expr { $gap > 0 ? int(ceil($gap / $::eco_clock_add_step)) + 1 : 0 }]
+  set best {}
+  for { set remove 0 } { $remove <= $length } { incr remove } {
+    for { set add 0 } { $add <= ($remove ? 0 : $most) } { incr add } {
+      set slots [expr { $length - $remove + $add }]
+      for { set upsize 0 } { $upsize <= $slots } { incr upsize } {
+        set moved [expr { -$remove * $per + $add * $::eco_clock_add_step + $upsize * $::eco_clock_fine_step }]
+        if { $limit != {} && $moved > $limit } {
+          continue
+        }
+        set error [expr { abs($moved - $gap) }]
+        set cost [expr { $remove + $add + $upsize }]
+        if { $best == {} || $error < [lindex $best 0] - 0.005 ||
+             ($error <= [lindex $best 0] + 0.005 && $cost < [lindex $best 1]) } {
+          set best [list $error $cost [dict create remove $remove add $add upsize $upsize shift $moved]]
+        }
+      }
+    }
+  }
+  if { $best == {} } {
+    # Nothing meets the limit: take the whole chain out
+    return [dict create remove $length add 0 upsize 0 shift [expr { -$length * $per }]]
+  }
+  return [lindex $best 2]
+}
+
+# Delay buffers in series in front of a pin
+proc eco_clock_add { pin count { cell {} } } {
+  if { $cell == {} } {
+    set cell $::eco_clock_cell
+  }
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin]
+  lassign [$iterm getAvgXY] - x y
+  set dbu [$block getDbUnitsPerMicron]
+  for { set i 0 } { $i < $count } { incr i } {
+    set inst [insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins [sta::find_pin $pin] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clk_delay_eco -net_name clk_delay_eco_net]
+    set dbinst [$block findInst [get_full_name $inst]]
+    $dbinst setSourceType NETLIST
+    [[$dbinst findITerm X] getNet] setSigType CLOCK
+  }
+}
+
+# Clock arrivals of a set of pins: {count early late} with the earliest and latest
+proc eco_clock_span { pins } {
+  set early {}
+  set late {}
+  foreach pin $pins {
+    set times [eco_clock_arrival [sta::find_pin $pin]]
+    if { $times == {} } {
+      continue
+    }
+    lassign $times e l
+    set early [expr { $early == {} ? $e : min($early, $e) }]
+    set late [expr { $late == {} ? $l : max($late, $l) }]
+  }
+  return [list $early $late]
+}
+
+proc eco_clock_rebalance { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  eco_clock_update
+
+  # The divider's feedback through a buffer beside it, so that its output net reaches only the cfg mux
+  set divider [$block findInst {u_clk.divider$_DFF_PN0_}]
+  if { $divider == "NULL" } {
+    utl::error FLW 992 "Clock ECO: no cfg_clk divider register."
+  }
+  set q_net [[$divider findITerm Q] getNet]
+  set feedback {}
+  foreach iterm [$q_net getITerms] {
+    if { [$iterm isInputSignal] && ![string match u_clk.u_cfg_mux.* [[$iterm getInst] getName]] } {
+      lappend feedback [sta::find_pin [$iterm getName]]
+    }
+  }
+  set before [lindex [eco_clock_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] 1]
+  lassign [[$divider findITerm Q] getAvgXY] - x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$q_net getName]] -load_pins $feedback \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 3.78 }]] \
+    -buffer_name divider_feedback -net_name divider_feedback_net]
+  detailed_placement
+  eco_clock_refresh [list [$q_net getName] [[[[$block findInst [get_full_name $buffer]] findITerm X] getNet] getName]]
+  utl::info FLW 980 [format "Clock ECO: divider feedback (%d loads) behind a buffer; cfg_clk at its mux %.3f ns, was %.3f." \
+    [llength $feedback] [lindex [eco_clock_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] 1] $before]
+
+  # Groups and their arrivals
+  set groups [eco_clock_groups]
+  set step_sum 0.0
+  set step_count 0
+  set records {}
+  foreach group $groups {
+    lassign $group pin kind chain
+    if { $kind eq "scan" } {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if { $kind eq "port" } {
+      set sinks [list [sta::get_port_pin [get_ports cfg_clk_out]]]
+      set times [eco_clock_arrival [lindex $sinks 0]]
+      lassign $times early late clock
+      set sink_names {}
+    } else {
+      set sink_names [lmap sink [eco_clock_sinks $iterm] { $sink getName }]
+      lassign [eco_clock_span $sink_names] early late
+      set clock [lindex [eco_clock_arrival [sta::find_pin $pin]] 2]
+    }
+    if { $late == {} } {
+      continue
+    }
+    # What the chain adds: from the first delay buffer's input to the group pin
+    set chain_delay 0.0
+    if { [llength $chain] } {
+      set top [lindex [eco_clock_arrival [sta::find_pin [lindex $chain 0]/A]] 1]
+      set bottom [lindex [eco_clock_arrival [sta::find_pin $pin]] 1]
+      set chain_delay [expr { $bottom - $top }]
+      set step_sum [expr { $step_sum + $chain_delay }]
+      incr step_count [llength $chain]
+    }
+    lappend records [dict create pin $pin kind $kind chain $chain clock $clock early $early late $late \
+      natural [expr { $late - $chain_delay }] chain_delay $chain_delay sinks $sink_names]
+  }
+  if { $step_count == 0 } {
+    utl::error FLW 994 "Clock ECO: no delay buffers found in the tree."
+  }
+  set step [expr { $step_sum / $step_count }]
+
+  # Targets: the latest arrival that each domain's registers, gates and taps could have without delay
+  # buffers. line_clk is brought up to sys_clk, as in the tree stage, and cfg_clk no earlier than it.
+  set natural [dict create]
+  foreach record $records {
+    if { [dict get $record kind] in {macro port divider} } {
+      continue
+    }
+    set clock [dict get $record clock]
+    set value [dict get $record natural]
+    if { ![dict exists $natural $clock] || $value > [dict get $natural $clock] } {
+      dict set natural $clock $value
+    }
+  }
+  foreach clock {sys_clk line_clk cfg_clk} {
+    if { ![dict exists $natural $clock] } {
+      utl::error FLW 995 "Clock ECO: no group of $clock."
+    }
+  }
+  set target [dict create sys_clk [dict get $natural sys_clk]]
+  dict set target line_clk [expr { max([dict get $natural line_clk], [dict get $natural sys_clk]) }]
+  dict set target cfg_clk [expr { max([dict get $natural cfg_clk], [dict get $natural sys_clk]) }]
+  utl::info FLW 981 [format "Clock ECO: targets sys %.3f, line %.3f, cfg %.3f ns; the chains' buffers take %.3f ns each on average." \
+    [dict get $target sys_clk] [dict get $target line_clk] [dict get $target cfg_clk] $step]
+
+  # Register, gate, tap and controller groups, brought to the target
+  set shift [dict create]
+  set changes {}
+  foreach record $records {
+    set kind [dict get $record kind]
+    if { $kind in {macro port divider} } {
+      continue
+    }
+    set gap [expr { [dict get $target [dict get $record clock]] - [dict get $record late] }]
+    set plan [eco_clock_plan $record $gap]
+    lappend changes [list $record $plan]
+    foreach sink [dict get $record sinks] {
+      dict set shift $sink [dict get $plan shift]
+    }
+  }
+
+  # Macros: CLOCK_MACRO_LEAD ahead of the earliest of their read registers after the shifts above,
+  # and never behind them
+  foreach record $records {
+    if { [dict get $record kind] ne "macro" } {
+      continue
+    }
+    set registers_late {}
+    foreach sink [dict get $record sinks] {
+      set macro [[$block findITerm $sink] getInst]
+      set port [string index [[[$block findITerm $sink] getMTerm] getName] 0]
+      foreach dout [$macro getITerms] {
+        if { ![string match ${port}_DOUT* [[$dout getMTerm] getName]] || [$dout getNet] == "NULL" } {
+          continue
+        }
+        foreach load [eco_clock_loads [$dout getNet]] {
+          set clk [[$load getInst] findITerm CLK]
+          if { $clk == "NULL" } {
+            continue
+          }
+          set late [lindex [eco_clock_arrival [sta::find_pin [$clk getName]]] 1]
+          set moved [expr { [dict exists $shift [$clk getName]] ? [dict get $shift [$clk getName]] : 0.0 }]
+          set late [expr { $late + $moved }]
+          set registers_late [expr { $registers_late == {} ? $late : min($registers_late, $late) }]
+        }
+      }
+    }
+    if { $registers_late == {} } {
+      # A macro whose outputs drive no register (a write port alone) follows its domain
+      set goal [expr { [dict get $target [dict get $record clock]] - $::eco_clock_lead }]
+      set plan [eco_clock_plan $record [expr { $goal - [dict get $record late] }]]
+    } else {
+      set goal [expr { $registers_late - $::eco_clock_lead }]
+      set plan [eco_clock_plan $record [expr { $goal - [dict get $record late] }] \
+        [expr { $registers_late - $::eco_clock_margin - [dict get $record late] }]]
+    }
+    lappend changes [list $record $plan]
+  }
+
+  # cfg_clk_out at the mean arrival of the cfg registers after the shifts
+  set sum 0.0
+  set count_cfg 0
+  foreach record $records {
+    if { [dict get $record clock] ne "cfg_clk" || [dict get $record kind] in {macro port divider} } {
+      continue
+    }
+    foreach sink [dict get $record sinks] {
+      set late [lindex [eco_clock_arrival [sta::find_pin $sink]] 1]
+      if { $late == {} } {
+        continue
+      }
+      set sum [expr { $sum + $late + [dict get $shift $sink] }]
+      incr count_cfg
+    }
+  }
+  set cfg_mean [expr { $sum / $count_cfg }]
+  foreach record $records {
+    if { [dict get $record kind] eq "port" } {
+      lappend changes [list $record [eco_clock_plan $record [expr { $cfg_mean - [dict get $record late] }]]]
+      utl::info FLW 982 [format "Clock ECO: cfg_clk_out at %.3f ns, the cfg registers' mean at %.3f ns." \
+        [dict get $record late] $cfg_mean]
+    }
+  }
+
+  # Apply: buffers out of a chain from its bottom, new ones in front of the group pin, and the
+  # fine step by the larger buffer in place of the smaller, new buffers first, then the chain's from the top
+  set added 0
+  set removed {}
+  set resized 0
+  foreach change $changes {
+    lassign $change record plan
+    set chain [dict get $record chain]
+    set upsize [dict get $plan upsize]
+    set add [dict get $plan add]
+    if { $add > 0 } {
+      set fine [expr { min($upsize, $add) }]
+      eco_clock_add [dict get $record pin] [expr { $add - $fine }] $::eco_clock_cell
+      eco_clock_add [dict get $record pin] $fine $::eco_clock_fine_cell
+      incr upsize -$fine
+      incr added $add
+    }
+    set keep [expr { [llength $chain] - [dict get $plan remove] }]
+    lappend removed {*}[lrange $chain $keep end]
+    foreach name [lrange $chain 0 [expr { $upsize - 1 }]] {
+      replace_cell [get_cells $name] $::eco_clock_fine_cell
+      incr resized
+    }
+  }
+  if { [llength $removed] } {
+    remove_buffers {*}$removed
+  }
+  detailed_placement
+  set nets {}
+  foreach change $changes {
+    lassign $change record plan
+    if { [dict get $plan remove] || [dict get $plan add] } {
+      lappend nets {*}[eco_clock_chain_nets [dict get $record pin]]
+    }
+  }
+  eco_clock_refresh $nets
+  set ::eco_clock_changes $changes
+  utl::info FLW 983 "Clock ECO: [llength $changes] groups, $added delay buffers added, [llength $removed] taken out, $resized made larger."
+
+  # What the estimate now gives, by clock, over the groups' sinks
+  foreach clock {sys_clk line_clk cfg_clk} {
+    set pins {}
+    foreach record $records {
+      if { [dict get $record clock] eq $clock && [dict get $record kind] ni {port divider} } {
+        lappend pins {*}[dict get $record sinks]
+      }
+    }
+    lassign [eco_clock_span $pins] early late
+    utl::info FLW 985 [format "Clock ECO: %s over %d sinks, latest %.3f ns, skew %.3f ns after the changes." \
+      $clock [llength $pins] $late [expr { $late - $early }]]
+  }
+
+  # scan_clk at the cfg mux: as far behind the sys mux as cfg_clk is in function, as the tree stage sets it
+  set cfg_func [lindex [eco_clock_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] 1]
+  set sys_func [lindex [eco_clock_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/X]] 1]
+  set cfg_scan [eco_clock_scan_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/A1]]
+  set sys_scan [eco_clock_scan_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/A1]]
+  foreach {name value} [list cfg_func $cfg_func sys_func $sys_func cfg_scan $cfg_scan sys_scan $sys_scan] {
+    if { $value == {} } {
+      utl::error FLW 996 "Clock ECO: no clock arrival for $name."
+    }
+  }
+  set gap [expr { ($cfg_func - $sys_func) - ($cfg_scan - $sys_scan) }]
+  set scan_chain {}
+  foreach group [eco_clock_groups] {
+    if { [lindex $group 1] eq "scan" } {
+      set scan_chain [lindex $group 2]
+    }
+  }
+  set count [expr { int($gap / $step) }]
+  if { $gap < 0 } {
+    set count [expr { max(-int(ceil(-$gap / $step)), -[llength $scan_chain]) }]
+  }
+  if { $count > 0 } {
+    eco_clock_add u_clk.u_cfg_mux.u_mux/A1 $count
+  } elseif { $count < 0 } {
+    remove_buffers {*}[lrange [lreverse $scan_chain] 0 [expr { -$count - 1 }]]
+  }
+  if { $count != 0 } {
+    detailed_placement
+    eco_clock_refresh [eco_clock_chain_nets u_clk.u_cfg_mux.u_mux/A1]
+  }
+  utl::info FLW 984 [format "Clock ECO: scan_clk at the cfg mux %.3f ns behind the sys mux in function, %.3f ns in shift; %d delay buffers." \
+    [expr { $cfg_func - $sys_func }] [expr { $cfg_scan - $sys_scan }] $count]
+}
