@@ -128,11 +128,11 @@ proc eco_clock_loads { net } {
   return $loads
 }
 
-# The tree above the groups: port runs, root and trunk buffers, fanout buffers on trunk nets, and the
-# root's muxes and branch gates
+# The tree above the groups: port runs, root and trunk buffers, the root's muxes and branch gates, and
+# any slew buffer (flow/scripts/eco_slew.tcl) in front of one of them
 proc eco_clock_is_trunk { inst } {
   set name [$inst getName]
-  expr { [regexp {^clk_(port|root|trunk|fanout)_} $name] || [regexp {^u_clk\..*u_(mux|icg)$} $name] }
+  expr { [regexp {^clk_(port|root|trunk)_|^clk_pin_slew} $name] || [regexp {^u_clk\..*u_(mux|icg)$} $name] }
 }
 
 # Register and macro clock pins below a group pin, through buffers and clock gates
@@ -180,7 +180,7 @@ proc eco_clock_groups { } {
         lappend chain [[$load getInst] getName]
         set next [eco_clock_loads [eco_clock_output [$load getInst]]]
         if { [llength $next] != 1 } {
-          utl::error FLW 990 "Clock ECO: delay buffer [[$load getInst] getName] drives [llength $next] loads."
+          utl::error FLW 986 "Clock ECO: delay buffer [[$load getInst] getName] drives [llength $next] loads."
         }
         set load [lindex $next 0]
       }
@@ -190,7 +190,7 @@ proc eco_clock_groups { } {
         if { [$load getName] eq "u_clk.u_cfg_mux.u_mux/A1" } {
           lappend groups [list [$load getName] scan $chain]
         } elseif { [llength $chain] } {
-          utl::error FLW 991 "Clock ECO: delay buffers in front of the trunk at [$load getName]."
+          utl::error FLW 987 "Clock ECO: delay buffers in front of the trunk at [$load getName]."
         }
         continue
       }
@@ -243,7 +243,7 @@ proc eco_clock_plan { record gap { limit {} } } {
     }
   }
   if { $best == {} } {
-    # Nothing meets the limit: take the whole chain out
+    utl::warn FLW 998 "Clock ECO: no plan keeps [dict get $record pin] within [format %.3f $limit] ns, its whole chain comes out."
     return [dict create remove $length add 0 upsize 0 shift [expr { -$length * $per }]]
   }
   return [lindex $best 2]
@@ -266,6 +266,28 @@ proc eco_clock_add { pin count { cell {} } } {
     $dbinst setSourceType NETLIST
     [[$dbinst findITerm X] getNet] setSigType CLOCK
   }
+}
+
+# Clock pins of the registers on the read data of a macro's clock pins
+proc eco_clock_read_registers { sinks } {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach sink $sinks {
+    set macro [[$block findITerm $sink] getInst]
+    set port [string index [[[$block findITerm $sink] getMTerm] getName] 0]
+    foreach dout [$macro getITerms] {
+      if { ![string match ${port}_DOUT* [[$dout getMTerm] getName]] || [$dout getNet] == "NULL" } {
+        continue
+      }
+      foreach load [eco_clock_loads [$dout getNet]] {
+        set clk [[$load getInst] findITerm CLK]
+        if { $clk != "NULL" } {
+          lappend pins [$clk getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
 }
 
 # Clock arrivals of a set of pins: {count early late} with the earliest and latest
@@ -308,7 +330,7 @@ proc eco_clock_rebalance { } {
     -buffer_name divider_feedback -net_name divider_feedback_net]
   detailed_placement
   eco_clock_refresh [list [$q_net getName] [[[[$block findInst [get_full_name $buffer]] findITerm X] getNet] getName]]
-  utl::info FLW 980 [format "Clock ECO: divider feedback (%d loads) behind a buffer; cfg_clk at its mux %.3f ns, was %.3f." \
+  utl::info FLW 980 [format "Clock ECO: the divider's feedback (%d loads with any antenna diode) behind a buffer; cfg_clk at its mux %.3f ns, was %.3f." \
     [llength $feedback] [lindex [eco_clock_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] 1] $before]
 
   # Groups and their arrivals
@@ -346,6 +368,15 @@ proc eco_clock_rebalance { } {
     }
     lappend records [dict create pin $pin kind $kind chain $chain clock $clock early $early late $late \
       natural [expr { $late - $chain_delay }] chain_delay $chain_delay sinks $sink_names]
+  }
+  set owner [dict create]
+  foreach record $records {
+    foreach sink [dict get $record sinks] {
+      if { [dict exists $owner $sink] } {
+        utl::error FLW 997 "Clock ECO: $sink is below both [dict get $owner $sink] and [dict get $record pin]."
+      }
+      dict set owner $sink [dict get $record pin]
+    }
   }
   if { $step_count == 0 } {
     utl::error FLW 994 "Clock ECO: no delay buffers found in the tree."
@@ -399,24 +430,11 @@ proc eco_clock_rebalance { } {
       continue
     }
     set registers_late {}
-    foreach sink [dict get $record sinks] {
-      set macro [[$block findITerm $sink] getInst]
-      set port [string index [[[$block findITerm $sink] getMTerm] getName] 0]
-      foreach dout [$macro getITerms] {
-        if { ![string match ${port}_DOUT* [[$dout getMTerm] getName]] || [$dout getNet] == "NULL" } {
-          continue
-        }
-        foreach load [eco_clock_loads [$dout getNet]] {
-          set clk [[$load getInst] findITerm CLK]
-          if { $clk == "NULL" } {
-            continue
-          }
-          set late [lindex [eco_clock_arrival [sta::find_pin [$clk getName]]] 1]
-          set moved [expr { [dict exists $shift [$clk getName]] ? [dict get $shift [$clk getName]] : 0.0 }]
-          set late [expr { $late + $moved }]
-          set registers_late [expr { $registers_late == {} ? $late : min($registers_late, $late) }]
-        }
-      }
+    foreach clk [eco_clock_read_registers [dict get $record sinks]] {
+      set late [lindex [eco_clock_arrival [sta::find_pin $clk]] 1]
+      set moved [expr { [dict exists $shift $clk] ? [dict get $shift $clk] : 0.0 }]
+      set late [expr { $late + $moved }]
+      set registers_late [expr { $registers_late == {} ? $late : min($registers_late, $late) }]
     }
     if { $registers_late == {} } {
       # A macro whose outputs drive no register (a write port alone) follows its domain
@@ -491,7 +509,6 @@ proc eco_clock_rebalance { } {
     }
   }
   eco_clock_refresh $nets
-  set ::eco_clock_changes $changes
   utl::info FLW 983 "Clock ECO: [llength $changes] groups, $added delay buffers added, [llength $removed] taken out, $resized made larger."
 
   # What the estimate now gives, by clock, over the groups' sinks
@@ -505,6 +522,23 @@ proc eco_clock_rebalance { } {
     lassign [eco_clock_span $pins] early late
     utl::info FLW 985 [format "Clock ECO: %s over %d sinks, latest %.3f ns, skew %.3f ns after the changes." \
       $clock [llength $pins] $late [expr { $late - $early }]]
+  }
+
+  # Every macro ahead of its read registers on the estimate
+  foreach record $records {
+    if { [dict get $record kind] ne "macro" } {
+      continue
+    }
+    set registers [eco_clock_read_registers [dict get $record sinks]]
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set macro_late [lindex [eco_clock_span [dict get $record sinks]] 1]
+    set registers_late [tcl::mathfunc::min {*}[lmap pin $registers { lindex [eco_clock_arrival [sta::find_pin $pin]] 1 }]]
+    if { $macro_late > $registers_late } {
+      utl::warn FLW 999 [format "Clock ECO: %s clocked %.3f ns after its read registers on the estimate." \
+        [dict get $record pin] [expr { $macro_late - $registers_late }]]
+    }
   }
 
   # scan_clk at the cfg mux: as far behind the sys mux as cfg_clk is in function, as the tree stage sets it
@@ -524,7 +558,7 @@ proc eco_clock_rebalance { } {
       set scan_chain [lindex $group 2]
     }
   }
-  set count [expr { int($gap / $step) }]
+  set count [expr { int($gap / $::eco_clock_add_step) }]
   if { $gap < 0 } {
     set count [expr { max(-int(ceil(-$gap / $step)), -[llength $scan_chain]) }]
   }
