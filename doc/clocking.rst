@@ -190,8 +190,50 @@ fitted estimates, by -0.189 to +0.032 ns (5th to 95th percentile), and on
 those estimates the built tree reads 0.559 ns of sys skew. The balance is
 made on the estimates, so the sinks' different errors become skew. The
 global route's estimate follows the extraction more closely
-(``runs/clock-estimates.rst``), but balancing whole groups again on it would
-still leave about 0.62 ns of sys skew and 3.04 ns of insertion on route 9.
+(``runs/clock-estimates.rst``). That analysis took the controller registers
+for a group without a chain, though their 20 delay buffers stand in front of
+their root buffer, and so put a floor of 3.04 ns under the insertion that is
+not there.
+
+The ECO stage therefore balances the tree again on sign-off's extraction of
+the first routed layout (``flow/scripts/eco_clock.tcl``), before its timing
+repair. Routing the whole design again moves a sink's extracted arrival by
+less than 0.02 ns (5th to 95th percentile, route 9 against route 9 patch), so
+an extracted balance holds through the second routing. The script finds the
+groups again from the netlist (each load of the port runs, root and trunk
+buffers, through its chain of delay buffers) and computes the latest arrival
+each domain could have with no delay buffers at all: 2.795 ns for sys_clk
+on route 9, set by a DBA gate group. Every group is brought to that target.
+Chain buffers come out where a group is late, ``sg13g2_buf_2`` go in where it
+is early (0.10 ns each in front of a gate), and an ``sg13g2_buf_4`` in place
+of a chain's ``sg13g2_buf_2`` adds 0.025 ns, which gives the fine step. Each
+macro is aimed 0.1 ns ahead of the earliest of its read registers after their
+moves and is never planned behind them, ``cfg_clk_out`` follows the cfg
+registers' mean, and the cfg mux's scan input is set as in the tree stage.
+Before that, the divider's feedback inverter, which route 9 placed 300 um
+from the divider, is put behind a buffer beside it. The divider's output net
+then reaches only the cfg mux, and cfg_clk leaves the mux 0.43 ns earlier.
+
+On route 9 the script changed 437 groups (203 delay buffers added, 127 taken
+out, 601 made larger). Route 9 eco3 patch, the layout that sign-off reads,
+then measures as follows with sign-off's slow extraction
+(``make check-clock-skew-final``):
+
+========= ============== ========= ============================================
+clock     insertion (ns) skew (ns) route 9 patch, before (insertion / skew)
+========= ============== ========= ============================================
+sys_clk   2.928          0.544     3.063 / 0.835
+line_clk  2.853          0.392     2.874 / 0.394
+cfg_clk   2.929          0.570     3.249 / 0.529
+========= ============== ========= ============================================
+
+Every SRAM read port is clocked 0.062 to 0.124 ns ahead of its read
+registers; on route 9 patch the credit SRAM was 0.228 ns late. About 0.42 ns
+of the sys skew is the spread inside the largest gated group (282 registers
+under one clock gate, 5% derates included), which no balancing of whole
+groups can remove. The tree database itself, before this stage, still reads
+3.140 ns of cfg insertion and three macros up to 0.028 ns late on the flow's
+estimates (``make check-clock-skew``).
 
 In shift scan_clk enters the cfg mux directly and skips the divider, whose
 clock-to-output the cfg arrival includes in function. The balancing

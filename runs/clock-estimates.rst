@@ -80,3 +80,15 @@ Findings
 
 Nothing here changed the flow. The next step is a tree with less insertion
 and smaller gated groups, balanced on the global route's estimate.
+
+Correction
+----------
+
+``clock_groups.tcl`` starts its groups at the loads of the root and trunk
+buffers, so the controller registers, which hang on ``clk_pad_root`` behind
+20 delay buffers from the port buffer, came out as groups without a chain.
+The floor of 3.04 ns that the rebalancing figures above keep is that error:
+with the chains counted from the port runs too, the latest sys group without
+delay buffers arrives at 2.78 ns on route 9 patch's extraction (a DBA gate
+group). The estimates' errors above stand. The flow now balances the groups
+again on the extraction itself, in the ECO stage (``route-9-eco3.rst``).
