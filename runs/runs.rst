@@ -7,42 +7,47 @@ after the clock tree, and area is the standard-cell area after the stage.
 Route rows give the sign-off's figures on the routed layout (hold at the fast
 corner, func mode). The kit's DRC deck did not finish on routes 1 and 4
 (n/f) and was not run on routes 5 to 9 (n/r), whose sign-off covered slack,
-clocks and electrical only; on routes 6 eco, 7 eco, 9 eco1, 9 eco2 and 9
-patch its main rules found nothing. The router reported no violation on
+clocks and electrical only; on routes 6 eco, 7 eco, 9 eco1, 9 eco2, 9
+patch and 9 eco3 patch its main rules found nothing. The router reported no violation on
 every route. Routes 6 to 9 and their ECO and patch variants have the RTL of
 4107b9b, the earlier routes that of a67cf66. Trial 9m was the route 9 flow
 with the slew margin of the repairs taken off (not committed); it was
 stopped after placement.
 
-============= ======= ========= ======== ======== ====== ======== ===== ========= ============================
-run           commit  stage     WNS      TNS      hold   overflow DRC   area mm2  record
-============= ======= ========= ======== ======== ====== ======== ===== ========= ============================
-synthesis 1   972eac5 synthesis n/a      n/a      n/a    n/a      n/a   n/a       first-synthesis.rst
-trial 1       972eac5 placement -3.446   -65.1    n/a    n/a      n/a   0.864     trial-placement-1.rst
-trial 2       479bce4 placement -0.022   -0.054   n/a    n/a      n/a   0.866     trial-placement-2.rst
-tree 1        d31eb35 clock     -0.749   -9.0     n/a    n/a      n/a   n/a       trial-placement-3.rst
-groute 1      d31eb35 glob. rt. -0.386   n/a      -0.201 0        n/a   n/a       trial-placement-3.rst
-trial 3       251c43d placement -0.002   -0.005   n/a    n/a      n/a   0.869     trial-placement-3.rst
-tree 2        251c43d clock     -1.001   -12.2    +0.04  n/a      n/a   n/a       trial-placement-3.rst
-trial 4       1bb2770 placement -0.042   -0.103   n/a    n/a      n/a   0.888     trial-placement-4.rst
-trial 5       dc34a83 placement -0.042   -0.144   n/a    n/a      n/a   0.889     trial-placement-5.rst
-route 1       72753bb sign-off  -1.171   -51.25   -0.104 0        n/f   n/a       route-1.rst
-route 4       a67cf66 sign-off  -1.512   -69.36   -0.084 0        n/f   1.061     route-4.rst
-route 5       1fd6307 sign-off  -0.400   -2.145   -0.060 0        n/r   n/a       route-5.rst
-route 6       3094047 sign-off  -0.444   -1.947   +0.009 0        n/r   n/a       route-6.rst
-route 7       037b068 sign-off  -0.216   -0.660   +0.010 0        n/r   n/a       route-7.rst
-route 6 eco   7d39b4b sign-off  -0.112   -0.204   +0.030 0        0     1.183     route-6-eco.rst
-route 7 eco   7d39b4b sign-off  +0.041   0        +0.039 0        0     1.193     route-7.rst
-route 8       223c408 sign-off  -0.484   -3.510   -0.014 0        n/r   n/a       route-8.rst
-route 8 eco   223c408 sign-off  +0.017   0        +0.039 0        n/r   n/a       route-8.rst
-trial 9m      5a24da8 placement n/a      n/a      n/a    n/a      n/a   0.947     route-9.rst
-route 9       5a24da8 sign-off  -0.424   -2.489   +0.039 0        n/r   n/a       route-9.rst
-route 9 eco1  2076cda sign-off  -0.031   -0.031   +0.053 0        0     1.180     route-9.rst
-route 9 eco2  5b70d97 sign-off  -0.036   -0.045   +0.062 0        0     1.180     route-9.rst
-route 9 patch 9ecbcb9 sign-off  +0.019   0        +0.062 0        0     1.180     route-9-patch.rst
-============= ======= ========= ======== ======== ====== ======== ===== ========= ============================
+================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
+run                commit  stage     WNS      TNS      hold   overflow DRC   area mm2  record
+================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
+synthesis 1        972eac5 synthesis n/a      n/a      n/a    n/a      n/a   n/a       first-synthesis.rst
+trial 1            972eac5 placement -3.446   -65.1    n/a    n/a      n/a   0.864     trial-placement-1.rst
+trial 2            479bce4 placement -0.022   -0.054   n/a    n/a      n/a   0.866     trial-placement-2.rst
+tree 1             d31eb35 clock     -0.749   -9.0     n/a    n/a      n/a   n/a       trial-placement-3.rst
+groute 1           d31eb35 glob. rt. -0.386   n/a      -0.201 0        n/a   n/a       trial-placement-3.rst
+trial 3            251c43d placement -0.002   -0.005   n/a    n/a      n/a   0.869     trial-placement-3.rst
+tree 2             251c43d clock     -1.001   -12.2    +0.04  n/a      n/a   n/a       trial-placement-3.rst
+trial 4            1bb2770 placement -0.042   -0.103   n/a    n/a      n/a   0.888     trial-placement-4.rst
+trial 5            dc34a83 placement -0.042   -0.144   n/a    n/a      n/a   0.889     trial-placement-5.rst
+route 1            72753bb sign-off  -1.171   -51.25   -0.104 0        n/f   n/a       route-1.rst
+route 4            a67cf66 sign-off  -1.512   -69.36   -0.084 0        n/f   1.061     route-4.rst
+route 5            1fd6307 sign-off  -0.400   -2.145   -0.060 0        n/r   n/a       route-5.rst
+route 6            3094047 sign-off  -0.444   -1.947   +0.009 0        n/r   n/a       route-6.rst
+route 7            037b068 sign-off  -0.216   -0.660   +0.010 0        n/r   n/a       route-7.rst
+route 6 eco        7d39b4b sign-off  -0.112   -0.204   +0.030 0        0     1.183     route-6-eco.rst
+route 7 eco        7d39b4b sign-off  +0.041   0        +0.039 0        0     1.193     route-7.rst
+route 8            223c408 sign-off  -0.484   -3.510   -0.014 0        n/r   n/a       route-8.rst
+route 8 eco        223c408 sign-off  +0.017   0        +0.039 0        n/r   n/a       route-8.rst
+trial 9m           5a24da8 placement n/a      n/a      n/a    n/a      n/a   0.947     route-9.rst
+route 9            5a24da8 sign-off  -0.424   -2.489   +0.039 0        n/r   n/a       route-9.rst
+route 9 eco1       2076cda sign-off  -0.031   -0.031   +0.053 0        0     1.180     route-9.rst
+route 9 eco2       5b70d97 sign-off  -0.036   -0.045   +0.062 0        0     1.180     route-9.rst
+route 9 patch      9ecbcb9 sign-off  +0.019   0        +0.062 0        0     1.180     route-9-patch.rst
+route 9 eco3       b1caf4a routed    -0.13    -0.20    n/a    0        n/r   n/a       route-9-eco3.rst
+route 9 eco3 patch 9ecbcb9 sign-off  +0.019   0        +0.058 0        0     1.190     signoff-route9eco3.rst
+================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
-Other records: ``signoff-route9patch.rst`` (the sign-off of route 9 patch in
+The route 9 eco3 row gives setup on the eco layout with sign-off's slow
+extraction, as the patch stage read it; that layout had no sign-off of its
+own. Other records: ``signoff-route9eco3.rst`` (the sign-off of route 9
+eco3 patch), ``signoff-route9patch.rst`` (the sign-off of route 9 patch in
 excerpts, with ``signoff.csv``, its figures), ``signoff-route9eco.rst`` (that
 of route 9 eco2), ``signoff-route7eco.rst`` and
 ``signoff-route4.rst`` (those of route 7 eco and route 4), ``mutants.rst``

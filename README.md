@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan, clock-tree and repair scripts.
 
-![routed layout, route 9 patch](runs/route9patch_final.png)
+![routed layout, route 9 eco3 patch](runs/route9eco3_final.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -21,29 +21,33 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 
 ## Status
 
-The layout is not signed off. `signoff run` on route 9 patch, the layout
-that `make -k signoff` builds from this commit's flow, says SIGNOFF OPEN: 29
-checks pass, four do not apply (frozen, rebuilt, levels, faults), and
-mutants stays open on the pending list at 23 of 30 caught (26 needed). Setup and hold pass in all three modes at the
-slow, typical and fast corners; the worst setup slack is +0.019 ns (func and
-capture, slow corner). The passing checks include routing, antenna, DRC (the
-kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the RTL
-match, the gate-level bench and the crossings. Of our own checks, clock
-insertion (sys and cfg) and skew (sys), the SRAM clock lead, the idle power
-ratio and the placed utilization miss their targets.
+The layout is not signed off. `signoff run` on route 9 eco3 patch, the
+layout that `make -k signoff` builds from this commit's flow, says SIGNOFF
+OPEN: 28 checks pass, five do not apply (frozen, rebuilt, levels, faults, and
+record in the run that wrote the record), and mutants stays open on the
+pending list at 23 of 30 caught (26 needed). Setup and hold pass in all three
+modes at the slow, typical and fast corners; the worst setup slack is +0.019
+ns (func and capture, slow corner). The passing checks include routing,
+antenna, DRC (the kit's main rules), LVS, IR drop, clocks, electrical,
+equivalence, the RTL match, the gate-level bench and the crossings. Of our
+own checks, the idle power ratio and the placed utilization miss their
+targets, and the clock check on the tree stage's database (the flow's
+estimates) misses cfg insertion and three SRAM leads; on the final layout
+with sign-off's extraction it passes.
 
-The figures below come from route 9 patch unless a row names another run:
-RTL and bench of commit 44d1d35 (RTL last changed in 4107b9b), the flow of
-5a24da8 through routing (estimates fitted to the extraction), the ECO stage
-of 5b70d97, which repairs the global route on sign-off's extraction of the
-first routed layout, buffers slow SRAM inputs and clock pins and routes
-again, and the patch stage of 9ecbcb9, which sizes three cells on the
-extraction of that second layout and reroutes only their 42 nets. Records:
+The figures below come from route 9 eco3 patch unless a row names another
+run: RTL and bench of commit 44d1d35 (RTL last changed in 4107b9b), the flow
+of 5a24da8 through routing (estimates fitted to the extraction), the ECO
+stage of b1caf4a, which balances the clock groups again on sign-off's
+extraction of the first routed layout, repairs the global route on it,
+buffers slow SRAM inputs and clock pins and routes again, and the patch
+stage of 9ecbcb9, which sizes cells on the extraction of that second layout
+and reroutes only their nets. Records:
+[runs/route-9-eco3.rst](runs/route-9-eco3.rst) and
+[runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst), with the runs
+that led there in [runs/route-9.rst](runs/route-9.rst),
 [runs/route-9-patch.rst](runs/route-9-patch.rst) and
-[runs/signoff-route9patch.rst](runs/signoff-route9patch.rst), with the runs
-that led there in [runs/route-9.rst](runs/route-9.rst) and
-[runs/runs.rst](runs/runs.rst) (route 9 eco2 missed setup by 0.036 ns after
-routing the whole design again). CI (`.ci/run` from a clean clone with an
+[runs/runs.rst](runs/runs.rst). CI (`.ci/run` from a clean clone with an
 empty HOME) passed on commit 290343c in 615 s.
 
 **RTL freeze: commit a67cf66**, with two later changes, each with its reason:
@@ -62,9 +66,10 @@ Closed:
 - Scan: eight chains stitched by location and domain (6 sys, 1 cfg, 1 line),
   shifted through on the final netlist; no chain ends on a synchronizer.
 - Setup and hold in func, shift and capture at the slow, typical and fast
-  corners (worst setup +0.019 ns, worst hold +0.060 ns); recovery and
-  removal. The last 0.055 ns came from sizing three cells on the routed
-  layout (the patch stage, flow/scripts/patch_route.tcl).
+  corners (worst setup +0.019 ns, worst hold +0.058 ns); recovery and
+  removal. The last 0.15 ns came from sizing four cells and swapping three
+  cells' inputs on the routed layout (the patch stage,
+  flow/scripts/patch_route.tcl).
 - Routing with no overflow and no router violation, antenna repair, fill and
   the GDS; DRC with the kit's main rules, LVS, IR drop, grid, equivalence and
   the gate-level bench pass.
@@ -73,7 +78,14 @@ Closed:
   Metal5, each macro on its read registers' branch, no clock net over the
   fanout limit of 8, scan_clk buffered at its port, and cfg balanced against
   sys under scan_clk as in function. Every clock pin meets 150 ps of slew at
-  the typical corner (107 ps at worst).
+  the typical corner (80 ps at worst).
+- Clock insertion and skew on the final layout with sign-off's slow
+  extraction and 5% derates, macro clock pins and the controller included:
+  sys_clk 2.928 / 0.544 ns, line_clk 2.853 / 0.392 ns, cfg_clk 2.929 / 0.570
+  ns against 3.0 / 0.6, and every SRAM clocked 0.062 to 0.124 ns ahead of
+  its read registers (`make check-clock-skew-final`). The ECO stage balances
+  the tree's groups again on the extraction of the first routed layout
+  (flow/scripts/eco_clock.tcl, [doc/clocking.rst](doc/clocking.rst)).
 - Slew, capacitance and fanout within the cells' and the macros' limits at
   every corner: the SRAM inputs behind hold delay cells or long wires are
   buffered (flow/scripts/sram_inputs.tcl and eco_slew.tcl).
@@ -92,20 +104,13 @@ Open (each in signoff/pending):
   starts), run on the design and each mutant side by side, and a bounded
   check of a design-mutant miter found no port difference that the
   specification rules on ([runs/mutants.rst](runs/mutants.rst)).
-- Clock insertion misses 3.0 ns in sys (3.063 ns) and cfg (3.249 ns;
-  line 2.874 ns meets it), and the sys skew misses 0.6 ns (0.835 ns, with
-  0.600 ns between the late arrivals alone), on sign-off's extraction at the
-  slow corner. The credit SRAM is clocked 0.228 ns after its read
-  registers, map1 0.098 and one SDU SRAM 0.027 ns. Until this commit the
-  check read the flow's own extraction at nominal wire capacitance, which
-  gave 2.976, 3.145 and 0.815 ns on the same layout. The tree looks better
-  on its database than extracted: with the flow's fitted estimates the built
-  tree reads 0.559 ns of sys skew, and the extracted late arrivals differ
-  from the estimate by -0.189 to +0.032 ns (5th to 95th percentile) from
-  sink to sink. A second balancing of whole groups on the global route would
-  still leave about 0.62 ns of skew and 3.04 ns of insertion
-  ([runs/clock-estimates.rst](runs/clock-estimates.rst),
-  [doc/clocking.rst](doc/clocking.rst)).
+- The clock check on the tree stage's database (`make check-clock-skew`,
+  4_cts.odb with the flow's estimates at the slow corner) reads 3.140 ns of
+  cfg insertion against 3.0 and the credit, map1 and one SDU SRAM up to
+  0.028 ns after their read registers (sys 2.993 / 0.559, line 2.905 / 0.361
+  ns pass). The balance that meets the targets is made later, in the ECO
+  stage, on the extraction; the tree stage's own balance on the estimates is
+  left as it was ([runs/clock-estimates.rst](runs/clock-estimates.rst)).
 - Idle power: 47.0% of full load (18.35 against 39.03 mW of standard
   cells) on route 9 patch, against 18%. The clock network takes about three
   quarters of the idle power; the ungated branch, the DBA table read registers, the leaf
@@ -152,37 +157,38 @@ Notes:
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 32,385 without buffers, 8,680 flip-flops, 336 clock gates (39,629 with buffers) | sign-off of route 9 patch (synthesis of route 6, reused) | 4107b9b |
+| cells | about 31,000 | 32,385 without buffers, 8,680 flip-flops, 336 clock gates (39,629 with buffers) | sign-off of route 9 eco3 patch | 4107b9b |
 | die outline at freeze | 53% utilization | 2,596.8 x 1,776.6 um, 4,613,475 um2 (core 2,576.64 x 1,753.92 um) | route 4 | a67cf66 |
-| utilization, (cells + macros) / core | 53% | 54.45% placed (`make check-utilization`, outside its 52 to 54%; open), 59.4% in the final layout with the tree | route 9 patch (placement of route 9) | 4107b9b, 5a24da8 |
-| cell area | | 1.180 mm2 final | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 9 patch | 44d1d35 |
-| setup WNS, func | no negative slack | slow +0.019, typical +1.592, fast +2.203 ns | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| hold WNS, func | no negative slack | slow +0.259, typical +0.140, fast +0.062 ns | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| setup, shift | no negative slack | +0.630, +2.927, +4.209 ns (slow, typical, fast) | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| hold, shift | no negative slack | +0.245, +0.139, +0.060 ns, output hold passes | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| setup, capture | no negative slack | slow +0.019, typical +1.592, fast +2.203 ns | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| hold, capture | no negative slack | +0.259, +0.140, +0.062 ns | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| recovery and removal | no negative slack | pass in every mode | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| clock-pin slew | 150 ps | 107 ps worst, at the typical corner | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
-| slew at macro inputs | the macro's 0.595 ns | pass (worst 0.479 ns, `u_map_ram1` `A_DIN[22]`, at the slow corner) | sign-off of route 9 patch | 4107b9b, 9ecbcb9 |
+| utilization, (cells + macros) / core | 53% | 54.45% placed (`make check-utilization`, outside its 52 to 54%; open), 59.6% in the final layout with the tree | route 9 eco3 patch (placement of route 9) | 4107b9b, 5a24da8 |
+| cell area | | 1.190 mm2 final | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 9 eco3 patch | 44d1d35 |
+| setup WNS, func | no negative slack | slow +0.019, typical +1.628, fast +2.223 ns | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| hold WNS, func | no negative slack | slow +0.228, typical +0.123, fast +0.058 ns | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| setup, shift | no negative slack | +0.637, +2.930, +4.213 ns (slow, typical, fast) | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| hold, shift | no negative slack | +0.228, +0.123, +0.058 ns, output hold passes | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| setup, capture | no negative slack | slow +0.019, typical +1.628, fast +2.223 ns | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| hold, capture | no negative slack | +0.228, +0.123, +0.058 ns | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| recovery and removal | no negative slack | pass in every mode | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| clock-pin slew | 150 ps | 80 ps worst, at the typical corner | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
+| slew at macro inputs | the macro's 0.595 ns | pass (worst 0.446 ns, `u_map_ram1` `A_ADDR[6]`, at the slow corner) | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
 | global-route overflow | none | 0 (Metal2 45.6%, Metal3 42.9%) | route 9 | 5a24da8 |
-| router violations, antenna | none | 0, and no antenna violation (the patch stage's reroute of 42 nets too) | route 9 patch, sign-off | 9ecbcb9 |
-| DRC (kit deck, main rules) | clean | pass (extra rules not run, density not checked) | sign-off of route 9 patch | 9ecbcb9 |
-| LVS | clean | pass (11 of 11) | sign-off of route 9 patch | 9ecbcb9 |
-| static IR drop | 3% per rail | VDD 0.148% (1.77 mV), VSS 0.108% (1.30 mV) | sign-off of route 9 patch | 9ecbcb9 |
-| power, workload | | 33.1 mW (clock 19.5, macros 6.9) | sign-off of route 9 patch | 9ecbcb9 |
-| clock insertion (sign-off's extraction, slow, 5% derate) | 3.0 ns | sys 3.063, line 2.874, cfg 3.249 ns (sys and cfg open) | `make check-clock-skew-final`, route 9 patch | 9ecbcb9 (layout), b171192 (check) |
-| clock skew (same) | 0.6 ns | sys 0.835 (open), line 0.394, cfg 0.529 ns | the same | 9ecbcb9 (layout), b171192 (check) |
-| SRAM read port against its read registers | early, never late | credit 0.228, map1 0.098, one SDU SRAM 0.027 ns late (open), the others early | the same | 9ecbcb9 (layout), b171192 (check) |
+| router violations, antenna | none | 0, and no antenna violation (the patch stage's reroute of 37 nets too) | route 9 eco3 patch, sign-off | b1caf4a, 9ecbcb9 |
+| DRC (kit deck, main rules) | clean | pass (extra rules not run, density not checked) | sign-off of route 9 eco3 patch | b1caf4a, 9ecbcb9 |
+| LVS | clean | pass (11 of 11) | sign-off of route 9 eco3 patch | b1caf4a, 9ecbcb9 |
+| static IR drop | 3% per rail | VDD 0.148%, VSS 0.107% | sign-off of route 9 eco3 patch | b1caf4a, 9ecbcb9 |
+| power, workload | | 34.0 mW (clock 20.7, macros 6.9) | sign-off of route 9 eco3 patch | b1caf4a, 9ecbcb9 |
+| clock insertion (sign-off's extraction, slow, 5% derate) | 3.0 ns | sys 2.928, line 2.853, cfg 2.929 ns | `make check-clock-skew-final`, route 9 eco3 patch | b1caf4a, 9ecbcb9 (layout), 290343c (check) |
+| clock skew (same) | 0.6 ns | sys 0.544, line 0.392, cfg 0.570 ns | the same | the same |
+| clock insertion and skew on the tree stage's database (flow's estimates) | 3.0 / 0.6 ns | sys 2.993 / 0.559, line 2.905 / 0.361, cfg 3.140 (open) / 0.478 ns | `make check-clock-skew`, route 9 | 5a24da8 (layout), 290343c (check) |
+| SRAM read port against its read registers | early, never late | every SRAM 0.062 to 0.124 ns early on the final layout; credit 0.026, map1 0.028 and one SDU SRAM 0.001 ns late on the tree stage's database (open) | `make check-clock-skew-final` and `make check-clock-skew` | as the two rows above |
 | idle power | at most 18% of full load | 47.0% (18.35 / 39.03 mW of standard cells; macros 0.08 / 6.18 mW) (open) | `make check-idle-power`, route 9 patch | 4107b9b, 9ecbcb9 |
-| scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 patch | 9ecbcb9 |
-| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 patch | 9ecbcb9 |
+| scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 eco3 patch | b1caf4a, 9ecbcb9 |
+| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 eco3 patch | b1caf4a, 9ecbcb9 |
 | capture | two pulses per enabled controller, none to the other | pass (RTL), and the capture bench at the ports | `make check-capture`, sign-off bench | 4107b9b |
 | floorplan and scan targets | | pass (51.9% at global placement) | `make check-floorplan` | 5a24da8 |
-| gate-level bench | every run, both netlists | 24 of 24 | sign-off of route 9 patch | 9ecbcb9 |
-| coverage | 90% lines and branches | 97.9% lines, 96.8% branches (97.6 and 96.3 by the design's own bench) | sign-off of route 9 patch | 44d1d35 |
-| mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 19 of 20 | sign-off of route 9 patch | 44d1d35 |
+| gate-level bench | every run, both netlists | 24 of 24 | sign-off of route 9 eco3 patch | b1caf4a, 9ecbcb9 |
+| coverage | 90% lines and branches | 97.9% lines, 96.8% branches (97.6 and 96.3 by the design's own bench) | sign-off of route 9 eco3 patch | 44d1d35 |
+| mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 19 of 20 | sign-off of route 9 eco3 patch | 44d1d35 |
 | synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | 4107b9b |
 
 ## Tools
