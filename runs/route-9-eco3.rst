@@ -72,6 +72,20 @@ counted with the chains' mean step. Commit 253ebcb mends them and adds a
 stop for a sink in two groups and a warning for a late macro. On route 9's
 extraction that commit plans the same 437 moves.
 
+A rebuild from an empty build folder at commit 253ebcb, on a new machine
+at 8 threads, repeated route 9 (8,783 buffers from the repair after
+placement, 35 and then 2 antenna diodes) and this stage's plan and repair
+line for line::
+
+   [INFO FLW-0983] Clock ECO: 437 groups, 203 delay buffers added, 127 taken out, 601 made larger.
+   [INFO RSZ-0040] Inserted 24 buffers.
+   [INFO RSZ-0051] Resized 34 instances: 34 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+
+Its detailed routing of the eco variant took 57 minutes for the first
+pass, and the rebuild's patch stage and sign-off had not been run again when
+this record was written.
+
 Results
 -------
 
