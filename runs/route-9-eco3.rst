@@ -83,8 +83,12 @@ line for line::
    [INFO RSZ-0032] Inserted 3 hold buffers.
 
 Its detailed routing of the eco variant took 57 minutes for the first
-pass, and the rebuild's patch stage and sign-off had not been run again when
-this record was written.
+pass (the stage 124 minutes). The rebuild's patch stage changed or moved the
+same 17 cells and routed the same 37 nets again, and ``make
+check-clock-skew-final`` on it gave the figures of the table below to the
+picosecond (sys 2.928 / 0.544 ns, line 2.853 / 0.392 ns, SRAM leads 0.062 to
+0.124 ns); ``make check-utilization`` read 54.45%. The whole sign-off and
+the idle power check were not run again on the rebuild.
 
 Results
 -------
