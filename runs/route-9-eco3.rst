@@ -86,7 +86,8 @@ Its detailed routing of the eco variant took 57 minutes for the first
 pass (the stage 124 minutes). The rebuild's patch stage changed or moved the
 same 17 cells and routed the same 37 nets again, and ``make
 check-clock-skew-final`` on it gave the figures of the table below to the
-picosecond (sys 2.928 / 0.544 ns, line 2.853 / 0.392 ns, SRAM leads 0.062 to
+picosecond (sys 2.928 / 0.544 ns, line 2.853 / 0.392 ns, cfg 2.929 / 0.570 ns,
+SRAM leads 0.062 to
 0.124 ns); ``make check-utilization`` read 54.45%. The whole sign-off and
 the idle power check were not run again on the rebuild.
 
