@@ -18,20 +18,34 @@ from a register beside it, with no logic in between, because the enable path
 has only about 4.3 ns once the tree is built. The gate's test enable is
 ``scan_en``, so shift passes every branch.
 
-============== ========= ======================================================== ===========================
-branch         domain    loads                                                    enable register input
-============== ========= ======================================================== ===========================
-sys_clk_free   sys_clk   frame timer, report FIFO, table arbiter, single-port     1
-                         DBA macros and their read registers, framer control,
-                         reset synchronizers
-sys_clk_dba    sys_clk   DBA pass pipeline, history macro, map builder            ``dba_clk_en_next``
-sys_clk_frm    sys_clk   staging, framer datapath, map macros and their read      ``frm_clk_en_next``
-                         registers
-sys_clk_fifo   sys_clk   TX FIFO write side                                       ``fifo_clk_en_next``
-line_clk_free  line_clk  ``phy_if``, reset synchronizers                          1
-line_clk_dp    line_clk  TX FIFO read side, line datapath                         ``line_dp_clk_en_next``
-cfg_clk        cfg_clk   ``cfg_regs``, ``cfg_clk_out``                            not gated
-============== ========= ======================================================== ===========================
+=============== ========= ======================================================= ===========================
+branch          domain    loads                                                   enable register input
+=============== ========= ======================================================= ===========================
+sys_clk_free    sys_clk   frame timer, TX FIFO write pointer and its               1
+                          synchronizers, wake registers of the ports and of
+                          table requests, branch enable registers, reset
+                          synchronizers
+sys_clk_dba     sys_clk   DBA pass pipeline, history macro, map builder           ``dba_clk_en_next``
+sys_clk_frm     sys_clk   staging, framer control and datapath, map macros and    ``frm_clk_en_next``
+                          their read registers
+sys_clk_fifo    sys_clk   TX FIFO write-side storage                              ``fifo_clk_en_next``
+sys_clk_tbl     sys_clk   descriptor, credit and fixed-schedule macros with       ``tbl_clk_en_next``
+                          their read registers and ports, report FIFO, table
+                          arbiter
+line_clk_free   line_clk  ``phy_if`` frame count and control, FIFO read pointer,  1
+                          reset synchronizers
+line_clk_dp     line_clk  TX FIFO read data, line datapath                        ``line_dp_clk_en_next``
+cfg_clk_root    cfg_clk   cfg reset synchronizers, AXI wake registers, the cfg    not gated
+                          gate's enable register, ``cfg_clk_out``
+cfg_clk         cfg_clk   the rest of ``cfg_regs``, behind the cfg root gate      ``cfg_clk_en_next``
+=============== ========= ======================================================= ===========================
+
+The sys gates are ``u_clk.u_sys_ctrl.g_branch[0]`` to ``[4]`` in the order of
+the table, and the line gates ``u_clk.u_line_ctrl.g_branch[0]`` and ``[1]``.
+The two free branches have a gate too, with the functional enable tied to 1,
+so that in capture they get exactly the two pulses like every other branch.
+The cfg root gate (``u_clk.u_cfg_gate``) follows the cfg mux. Its test enable
+is ``test_mode``, so it is open in both test modes.
 
 A unit asks for its branch one cycle ahead. When ``*_clk_en_next`` is 1 in
 cycle ``t``, the enable register is 1 in cycle ``t+1``, the gate's latch opens
@@ -47,9 +61,10 @@ computed in cycle ``t+1``, exactly as if they were on the free branch.
    enable register    _______/---\_________     cycle t+1
    sys_clk_dba        ___________/-\_______     edge k+2 only
 
-The three gated sys branches stay open while ``sys_srst_n`` is low, whatever
+The four gated sys branches stay open while ``sys_srst_n`` is low, whatever
 their units ask, so that the registers with a synchronous reset on those
-branches see clock edges during a reset.
+branches see clock edges during a reset. The cfg root gate stays open in the
+same way while ``cfg_rst_n_s`` or ``cfg_srst_n`` is low.
 
 The DBA engine asks for its branch from the cycle after a frame start until
 the DBA window closes. In a quiet map its pass sequencer sleeps between the
@@ -58,6 +73,58 @@ is closed meanwhile. A pass timer on ``sys_clk_free`` then asks for the two
 edges that wake the sequencer and start the build (see Quiet maps in the DBA
 engine and map builder document). Its request is one term of
 ``dba_clk_en_next``, so it still reaches the gate through the enable register.
+
+What runs at idle
+~~~~~~~~~~~~~~~~~
+
+In an idle frame (frames sent, no SDUs, reports zero) only the two free
+branches and ``cfg_clk_root`` get every edge, so they hold as little as
+possible. ``sys_clk_free`` keeps the frame timer, the TX FIFO's write pointer
+and the synchronizers of the read pointer, one wake register per port and
+per request from cfg, the enable registers and the reset synchronizers, about
+300 registers placed as one cluster beside the sys controller. Every other
+unit asks for its branch one cycle ahead, from its own held state and from
+these free registers.
+
+The tables branch carries the three single-port DBA macros, their read
+registers and ports, the report FIFO and the table arbiter. It is open while
+the pass pipeline or the builder reads or writes those tables, while the
+report FIFO holds an entry, while a report waits at the port (a free register
+that samples ``usr_rpt_valid``), while a table request or its answer is
+pending, and while the sys reset or its synchronous clear is active. The
+history macro stays with the passes on ``sys_clk_dba``.
+
+The cfg root gate is open while an AXI transaction, a table request or its
+answer is pending, while a PLOAM buffer is marked valid (the framer clears the
+bit from sys, so cfg must see edges until it does), while a fixed-schedule
+commit is pending, while the cfg reset or its synchronous clear is active, and
+whenever ``test_mode`` is 1. Three free registers on ``cfg_clk_root`` sample
+``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` and open it.
+``cfg_clk_out`` leaves before the gate and never stops.
+
+A port's ready is 0 while the branch behind it is closed, so an access never
+meets a register that gets no edge. The cost is a short wait on the first
+transfer after a quiet spell:
+
+=================== ================= ====================================================
+port                branch            when valid rises in cycle ``c`` with the branch
+                                      closed
+=================== ================= ====================================================
+``usr_rpt_``        ``sys_clk_tbl``   ``usr_rpt_ready`` is 0 in ``c`` and ``c+1``, then
+                                      follows the report FIFO
+``axi_aw``, ``axi_w``, ``cfg_clk``    the ready is 0 in ``c`` and ``c+1``, then follows
+``axi_ar``                            the channel's own rule
+``tm_``             ``sys_clk_frm``   ``tm_ready`` rises only after ``tm_valid`` has been
+                                      seen (see the framer document)
+=================== ================= ====================================================
+
+After a reset, a closed gate would make the first access wait in the same
+way, although the reset rules below say that the first cycle after release
+accepts a transfer. The gate in front of each port's logic (the tables branch
+for ``usr_rpt_``, the cfg root gate for ``axi_``, ``sys_clk_frm`` for ``tm_``)
+therefore stays open after the synchronous clear of its domain ends, until
+that port's valid inputs have been 0 for four consecutive cycles of its clock.
+Only later transfers can meet a closed gate.
 
 Behind the branch gates, synthesis puts a leaf clock gate (``sg13g2_slgcp_1``)
 in front of every group of at least four registers that share a load enable,

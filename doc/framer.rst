@@ -123,22 +123,34 @@ each is below the packer's, so it costs no throughput.
 Idle fill
 ---------
 
-A beat whose four words are two whole 8-byte idle frames travels as a flag
-(``wr_idle``) from the planner through the TX FIFO and never through the
-128-bit data path, so the datapath does not toggle while no SDUs arrive.
-``wr_idle_phase`` = 0 means that the beat starts with an idle header (words H,
-L, H, L), and 1 means that it starts with the second half of one (L, H, L, H).
-Such a beat adds nothing to the BIP, because its four words XOR to zero. Idle
-frames that share a beat with other content, and 12 or 16-byte idle frames,
-go through the data path.
+A beat whose four words are two whole 8-byte idle frames carries no data of
+its own. It travels as a flag (``wr_idle``) from the planner through the TX
+FIFO and never through the 128-bit data path, so the datapath does not toggle
+while no SDUs arrive. ``wr_idle_phase`` = 0 means that the beat starts with an
+idle header (words H, L, H, L), and 1 means that it starts with the second
+half of one (L, H, L, H). Such a beat adds nothing to the BIP, because its
+four words XOR to zero. Idle frames that share a beat with other content, and
+12 or 16-byte idle frames, go through the data path.
 
-An idle beat loads only the flags of each pipeline stage (valid, idle, phase,
-first, last and end of header). The slot plan, the lanes and the frame number
-keep the values of the last other beat, which belongs to the same frame
-because every frame begins with its header. The word registers, the hold and
-output data, the map carry word and the BIP sum keep their values as well,
-the FIFO stores no data for the beat, and ``phy_if`` loads an idle word into
-``phy_data`` only when the register does not hold that word already.
+Idle beats move in runs. Where the planner would place whole idle beats, it
+writes one FIFO entry that stands for a run of 1 to 16 such beats of one
+phase, with the run's length, and then looks at the staging again. A run
+ends where the packing rules would place anything else: an SDU in the second
+register, the last payload words before the frame's end (where the planner
+stops being quiet), and the BIP trailer. So the run holds exactly the beats
+that would otherwise have been planned one by one, and the bytes at the PHY
+port, the BIP and the frame length are the same. The line side expands a run
+of ``n`` beats into ``2n`` words from its own word counter, and ``phy_data``
+holds the idle word through the run: it is loaded only when the register
+does not hold that word already. An idle entry loads only the flags of each
+pipeline stage, so the framer's branch, the FIFO's write branch and the line
+datapath branch see about one edge per run at idle instead of one per beat.
+
+The framer keeps at most one run in the TX FIFO at a time. An SDU whose last
+beat is staged during idle fill therefore waits behind one run at most, and
+it starts at the PHY port within 96 words of the point that the PHY had
+reached when its last beat was accepted (64 words of pipeline and FIFO, as
+for beats, and one run of 32 words).
 
 Staging
 -------
@@ -336,15 +348,15 @@ line frame N.
 Clock branches
 --------------
 
-The staging, the map macros and the framer's datapath run on
-``sys_clk_frm``. The datapath is the XGEM header words of stage 2, the stage 3
-word registers, the hold and output data, the map carry word and the BIP sum.
-The framer's control, from the planner to the flags of the output register,
-runs on ``sys_clk_free``, so ``sys_clk_frm`` is needed only for beats that
-carry more than idle fill. The FIFO write side runs on ``sys_clk_fifo``, and
-the FIFO read side and the PHY word path on ``line_clk_dp``. The frame counter
-and the FIFO's write pointer synchronizer run on ``line_clk_free``. The
-requests are:
+The staging, the map macros and the whole framer, control and datapath, run
+on ``sys_clk_frm``. The FIFO's write-side storage runs on ``sys_clk_fifo``,
+and its write pointer with the synchronizers of the read pointer on
+``sys_clk_free``, so that the framer can ask for its branch when the FIFO has
+room. The FIFO read data and the PHY word path run on ``line_clk_dp``, and the
+frame counter, the read pointer and the synchronizers of the write pointer on
+``line_clk_free``. Where a pulse from the free branch (a frame start) must not
+be missed while ``sys_clk_frm`` is closed, a wake register on the free branch
+holds it. The requests are:
 
 .. list-table::
    :header-rows: 1
@@ -378,10 +390,10 @@ last eight beats and the BIP, and for the builder's map writes, which request
 it one cycle ahead of each write (``map_wr_clk_en_next``).
 
 Leaving the quiet state costs no throughput. An SDU whose last beat is staged
-while the payload is being filled starts at the PHY port within 64 words of
+while the payload is being filled starts at the PHY port within 96 words of
 the point the PHY had reached at that moment (the pipeline and the eight
-beats of the TX FIFO), and ``test=r6_ends`` checks that bound on 24 SDUs that
-arrive during idle fill. The bench measured 24 to 27 words.
+entries of the TX FIFO, one of which may be a run of 16 beats), and
+``test=r6_ends`` checks that bound on 24 SDUs that arrive during idle fill.
 
 A queued descriptor is part of the stage request because the framer can pop
 it at any edge. ``tm_ready`` still rises only after ``tm_valid`` has been seen.

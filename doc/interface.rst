@@ -101,7 +101,10 @@ reports for one index holds. A report sets the value the DBA uses. It is not
 added to anything.
 
 Reports wait in a 16-entry FIFO, and ``usr_rpt_ready`` is low only while the
-FIFO is full (or the sys domain is in reset). The FIFO drains whenever the
+FIFO is full, while the sys domain is in reset, and for two cycles when a
+report arrives while the FIFO's clock branch is closed: if ``usr_rpt_valid``
+rises in cycle ``c`` with the branch closed, ``usr_rpt_ready`` is 0 in ``c``
+and ``c+1``. The FIFO drains whenever the
 credit macro is free. Outside the pass window that is every cycle, in pass 1
 every free odd edge, and in passes 2 to 4 one step in every 16 indices, which
 is one report every 34 cycles. So ``usr_rpt_ready`` stays low for at most 40
@@ -362,13 +365,27 @@ commit against a frame start          The switch happens at the first frame star
                                       while one is pending is ignored, and a sys reset cancels it.
 ===================================== ==================================================================
 
+Waits after a quiet spell
+-------------------------
+
+The cfg registers are clocked only while there is work for them (see
+:doc:`clocking`, What runs at idle). If ``axi_awvalid``, ``axi_wvalid`` or
+``axi_arvalid`` rises in cfg cycle ``c`` while the cfg clock is stopped, the
+ready of that channel is 0 in ``c`` and ``c+1`` and then follows the
+channel's own rule, so the first transfer of a transaction waits two cfg
+cycles. Transfers that follow while the transaction or its response is
+pending do not wait. The same holds for ``usr_rpt_ready`` and the tables'
+clock branch. ``tm_ready`` rises only after ``tm_valid`` has been seen.
+
 Resets at the ports
 -------------------
 
 While a domain is in reset its ports accept nothing: ``tm_ready`` and
 ``usr_rpt_ready`` are 0 during a sys reset, and ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` are 0 during a cfg reset. The first cycle
-after release may accept a transfer. ``usr_alloc_valid`` and ``phy_valid`` are
+after release may accept a transfer, and the clock gates behind each port stay
+open after a reset until the port has been idle for four cycles, so an access
+in that first cycle meets no wait. ``usr_alloc_valid`` and ``phy_valid`` are
 0 in reset. A sys reset completes a pending table access at once with SLVERR,
 a table access that arrives while sys is in reset answers SLVERR without
 reaching the tables, and a cfg reset drops a pending access. After a cfg reset
