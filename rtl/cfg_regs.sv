@@ -1,11 +1,16 @@
 // AXI4-Lite register file on cfg_clk, with the PLOAM buffers and the DBA table windows.
 // Each channel takes one transfer, holds its address and data in registers and executes
 // from those in a later cycle. A table access becomes a toggle request to the sys side
-// and its response waits for the sys side to answer, or for a sys reset.
+// and its response waits for the sys side to answer, or for a sys reset. The registers
+// sit behind the cfg root gate, and a small front end on the root clock opens it for an
+// AXI request, a sys reset and the cycles after a cfg reset.
 module cfg_regs
   import xgtc_pkg::*;
 (
+  input  logic                         clk_root,
   input  logic                         clk,
+  input  logic                         clk_open,
+  output logic                         clk_en_next,
   input  logic                         rst_n,
   input  logic                         srst_n,
   input  logic                         sys_srst_n,
@@ -98,6 +103,11 @@ module cfg_regs
   endfunction
 
   logic                  reset_released;
+  logic                  request_seen;
+  logic [2:0]            release_hold;
+  logic                  aw_ready;
+  logic                  w_ready;
+  logic                  ar_ready;
   logic                  aw_held;
   logic                  aw_held_next;
   logic [13:0]           aw_word;
@@ -149,26 +159,62 @@ module cfg_regs
   assign axi_rresp = r_resp;
   assign axi_rdata = r_data;
 
+  // Front end on the root clock
+  // A request on any AXI channel, and a sys reset, open the gate two cycles
+  // later. After a cfg reset the gate stays open until the master has been
+  // idle for four cycles, so that a transfer in the first cycle after the
+  // release is taken at once.
+  always_ff @(posedge clk_root or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= axi_awvalid | axi_wvalid | axi_arvalid;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (!srst_n || (release_hold != 3'd0 && request_seen)) begin
+      release_hold <= 3'd4;
+    end else if (release_hold != 3'd0) begin
+      release_hold <= release_hold - 3'd1;
+    end
+  end
+
   // sys reset and table answer seen from cfg
   // Both are sampled by a cfg register before any use, so that every cfg
   // register and clock gate decides on the same value. In a zero-delay netlist
   // simulation the clock gate of the response registers would otherwise take
   // the value before a coincident sys edge and the registers beside it the
   // value after. The window is one cycle longer than the sampled sys_srst_n, so
-  // that the toggles that the sys reset cleared are read back after it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // that the toggles that the sys reset cleared are read back after it. The
+  // window runs on the root clock and opens the gate, so the registers behind
+  // it get at least its last edge.
+  always_ff @(posedge clk_root or negedge rst_n) begin
     if (!rst_n) begin
       sys_reset_sampled <= 1'b0;
       sys_reset_seen <= 1'b0;
-      done_seen <= 1'b0;
     end else begin
       sys_reset_sampled <= ~sys_srst_n;
       sys_reset_seen <= sys_reset_sampled;
-      done_seen <= tbl_done_toggle;
     end
   end
 
   assign sys_reset = sys_reset_sampled | sys_reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_seen <= 1'b0;
+    end else begin
+      done_seen <= tbl_done_toggle;
+    end
+  end
+
+  // Gate enable
+  // Besides a transaction, the gate stays open while a PLOAM buffer or a
+  // fixed-list commit waits for the sys side, so that its answer is seen.
+  assign clk_en_next = request_seen | sys_reset | (release_hold != 3'd0)
+                     | aw_held | w_held | ar_held | b_valid | r_valid | write_wait | read_wait
+                     | (|ploam_valid) | commit_pending;
 
   // Channel hold flags
   always_comb begin
@@ -188,22 +234,28 @@ module cfg_regs
   end
 
   // Ready outputs
-  // The ready outputs are registers, so no reset pin reaches a port through
-  // logic. reset_released rises one edge before srst_n, so ready rises with
-  // srst_n and no transfer is taken that the synchronous reset would undo.
+  // The ready registers reset asynchronously, so no reset pin reaches a port
+  // through logic. reset_released rises one edge before srst_n, so ready rises
+  // with srst_n and no transfer is taken that the synchronous reset would undo.
+  // A ready is 0 while the gate is closed, because the transfer would land on
+  // an edge that the registers do not get.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_released <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
+      aw_ready <= 1'b0;
+      w_ready <= 1'b0;
+      ar_ready <= 1'b0;
     end else begin
       reset_released <= 1'b1;
-      axi_awready <= reset_released & ~aw_held_next;
-      axi_wready <= reset_released & ~w_held_next;
-      axi_arready <= reset_released & ~ar_held_next;
+      aw_ready <= reset_released & ~aw_held_next;
+      w_ready <= reset_released & ~w_held_next;
+      ar_ready <= reset_released & ~ar_held_next;
     end
   end
+
+  assign axi_awready = aw_ready & clk_open;
+  assign axi_wready = w_ready & clk_open;
+  assign axi_arready = ar_ready & clk_open;
 
   // Write address and data
   always_ff @(posedge clk or negedge rst_n) begin

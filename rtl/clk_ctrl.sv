@@ -1,7 +1,7 @@
 // Clocks and resets of xgtc_ds.
-// One controller per fast domain selects scan_clk for shift and gates each clock branch,
-// and cfg_clk is divided from the functional sys_clk. Each reset is released through a
-// synchronizer in the domain that uses it.
+// One controller per fast domain selects scan_clk for shift and gates each clock branch.
+// cfg_clk is divided from the functional sys_clk and has one gate at its root. Each reset
+// is released through a synchronizer in the domain that uses it.
 module clk_ctrl (
   input  logic       sys_clk,
   input  logic       line_clk,
@@ -15,14 +15,20 @@ module clk_ctrl (
   input  logic       dba_clk_en_next,
   input  logic       frm_clk_en_next,
   input  logic       fifo_clk_en_next,
+  input  logic       tbl_clk_en_next,
   input  logic       line_dp_clk_en_next,
+  input  logic       cfg_clk_en_next,
   output logic       sys_clk_free,
   output logic       sys_clk_dba,
   output logic       sys_clk_frm,
   output logic       sys_clk_fifo,
+  output logic       sys_clk_tbl,
+  output logic       tbl_clk_open,
   output logic       line_clk_free,
   output logic       line_clk_dp,
+  output logic       cfg_clk_root,
   output logic       cfg_clk,
+  output logic       cfg_clk_open,
   output logic       cfg_clk_out,
   output logic       sys_rst_n_s,
   output logic       sys_srst_n,
@@ -35,13 +41,15 @@ module clk_ctrl (
   output logic       cfg_rst_sys_n
 );
 
-  logic [3:0] sys_enable_next;
-  logic [3:0] sys_branch_clk;
+  logic [4:0] sys_enable_next;
+  logic [4:0] sys_pulse_enable;
+  logic [4:0] sys_branch_clk;
   logic [1:0] line_enable_next;
   logic [1:0] line_branch_clk;
   logic       any_rst_n;
   logic       divider_rst_n;
   logic       divider;
+  logic       cfg_gate_enable;
   logic       xfer_rst_n;
   logic       number_rst_n;
   logic       cfg_reset_done;
@@ -53,23 +61,29 @@ module clk_ctrl (
   assign sys_enable_next[1] = dba_clk_en_next | ~sys_srst_n;
   assign sys_enable_next[2] = frm_clk_en_next | ~sys_srst_n;
   assign sys_enable_next[3] = fifo_clk_en_next | ~sys_srst_n;
+  assign sys_enable_next[4] = tbl_clk_en_next | ~sys_srst_n;
 
   clk_domain_ctrl #(
-    .BRANCHES (4)
+    .BRANCHES (5)
   ) u_sys_ctrl (
-    .clk            (sys_clk),
-    .scan_clk       (scan_clk),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .capture_enable (capture_enable[0]),
-    .enable_next    (sys_enable_next),
-    .gclk           (sys_branch_clk)
+    .clk                 (sys_clk),
+    .scan_clk            (scan_clk),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .capture_enable      (capture_enable[0]),
+    .enable_next         (sys_enable_next),
+    .branch_pulse_enable (sys_pulse_enable),
+    .gclk                (sys_branch_clk)
   );
 
   assign sys_clk_free = sys_branch_clk[0];
   assign sys_clk_dba = sys_branch_clk[1];
   assign sys_clk_frm = sys_branch_clk[2];
   assign sys_clk_fifo = sys_branch_clk[3];
+  assign sys_clk_tbl = sys_branch_clk[4];
+
+  // In test mode the report port follows its own ready register
+  assign tbl_clk_open = sys_pulse_enable[4] | test_mode;
 
   // line branches
   assign line_enable_next[0] = 1'b1;
@@ -78,13 +92,14 @@ module clk_ctrl (
   clk_domain_ctrl #(
     .BRANCHES (2)
   ) u_line_ctrl (
-    .clk            (line_clk),
-    .scan_clk       (scan_clk),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .capture_enable (capture_enable[1]),
-    .enable_next    (line_enable_next),
-    .gclk           (line_branch_clk)
+    .clk                 (line_clk),
+    .scan_clk            (scan_clk),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .capture_enable      (capture_enable[1]),
+    .enable_next         (line_enable_next),
+    .branch_pulse_enable (),
+    .gclk                (line_branch_clk)
   );
 
   assign line_clk_free = line_branch_clk[0];
@@ -115,10 +130,27 @@ module clk_ctrl (
     .clk0   (divider),
     .clk1   (scan_clk),
     .select (test_mode),
-    .clk    (cfg_clk)
+    .clk    (cfg_clk_root)
   );
 
-  assign cfg_clk_out = cfg_clk;
+  assign cfg_clk_out = cfg_clk_root;
+
+  // cfg root gate
+  // The enable register and the cfg front end run on cfg_clk_root. The gate
+  // stays open through the cfg reset and its synchronous clear, and always
+  // in test mode, where the registers shift and capture on scan_clk.
+  always_ff @(posedge cfg_clk_root) begin
+    cfg_gate_enable <= cfg_clk_en_next | ~cfg_srst_n;
+  end
+
+  clk_gate u_cfg_gate (
+    .clk         (cfg_clk_root),
+    .enable      (cfg_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (cfg_clk)
+  );
+
+  assign cfg_clk_open = cfg_gate_enable | test_mode;
 
   // sys resets
   rst_sync u_sys_rst (
@@ -157,7 +189,7 @@ module clk_ctrl (
 
   // cfg resets
   rst_sync u_cfg_rst (
-    .clk       (cfg_clk),
+    .clk       (cfg_clk_root),
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_rst_n_s)
@@ -167,7 +199,7 @@ module clk_ctrl (
   // three pins are low, and the first cfg edges would otherwise pass the
   // stages' power-up value as a released reset.
   sync_2ff u_cfg_srst (
-    .clk   (cfg_clk),
+    .clk   (cfg_clk_root),
     .rst_n (cfg_rst_n_s),
     .d     (cfg_rst_n_s),
     .q     (cfg_srst_n)

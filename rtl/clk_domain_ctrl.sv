@@ -11,6 +11,7 @@ module clk_domain_ctrl #(
   input  logic                scan_en,
   input  logic                capture_enable,
   input  logic [BRANCHES-1:0] enable_next,
+  output logic [BRANCHES-1:0] branch_pulse_enable,
   output logic [BRANCHES-1:0] gclk
 );
 
@@ -63,6 +64,9 @@ module clk_domain_ctrl #(
       pulse_enable <= enable_next;
     end
   end
+
+  // A port's ready uses these, so that it is 0 while its branch gets no edge
+  assign branch_pulse_enable = pulse_enable;
 
   // Branch gates
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch

@@ -1,13 +1,16 @@
 // DBA engine: the four grant passes of each frame and the tables behind them.
-// The report FIFO and the table ports run on the free branch, so reports and
-// table accesses are served at idle, while the passes run on the DBA branch
-// from the frame start until the builder has completed the map. The final
-// grant of every index is left in the credit word for the builder.
+// The passes run on the DBA branch from the frame start until the builder has
+// completed the map. The three single-port tables, the report FIFO and the
+// table ports run on the tables branch, which follows the DBA branch and opens
+// on its own for a report or a table access. The final grant of every index is
+// left in the credit word for the builder.
 module dba_engine
   import xgtc_pkg::*;
 (
   input  logic                         clk_free,
   input  logic                         clk_dba,
+  input  logic                         clk_tbl,
+  input  logic                         tbl_clk_open,
   input  logic                         rst_n,
   input  logic                         srst_n,
   input  logic                         cfg_rst_sys_n,
@@ -51,7 +54,8 @@ module dba_engine
   output logic [15:0]                  passes_frame_words,
   output logic [7:0]                   passes_guard_words,
   input  logic                         build_busy,
-  output logic                         dba_clk_en_next
+  output logic                         dba_clk_en_next,
+  output logic                         tbl_clk_en_next
 );
 
   logic        start_pending;
@@ -116,8 +120,9 @@ module dba_engine
   assign dba_clk_en_next = reset_hold | start_pending | (sequencer_busy & ~sequencer_asleep) | passes_wake;
 
   dba_report_fifo u_reports (
-    .clk            (clk_free),
+    .clk            (clk_tbl),
     .rst_n          (rst_n),
+    .clk_open       (tbl_clk_open),
     .usr_rpt_valid  (usr_rpt_valid),
     .usr_rpt_ready  (usr_rpt_ready),
     .usr_rpt_index  (usr_rpt_index),
@@ -129,7 +134,8 @@ module dba_engine
   );
 
   dba_ports u_ports (
-    .clk                 (clk_free),
+    .clk                 (clk_tbl),
+    .clk_free            (clk_free),
     .rst_n               (rst_n),
     .srst_n              (srst_n),
     .cfg_rst_sys_n       (cfg_rst_sys_n),
@@ -140,6 +146,9 @@ module dba_engine
     .start_pending       (start_pending),
     .reset_hold          (reset_hold),
     .table_busy          (table_busy),
+    .usr_rpt_valid       (usr_rpt_valid),
+    .dba_clk_en_next     (dba_clk_en_next),
+    .tbl_clk_en_next     (tbl_clk_en_next),
     .fixed_commit_toggle (fixed_commit_toggle),
     .fixed_commit_seen   (fixed_commit_seen),
     .fixed_half          (fixed_half),
@@ -234,7 +243,7 @@ module dba_engine
 
   // Descriptor, credit and fixed macros
   sram_sp512x64 u_desc_ram (
-    .clk    (clk_free),
+    .clk    (clk_tbl),
     .rst_n  (rst_n),
     .enable (desc_enable),
     .write  (desc_write),
@@ -249,7 +258,7 @@ module dba_engine
   assign cred_din = cred_late ? pass_cred_din : cred_wdata;
 
   sram_sp512x64 u_cred_ram (
-    .clk    (clk_free),
+    .clk    (clk_tbl),
     .rst_n  (rst_n),
     .enable (cred_enable),
     .write  (cred_write),
@@ -260,7 +269,7 @@ module dba_engine
   );
 
   sram_sp512x64 u_fixed_ram (
-    .clk    (clk_free),
+    .clk    (clk_tbl),
     .rst_n  (rst_n),
     .enable (fixed_enable),
     .write  (fixed_write),

@@ -1,13 +1,15 @@
-// Ports of the three single-port DBA macros on the free-running branch.
+// Ports of the three single-port DBA macros on the tables branch.
 // Every cycle one request per macro is chosen and registered in front of the
 // macro: the passes first, then the builder, a table access from cfg_regs
 // (outside the DBA window) and, on the credit macro only, a status report.
-// The DBA window, the fixed-half switch and the table handshake with
-// cfg_regs are kept here as well.
+// The table handshake with cfg_regs is kept here as well. The DBA window, the
+// pass timer, the fixed-half switch and the tables branch enable run on the
+// free branch.
 module dba_ports
   import xgtc_pkg::*;
 (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        srst_n,
   input  logic        cfg_rst_sys_n,
@@ -19,6 +21,10 @@ module dba_ports
   output logic        start_pending,
   output logic        reset_hold,
   output logic        table_busy,
+
+  input  logic        usr_rpt_valid,
+  input  logic        dba_clk_en_next,
+  output logic        tbl_clk_en_next,
 
   input  logic        fixed_commit_toggle,
   output logic        fixed_commit_seen,
@@ -113,7 +119,7 @@ module dba_ports
   // DBA window
   assign window = start_pending | sequencer_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
     end else if (frame_start && !sequencer_busy) begin
@@ -136,7 +142,7 @@ module dba_ports
 
   assign pass_timer_step = sequencer_busy ? (pass_timer != PASSES_END + 12'd1) : (pass_timer != '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (!srst_n || pass_timer_step) begin
       pass_timer <= (srst_n && sequencer_busy) ? pass_timer + 12'd1 : '0;
     end
@@ -148,7 +154,7 @@ module dba_ports
   assign passes_resume = (pass_timer == PASSES_END);
 
   // Fixed half switch
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (!srst_n) begin
       fixed_commit_seen <= 1'b0;
       fixed_half <= 1'b0;
@@ -162,9 +168,46 @@ module dba_ports
 
   // Keep the DBA branch running during a sys reset, because its SRAM-facing
   // registers reset synchronously.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     reset_hold <= !srst_n;
   end
+
+  // Tables branch enable
+  // The branch runs with the DBA branch and one edge longer, so that the last
+  // request of the passes or the builder reaches its macro. It also runs while
+  // a report waits at the port or in the FIFO and while a table access is
+  // pending. After a sys reset it stays open until the report port has been
+  // idle for four cycles, so that a report in the first cycle after the
+  // release is taken at once.
+  logic       report_seen;
+  logic [2:0] release_hold;
+  logic       tables_needed;
+  logic       tables_needed_last;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      report_seen <= 1'b0;
+    end else begin
+      report_seen <= usr_rpt_valid;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (!srst_n || (release_hold != 3'd0 && report_seen)) begin
+      release_hold <= 3'd4;
+    end else if (release_hold != 3'd0) begin
+      release_hold <= release_hold - 3'd1;
+    end
+  end
+
+  assign tables_needed = dba_clk_en_next | report_valid | report_seen | table_pending | table_busy
+                       | (release_hold != 3'd0);
+
+  always_ff @(posedge clk_free) begin
+    tables_needed_last <= tables_needed;
+  end
+
+  assign tbl_clk_en_next = tables_needed | tables_needed_last;
 
   // Table request from cfg_regs
   assign table_pending = (tbl_req_toggle != tbl_done_toggle);

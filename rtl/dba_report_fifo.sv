@@ -2,6 +2,7 @@
 module dba_report_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clk_open,
   input  logic        usr_rpt_valid,
   output logic        usr_rpt_ready,
   input  logic [8:0]  usr_rpt_index,
@@ -19,10 +20,14 @@ module dba_report_fifo (
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;
+  logic        has_room;
   logic        push;
   logic        pull;
   logic [4:0]  count_next;
 
+  // The ready is 0 while the tables branch is closed, so that no report is
+  // taken on an edge that the FIFO does not get.
+  assign usr_rpt_ready = has_room & clk_open;
   assign push = usr_rpt_valid & usr_rpt_ready;
   assign pull = pop & head_valid;
   assign count_next = count + {4'd0, push} - {4'd0, pull};
@@ -41,7 +46,7 @@ module dba_report_fifo (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      usr_rpt_ready <= 1'b0;
+      has_room <= 1'b0;
       head_valid <= 1'b0;
     end else begin
       if (push) begin
@@ -51,7 +56,7 @@ module dba_report_fifo (
         read_pointer <= read_pointer + 4'd1;
       end
       count <= count_next;
-      usr_rpt_ready <= (count_next != 5'(DEPTH));
+      has_room <= (count_next != 5'(DEPTH));
       head_valid <= (count_next != 5'd0);
     end
   end

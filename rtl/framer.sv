@@ -3,8 +3,9 @@
 // (HLend, map, PLOAM, XGEM header, SDU data, idle fill or BIP) and issues the
 // staging and map reads for it. Three cycles later, when the read data is in
 // the SRAM wrappers' registers, the beat is assembled and handed to the FIFO.
-// The control runs on the free branch, and a beat of idle fill moves as flags
-// without opening the datapath branch.
+// The whole framer runs on its gated branch. While it only sends idle fill, it
+// hands the FIFO one entry for a run of up to 16 idle beats and sleeps until the
+// FIFO has taken the run.
 module framer
   import xgtc_pkg::*;
 (
@@ -41,12 +42,14 @@ module framer
   output logic [11:0]                  stage_release_addr,
   output logic                         fifo_wr_valid,
   input  logic                         fifo_wr_ready,
+  input  logic                         fifo_wr_room,
   output logic [127:0]                 fifo_wr_data,
   output logic                         fifo_wr_sof,
   output logic                         fifo_wr_half,
   output logic                         fifo_wr_idle,
   output logic                         fifo_wr_idle_phase,
   output logic [3:0]                   fifo_wr_number,
+  output logic [3:0]                   fifo_wr_run,
   output logic                         framer_clk_en_next,
   output logic                         fifo_clk_en_next
 );
@@ -83,6 +86,8 @@ module framer
 
   logic advance;
   logic step;
+  logic issue;
+  logic run_step;
   logic out_valid;
   logic hold_valid;
   logic discard;
@@ -366,31 +371,45 @@ module framer
 
   // Frame control
 
+  logic start_event;
   logic retarget;
   logic start_seen;
 
-  // Frame start since the enable
-  // This is on the free branch and cleared while the framer is disabled, so a
-  // frame start seen before framer_enable rises never counts, whatever the
-  // datapath branch did at that time.
+  // frame_start lasts one cycle, in which this branch may be closed. The
+  // framer acts on a copy one cycle later and asks for that edge.
   always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      start_event <= 1'b0;
+    end else begin
+      start_event <= frame_start;
+    end
+  end
+
+  // Frame start since the enable
+  // Cleared while the framer is disabled, so a frame start seen before
+  // framer_enable rises never counts.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_seen <= 1'b0;
     end else if (!framer_enable) begin
       start_seen <= 1'b0;
-    end else if (frame_start) begin
+    end else if (start_event) begin
       start_seen <= 1'b1;
     end
   end
 
   // A frame start that overtook the frame we were waiting for, or the end of
   // a discarded frame, moves the target to the frame after the current one.
-  assign retarget = !frame_active && (discard || (frame_start && frame_number + 16'd1 != next_number));
-  assign step = advance && (frame_active || (go && !discard));
+  // While the framer is disabled the target waits for the first frame start
+  // after the enable.
+  assign retarget = !frame_active
+                 && (discard || (start_event && framer_enable && frame_number + 16'd1 != next_number));
+  assign issue = advance && !quiet && (frame_active || (go && !discard));
+  assign step = issue || run_step;
   assign go_next = framer_enable && start_seen && read_active && !map_wr_active && map_ready && !discard
                 && !(retarget && !step);
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       active_number <= '0;
@@ -419,7 +438,7 @@ module framer
 
   assign setup = (step && last_beat) || (!frame_active && !step && go_next);
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_odd_map <= 1'b0;
       frame_take <= '0;
@@ -432,7 +451,18 @@ module framer
   end
 
   // Beat position
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  // A run covers up to 16 quiet beats. The last quiet beat of a frame starts
+  // 29 words before the end of the payload, so a run never reaches the last
+  // beat.
+  logic [15:0] run_room;
+  logic [4:0]  run_beats;
+  logic [15:0] run_words_after;
+
+  assign run_room = words_left - 16'd25;
+  assign run_beats = (run_room[15:6] != '0) ? 5'd16 : {1'b0, run_room[5:2]};
+  assign run_words_after = words_left - {9'd0, run_beats, 2'b00};
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
       words_left <= PAYLOAD_END;
@@ -443,7 +473,11 @@ module framer
       words_left <= PAYLOAD_END;
       first_beat <= 1'b1;
       last_beat <= 1'b0;
-    end else if (step) begin
+    end else if (run_step) begin
+      beat <= beat + {9'd0, run_beats};
+      words_left <= run_words_after;
+      last_beat <= 1'b0;
+    end else if (issue) begin
       beat <= beat + 14'd1;
       words_left <= words_left - 16'd4;
       first_beat <= 1'b0;
@@ -453,7 +487,7 @@ module framer
 
   // Item that continues into the next beat
   // In a run of idle beats the item stays the same, so it is not reloaded.
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       item_left <= '0;
       item_kind <= ITEM_HEADER;
@@ -464,7 +498,7 @@ module framer
       item_kind <= ITEM_HEADER;
       item_lo <= 1'b0;
       item_variant <= '0;
-    end else if (step && !quiet) begin
+    end else if (issue) begin
       item_left <= item_left_next;
       item_kind <= item_kind_next;
       item_lo <= item_lo_next;
@@ -473,14 +507,14 @@ module framer
   end
 
   // Header counters
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_left <= '0;
       ploam_group <= '0;
     end else if (setup) begin
       map_left <= {1'b0, setup_count, 1'b1};
       ploam_group <= 3'd0 - setup_count[3:1];
-    end else if (step && item_kind == ITEM_HEADER) begin
+    end else if (issue && item_kind == ITEM_HEADER) begin
       map_left <= (map_left > 11'd4) ? map_left - 11'd4 : 11'd0;
       ploam_group <= ploam_group + 3'd1;
     end
@@ -489,21 +523,16 @@ module framer
   // Quiet: the beat planned in this cycle is idle fill in all four slots. It
   // is set after such a beat while no SDU is queued and the payload end is
   // more than seven beats away, because the item then repeats unchanged.
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  // Quiet beats are planned as runs only.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet <= 1'b0;
     end else if (!frame_active || head_valid || second_valid) begin
       quiet <= 1'b0;
-    end else if (step) begin
+    end else if (run_step) begin
+      quiet <= run_words_after >= 16'd29;
+    end else if (issue) begin
       quiet <= plain_idle && !last_beat && words_left[15:5] != '0;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (srst_n && quiet && step) begin
-      assert (plain_idle && item_left_next == item_left && item_kind_next == item_kind
-              && item_lo_next == item_lo && item_variant_next == item_variant)
-        else $error("framer: a quiet beat is not plain idle fill");
     end
   end
 
@@ -517,19 +546,20 @@ module framer
   logic [15:0] left_next;
   logic [10:0] fetched_need;
 
-  assign head_free = !head_valid || (step && head_take);
+  assign head_free = !head_valid || (issue && head_take);
   assign promote = head_free && second_valid;
   assign second_free = !second_valid || promote;
   assign load_second = second_free && sdu_valid;
   assign sdu_pop = load_second;
 
-  // At the frame wrap words_left jumps from 1 back to 33,857
-  assign delta_adjust = !step ? 17'd0 : (last_beat ? FRAME_SPAN : -17'sd4);
-  assign left_next = !step ? words_left : (last_beat ? PAYLOAD_END : words_left - 16'd4);
+  // At the frame wrap words_left jumps from 1 back to 33,857. A run is never
+  // planned while an SDU is queued, so only single beats move a delta.
+  assign delta_adjust = !issue ? 17'd0 : (last_beat ? FRAME_SPAN : -17'sd4);
+  assign left_next = !issue ? words_left : (last_beat ? PAYLOAD_END : words_left - 16'd4);
   assign fetched_need = sdu_length[12:2] + {10'd0, sdu_length[1:0] != 2'b00} + 11'd2;
 
   // A delta is kept only while its entry is valid
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_port <= '0;
@@ -550,7 +580,7 @@ module framer
         head_length <= second_length;
         head_need <= second_need;
         head_delta <= second_delta + delta_adjust;
-      end else if (step && head_take) begin
+      end else if (issue && head_take) begin
         head_valid <= 1'b0;
         head_delta <= head_delta + delta_adjust;
       end else if (fragment_fix) begin
@@ -558,7 +588,7 @@ module framer
         head_length <= head_length - {fragment_words, 2'b00};
         head_need <= head_need - fragment_words;
         head_delta <= head_delta + {6'd0, fragment_words} + delta_adjust;
-      end else if (step && head_valid) begin
+      end else if (issue && head_valid) begin
         head_delta <= head_delta + delta_adjust;
       end
 
@@ -572,13 +602,13 @@ module framer
         if (promote) begin
           second_valid <= 1'b0;
         end
-        if (step && second_valid) begin
+        if (issue && second_valid) begin
           second_delta <= second_delta + delta_adjust;
         end
       end
 
-      fragment_fix <= step && fragment;
-      if (step && fragment) begin
+      fragment_fix <= issue && fragment;
+      if (issue && fragment) begin
         fragment_words <= fragment_size;
       end
     end
@@ -587,20 +617,26 @@ module framer
   // Map read ownership
 
   logic header_done;
+  logic read_active_next;
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
-    if (!rst_n) begin
-      read_active <= 1'b0;
-    end else if (!framer_enable && !frame_active) begin
-      read_active <= 1'b0;
+  always_comb begin
+    read_active_next = read_active;
+    if (!framer_enable && !frame_active) begin
+      read_active_next = 1'b0;
     end else if (!read_active) begin
       if (start_seen && map_ready && !map_wr_active && !discard && (!frame_active || words_left[15:8] == '0)) begin
-        read_active <= 1'b1;
+        read_active_next = 1'b1;
       end
-    end else if (header_done) begin
+    end else if (header_done || retarget) begin
+      read_active_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_active <= 1'b0;
-    end else if (retarget) begin
-      read_active <= 1'b0;
+    end else begin
+      read_active <= read_active_next;
     end
   end
 
@@ -634,35 +670,37 @@ module framer
 
   // Registers that drive SRAM inputs reset synchronously. Their enables
   // include the reset, so that synthesis can still gate their clock.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!srst_n || advance) begin
-      s1_valid <= srst_n && step;
+      s1_valid <= srst_n && issue;
     end
   end
 
-  always_ff @(posedge clk_free) begin
-    if (!srst_n || step) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n || issue) begin
       s1_count <= srst_n ? data_count : '0;
       s1_map_read <= srst_n && map_read;
     end
   end
 
   // An idle beat reads no staging word
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!srst_n || (advance && s1_valid && !s1_idle)) begin
       read_ptr <= srst_n ? s1_read_end : '0;
     end
   end
 
-  always_ff @(posedge clk_free) begin
-    if (!srst_n || (step && map_read)) begin
+  always_ff @(posedge clk) begin
+    if (!srst_n || (issue && map_read)) begin
       s1_map_half <= srst_n && planned_number[0];
       s1_map_pair <= srst_n ? beat[7:0] : '0;
     end
   end
 
   // Beat flags
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  // A run takes its phase from s1_idle_phase, which the last single beat,
+  // plain idle fill of the same phase, left there.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_new_header <= 1'b0;
       s1_sof <= 1'b0;
@@ -670,7 +708,7 @@ module framer
       s1_header_last <= 1'b0;
       s1_idle <= 1'b0;
       s1_idle_phase <= 1'b0;
-    end else if (step) begin
+    end else if (issue) begin
       s1_new_header <= first_frame && first_sdu;
       s1_sof <= first_beat;
       s1_last <= last_beat;
@@ -683,13 +721,13 @@ module framer
   // The slot plan of an idle beat is never used, so the registers keep the
   // plan of the last other beat. That beat belongs to the same frame, which
   // always begins with its header, so the frame number stays right.
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_prefix <= '0;
       s1_class <= '0;
       s1_ploam_group <= '0;
       s1_number <= '0;
-    end else if (step && !plain_idle) begin
+    end else if (issue && !plain_idle) begin
       s1_prefix <= slot_prefix;
       s1_class <= slot_class;
       s1_ploam_group <= ploam_group;
@@ -697,12 +735,12 @@ module framer
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_pli <= '0;
       s1_port <= '0;
       s1_lf <= 1'b0;
-    end else if (step && first_frame && first_sdu) begin
+    end else if (issue && first_frame && first_sdu) begin
       s1_pli <= xgem_pli;
       s1_port <= head_port;
       s1_lf <= xgem_lf;
@@ -729,7 +767,7 @@ module framer
   assign map_rd_active = read_active;
 
   // Staging words are free once their read has been issued
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_release_addr <= '0;
     end else if (advance && s1_valid && !s1_idle) begin
@@ -760,7 +798,7 @@ module framer
   logic            s2_idle_phase;
   logic [3:0]      s2_number;
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else if (advance) begin
@@ -768,7 +806,7 @@ module framer
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_new_header <= 1'b0;
       s2_sof <= 1'b0;
@@ -786,7 +824,7 @@ module framer
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_class <= '0;
       s2_lane <= '0;
@@ -800,7 +838,7 @@ module framer
     end
   end
 
-  // XGEM header words, on the datapath branch
+  // XGEM header words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_header <= '0;
@@ -917,7 +955,7 @@ module framer
   logic             s3_idle_phase;
   logic [3:0]       s3_number;
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else if (advance) begin
@@ -925,7 +963,7 @@ module framer
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_sof <= 1'b0;
       s3_last <= 1'b0;
@@ -941,7 +979,7 @@ module framer
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_source <= '0;
       s3_lane <= '0;
@@ -999,7 +1037,7 @@ module framer
   // take the next beat's data at the following edge.
   assign compose = s3_valid && !s3_done;
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_done <= 1'b0;
       hold_valid <= 1'b0;
@@ -1028,7 +1066,7 @@ module framer
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!srst_n) begin
       out_valid <= 1'b0;
     end else if (advance) begin
@@ -1036,25 +1074,31 @@ module framer
     end
   end
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
+  logic       out_sof;
+  logic       out_half;
+  logic       out_idle;
+  logic       out_idle_phase;
+  logic [3:0] out_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_wr_sof <= 1'b0;
-      fifo_wr_half <= 1'b0;
-      fifo_wr_idle <= 1'b0;
-      fifo_wr_idle_phase <= 1'b0;
-      fifo_wr_number <= '0;
+      out_sof <= 1'b0;
+      out_half <= 1'b0;
+      out_idle <= 1'b0;
+      out_idle_phase <= 1'b0;
+      out_number <= '0;
     end else if (advance && hold_valid) begin
-      fifo_wr_sof <= hold_sof;
-      fifo_wr_half <= hold_half;
-      fifo_wr_idle <= hold_idle;
-      fifo_wr_idle_phase <= hold_idle_phase;
-      fifo_wr_number <= hold_number;
+      out_sof <= hold_sof;
+      out_half <= hold_half;
+      out_idle <= hold_idle;
+      out_idle_phase <= hold_idle_phase;
+      out_number <= hold_number;
     end else if (advance && compose) begin
-      fifo_wr_sof <= s3_sof;
-      fifo_wr_half <= s3_last;
-      fifo_wr_idle <= s3_idle;
-      fifo_wr_idle_phase <= s3_idle_phase;
-      fifo_wr_number <= s3_number;
+      out_sof <= s3_sof;
+      out_half <= s3_last;
+      out_idle <= s3_idle;
+      out_idle_phase <= s3_idle_phase;
+      out_number <= s3_number;
     end
   end
 
@@ -1068,7 +1112,6 @@ module framer
     end
   end
 
-  assign fifo_wr_valid = out_valid && !discard;
 
   // Running state of the assembly: map carry word and BIP
   // The idle fill of a beat adds nothing to the BIP, because each 8-byte idle
@@ -1086,7 +1129,7 @@ module framer
   // The PLOAM buffers are released once the last header beat is assembled
   assign header_done = compose && s3_header_last;
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!srst_n) begin
       ploam_sent_toggle <= '0;
     end else if (header_done && !discard) begin
@@ -1112,13 +1155,13 @@ module framer
   // its first word to the next frame start and drop it, and every later frame
   // would follow one slot late.
   assign active_lead = active_number - frame_number;
-  assign overtaken = frame_start && frame_active && active_lead[15];
+  assign overtaken = start_event && frame_active && active_lead[15];
 
   // A reset of the FIFO, or an overtaken frame, cuts the frame under way at the
   // PHY. We still plan the rest of it, so that the SDU in progress ends
   // cleanly, but start no new SDU in it and write none of its beats. Otherwise
   // SDUs taken after the cut would be lost in a frame that the PHY drops.
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk) begin
     if (!srst_n) begin
       discard <= 1'b0;
     end else if (!fifo_live || overtaken) begin
@@ -1128,16 +1171,84 @@ module framer
     end
   end
 
-  // Clock requests
-  // The datapath branch needs every edge at which a beat other than idle fill
-  // issues its reads or loads a word register. Such a beat moves at most one
-  // stage an edge, and the planner makes one only while it is not quiet.
-  logic planner_work;
+  // Idle runs
+  // A run goes straight from the planner to the FIFO, and only while nothing
+  // else is in the pipeline, so the order of beats is kept. It is planned only
+  // when the FIFO has room and has taken the previous run whole, which keeps
+  // the framer at most one run further ahead of the PHY than with single
+  // beats. In a discarded frame runs are planned without being written.
+  logic pipeline_empty;
+  logic pipeline_leaving;
+  logic run_quiet;
+  logic run_open;
+  logic run_request;
+  logic run_wake;
+  logic run_push;
 
-  assign planner_work = frame_active ? !quiet : go;
-  assign framer_clk_en_next = planner_work || (s1_valid && !s1_idle) || (s2_valid && !s2_idle)
-                           || (s3_valid && !s3_idle) || (hold_valid && !hold_idle) || !srst_n;
-  assign fifo_clk_en_next = frame_active || s1_valid || s2_valid || s3_valid || out_valid
-                         || !srst_n;
+  assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !hold_valid && !out_valid;
+  assign pipeline_leaving = !s1_valid && !s2_valid && !s3_valid && !hold_valid && fifo_wr_ready;
+  assign run_quiet = srst_n && frame_active && quiet && !head_valid && !second_valid && !sdu_valid
+                  && !fragment_fix;
+  assign run_open = run_quiet && pipeline_empty;
+
+  // The request is made while the last beat ahead of the run, or the last
+  // reserved slot of the run before, is being written, so that a PHY that
+  // takes a beat every cycle sees no gap.
+  assign run_request = run_quiet && (pipeline_empty || pipeline_leaving) && !discard && fifo_wr_room
+                    && !run_wake;
+  assign run_step = run_open && (discard || (run_wake && fifo_wr_ready));
+  assign run_push = run_step && !discard;
+
+  // run_wake is 1 exactly when the framer asked for this edge on both of its
+  // branches in the cycle before, so the FIFO and the planner both take the run.
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      run_wake <= 1'b0;
+    end else begin
+      run_wake <= run_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst_n && run_step) begin
+      assert (plain_idle && beat_idle_phase == s1_idle_phase && run_beats != '0
+              && item_left_next == item_left && item_kind_next == item_kind
+              && item_lo_next == item_lo && item_variant_next == item_variant)
+        else $error("framer: a run does not start with plain idle fill");
+    end
+  end
+
+  // FIFO write port
+  assign fifo_wr_valid = (out_valid && !discard) || run_push;
+  assign fifo_wr_sof = out_valid && out_sof;
+  assign fifo_wr_half = out_valid && out_half;
+  assign fifo_wr_idle = out_valid ? out_idle : 1'b1;
+  assign fifo_wr_idle_phase = out_valid ? out_idle_phase : s1_idle_phase;
+  assign fifo_wr_number = out_number;
+  assign fifo_wr_run = out_valid ? 4'd0 : run_beats[3:0] - 4'd1;
+
+  // Clock requests
+  // The framer sleeps in two states: between frames with nothing to do, and
+  // in idle fill while it waits for room for the next run. Every other state
+  // asks for the next edge. A sleeping framer asks for an edge whenever an
+  // input would change its state, and acts on the input one cycle later.
+  logic settled;
+  logic wake;
+
+  assign settled = srst_n && !go && !discard && !fragment_fix && pipeline_empty
+                && (frame_active ? (quiet && !head_valid && !second_valid)
+                                 : (!quiet && (head_valid || !second_valid)));
+
+  assign wake = ((frame_start || start_event) && (framer_enable || frame_active))
+             || (start_seen && !framer_enable)
+             || (go_next != go)
+             || (read_active_next != read_active)
+             || (!fifo_live && !discard)
+             || (sdu_valid && second_free)
+             || run_request
+             || (run_step && run_words_after < 16'd29);
+
+  assign framer_clk_en_next = !settled || wake;
+  assign fifo_clk_en_next = s3_valid || hold_valid || out_valid || run_request || !srst_n;
 
 endmodule

@@ -1,8 +1,8 @@
 // phy_if counts the 125 us line frame itself and lets an FS frame out only in
-// the line frame whose number it carries. The frame counter runs on the
-// ungated line clock and is pulled into step by phy_frame_start. The word
-// path from the FIFO to the PHY runs on the gated branch and drops whatever
-// belongs to a frame that missed its slot.
+// the line frame whose number it carries. The frame counter and the word path
+// control run on the ungated line clock, and the counter is pulled into step
+// by phy_frame_start. Only phy_data sits on the gated branch, which opens when
+// the register must take a word that it does not hold already.
 module phy_if
   import xgtc_pkg::*;
 (
@@ -16,6 +16,8 @@ module phy_if
   input  logic [63:0]                  fifo_rd_data,
   input  logic                         fifo_rd_idle,
   input  logic                         fifo_rd_idle_phase,
+  input  logic                         fifo_rd_next_idle,
+  input  logic                         fifo_rd_next_idle_phase,
   input  logic                         fifo_rd_sof,
   input  logic [3:0]                   fifo_rd_number,
   output logic                         phy_valid,
@@ -90,7 +92,11 @@ module phy_if
 
   // Word path
 
-  logic awake;
+  logic dp_open;
+  logic phy_idle;
+  logic phy_idle_phase;
+  logic same_idle;
+  logic next_same_idle;
   logic head;
   logic gate_open;
   logic gate_toggle;
@@ -100,9 +106,24 @@ module phy_if
   logic load;
   logic pop;
 
-  // awake is set only in cycles whose dp clock edge was requested, so the
-  // FIFO is never popped by an edge that does not come.
-  assign head = fifo_rd_valid && awake;
+  // phy_data holds the last idle word it took, so idle fill of one phase
+  // needs no edge on the data branch. The branch is asked for one cycle
+  // ahead, unless both the head word and the one after it are that idle word.
+  assign same_idle = fifo_rd_idle && phy_idle && phy_idle_phase == fifo_rd_idle_phase;
+  assign next_same_idle = fifo_rd_next_idle && fifo_rd_next_idle_phase == fifo_rd_idle_phase;
+  assign line_dp_clk_en_next = fifo_rd_valid && !(same_idle && next_same_idle);
+
+  // dp_open is the data branch's enable register as its gate sees it. A word
+  // that phy_data must take waits at the head until the branch is open.
+  always_ff @(posedge clk or negedge xfer_rst_n) begin
+    if (!xfer_rst_n) begin
+      dp_open <= 1'b0;
+    end else begin
+      dp_open <= line_dp_clk_en_next;
+    end
+  end
+
+  assign head = fifo_rd_valid && (same_idle || dp_open);
   assign frame_current = gate_open && gate_toggle == line_frame_toggle;
   assign take = phy_valid && phy_ready;
 
@@ -125,19 +146,15 @@ module phy_if
   end
 
   assign fifo_rd_ready = pop;
-  assign line_dp_clk_en_next = fifo_rd_valid || phy_valid;
 
-  always_ff @(posedge clk_dp or negedge xfer_rst_n) begin
+  always_ff @(posedge clk or negedge xfer_rst_n) begin
     if (!xfer_rst_n) begin
-      awake <= 1'b0;
       gate_open <= 1'b0;
       gate_toggle <= 1'b0;
       dropping <= 1'b0;
       phy_valid <= 1'b0;
       phy_sof <= 1'b0;
     end else begin
-      awake <= line_dp_clk_en_next;
-
       // A frame start closes the frame before it and drops its last word
       // if the PHY has not taken it.
       if (frame_started) begin
@@ -161,15 +178,7 @@ module phy_if
     end
   end
 
-  // phy_data stays a plain register. An idle word is loaded only when the
-  // register does not hold the same idle word already, so it holds at idle.
-  logic phy_idle;
-  logic phy_idle_phase;
-  logic same_idle;
-
-  assign same_idle = fifo_rd_idle && phy_idle && phy_idle_phase == fifo_rd_idle_phase;
-
-  always_ff @(posedge clk_dp or negedge xfer_rst_n) begin
+  always_ff @(posedge clk or negedge xfer_rst_n) begin
     if (!xfer_rst_n) begin
       phy_idle <= 1'b0;
       phy_idle_phase <= 1'b0;

@@ -68,9 +68,13 @@ module xgtc_ds (
   logic sys_clk_dba;
   logic sys_clk_frm;
   logic sys_clk_fifo;
+  logic sys_clk_tbl;
+  logic tbl_clk_open;
   logic line_clk_free;
   logic line_clk_dp;
+  logic cfg_clk_root;
   logic cfg_clk;
+  logic cfg_clk_open;
   logic sys_rst_n_s;
   logic sys_srst_n;
   logic line_rst_n_s;
@@ -83,7 +87,9 @@ module xgtc_ds (
   logic dba_clk_en_next;
   logic frm_clk_en_next;
   logic fifo_clk_en_next;
+  logic tbl_clk_en_next;
   logic line_dp_clk_en_next;
+  logic cfg_clk_en_next;
   logic [1:0] capture_enable;
 
   // Frame timing
@@ -169,17 +175,21 @@ module xgtc_ds (
   // Beats to the TX FIFO, words to phy_if
   logic         fifo_wr_valid;
   logic         fifo_wr_ready;
+  logic         fifo_wr_room;
   logic [127:0] fifo_wr_data;
   logic         fifo_wr_sof;
   logic         fifo_wr_half;
   logic         fifo_wr_idle;
   logic         fifo_wr_idle_phase;
   logic [3:0]   fifo_wr_number;
+  logic [3:0]   fifo_wr_run;
   logic         fifo_rd_valid;
   logic         fifo_rd_ready;
   logic [63:0]  fifo_rd_data;
   logic         fifo_rd_idle;
   logic         fifo_rd_idle_phase;
+  logic         fifo_rd_next_idle;
+  logic         fifo_rd_next_idle_phase;
   logic         fifo_rd_sof;
   logic [3:0]   fifo_rd_number;
 
@@ -196,14 +206,20 @@ module xgtc_ds (
     .dba_clk_en_next     (dba_clk_en_next),
     .frm_clk_en_next     (frm_clk_en_next),
     .fifo_clk_en_next    (fifo_clk_en_next),
+    .tbl_clk_en_next     (tbl_clk_en_next),
     .line_dp_clk_en_next (line_dp_clk_en_next),
+    .cfg_clk_en_next     (cfg_clk_en_next),
     .sys_clk_free        (sys_clk_free),
     .sys_clk_dba         (sys_clk_dba),
     .sys_clk_frm         (sys_clk_frm),
     .sys_clk_fifo        (sys_clk_fifo),
+    .sys_clk_tbl         (sys_clk_tbl),
+    .tbl_clk_open        (tbl_clk_open),
     .line_clk_free       (line_clk_free),
     .line_clk_dp         (line_clk_dp),
+    .cfg_clk_root        (cfg_clk_root),
     .cfg_clk             (cfg_clk),
+    .cfg_clk_open        (cfg_clk_open),
     .cfg_clk_out         (cfg_clk_out),
     .sys_rst_n_s         (sys_rst_n_s),
     .sys_srst_n          (sys_srst_n),
@@ -237,6 +253,8 @@ module xgtc_ds (
   dba_engine u_dba (
     .clk_free            (sys_clk_free),
     .clk_dba             (sys_clk_dba),
+    .clk_tbl             (sys_clk_tbl),
+    .tbl_clk_open        (tbl_clk_open),
     .rst_n               (sys_rst_n_s),
     .srst_n              (sys_srst_n),
     .cfg_rst_sys_n       (cfg_rst_sys_n),
@@ -280,7 +298,8 @@ module xgtc_ds (
     .passes_frame_words  (passes_frame_words),
     .passes_guard_words  (passes_guard_words),
     .build_busy          (build_busy),
-    .dba_clk_en_next     (dba_clk_en_next)
+    .dba_clk_en_next     (dba_clk_en_next),
+    .tbl_clk_en_next     (tbl_clk_en_next)
   );
 
   map_builder u_map (
@@ -382,65 +401,76 @@ module xgtc_ds (
     .stage_release_addr (stage_release_addr),
     .fifo_wr_valid      (fifo_wr_valid),
     .fifo_wr_ready      (fifo_wr_ready),
+    .fifo_wr_room       (fifo_wr_room),
     .fifo_wr_data       (fifo_wr_data),
     .fifo_wr_sof        (fifo_wr_sof),
     .fifo_wr_half       (fifo_wr_half),
     .fifo_wr_idle       (fifo_wr_idle),
     .fifo_wr_idle_phase (fifo_wr_idle_phase),
     .fifo_wr_number     (fifo_wr_number),
+    .fifo_wr_run        (fifo_wr_run),
     .framer_clk_en_next (framer_clk_en_next),
     .fifo_clk_en_next   (fifo_clk_en_next)
   );
 
   tx_fifo u_fifo (
-    .wr_clk        (sys_clk_fifo),
-    .wr_rst_n      (xfer_sys_rst_n),
-    .wr_valid      (fifo_wr_valid),
-    .wr_ready      (fifo_wr_ready),
-    .wr_data       (fifo_wr_data),
-    .wr_sof        (fifo_wr_sof),
-    .wr_half       (fifo_wr_half),
-    .wr_idle       (fifo_wr_idle),
-    .wr_idle_phase (fifo_wr_idle_phase),
-    .wr_number     (fifo_wr_number),
-    .rd_clk        (line_clk_dp),
-    .rd_clk_free   (line_clk_free),
-    .rd_rst_n      (xfer_line_rst_n),
-    .rd_valid      (fifo_rd_valid),
-    .rd_ready      (fifo_rd_ready),
-    .rd_data       (fifo_rd_data),
-    .rd_idle       (fifo_rd_idle),
-    .rd_idle_phase (fifo_rd_idle_phase),
-    .rd_sof        (fifo_rd_sof),
-    .rd_number     (fifo_rd_number)
+    .wr_clk             (sys_clk_fifo),
+    .wr_clk_free        (sys_clk_free),
+    .wr_rst_n           (xfer_sys_rst_n),
+    .wr_valid           (fifo_wr_valid),
+    .wr_ready           (fifo_wr_ready),
+    .wr_room            (fifo_wr_room),
+    .wr_data            (fifo_wr_data),
+    .wr_sof             (fifo_wr_sof),
+    .wr_half            (fifo_wr_half),
+    .wr_idle            (fifo_wr_idle),
+    .wr_idle_phase      (fifo_wr_idle_phase),
+    .wr_number          (fifo_wr_number),
+    .wr_run             (fifo_wr_run),
+    .rd_clk_free        (line_clk_free),
+    .rd_rst_n           (xfer_line_rst_n),
+    .rd_valid           (fifo_rd_valid),
+    .rd_ready           (fifo_rd_ready),
+    .rd_data            (fifo_rd_data),
+    .rd_idle            (fifo_rd_idle),
+    .rd_idle_phase      (fifo_rd_idle_phase),
+    .rd_next_idle       (fifo_rd_next_idle),
+    .rd_next_idle_phase (fifo_rd_next_idle_phase),
+    .rd_sof             (fifo_rd_sof),
+    .rd_number          (fifo_rd_number)
   );
 
   phy_if u_phy (
-    .clk                 (line_clk_free),
-    .clk_dp              (line_clk_dp),
-    .rst_n               (line_rst_n_s),
-    .number_rst_n        (line_number_rst_n),
-    .xfer_rst_n          (xfer_line_rst_n),
-    .fifo_rd_valid       (fifo_rd_valid),
-    .fifo_rd_ready       (fifo_rd_ready),
-    .fifo_rd_data        (fifo_rd_data),
-    .fifo_rd_idle        (fifo_rd_idle),
-    .fifo_rd_idle_phase  (fifo_rd_idle_phase),
-    .fifo_rd_sof         (fifo_rd_sof),
-    .fifo_rd_number      (fifo_rd_number),
-    .phy_valid           (phy_valid),
-    .phy_ready           (phy_ready),
-    .phy_data            (phy_data),
-    .phy_sof             (phy_sof),
-    .phy_frame_start     (phy_frame_start),
-    .line_frame_toggle   (line_frame_toggle),
-    .line_frame_number   (line_frame_number),
-    .line_frame_fresh    (line_frame_fresh),
-    .line_dp_clk_en_next (line_dp_clk_en_next)
+    .clk                     (line_clk_free),
+    .clk_dp                  (line_clk_dp),
+    .rst_n                   (line_rst_n_s),
+    .number_rst_n            (line_number_rst_n),
+    .xfer_rst_n              (xfer_line_rst_n),
+    .fifo_rd_valid           (fifo_rd_valid),
+    .fifo_rd_ready           (fifo_rd_ready),
+    .fifo_rd_data            (fifo_rd_data),
+    .fifo_rd_idle            (fifo_rd_idle),
+    .fifo_rd_idle_phase      (fifo_rd_idle_phase),
+    .fifo_rd_next_idle       (fifo_rd_next_idle),
+    .fifo_rd_next_idle_phase (fifo_rd_next_idle_phase),
+    .fifo_rd_sof             (fifo_rd_sof),
+    .fifo_rd_number          (fifo_rd_number),
+    .phy_valid               (phy_valid),
+    .phy_ready               (phy_ready),
+    .phy_data                (phy_data),
+    .phy_sof                 (phy_sof),
+    .phy_frame_start         (phy_frame_start),
+    .line_frame_toggle       (line_frame_toggle),
+    .line_frame_number       (line_frame_number),
+    .line_frame_fresh        (line_frame_fresh),
+    .line_dp_clk_en_next     (line_dp_clk_en_next)
   );
 
   cfg_regs u_cfg (
+    .clk_root            (cfg_clk_root),
     .clk                 (cfg_clk),
+    .clk_open            (cfg_clk_open),
+    .clk_en_next         (cfg_clk_en_next),
     .rst_n               (cfg_rst_n_s),
     .srst_n              (cfg_srst_n),
     .sys_srst_n          (sys_srst_n),
