@@ -87,6 +87,7 @@
   localparam logic [15:0] REG_FIXED_CTRL = 16'h0014;
   localparam logic [15:0] REG_MIN_BURST = 16'h0018;
   localparam logic [15:0] REG_PLOAM_CTRL = 16'h0020;
+  localparam logic [15:0] REG_TEST_CTRL = 16'h0024;
   localparam logic [15:0] REG_PLOAM0 = 16'h0100;
   localparam logic [15:0] REG_PLOAM1 = 16'h0140;
   localparam logic [15:0] TABLE_DESC = 16'h4000;

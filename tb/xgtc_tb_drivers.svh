@@ -231,6 +231,7 @@
   int          sdus_dropped_at_reset = 0;
   bit          tm_taken = 0;
   int          tm_beats_accepted = 0;
+  bit          sdu_hold = 0;
 
   function automatic void sdu_push(input int length, input int port, input int seed);
     sdu_record_t record;
@@ -281,7 +282,7 @@
         beat = 0;
         beats = (current.length + 15) / 16;
       end
-      tm_valid = active;
+      tm_valid = active && !sdu_hold;
       if (active) begin
         for (int k = 0; k < 16; k++) begin
           tm_data[127 - 8 * k -: 8] = 16 * beat + k < current.length ? sdu_byte(current.seed, 16 * beat + k) : 8'h00;
@@ -309,6 +310,7 @@
   int      report_value [512];
   int      reports_accepted = 0;
   bit      report_taken = 0;
+  bit      report_hold = 0;
 
   function automatic void report_push(input int index, input int value);
     report_t report;
@@ -332,7 +334,7 @@
         current = report_plan.pop_front();
         active = 1'b1;
       end
-      usr_rpt_valid = active;
+      usr_rpt_valid = active && !report_hold;
       usr_rpt_index = 9'(current.index);
       usr_rpt_bufocc = 24'(current.value);
     end
@@ -587,6 +589,125 @@
     axi_write_outstanding = 1'b0;
     axi_read_outstanding = 1'b0;
     axi_busy = 1'b0;
+  endtask
+
+  // One write, one read or both, with each handshake counted in cfg cycles
+  // from the cycle in which its valid rises. W starts data_delay cycles after
+  // AW, or before it when data_delay is negative. The read starts with the
+  // earlier of the two.
+  localparam int AXI_TIMED_LIMIT = 2 * TABLE_WAIT_LIMIT;
+
+  task automatic axi_timed(input bit write, input logic [15:0] write_address, input logic [31:0] write_data,
+                           input int data_delay, input bit read, input logic [15:0] read_address,
+                           output int address_wait, output int data_wait, output int read_wait,
+                           output logic [1:0] write_response, output logic [31:0] read_data,
+                           output logic [1:0] read_response);
+    int cycle;
+    int address_start;
+    int data_start;
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit write_answered;
+    bit read_answered;
+    bit taken_address;
+    bit taken_data;
+    bit taken_read;
+    bit answer_write;
+    bit answer_read;
+    while (axi_busy) begin
+      @(posedge sys_clk);
+    end
+    axi_busy = 1'b1;
+    address_wait = -1;
+    data_wait = -1;
+    read_wait = -1;
+    write_response = RESP_OKAY;
+    read_response = RESP_OKAY;
+    read_data = '0;
+    address_start = data_delay < 0 ? -data_delay : 0;
+    data_start = data_delay < 0 ? 0 : data_delay;
+    address_done = !write;
+    data_done = !write;
+    read_done = !read;
+    write_answered = !write;
+    read_answered = !read;
+    cfg_align();
+    axi_awaddr = write_address;
+    axi_wdata = write_data;
+    axi_wstrb = 4'hF;
+    axi_araddr = read_address;
+    axi_bready = write;
+    axi_rready = read;
+    cycle = 0;
+    while (!(write_answered && read_answered) && cycle < AXI_TIMED_LIMIT) begin
+      axi_awvalid = !address_done && cycle >= address_start;
+      axi_wvalid = !data_done && cycle >= data_start;
+      axi_arvalid = !read_done;
+      #(AXI_SAMPLE);
+      taken_address = axi_awvalid && axi_awready;
+      taken_data = axi_wvalid && axi_wready;
+      taken_read = axi_arvalid && axi_arready;
+      answer_write = address_done && data_done && !write_answered && axi_bvalid;
+      answer_read = read_done && !read_answered && axi_rvalid;
+      if (answer_write) begin
+        write_response = axi_bresp;
+      end
+      if (answer_read) begin
+        read_data = axi_rdata;
+        read_response = axi_rresp;
+      end
+      cfg_edge();
+      if (taken_address) begin
+        address_done = 1'b1;
+        address_wait = cycle - address_start;
+        axi_write_outstanding = 1'b1;
+      end
+      if (taken_data) begin
+        data_done = 1'b1;
+        data_wait = cycle - data_start;
+      end
+      if (taken_read) begin
+        read_done = 1'b1;
+        read_wait = cycle;
+        axi_read_outstanding = 1'b1;
+        axi_address_time = $realtime;
+      end
+      if (answer_write) begin
+        write_answered = 1'b1;
+        axi_bready = 1'b0;
+        axi_write_outstanding = 1'b0;
+      end
+      if (answer_read) begin
+        read_answered = 1'b1;
+        axi_rready = 1'b0;
+        axi_read_outstanding = 1'b0;
+      end
+      cycle++;
+    end
+    if (!(write_answered && read_answered)) begin
+      fail($sformatf("timed AXI access (write 0x%04h %0d, read 0x%04h %0d) not done in %0d cfg cycles",
+                     write_address, write, read_address, read, AXI_TIMED_LIMIT));
+    end
+    axi_last_wait = cycle;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_write_outstanding = 1'b0;
+    axi_read_outstanding = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  // No AXI valid for this many cfg cycles
+  task automatic cfg_quiet(input int cycles);
+    while (axi_busy) begin
+      @(posedge sys_clk);
+    end
+    repeat (cycles) begin
+      cfg_edge();
+    end
   endtask
 
   // Register and table access with the checks of every transaction

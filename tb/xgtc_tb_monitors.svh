@@ -59,8 +59,10 @@
     if (!cfg_rst_n && sys_edges > 2 && (axi_awready || axi_wready || axi_arready)) begin
       fail("an AXI ready is high during the cfg reset");
     end
+    // The ready is also 0 while the tables branch is closed and no report is
+    // offered, so only cycles with a report waiting count as a stall.
     sys_run_cycles = sys_rst_n ? sys_run_cycles + 1 : 0;
-    if (sys_run_cycles > 4 && !usr_rpt_ready) begin
+    if (sys_run_cycles > 4 && usr_rpt_valid && !usr_rpt_ready) begin
       report_stall++;
       if (report_stall > report_stall_max) begin
         report_stall_max = report_stall;
@@ -138,6 +140,40 @@
         cfg_releases_checked++;
       end
     end
+  end
+
+  // Wait of the first transfer after a cycle without valid, in sys cycles
+  // from the cycle in which valid rose to the one with the handshake
+  int report_rise_edge = -1;
+  int report_rise_release = -1;
+  int report_wait = -1;
+  bit report_valid_before = 0;
+  int tm_rise_edge = -1;
+  int tm_rise_release = -1;
+  int tm_wait = -1;
+  bit tm_valid_before = 0;
+
+  always @(negedge sys_clk) begin
+    if (usr_rpt_valid && !report_valid_before) begin
+      report_rise_edge = sys_edges;
+      report_rise_release = sys_release_edges;
+      report_wait = -1;
+    end
+    if (usr_rpt_valid && usr_rpt_ready && report_rise_edge >= 0) begin
+      report_wait = sys_edges - report_rise_edge;
+      report_rise_edge = -1;
+    end
+    report_valid_before = usr_rpt_valid;
+    if (tm_valid && !tm_valid_before) begin
+      tm_rise_edge = sys_edges;
+      tm_rise_release = sys_release_edges;
+      tm_wait = -1;
+    end
+    if (tm_valid && tm_ready && tm_rise_edge >= 0) begin
+      tm_wait = sys_edges - tm_rise_edge;
+      tm_rise_edge = -1;
+    end
+    tm_valid_before = tm_valid;
   end
 
   // A reset pin clears the readiness of its ports at once
@@ -435,8 +471,22 @@
     return fs_label * FS_WORDS + (fs_active ? fs_count : FS_WORDS);
   endfunction
 
+  // A sys or line reset drops the frame in progress, so the next word at the
+  // PHY port must open a frame
+  bit sof_expected = 1;
+
+  always @(posedge line_clk) begin
+    if (!sys_rst_n || !line_rst_n) begin
+      sof_expected = 1'b1;
+    end
+  end
+
   always @(negedge line_clk) begin
     if (phy_valid && phy_ready && line_rst_n) begin
+      if (sof_expected && !phy_sof && sys_edges > 2) begin
+        fail("a PHY word without phy_sof is the first after a reset");
+      end
+      sof_expected = 1'b0;
       take_word(phy_data, phy_sof);
     end
     if (!line_rst_n) begin

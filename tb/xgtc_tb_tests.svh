@@ -263,7 +263,7 @@
     bit          exact;
     small_config(4, 1'b0);
     exact_grants = 1'b1;
-    run_limit_ns = 1800000.0;
+    run_limit_ns = 2200000.0;
     start_own_traffic(16);
     wait_stream(1);
 
@@ -304,15 +304,117 @@
     check_resume("sys", resume_from, exact);
     wait_stream(1);
     framer_pause();
+    sys_reset_quiet_ports();
     stop_own_traffic();
     require_enables(0, 1);
+  endtask
+
+  // Two sys resets in mid-traffic with usr_rpt_ and tm_ quiet through them.
+  // After the first, the report is offered in the cycle after sys edge 4 and
+  // the SDU in the cycle after edge 5, the first cycles in which each port
+  // must be ready. After the second, both come in the cycle after edge 7, when
+  // the port has been idle for three cycles since the clear ended and the
+  // gate must still be open. Every offer must be taken at once. A table read
+  // inside the first reset must answer SLVERR, and an AXI access in the first
+  // cfg cycle after edge 4 meets at most the wait after a quiet spell.
+  localparam int QUIET_RESET_CYCLES = 60;
+  localparam int SPARE_REPORT_INDEX = 250;
+  localparam int HOLD_LAST_EDGE = SYS_SYNC_RELEASE + 3;
+
+  task automatic sys_reset_quiet_ports();
+    logic [31:0] data;
+    logic [63:0] word;
+    int          resume_from;
+    bit          exact;
+    wait_sys_frame(sys_index + 1, 1000);
+    report_refresh = 1'b0;
+    resume_label = -1;
+    sys_reset_offers(SYS_SYNC_RELEASE, SYS_SYNC_RELEASE + 1, 1'b1);
+    sys_cycles(100);
+    sys_reset_offers(HOLD_LAST_EDGE, HOLD_LAST_EDGE, 1'b0);
+    resume_from = sys_resume_frame(exact);
+
+    // The written word and a table word read back once sys is out of reset
+    reg_read(REG_PLOAM1 + 16'd44, data);
+    if (data != 32'h5157_0004) begin
+      fail($sformatf("PLOAM1 word 11 reads %08h after a write just after a sys reset", data));
+    end
+    table_read(TABLE_DESC, 9, word);
+    if (word != desc_shadow[9]) begin
+      fail($sformatf("descriptor 9 reads %016h after the sys reset, written %016h", word, desc_shadow[9]));
+    end
+    check_resume("sys", resume_from, exact);
+    report_refresh = 1'b1;
+    wait_stream(1);
+  endtask
+
+  // The pin rises 1 ns after edge 0, and a hold cleared 2 ns after edge k-1
+  // lets the driver raise valid 1 ns after edge k
+  task automatic sys_reset_offers(input int report_edge, input int sdu_edge, input bit with_axi);
+    int          address_wait;
+    int          data_wait;
+    int          read_wait;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] data;
+    sys_edge();
+    report_hold = 1'b1;
+    sdu_hold = 1'b1;
+    report_push(SPARE_REPORT_INDEX, 11);
+    fork
+      pulse_sys_reset(QUIET_RESET_CYCLES);
+      if (with_axi) begin
+        sys_cycles(12);
+        axi_timed(1'b0, 16'h0000, 32'd0, 0, 1'b1, TABLE_DESC + 16'(8 * 9), address_wait, data_wait, read_wait,
+                  write_response, data, read_response);
+        if (read_response != RESP_SLVERR || data != 32'd0 || sys_rst_n) begin
+          fail($sformatf("a table read inside the sys reset answered %0d with %08h, sys_rst_n %0d", read_response,
+                         data, sys_rst_n));
+        end
+      end
+    join
+    fork
+      begin
+        sys_cycles(report_edge - 1);
+        #(DRIVE_DELAY);
+        report_hold = 1'b0;
+      end
+      begin
+        sys_cycles(sdu_edge - 1);
+        #(DRIVE_DELAY);
+        sdu_hold = 1'b0;
+      end
+      if (with_axi) begin
+        sys_cycles(SYS_SYNC_RELEASE);
+        axi_timed(1'b1, REG_PLOAM1 + 16'd44, 32'h5157_0004, 0, 1'b1, REG_ID, address_wait, data_wait, read_wait,
+                  write_response, data, read_response);
+        expect_wait("AW in the first cfg cycle after a sys reset", address_wait, QUIET_WAIT, 1'b0);
+        expect_wait("W in the first cfg cycle after a sys reset", data_wait, QUIET_WAIT, 1'b0);
+        expect_wait("AR in the first cfg cycle after a sys reset", read_wait, QUIET_WAIT, 1'b0);
+        if (data != ID_VALUE || write_response != RESP_OKAY) begin
+          fail($sformatf("ID reads %08h and a PLOAM write answers %0d just after a sys reset", data, write_response));
+        end
+      end
+    join
+    sys_cycles(2);
+    reports_drain();
+    while (tm_wait < 0 && tm_valid) begin
+      sys_edge();
+    end
+    if (report_rise_release != report_edge || tm_rise_release != sdu_edge) begin
+      fail($sformatf("bench: the report rose after sys edge %0d and the SDU after edge %0d, not %0d and %0d",
+                     report_rise_release, tm_rise_release, report_edge, sdu_edge));
+    end
+    expect_wait($sformatf("usr_rpt_valid rising in the cycle after sys edge %0d", report_edge), report_wait, 0,
+                1'b1);
+    expect_wait($sformatf("tm_valid rising in the cycle after sys edge %0d", sdu_edge), tm_wait, 0, 1'b1);
   endtask
 
   task automatic test_reset_line();
     int pulses;
     small_config(4, 1'b0);
     exact_grants = 1'b1;
-    run_limit_ns = 1500000.0;
+    run_limit_ns = 1700000.0;
     start_own_traffic(16);
     wait_stream(1);
     wait_line_starts(1);
@@ -331,6 +433,63 @@
     check_resume("line", line_index + 2, 1'b0);
     wait_stream(1);
     stop_own_traffic();
+    line_reset_in_idle_fill();
+  endtask
+
+  // A line reset in the middle of idle fill, where the FIFO holds a run of
+  // idle beats. The next word at the PHY port must open a frame, and that
+  // frame must be the one of the first line frame start after the release.
+  // A report, an SDU and an AXI access start in the first cycle of their
+  // clocks after the pin rises and meet at most the wait after a quiet spell.
+  localparam int IDLE_RESET_COUNT = 6000;
+
+  task automatic line_reset_in_idle_fill();
+    int          address_wait;
+    int          data_wait;
+    int          read_wait;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] data;
+    logic [63:0] credit;
+    int          expected;
+    wait_line_starts(1);
+    while (line_count < IDLE_RESET_COUNT) begin
+      sys_edge();
+    end
+    report_hold = 1'b1;
+    sdu_hold = 1'b1;
+    report_push(SPARE_REPORT_INDEX, 17);
+    sdu_push_own(200);
+    resume_label = -1;
+    expected = line_index + 1;
+    pulse_line_reset(30);
+    report_hold = 1'b0;
+    sdu_hold = 1'b0;
+    axi_timed(1'b1, REG_PLOAM1 + 16'd36, 32'h5157_0006, 0, 1'b1, REG_PLOAM1 + 16'd40, address_wait, data_wait,
+              read_wait, write_response, data, read_response);
+    expect_wait("AW in the first cfg cycle after a line reset", address_wait, QUIET_WAIT, 1'b0);
+    expect_wait("W in the first cfg cycle after a line reset", data_wait, QUIET_WAIT, 1'b0);
+    expect_wait("AR in the first cfg cycle after a line reset", read_wait, QUIET_WAIT, 1'b0);
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY) begin
+      fail($sformatf("AXI answers %0d and %0d just after a line reset", write_response, read_response));
+    end
+    reports_drain();
+    while (tm_wait < 0 && tm_valid) begin
+      sys_edge();
+    end
+    expect_wait("usr_rpt_valid in the first sys cycle after a line reset", report_wait, QUIET_WAIT, 1'b0);
+    expect_wait("tm_valid in the first sys cycle after a line reset", tm_wait, WAKE_DELAY, 1'b0);
+    table_read(TABLE_CRED, SPARE_REPORT_INDEX, credit);
+    if (int'(credit[63:40]) != 17) begin
+      fail($sformatf("credit word %0d holds report %0d, sent just after a line reset", SPARE_REPORT_INDEX,
+                     credit[63:40]));
+    end
+    reg_read(REG_PLOAM1 + 16'd36, data);
+    if (data != 32'h5157_0006) begin
+      fail($sformatf("PLOAM1 word 9 reads %08h after a write just after a line reset", data));
+    end
+    check_resume("line", expected, 1'b1);
+    wait_sdus_delivered(2);
   endtask
 
   task automatic test_reset_cfg();
@@ -343,7 +502,7 @@
     desc_shadow[9] = descriptor(16'h0777, 3, CLASS_ASSURED, 55, 0, 0, 0, 1'b1);
     compute_groups();
     exact_grants = 1'b1;
-    run_limit_ns = 1000000.0;
+    run_limit_ns = 1500000.0;
     start_own_traffic(16);
     wait_stream(1);
 
@@ -391,7 +550,85 @@
     guard_words_value = 0;
     set_control(1'b1, 1'b1);
     wait_stream(2);
+    cfg_reset_quiet_ports();
     stop_own_traffic();
+  endtask
+
+  // Two cfg resets with every port quiet through them. AW, W and AR start
+  // together in the cycle after cfg edge 4 after the first, and in the cycle
+  // after edge 7 after the second, when the master has been idle for three
+  // cycles since the clear ended. Each must be taken in that cycle. A report
+  // and an SDU offered in the first sys cycle after the first release meet at
+  // most the wait after a quiet spell. The SDU load stops 2,000 cycles ahead
+  // so that the staging has room.
+  localparam int CFG_HOLD_LAST_EDGE = CFG_SYNC_RELEASE + 3;
+
+  task automatic cfg_reset_quiet_ports();
+    logic [31:0] data;
+    logic [63:0] credit;
+    wait_sys_frame(sys_index + 1, 6000);
+    sdu_load = 1'b0;
+    report_refresh = 1'b0;
+    wait_sys_frame(sys_index, 8000);
+    sys_edge();
+    report_hold = 1'b1;
+    sdu_hold = 1'b1;
+    report_push(SPARE_REPORT_INDEX, 13);
+    sdu_push_own(300);
+    pulse_cfg_reset(QUIET_RESET_CYCLES);
+
+    // The pin rose 1 ns after a sys edge
+    #(DRIVE_DELAY);
+    report_hold = 1'b0;
+    sdu_hold = 1'b0;
+    cfg_reset_offer(CFG_SYNC_RELEASE, 32'h5157_0005);
+    reports_drain();
+    while (tm_wait < 0 && tm_valid) begin
+      sys_edge();
+    end
+    expect_wait("usr_rpt_valid in the first sys cycle after a cfg reset", report_wait, QUIET_WAIT, 1'b0);
+    expect_wait("tm_valid in the first sys cycle after a cfg reset", tm_wait, WAKE_DELAY, 1'b0);
+    table_read(TABLE_CRED, SPARE_REPORT_INDEX, credit);
+    if (int'(credit[63:40]) != 13) begin
+      fail($sformatf("credit word %0d holds report %0d, sent beside a cfg reset", SPARE_REPORT_INDEX,
+                     credit[63:40]));
+    end
+
+    sys_cycles(100);
+    pulse_cfg_reset(QUIET_RESET_CYCLES);
+    cfg_reset_offer(CFG_HOLD_LAST_EDGE, 32'h5157_0015);
+    reg_read(REG_PLOAM1 + 16'd40, data);
+    if (data != 32'h5157_0015) begin
+      fail($sformatf("PLOAM1 word 10 reads %08h after writes just after two cfg resets", data));
+    end
+
+    // The registers are back at their reset values, so the bench enables the block again
+    set_control(1'b1, 1'b1);
+    sdu_load = 1'b1;
+    report_refresh = 1'b1;
+    wait_stream(1);
+  endtask
+
+  // Counts cfg edges from the pin's rise and starts the access after edge k
+  task automatic cfg_reset_offer(input int edge_number, input logic [31:0] value);
+    int          address_wait;
+    int          data_wait;
+    int          read_wait;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] data;
+    repeat (edge_number) begin
+      cfg_edge();
+    end
+    axi_timed(1'b1, REG_PLOAM1 + 16'd40, value, 0, 1'b1, REG_ID, address_wait, data_wait, read_wait,
+              write_response, data, read_response);
+    expect_wait($sformatf("AW in the cycle after cfg edge %0d", edge_number), address_wait, 0, 1'b1);
+    expect_wait($sformatf("W in the cycle after cfg edge %0d", edge_number), data_wait, 0, 1'b1);
+    expect_wait($sformatf("AR in the cycle after cfg edge %0d", edge_number), read_wait, 0, 1'b1);
+    if (data != ID_VALUE || write_response != RESP_OKAY || read_response != RESP_OKAY) begin
+      fail($sformatf("ID reads %08h and a PLOAM write answers %0d in the cycle after cfg edge %0d", data,
+                     write_response, edge_number));
+    end
   endtask
 
   // 6. Reports and table reads at idle, polling of zero reports
@@ -416,8 +653,10 @@
           fail($sformatf("a table read in the window of frame %0d was answered before the map", frame));
         end
 
-        // Outside the window: reports to idle indices and a quick table read
+        // Outside the window: a report beside a table read, both after a
+        // quiet spell, then reports to idle indices and a quick table read
         wait_sys_frame(frame, 9000);
+        report_beside_read(frame);
         for (int i = 200; i < 216; i++) begin
           report_push(i, 0);
         end
@@ -434,22 +673,126 @@
     end
   endtask
 
+  // Nothing has used the tables or the cfg registers for about 4,000 cycles,
+  // so the tables branch and the cfg gate are both closed. The report and the
+  // read start 1 ns after one edge, which is a sys and a cfg edge, and each
+  // must wait exactly two cycles of its clock.
+  localparam int QUIET_WAIT = 2;
+  localparam int IDLE_REPORT_INDEX = 220;
+
+  int reports_at_idle = 0;
+
+  task automatic report_beside_read(input int frame);
+    int          value;
+    int          address_wait;
+    int          data_wait;
+    int          read_wait;
+    logic [1:0]  write_response;
+    logic [1:0]  response;
+    logic [31:0] data;
+    logic [63:0] credit;
+    value = 24'h00_1000 + frame;
+    cfg_edge();
+    sys_edge();
+    #(DRIVE_DELAY);
+    report_push(IDLE_REPORT_INDEX, value);
+    axi_timed(1'b0, 16'h0000, 32'd0, 0, 1'b1, TABLE_DESC + 16'(8 * 3), address_wait, data_wait, read_wait,
+              write_response, data, response);
+    reports_drain();
+    sys_cycles(4);
+    if (report_wait != QUIET_WAIT) begin
+      fail($sformatf("frame %0d: a report at idle waited %0d sys cycles, expected %0d", frame, report_wait,
+                     QUIET_WAIT));
+    end
+    if (read_wait != QUIET_WAIT) begin
+      fail($sformatf("frame %0d: a table read at idle waited %0d cfg cycles for arready, expected %0d", frame,
+                     read_wait, QUIET_WAIT));
+    end
+    if (response != RESP_OKAY || data != desc_shadow[3][63:32]) begin
+      fail($sformatf("frame %0d: descriptor 3 beside a report reads %08h (response %0d), written %08h", frame,
+                     data, response, desc_shadow[3][63:32]));
+    end
+    if (axi_last_wait > TABLE_IDLE_LIMIT) begin
+      fail($sformatf("frame %0d: a table read beside a report took %0d cfg cycles", frame, axi_last_wait));
+    end
+    table_read(TABLE_CRED, IDLE_REPORT_INDEX, credit);
+    if (int'(credit[63:40]) != value) begin
+      fail($sformatf("frame %0d: credit word %0d holds report %0d, the report beside the read was %0d", frame,
+                     IDLE_REPORT_INDEX, credit[63:40], value));
+    end
+    reports_at_idle++;
+  endtask
+
   task automatic test_r1_idle();
     run_limit_ns = 1400000.0;
     fork
       idle_activity();
     join_none
     run_map_case("map_poll", 1'b0);
-    if (idle_reads < 2) begin
-      fail("table reads at idle not done");
+    if (idle_reads < 2 || reports_at_idle < 2) begin
+      fail("table reads and reports at idle not done");
     end
   endtask
 
   // 7. Adjacent windows and a window-owning ONU
   task automatic test_r2_windows();
-    run_limit_ns = 1400000.0;
+    run_limit_ns = 2400000.0;
     run_map_case("map_windows", 1'b0);
     enable_checks();
+    events_at_idle();
+  endtask
+
+  // A fixed-list commit and each PLOAM buffer alone, each written with no
+  // other AXI access until the sys side has acted on it twice over, so that
+  // the cfg gate can only be open for the event itself. A commit must switch
+  // once and then stay, and a message must go out in exactly one FS frame.
+  task automatic events_at_idle();
+    logic [383:0] message;
+    logic [31:0]  value;
+    int           frame;
+    int           sent;
+    for (int b = 0; b < 2; b++) begin
+      for (int w = 0; w < 12; w++) begin
+        message[383 - 32 * w -: 32] = 32'hC0DE_0000 + 32'(256 * b + w);
+      end
+      ploam_load(b, message);
+    end
+    sent = ploams_sent;
+    frame = sys_index + 1;
+
+    // Back to half 0 at the start of frame + 1, and no second switch at frame + 2
+    wait_sys_frame(frame, 7000);
+    reg_write(REG_FIXED_CTRL, 32'h0000_0100 | fixed_cycle_value);
+    active_half = 0;
+
+    // Buffer 0 goes out in FS frame frame + 3 and must be absent from frame + 4
+    wait_sys_frame(frame + 2, 200);
+    ploam_send(2'b01);
+
+    // Buffer 1 goes out in FS frame frame + 5 and must be absent from frame + 6
+    wait_sys_frame(frame + 4, 200);
+    ploam_send(2'b10);
+    wait_sys_frame(frame + 6, 200);
+
+    reg_read(REG_PLOAM_CTRL, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("PLOAM_CTRL reads %0d after both messages went out at idle", value[1:0]));
+    end
+    reg_read(REG_FIXED_CTRL, value);
+    if (value[8] || value[3:0] != 4'(fixed_cycle_value)) begin
+      fail($sformatf("FIXED_CTRL reads %08h after a commit at idle", value));
+    end
+    reg_read(REG_STATUS, value);
+    if (value[16] || value[17]) begin
+      fail($sformatf("STATUS reads %08h after the commit of half 0 at idle", value));
+    end
+    while (fs_last_label < frame + 6 && line_index <= frame + 7) begin
+      sys_edge();
+    end
+    if (fs_last_label < frame + 6 || ploams_sent - sent != 2) begin
+      fail($sformatf("%0d PLOAM messages sent at idle by FS frame %0d, expected 2", ploams_sent - sent,
+                     fs_last_label));
+    end
   endtask
 
   // dba_enable is cleared inside a DBA window and set again one frame later.
@@ -580,6 +923,101 @@
     end
   endtask
 
+  // AXI transfers that start while the cfg gate is closed. The first valid
+  // of a transaction waits exactly two cfg cycles, and a transfer that comes
+  // while the transaction is pending waits for nothing but the channel.
+  localparam int AXI_QUIET = 16;
+  localparam int SPARE_CREDIT = 300;
+  localparam int BURST_WORDS = 10;
+
+  function automatic void expect_wait(input string what, input int measured, input int expected, input bit exact);
+    if (measured < 0 || (exact && measured != expected) || (!exact && measured > expected)) begin
+      fail($sformatf("%s: waited %0d cycles, expected %s%0d", what, measured, exact ? "" : "at most ", expected));
+    end
+  endfunction
+
+  task automatic axi_wake_sequence();
+    int          address_wait;
+    int          data_wait;
+    int          read_wait;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] data;
+    logic [15:0] address [BURST_WORDS];
+    logic [31:0] value [BURST_WORDS];
+    logic [31:0] mask;
+
+    // Address and data together
+    cfg_quiet(AXI_QUIET);
+    axi_timed(1'b1, REG_PLOAM1, 32'hA5C3_0001, 0, 1'b0, 16'h0000, address_wait, data_wait, read_wait,
+              write_response, data, read_response);
+    expect_wait("AW beside W after a quiet spell", address_wait, QUIET_WAIT, 1'b1);
+    expect_wait("W beside AW after a quiet spell", data_wait, QUIET_WAIT, 1'b1);
+
+    // Address first, data three cycles later
+    cfg_quiet(AXI_QUIET);
+    axi_timed(1'b1, REG_PLOAM1 + 16'd4, 32'hA5C3_0002, 3, 1'b0, 16'h0000, address_wait, data_wait, read_wait,
+              write_response, data, read_response);
+    expect_wait("AW alone after a quiet spell", address_wait, QUIET_WAIT, 1'b1);
+    expect_wait("W three cycles after AW", data_wait, 0, 1'b1);
+
+    // Data first, address three cycles later
+    cfg_quiet(AXI_QUIET);
+    axi_timed(1'b1, REG_PLOAM1 + 16'd8, 32'hA5C3_0003, -3, 1'b0, 16'h0000, address_wait, data_wait, read_wait,
+              write_response, data, read_response);
+    expect_wait("W alone after a quiet spell", data_wait, QUIET_WAIT, 1'b1);
+    expect_wait("AW three cycles after W", address_wait, 0, 1'b1);
+
+    // A read alone, then a write and a read together
+    cfg_quiet(AXI_QUIET);
+    axi_timed(1'b0, 16'h0000, 32'd0, 0, 1'b1, REG_PLOAM1 + 16'd4, address_wait, data_wait, read_wait,
+              write_response, data, read_response);
+    expect_wait("AR after a quiet spell", read_wait, QUIET_WAIT, 1'b1);
+    if (data != 32'hA5C3_0002 || read_response != RESP_OKAY) begin
+      fail($sformatf("PLOAM1 word 1 reads %08h (response %0d) after a quiet spell", data, read_response));
+    end
+    cfg_quiet(AXI_QUIET);
+    axi_timed(1'b1, REG_PLOAM1 + 16'd12, 32'hA5C3_0004, 0, 1'b1, REG_PLOAM1 + 16'd8, address_wait, data_wait,
+              read_wait, write_response, data, read_response);
+    expect_wait("AW beside AR after a quiet spell", address_wait, QUIET_WAIT, 1'b1);
+    expect_wait("AR beside AW after a quiet spell", read_wait, QUIET_WAIT, 1'b1);
+    if (data != 32'hA5C3_0003 || write_response != RESP_OKAY || read_response != RESP_OKAY) begin
+      fail($sformatf("PLOAM1 word 2 reads %08h beside a write (responses %0d and %0d)", data, write_response,
+                     read_response));
+    end
+
+    // Writes and then reads back to back, a table word among them
+    cfg_quiet(AXI_QUIET);
+    for (int k = 0; k < BURST_WORDS; k++) begin
+      address[k] = REG_PLOAM1 + 16'(16 + 4 * k);
+      value[k] = 32'h5A00_0000 + 32'(k * 32'h0001_0203);
+    end
+    address[BURST_WORDS - 2] = REG_TEST_CTRL;
+    value[BURST_WORDS - 2] = 32'h0000_0003;
+    address[BURST_WORDS - 1] = TABLE_CRED + 16'(8 * SPARE_CREDIT);
+    value[BURST_WORDS - 1] = 32'h0012_3400;
+    for (int k = 0; k < BURST_WORDS; k++) begin
+      axi_timed(1'b1, address[k], value[k], 0, 1'b0, 16'h0000, address_wait, data_wait, read_wait,
+                write_response, data, read_response);
+      expect_wait($sformatf("AW of write %0d back to back", k), address_wait, QUIET_WAIT, k == 0);
+      expect_wait($sformatf("W of write %0d back to back", k), data_wait, QUIET_WAIT, k == 0);
+      if (write_response != RESP_OKAY) begin
+        fail($sformatf("write of 0x%04h back to back answered %0d", address[k], write_response));
+      end
+    end
+    for (int k = 0; k < BURST_WORDS; k++) begin
+      axi_timed(1'b0, 16'h0000, 32'd0, 0, 1'b1, address[k], address_wait, data_wait, read_wait, write_response,
+                data, read_response);
+      expect_wait($sformatf("AR of read %0d back to back", k), read_wait, QUIET_WAIT, 1'b0);
+      mask = address[k] == REG_TEST_CTRL ? 32'h0000_0003 : 32'hFFFF_FFFF;
+      if (read_response != RESP_OKAY || data != (value[k] & mask)) begin
+        fail($sformatf("0x%04h reads %08h back to back (response %0d), written %08h", address[k], data,
+                       read_response, value[k] & mask));
+      end
+    end
+    reg_write(REG_TEST_CTRL, 32'd0);
+  endtask
+
   task automatic test_r4_edits();
     logic [31:0] value;
     logic [63:0] edited;
@@ -656,6 +1094,7 @@
     if (switch_label != commit_label) begin
       fail($sformatf("the new fixed list takes effect in map %0d, expected map %0d", switch_label, commit_label));
     end
+    axi_wake_sequence();
     stop_own_traffic();
   endtask
 
@@ -753,7 +1192,7 @@
 
   // 11. Frame ends that leave 4, 8 and 12 bytes, then single SDUs into idle fill
   task automatic test_r6_ends();
-    run_limit_ns = 1700000.0;
+    run_limit_ns = 2200000.0;
     run_frame_case("frame_ends");
     wait_sdus_delivered(2);
     if (rule_three_count == 0 || rule_two_count == 0) begin
@@ -763,18 +1202,31 @@
   endtask
 
   // Single SDUs into idle fill. The framer leads the PHY by its pipeline and
-  // the FIFO's eight beats, about 26 words, so a limit of 64 words leaves room
-  // for the descriptor's few cycles and no more.
+  // the FIFO's eight entries, one of which may be a run of 16 idle beats, so
+  // the limit is 64 words of pipeline and FIFO plus the 32 words of one run.
   localparam int ARRIVALS = 24;
-  localparam int ARRIVAL_LEAD_LIMIT = 64;
+  localparam int ARRIVAL_LEAD_LIMIT = 96;
   localparam int ARRIVALS_INSIDE = 16;
   localparam int ARRIVAL_MARGIN = 1024;
+
+  // A sweep of single SDUs, each arriving one cycle later after the one
+  // before than the last did. At the PHY's pace a run of 16 beats lasts
+  // about 29 sys cycles, so the sweep moves the arrival across more than one
+  // whole run and meets every position in it.
+  localparam int SWEEP_ARRIVALS = 40;
+  localparam int SWEEP_GAP = 150;
+  localparam int SWEEP_LENGTH = 64;
+  localparam int SWEEP_INSIDE = 30;
 
   int arrival_lengths [ARRIVALS] = '{1, 4, 5, 13, 2048, 16, 17, 29, 100, 3, 33, 1500, 8, 12, 47, 64, 4096, 20, 127,
                                      2, 511, 28, 1000, 256};
   bit arrivals_on = 0;
   int arrivals_inside = 0;
   int arrival_lead_max = 0;
+  int sweep_first_id = -1;
+  int sweep_inside = 0;
+  int sweep_lead_min = 1000000;
+  int sweep_lead_max = 0;
   bit arrival_phases [2] = '{1'b0, 1'b0};
 
   // An SDU must start within ARRIVAL_LEAD_LIMIT words of where the PHY was
@@ -784,6 +1236,7 @@
     int start_word;
     int payload_word;
     int latest;
+    int lead;
     if (!arrivals_on) begin
       return;
     end
@@ -798,10 +1251,15 @@
                      fs_label, sdu_expected[0].id, position, start_word - sdu_expected[0].accepted_word));
     end
     if (xgem_after_idle && position - payload_first >= ARRIVAL_MARGIN && PAYLOAD_END - position >= ARRIVAL_MARGIN) begin
-      arrivals_inside++;
-      arrival_phases[(position / 4) % 2] = 1'b1;
-      if (start_word - sdu_expected[0].accepted_word > arrival_lead_max) begin
-        arrival_lead_max = start_word - sdu_expected[0].accepted_word;
+      lead = start_word - sdu_expected[0].accepted_word;
+      if (sweep_first_id >= 0 && sdu_expected[0].id >= sweep_first_id) begin
+        sweep_inside++;
+        sweep_lead_min = lead < sweep_lead_min ? lead : sweep_lead_min;
+        sweep_lead_max = lead > sweep_lead_max ? lead : sweep_lead_max;
+      end else begin
+        arrivals_inside++;
+        arrival_phases[(position / 4) % 2] = 1'b1;
+        arrival_lead_max = lead > arrival_lead_max ? lead : arrival_lead_max;
       end
     end
   endfunction
@@ -826,8 +1284,21 @@
       gap = 2 * beats + 8 + (k % 3 == 0 ? (seed >> 8) % 32 : 300 + (seed >> 8) % 2700);
       sys_cycles(gap);
     end
+    sweep_first_id = sdu_next_id;
+    for (int k = 0; k < SWEEP_ARRIVALS; k++) begin
+      sdu_push_own(SWEEP_LENGTH);
+      while (sdu_plan.size() > 0 || tm_valid) begin
+        sys_edge();
+      end
+      sys_cycles(SWEEP_GAP + k);
+    end
     wait_sdus_delivered(2);
     arrivals_on = 1'b0;
+    note($sformatf("sweep: %0d of %0d SDUs start inside a payload after idle fill, %0d to %0d words after their last beat",
+                   sweep_inside, SWEEP_ARRIVALS, sweep_lead_min, sweep_lead_max));
+    if (sweep_inside < SWEEP_INSIDE) begin
+      fail($sformatf("only %0d SDUs of the sweep start inside a payload after idle fill", sweep_inside));
+    end
     note($sformatf("single SDUs: %0d of %0d start inside a payload after idle fill, at most %0d words after their last beat",
                    arrivals_inside, ARRIVALS, arrival_lead_max));
     if (arrivals_inside < ARRIVALS_INSIDE) begin
