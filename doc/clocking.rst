@@ -123,7 +123,8 @@ way, although the reset rules below say that the first cycle after release
 accepts a transfer. The gate in front of each port's logic (the tables branch
 for ``usr_rpt_``, the cfg root gate for ``axi_``, ``sys_clk_frm`` for ``tm_``)
 therefore stays open after the synchronous clear of its domain ends, until
-that port's valid inputs have been 0 for four consecutive cycles of its clock.
+that port's valid inputs have been 0 for four consecutive cycles of its clock,
+counted from the first cycle after the clear.
 Only later transfers can meet a closed gate.
 
 Behind the branch gates, synthesis puts a leaf clock gate (``sg13g2_slgcp_1``)
@@ -151,8 +152,9 @@ register is clocked on every edge.
 The divider is one register on the functional sys_clk, ahead of the scan mux,
 toggling on every edge. Its output drives only the cfg mux, which selects
 scan_clk when ``test_mode`` is 1. The constraints create cfg_clk on that mux,
-and ``cfg_clk_out`` is the same net, so an AXI master on ``cfg_clk_out`` sees
-the clock that our registers use. The divider has its own reset synchronizer,
+and ``cfg_clk_out`` is the mux's output net (``cfg_clk_root``), ahead of the
+cfg root gate, so an AXI master on ``cfg_clk_out`` sees the clock that our
+registers use and never sees it stop. The divider has its own reset synchronizer,
 whose input is low only while all three reset pins are low. A reset of one
 domain alone therefore never stops cfg_clk.
 
@@ -564,7 +566,8 @@ AXI behaviour
 -------------
 
 Each channel takes one transfer at a time. ``axi_awready`` and ``axi_wready``
-are 1 while the block holds no write address or write data, and they stay 0
+are 1 while the block holds no write address or write data and the cfg root
+gate is open (see What runs at idle), and they stay 0
 from the handshake until the write response has been taken. AW and W may come
 in either order, or together. ``axi_arready`` behaves the same way for reads.
 The slave registers the address and data at the handshake and works from

@@ -192,3 +192,85 @@ concrete cases, found five more faults. All are fixed in the specification.
      - ``test=rst_sys``, passes, and ``scripts/check_sram_resets.py`` on the
        synthesized netlist, passes for the four DBA table macros and the
        cfg-sampled registers
+
+Review of the idle power revision
+---------------------------------
+
+The first layout read 47.3% of full-load standard-cell power at idle against
+18% (``runs/idle-power.rst``), and the clock structure was changed: a free
+sys cluster of about 300 registers, a gated tables branch, the framer's
+control on the framer branch, a cfg root gate and idle fill as runs
+(:doc:`clocking`, What runs at idle, and :doc:`framer`, Idle fill). The
+revision was reviewed in the same way, by a reviewer who read only the
+requirements and the revised plan. R1's case must still pass, now with the
+tables branch closed when the report and the table read arrive. "passes"
+below means on the RTL of the second freeze, in the run that the README
+names for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R13
+     - In capture, a free sys cluster and a free line branch without a gate
+       cell get the functional clock for as long as ``scan_en`` is low,
+       about five sys and six line edges per 40 ns scan period, and a
+       line-only capture clocks the sys cluster too.
+     - high
+     - Every branch has its gate cell, the free ones with the functional
+       enable tied to 1, so each gets exactly the two pulses.
+     - ``make check-capture`` counts the pulses of all seven branches in
+       each domain alone and both together, passes
+   * - R14
+     - The free cluster beside the controller has about 1.2 ns of insertion
+       against about 2.9 ns on the gated branches. Without delay cells on
+       it, hold fails on every path from the frame timer or the FIFO write
+       pointer into a gated branch and at chain steps in shift.
+     - high
+     - A branch near the root is brought up to its domain's insertion by one
+       delay chain at its root, ahead of its fanout, and its power is counted
+       in the estimate.
+     - ``make check-clock-skew`` on the clock-tree database and
+       ``make check-clock-skew-final`` on the final layout, with the free
+       cluster's registers listed
+   * - R15
+     - Software fills a PLOAM buffer and the cfg gate closes after the write
+       response. The framer sends the message and clears the buffer's bit
+       from sys, but no cfg edge comes, so the bit stays set and the message
+       goes out in every frame. A pending fixed-list commit fails the same
+       way.
+     - high
+     - The cfg gate stays open while a PLOAM bit is set or a commit is
+       pending.
+     - ``test=r2_windows`` (both buffers and a commit at idle, with the gate
+       closed before each event), passes. Only the PLOAM half is visible at
+       the ports: with the commit term removed, the run still passes,
+       because cfg reads the commit's acknowledgement at its next access.
+   * - R16
+     - The plan took 21% as the ratio with the idle-running trees free, but
+       removing them lowers full load too and leaves about 29%. The tables
+       branch, open for the whole DBA window, would add about 1.2 mW at
+       idle.
+     - high
+     - The tables branch opens only while the pipeline uses the tables, a
+       report waits or a table access is pending. The ratio is estimated on
+       the clock-tree database and must be at most 16% there before routing.
+     - ``make check-idle-power-cts`` and ``make idle-breakdown-cts`` on the
+       clock-tree database, ``make check-idle-power`` on the final layout
+   * - R17
+     - A master raises ``awvalid`` in the first cycle after the cfg reset's
+       release. The cfg gate has closed at the end of the synchronous clear,
+       so ``awready`` rises two cycles later, against the rule that the
+       first cycle after release accepts a transfer. A report after a sys
+       reset waits the same way.
+     - medium
+     - The gates in front of a port's logic stay open after a reset until
+       the port has been idle for four cycles.
+     - ``test=rst_sys``, ``test=rst_cfg`` and ``test=rst_line``, with an
+       access in the first cycle after each reset ends, passes; R1's case in
+       ``test=r1_idle`` with the tables branch closed, passes

@@ -134,7 +134,13 @@ four words XOR to zero. Idle frames that share a beat with other content, and
 
 Idle beats move in runs. Where the planner would place whole idle beats, it
 writes one FIFO entry that stands for a run of 1 to 16 such beats of one
-phase, with the run's length, and then looks at the staging again. A run
+phase, with the run's length less one in ``wr_run``, and then looks at the
+staging again. A run of ``min(16, (Rw - 25) / 4)`` beats is planned, where
+``Rw`` is the number of payload words left at the run's first beat, so the
+last quiet beat still starts 29 words before the payload's end. The planner
+starts a run only when its pipeline is empty, no SDU is in the head, second
+or staging output register, and the FIFO reports room for it
+(``wr_room``). The run takes the phase of the beat before it. A run
 ends where the packing rules would place anything else: an SDU in the second
 register, the last payload words before the frame's end (where the planner
 stops being quiet), and the BIP trailer. So the run holds exactly the beats
@@ -176,7 +182,8 @@ reset, and it is 1 only in cycles whose clock edge the unit has requested.
 The wake-up request comes from a register on the free-running branch that
 samples ``tm_valid``, because the branch enable register is captured at the
 clock root, too early for a path from the port. After a cycle without
-``tm_valid`` the ready therefore rises two cycles after ``tm_valid`` does.
+``tm_valid``, if ``tm_valid`` rises in cycle ``c``, the ready is 0 in ``c``
+and ``c+1`` and can be 1 from ``c+2``, as at the other ports.
 
 Beat pipeline
 -------------
@@ -272,14 +279,25 @@ The first beat of a frame carries ``wr_sof`` and ``wr_number`` = K[3:0].
 TX FIFO
 -------
 
-The FIFO holds eight beats of 128 bits with their flags. Its 4-bit Gray
-pointers cross through ``sync_2ff``. The write pointer is synchronized on the
-ungated ``line_clk``, so that ``rd_valid`` can wake the gated read branch.
-``wr_ready`` is 0 in reset and in the first cycle after it. The read side
-gives two 64-bit words for a beat and one for a half beat, and it expands an
-idle beat from its flag (H, L or L, H in each word), which it also shows on
-``rd_idle`` and ``rd_idle_phase``. ``rd_sof`` marks the first word of a frame,
-with ``rd_number``.
+The FIFO holds eight beats of 128 bits with their flags (run length, start
+of frame, half beat, idle, phase and frame number). Its 4-bit Gray pointers
+cross through ``sync_2ff``. The write pointer and the synchronizers of the
+read pointer run on ``sys_clk_free``, and the storage on ``sys_clk_fifo``,
+written only on a push. The read pointer and the synchronizers of the write
+pointer run on ``line_clk_free``, so that ``rd_valid`` can wake the gated
+line datapath. ``wr_ready`` is 0 in reset and in the first cycle after it.
+
+A run entry takes one slot when it is written. The write side then reserves
+one more slot in each cycle in which one is free, until the run's beats are
+all counted, so the FIFO still holds at most eight beats and a run ahead of
+an SDU never puts more than eight beats in front of it. ``wr_room`` is 1 when
+the FIFO could take a run now, or when the last slot of the run under
+reservation is being taken and one more stays free. The read side gives two
+64-bit words for a beat and one for a half beat. It expands an idle beat from
+its flag (H, L or L, H in each word), and a run from its own beat counter,
+without reading the reserved slots, and it shows both on ``rd_idle`` and
+``rd_idle_phase``. ``rd_sof`` marks the first word of a frame, with
+``rd_number``.
 
 PHY interface
 -------------
@@ -364,17 +382,21 @@ holds it. The requests are:
    * - Request
      - High while
    * - ``framer_clk_en_next``
-     - the planner is not quiet during a frame, or may start a frame (``go``);
-       a beat other than idle fill is in stage 1, 2 or 3 or in the hold
-       register; or the sys reset is asserted
+     - always, except in two waiting states: between frames, and during idle
+       fill while the FIFO has no room for the next run. A waiting framer asks
+       again on a frame start (a copy one cycle late on the free branch), a
+       change of ``framer_enable``, of the map to read or of the FIFO's
+       reset, an SDU at the staging output, or room for a pending run
    * - ``stage_clk_en_next``
      - ``tm_valid`` one cycle earlier (a register on the free branch), a beat
        is being written, a descriptor is queued or in the output register, or
        the sys reset is asserted
    * - ``fifo_clk_en_next``
-     - a frame is under way or a beat is in the pipeline or output register
+     - a beat is in stage 3, the hold or the output register, or a run is
+       written
    * - ``line_dp_clk_en_next``
-     - the FIFO is not empty or ``phy_valid`` is high
+     - the FIFO holds a word that ``phy_data`` must load, that is any word
+       except an idle word that the register already holds
 
 The planner is quiet when the beat that it plans is idle fill in all four
 slots. It becomes quiet after planning one such beat, if no SDU is in the
@@ -413,7 +435,7 @@ A line reset alone clears ``phy_if``'s count and word path and the FIFO. The
 line frame number is kept, so the first line frame start after the reset
 carries the next number. The framer is not reset, but it sees the FIFO reset
 (``fifo_rst_n``) through a ``sync_2ff`` and discards the rest of its frame.
-It still plans every remaining beat, one a cycle, so that an SDU under way
+It still plans every remaining beat (a run in one cycle), so that an SDU under way
 ends cleanly, but it starts no SDU, writes no beat to the FIFO and flips no
 ``ploam_sent_toggle``. An SDU accepted after the reset is therefore never
 put into a frame that the PHY drops, and a PLOAM that was in the discarded

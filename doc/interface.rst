@@ -100,15 +100,16 @@ A report writes ``usr_rpt_bufocc`` into the report field of the credit word
 reports for one index holds. A report sets the value the DBA uses. It is not
 added to anything.
 
-Reports wait in a 16-entry FIFO, and ``usr_rpt_ready`` is low only while the
-FIFO is full, while the sys domain is in reset, and for two cycles when a
-report arrives while the FIFO's clock branch is closed: if ``usr_rpt_valid``
-rises in cycle ``c`` with the branch closed, ``usr_rpt_ready`` is 0 in ``c``
-and ``c+1``. The FIFO drains whenever the
+Reports wait in a 16-entry FIFO. ``usr_rpt_ready`` is 0 while the FIFO's
+clock branch is closed, which it is at idle, so a report that arrives then
+waits two cycles: if ``usr_rpt_valid`` rises in cycle ``c`` with the branch
+closed, ``usr_rpt_ready`` is 0 in ``c`` and ``c+1``. While a report is
+offered, ``usr_rpt_ready`` is otherwise low only while the FIFO is full or
+the sys domain is in reset. The FIFO drains whenever the
 credit macro is free. Outside the pass window that is every cycle, in pass 1
 every free odd edge, and in passes 2 to 4 one step in every 16 indices, which
 is one report every 34 cycles. So ``usr_rpt_ready`` stays low for at most 40
-consecutive sys_clk cycles: 34 cycles between report steps, plus the drain of
+consecutive sys_clk cycles in which ``usr_rpt_valid`` is high: 34 cycles between report steps, plus the drain of
 a pass's last write-backs at a pass boundary and the FIFO's own latency. This
 bound is derived from the pass timing, and the DBA unit document gives the
 exact figure of the RTL.
@@ -333,10 +334,11 @@ credit word                           uses the bit mask and touches only its own
                                       inside the pass window the order is free.
 AXI table access against the DBA      The access waits until the map is complete, with no ``BVALID`` or
 window                                ``RVALID`` in the meantime. It then completes in a few cycles. The
-                                      longest wait is 6,018 sys_clk cycles (3,009 cfg_clk cycles, 48.4 us)
+                                      longest wait is 6,019 sys_clk cycles (3,010 cfg_clk cycles, 48.4 us)
                                       from the AXI handshake to the response, for an access that arrives
-                                      just after a frame start: 6,000 cycles of window at most, plus 18
-                                      for the request and done toggles, the SRAM access and the response.
+                                      just after a frame start: 6,000 cycles of window at most, plus 19
+                                      for the request and done toggles, the wake of the tables' clock
+                                      branch, the SRAM access and the response.
                                       This bound is derived from the map deadline.
 AXI CRED write against a report on    The two writes are served one after the other in the order the
 one credit word                       arbiter sees them, and the later one holds for the bytes it writes.

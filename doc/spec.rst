@@ -158,15 +158,19 @@ one cell.
 =============== ======= ========================================================
 branch          gated   contents
 =============== ======= ========================================================
-sys_clk_free    no      report FIFO, table arbiter, frame timer, the three
-                        single-port DBA macros and their read registers
+sys_clk_free    no      frame timer, TX FIFO write pointer, wake registers,
+                        branch enable registers, reset synchronizers
 sys_clk_dba     yes     DBA pass pipeline, history macro, map builder
-sys_clk_frm     yes     staging, framer datapath, the map macros and their read
-                        registers
-sys_clk_fifo    yes     TX FIFO write side
-line_clk_free   no      ``phy_if`` frame count and handshake
-line_clk_dp     yes     TX FIFO read side, line datapath
-cfg_clk         no      cfg registers (muxed to scan_clk when ``test_mode`` is 1)
+sys_clk_frm     yes     staging, framer control and datapath, the map macros
+                        and their read registers
+sys_clk_fifo    yes     TX FIFO write-side storage
+sys_clk_tbl     yes     the three single-port DBA macros and their read
+                        registers, report FIFO, table arbiter
+line_clk_free   no      ``phy_if`` frame count and handshake, FIFO read pointer
+line_clk_dp     yes     TX FIFO read data, line datapath
+cfg_clk_root    no      cfg reset synchronizers, AXI wake register, cfg gate
+                        enable, ``cfg_clk_out``
+cfg_clk         yes     the other cfg registers (scan_clk when ``test_mode`` is 1)
 =============== ======= ========================================================
 
 Each unit drives the D input of its gate's enable register. A 1 in cycle
@@ -174,7 +178,10 @@ Each unit drives the D input of its gate's enable register. A 1 in cycle
 gate and has no logic after it, because the enable launches at the end of the
 tree and is captured near the root. While the synchronous sys reset is
 asserted every sys gate is held open, so that the synchronous resets see
-clock edges.
+clock edges, and the cfg root gate is held open in the same way during the
+cfg reset. Every branch, free ones included, has its gate, so capture gives
+each exactly two pulses. :doc:`clocking` (What runs at idle) lists when each
+gate opens.
 
 Modes
 ~~~~~
