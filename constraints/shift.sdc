@@ -28,7 +28,13 @@ source $constraints/ports.tcl
 # The enable registers run on the functional clocks and, with test_mode high, load the capture window,
 # which the synchronized scan_en holds shut throughout shift. The unit enables and TEST_CTRL that shift
 # through the chains on scan_clk are therefore never taken, and the paths only need a bound.
-set pulse_enables [matched get_cells {u_clk.u_sys_ctrl.pulse_enable* u_clk.u_line_ctrl.pulse_enable*}]
+# The registers are found as the start points of the branch gates' enables, one per gate, because
+# synthesis names them after the controller's output port, not after pulse_enable.
+set branch_gates [matched get_pins {u_clk.u_sys_ctrl.g_branch*.u_gate.u_icg/GATE u_clk.u_line_ctrl.g_branch*.u_gate.u_icg/GATE}]
+set pulse_enables [get_fanin -to $branch_gates -startpoints_only -only_cells]
+if {[llength $pulse_enables] != [llength $branch_gates]} {
+    error "[llength $pulse_enables] registers drive the enables of [llength $branch_gates] branch gates"
+}
 set_max_delay 6.4301 -ignore_clock_latency -from [get_clocks scan_clk] -to $pulse_enables
 # Asynchronous clocks, and the sampled values are masked in shift
 set_false_path -hold -from [get_clocks scan_clk] -to $pulse_enables

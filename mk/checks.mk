@@ -11,13 +11,15 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -exit
 .PHONY: check-scan check-scan-bad
 .PHONY: check-clock-skew check-clock-skew-final check-clock-skew-bad
 .PHONY: check-idle-power check-idle-power-bad check-saif-window idle-breakdown
+.PHONY: check-idle-power-cts check-idle-power-cts-bad idle-breakdown-cts
 .PHONY: check-utilization check-utilization-bad repair-buffers
 .PHONY: check-sram-resets check-sram-resets-bad
 
 # What runs on the RTL, and what needs the flow's results
 checks: check-fourstate check-capture check-saif-window
 
-checks-layout: check-fourstate-netlist check-scan check-clock-skew check-clock-skew-final check-idle-power check-utilization
+checks-layout: check-fourstate-netlist check-scan check-clock-skew check-clock-skew-final check-idle-power-cts \
+  check-idle-power check-utilization
 
 # Each *-bad target runs its check against a deliberately bad input and passes only when the
 # check fails with status 1 (a missed target). Status 2 (the check could not run) fails it too.
@@ -63,7 +65,7 @@ check-clock-skew-final:
 check-clock-skew-bad:
 	CLOCK_ODB=$(CHECKS_RESULTS)/3_place.odb $(CHECKS_OPENROAD) scripts/clock_skew.tcl; test $$? -eq 1
 
-# Idle over full-load standard-cell power
+# Idle over full-load standard-cell power, on the final layout with the flow's extraction
 IDLE_POWER_INPUTS = --odb $(CHECKS_RESULTS)/6_final.odb --netlist $(CHECKS_RESULTS)/6_final.v \
   --spef $(CHECKS_RESULTS)/6_final.spef
 
@@ -73,15 +75,28 @@ check-idle-power:
 check-idle-power-bad:
 	$(PYTHON) scripts/idle_power.py $(IDLE_POWER_INPUTS) --swap-windows; test $$? -eq 1
 
+# The same on the clock-tree database with the flow's placement estimates. The design estimate before
+# routing must be at most 16% there. The netlist is written from the database.
+IDLE_POWER_CTS_INPUTS = --odb $(CHECKS_RESULTS)/4_cts.odb --estimate --limit 16 --folder power_cts
+
+check-idle-power-cts:
+	$(PYTHON) scripts/idle_power.py $(IDLE_POWER_CTS_INPUTS)
+
+check-idle-power-cts-bad:
+	$(PYTHON) scripts/idle_power.py $(IDLE_POWER_CTS_INPUTS) --swap-windows; test $$? -eq 1
+
 # The idle power check's reading of Verilator's SAIF on a known trace (tests/saif_window.sv), with a
 # window that ends early, which it must refuse
 check-saif-window:
 	$(PYTHON) scripts/idle_power.py --window-test
 
-# Not a check: the two windows' power by clock branch, from the activity that check-idle-power wrote
+# Not a check: the two windows' power by clock branch, in the session and with the activity that
+# check-idle-power (or check-idle-power-cts) left in build/checks
 idle-breakdown:
-	BREAKDOWN_ODB=$(CHECKS_RESULTS)/6_final.odb BREAKDOWN_SPEF=$(CHECKS_RESULTS)/6_final.spef \
-	  BREAKDOWN_SAIF=build/checks/power BREAKDOWN_SCOPE=xgtc_ds_tb/dut $(CHECKS_OPENROAD) scripts/idle_breakdown.tcl
+	BREAKDOWN_DIR=build/checks/power BREAKDOWN_SCOPE=xgtc_ds_tb/dut $(CHECKS_OPENROAD) scripts/idle_breakdown.tcl
+
+idle-breakdown-cts:
+	BREAKDOWN_DIR=build/checks/power_cts BREAKDOWN_SCOPE=xgtc_ds_tb/dut $(CHECKS_OPENROAD) scripts/idle_breakdown.tcl
 
 # Not a check: the repair's buffers after placement by kind, and the least that the fanout limit forces
 repair-buffers:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Capture pulses of the sys and line clock controllers, simulated on the RTL (Icarus)."""
+"""Capture pulses of every clock branch and of cfg_clk, simulated on the RTL (Icarus)."""
 
 import argparse
 import sys

@@ -29,6 +29,14 @@ source $project/scripts/clock_arrivals.tcl
 proc is_trunk { inst } {
   regexp {^(clk_trunk_|clk_root_|clk_pad_root)} [$inst getName]
 }
+proc feeds_trunk { inst } {
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net == "NULL" } { return 0 }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [is_trunk [$iterm getInst]] } { return 1 }
+  }
+  return 0
+}
 proc sinks_below { net } {
   set sinks {}
   set nets [list $net]
@@ -60,8 +68,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set load [$iterm getInst]
-    # The root's own muxes belong to the trunk; antenna diodes are no sinks
-    if { [is_trunk $load] || [string match u_clk.*u_mux [$load getName]] || [string match sg13g2_antenna* [[$load getMaster] getName]] } { continue }
+    # The root's own muxes belong to the trunk, and so does a root gate that starts one (a branch gate or
+    # the cfg root gate); antenna diodes are no sinks
+    set load_name [string map {\\ {}} [$load getName]]
+    if { [is_trunk $load] || [string match u_clk.*u_mux $load_name] || [string match sg13g2_antenna* [[$load getMaster] getName]] } { continue }
+    if { [regexp {^u_clk\.(u_cfg_gate|u_(sys|line)_ctrl\.g_branch\[\d+\]\.u_gate)\.u_icg$} $load_name] && [feeds_trunk $load] } { continue }
     set chain 0
     set pin $iterm
     while { [string match clk_delay* [[$pin getInst] getName]] } {

@@ -170,6 +170,82 @@ set status [catch {
     }
   }
 
+  # Clock branches
+  # Each gate of the two controllers is named by the net that it drives, and cfg_clk_root is the cfg mux
+  # output. A walk goes through buffers, delay cells and leaf clock gates and stops at another root, so
+  # cfg_clk_root keeps the cfg front end and the cfg root gate the rest of the cfg registers. Names are
+  # compared without the backslashes that the database keeps before a generate block's brackets.
+  set roots [dict create]
+  set free_root {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if { $name eq {u_clk.u_sys_ctrl.g_branch[0].u_gate.u_icg} } {
+      set free_root [$inst getName]
+    }
+    if { [regexp {^u_clk\.u_(sys|line)_ctrl\.g_branch\[\d+\]\.u_gate\.u_icg$} $name] || $name eq "u_clk.u_cfg_gate.u_icg" } {
+      set net [[$inst findITerm GCLK] getNet]
+      set branch [expr { $net == "NULL" ? $name : [regsub {^u_clk\.} [$net getName] ""] }]
+      if { [regexp {^(net|clknet|clk_)} $branch] } {
+        set branch $name
+      }
+      dict set roots [$inst getName] $branch
+    } elseif { $name eq "u_clk.u_cfg_mux.u_mux" } {
+      dict set roots [$inst getName] cfg_clk_root
+    }
+  }
+  if { $free_root eq {} || [lsearch -exact [dict values $roots] cfg_clk_root] < 0 } {
+    error "no free sys branch gate u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg or no cfg mux u_clk.u_cfg_mux.u_mux"
+  }
+  set sink_pins [dict create]
+  foreach pin $sinks {
+    dict set sink_pins [[sta::sta_to_db_pin $pin] getName] $pin
+  }
+  set branch_sinks [dict create]
+  dict for {root branch} $roots {
+    dict set branch_sinks $branch {}
+    set nets {}
+    foreach out [[$block findInst $root] getITerms] {
+      if { [$out isOutputSignal] } {
+        lappend nets [$out getNet]
+      }
+    }
+    set seen {}
+    while { [llength $nets] } {
+      set nets [lassign $nets net]
+      if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] || [dict exists $roots [[$iterm getInst] getName]] } {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if { [regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] || ([string match "*lgcp*" $master] && [[$iterm getMTerm] getName] eq "CLK") } {
+          foreach out [$load getITerms] {
+            if { [$out isOutputSignal] } {
+              lappend nets [$out getNet]
+            }
+          }
+        } elseif { [dict exists $sink_pins [$iterm getName]] } {
+          dict lappend branch_sinks $branch [dict get $sink_pins [$iterm getName]]
+        }
+      }
+    }
+  }
+  set on_branch [dict create]
+  dict for {branch pins} $branch_sinks {
+    foreach pin $pins {
+      dict set on_branch $pin 1
+    }
+  }
+  dict set branch_sinks "controllers and other" [lmap pin $sinks { expr { [dict exists $on_branch $pin] ? [continue] : $pin } }]
+  set free_branch [dict get $roots $free_root]
+  if { [llength [dict get $branch_sinks $free_branch]] == 0 } {
+    error "the free sys branch $free_branch reaches no register"
+  }
+
   # Each SRAM read port against its read registers, the flops on its DOUT pins: the macro must clock its
   # data out before they sample it. Both sides are compared at their late arrival, so that the derates
   # scale them alike, and a port whose DOUT pins drive nothing (a write port) is skipped. A pin without
@@ -258,6 +334,45 @@ foreach clock $clocks {
   }
 }
 puts "Skew is the latest late arrival less the earliest early arrival, with 5% derates, in ns from the clock port."
+
+puts ""
+puts [format "%-34s %-9s %6s %10s %10s" branch clock sinks earliest latest]
+dict for {branch pins} $branch_sinks {
+  set found {}
+  foreach pin $pins {
+    dict for {clock times} [pin_arrivals $pin] {
+      if { $clock in $clocks } {
+        lassign $times early late
+        if { ![dict exists $found $clock] } {
+          dict set found $clock [list 0 $early $late]
+        }
+        lassign [dict get $found $clock] count lowest highest
+        dict set found $clock [list [incr count] [expr { min($lowest, $early) }] [expr { max($highest, $late) }]]
+      }
+    }
+  }
+  if { ![dict size $found] } {
+    puts [format "%-34s %-9s %6d" $branch - 0]
+  }
+  dict for {clock figures} $found {
+    puts [format "%-34s %-9s %6d %10.3f %10.3f" $branch $clock {*}$figures]
+  }
+}
+
+# The free sys cluster sits beside the controller and is brought up to the domain by one delay chain at
+# its root, so its registers are listed one by one, latest first.
+set cluster {}
+foreach pin [dict get $branch_sinks $free_branch] {
+  if { [dict exists [pin_arrivals $pin] sys_clk] } {
+    lappend cluster [list [get_full_name $pin] {*}[dict get [pin_arrivals $pin] sys_clk]]
+  }
+}
+puts ""
+puts "Free sys cluster ($free_branch, [llength $cluster] clock pins), arrival from sys_clk in ns:"
+puts [format "  %-60s %7s %7s" "clock pin" early late]
+foreach entry [lsort -real -decreasing -index 2 $cluster] {
+  puts [format "  %-60s %7.3f %7.3f" {*}$entry]
+}
 
 puts ""
 puts [format "%-32s %-6s %10s %10s %10s" macro port "clock late" "regs late" lead]

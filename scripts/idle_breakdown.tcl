@@ -1,62 +1,61 @@
-# Idle and full-load power of xgtc_ds by clock branch: an analysis beside make check-idle-power, not a check.
+# Idle and full-load power of xgtc_ds by clock branch: an analysis beside the idle power check, not a check.
 #
-# Reads the final layout, its extraction and the two activity files that scripts/idle_power.py wrote
-# (build/checks/power/load.saif and idle.saif), with the typical Liberty as that check does. Each clock
-# root (the six branch gates of the two controllers and the cfg mux) is followed forward through the
-# buffers, delay cells and leaf clock gates that its net reaches; what those drive are its sinks. Every
-# cell is then counted once: as a clock cell of one branch (by cell type), either of its tree up to and
-# including the leaf clock gates ("tree") or behind a leaf gate ("gated"), as a sink of one branch (by
-# unit; SRAMs apart), or as other logic. Powers are report_power's per instance, summed. The total leaves
-# the SRAMs out, as the check does, and equals its figures.
+# Starts from the session that scripts/idle_power.py wrote (BREAKDOWN_DIR/load.tcl) and reads the same
+# two activity files (load.saif, idle.saif), so the totals equal the check's. Each clock root is followed
+# forward through the buffers, delay cells and leaf clock gates that its net reaches; what those drive
+# are its sinks. Every cell is then counted once: as a clock cell of one branch (by cell type), either of
+# its tree up to and including the leaf clock gates ("tree") or behind a leaf gate ("gated"), as a sink of
+# one branch (by unit; SRAMs apart), or as other logic. The total leaves the SRAMs out, as the check does.
 #
-# Inputs: BREAKDOWN_ODB, BREAKDOWN_SPEF, BREAKDOWN_SAIF (the folder with load.saif and idle.saif),
-# BREAKDOWN_SCOPE (the netlist's instance path in the activity files). Exit status 2 when one is missing.
+# Inputs: BREAKDOWN_DIR (the check's folder), BREAKDOWN_SCOPE (the netlist's instance path in the
+# activity files). Exit status 2 when one is missing.
 
 proc stop {message} {
   puts "IDLE BREAKDOWN NOT RUN: $message"
   exit 2
 }
 
-foreach name {BREAKDOWN_ODB BREAKDOWN_SPEF BREAKDOWN_SAIF BREAKDOWN_SCOPE} {
+foreach name {BREAKDOWN_DIR BREAKDOWN_SCOPE} {
   if {![info exists ::env($name)]} {
     stop "$name is not set"
   }
 }
-foreach path [list $::env(BREAKDOWN_ODB) $::env(BREAKDOWN_SPEF) $::env(BREAKDOWN_SAIF)/load.saif \
-                $::env(BREAKDOWN_SAIF)/idle.saif] {
+set folder $::env(BREAKDOWN_DIR)
+foreach path [list $folder/load.tcl $folder/load.saif $folder/idle.saif] {
   if {![file exists $path]} {
     stop "$path does not exist"
   }
 }
+source $folder/load.tcl
 
-set project [file dirname [file dirname [file normalize [info script]]]]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_db $::env(BREAKDOWN_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
-}
-set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
-read_spef $::env(BREAKDOWN_SPEF)
-
-# Clock roots and the branch names of doc/clocking.rst
-set root_names {
-  {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg} sys_clk_free
-  {u_clk.u_sys_ctrl.g_branch\[1\].u_gate.u_icg} sys_clk_dba
-  {u_clk.u_sys_ctrl.g_branch\[2\].u_gate.u_icg} sys_clk_frm
-  {u_clk.u_sys_ctrl.g_branch\[3\].u_gate.u_icg} sys_clk_fifo
-  {u_clk.u_line_ctrl.g_branch\[0\].u_gate.u_icg} line_clk_free
-  {u_clk.u_line_ctrl.g_branch\[1\].u_gate.u_icg} line_clk_dp
-  u_clk.u_cfg_mux.u_mux cfg_clk
-}
+# Clock roots
+# Every branch gate of the two controllers is named by the net it drives (sys_clk_tbl for g_branch[4]).
+# cfg_clk_root is the cfg mux output, whose tree feeds the cfg front end, cfg_clk_out and the cfg gate.
 set block [ord::get_db_block]
-foreach {inst_name branch} $root_names {
-  set root [$block findInst $inst_name]
-  if {$root eq "NULL"} {
-    stop "no clock root $inst_name in the layout"
+set roots {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_clk\.u_(sys|line)_ctrl\.g_branch\[\d+\]\.u_gate\.u_icg$} $name] || $name eq "u_clk.u_cfg_gate.u_icg"} {
+    set net [[$inst findITerm GCLK] getNet]
+    set branch [expr {$net eq "NULL" ? $name : [regsub {^u_clk\.} [$net getName] ""]}]
+    if {[regexp {^(net|clknet|clk_)} $branch]} {
+      set branch $name
+    }
+    lappend roots $inst $branch
+  } elseif {$name eq "u_clk.u_cfg_mux.u_mux"} {
+    lappend roots $inst cfg_clk_root
   }
+}
+if {[lsearch -exact $roots cfg_clk_root] < 0 || [llength $roots] < 4} {
+  stop "no branch gate or no cfg mux in the layout"
+}
+puts "Clock roots: [join [lmap {inst branch} $roots {set branch}] {, }]"
+
+# A walk stops at another root, so the cfg gate's cells stay apart from those of cfg_clk_root
+foreach {root branch} $roots {
   set group([$root getName]) [list $branch tree root]
+}
+foreach {root branch} $roots {
   # Each entry: a cell and whether a leaf clock gate stands between it and the root
   set queue [list [list $root 0]]
   while {[llength $queue]} {
@@ -102,7 +101,7 @@ foreach {inst_name branch} $root_names {
 
 set windows {load idle}
 foreach window $windows {
-  read_saif -scope $::env(BREAKDOWN_SCOPE) $::env(BREAKDOWN_SAIF)/$window.saif
+  read_saif -scope $::env(BREAKDOWN_SCOPE) $folder/$window.saif
   set scene [sta::cmd_scene]
   foreach cell [get_cells *] {
     set name [[sta::sta_to_db_inst $cell] getName]

@@ -12,6 +12,8 @@ from simulation import CheckError
 
 RESULTS = simulation.PROJECT / "build" / "flow" / "results" / "ihp-sg13g2" / "xgtc_ds" / "base"
 LIMIT_PERCENT = 18.0
+KIT_LIBERTY = ["sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"] + \
+    [f"sg13g2_sram/lib/{macro}_typ_1p20V_25C.lib" for macro in simulation.SRAM_MACROS]
 CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 WINDOWS = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
 
@@ -157,15 +159,52 @@ def window_test():
     return simulation.FAILED if failed else simulation.PASSED
 
 
-def power(folder, odb, spef, activities, scope):
-    """Standard-cell power (W) of each activity file, from openroad's report_power."""
+def load_script(folder, odb, spef):
+    """The session that both report_power and make idle-breakdown start from: the layout, the typical
+    Liberty, the functional constraints and the parasitics (a SPEF file, or the flow's estimates from
+    placement when spef is None)."""
     kit = simulation.kit()
-    script = [f"read_db {odb}",
-              f"read_liberty {kit}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
-    script += [f"read_liberty {kit}/sg13g2_sram/lib/{macro}_typ_1p20V_25C.lib" for macro in simulation.SRAM_MACROS]
+    script = [f"read_db {odb}"] + [f"read_liberty {kit / name}" for name in KIT_LIBERTY]
     script += ["set ::clock_tree_built 1",
-               f"read_sdc {simulation.PROJECT / 'constraints' / 'func.sdc'}",
-               f"read_spef {spef}"]
+               f"read_sdc {simulation.PROJECT / 'constraints' / 'func.sdc'}"]
+    if spef:
+        script.append(f"read_spef {spef}")
+    else:
+        # set_rc.tcl gives a session without corners the slow corner's wire capacitance (1.12 times the
+        # fit), so the estimate puts a little more power into the wires than the typical extraction does.
+        script += [f"source {simulation.PROJECT / 'flow' / 'scripts' / 'set_rc.tcl'}",
+                   "estimate_parasitics -placement"]
+    path = folder / "load.tcl"
+    path.write_text("\n".join(script) + "\n")
+    return path
+
+
+def netlist_from_odb(folder, odb):
+    """The database's netlist without its physical-only cells, as the flow writes 6_final.v."""
+    kit = simulation.kit()
+    netlist = folder / "netlist.v"
+    script = [f"read_db {odb}"] + [f"read_liberty {kit / name}" for name in KIT_LIBERTY]
+    script += ["set physical {}",
+               "foreach library [[ord::get_db] getLibs] {",
+               "  foreach master [$library getMasters] {",
+               "    if {![llength [get_lib_cells -quiet */[$master getName]]]} {",
+               "      lappend physical [$master getName]",
+               "    }",
+               "  }",
+               "}",
+               f"write_verilog -remove_cells $physical {netlist}"]
+    (folder / "write_netlist.tcl").write_text("\n".join(script) + "\n")
+    netlist.unlink(missing_ok=True)
+    log = folder / "write_netlist.log"
+    result = simulation.run(["openroad", "-no_init", "-no_splash", "-exit", str(folder / "write_netlist.tcl")], log, 1800)
+    if result.returncode != 0 or not netlist.exists():
+        raise CheckError(f"openroad could not write the netlist of {odb}, see {log}")
+    return netlist
+
+
+def power(folder, load, activities, scope):
+    """Standard-cell power (W) of each activity file, from openroad's report_power."""
+    script = [f"source {load}"]
     for name, saif in activities.items():
         script += [f"read_saif -scope {scope} {saif}", f"puts \"WINDOW {name}\"", "report_power"]
     (folder / "power.tcl").write_text("\n".join(script) + "\n")
@@ -194,8 +233,13 @@ def power(folder, odb, spef, activities, scope):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", type=Path, default=RESULTS / "6_final.odb")
-    parser.add_argument("--netlist", type=Path, default=RESULTS / "6_final.v")
-    parser.add_argument("--spef", type=Path, default=RESULTS / "6_final.spef")
+    parser.add_argument("--netlist", type=Path, help="the database's netlist (default: written from --odb)")
+    parasitics = parser.add_mutually_exclusive_group()
+    parasitics.add_argument("--spef", type=Path, default=RESULTS / "6_final.spef")
+    parasitics.add_argument("--estimate", action="store_true",
+                            help="the flow's estimates from placement (flow/scripts/set_rc.tcl) instead of a SPEF file")
+    parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="idle over full load, percent")
+    parser.add_argument("--folder", default="power", help="folder under build/checks for the activity and logs")
     # The bad-input run takes the full-load activity as the idle one, which must miss the limit.
     # make check-idle-power-bad shows that.
     parser.add_argument("--swap-windows", action="store_true", help="judge the load window as idle (must fail)")
@@ -208,13 +252,15 @@ def main():
             print(f"SAIF WINDOW NOT RUN: {error}")
             return simulation.NOT_RUN
 
-    folder = simulation.BUILD / "power"
+    folder = simulation.BUILD / args.folder
     folder.mkdir(parents=True, exist_ok=True)
+    spef = None if args.estimate else args.spef
     try:
-        for path in (args.odb, args.netlist, args.spef):
-            if not path.exists():
+        for path in (args.odb, args.netlist, spef):
+            if path and not path.exists():
                 raise CheckError(f"{path} does not exist")
-        binary = build(folder, args.netlist.resolve())
+        netlist = args.netlist.resolve() if args.netlist else netlist_from_odb(folder, args.odb.resolve())
+        binary = build(folder, netlist)
 
         # The first run gives the windows, two more trace them
         plusargs = ["+test=workload", "+period_ns=8.0376"]
@@ -234,12 +280,15 @@ def main():
             print("note: windows swapped, the load activity is judged as idle")
             activities = {"load": activities["idle"], "idle": activities["load"]}
         scope = json.loads((simulation.PROJECT / "design.json").read_text())["bench"]["top"] + "/dut"
-        groups = power(folder, args.odb.resolve(), args.spef.resolve(), activities, scope)
+        load = load_script(folder, args.odb.resolve(), spef.resolve() if spef else None)
+        groups = power(folder, load, activities, scope)
     except CheckError as error:
         print(f"IDLE POWER NOT RUN: {error}")
         return simulation.NOT_RUN
 
-    print(f"Netlist: {args.netlist}")
+    print(f"Database: {args.odb}")
+    print(f"Netlist: {netlist}")
+    print(f"Parasitics: {spef or 'estimated from placement (flow/scripts/set_rc.tcl)'}")
     print(f"{'window':8s} {'from ns':>10s} {'to ns':>10s} {'cells mW':>10s} {'macros mW':>10s}")
     cells = {}
     for name in ("load", "idle"):
@@ -251,8 +300,8 @@ def main():
         print("IDLE POWER NOT RUN: no standard-cell power at full load")
         return simulation.NOT_RUN
     ratio = 100.0 * cells["idle"] / cells["load"]
-    print(f"idle / load {ratio:.1f}% (limit {LIMIT_PERCENT:g}%)")
-    if ratio > LIMIT_PERCENT:
+    print(f"idle / load {ratio:.1f}% (limit {args.limit:g}%)")
+    if ratio > args.limit:
         print("IDLE POWER FAIL")
         return simulation.FAILED
     print("IDLE POWER PASS")

@@ -1,4 +1,4 @@
-// Capture pulses of the two clock controllers, for each setting of TEST_CTRL
+// Capture pulses of every clock branch and of cfg_clk, for each setting of TEST_CTRL
 `timescale 1ns/1ps
 
 module capture_tb;
@@ -8,7 +8,8 @@ module capture_tb;
   localparam real SCAN_PERIOD = 40.0;
   localparam real TOLERANCE = 0.005;
   localparam int SHIFT_PULSES = 4;
-  localparam int BRANCHES = 6;
+  localparam int BRANCHES = 7;
+  localparam int CFG_NETS = 3;
 
   logic        sys_clk = 1'b0;
   logic        line_clk = 1'b0;
@@ -93,19 +94,30 @@ module capture_tb;
   always #(SYS_PERIOD / 2) sys_clk = ~sys_clk;
   always #(LINE_PERIOD / 2) line_clk = ~line_clk;
 
-  // Branch clocks
+  // Branch clocks, the free ones included
   logic [BRANCHES-1:0] branch;
   string               names [BRANCHES];
   real                 periods [BRANCHES];
   logic [BRANCHES-1:0] in_line_domain;
 
-  assign branch = {dut.sys_clk_free, dut.sys_clk_dba, dut.sys_clk_frm, dut.sys_clk_fifo,
+  assign branch = {dut.sys_clk_free, dut.sys_clk_dba, dut.sys_clk_frm, dut.sys_clk_fifo, dut.sys_clk_tbl,
                    dut.line_clk_free, dut.line_clk_dp};
 
   initial begin
-    names = '{"sys_clk_free", "sys_clk_dba", "sys_clk_frm", "sys_clk_fifo", "line_clk_free", "line_clk_dp"};
-    periods = '{SYS_PERIOD, SYS_PERIOD, SYS_PERIOD, SYS_PERIOD, LINE_PERIOD, LINE_PERIOD};
-    in_line_domain = 6'b110000;
+    names = '{"sys_clk_free", "sys_clk_dba", "sys_clk_frm", "sys_clk_fifo", "sys_clk_tbl", "line_clk_free",
+              "line_clk_dp"};
+    periods = '{SYS_PERIOD, SYS_PERIOD, SYS_PERIOD, SYS_PERIOD, SYS_PERIOD, LINE_PERIOD, LINE_PERIOD};
+    in_line_domain = 7'b1100000;
+  end
+
+  // cfg clocks: the mux output, the port and the gated clock behind the cfg root gate
+  logic [CFG_NETS-1:0] cfg_net;
+  string               cfg_names [CFG_NETS];
+
+  assign cfg_net = {dut.cfg_clk_root, cfg_clk_out, dut.cfg_clk};
+
+  initial begin
+    cfg_names = '{"cfg_clk_root", "cfg_clk_out", "cfg_clk"};
   end
 
   // Edge log of every branch, cleared at the start of each counting window
@@ -128,31 +140,35 @@ module capture_tb;
     end
   end
 
-  int cfg_rises = 0;
+  int cfg_rises [CFG_NETS];
   int scan_rises = 0;
-  int cfg_mismatches = 0;
+  int cfg_mismatches [CFG_NETS];
 
-  always @(posedge dut.cfg_clk) begin
-    cfg_rises = cfg_rises + 1;
+  for (genvar c = 0; c < CFG_NETS; c++) begin : g_cfg_probe
+    always @(posedge cfg_net[CFG_NETS-1-c]) begin
+      cfg_rises[c] = cfg_rises[c] + 1;
+    end
+
+    // Every cfg net follows scan_clk whenever test_mode is 1
+    always @(scan_clk or cfg_net[CFG_NETS-1-c]) begin
+      #0.1;
+      if (test_mode === 1'b1 && cfg_net[CFG_NETS-1-c] !== scan_clk) begin
+        cfg_mismatches[c] = cfg_mismatches[c] + 1;
+      end
+    end
   end
 
   always @(posedge scan_clk) begin
     scan_rises = scan_rises + 1;
   end
 
-  // cfg_clk follows scan_clk whenever test_mode is 1
-  always @(scan_clk or dut.cfg_clk or cfg_clk_out) begin
-    #0.1;
-    if (test_mode === 1'b1 && (dut.cfg_clk !== scan_clk || cfg_clk_out !== scan_clk)) begin
-      cfg_mismatches = cfg_mismatches + 1;
-    end
-  end
-
   task automatic clear_counts();
     for (int b = 0; b < BRANCHES; b++) begin
       rises[b] = 0;
     end
-    cfg_rises = 0;
+    for (int c = 0; c < CFG_NETS; c++) begin
+      cfg_rises[c] = 0;
+    end
     scan_rises = 0;
   endtask
 
@@ -247,9 +263,13 @@ module capture_tb;
     end
 
     // Shift: every branch and cfg_clk follow scan_clk
+    // The cfg root gate's enable is held at 0 until test_mode falls again, so that only its test
+    // enable can pass scan_clk, in capture as in shift.
     #(SCAN_PERIOD / 2) scan_en = 1'b1;
     #(SCAN_PERIOD / 2) test_mode = 1'b1;
-    #(SCAN_PERIOD);
+    #(SCAN_PERIOD / 4);
+    force dut.\u_clk.u_cfg_gate.u_icg .GATE = 1'b0;
+    #(3 * SCAN_PERIOD / 4);
     clear_counts();
     repeat (SHIFT_PULSES) scan_pulse();
     #(SCAN_PERIOD / 2);
@@ -258,8 +278,11 @@ module capture_tb;
         miss($sformatf("shift: %s has %0d rising edges for %0d scan_clk pulses", names[b], rises[b], SHIFT_PULSES));
       end
     end
-    if (cfg_rises != SHIFT_PULSES) begin
-      miss($sformatf("shift: cfg_clk has %0d rising edges for %0d scan_clk pulses", cfg_rises, SHIFT_PULSES));
+    for (int c = 0; c < CFG_NETS; c++) begin
+      if (cfg_rises[c] != SHIFT_PULSES) begin
+        miss($sformatf("shift: %s has %0d rising edges for %0d scan_clk pulses", cfg_names[c], cfg_rises[c],
+                       SHIFT_PULSES));
+      end
     end
 
     // Capture: scan_en falls with scan_clk low, then one scan_clk pulse for the cfg registers
@@ -296,13 +319,17 @@ module capture_tb;
         $display("  %-14s %0d pulses", names[b], rises[b]);
       end
     end
-    if (cfg_rises != 1) begin
-      miss($sformatf("capture: cfg_clk has %0d rising edges for one scan_clk pulse", cfg_rises));
+    for (int c = 0; c < CFG_NETS; c++) begin
+      if (cfg_rises[c] != 1) begin
+        miss($sformatf("capture: %s has %0d rising edges for one scan_clk pulse", cfg_names[c], cfg_rises[c]));
+      end
+      $display("  %-14s %0d pulses (scan_clk %0d)", cfg_names[c], cfg_rises[c], scan_rises);
     end
-    $display("  %-14s %0d pulses (scan_clk %0d)", "cfg_clk", cfg_rises, scan_rises);
 
     // Back to functional mode
-    #(SCAN_PERIOD);
+    #(SCAN_PERIOD / 2);
+    release dut.\u_clk.u_cfg_gate.u_icg .GATE;
+    #(SCAN_PERIOD / 2);
     test_mode = 1'b0;
     #(SCAN_PERIOD / 2) scan_en = 1'b0;
     #(10 * SYS_PERIOD);
@@ -326,8 +353,10 @@ module capture_tb;
     for (int i = 0; i < 4; i++) begin
       run_case(order[i]);
     end
-    if (cfg_mismatches != 0) begin
-      miss($sformatf("cfg_clk differs from scan_clk %0d times in test mode", cfg_mismatches));
+    for (int c = 0; c < CFG_NETS; c++) begin
+      if (cfg_mismatches[c] != 0) begin
+        miss($sformatf("%s differs from scan_clk %0d times in test mode", cfg_names[c], cfg_mismatches[c]));
+      end
     end
     if (failures == 0) begin
       $display("CAPTURE PASS");
