@@ -54,11 +54,12 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # Floorplan
-# Width from the macro rows, height in rows of 3.78 um. 464 rows (1,753.9 um) put the frozen design's
-# placed cells and macros at 53% of the core.
+# Width from the macro rows, height in rows of 3.78 um. The trial placement of the second RTL freeze (004fcee)
+# had 0.9719 mm2 of cells after repair and 1.5049 mm2 of macros; 478 rows (1,806.8 um) put them at 53.2% of
+# the core, and the die at 4,750,898 um2 under the 4,760,000 limit (479 rows would pass it).
 # The margins are whole rows and sites, so the tracks below line up with the rows.
 CORE_WIDTH := 2576.64
-CORE_ROWS ?= 464
+CORE_ROWS ?= 478
 CORE_MARGIN_X := 10.08
 CORE_MARGIN_Y := 11.34
 CORE_AREA_UM := $(shell $(PYTHON_EXE) -c 'x, y = $(CORE_MARGIN_X), $(CORE_MARGIN_Y); print(x, y, round(x + $(CORE_WIDTH), 2), round(y + $(CORE_ROWS) * 3.78, 2))')

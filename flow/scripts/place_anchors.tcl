@@ -59,3 +59,50 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 951 [format "Placement: %d clock controller cells moved to the root at (%.0f, %.0f) um." \
   $roots [expr { $root_x / double($dbu) }] [expr { $root_y / double($dbu) }]]
+
+# Free sys cluster beside the root
+# The registers on sys_clk_free (and behind its leaf clock gates) get every edge at idle, so they sit in one
+# block next to the controllers, where their tree is a single delay chain and a few leaf buffers. They
+# are spread over a square at half density around the root and legalized with the rest.
+set free_gate [$block findInst {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg}]
+if { $free_gate == "NULL" } {
+  utl::error FLW 952 "Placement: no gate of the free sys branch."
+}
+set free_cells {}
+set nets [list [[$free_gate findITerm GCLK] getNet]]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master getName] == $::env(CLOCK_GATE_CELL) && [[$iterm getMTerm] getName] == "CLK" } {
+      lappend free_cells $inst
+      lappend nets [[$inst findITerm GCLK] getNet]
+    } elseif { [$master isSequential] && ![$master isBlock] } {
+      lappend free_cells $inst
+    } elseif { [llength [$master getMTerms]] == 2 && [$inst findITerm X] != "NULL" } {
+      # A buffer on the clock net, if any was inserted before this step
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+set free_area 0
+foreach inst $free_cells {
+  set free_area [expr { $free_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) }]
+}
+set side [expr { int(sqrt($free_area / 0.5)) }]
+set columns [expr { max(1, int(sqrt([llength $free_cells]))) }]
+set pitch [expr { $side / $columns }]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $free_cells] {
+  set x [expr { $root_x - $side / 2 + ($index % $columns) * $pitch }]
+  set y [expr { $root_y - $side / 2 + ($index / $columns) * $pitch }]
+  $inst setLocation $x $y
+  incr index
+}
+utl::info FLW 953 [format "Placement: %d cells of the free sys branch moved to a %.0f um square at the root." \
+  [llength $free_cells] [expr { $side / double($dbu) }]]
