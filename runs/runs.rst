@@ -42,6 +42,8 @@ route 9 eco2       5b70d97 sign-off  -0.036   -0.045   +0.062 0        0     1.1
 route 9 patch      9ecbcb9 sign-off  +0.019   0        +0.062 0        0     1.180     route-9-patch.rst
 route 9 eco3       b1caf4a routed    -0.13    -0.20    n/a    0        n/r   n/a       route-9-eco3.rst
 route 9 eco3 patch 9ecbcb9 sign-off  +0.019   0        +0.058 0        0     1.190     signoff-route9eco3.rst
+trial 6            c06e65e placement +0.180   0        n/a    n/a      n/a   0.972     trial-placement-6.rst
+route 10           d965b40 placement +0.115   0        n/a    n/a      n/a   0.970     trial-placement-6.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow

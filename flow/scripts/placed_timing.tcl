@@ -154,8 +154,9 @@ foreach name {acc run_acc_after run_position} {
 # The enable register of each branch gate launches late on the tree and is captured at the gate near
 # the root. The first row is the gate's setup check on GATE, the second the register's own input.
 puts $report "\nBranch gate enables (enable register to GATE, and into the enable register)"
-if { [llength $gates] != 6 } {
-  lappend missing "branch gates: [llength $gates] found in u_clk, 6 expected"
+# Five sys and two line branch gates, and the cfg root gate
+if { [llength $gates] != 8 } {
+  lappend missing "branch gates: [llength $gates] found in u_clk, 8 expected"
 }
 foreach gate $gates {
   set gate_pin [get_pins $gate/GATE]
