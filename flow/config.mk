@@ -108,15 +108,21 @@ export SLEW_MARGIN = 20
 # Our own trunk runs from each branch gate through sg13g2_buf_16 repeaters, at most CLOCK_TRUNK_REACH
 # microns apart and splitting CLOCK_TRUNK_SPLIT ways on long runs, to taps of at most CLOCK_TAP_LOADS
 # registers within CLOCK_TAP_SPAN microns (half perimeter). The unit clock gates and each macro hang on
-# the trunk. After the tree, sg13g2_buf_2 delay buffers (about CLOCK_BALANCE_STEP ns each) bring every
-# tap, gate and controller register to the latest of its domain, and each macro CLOCK_MACRO_LEAD ns ahead.
+# the trunk. After the tree, CLOCK_BALANCE_CELL delay buffers (about CLOCK_BALANCE_STEP ns each) go where
+# a check needs them: every group's earliest arrival within CLOCK_SKEW_WINDOW ns of its domain's latest,
+# and each macro CLOCK_MACRO_LEAD ns ahead of its read registers.
 export CLOCK_TRUNK_REACH = 700
 export CLOCK_TRUNK_SPLIT = 2
 export CLOCK_TAP_LOADS = 64
 export CLOCK_TAP_SPAN = 400
 export CLOCK_BALANCE_CELL = sg13g2_buf_2
-export CLOCK_BALANCE_STEP = 0.11
+# Delay buffer steps with the 5% derate, placement estimates: 0.12 ns in front of a gate, tap or macro
+# buffer, 0.14 ns in front of a root or trunk buffer (medians over 720 buffers on route 9's placement)
+export CLOCK_BALANCE_STEP = 0.12
+export CLOCK_BALANCE_NODE_STEP = 0.14
 export CLOCK_MACRO_LEAD = 0.1
+# The skew target is 0.6 ns with 5% derates on the whole clock path; 0.1 ns is kept for the estimate
+export CLOCK_SKEW_WINDOW = 0.5
 # Sinks farther than this from their leaf buffer get a copy of it (route 7: 161 ps of clock-pin slew at
 # typical on a cfg register 357 um from its buffer)
 export CLOCK_LEAF_REACH = 250

@@ -1,10 +1,9 @@
-# Clock tree balancing: delay buffers in front of the early taps, gates and controller registers
-# Runs on the built tree with propagated clocks and the constraints of the post-tree hook. Every group
-# of sinks that the trunk script recorded is brought up to the latest group of its domain.
+# Clock tree balancing, on the built tree with propagated clocks and the constraints of the post-tree hook
 
 set block [ord::get_db_block]
 set balance_cell $::env(CLOCK_BALANCE_CELL)
 set balance_step $::env(CLOCK_BALANCE_STEP)
+set node_step $::env(CLOCK_BALANCE_NODE_STEP)
 set macro_lead $::env(CLOCK_MACRO_LEAD)
 
 # Latest arrival (ns) of a rising clock edge at a pin, at the corner that sets the latency
@@ -54,25 +53,48 @@ proc clock_group_sinks { net } {
   return $sinks
 }
 
-# Latest arrival below a group; the arrivals of the cfg registers are kept for the port
-proc clock_group_late { group } {
+# Earliest and latest arrival (ns) of a rising functional clock edge at a pin
+proc clock_arrivals { pin } {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock == "scan_clk" } {
+        continue
+      }
+      set time [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9 }]
+      if { $found == {} } {
+        set found [list $time $time]
+      }
+      lassign $found early late
+      set found [expr { $side == "min" ? [list [expr { min($early, $time) }] $late] : [list $early [expr { max($late, $time) }]] }]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Earliest and latest arrival below a group; the late arrivals of the cfg registers are kept for the port
+proc clock_group_span { group } {
   lassign $group domain kind name pin
   set inst [[ord::get_db_block] findInst $name]
   set net [[$inst findITerm [expr { $kind == "gate" ? "GCLK" : "X" }]] getNet]
+  set early {}
   set late {}
   foreach sink [clock_group_sinks $net] {
-    set time [clock_late_arrival [sta::find_pin $sink]]
-    if { $time == {} } {
+    set times [clock_arrivals [sta::find_pin $sink]]
+    if { $times == {} } {
       continue
     }
     if { $domain == "cfg" && $kind != "divider" } {
-      lappend ::clock_cfg_arrivals $time
+      lappend ::clock_cfg_arrivals [lindex $times 1]
     }
-    if { $late == {} || $time > $late } {
-      set late $time
-    }
+    set early [expr { $early == {} ? [lindex $times 0] : min($early, [lindex $times 0]) }]
+    set late [expr { $late == {} ? [lindex $times 1] : max($late, [lindex $times 1]) }]
   }
-  return $late
+  return [list $early $late]
 }
 
 # Delay buffers in series in front of one pin
@@ -238,6 +260,72 @@ foreach net $leaf_nets {
 }
 utl::info FLW 975 "Clock balance: $copies leaf buffer copies for sinks over $::env(CLOCK_LEAF_REACH) um from their leaf buffer ([llength $leaf_nets] leaf nets)."
 
+# Tree nodes
+# The root and trunk buffers above each group, from the top down. Delay that the groups below a node
+# share is put once in front of that node instead of in front of each group.
+proc clock_group_nodes { pin } {
+  set block [ord::get_db_block]
+  set nodes {}
+  set iterm [$block findITerm $pin]
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [regexp {^clk_(root|trunk)_} [$inst getName]] } {
+      set nodes [linsert $nodes 0 [$inst getName]/A]
+    } elseif { [regexp {^clk_(port|pad)_} [$inst getName]] || [$inst findITerm A] == "NULL" } {
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+  return $nodes
+}
+
+# Read registers of a macro group: the clock pins of the flops on its DOUT pins
+proc clock_read_registers { macro_buffer } {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach sink [clock_group_sinks [[[$block findInst $macro_buffer] findITerm X] getNet]] {
+    set macro [[$block findITerm $sink] getInst]
+    set port [string index [[[$block findITerm $sink] getMTerm] getName] 0]
+    foreach dout [$macro getITerms] {
+      if { ![string match ${port}_DOUT* [[$dout getMTerm] getName]] || [$dout getNet] == "NULL" } {
+        continue
+      }
+      foreach load [[$dout getNet] getITerms] {
+        if { [$load isInputSignal] && [[$load getInst] findITerm CLK] != "NULL" } {
+          lappend pins [[[$load getInst] findITerm CLK] getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set skew_window $::env(CLOCK_SKEW_WINDOW)
+set sink_group [dict create]
+set macro_registers [dict create]
+foreach group $::clock_groups {
+  lassign $group domain kind name pin
+  set output [expr { $kind == "gate" ? "GCLK" : "X" }]
+  foreach sink [clock_group_sinks [[[$block findInst $name] findITerm $output] getNet]] {
+    dict set sink_group $sink $pin
+  }
+  if { $kind == "macro" } {
+    dict set macro_registers $pin [clock_read_registers $name]
+  }
+}
+
+# Balancing
+# Each group needs delay only for a named check:
+#   skew: every group's earliest arrival within CLOCK_SKEW_WINDOW of its domain's latest arrival,
+#     the controller registers and macro clock pins included
+#   SRAM read: each macro CLOCK_MACRO_LEAD ahead of the earliest of its read registers, never after them
+#   sys and cfg paths: the divider delayed until the latest cfg group arrives with the latest sys group
+#   AXI budgets: cfg_clk_out at the mean arrival of the cfg registers
+# line_clk is asynchronous to sys_clk in function and capture, so its groups follow only its own latest.
 # Each pass measures on a legal placement: a chain of delay buffers dropped on one spot spreads out
 # when it is legalized, and the wire between them adds delay.
 for { set pass 1 } { $pass <= 3 } { incr pass } {
@@ -245,33 +333,37 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
   estimate_parasitics -placement
   report_worst_slack -max
   set ::clock_cfg_arrivals {}
-  set lates {}
+  set spans [dict create]
   foreach group $::clock_groups {
-    lappend lates [clock_group_late $group]
+    dict set spans [lindex $group 3] [clock_group_span $group]
   }
 
-  # Targets: the latest group of each domain
-  # The whole cfg domain moves with the divider, which is delayed until the cfg registers line up with
-  # the sys registers, so that the paths between the two see no skew from the tree.
   set target [dict create]
-  foreach group $::clock_groups late $lates {
-    set domain [lindex $group 0]
-    if { $late == {} || [lindex $group 1] eq "divider" } {
+  foreach group $::clock_groups {
+    lassign $group domain kind name pin
+    lassign [dict get $spans $pin] early late
+    if { $late == {} || $kind in {divider macro} } {
       continue
     }
     if { ![dict exists $target $domain] || $late > [dict get $target $domain] } {
       dict set target $domain $late
     }
   }
-  set cfg_shift [expr { [dict get $target sys] - [dict get $target cfg] }]
 
-  # In shift every domain runs on scan_clk, and the port budgets then count from the mean arrival over
-  # all of them, so the line tree is brought up to the sys tree.
-  if { [dict get $target line] < [dict get $target sys] } {
-    dict set target line [dict get $target sys]
-  }
+  # Targets stay at the first pass's latest arrivals, before any delay buffer, with cfg_clk at least at
+  # sys_clk once the divider has moved it. A chain that came out slower than its count of steps would
+  # otherwise raise its domain's target, and the next pass would bring every other group after it.
   if { $pass == 1 } {
-    set order [lsort -real -decreasing -index 1 [lmap group $::clock_groups late $lates {
+    set limit [dict replace $target cfg [expr { max([dict get $target cfg], [dict get $target sys]) }]]
+  } else {
+    dict for {domain late} $limit {
+      dict set target $domain [expr { min([dict get $target $domain], $late) }]
+    }
+  }
+  set cfg_shift [expr { max([dict get $target sys] - [dict get $target cfg], 0.0) }]
+  if { $pass == 1 } {
+    set order [lsort -real -decreasing -index 1 [lmap group $::clock_groups {
+      set late [lindex [dict get $spans [lindex $group 3]] 1]
       if { $late == {} } { continue }
       list [lindex $group 2] $late
     }]]
@@ -280,26 +372,93 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     }
   }
 
-  set added 0
-  foreach group $::clock_groups late $lates {
+  # Delay each group needs, and the most that it can take, in ns
+  set need [dict create]
+  set room [dict create]
+  foreach group $::clock_groups {
     lassign $group domain kind name pin
-    if { $late == {} } {
+    lassign [dict get $spans $pin] early late
+    if { $late == {} || $kind eq "macro" } {
       continue
     }
-    switch $kind {
-      macro { set goal [expr { [dict get $target $domain] - $macro_lead }] }
-      divider { set goal [expr { $late + $cfg_shift }] }
-      default { set goal [dict get $target $domain] }
+    if { $kind eq "divider" } {
+      dict set need $pin $cfg_shift
+      dict set room $pin $cfg_shift
+      continue
     }
-    # The first pass leaves a tenth of the gap, since a long chain of delay buffers is slower than
-    # its count of steps
-    set gap [expr { ($goal - $late) * ($pass == 1 ? 0.9 : 1.0) }]
-    set count [expr { int($gap / $balance_step) }]
+    set moved [expr { $domain eq "cfg" ? 0.95 * $cfg_shift : 0.0 }]
+    set floor [expr { [dict get $target $domain] + ($domain eq "cfg" ? $cfg_shift : 0.0) - $skew_window }]
+    # Never past the latest group: a group whose own spread is wider than the window cannot be mended here
+    set ceiling [expr { max([dict get $target $domain] + ($domain eq "cfg" ? $cfg_shift : 0.0) - $late - $moved / 0.95, 0.0) }]
+    dict set need $pin [expr { max(min(($floor - $early - $moved) / 0.95, $ceiling), 0.0) }]
+    dict set room $pin $ceiling
+  }
+  foreach group $::clock_groups {
+    lassign $group domain kind name pin
+    lassign [dict get $spans $pin] early late
+    if { $kind ne "macro" || $late == {} } {
+      continue
+    }
+    set registers_late {}
+    foreach clk [dict get $macro_registers $pin] {
+      if { ![dict exists $sink_group $clk] } {
+        continue
+      }
+      set owner [dict get $sink_group $clk]
+      set moved [expr { [dict exists $need $owner] ? [dict get $need $owner] : 0.0 }]
+      set time [expr { [lindex [clock_arrivals [sta::find_pin $clk]] 1] + $moved }]
+      set registers_late [expr { $registers_late == {} ? $time : min($registers_late, $time) }]
+    }
+    if { $registers_late == {} } {
+      set registers_late [dict get $target $domain]
+    }
+    dict set need $pin [expr { max($registers_late - $macro_lead - $late, 0.0) }]
+    dict set room $pin [dict get $need $pin]
+  }
+
+  # Delays, lifted to the highest node that the groups share
+  # A node takes the largest delay that a group below it needs, as far as none of them is pushed past
+  # the most that it can take, so that a branch whose groups arrive together, such as the free sys
+  # cluster, gets one chain at its root instead of one at each of its leaf gates. Macros take exactly
+  # what they need.
+  # A delay buffer in front of a root or trunk buffer drives an sg13g2_buf_16 input and adds about
+  # CLOCK_BALANCE_NODE_STEP, more than in front of a gate or tap, so a chain there is counted in its own
+  # step. Counted in the group step, four buffers above the credit SRAM added 0.56 ns for 0.44 planned,
+  # and the macro was clocked after its read registers.
+  set remaining [dict create]
+  set below [dict create]
+  dict for {pin delay} $need {
+    dict set remaining $pin [expr { $delay * ($pass == 1 ? 0.9 : 1.0) }]
+    foreach node [clock_group_nodes $pin] {
+      dict lappend below $node $pin
+    }
+  }
+  set nodes [lsort -command { apply {{a b} { expr { [llength [clock_group_nodes $a]] - [llength [clock_group_nodes $b]] }}} } [dict keys $below]]
+  set added 0
+  set lifted 0
+  foreach node $nodes {
+    set pins [dict get $below $node]
+    set most [tcl::mathfunc::max {*}[lmap pin $pins { dict get $remaining $pin }]]
+    set space [tcl::mathfunc::min {*}[lmap pin $pins { dict get $room $pin }]]
+    set count [expr { int(min($most, $space * ($pass == 1 ? 0.9 : 1.0)) / $node_step) }]
+    if { $count > 0 } {
+      clock_delay $node $count
+      incr added $count
+      incr lifted $count
+      foreach pin $pins {
+        dict set remaining $pin [expr { [dict get $remaining $pin] - $count * $node_step }]
+        dict set room $pin [expr { [dict get $room $pin] - $count * $node_step }]
+      }
+    }
+  }
+  dict for {pin delay} $remaining {
+    set count [expr { int($delay / $balance_step) }]
     if { $count > 0 } {
       clock_delay $pin $count
       incr added $count
     }
   }
+
   # cfg_clk_out at the mean arrival of the cfg registers, once the divider has moved them
   if { $cfg_shift <= $balance_step } {
     set mean [expr { [tcl::mathop::+ {*}$::clock_cfg_arrivals] / [llength $::clock_cfg_arrivals] }]
@@ -310,18 +469,70 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
       incr added $count
     }
   }
-  utl::info FLW 970 [format "Clock balance pass %d: sys %.3f, line %.3f, cfg %.3f ns, %d delay buffers." \
-    $pass [dict get $target sys] [dict get $target line] [dict get $target cfg] $added]
+  utl::info FLW 970 [format "Clock balance pass %d: sys %.3f, line %.3f, cfg %.3f ns, %d delay buffers (%d in front of shared nodes)." \
+    $pass [dict get $target sys] [dict get $target line] [dict get $target cfg] $added $lifted]
   if { $added == 0 } {
     break
   }
 }
 
-# cfg against sys under scan_clk
-# In shift scan_clk reaches the cfg registers through the cfg mux and skips the divider, whose
-# clock-to-output the passes above count in the cfg arrival. The cfg registers would then be clocked
-# that much before the sys registers that take their data (route 4: hold -0.32 ns in shift), so the
-# scan input of the cfg mux is delayed until both muxes differ under scan_clk as they do in function.
+# Macros after their read registers
+# A delay buffer adds more than its step where it drives a large input or legalization moves it away
+# from its load: four buffers in front of the credit SRAM's tap added 0.58 ns for 0.48 planned. A macro
+# clocked after its read registers therefore loses buffers from its own chain, nearest the macro first,
+# until it is ahead.
+proc clock_own_chain { pin } {
+  set chain {}
+  set iterm [[ord::get_db_block] findITerm $pin]
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" || ![string match clk_delay* [[$driver getInst] getName]] } {
+      return $chain
+    }
+    lappend chain [[$driver getInst] getName]
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+foreach group $::clock_groups {
+  lassign $group domain kind name pin
+  if { $kind ne "macro" || [llength [dict get $macro_registers $pin]] == 0 } {
+    continue
+  }
+  set chain [clock_own_chain $pin]
+  set removed 0
+  while { 1 } {
+    set late [lindex [clock_group_span $group] 1]
+    set registers_late [tcl::mathfunc::min {*}[lmap clk [dict get $macro_registers $pin] {
+      lindex [clock_arrivals [sta::find_pin $clk]] 1 }]]
+    if { $late <= $registers_late || [llength $chain] == 0 } {
+      break
+    }
+    remove_buffers [lindex $chain 0]
+    set chain [lrange $chain 1 end]
+    incr removed
+    estimate_parasitics -placement
+    report_worst_slack -max
+  }
+  if { $late > $registers_late } {
+    utl::warn FLW 967 [format "Clock balance: %s still %.3f ns after its read registers." $name [expr { $late - $registers_late }]]
+  } elseif { $removed > 0 } {
+    utl::info FLW 968 [format "Clock balance: %d delay buffers out in front of %s, now %.3f ns ahead." $removed $name \
+      [expr { $registers_late - $late }]]
+  }
+}
+
+# Scan inputs of the root muxes
+# In shift every register runs on scan_clk, which enters each root mux directly. The cfg registers
+# skip the divider there, whose clock-to-output their functional arrival includes, and the line tree
+# is shallower than the sys tree. Without a delay the cfg registers would be clocked before the sys
+# registers that take their data (route 4: hold -0.32 ns in shift), and the line registers before the
+# sys registers of the line-to-sys paths and before the mean scan_clk arrival that the east budgets
+# count from. The scan input of each of those muxes is therefore delayed until it trails the sys mux
+# under scan_clk as far as its registers trail the sys registers in function.
 proc clock_scan_arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
@@ -339,19 +550,27 @@ proc clock_scan_arrival { pin } {
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
-set cfg_func [clock_late_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]]
-set sys_func [clock_late_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/X]]
-set cfg_scan [clock_scan_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/A1]]
-set sys_scan [clock_scan_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/A1]]
-foreach {name value} [list cfg_func $cfg_func sys_func $sys_func cfg_scan $cfg_scan sys_scan $sys_scan] {
-  if { $value == {} } {
-    utl::error FLW 973 "Clock balance: no clock arrival for $name."
+set latest [dict create]
+foreach group $::clock_groups {
+  lassign $group domain kind name pin
+  set late [lindex [clock_group_span $group] 1]
+  if { $late != {} && $kind ni {divider macro} && (![dict exists $latest $domain] || $late > [dict get $latest $domain]) } {
+    dict set latest $domain $late
   }
 }
-set gap [expr { ($cfg_func - $sys_func) - ($cfg_scan - $sys_scan) }]
-set count [expr { int($gap / $balance_step) }]
-if { $count > 0 } {
-  clock_delay u_clk.u_cfg_mux.u_mux/A1 $count
+set sys_func [clock_late_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/X]]
+set sys_scan [clock_scan_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/A1]]
+set line_func [clock_late_arrival [sta::find_pin u_clk.u_line_ctrl.u_root_mux.u_mux/X]]
+foreach {mux offset} [list u_clk.u_cfg_mux.u_mux [expr { [clock_late_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] - $sys_func }] \
+                        u_clk.u_line_ctrl.u_root_mux.u_mux [expr { [dict get $latest sys] - $sys_func - ([dict get $latest line] - $line_func) }]] {
+  set scan [clock_scan_arrival [sta::find_pin $mux/A1]]
+  if { $scan == {} || $sys_scan == {} } {
+    utl::error FLW 973 "Clock balance: no scan_clk arrival at $mux."
+  }
+  set count [expr { int(($offset - ($scan - $sys_scan)) / $balance_step) }]
+  if { $count > 0 } {
+    clock_delay $mux/A1 $count
+  }
+  utl::info FLW 974 [format "Clock balance: scan_clk at %s %.3f ns behind the sys mux, wanted %.3f ns, %d delay buffers." \
+    $mux [expr { $scan - $sys_scan }] $offset [expr { max($count, 0) }]]
 }
-utl::info FLW 974 [format "Clock balance: scan_clk at the cfg mux %.3f ns behind the sys mux in function, %.3f ns in shift, %d delay buffers." \
-  [expr { $cfg_func - $sys_func }] [expr { $cfg_scan - $sys_scan }] [expr { max($count, 0) }]]

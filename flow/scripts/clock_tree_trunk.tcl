@@ -81,6 +81,9 @@ proc clock_centroid { loads } {
 
 # Tap clusters: compact groups of loads, each later the root of one leaf tree
 proc clock_tap_groups { loads max_loads max_span } {
+  if { [llength $loads] == 0 } {
+    return {}
+  }
   if { [llength $loads] <= $max_loads && [clock_span $loads] <= $max_span } {
     return [list $loads]
   }
@@ -120,6 +123,9 @@ proc clock_trunk { net x y taps } {
   if { [llength $taps] <= 4 && $far <= $::clock_reach } {
     return
   }
+  if { [llength $taps] <= 8 && $far <= $::env(CLOCK_TAP_SPAN) } {
+    return
+  }
   if { [llength $taps] <= 4 } {
     lassign [clock_centroid $taps] cx cy
     if { abs($cx - $x) + abs($cy - $y) > $::clock_reach / 2 } {
@@ -128,8 +134,13 @@ proc clock_trunk { net x y taps } {
       set groups [lmap tap $taps { list $tap }]
     }
   } else {
-    # Two ways while the loads are far apart, up to eight once they fit within one reach
-    set ways [expr { [clock_span $taps] <= $::clock_reach ? 8 : $::clock_split }]
+    # Two ways while the loads are far apart. Once they fit within one reach, as many ways as groups of
+    # eight need (up to eight), so that the last repeaters drive full groups: eight ways at every level
+    # gave the cfg trunk 72 repeaters with two gates each.
+    set ways $::clock_split
+    if { [clock_span $taps] <= $::clock_reach } {
+      set ways [expr { min(8, max(2, int(ceil([llength $taps] / 8.0)))) }]
+    }
     set groups [list $taps]
     while { [llength $groups] < $ways } {
       set split {}
@@ -183,8 +194,24 @@ proc clock_branch_trunk { branch domain net max_loads max_span } {
   set dx [expr { $dx / double($dbu) }]
   set dy [expr { $dy / double($dbu) }]
 
-  set loads [clock_net_loads $net]
+  set loads {}
+  set root_gates {}
+  foreach load [clock_net_loads $net] {
+    set inst [$block findInst [lindex $load 3]]
+    if { [[$inst getMaster] getName] == $::env(CLOCK_GATE_CELL) && [string match u_clk.* [$inst getName]] } {
+      lappend root_gates $load
+    } else {
+      lappend loads $load
+    }
+  }
   lassign [clock_buffer $net sg13g2_buf_16 $loads $dx $dy clk_root_$branch] root_pin rx ry
+
+  # A root gate on this net (the cfg gate on cfg_clk_root) starts a branch of its own. It gets its own
+  # buffer beside the driver, so that a delay chain at this branch's root does not delay the gated
+  # branch too, and so that the gate, which is placed with the registers that it feeds, is driven hard.
+  foreach gate $root_gates {
+    clock_buffer $net sg13g2_buf_16 [list $gate] $dx $dy clk_root_${branch}_gate
+  }
   set root_net [[[$block findInst [lindex [split $root_pin /] 0]] findITerm X] getNet]
 
   set gates {}

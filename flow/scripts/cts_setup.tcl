@@ -27,6 +27,24 @@ set ::clock_split $::env(CLOCK_TRUNK_SPLIT)
 set ::clock_tap_nets {}
 set ::clock_groups {}
 
+# cfg divider feedback
+# The placement anchors the divider at the root but leaves its feedback inverter where the global placer
+# put it (about 300 um away on route 9 and on the new RTL). That wire made the divider's output rise in
+# 0.40 ns at the slow corner and cost the cfg domain 0.35 ns of insertion, so the inverter is moved
+# beside the divider.
+set divider [$block findInst {u_clk.divider$_DFF_PN0_}]
+if { $divider == "NULL" } {
+  utl::error FLW 965 "Clock tree: no cfg_clk divider register."
+}
+lassign [$divider getLocation] divider_x divider_y
+foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { [$iterm isInputSignal] && [$inst findITerm Y] != "NULL" } {
+    $inst setLocation $divider_x [expr { $divider_y + [[$divider getMaster] getHeight] }]
+    utl::info FLW 966 "Clock tree: divider feedback [$inst getName] moved beside the divider."
+  }
+}
+
 # Port clocks to the root
 # A port buffer drives the long run from the pin to the controllers, with a repeater every
 # clock_reach microns.
@@ -87,21 +105,30 @@ clock_root_registers [[[$block findInst u_clk.u_sys_ctrl.u_root_mux.u_mux] findI
   cfg divider {^u_clk\.(divider|u_divider_rst)}
 
 # Branch trunks
+# Branch gates of both controllers, found by name, then the cfg root gate and the cfg mux where the gate
+# exists (cfg_clk_root is then a branch of its own), or else the cfg mux alone
 set max_loads $::env(CLOCK_TAP_LOADS)
 set max_span $::env(CLOCK_TAP_SPAN)
-foreach {branch domain driver} {
-  sys_free sys {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg}
-  sys_dba sys {u_clk.u_sys_ctrl.g_branch\[1\].u_gate.u_icg}
-  sys_frm sys {u_clk.u_sys_ctrl.g_branch\[2\].u_gate.u_icg}
-  sys_fifo sys {u_clk.u_sys_ctrl.g_branch\[3\].u_gate.u_icg}
-  line_free line {u_clk.u_line_ctrl.g_branch\[0\].u_gate.u_icg}
-  line_dp line {u_clk.u_line_ctrl.g_branch\[1\].u_gate.u_icg}
-  cfg cfg u_clk.u_cfg_mux.u_mux
-} {
-  set inst [$block findInst $driver]
-  if { $inst == "NULL" } {
-    utl::error FLW 963 "Clock tree: no clock driver $driver."
+set branch_names {sys {free dba frm fifo tbl} line {free dp}}
+set drivers {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_clk\.u_(sys|line)_ctrl\.g_branch\\?\[([0-9]+)\\?\]\.u_gate\.u_icg$} [$inst getName] -> domain index] } {
+    lappend drivers [list ${domain}_[lindex [dict get $branch_names $domain] $index] $domain $inst]
   }
+}
+set drivers [lsort -index 0 $drivers]
+set cfg_mux [$block findInst u_clk.u_cfg_mux.u_mux]
+set cfg_gate [$block findInst u_clk.u_cfg_gate.u_icg]
+if { $cfg_gate != "NULL" } {
+  lappend drivers [list cfg cfg $cfg_gate] [list cfg_root cfg $cfg_mux]
+} elseif { $cfg_mux != "NULL" } {
+  lappend drivers [list cfg cfg $cfg_mux]
+}
+if { [llength $drivers] < 7 } {
+  utl::error FLW 963 "Clock tree: [llength $drivers] clock branch drivers found, expected at least 7."
+}
+foreach driver $drivers {
+  lassign $driver branch domain inst
   set output [expr { [$inst findITerm GCLK] != "NULL" ? "GCLK" : "X" }]
   clock_branch_trunk $branch $domain [[$inst findITerm $output] getNet] $max_loads $max_span
 }

@@ -4,17 +4,16 @@
 # 0.84 ns extracted), while routing the whole design again moves a sink's extracted arrival by less than
 # 0.02 ns (route 9 against route 9 patch, 5th to 95th percentile). The groups that took the balancing's
 # delay buffers are found again here: each load of the port runs, the root buffers, the trunk and the
-# fanout buffers, through the chain of delay buffers in front of it. Each group's latest arrival is read
-# with the extraction, and every group is brought to the latest arrival that its domain could have
-# without delay buffers: buffers come out of a chain where a group is late, go in where it is early, and
-# a larger buffer in place of a chain's gives the fine step (eco_clock_plan). The macros follow their
-# read registers (CLOCK_MACRO_LEAD ns ahead, never behind), cfg_clk_out the mean arrival of the cfg
-# registers, and the scan input of the cfg mux the offset between the cfg and sys muxes, as in the tree
-# stage (flow/scripts/clock_tree_balance.tcl); line_clk is held no earlier than sys_clk, and cfg_clk no
-# earlier than sys_clk, as there.
-# Before that, the cfg divider's feedback inverter goes behind a buffer beside the divider: route 9 placed
-# the inverter 300 um away, the divider's output rose in 0.47 ns at the slow corner, and that made the
-# whole cfg domain late.
+# fanout buffers, through the chain of delay buffers in front of it. A chain in front of a root or trunk
+# buffer, which the tree stage shares among the groups below it, stays as it is. Each group's arrivals
+# are read with the extraction, and the checks of the tree stage (flow/scripts/clock_tree_balance.tcl)
+# are applied again: a group later than the latest arrival that its domain could have without its own
+# delay buffers is brought back to it, and one whose earliest arrival is more than CLOCK_SKEW_WINDOW
+# before it is brought into that window. Buffers come out of a chain, go in, or a larger buffer in place
+# of a chain's gives the fine step (eco_clock_plan). The macros follow their read registers
+# (CLOCK_MACRO_LEAD ns ahead, never behind), cfg_clk_out the mean arrival of the cfg registers, and the
+# scan inputs of the cfg and line muxes the offsets that the tree stage sets; cfg_clk is held no earlier
+# than sys_clk.
 # The caller has read the extraction, started the incremental global route and legalized the placement.
 # Nets that change here are routed again by the incremental global route and estimated from it.
 
@@ -186,11 +185,10 @@ proc eco_clock_groups { } {
       }
       set ginst [$load getInst]
       set name [$ginst getName]
+      # A chain in front of a root or trunk buffer belongs to the tree above the groups
       if { [eco_clock_is_trunk $ginst] } {
-        if { [$load getName] eq "u_clk.u_cfg_mux.u_mux/A1" } {
+        if { [$load getName] in {u_clk.u_cfg_mux.u_mux/A1 u_clk.u_line_ctrl.u_root_mux.u_mux/A1} } {
           lappend groups [list [$load getName] scan $chain]
-        } elseif { [llength $chain] } {
-          utl::error FLW 987 "Clock ECO: delay buffers in front of the trunk at [$load getName]."
         }
         continue
       }
@@ -308,30 +306,7 @@ proc eco_clock_span { pins } {
 
 proc eco_clock_rebalance { } {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   eco_clock_update
-
-  # The divider's feedback through a buffer beside it, so that its output net reaches only the cfg mux
-  set divider [$block findInst {u_clk.divider$_DFF_PN0_}]
-  if { $divider == "NULL" } {
-    utl::error FLW 992 "Clock ECO: no cfg_clk divider register."
-  }
-  set q_net [[$divider findITerm Q] getNet]
-  set feedback {}
-  foreach iterm [$q_net getITerms] {
-    if { [$iterm isInputSignal] && ![string match u_clk.u_cfg_mux.* [[$iterm getInst] getName]] } {
-      lappend feedback [sta::find_pin [$iterm getName]]
-    }
-  }
-  set before [lindex [eco_clock_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] 1]
-  lassign [[$divider findITerm Q] getAvgXY] - x y
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$q_net getName]] -load_pins $feedback \
-    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 3.78 }]] \
-    -buffer_name divider_feedback -net_name divider_feedback_net]
-  detailed_placement
-  eco_clock_refresh [list [$q_net getName] [[[[$block findInst [get_full_name $buffer]] findITerm X] getNet] getName]]
-  utl::info FLW 980 [format "Clock ECO: the divider's feedback (%d loads with any antenna diode) behind a buffer; cfg_clk at its mux %.3f ns, was %.3f." \
-    [llength $feedback] [lindex [eco_clock_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] 1] $before]
 
   # Groups and their arrivals
   set groups [eco_clock_groups]
@@ -383,8 +358,8 @@ proc eco_clock_rebalance { } {
   }
   set step [expr { $step_sum / $step_count }]
 
-  # Targets: the latest arrival that each domain's registers, gates and taps could have without delay
-  # buffers. line_clk is brought up to sys_clk, as in the tree stage, and cfg_clk no earlier than it.
+  # Targets: the latest arrival that each domain's registers, gates and taps could have without their own
+  # delay buffers, and cfg_clk no earlier than sys_clk
   set natural [dict create]
   foreach record $records {
     if { [dict get $record kind] in {macro port divider} } {
@@ -402,12 +377,14 @@ proc eco_clock_rebalance { } {
     }
   }
   set target [dict create sys_clk [dict get $natural sys_clk]]
-  dict set target line_clk [expr { max([dict get $natural line_clk], [dict get $natural sys_clk]) }]
+  dict set target line_clk [dict get $natural line_clk]
   dict set target cfg_clk [expr { max([dict get $natural cfg_clk], [dict get $natural sys_clk]) }]
   utl::info FLW 981 [format "Clock ECO: targets sys %.3f, line %.3f, cfg %.3f ns; the chains' buffers take %.3f ns each on average." \
     [dict get $target sys_clk] [dict get $target line_clk] [dict get $target cfg_clk] $step]
 
-  # Register, gate, tap and controller groups, brought to the target
+  # Register, gate, tap and controller groups: back to the target where later, into the window where
+  # earlier. A delay buffer moves the early arrival by 0.95 of its late delay.
+  set window $::env(CLOCK_SKEW_WINDOW)
   set shift [dict create]
   set changes {}
   foreach record $records {
@@ -415,7 +392,12 @@ proc eco_clock_rebalance { } {
     if { $kind in {macro port divider} } {
       continue
     }
-    set gap [expr { [dict get $target [dict get $record clock]] - [dict get $record late] }]
+    set goal [dict get $target [dict get $record clock]]
+    if { [dict get $record late] > $goal } {
+      set gap [expr { $goal - [dict get $record late] }]
+    } else {
+      set gap [expr { max(($goal - $window - [dict get $record early]) / 0.95, 0.0) }]
+    }
     set plan [eco_clock_plan $record $gap]
     lappend changes [list $record $plan]
     foreach sink [dict get $record sinks] {
@@ -541,36 +523,57 @@ proc eco_clock_rebalance { } {
     }
   }
 
-  # scan_clk at the cfg mux: as far behind the sys mux as cfg_clk is in function, as the tree stage sets it
-  set cfg_func [lindex [eco_clock_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] 1]
+  # scan_clk at the cfg and line muxes: as far behind the sys mux as their registers trail the sys
+  # registers in function, as the tree stage sets it
+  set latest [dict create]
+  foreach record $records {
+    if { [dict get $record kind] in {macro port divider} || [llength [dict get $record sinks]] == 0 } {
+      continue
+    }
+    set clock [dict get $record clock]
+    set late [expr { [dict get $record late] + [dict get $shift [lindex [dict get $record sinks] 0]] }]
+    if { ![dict exists $latest $clock] || $late > [dict get $latest $clock] } {
+      dict set latest $clock $late
+    }
+  }
   set sys_func [lindex [eco_clock_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/X]] 1]
-  set cfg_scan [eco_clock_scan_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/A1]]
   set sys_scan [eco_clock_scan_arrival [sta::find_pin u_clk.u_sys_ctrl.u_root_mux.u_mux/A1]]
-  foreach {name value} [list cfg_func $cfg_func sys_func $sys_func cfg_scan $cfg_scan sys_scan $sys_scan] {
+  set line_func [lindex [eco_clock_arrival [sta::find_pin u_clk.u_line_ctrl.u_root_mux.u_mux/X]] 1]
+  set cfg_func [lindex [eco_clock_arrival [sta::find_pin u_clk.u_cfg_mux.u_mux/X]] 1]
+  foreach {name value} [list sys_func $sys_func sys_scan $sys_scan line_func $line_func cfg_func $cfg_func] {
     if { $value == {} } {
       utl::error FLW 996 "Clock ECO: no clock arrival for $name."
     }
   }
-  set gap [expr { ($cfg_func - $sys_func) - ($cfg_scan - $sys_scan) }]
-  set scan_chain {}
+  set scan_chains [dict create]
   foreach group [eco_clock_groups] {
     if { [lindex $group 1] eq "scan" } {
-      set scan_chain [lindex $group 2]
+      dict set scan_chains [lindex $group 0] [lindex $group 2]
     }
   }
-  set count [expr { int($gap / $::eco_clock_add_step) }]
-  if { $gap < 0 } {
-    set count [expr { max(-int(ceil(-$gap / $step)), -[llength $scan_chain]) }]
+  foreach {pin offset} [list u_clk.u_cfg_mux.u_mux/A1 [expr { $cfg_func - $sys_func }] \
+                          u_clk.u_line_ctrl.u_root_mux.u_mux/A1 \
+                          [expr { [dict get $latest sys_clk] - $sys_func - ([dict get $latest line_clk] - $line_func) }]] {
+    set scan [eco_clock_scan_arrival [sta::find_pin $pin]]
+    if { $scan == {} } {
+      utl::error FLW 996 "Clock ECO: no scan_clk arrival at $pin."
+    }
+    set chain [expr { [dict exists $scan_chains $pin] ? [dict get $scan_chains $pin] : {} }]
+    set gap [expr { $offset - ($scan - $sys_scan) }]
+    set count [expr { int($gap / $::eco_clock_add_step) }]
+    if { $gap < 0 } {
+      set count [expr { max(-int(ceil(-$gap / $step)), -[llength $chain]) }]
+    }
+    if { $count > 0 } {
+      eco_clock_add $pin $count
+    } elseif { $count < 0 } {
+      remove_buffers {*}[lrange [lreverse $chain] 0 [expr { -$count - 1 }]]
+    }
+    if { $count != 0 } {
+      detailed_placement
+      eco_clock_refresh [eco_clock_chain_nets $pin]
+    }
+    utl::info FLW 984 [format "Clock ECO: scan_clk at %s %.3f ns behind the sys mux, wanted %.3f ns; %d delay buffers." \
+      $pin [expr { $scan - $sys_scan }] $offset $count]
   }
-  if { $count > 0 } {
-    eco_clock_add u_clk.u_cfg_mux.u_mux/A1 $count
-  } elseif { $count < 0 } {
-    remove_buffers {*}[lrange [lreverse $scan_chain] 0 [expr { -$count - 1 }]]
-  }
-  if { $count != 0 } {
-    detailed_placement
-    eco_clock_refresh [eco_clock_chain_nets u_clk.u_cfg_mux.u_mux/A1]
-  }
-  utl::info FLW 984 [format "Clock ECO: scan_clk at the cfg mux %.3f ns behind the sys mux in function, %.3f ns in shift; %d delay buffers." \
-    [expr { $cfg_func - $sys_func }] [expr { $cfg_scan - $sys_scan }] $count]
 }

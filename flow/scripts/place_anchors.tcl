@@ -43,8 +43,8 @@ utl::info FLW 950 "Placement: $moved SRAM read registers moved to their DOUT pin
 
 # Clock controllers at the root
 # The root muxes, branch gates and their enable registers of both controllers, the cfg_clk divider with
-# its reset synchronizer, and the cfg mux go to the middle of the column at the height of the framer
-# channel, where the trunks start.
+# its reset synchronizer, the cfg mux and the cfg root gate with its enable register go to the middle of
+# the column at the height of the framer channel, where the trunks start.
 lassign [sram_box $block sdu1] - - column_west framer_south
 lassign [sram_box $block map1] column_east framer_north - -
 set dbu [$block getDbUnitsPerMicron]
@@ -52,7 +52,7 @@ set root_x [expr { int(($column_west + $column_east) / 2 * $dbu) }]
 set root_y [expr { int(($framer_south + $framer_north) / 2 * $dbu) }]
 set roots 0
 foreach inst [$block getInsts] {
-  if { [regexp {^u_clk\.(u_sys_ctrl|u_line_ctrl|u_cfg_mux|divider|u_divider_rst)} [$inst getName]] } {
+  if { [regexp {^u_clk\.(u_sys_ctrl|u_line_ctrl|u_cfg_mux|u_cfg_gate|cfg_gate_enable|divider|u_divider_rst)} [$inst getName]] } {
     $inst setLocation $root_x $root_y
     incr roots
   }
