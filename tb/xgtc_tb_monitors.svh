@@ -463,6 +463,7 @@
   int          frame_cycles_measured = 0;
   int          frame_cycles_label = -1;
   int          frame_idle_count = 0;
+  int          frame_data_count = 0;
   int          rule_two_count = 0;
   int          rule_three_count = 0;
 
@@ -685,6 +686,7 @@
     xgem_after_idle = 1'b0;
     expect_idle8 = 1'b0;
     frame_idle_count = 0;
+    frame_data_count = 0;
     while (position < PAYLOAD_END) begin
       left = PAYLOAD_END - position;
       if (left < 8) begin
@@ -736,6 +738,7 @@
         if (expect_idle8) begin
           fail($sformatf("FS frame %0d: a fragment of rule 3 is not followed by an 8-byte idle frame", fs_label));
         end
+        frame_data_count++;
         expect_idle8 = take_sdu_data(position, pli, port, last, left);
       end
       xgem_after_idle = port == 16'hFFFF;

@@ -180,6 +180,35 @@
     end
     $display("FIGURE frame_cycles %0d", frame_cycles_measured);
     wait_sdus_delivered(3);
+
+    // Idle fill goes to the FIFO as runs, and with phy_ready high the PHY
+    // must still get a word in every line cycle
+    idle_frame_cycles();
+  endtask
+
+  task automatic idle_frame_cycles();
+    int frames;
+    int limit;
+    limit = line_index + 3;
+    frames = fs_frames;
+    while (line_index <= limit) begin
+      if (fs_frames != frames) begin
+        frames = fs_frames;
+        if (frame_data_count == 0) begin
+          break;
+        end
+      end
+      sys_edge();
+    end
+    if (frame_data_count != 0 || frames == 0) begin
+      fail("no FS frame of idle fill alone after the SDUs");
+    end else if (frame_cycles_measured != FS_FRAME_BEATS) begin
+      fail($sformatf("FS frame %0d of idle fill takes %0d cycles at the PHY port, %0d expected", frame_cycles_label,
+                     frame_cycles_measured, FS_FRAME_BEATS));
+    end else begin
+      note($sformatf("FS frame %0d of idle fill takes %0d cycles at the PHY port", frame_cycles_label,
+                     frame_cycles_measured));
+    end
   endtask
 
   // 3 to 5. Each reset alone in mid-traffic
@@ -263,7 +292,7 @@
     bit          exact;
     small_config(4, 1'b0);
     exact_grants = 1'b1;
-    run_limit_ns = 2200000.0;
+    run_limit_ns = 2600000.0;
     start_own_traffic(16);
     wait_stream(1);
 
@@ -305,6 +334,7 @@
     wait_stream(1);
     framer_pause();
     sys_reset_quiet_ports();
+    cut_table_reads();
     stop_own_traffic();
     require_enables(0, 1);
   endtask
@@ -408,6 +438,131 @@
     expect_wait($sformatf("usr_rpt_valid rising in the cycle after sys edge %0d", report_edge), report_wait, 0,
                 1'b1);
     expect_wait($sformatf("tm_valid rising in the cycle after sys edge %0d", sdu_edge), tm_wait, 0, 1'b1);
+  endtask
+
+  // Table reads cut by a sys reset
+  // The pin falls just after the sys side serves a read, so that cfg answers
+  // it once sys_srst_n has cleared tbl_rdata. The serving edge is found from an
+  // uncut read after a release at the same point of a line frame, and
+  // usr_rpt_valid stays high to keep the tables branch open after each release.
+  localparam int CUT_READ_INDEX = 5;
+  localparam int CUT_READ_DELAY = 20;
+  localparam int CUT_RELEASE_LATEST = 8000;
+  localparam int CUT_ANSWER_EDGE = 3;
+
+  bit report_stream = 0;
+
+  task automatic report_streamer();
+    while (report_stream) begin
+      if (report_plan.size() < 2) begin
+        report_push(SPARE_REPORT_INDEX, 11);
+      end
+      sys_edge();
+    end
+  endtask
+
+  task automatic cut_pin_fall();
+    sys_rst_n = 1'b0;
+    check_reset_asserted("sys");
+    mark_disruption();
+  endtask
+
+  // Release early in a line frame, 1 ns after a sys edge that leaves
+  // cfg_clk_out at the given level
+  task automatic cut_release(input bit phase, output int release_edge);
+    if (line_count > CUT_RELEASE_LATEST) begin
+      wait_line_starts(1);
+    end
+    sys_cycles(100);
+    if (cfg_clk_out != phase) begin
+      sys_edge();
+    end
+    sys_rst_n = 1'b1;
+    disruption_release = $realtime;
+    release_edge = sys_edges;
+  endtask
+
+  // A cut edge of -1 leaves the read uncut
+  task automatic cut_read(input int release_edge, input int cut_at, output int cut_edge, output int answer_edge,
+                          output logic [1:0] response, output logic [31:0] data);
+    bit aborted;
+    cut_edge = -1;
+    answer_edge = -1;
+    fork
+      begin
+        sys_cycles(CUT_READ_DELAY);
+        axi_read(TABLE_DESC + 16'(8 * CUT_READ_INDEX), data, response, aborted);
+      end
+      begin
+        while (!axi_rvalid) begin
+          @(negedge sys_clk);
+        end
+        answer_edge = sys_edges;
+      end
+      if (cut_at >= 0) begin
+        while (sys_edges < cut_at) begin
+          sys_edge();
+        end
+        cut_edge = sys_edges;
+        cut_pin_fall();
+      end
+    join
+    if (response == RESP_OKAY && data != desc_shadow[CUT_READ_INDEX][63:32]) begin
+      fail($sformatf("descriptor %0d read OKAY as %08h across a sys reset, written %08h", CUT_READ_INDEX, data,
+                     desc_shadow[CUT_READ_INDEX][63:32]));
+    end else if (response == RESP_SLVERR && data != 32'd0) begin
+      fail($sformatf("descriptor %0d read SLVERR with data %08h across a sys reset", CUT_READ_INDEX, data));
+    end else if (response != RESP_OKAY && response != RESP_SLVERR) begin
+      fail($sformatf("descriptor %0d read answered %0d across a sys reset", CUT_READ_INDEX, response));
+    end
+  endtask
+
+  task automatic cut_table_reads();
+    int          release_edge;
+    int          cut_edge;
+    int          answer_edge;
+    int          answer_offset;
+    bit          reached;
+    logic [1:0]  response;
+    logic [31:0] data;
+    report_stream = 1'b1;
+    fork
+      report_streamer();
+    join_none
+    wait_line_starts(1);
+    sys_edge();
+    cut_pin_fall();
+    sys_cycles(QUIET_RESET_CYCLES);
+    cut_release(1'b1, release_edge);
+    cut_read(release_edge, -1, cut_edge, answer_edge, response, data);
+    answer_offset = answer_edge - release_edge;
+    if (response != RESP_OKAY || answer_offset < MAP_DEADLINE / 2) begin
+      fail($sformatf("bench: the uncut read answered %0d after %0d cycles, not OKAY from the DBA window", response,
+                     answer_offset));
+    end
+
+    // Same phase, 3 edges before the answer edge, then the other phase, 2 edges before it
+    reached = 1'b0;
+    for (int attempt = 0; attempt < 2 && !reached; attempt++) begin
+      sys_edge();
+      cut_pin_fall();
+      sys_cycles(QUIET_RESET_CYCLES);
+      cut_release(attempt == 0, release_edge);
+      cut_read(release_edge, release_edge + answer_offset - CUT_ANSWER_EDGE + attempt, cut_edge, answer_edge,
+               response, data);
+      note($sformatf("descriptor read cut %0d edges before the uncut answer edge: %0s on edge %0d after the pin fell",
+                     CUT_ANSWER_EDGE - attempt, response == RESP_OKAY ? "OKAY" : "SLVERR", answer_edge - cut_edge));
+      reached = answer_edge - cut_edge == CUT_ANSWER_EDGE;
+    end
+    if (!reached) begin
+      fail("bench: no cut read was answered on the third sys edge after sys_rst_n fell");
+    end
+
+    sys_cycles(QUIET_RESET_CYCLES);
+    sys_rst_n = 1'b1;
+    disruption_release = $realtime;
+    report_stream = 1'b0;
+    reports_drain();
   endtask
 
   task automatic test_reset_line();
