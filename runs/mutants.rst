@@ -210,3 +210,30 @@ the run without the setting, and the proof logs of six survivors end before
 any verdict; that of the line synchronizer (9) found a difference in the
 model with its latches and instances cut out. The setting therefore does
 not reach the proofs, and the configuration stays without it.
+
+Second freeze
+-------------
+
+The RTL of the second freeze (004fcee) gives a new draw. On it and the bench
+of 439be48, ``signoff run ... --only mutants -j 4`` caught 24 of 30 over all
+modules and 17 of 20 in control logic. Two control mutants survived that
+the new clock structure brought into reach: ``tbl_error`` stuck at 0
+(95, ``rtl/dba_ports.sv``) and ``!full_after`` stuck at 0 in the TX FIFO's
+``wr_room`` (100, ``rtl/tx_fifo.sv``). The bench of 2899a7c catches both:
+``test=throughput`` now also times an FS frame of idle fill alone, which the
+second mutant stretches to 8,989 cycles with one empty cycle after each run,
+and ``test=rst_sys`` cuts a table read with a sys reset so that the sys side
+answers it on the reset's third edge, where the first mutant answers OKAY
+with data 0 instead of SLVERR::
+
+   PASS  bench        17 of 17 items passed, 450 s
+   OPEN  mutants      1 of 2 items passed
+         fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+Control logic is now 20 of 20 (95% by the design's own bench alone). The
+six survivors over all modules are the earlier ones less the DBA reset hold,
+which this draw did not take. A shadow run of the new bench with the RTL and
+each mutated netlist side by side, comparing every output on each falling
+clock edge, found no difference in any of the twelve runs for the six, and
+the expected differences for 95 and 100. The stimulus searches and the
+bounded miter check above were not repeated on the new RTL.
