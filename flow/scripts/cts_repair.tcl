@@ -20,6 +20,50 @@ set_clock_uncertainty -hold 0.35 $sram_clocks
 utl::info FLW 943 "Repair: [llength $sram_clocks] SRAM clock pins with 0.35 ns of hold uncertainty."
 estimate_parasitics -placement
 
+# Trees that run at idle
+# The builder gives every buffer of the leaf trees sg13g2_buf_16. In the branches that get edges at idle
+# (the free sys cluster, the free line branch, the cfg front end, and the DBA and tables branches for
+# their passes) those buffers drive a few nearby loads on every such edge, so they are sized down to
+# CLOCK_IDLE_TREE_CELL, behind the branches' leaf clock gates too. Our own trunk, taps and chains keep
+# their sizes. The balancing below then works with the new delays.
+set idle_roots {}
+foreach name [list {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg} {u_clk.u_sys_ctrl.g_branch\[1\].u_gate.u_icg} \
+                {u_clk.u_sys_ctrl.g_branch\[4\].u_gate.u_icg} {u_clk.u_line_ctrl.g_branch\[0\].u_gate.u_icg}] {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 945 "Repair: no clock gate $name."
+  }
+  lappend idle_roots [[$inst findITerm GCLK] getNet]
+}
+lappend idle_roots [[[[ord::get_db_block] findInst u_clk.u_cfg_mux.u_mux] findITerm X] getNet]
+set resized 0
+while { [llength $idle_roots] > 0 } {
+  set net [lindex $idle_roots 0]
+  set idle_roots [lrange $idle_roots 1 end]
+  if { $net == "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    # The cfg root gate starts a branch that is closed at idle
+    if { $master == $::env(CLOCK_GATE_CELL) && [$inst getName] != "u_clk.u_cfg_gate.u_icg" } {
+      lappend idle_roots [[$inst findITerm GCLK] getNet]
+    } elseif { [string match sg13g2_buf_* $master] } {
+      lappend idle_roots [[$inst findITerm X] getNet]
+      if { [string match clkbuf_* [$inst getName]] && $master != $::env(CLOCK_IDLE_TREE_CELL) } {
+        replace_cell [get_cells [$inst getName]] $::env(CLOCK_IDLE_TREE_CELL)
+        incr resized
+      }
+    }
+  }
+}
+utl::info FLW 946 "Repair: $resized leaf-tree buffers of the branches that run at idle sized to $::env(CLOCK_IDLE_TREE_CELL)."
+estimate_parasitics -placement
+
 source [file dirname [file normalize [info script]]]/clock_tree_balance.tcl
 
 detailed_placement
