@@ -126,8 +126,8 @@ export CLOCK_SKEW_WINDOW = 0.5
 # Sinks farther than this from their leaf buffer get a copy of it (route 7: 161 ps of clock-pin slew at
 # typical on a cfg register 357 um from its buffer)
 export CLOCK_LEAF_REACH = 250
-# The leaf-tree buffers of the branches that get edges at idle (idle power check on the clock-tree database:
-# sg13g2_buf_16 there cost 0.6 mW of the 6.2 mW at idle on the trial of the second freeze)
+# The leaf-tree buffers of the free branches, which get every edge at idle (idle power check on the
+# clock-tree database: sg13g2_buf_16 there cost 0.6 mW of the 6.2 mW at idle on the trial of the second freeze)
 export CLOCK_IDLE_TREE_CELL = sg13g2_buf_4
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 

@@ -21,14 +21,14 @@ utl::info FLW 943 "Repair: [llength $sram_clocks] SRAM clock pins with 0.35 ns o
 estimate_parasitics -placement
 
 # Trees that run at idle
-# The builder gives every buffer of the leaf trees sg13g2_buf_16. In the branches that get edges at idle
-# (the free sys cluster, the free line branch, the cfg front end, and the DBA and tables branches for
-# their passes) those buffers drive a few nearby loads on every such edge, so they are sized down to
-# CLOCK_IDLE_TREE_CELL, behind the branches' leaf clock gates too. Our own trunk, taps and chains keep
-# their sizes. The balancing below then works with the new delays.
+# The builder gives every buffer of the leaf trees sg13g2_buf_16. The free branches (the free sys
+# cluster, the free line branch and the cfg front end) get every edge at idle, and their registers sit
+# close together, so the buffers of their leaf trees, behind their leaf clock gates too, are sized down to
+# CLOCK_IDLE_TREE_CELL. Our own trunk, taps and chains keep their sizes. The DBA and tables branches run
+# at idle for their passes too, but sized down there the spread trees added 0.3 ns to the sys insertion
+# (route 12), over the 3.0 ns limit. The balancing below works with the new delays.
 set idle_roots {}
-foreach name [list {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg} {u_clk.u_sys_ctrl.g_branch\[1\].u_gate.u_icg} \
-                {u_clk.u_sys_ctrl.g_branch\[4\].u_gate.u_icg} {u_clk.u_line_ctrl.g_branch\[0\].u_gate.u_icg}] {
+foreach name [list {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg} {u_clk.u_line_ctrl.g_branch\[0\].u_gate.u_icg}] {
   set inst [[ord::get_db_block] findInst $name]
   if { $inst == "NULL" } {
     utl::error FLW 945 "Repair: no clock gate $name."
@@ -61,7 +61,7 @@ while { [llength $idle_roots] > 0 } {
     }
   }
 }
-utl::info FLW 946 "Repair: $resized leaf-tree buffers of the branches that run at idle sized to $::env(CLOCK_IDLE_TREE_CELL)."
+utl::info FLW 946 "Repair: $resized leaf-tree buffers of the free branches sized to $::env(CLOCK_IDLE_TREE_CELL)."
 estimate_parasitics -placement
 
 source [file dirname [file normalize [info script]]]/clock_tree_balance.tcl
