@@ -166,43 +166,64 @@ The clock tree is built by our own scripts in the flow's clock-tree stage
 tree, ``cts_repair.tcl`` with ``clock_tree_balance.tcl`` after it). Each
 clock pin gets an ``sg13g2_buf_16`` beside the pad, so the run of about
 0.63 mm (sys_clk) or 0.93 mm (line_clk) to the controllers in the column is
-driven hard. Behind each branch gate, and behind the cfg mux, a root buffer
-starts a trunk of ``sg13g2_buf_16`` repeaters at most 700 um apart. Long
-runs split two ways, so that a repeater never carries more than two long
-wires, and near the end one repeater fans out to as many as eight nearby
-loads. The trunk ends at taps (``sg13g2_buf_8``), each serving at most 64
-registers within 400 um (half perimeter). The unit clock gates from
-synthesis and each SRAM's clock pins hang on the trunk directly, because a
-gate's own tree is the deepest part of the domain and a macro must be early.
-Below the taps and the unit gates the flow's builder makes the leaf trees
-only, in clusters of at most 8 sinks within 80 um, the Liberty fanout limit.
-Where a gated branch's registers are spread over the die, the builder can
-still leave a leaf buffer hundreds of microns from some of its sinks (route 7:
-a cfg register 357 um away, with 161 ps of clock-pin slew at the typical
-corner against 150). Sinks more than 250 um from their leaf buffer are
-therefore moved to a copy of that buffer, placed among them and fed from the
-same input, so that they keep the same depth (49 copies on route 9). The
-copies stop where that input net reaches 8 loads, so the ECO stage also puts
-a buffer beside any register clock pin whose extracted slew is over 0.16 ns
-at the slow corner (``flow/scripts/eco_slew.tcl``).
-The trunk repeaters and taps are placed outside the macro halos. The global
-router keeps the trunk, the clock nets that drive no register directly, on
-Metal4 and Metal5.
+driven hard. The branch gates, the cfg mux and the cfg root gate sit
+together at the root. Behind each gate a root buffer starts a trunk of
+``sg13g2_buf_16`` repeaters at most 700 um apart, where the branch's
+registers are spread; long runs split two ways, and near the end a repeater
+fans out to groups of up to eight nearby loads. The trunk ends at taps
+(``sg13g2_buf_8``), each serving at most 64 registers within 400 um (half
+perimeter). The unit clock gates from synthesis and each SRAM's clock pins
+hang on the trunk directly, because a gate's own tree is the deepest part of
+the domain and a macro must be early. A branch whose registers sit close to
+the root (the free sys cluster, the cfg front end on ``cfg_clk_root``) gets a
+root buffer and one or two taps. Below the taps and the unit gates the
+flow's builder makes the leaf trees, in clusters of at most 8 sinks within
+80 um, the Liberty fanout limit. The builder gives every leaf buffer
+``sg13g2_buf_16``; in the free sys and free line branches, which get every
+edge at idle, those buffers are sized down to ``sg13g2_buf_4`` before the
+balancing. Sinks more than 250 um from their leaf buffer are moved to a copy
+of that buffer, placed among them and fed from the same input (route 7 had a
+cfg register 357 um from its buffer, with 161 ps of clock-pin slew at the
+typical corner against 150), and the ECO stage puts a buffer beside any
+register clock pin whose extracted slew is over 0.16 ns at the slow corner
+(``flow/scripts/eco_slew.tcl``). The trunk repeaters and taps are placed
+outside the macro halos, and the global router keeps the clock nets that
+drive no register directly on Metal4 and Metal5.
 
-After the tree, delay buffers (``sg13g2_buf_2``, about 0.11 ns each at the
-slow corner) are put in front of every tap, unit gate and controller register
-group that arrives early, until each reaches the latest group of its domain.
-Three passes are run on a legalized placement, because a chain of delay
-buffers that is dropped on one spot spreads out when it is legalized. Each
-SRAM's clock pins are aimed 0.1 ns ahead of the domain, so that the macro
-clocks its data out before its read registers sample it and is never late.
-The branch enable registers of both controllers are delayed to the leaf
-arrival like any other register, which is what the enable budget above
-assumes. ``cfg_clk_out`` gets its own buffer near the south pins and is
-delayed to the mean arrival of the cfg registers. The line tree is brought up
-to the sys tree as well: in shift every domain runs on scan_clk, and the port
-budgets then count from the mean arrival over all registers, so a line tree
-0.8 ns ahead of the others would miss the output hold at the east ports.
+After the tree, delay buffers (``sg13g2_buf_2``, about 0.12 ns each in
+front of a gate, tap or macro and 0.14 ns in front of a root or trunk buffer
+at the slow corner) go only where a check needs them:
+
+======================================== =============================================
+delay                                    check that needs it
+======================================== =============================================
+every group's earliest arrival within    skew of 0.6 ns in each domain, with 0.1 ns
+0.5 ns of its domain's latest, never     kept for the estimates
+past that latest
+each SRAM 0.1 ns ahead of the earliest   the SRAM read margin (early, never late)
+of its read registers
+the divider, while cfg arrives before    the timed paths between sys and cfg
+sys
+``cfg_clk_out`` at the mean arrival of   the AXI port budgets
+the cfg registers
+the scan inputs of the cfg and line      hold in shift from cfg and line into sys,
+root muxes                               and the east ports' budgets under scan_clk
+======================================== =============================================
+
+A delay that every group below a root or trunk buffer needs is put once in
+front of that buffer, so a branch near the root is brought up to its
+domain's insertion by one chain at its root rather than by delay cells at its
+leaves. Three passes are run on a legalized placement, because a chain of
+delay buffers that is dropped on one spot spreads out when it is legalized.
+The targets stay at the first pass's latest arrivals, so a chain that comes
+out slower than planned does not raise them. The branch enable registers are
+delayed to the leaf arrival like any other register, which is what the
+enable budget above assumes. line_clk is asynchronous to sys_clk in function
+and capture, and its crossings are bounded without clock latency, so its
+tree follows only its own latest arrival (about 2.0 ns on route 11) and is
+no longer brought up to the sys tree. In shift every register runs on
+scan_clk, so the line mux's scan input gets the delay that the line tree
+lacks there.
 
 The divider is the exception. cfg_clk is counted from the sys_clk pin, so the
 cfg registers see the divider's own clock arrival, its clock-to-output time
@@ -218,6 +239,10 @@ and lists their arrivals on their own, after it has checked that their
 outputs reach only the cfg mux and the divider's reset. Note that the script
 applies the 5% derates to the whole path, so about 0.27 ns of every skew
 figure below is derate on the shared part of the tree.
+
+The trees of the second freeze are measured in ``runs/route-11.rst``. The
+rest of this section describes the trees of the first freeze, whose balance
+brought every group to the latest of its domain and line up to sys.
 
 The table gives the tree of route 6 (RTL of 4107b9b) on the clock-tree
 database, at the slow corner with 5% derates and placement parasitics, as
