@@ -363,9 +363,11 @@ file                                      contents
 The chip uses the LEF and GDS to place the block and to run DRC and LVS with
 it, the models or the netlist with its SPEF to time the paths that cross the
 boundary, and the written SDC files to see the budgets and exceptions that the
-block was closed against. On the rebuilt route 9 eco3 patch the nine timing
-sessions read the worst slacks of sign-off, and the LEF and the models read
-back with the same 483 signal pins.
+block was closed against. On route 9 eco3 patch the LEF and the models read
+back with the same 483 signal pins. The timing sessions report their worst
+slacks without the input driving cells, which the models leave out, so they
+read a little below sign-off's (func hold 0.19, 0.11 and 0.05 ns at the slow,
+typical and fast corners, against sign-off's 0.23, 0.12 and 0.06).
 
 Timing models
 -------------
@@ -383,12 +385,52 @@ patch at the slow corner, ``phy_frame_start`` therefore needs 2.10 ns of hold
 after ``line_clk`` at the pin, ``phy_ready`` 1.93 ns, and ``usr_rpt_index``
 2.05 ns after ``sys_clk``.
 
-Note that the func models carry no arcs at all on the 114 ``axi_`` pins, and
-the arcs of ``cfg_clk_out`` name ``cfg_clk_out`` itself as their clock rather
-than ``sys_clk``. cfg_clk is created on an internal pin, and the models relate
-no port to it. The AXI interface must therefore be timed at chip level
-from the netlist and SPEF, or against the port budgets above. The shift and
-capture models do time the ``axi_`` pins, against scan_clk.
+The AXI registers run on cfg_clk, which the block makes from sys_clk with its own
+divider, and the model writer relates arcs only to clock ports. The timing session
+therefore gives a copy of cfg_clk the ``sys_clk`` port as a second source,
+stopped at that port, so that the func models time all 114 ``axi_`` pins against
+``sys_clk`` rising. Every cfg_clk edge is a sys_clk rising edge at the pin, so
+the values count from that edge and include the divider and the cfg tree.
+``cfg_clk_out`` gets one ``rising_edge`` arc from ``sys_clk`` whose rise and
+fall tables are its insertion delay, because the divider toggles on the rising
+edge. The session drops the generated clock on ``cfg_clk_out`` for the model,
+since the writer would otherwise relate the pin to itself. In the shift and
+capture models the ``axi_`` pins and ``cfg_clk_out`` are timed against
+scan_clk.
+
+========================= ======================================= ==============
+pin (func, slow corner)   arc from ``sys_clk`` rising             value (ns)
+========================= ======================================= ==============
+``cfg_clk_out``           rise, fall at 1 fF                      2.62, 2.57
+``axi_awvalid``           setup, hold (rise)                      -0.85, 1.19
+``axi_rdata[0]``          clock to output at 1 fF (rise)          3.02
+========================= ======================================= ==============
+
+The chip defines the forwarded clock on the instance's ``cfg_clk_out`` pin and
+clocks the AXI master with it::
+
+    create_generated_clock -name cfg_clk_out -source [get_pins u_xgtc/sys_clk] \
+        -divide_by 2 [get_pins u_xgtc/cfg_clk_out]
+
+Only every second sys_clk edge is a cfg_clk edge, so the AXI paths between the
+master and the block need two sys_clk periods for setup and keep hold on the
+launching edge::
+
+    set axi_in [get_pins -filter "direction == input" u_xgtc/axi_*]
+    set_multicycle_path 2 -setup -end -from [get_clocks cfg_clk_out] -to $axi_in
+    set_multicycle_path 1 -hold -end -from [get_clocks cfg_clk_out] -to $axi_in
+    set_multicycle_path 2 -setup -start -from [get_clocks sys_clk] -through [get_pins u_xgtc/axi_*] \
+        -to [get_clocks cfg_clk_out]
+    set_multicycle_path 1 -hold -start -from [get_clocks sys_clk] -through [get_pins u_xgtc/axi_*] \
+        -to [get_clocks cfg_clk_out]
+
+For example, with the func slow model ``cfg_clk_out`` rises 2.62 ns after
+sys_clk at the pin, and ``axi_awvalid`` must be set up 0.85 ns after the
+sys_clk edge one cfg_clk period later. The master thus has
+16.08 + 0.85 - 2.62 = 14.31 ns from its clock edge at the block's pin, and the
+budget of 8.0 ns with 0.48 ns of uncertainty leaves 5.8 ns, against 5.6 ns that
+sign-off reads on that path with its derates. The model itself carries no
+derate or uncertainty.
 
 The mode's constraints are read without their ``set_driving_cell``
 (``sg13g2_buf_4`` at every input): the model would otherwise count that

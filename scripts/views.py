@@ -4,7 +4,8 @@ corner and the constraints by mode, in one folder with a list of its files.
 
 The Liberty models are written by flow/scripts/views.tcl, one OpenROAD session per mode and corner. The
 SPEF files are sign-off's extraction of the same layout. Exit status 0 when every view is written, 2 when
-one could not be made (a missing input, a failed session, an empty model).
+one could not be made (a missing input, a failed session, an empty model, a model whose AXI pins have
+no clock arc).
 """
 
 import argparse
@@ -81,6 +82,18 @@ def timing_view(odb, spef_dir, out, logs, mode, corner):
     return model
 
 
+def clock_arcs(model):
+    """Every AXI pin and cfg_clk_out must have an arc related to a clock port: sys_clk in function, where
+    cfg_clk comes from the block's own divider, and scan_clk in the test modes"""
+    clock = "sys_clk" if "_func_" in model.name else "scan_clk"
+    pins = re.findall(r'^    pin\("((?:axi_|cfg_clk_out)[^"]*)"\) \{(.*?)^    \}', model.read_text(errors="replace"),
+                      re.MULTILINE | re.DOTALL)
+    missing = [name for name, body in pins if f'related_pin : "{clock}";' not in body]
+    if not pins or missing:
+        raise ViewError(f"{model.name}: {len(missing)} of {len(pins)} AXI and cfg_clk_out pins have no arc from {clock}"
+                        + (f" ({', '.join(missing[:4])}...)" if missing else ""))
+
+
 def read_back(out, logs, models):
     """Each model and the abstract must read back with the same signal pins, bus bits by name (the
     models also list the supplies as pins, which are left out)"""
@@ -105,6 +118,8 @@ def read_back(out, logs, models):
     differ = [name for name, _, flag in libs if flag != "0"]
     if differ:
         raise ViewError(f"pins of {', '.join(differ)} differ from the LEF abstract's {lef[0]}")
+    for model in models:
+        clock_arcs(model)
     print(f"views: the LEF and {len(models)} models read back with the same {lef[0]} signal pins")
 
 
