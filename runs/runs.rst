@@ -44,6 +44,9 @@ route 9 eco3       b1caf4a routed    -0.13    -0.20    n/a    0        n/r   n/a
 route 9 eco3 patch 9ecbcb9 sign-off  +0.019   0        +0.058 0        0     1.190     signoff-route9eco3.rst
 trial 6            c06e65e placement +0.180   0        n/a    n/a      n/a   0.972     trial-placement-6.rst
 route 10           d965b40 placement +0.115   0        n/a    n/a      n/a   0.970     trial-placement-6.rst
+route 11           2d78402 glob. rt. -0.089   -0.7     +0.10  0        n/a   n/a       route-11.rst
+route 12           9a53a1a clock     n/a      n/a      n/a    n/a      n/a   n/a       route-11.rst
+route 13           26b4885 clock     0        0        +0.05  n/a      n/a   n/a       route-11.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
@@ -55,3 +58,6 @@ of route 9 eco2), ``signoff-route7eco.rst`` and
 ``signoff-route4.rst`` (those of route 7 eco and route 4), ``mutants.rst``
 (the bench against mutants), ``sram-resets.rst`` (the synchronous reset at the DBA tables) and
 ``idle-power.rst`` (the idle power check on route 9 eco3 patch and its breakdown by clock branch).
+Routes 10 to 13 have the RTL of the second freeze (004fcee); route 10 was
+stopped after placement, routes 12 and 13 rebuilt only route 11's clock tree,
+and the clock rows give the tree stage's setup and hold after its repair.

@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan, clock-tree and repair scripts.
 
-![routed layout, route 9 eco3 patch](runs/route9eco3_final.png)
+![placed layout of the second freeze, route 10 (macros blue, standard cells orange)](runs/route10_placed.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -21,132 +21,79 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 
 ## Status
 
-The layout is not signed off. `signoff run` on route 9 eco3 patch, the
-layout that `make -k signoff` builds from this commit's flow, says SIGNOFF
-OPEN: 28 checks pass, five do not apply (frozen, rebuilt, levels, faults, and
-record in the run that wrote the record), and mutants stays open on the
-pending list at 23 of 30 caught (26 needed). A second whole run, on the
-layout rebuilt from an empty build folder, said the same with record passing
-(29 passed). Setup and hold pass in all three
-modes at the slow, typical and fast corners; the worst setup slack is +0.019
-ns (func and capture, slow corner). The passing checks include routing,
-antenna, DRC (the kit's main rules), LVS, IR drop, clocks, electrical,
-equivalence, the RTL match, the gate-level bench and the crossings. Of our
-own checks, the idle power ratio and the placed utilization miss their
-targets, and the clock check on the tree stage's database (the flow's
-estimates) misses cfg insertion and three SRAM leads; on the final layout
-with sign-off's extraction it passes.
+The design is not signed off. The RTL was changed after its first freeze,
+because the idle power check of the first layout read 47.3% against 18%
+([runs/idle-power.rst](runs/idle-power.rst)): the clock structure now has a
+small free sys cluster, a gated tables branch, the framer's control on the
+framer branch, a cfg root gate with `cfg_clk_out` before it, and idle fill
+sent as TX FIFO runs ([doc/clocking.rst](doc/clocking.rst), What runs at
+idle). The layout of that RTL is being built. It has reached the clock tree;
+detailed routing waits until the idle estimate on the clock-tree database
+meets its 16%, which it does not yet (below).
 
-The figures below come from route 9 eco3 patch unless a row names another
-run: RTL and bench of commit 44d1d35 (RTL last changed in 4107b9b), the flow
-of 5a24da8 through routing (estimates fitted to the extraction), the ECO
-stage of b1caf4a, which balances the clock groups again on sign-off's
-extraction of the first routed layout, repairs the global route on it,
-buffers slow SRAM inputs and clock pins and routes again, and the patch
-stage of 9ecbcb9, which sizes cells on the extraction of that second layout
-and reroutes only their nets. Records:
-[runs/route-9-eco3.rst](runs/route-9-eco3.rst) and
-[runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst), with the runs
-that led there in [runs/route-9.rst](runs/route-9.rst),
-[runs/route-9-patch.rst](runs/route-9-patch.rst) and
-[runs/runs.rst](runs/runs.rst). CI (`.ci/run` from a clean clone with an
-empty HOME) passed on commit 21eb5bf in 1,036 s.
+**Second RTL freeze: commit 004fcee.** The bench of 2899a7c runs on it. The
+outline is sized from its trial placement: a core of 478 rows, 2,576.64 x
+1,806.84 um, and a die of 2,596.8 x 1,829.52 um (4,750,898 um2, limit
+4,760,000), which puts route 10's and route 11's placed cells and macros at
+53.15% of the core ([runs/trial-placement-6.rst](runs/trial-placement-6.rst)).
 
-**RTL freeze: commit a67cf66**, with two later changes, each with its reason:
-b0fb466 makes the first FS frame after `framer_enable` follow the next frame
-start, as the framer document states (the new first-frame checks failed on
-the RTL before it), and 4107b9b lets the DBA passes do less when no estimate
-is above zero (the idle power check failed at 53%). The outline is sized from
-the freeze: a core of 464 rows, 2,576.64 x 1,753.92 um, and a die of 2,596.8
-x 1,776.6 um (4,613,475 um2).
+Closed on the second freeze:
+- The RTL of every unit with the revised clock structure, and the twelve
+  bench runs with the new directed cases: R1 with the tables branch closed,
+  AXI after a quiet spell, PLOAM buffers and a fixed-list commit at idle,
+  SDUs arriving across idle runs (within 96 words), a line reset in a run,
+  and an access in the first cycle after each reset. All pass, and the
+  throughput stays at 8,465 cycles (`signoff run --only bench`, 17 of 17).
+- The design review's second pass, R13 to R17, with their covers
+  ([doc/design_review.rst](doc/design_review.rst)).
+- Capture: every branch of both controllers, the free ones included, gets
+  exactly two pulses in each domain alone and both together, and the cfg
+  nets follow scan_clk in test mode (`make check-capture`); four-state passes
+  on the RTL.
+- Placed utilization 53.15% (`make check-utilization`, route 11's
+  placement), and the floorplan and scan checks pass at global placement
+  (CI).
+- Coverage and control-logic mutants (20 of 20).
 
-Closed:
-- The whole RTL of every unit of the plan at full size, and the twelve bench
-  runs with the capture bench; every finding of the design review and the five
-  cases of its second pass ([doc/design_review.rst](doc/design_review.rst)).
-- Throughput: 8,465 sys_clk cycles for one FS frame at the PHY port.
-- Scan: eight chains stitched by location and domain (6 sys, 1 cfg, 1 line),
-  shifted through on the final netlist; no chain ends on a synchronizer.
-- Setup and hold in func, shift and capture at the slow, typical and fast
-  corners (worst setup +0.019 ns, worst hold +0.058 ns); recovery and
-  removal. The last 0.15 ns came from sizing four cells and swapping three
-  cells' inputs on the routed layout (the patch stage,
-  flow/scripts/patch_route.tcl).
-- Routing with no overflow and no router violation, antenna repair, fill and
-  the GDS; DRC with the kit's main rules, LVS, IR drop, grid, equivalence and
-  the gate-level bench pass.
-- Our own clock trees in the plan's structure: scan mux and branch gates at
-  the root in the column, a trunk of sg13g2_buf_16 repeaters on Metal4 and
-  Metal5, each macro on its read registers' branch, no clock net over the
-  fanout limit of 8, scan_clk buffered at its port, and cfg balanced against
-  sys under scan_clk as in function. Every clock pin meets 150 ps of slew at
-  the typical corner (80 ps at worst).
-- Clock insertion and skew on the final layout with sign-off's slow
-  extraction and 5% derates, macro clock pins and the controller included:
-  sys_clk 2.928 / 0.544 ns, line_clk 2.853 / 0.392 ns, cfg_clk 2.929 / 0.570
-  ns against 3.0 / 0.6, and every SRAM clocked 0.062 to 0.124 ns ahead of
-  its read registers (`make check-clock-skew-final`). The ECO stage balances
-  the tree's groups again on the extraction of the first routed layout
-  (flow/scripts/eco_clock.tcl, [doc/clocking.rst](doc/clocking.rst)).
-- Slew, capacitance and fanout within the cells' and the macros' limits at
-  every corner: the SRAM inputs behind hold delay cells or long wires are
-  buffered (flow/scripts/sram_inputs.tcl and eco_slew.tcl).
-- Hand-off views (`make views`): GDS, LEF abstract, Liberty and SDC for each
-  mode at each corner, netlist, SPEF per corner and the constraints' sources
-  ([doc/integration.rst](doc/integration.rst)). The timing sessions' worst
-  slacks equal sign-off's, and the LEF and the nine models read back with
-  the same 483 signal pins (`make views` on the rebuilt route 9 eco3
-  patch).
-
-Open (each in signoff/pending):
-- Mutants: 23 of 30 caught over all modules (26 needed), 19 of 20 in control
-  logic (14 needed). The seven survivors and why no port shows them are in
-  tb/README.rst, with a shadow comparison over all bench runs for the three
-  in the DBA. A search with stimuli that the bench does not apply (resets one
-  at a time at varied phases, table accesses cut by a reset, late frame
-  starts), run on the design and each mutant side by side, and a bounded
-  check of a design-mutant miter found no port difference that the
-  specification rules on ([runs/mutants.rst](runs/mutants.rst)). With
-  `patience = 10` the same seven survive: sign-off's equivalence proofs keep
-  their 20-second CPU limit.
-- The clock check on the tree stage's database (`make check-clock-skew`,
-  4_cts.odb with the flow's estimates at the slow corner) reads 3.140 ns of
-  cfg insertion against 3.0 and the credit, map1 and one SDU SRAM up to
-  0.028 ns after their read registers (sys 2.993 / 0.559, line 2.905 / 0.361
-  ns pass). The balance that meets the targets is made later, in the ECO
-  stage, on the extraction; the tree stage's own balance on the estimates is
-  left as it was ([runs/clock-estimates.rst](runs/clock-estimates.rst)).
-- Idle power: 47.3% of full load (19.11 against 40.41 mW of standard
-  cells) on route 9 eco3 patch, against 18%. The clock trees up to the leaf
-  clock gates take 13.8 of the 19.1 mW at idle (22.0 of 40.4 at full load):
-  the trunks, taps and balancing delay cells of the branches that run at
-  idle, above all the ungated sys branch (7.1 mW) and cfg_clk, which is not
-  gated (3.3 mW). Even with those trees at no cost the ratio would be 21%,
-  so the limit needs fewer registers and less logic clocked at idle, a
-  change of the clock structure that the design follows and of how idle
-  fill is sent ([runs/idle-power.rst](runs/idle-power.rst),
-  `make idle-breakdown`).
-- Utilization of the placed design: 54.45% (0.956 mm2 of cells and 1.505
-  mm2 of macros on the 4.519 mm2 core), over the 52 to 54% that
-  `make check-utilization` allows around the 53% the outline was sized for.
-  The fitted estimates took 568 buffers off the repair after placement
-  (54.75% on route 7). A trial without the repairs' slew margin still
-  inserted 7,758 buffers, resized 880 cells and reached 54.25%, from 51.9%
-  at global placement, so the slew bound is not the main cost. On route 9
-  the repair answered 712 fanout and 2,094 slew violations with 8,783
-  buffers in 2,185 nets (its 3_4_place_resized log); by their names in
-  3_4_place_resized.odb, 5,646 are fanout buffers (sg13g2_buf_2, for the
-  cells' fanout limit of 8), 2,840 split long wires (1,970 of them
-  sg13g2_buf_8), 279 mend slew at loads and 18 capacitance. The 712 data
-  nets over the fanout limit in 3_3_place_gp.odb have 33,669 loads, for
-  which a fanout of 8 needs at least 4,413 buffers: a leaner fanout repair
-  could save at most about 1,230 sg13g2_buf_2, 0.25 points of the core
-  (`make repair-buffers`). The outline is fixed at the freeze, so the miss
-  stays.
+Open (the first three stand in signoff/pending with their figures):
+- Idle power: the estimate on the clock-tree database reads 20.6% of full
+  load (5.57 against 27.04 mW of standard cells, route 13, whose tree this
+  commit's flow builds; 22.5% on route 11, `make check-idle-power-cts`)
+  against the 16% that must hold before
+  detailed routing, and the final layout's 18%. The free sys cluster and the
+  free line branch run on every edge, and the DBA and tables branches for
+  the quiet map's passes, 16% of the edges. Sizing the trees of those
+  branches down reaches 18.4% at best (resized in memory, no timing), so the
+  passes' idle work must shrink as well
+  ([runs/route-11.rst](runs/route-11.rst)).
+- The clock check on the tree stage's database: route 11 reads 3.035 ns of
+  sys insertion against 3.0 (skew 0.591, line 2.024 / 0.337, cfg 2.966 /
+  0.401 ns); route 13, with the free trees sized down, 3.008 ns of sys and
+  3.052 ns of cfg insertion and the history SRAM 0.005 ns late. The
+  balancing reads its groups about 0.1 ns earlier than the check does.
+- Mutants: 24 of 30 caught over all modules (26 needed), 20 of 20 in control
+  logic. The six survivors and why no port shows them are in tb/README.rst
+  ([runs/mutants.rst](runs/mutants.rst)).
+- Everything from routing on for the second freeze: the layout of this RTL
+  is not routed, so routing, DRC, LVS, IR drop, timing with extraction, the
+  gate-level bench, the hand-off views and the whole `signoff run` have not
+  been run on it. The ECO script (flow/scripts/eco_clock.tcl) was changed
+  for the new tree and has not run yet.
 - DRC with the kit's extra rules (latch-up among them) is not run: those
-  decks ran past sign-off's 180-minute time-out on this die, so
+  decks ran past sign-off's 180-minute time-out on the first layout, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
   cells does. Density is not checked (no metal fill in the block).
+
+The last routed layout, route 9 eco3 patch, has the RTL of the first freeze
+(4107b9b) and its flow. On it `signoff run` said SIGNOFF OPEN with only the
+mutants open, setup and hold passed in all three modes at the slow, typical
+and fast corners (worst setup +0.019 ns), and routing, antenna, DRC (the
+kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the
+gate-level bench and the crossings passed
+([runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)). Its figures
+are kept in the second table below, because no layout of the second freeze
+is routed yet. CI (`.ci/run` from a clean clone with an empty HOME) passed
+on commit CI_COMMIT in CI_SECONDS s.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
@@ -174,13 +121,33 @@ Notes:
 
 ## Targets and results
 
+Second freeze (RTL 004fcee, bench 2899a7c), layout in progress:
+
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 32,385 without buffers, 8,680 flip-flops, 336 clock gates (39,629 with buffers) | sign-off of route 9 eco3 patch | 4107b9b |
-| die outline at freeze | 53% utilization | 2,596.8 x 1,776.6 um, 4,613,475 um2 (core 2,576.64 x 1,753.92 um) | route 4 | a67cf66 |
-| utilization, (cells + macros) / core | 53% | 54.45% placed (`make check-utilization`, outside its 52 to 54%; open), 59.6% in the final layout with the tree | route 9 eco3 patch (placement of route 9) | 4107b9b, 5a24da8 |
+| cells | about 31,000 | 32,639 without buffers, 8,737 flip-flops, 337 clock gates (7,340 buffers not counted) | synthesis of route 11 | 004fcee |
+| die outline at freeze | 53% utilization, at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,898 um2 (core 2,576.64 x 1,806.84 um) | trial placement 6 | 004fcee, d965b40 |
+| utilization, (cells + macros) / core | 53% | 53.15% placed (`make check-utilization`) | route 11 placement | 004fcee, 2d78402 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | `signoff run --only bench` | 004fcee, 2899a7c |
+| setup WNS after placement, ideal clocks | | sys +0.115, line +0.239, cfg +3.621 ns | route 10 placement (`make trial`) | 004fcee, d965b40 |
+| setup and hold after the tree's repair | | WNS 0, worst hold +0.05 ns | route 11 clock tree | 004fcee, 2d78402 |
+| clock insertion and skew on the tree database (flow's estimates) | 3.0 / 0.6 ns | route 13: sys 3.008 / 0.586, line 1.961 / 0.278, cfg 3.052 / 0.475 ns, history SRAM 0.005 ns late (open); route 11: sys 3.035 / 0.591, line 2.024 / 0.337, cfg 2.966 / 0.401 ns, every SRAM ahead (open) | `make check-clock-skew`, routes 13 and 11 | 004fcee, 26b4885 and 2d78402 |
+| idle power, design estimate on the tree database | at most 16% | 20.6% (5.57 / 27.04 mW of standard cells) on route 13; 22.5% on route 11 (open) | `make check-idle-power-cts`, routes 13 and 11 | 004fcee, 26b4885 and 2d78402 |
+| idle power, final layout | at most 18% | not routed yet (open) | | |
+| global-route overflow | none | 0 (Metal2 43.7%, Metal3 42.1%); setup after its repair -0.089 ns | route 11 (detailed routing not started) | 004fcee, 2d78402 |
+| capture | two pulses per enabled controller, none to the other | pass: every branch of both controllers, free ones included, two pulses or none; cfg nets follow scan_clk | `make check-capture` | 004fcee, c06e65e |
+| four-state, RTL | no control output unknown | pass | `make check-fourstate` (CI) | 004fcee |
+| coverage | 90% lines and branches | 98.3% lines, 97.2% branches by the design's own bench | CI dry run | d965b40 |
+| mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | `signoff run --only bench,mutants` | 004fcee, 2899a7c |
+| floorplan and scan targets | | pass (50.5% at global placement, 8 chains, 8,719 flops) | `make check-floorplan`, CI dry run | d965b40 |
+| synchronous reset at the DBA tables | pass | pass (996 cfg registers sample 55 sys registers, all synchronous) | `make check-sram-resets`, CI dry run | d965b40 |
+
+Last routed layout, route 9 eco3 patch, of the first freeze (RTL 4107b9b,
+bench 44d1d35); these figures do not describe the second freeze:
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
 | cell area | | 1.190 mm2 final | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 9 eco3 patch | 44d1d35 |
 | setup WNS, func | no negative slack | slow +0.019, typical +1.628, fast +2.223 ns | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
 | hold WNS, func | no negative slack | slow +0.228, typical +0.123, fast +0.058 ns | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
 | setup, shift | no negative slack | +0.637, +2.930, +4.213 ns (slow, typical, fast) | sign-off of route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 |
@@ -198,17 +165,12 @@ Notes:
 | power, workload | | 34.0 mW (clock 20.7, macros 6.9) | sign-off of route 9 eco3 patch | b1caf4a, 9ecbcb9 |
 | clock insertion (sign-off's extraction, slow, 5% derate) | 3.0 ns | sys 2.928, line 2.853, cfg 2.929 ns | `make check-clock-skew-final`, route 9 eco3 patch | b1caf4a, 9ecbcb9 (layout), 290343c (check) |
 | clock skew (same) | 0.6 ns | sys 0.544, line 0.392, cfg 0.570 ns | the same | the same |
-| clock insertion and skew on the tree stage's database (flow's estimates) | 3.0 / 0.6 ns | sys 2.993 / 0.559, line 2.905 / 0.361, cfg 3.140 (open) / 0.478 ns | `make check-clock-skew`, route 9 | 5a24da8 (layout), 290343c (check) |
-| SRAM read port against its read registers | early, never late | every SRAM 0.062 to 0.124 ns early on the final layout; credit 0.026, map1 0.028 and one SDU SRAM 0.001 ns late on the tree stage's database (open) | `make check-clock-skew-final` and `make check-clock-skew` | as the two rows above |
-| idle power | at most 18% of full load | 47.3% (19.11 / 40.41 mW of standard cells; macros 1.99 / 22.30 mW) (open) | `make check-idle-power`, route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 (layout), 32fbefb (check) |
+| clock insertion and skew on the tree stage's database (flow's estimates) | 3.0 / 0.6 ns | sys 2.993 / 0.559, line 2.905 / 0.361, cfg 3.140 / 0.478 ns | `make check-clock-skew`, route 9 | 5a24da8 (layout), 290343c (check) |
+| SRAM read port against its read registers | early, never late | every SRAM 0.062 to 0.124 ns early on the final layout; credit 0.026, map1 0.028 and one SDU SRAM 0.001 ns late on the tree stage's database | `make check-clock-skew-final` and `make check-clock-skew` | as the two rows above |
 | scan shift, final netlist | every chain | 8 of 8 chains, no mismatch | `make check-scan`, route 9 eco3 patch | b1caf4a, 9ecbcb9 |
 | four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 9 eco3 patch | b1caf4a, 9ecbcb9 |
-| capture | two pulses per enabled controller, none to the other | pass (RTL), and the capture bench at the ports | `make check-capture`, sign-off bench | 4107b9b |
-| floorplan and scan targets | | pass (51.9% at global placement) | `make check-floorplan` | 5a24da8 |
 | gate-level bench | every run, both netlists | 24 of 24 | sign-off of route 9 eco3 patch | b1caf4a, 9ecbcb9 |
-| coverage | 90% lines and branches | 97.9% lines, 96.8% branches (97.6 and 96.3 by the design's own bench) | sign-off of route 9 eco3 patch | 44d1d35 |
-| mutants | 26 of 30, 14 of 20 | 23 of 30 (open), 19 of 20 | sign-off of route 9 eco3 patch | 44d1d35 |
-| synchronous reset at the DBA tables | pass | pass | `make check-sram-resets` | 4107b9b |
+| idle power | at most 18% of full load | 47.3% (19.11 / 40.41 mW of standard cells) | `make check-idle-power`, route 9 eco3 patch | 4107b9b, b1caf4a, 9ecbcb9 (layout), 32fbefb (check) |
 
 ## Tools
 
@@ -232,6 +194,7 @@ off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make trial` | the flow through placement, the placed timing report and the layout picture |
 | `make repair-buffers` | after `make place`: the buffers of the repair after placement by kind, and the least that the cells' fanout limit forces (an analysis, not a check) |
 | `make idle-breakdown` | after `make check-idle-power`: standard-cell power in the full-load and idle windows by clock branch (an analysis, not a check) |
+| `make check-idle-power-cts` | after `make cts`: the idle ratio on the clock-tree database with the placement estimates, against the design estimate's 16%; `make idle-breakdown-cts` splits it by branch |
 | `python3 model/cases.py` | regenerates the bench's expected maps and frames in tests/cases |
 
 Each flow stage reruns only when the content of its inputs changes (the hash
