@@ -118,14 +118,24 @@ as the in-memory resizing predicted. Its flow is the one that this commit's
 Next
 ----
 
-The DBA and tables branches run for the quiet map's passes at idle: pass 1
-and pass 2 walk all 512 descriptors, although the workload enables 64.
-Walking only the span of enabled descriptors, as the quiet pass 4 already
-does, would take those branches from about 2,470 to about 680 cycles of an
-idle frame. Scaled from the breakdown (not run), that removes about 1.6 of
-their 2.25 mW of standard-cell power at idle and, with the free trees of
-route 13, gives about 4.0 against 27.2 mW, near 15%. That is
-an RTL change with its own review, bench cases and a new trial. The
+The DBA and tables branches run for the quiet map's passes and the builder
+at idle, about 2,470 of the 15,552 cycles. Pass 1 walks the 256 fixed
+entries of the active half (518 cycles), pass 2 all 512 indices (1,092
+cycles), and the builder needs about 715. Pass 2 cannot simply skip the
+disabled indices: it clears their grants, estimates and stale owner tags,
+which the builder and AXI reads see. A pass 2 that always starts at index 0
+and stops after the highest index that is not clean (a report, grant,
+estimate or tag above 0, or an enabled class 1 to 3 descriptor), raised by
+any report, table write or owner tag, gave the same map, ``usr_alloc_*``,
+PHY words and AXI reads as the full walk in all twelve bench runs, side by
+side in a scratch copy (not committed). Only ``usr_rpt_ready`` differed,
+in cycles where the shortened passes let the tables branch sleep. It cuts
+the DBA branch at idle from 2,470 to 1,522 edges. Scaled from the breakdown
+(not run), that is about 0.86 mW, which gives about 18% with route 13's
+free trees; a pass 1 over only the valid fixed entries as well gives about
+16.6%. Smaller DBA and tables trees would lower it further, but built in
+the flow they broke the sys insertion (route 12). Each pass change is an RTL
+and specification change with its own review and bench cases. The
 balancing also needs about 0.1 ns of margin on its target for the derate
 that the check applies. Detailed routing waits for both. The global route
 of route 11 was run to see the congestion and timing of the new tree,

@@ -64,7 +64,10 @@ Open (the first three stand in signoff/pending with their figures):
   free line branch run on every edge, and the DBA and tables branches for
   the quiet map's passes, 16% of the edges. Sizing the trees of those
   branches down reaches 18.4% at best (resized in memory, no timing), so the
-  passes' idle work must shrink as well
+  passes' idle work must shrink as well. A pass 2 that stops after the last
+  index with anything to clear kept every port value in all twelve runs in a
+  scratch copy and would give about 18%, and a pass 1 over only the valid
+  fixed entries about 16.6% (both scaled from the breakdown, not run)
   ([runs/route-11.rst](runs/route-11.rst)).
 - The clock check on the tree stage's database: route 11 reads 3.035 ns of
   sys insertion against 3.0 (skew 0.591, line 2.024 / 0.337, cfg 2.966 /
@@ -118,6 +121,30 @@ Notes:
 - `tm_ready` rises one cycle sooner after `tm_valid` rises from idle whenever
   another request keeps the framer's branch clock running; the bench judges
   the wake-up only when none does, as the framer document describes it.
+- Weaknesses of the second freeze found by reasoning and left as they are:
+  the tables branch closes one edge after its last request, which assumes
+  that the DBA never leaves a table access asserted while the branch is
+  closed (true in the RTL, but no assertion checks it); a sys reset while
+  the cfg gate is closed gives the registers behind it exactly one edge in
+  the reset window, and no bench case aims at that; `phy_if` keeps a copy of
+  the line datapath gate's enable register (`dp_open`) instead of using the
+  controller's; the idle-run assertion checks only the first beat of each
+  run; the commit half of R15 cannot be seen at the ports, because cfg reads
+  the acknowledgement at its next access.
+- Scan insertion leaves a register out of the chains by its name (`pulse` or
+  `div` under `u_clk`), so a renamed controller register would be scanned;
+  the constraints find the branch enable registers from the gates instead.
+- The IR-drop run of sign-off feeds each rail over the whole length of its
+  TopMetal1 straps, not only where the chip's TopMetal2 straps will cross as
+  the specification describes; `[power] sources` in the sign-off
+  configuration is not set.
+- The quiet map, and so the idle power, needs every unused credit word to be
+  0: a random word left from power-up can hold a report above 0, and the
+  passes then run in full. Software should clear the credit table once after
+  power-up; the integration notes do not say so yet.
+- The hand-off models relate the AXI arcs to sys_clk, so the chip needs the
+  two multicycle pairs that the integration notes give to time them over one
+  cfg_clk period.
 
 ## Targets and results
 
