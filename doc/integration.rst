@@ -257,6 +257,13 @@ in front of each port's logic stays open until that port's valid inputs have
 been 0 for four consecutive cycles of its clock, so an access in the first
 cycle after release is accepted.
 
+The DBA's quiet map, which keeps its branches closed for most of an idle
+frame, needs every credit word without a T-CONT to be 0. The SRAMs power up
+with random contents, and a stale report above 0 in an unused word makes the
+passes run in full every frame: the map is still right, but the idle power
+is not met. Software should therefore write 0 to the whole credit table once
+after power-up, before it enables the DBA (:doc:`dba`, Quiet maps).
+
 Capture and scan
 ----------------
 

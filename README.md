@@ -141,7 +141,8 @@ Notes:
 - The quiet map, and so the idle power, needs every unused credit word to be
   0: a random word left from power-up can hold a report above 0, and the
   passes then run in full. Software should clear the credit table once after
-  power-up; the integration notes do not say so yet.
+  power-up ([doc/integration.rst](doc/integration.rst), Idle behaviour); the
+  bench writes only the credit words of the enabled descriptors.
 - The hand-off models relate the AXI arcs to sys_clk, so the chip needs the
   two multicycle pairs that the integration notes give to time them over one
   cfg_clk period.
