@@ -25,7 +25,7 @@ set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
 
-source $project/scripts/clock_arrivals.tcl
+source $project/flow/scripts/clock_arrivals.tcl
 proc is_trunk { inst } {
   regexp {^(clk_trunk_|clk_root_|clk_pad_root)} [$inst getName]
 }

@@ -5,7 +5,7 @@ set skew_target [expr {[info exists ::env(CLOCK_SKEW_NS)] ? $::env(CLOCK_SKEW_NS
 set insertion_target [expr {[info exists ::env(CLOCK_INSERTION_NS)] ? $::env(CLOCK_INSERTION_NS) : 3.0}]
 set clocks {sys_clk line_clk cfg_clk}
 
-source $project/scripts/clock_arrivals.tcl
+source $project/flow/scripts/clock_arrivals.tcl
 
 set status [catch {
   if { ![info exists ::env(CLOCK_ODB)] || ![file exists $::env(CLOCK_ODB)] } {

@@ -53,25 +53,22 @@ proc clock_group_sinks { net } {
   return $sinks
 }
 
-# Earliest and latest arrival (ns) of a rising functional clock edge at a pin
+source [file dirname [file normalize [info script]]]/clock_arrivals.tcl
+
+# Earliest and latest arrival (ns) of a rising functional clock edge at a pin, over the clocks other
+# than scan_clk
 proc clock_arrivals { pin } {
   set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { ![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock == "scan_clk" } {
-        continue
-      }
-      set time [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9 }]
-      if { $found == {} } {
-        set found [list $time $time]
-      }
-      lassign $found early late
-      set found [expr { $side == "min" ? [list [expr { min($early, $time) }] $late] : [list $early [expr { max($late, $time) }]] }]
+  dict for {clock times} [pin_arrivals $pin] {
+    if { $clock == "scan_clk" } {
+      continue
     }
-    $paths finish
+    lassign $times early late
+    if { $found != {} } {
+      set early [expr { min($early, [lindex $found 0]) }]
+      set late [expr { max($late, [lindex $found 1]) }]
+    }
+    set found [list $early $late]
   }
   return $found
 }

@@ -34,8 +34,8 @@ STAGES = {
                f"RUN_SCRIPT={SCRIPTS / 'place_repair.tcl'}", "RUN_LOG_NAME_STEM=3_6_place_repair_timing"],
               "3_place.odb"),
     "cts": ("place", ["Clock tree"],
-            ["cts_setup.tcl", "clock_tree_trunk.tcl", "clock_tree_balance.tcl", "cts_repair.tcl", "sram_inputs.tcl",
-             "global_connect.tcl"],
+            ["cts_setup.tcl", "clock_tree_trunk.tcl", "clock_tree_balance.tcl", "clock_arrivals.tcl", "cts_repair.tcl",
+             "sram_inputs.tcl", "global_connect.tcl"],
             ["do-cts"], "4_cts.odb"),
     # Hold in shift is repaired after the stock global route, by the project's own script
     "global-route": ("cts", ["Routing"], ["fastroute.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl"],

@@ -1,4 +1,4 @@
-# Clock arrivals at a pin, shared by scripts/clock_skew.tcl and scripts/clock_groups.tcl
+# Clock arrivals at a pin, shared by the clock-tree balancing and by scripts/clock_skew.tcl and scripts/clock_groups.tcl
 
 # Earliest and latest arrival (ns) of a rising edge at a clock pin, per clock: {clock {early late}}
 proc pin_arrivals { pin } {
