@@ -96,7 +96,7 @@ gate-level bench and the crossings passed
 ([runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)). Its figures
 are kept in the second table below, because no layout of the second freeze
 is routed yet. CI (`.ci/run` from a clean clone with an empty HOME) passed
-on commit c2d4979 in 1,176 s; the commits after it change only documents.
+on commit fe38c2c in 1,039 s.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
