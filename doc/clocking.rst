@@ -67,11 +67,12 @@ branches see clock edges during a reset. The cfg root gate stays open in the
 same way while ``cfg_rst_n_s`` or ``cfg_srst_n`` is low.
 
 The DBA engine asks for its branch from the cycle after a frame start until
-the DBA window closes. In a quiet map its pass sequencer sleeps between the
-shortened passes and the cycle in which full passes would end, and the branch
-is closed meanwhile. A pass timer on ``sys_clk_free`` then asks for the two
-edges that wake the sequencer and start the build (see Quiet maps in the DBA
-engine and map builder document). Its request is one term of
+the DBA window closes. Its pass sequencer sleeps after a shortened pass 1
+until the cycle in which pass 2 is due, and after shortened later passes until
+the cycle in which full passes would end, and the DBA and tables branches are
+closed meanwhile. A pass timer on ``sys_clk_free`` then asks for the two edges
+that wake the sequencer (see Pass spans and Quiet maps in the DBA engine and
+map builder document). Its request is one term of
 ``dba_clk_en_next``, so it still reaches the gate through the enable register.
 
 What runs at idle

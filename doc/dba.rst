@@ -25,7 +25,9 @@ they are at that frame start: ``dba_enable``, ``FRAME_WORDS``,
 ``N+1``. A window is *active* when its entry is valid and bit ``b`` of its
 phase mask is set.
 
-Pass 1 walks the 256 fixed entries of the active half. For each active window
+Pass 1 walks the fixed entries of the active half from entry 0 to the end of
+its span (see Pass spans below), which is entry 255 unless the entries above
+it are known to be invalid. For each active window
 ``j`` it adds one to ``fixed_count`` and ``size + GUARD_WORDS`` to
 ``fixed_words``, and it writes the owner tag ``{1, p, j}`` into the credit word
 of the window's owner group first index. A later active window with the same
@@ -35,7 +37,9 @@ windows in start order. The budget of the dynamic passes is then
 * ``words_left = max(0, FRAME_WORDS - fixed_words)``
 * ``entries_left = 256 - fixed_count``
 
-Pass 2 walks indices 0 to ``n-1``. For every index it forms the estimate
+Pass 2 walks indices 0 to the end of its span ``L``, which is ``n-1`` unless
+the indices above it are known to be clean (see Pass spans below). For every
+index it walks it forms the estimate
 
 ``E = min(16383, max(0, R - H))``
 
@@ -167,8 +171,66 @@ block sends. While the sequencer sleeps, the credit macro takes reports in
 every cycle, and table accesses still wait for the window to close.
 
 For example, with 64 enabled T-CONTs at indices 0 to 63 and every report at 0,
-pass 4 takes 70 slots (140 cycles) and pass 3 none, so the DBA branch runs for
-about 2,470 cycles of the frame instead of about 4,510.
+pass 4 takes 70 slots (140 cycles) and pass 3 none. Together with the pass
+spans below, the DBA branch runs for about 1,010 cycles of the frame instead
+of about 4,510.
+
+Pass spans
+~~~~~~~~~~
+
+Most of pass 1 and pass 2 is spent on entries and indices that nothing uses.
+Each of the two passes therefore walks from the first entry or index up to
+the last one that can matter, and leaves the rest alone, because a walk over
+them would change nothing.
+
+For pass 1, the sequencer keeps one span end ``F`` for each fixed half. When
+pass 1 has walked half ``h``, ``F`` of that half becomes the highest entry
+whose valid bit was set, or 0 when none was. A write to entry ``j`` of half
+``h`` raises ``F`` of that half to ``j`` if it is lower, whatever the bytes
+written. Entries above ``F`` are therefore invalid, and pass 1 over entries 0
+to ``F`` gives the same counts, owner tags and active windows as a walk over
+all 256. Both ends are 255 after a sys reset.
+
+For pass 2, an index is *clean* when its report, grant and estimate are 0, its
+owner tag is not valid, and its descriptor is not enabled with class 1, 2 or
+3. All four passes leave a clean index as it is. The span end ``L`` is the
+highest index that the last pass 2 found not clean, raised by every event
+since that pass 2 started that can make an index unclean:
+
+* a report above 0 for the index;
+* a table write to its descriptor or its credit word, whatever the bytes;
+* an owner tag that pass 1 writes into its credit word.
+
+``L`` is ``n-1`` after a sys reset. A report above 0 for an index above ``L``
+that comes while pass 2 is still walking raises ``L`` at once. Pass 2 always
+starts at index 0 and keeps its empty slot after every 16 items, so every
+index that it walks is read in the same cycle as in a walk over all ``n``.
+
+The spans change no cycle of the timeline above. After a pass 1 that ends
+before entry 255, the sequencer sleeps until the cycle in which the full pass
+1 would have ended, and pass 2 then starts in cycle 521 as in the table.
+After a pass 2 that ends before index ``n-1``, passes 3 and 4 follow at once,
+and the sequencer sleeps until the cycle of the full passes, so
+``passes_done`` and the builder keep their cycles in loaded maps too. The DBA
+and tables branches are closed while it sleeps, and the pass timer wakes it
+as in a quiet map.
+
+A report written before pass 2 reads its index is used for map ``N+1``, as
+before. For an index above ``L``, a report that comes after the shortened
+pass 2 has ended is used from map ``N+2``, where a walk over all ``n`` could
+still have read it for ``N+1``. Inside the pass window that order is free.
+
+Take the workload's idle frame: 64 enabled T-CONTs at indices 0 to 63, one
+fixed window in entry 0 of the active half owned by the group whose first
+index is 64, and every report at 0. Pass 1 walks entry 0 (4 slots), pass 2
+walks indices 0 to 64 because of the owner tag (72 slots), pass 3 is left
+out, and pass 4 walks the poll span 0 to 63 (70 slots). The builder then
+takes about 715 cycles.
+
+Unused credit words must be 0 for the spans to stay short. The SRAMs power
+up with random contents, so software writes the whole credit table once
+before it enables the DBA. A stale report above 0 only keeps ``L`` high and
+the map out of the quiet case. The maps stay right.
 
 Map builder
 -----------

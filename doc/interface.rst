@@ -330,8 +330,10 @@ credit word                           uses the bit mask and touches only its own
                                       the free odd edges, and one step in every 16 indices of passes 2
                                       to 4, so the credit macro never gets two requests in one cycle.
                                       A report written before pass 2 reads its index is used for map
-                                      ``N+1``, and a later one for map ``N+2``. For a report that arrives
-                                      inside the pass window the order is free.
+                                      ``N+1``, and a later one for map ``N+2``. Pass 2 reads an index
+                                      above its span end only when a report or a write has raised the
+                                      span in time (see Pass spans in :doc:`dba`). For a report that
+                                      arrives inside the pass window the order is free.
 AXI table access against the DBA      The access waits until the map is complete, with no ``BVALID`` or
 window                                ``RVALID`` in the meantime. It then completes in a few cycles. The
                                       longest wait is 6,019 sys_clk cycles (3,010 cfg_clk cycles, 48.4 us)

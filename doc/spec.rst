@@ -471,11 +471,13 @@ Idle power
 ~~~~~~~~~~
 
 At idle frames are still sent, but there are no SDUs and every report is
-zero. The limit is 18% of full-load standard-cell power. When pass 2 finds
-no estimate above zero, pass 3 is left out and pass 4 walks only the span of
-enabled class 1 to 3 indices, so the DBA branch runs about 2,470 of the 15,552
-cycles of an idle frame (4,511 with full passes) and the data it moves is
-mostly zero. The framer carries idle beats
+zero. The limit is 18% of full-load standard-cell power. Pass 1 walks only
+up to the last fixed entry that can be valid, and pass 2 only up to the last
+index that is not clean. When pass 2 finds no estimate above zero, pass 3 is
+left out and pass 4 walks only the span of enabled class 1 to 3 indices. The
+sequencer sleeps through the cycles saved, so the DBA branch runs about 1,010
+of the 15,552 cycles of an idle frame (4,511 with full passes) and the data
+it moves is mostly zero. The framer carries idle beats
 as a flag, so its 128-bit registers and the staging macros are neither loaded
 nor toggled, and the line datapath only expands the flag. What remains at
 idle is the free-running branches, the clock trees of the gated branches
