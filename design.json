@@ -17,6 +17,7 @@
     "rtl/map_place.sv",
     "rtl/map_emit.sv",
     "rtl/sdu_stage.sv",
+    "rtl/port_wake.sv",
     "rtl/framer.sv",
     "rtl/tx_fifo.sv",
     "rtl/phy_if.sv",

@@ -189,7 +189,9 @@ whose valid bit was set, or 0 when none was. A write to entry ``j`` of half
 ``h`` raises ``F`` of that half to ``j`` if it is lower, whatever the bytes
 written. Entries above ``F`` are therefore invalid, and pass 1 over entries 0
 to ``F`` gives the same counts, owner tags and active windows as a walk over
-all 256. Both ends are 255 after a sys reset.
+all 256. Both ends are 255 after a sys reset. The half can switch under a
+running pass 1 only at a frame start just after a sys reset, and the end of
+the half that the walk started on then goes back to 255.
 
 For pass 2, an index is *clean* when its report, grant and estimate are 0, its
 owner tag is not valid, and its descriptor is not enabled with class 1, 2 or

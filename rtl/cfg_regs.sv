@@ -104,7 +104,7 @@ module cfg_regs
 
   logic                  reset_released;
   logic                  request_seen;
-  logic [2:0]            release_hold;
+  logic                  release_holding;
   logic                  aw_ready;
   logic                  w_ready;
   logic                  ar_ready;
@@ -164,21 +164,14 @@ module cfg_regs
   // later. After a cfg reset the gate stays open until the master has been
   // idle for four cycles, so that a transfer in the first cycle after the
   // release is taken at once.
-  always_ff @(posedge clk_root or negedge rst_n) begin
-    if (!rst_n) begin
-      request_seen <= 1'b0;
-    end else begin
-      request_seen <= axi_awvalid | axi_wvalid | axi_arvalid;
-    end
-  end
-
-  always_ff @(posedge clk_root) begin
-    if (!srst_n || (release_hold != 3'd0 && request_seen)) begin
-      release_hold <= 3'd4;
-    end else if (release_hold != 3'd0) begin
-      release_hold <= release_hold - 3'd1;
-    end
-  end
+  port_wake u_request_wake (
+    .clk     (clk_root),
+    .rst_n   (rst_n),
+    .srst_n  (srst_n),
+    .valid   (axi_awvalid | axi_wvalid | axi_arvalid),
+    .seen    (request_seen),
+    .holding (release_holding)
+  );
 
   // sys reset and table answer seen from cfg
   // Both are sampled by a cfg register before any use, so that every cfg
@@ -212,7 +205,7 @@ module cfg_regs
   // Gate enable
   // Besides a transaction, the gate stays open while a PLOAM buffer or a
   // fixed-list commit waits for the sys side, so that its answer is seen.
-  assign clk_en_next = request_seen | sys_reset | (release_hold != 3'd0)
+  assign clk_en_next = request_seen | sys_reset | release_holding
                      | aw_held | w_held | ar_held | b_valid | r_valid | write_wait | read_wait
                      | (|ploam_valid) | commit_pending;
 

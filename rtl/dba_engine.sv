@@ -65,15 +65,23 @@ module dba_engine
   logic        sequencer_asleep;
   logic        passes_wake;
   logic        passes_resume;
+  logic        pass_two_resume;
   logic        map_parity;
   logic [2:0]  active_phase;
   logic [255:0] active_windows;
   logic        tag_window_active;
+  logic        fixed_take;
+  logic        fixed_arrive;
+  logic [7:0]  fixed_arrive_entry;
+  logic [7:0]  fixed_span;
+  logic        span_take;
+  logic [8:0]  span_bound;
 
   logic        report_valid;
   logic [8:0]  report_index;
   logic [23:0] report_bufocc;
   logic        report_pop;
+  logic        report_arrive;
 
   logic        pass_desc_read;
   logic [8:0]  pass_desc_index;
@@ -83,6 +91,7 @@ module dba_engine
   logic [1:0]  pass_cred_kind;
   logic [9:0]  pass_cred_tag;
   logic [63:0] pass_cred_din;
+  logic        pass_cred_dirty;
   logic        pass_fixed_read;
   logic [7:0]  pass_fixed_entry;
 
@@ -133,6 +142,9 @@ module dba_engine
     .pop            (report_pop)
   );
 
+  // A report above 0 that the FIFO takes, for the span of pass 2
+  assign report_arrive = usr_rpt_valid && usr_rpt_ready && (usr_rpt_bufocc != 24'd0);
+
   dba_ports u_ports (
     .clk                 (clk_tbl),
     .clk_free            (clk_free),
@@ -143,6 +155,7 @@ module dba_engine
     .sequencer_busy      (sequencer_busy),
     .passes_wake         (passes_wake),
     .passes_resume       (passes_resume),
+    .pass_two_resume     (pass_two_resume),
     .start_pending       (start_pending),
     .reset_hold          (reset_hold),
     .table_busy          (table_busy),
@@ -169,8 +182,15 @@ module dba_engine
     .pass_cred_index     (pass_cred_index),
     .pass_cred_kind      (pass_cred_kind),
     .pass_cred_tag       (pass_cred_tag),
+    .pass_cred_dirty     (pass_cred_dirty),
     .pass_fixed_read     (pass_fixed_read),
     .pass_fixed_entry    (pass_fixed_entry),
+    .fixed_take          (fixed_take),
+    .fixed_arrive        (fixed_arrive),
+    .fixed_arrive_entry  (fixed_arrive_entry),
+    .fixed_span          (fixed_span),
+    .span_take           (span_take),
+    .span_bound          (span_bound),
     .bld_rd_en           (bld_rd_en),
     .bld_rd_index        (bld_rd_index),
     .bld_fx_rd_en        (bld_fx_rd_en),
@@ -179,6 +199,8 @@ module dba_engine
     .report_index        (report_index),
     .report_bufocc       (report_bufocc),
     .report_pop          (report_pop),
+    .report_arrive       (report_arrive),
+    .report_arrive_index (usr_rpt_index),
     .desc_enable         (desc_enable),
     .desc_write          (desc_write),
     .desc_addr           (desc_addr),
@@ -213,6 +235,9 @@ module dba_engine
     .guard_words      (guard_words),
     .build_busy       (build_busy),
     .passes_resume    (passes_resume),
+    .pass_two_resume  (pass_two_resume),
+    .fixed_span       (fixed_span),
+    .span_bound       (span_bound),
     .sequencer_busy   (sequencer_busy),
     .sequencer_asleep (sequencer_asleep),
     .passes_done      (passes_done),
@@ -223,6 +248,10 @@ module dba_engine
     .words_frame      (passes_frame_words),
     .words_guard      (passes_guard_words),
     .active_windows   (active_windows),
+    .fixed_take       (fixed_take),
+    .fixed_arrive     (fixed_arrive),
+    .fixed_arrive_entry (fixed_arrive_entry),
+    .span_take        (span_take),
     .pass_desc_read   (pass_desc_read),
     .pass_desc_index  (pass_desc_index),
     .pass_cred_read   (pass_cred_read),
@@ -231,6 +260,7 @@ module dba_engine
     .pass_cred_kind   (pass_cred_kind),
     .pass_cred_tag    (pass_cred_tag),
     .pass_cred_din    (pass_cred_din),
+    .pass_cred_dirty  (pass_cred_dirty),
     .pass_fixed_read  (pass_fixed_read),
     .pass_fixed_entry (pass_fixed_entry),
     .hist_read_enable (hist_read_enable),

@@ -5,10 +5,12 @@
 // history of item i+1 are read together with the credit word of item i, and
 // passes 2 to 4 leave one slot free after every 16 items for a report write.
 // The new grant is computed in two steps, the second of which drives the
-// credit macro's write data directly in the write cycle. In a map where pass 2
-// finds no estimate above 0, pass 3 is left out and pass 4 walks only the
-// indices that can be polled, and the sequencer then sleeps with its branch
-// closed until the cycle in which the full passes would have ended.
+// credit macro's write data directly in the write cycle. Passes 1 and 2 stop
+// at the end of their span, above which a walk would change nothing. In a map
+// where pass 2 finds no estimate above 0, pass 3 is left out and pass 4 walks
+// only the indices that can be polled. After a shortened pass 1, and after the
+// last pass of a shortened set, the sequencer sleeps with its branch closed
+// until the pass timer names the cycle that the full walk would have reached.
 module dba_passes
   import xgtc_pkg::*;
 (
@@ -25,6 +27,9 @@ module dba_passes
   input  logic [7:0]                   guard_words,
   input  logic                         build_busy,
   input  logic                         passes_resume,
+  input  logic                         pass_two_resume,
+  input  logic [7:0]                   fixed_span,
+  input  logic [8:0]                   span_bound,
 
   output logic                         sequencer_busy,
   output logic                         sequencer_asleep,
@@ -36,6 +41,10 @@ module dba_passes
   output logic [15:0]                  words_frame,
   output logic [7:0]                   words_guard,
   output logic [255:0]                 active_windows,
+  output logic                         fixed_take,
+  output logic                         fixed_arrive,
+  output logic [7:0]                   fixed_arrive_entry,
+  output logic                         span_take,
 
   output logic                         pass_desc_read,
   output logic [8:0]                   pass_desc_index,
@@ -45,6 +54,7 @@ module dba_passes
   output logic [1:0]                   pass_cred_kind,
   output logic [9:0]                   pass_cred_tag,
   output logic [63:0]                  pass_cred_din,
+  output logic                         pass_cred_dirty,
   output logic                         pass_fixed_read,
   output logic [7:0]                   pass_fixed_entry,
   output logic                         hist_read_enable,
@@ -95,6 +105,11 @@ module dba_passes
   logic [8:0]      poll_first;
   logic [8:0]      poll_last;
   logic            short_pass;
+
+  // Walk spans: the last entry of pass 1 or index of pass 2
+  logic [8:0]      walk_last;
+  logic            walk_raise;
+  logic            pass_two_short;
 
   logic            pass_one;
   logic            pass_two;
@@ -189,7 +204,7 @@ module dba_passes
   assign pass_four = (pass_number == 2'd3);
   assign item_count = pass_one ? 10'd256 : 10'(ALLOC_IDS);
   assign first_item = short_pass ? {1'b0, poll_first} : 10'd0;
-  assign final_item = short_pass ? {1'b0, poll_last} : item_count - 10'd1;
+  assign final_item = short_pass ? {1'b0, poll_last} : ((pass_one || pass_two) ? {1'b0, walk_last} : item_count - 10'd1);
 
   assign sequence_start = (sequence_state == SEQUENCE_IDLE) && start_pending && !table_busy;
   assign bubble = !pass_one && (group_count == 5'd16);
@@ -205,6 +220,7 @@ module dba_passes
       slot_state <= SLOT_PRE;
       pass_number <= '0;
       short_pass <= 1'b0;
+      pass_two_short <= 1'b0;
       issue_cycle <= 1'b0;
       item <= '0;
       group_count <= '0;
@@ -218,6 +234,7 @@ module dba_passes
           if (sequence_start) begin
             pass_number <= '0;
             short_pass <= 1'b0;
+            pass_two_short <= 1'b0;
             slot_state <= SLOT_PRE;
             issue_cycle <= 1'b1;
             build_wait <= 2'd3;
@@ -255,7 +272,12 @@ module dba_passes
                 gap_count <= gap_count + 2'd1;
                 if (gap_count == 2'(GAP_SLOTS - 1)) begin
                   slot_state <= SLOT_PRE;
-                  if (pass_four && short_pass) begin
+                  if (pass_two && (walk_last != 9'(ALLOC_IDS - 1))) begin
+                    pass_two_short <= 1'b1;
+                  end
+                  if (pass_one && (walk_last != 9'd255)) begin
+                    sequence_state <= SEQUENCE_SLEEP;
+                  end else if (pass_four && (short_pass || pass_two_short)) begin
                     sequence_state <= SEQUENCE_SLEEP;
                   end else if (pass_four) begin
                     sequence_state <= SEQUENCE_BUILD;
@@ -274,9 +296,14 @@ module dba_passes
           end
         end
 
-        // The branch opens again for the cycle in which the full passes end
+        // The branch opens again for the cycle in which the full walk starts
+        // pass 2, or ends pass 4
         SEQUENCE_SLEEP: begin
-          if (passes_resume) begin
+          if (pass_one && pass_two_resume) begin
+            sequence_state <= SEQUENCE_RUN;
+            pass_number <= 2'd1;
+            issue_cycle <= 1'b1;
+          end else if (!pass_one && passes_resume) begin
             sequence_state <= SEQUENCE_BUILD;
             passes_done <= 1'b1;
           end
@@ -296,7 +323,7 @@ module dba_passes
   // Full passes end in the cycle that the pass timer names
   always_ff @(posedge clk) begin
     if (srst_n && (sequence_state == SEQUENCE_RUN) && issue_cycle && (slot_state == SLOT_GAP)
-        && (gap_count == 2'(GAP_SLOTS - 1)) && pass_four && !short_pass) begin
+        && (gap_count == 2'(GAP_SLOTS - 1)) && pass_four && !short_pass && !pass_two_short) begin
       assert (passes_resume)
         else $error("dba_passes: the full passes do not end with the pass timer");
     end
@@ -509,6 +536,40 @@ module dba_passes
     end
   end
 
+  // Walk spans
+  // Each of passes 1 and 2 takes the end of its span in its first slot. Every
+  // entry above the end of pass 1 is invalid, and every index above the end
+  // of pass 2 is clean (report, grant and estimate 0, no valid owner tag, no
+  // enabled class 1 to 3 descriptor), so a walk over them would change
+  // nothing. Both walks start at 0, so every item is read in the cycle of the
+  // full walk.
+  assign fixed_take = (sequence_state == SEQUENCE_RUN) && issue_cycle && (slot_state == SLOT_PRE) && pass_one;
+  assign span_take = (sequence_state == SEQUENCE_RUN) && issue_cycle && (slot_state == SLOT_PRE) && pass_two;
+  assign fixed_arrive = cred_arrive && pass_one;
+  assign fixed_arrive_entry = arrive_index[7:0];
+
+  // Pass 2 writes g = 0 and E = 0 into an index that is not served and whose
+  // report is 0, so only the report, the tag it leaves and the class decide.
+  assign pass_cred_dirty = pass_two && ((report != 24'd0) || tag_comb[9] || ready_served);
+
+  // A report above the end that the FIFO takes while pass 2 still walks its
+  // items raises the end in the next cycle. The walk then reads that index in
+  // the cycle of the full walk, before or after the report's write exactly as
+  // the full walk would.
+  assign walk_raise = (sequence_state == SEQUENCE_RUN) && pass_two && (slot_state == SLOT_ITEMS) && (span_bound > walk_last);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || fixed_take || span_take || walk_raise) begin
+      if (!srst_n) begin
+        walk_last <= 9'(ALLOC_IDS - 1);
+      end else if (fixed_take) begin
+        walk_last <= {1'b0, fixed_span};
+      end else begin
+        walk_last <= span_bound;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
@@ -580,11 +641,13 @@ module dba_passes
     end
   end
 
-  // Pass 1 reads every entry once and in order, so shifting its activity in
-  // leaves entry j at bit j. The builder checks owner tags against this.
+  // Entry j active in this map, cleared when pass 1 starts. The builder
+  // checks owner tags against this.
   always_ff @(posedge clk) begin
-    if (cred_arrive && pass_one) begin
-      active_windows <= {window_active_comb, active_windows[255:1]};
+    if (fixed_take) begin
+      active_windows <= '0;
+    end else if (cred_arrive && pass_one && window_active_comb) begin
+      active_windows[arrive_index[7:0]] <= 1'b1;
     end
   end
 

@@ -2,9 +2,10 @@
 // Every cycle one request per macro is chosen and registered in front of the
 // macro: the passes first, then the builder, a table access from cfg_regs
 // (outside the DBA window) and, on the credit macro only, a status report.
-// The table handshake with cfg_regs is kept here as well. The DBA window, the
-// pass timer, the fixed-half switch and the tables branch enable run on the
-// free branch.
+// The table handshake with cfg_regs is kept here as well, and so are the span
+// ends of passes 1 and 2, because table writes and reports raise them while the
+// DBA branch is closed. The DBA window, the pass timer, the fixed-half switch
+// and the tables branch enable run on the free branch.
 module dba_ports
   import xgtc_pkg::*;
 (
@@ -18,6 +19,7 @@ module dba_ports
   input  logic        sequencer_busy,
   output logic        passes_wake,
   output logic        passes_resume,
+  output logic        pass_two_resume,
   output logic        start_pending,
   output logic        reset_hold,
   output logic        table_busy,
@@ -48,8 +50,16 @@ module dba_ports
   input  logic [8:0]  pass_cred_index,
   input  logic [1:0]  pass_cred_kind,
   input  logic [9:0]  pass_cred_tag,
+  input  logic        pass_cred_dirty,
   input  logic        pass_fixed_read,
   input  logic [7:0]  pass_fixed_entry,
+
+  input  logic        fixed_take,
+  input  logic        fixed_arrive,
+  input  logic [7:0]  fixed_arrive_entry,
+  output logic [7:0]  fixed_span,
+  input  logic        span_take,
+  output logic [8:0]  span_bound,
 
   input  logic        bld_rd_en,
   input  logic [8:0]  bld_rd_index,
@@ -60,6 +70,8 @@ module dba_ports
   input  logic [8:0]  report_index,
   input  logic [23:0] report_bufocc,
   output logic        report_pop,
+  input  logic        report_arrive,
+  input  logic [8:0]  report_arrive_index,
 
   output logic        desc_enable,
   output logic        desc_write,
@@ -131,10 +143,12 @@ module dba_ports
 
   // Pass timer
   // Cycles since the sequencer left idle, held at the end of the full passes.
-  // A sequencer that sleeps after shortened passes is woken by it for the
-  // cycle in which the full passes would have ended.
+  // A sequencer that sleeps after a shortened pass 1 is woken by it for the
+  // cycle before the full walk starts pass 2, and one that sleeps after later
+  // shortened passes for the cycle in which the full passes would have ended.
   localparam int FIXED_PASS_SLOTS = 1 + 256 + 2;
   localparam int PASS_SLOTS = 1 + ALLOC_IDS + (ALLOC_IDS / 16 - 1) + 2;
+  localparam logic [11:0] PASS_TWO_START = 12'(2 * FIXED_PASS_SLOTS);
   localparam logic [11:0] PASSES_END = 12'(2 * (FIXED_PASS_SLOTS + 3 * PASS_SLOTS) - 2);
 
   logic [11:0] pass_timer;
@@ -148,10 +162,20 @@ module dba_ports
     end
   end
 
-  // The wake request covers the edge after the resume as well, because the
-  // branch would otherwise miss the first edge of the build.
-  assign passes_wake = (pass_timer == PASSES_END - 12'd1) || (pass_timer == PASSES_END);
+  // Each wake request covers the edge after the resume as well, because the
+  // branch would otherwise miss the first edge of pass 2 or of the build.
+  assign passes_wake = (pass_timer == PASS_TWO_START - 12'd2) || (pass_timer == PASS_TWO_START - 12'd1)
+                     || (pass_timer == PASSES_END - 12'd1) || (pass_timer == PASSES_END);
+  assign pass_two_resume = (pass_timer == PASS_TWO_START - 12'd1);
   assign passes_resume = (pass_timer == PASSES_END);
+
+  // Pass 2 starts in the cycle of the full walk, also after a pass 1 that slept
+  always_ff @(posedge clk_free) begin
+    if (srst_n && span_take) begin
+      assert (pass_timer == PASS_TWO_START)
+        else $error("dba_ports: pass 2 does not start in the cycle that the pass timer names");
+    end
+  end
 
   // Fixed half switch
   always_ff @(posedge clk_free) begin
@@ -180,28 +204,21 @@ module dba_ports
   // idle for four cycles, so that a report in the first cycle after the
   // release is taken at once.
   logic       report_seen;
-  logic [2:0] release_hold;
+  logic       release_holding;
   logic       tables_needed;
   logic       tables_needed_last;
 
-  always_ff @(posedge clk_free or negedge rst_n) begin
-    if (!rst_n) begin
-      report_seen <= 1'b0;
-    end else begin
-      report_seen <= usr_rpt_valid;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (!srst_n || (release_hold != 3'd0 && report_seen)) begin
-      release_hold <= 3'd4;
-    end else if (release_hold != 3'd0) begin
-      release_hold <= release_hold - 3'd1;
-    end
-  end
+  port_wake u_report_wake (
+    .clk     (clk_free),
+    .rst_n   (rst_n),
+    .srst_n  (srst_n),
+    .valid   (usr_rpt_valid),
+    .seen    (report_seen),
+    .holding (release_holding)
+  );
 
   assign tables_needed = dba_clk_en_next | report_valid | report_seen | table_pending | table_busy
-                       | (release_hold != 3'd0);
+                       | release_holding;
 
   always_ff @(posedge clk_free) begin
     tables_needed_last <= tables_needed;
@@ -286,6 +303,114 @@ module dba_ports
         tbl_rdata <= '0;
       end else begin
         tbl_rdata <= tbl_upper ? table_read_word[63:32] : table_read_word[31:0];
+      end
+    end
+  end
+
+  // Span of pass 1
+  // Entries of half h above fixed_last[h] are invalid. Pass 1 rebuilds the end
+  // of the half that it walks from the valid bits that it reads, and a write
+  // to an entry above the end raises it. A half switch under a running pass 1
+  // leaves the rest of the half that it started on unread, so the end of that
+  // half goes back to 255.
+  logic [1:0][7:0] fixed_last;
+  logic            fixed_walk_half;
+  logic            fixed_written;
+
+  assign fixed_written = table_to_fixed && tbl_write;
+  assign fixed_span = fixed_last[fixed_half];
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || fixed_take || fixed_arrive || fixed_written) begin
+      if (!srst_n) begin
+        fixed_last <= {8'd255, 8'd255};
+        fixed_walk_half <= 1'b0;
+      end else if (fixed_take) begin
+        fixed_last[fixed_half] <= '0;
+        fixed_walk_half <= fixed_half;
+      end else if (fixed_arrive) begin
+        if (fixed_half != fixed_walk_half) begin
+          fixed_last[fixed_walk_half] <= 8'd255;
+        end else if (fixed_rdata[63] && (fixed_arrive_entry > fixed_last[fixed_walk_half])) begin
+          fixed_last[fixed_walk_half] <= fixed_arrive_entry;
+        end
+      end else if (tbl_index[7:0] > fixed_last[tbl_index[8]]) begin
+        fixed_last[tbl_index[8]] <= tbl_index[7:0];
+      end
+    end
+  end
+
+  // Span of pass 2
+  // Indices above span_last are clean. The events that can make an index
+  // unclean raise it: a report above 0, a table write to a descriptor or
+  // credit word, an owner tag of pass 1 and an index that pass 2 finds not
+  // clean. Pass 2 takes span_bound, this cycle's value, as its end.
+  // A report counts in the cycle after the FIFO takes it, so that a walk
+  // still under way reaches its index before the report can be written, as a
+  // full walk would. It counts again when it is written, because a walk can
+  // read the index while the report still waits. Every event acts one cycle
+  // late, from a register, to keep the paths from the port and the read data
+  // short.
+  logic       write_event;
+  logic [8:0] write_event_index;
+  logic       write_seen;
+  logic [8:0] write_seen_index;
+  logic       report_arrived;
+  logic [8:0] report_arrived_index;
+  logic       span_event;
+  logic [8:0] span_event_index;
+  logic       span_raise;
+  logic [8:0] span_last;
+
+  // A report can reach the credit macro in the cycle of a descriptor write
+  always_comb begin
+    write_event = 1'b0;
+    write_event_index = '0;
+    if ((report_pop && (report_bufocc != 24'd0))
+        || (pass_cred_write && ((pass_cred_kind == 2'd0) || pass_cred_dirty))) begin
+      write_event = 1'b1;
+      write_event_index = pass_cred_write ? pass_cred_index : report_index;
+    end
+    if ((table_to_desc || table_to_cred) && tbl_write && (!write_event || (tbl_index > write_event_index))) begin
+      write_event = 1'b1;
+      write_event_index = tbl_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_seen <= 1'b0;
+      report_arrived <= 1'b0;
+    end else begin
+      write_seen <= write_event;
+      report_arrived <= report_arrive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_event) begin
+      write_seen_index <= write_event_index;
+    end
+    if (report_arrive) begin
+      report_arrived_index <= report_arrive_index;
+    end
+  end
+
+  assign span_event = write_seen || report_arrived;
+  assign span_event_index = (report_arrived && (!write_seen || (report_arrived_index > write_seen_index)))
+                          ? report_arrived_index : write_seen_index;
+
+  assign span_raise = span_event && (span_event_index > span_last);
+  assign span_bound = span_raise ? span_event_index : span_last;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n || span_take || span_raise) begin
+      if (!srst_n) begin
+        span_last <= 9'(ALLOC_IDS - 1);
+      end else if (span_take) begin
+        span_last <= '0;
+      end else begin
+        span_last <= span_event_index;
       end
     end
   end

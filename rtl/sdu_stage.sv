@@ -245,40 +245,34 @@ module sdu_stage (
   logic        ready_next;
   logic        tm_valid_seen;
   logic        ingress_awake;
-  logic [2:0]  release_hold;
+  logic        release_holding;
 
   assign descriptor_count = descriptor_stored + {4'd0, sdu_valid};
   assign fill = write_ptr - stage_release_addr;
+
   // The branch enable register sits at the clock root, so the wake-up comes
   // from a register on the free branch rather than from the tm_valid port.
-  always_ff @(posedge clk_free or negedge rst_n) begin
-    if (!rst_n) begin
-      tm_valid_seen <= 1'b0;
-    end else begin
-      tm_valid_seen <= tm_valid;
-    end
-  end
-
-  assign ingress_awake = tm_valid_seen || in_valid;
-
   // After a sys reset the branch stays open, and the ready high, until tm_valid
   // has been low for four cycles, so that a beat in the first cycle after the
   // release is taken at once.
-  always_ff @(posedge clk_free) begin
-    if (!srst_n || (release_hold != 3'd0 && tm_valid_seen)) begin
-      release_hold <= 3'd4;
-    end else if (release_hold != 3'd0) begin
-      release_hold <= release_hold - 3'd1;
-    end
-  end
+  port_wake u_ingress_wake (
+    .clk     (clk_free),
+    .rst_n   (rst_n),
+    .srst_n  (srst_n),
+    .valid   (tm_valid),
+    .seen    (tm_valid_seen),
+    .holding (release_holding)
+  );
+
+  assign ingress_awake = tm_valid_seen || in_valid;
 
   // A waiting descriptor keeps the branch open too, because the framer can pop
   // it at any edge.
-  assign stage_clk_en_next = ingress_awake || descriptor_stored != '0 || sdu_valid || release_hold != 3'd0 || !srst_n;
+  assign stage_clk_en_next = ingress_awake || descriptor_stored != '0 || sdu_valid || release_holding || !srst_n;
 
   // tm_ready only rises in a cycle whose clock edge was requested, so a
   // transfer is never offered while the branch clock is stopped.
-  assign ready_next = (ingress_awake || release_hold != 3'd0) && srst_n && fill <= FILL_LIMIT
+  assign ready_next = (ingress_awake || release_holding) && srst_n && fill <= FILL_LIMIT
                    && descriptor_count <= 5'(DESCRIPTOR_DEPTH - 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
