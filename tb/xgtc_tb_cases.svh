@@ -389,13 +389,19 @@
 
   int report_at_start [512];
 
+  // After a sys reset released early in a line frame the frame timer starts
+  // that frame a few cycles later, where the bench sees no frame start. The
+  // reports queued over the reset are all taken well before its pass 2.
+  localparam int RELEASE_REPORTS_EDGE = 400;
+
   always @(negedge sys_clk) begin
-    if (sys_cycle == 0) begin
+    if (sys_cycle == 0 || sys_release_edges == RELEASE_REPORTS_EDGE) begin
       report_at_start = report_value;
     end
   end
 
-  function automatic void expected_grants(input int map_number, output int grant [512], output bit known [512]);
+  function automatic void expected_grants(input int map_number, input int half, input int phase,
+                                          output int grant [512], output bit known [512]);
     int          words_left;
     int          entries_left;
     int          cap3;
@@ -407,8 +413,8 @@
     words_left = frame_words_value;
     entries_left = MAP_ENTRIES;
     for (int j = 0; j < FIXED_ENTRIES; j++) begin
-      entry = fixed_shadow[active_half * FIXED_ENTRIES + j];
-      if (entry[63] && entry[55]) begin
+      entry = fixed_shadow[half * FIXED_ENTRIES + j];
+      if (entry[63] && entry[55 + phase]) begin
         words_left -= int'(entry[38:23]) + guard_words_value;
         entries_left--;
       end
@@ -490,7 +496,11 @@
     bit known [512];
     bit placed [512];
     int index;
-    expected_grants(north_label[slot] + number_offset, grant, known);
+    if (window_half_seen >= 0) begin
+      expected_grants(north_label[slot] + number_offset, window_half_seen, window_phase_seen, grant, known);
+    end else begin
+      expected_grants(north_label[slot] + number_offset, active_half, 0, grant, known);
+    end
     for (int i = 0; i < 512; i++) begin
       placed[i] = 1'b0;
     end
@@ -510,6 +520,84 @@
       end
     end
   endfunction
+
+  // Credit words and allocations of single indices
+  function automatic logic [63:0] credit_word(input int report, input int grant, input int estimate,
+                                              input logic [9:0] tag);
+    return {24'(report), 16'(grant), 14'(estimate), tag};
+  endfunction
+
+  function automatic logic [9:0] owner_tag(input int parity, input int entry);
+    return {1'b1, 1'(parity), 8'(entry)};
+  endfunction
+
+  function automatic int map_parity(input int label);
+    return (label + number_offset) & 1;
+  endfunction
+
+  // Words of the dynamic allocation of an index in map label: 0 for none,
+  // -1 when no map of that label was copied north
+  function automatic int map_grant(input int label, input int index);
+    int slot;
+    slot = label & 15;
+    if (north_label[slot] != label) begin
+      return -1;
+    end
+    for (int k = 0; k < north_count[slot]; k++) begin
+      if (north_data[slot][k][49] && north_index[slot][k] == index) begin
+        return int'(north_data[slot][k][31:16]);
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void expect_grant(input int label, input int index, input int words);
+    int placed;
+    placed = map_grant(label, index);
+    if (placed < 0) begin
+      fail($sformatf("map %0d was not copied north, index %0d expected %0d words", label, index, words));
+    end else if (placed != words) begin
+      fail($sformatf("map %0d: index %0d has %0d words, expected %0d", label, index, placed, words));
+    end
+  endfunction
+
+  function automatic bit window_in_map(input int label, input int start, input int size);
+    int slot;
+    slot = label & 15;
+    if (north_label[slot] != label) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < north_count[slot]; k++) begin
+      if (!north_data[slot][k][49] && int'(north_data[slot][k][47:32]) == start
+          && int'(north_data[slot][k][31:16]) == size) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic expect_credit(input string when, input int index, input logic [63:0] expected);
+    logic [63:0] value;
+    table_read(TABLE_CRED, index, value);
+    if (value != expected) begin
+      fail($sformatf("%s: credit word %0d holds R %0d g %0d E %0d tag %03h, expected R %0d g %0d E %0d tag %03h",
+                     when, index, value[63:40], value[39:24], value[23:10], value[9:0], expected[63:40],
+                     expected[39:24], expected[23:10], expected[9:0]));
+    end
+  endtask
+
+  task automatic write_descriptor(input int index, input logic [63:0] word);
+    table_write_word(TABLE_DESC + 16'(8 * index + 4), word[31:0]);
+    table_write_word(TABLE_DESC + 16'(8 * index), word[63:32]);
+    desc_shadow[index] = word;
+    compute_groups();
+  endtask
+
+  task automatic write_fixed(input int address, input logic [63:0] word);
+    table_write_word(TABLE_FIXED + 16'(8 * address + 4), word[31:0]);
+    table_write_word(TABLE_FIXED + 16'(8 * address), word[63:32]);
+    fixed_shadow[address] = word;
+  endtask
 
   // Own configurations: ONUs of a few T-CONTs and their reports
   function automatic void clear_shadows();

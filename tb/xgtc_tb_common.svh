@@ -73,8 +73,8 @@
   // registers that use it, the synchronous copy one cycle later
   localparam int RELEASE_CYCLES = 6;
 
-  // Limits of the interface specification
-  localparam int REPORT_STALL_LIMIT = 40;
+  // Limits of the specification (the report stall from the DBA document)
+  localparam int REPORT_STALL_LIMIT = 30;
   localparam int TABLE_WAIT_LIMIT = 3009;
   localparam int TABLE_IDLE_LIMIT = 24;
 

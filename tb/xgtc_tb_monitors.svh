@@ -280,8 +280,17 @@
 
   // Invariants of a map
   int window_half_seen = 0;
+  int window_phase_seen = 0;
 
-  function automatic bit windows_match(input int slot, input int half);
+  // The bench does not count build phases, so a map may hold the windows of any phase
+  function automatic int phase_count();
+    if (fixed_cycle_value < 1) begin
+      return 1;
+    end
+    return fixed_cycle_value > 8 ? 8 : fixed_cycle_value;
+  endfunction
+
+  function automatic bit windows_match(input int slot, input int half, input int phase);
     int          expected;
     int          found;
     int          present;
@@ -292,7 +301,7 @@
     present = 0;
     for (int j = 0; j < FIXED_ENTRIES; j++) begin
       entry = fixed_shadow[half * FIXED_ENTRIES + j];
-      if (entry[63] && entry[55]) begin
+      if (entry[63] && entry[55 + phase]) begin
         expected++;
         for (int k = 0; k < north_count[slot]; k++) begin
           word = north_data[slot][k];
@@ -354,13 +363,18 @@
       end
     end
 
-    // Windows at their start times
-    if (windows_match(slot, active_half)) begin
-      window_half_seen = active_half;
-    end else if (window_either_half && windows_match(slot, 1 - active_half)) begin
-      window_half_seen = 1 - active_half;
-    end else begin
-      window_half_seen = -1;
+    // Windows at their start times, in any phase of the fixed cycle
+    window_half_seen = -1;
+    for (int phase = 0; phase < phase_count() && window_half_seen < 0; phase++) begin
+      if (windows_match(slot, active_half, phase)) begin
+        window_half_seen = active_half;
+        window_phase_seen = phase;
+      end else if (window_either_half && windows_match(slot, 1 - active_half, phase)) begin
+        window_half_seen = 1 - active_half;
+        window_phase_seen = phase;
+      end
+    end
+    if (window_half_seen < 0) begin
       fail($sformatf("map %0d: fixed windows differ from the active list", label));
     end
 
@@ -386,7 +400,7 @@
 
     // An owner group follows the last active window that names it
     if (window_half_seen >= 0) begin
-      check_owner_groups(slot, window_half_seen);
+      check_owner_groups(slot, window_half_seen, window_phase_seen);
     end
 
     // Each group's dynamic allocations contiguous in index order
@@ -408,7 +422,7 @@
 
   bit window_either_half = 0;
 
-  function automatic void check_owner_groups(input int slot, input int half);
+  function automatic void check_owner_groups(input int slot, input int half, input int phase);
     int          owner_window [512];
     int          first;
     int          length;
@@ -421,7 +435,7 @@
     end
     for (int j = 0; j < FIXED_ENTRIES; j++) begin
       entry = fixed_shadow[half * FIXED_ENTRIES + j];
-      if (entry[63] && entry[55]) begin
+      if (entry[63] && entry[55 + phase]) begin
         owner_window[int'(entry[13:5])] = j;
       end
     end

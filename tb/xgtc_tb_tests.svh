@@ -271,6 +271,7 @@
       fail($sformatf("FS frame %0d, under way at the disable, is not finished", off_label));
     end
     set_control(1'b1, 1'b1);
+    send_large_reports(16);
     wait_stream(1);
   endtask
 
@@ -278,6 +279,30 @@
     if (count_after == count_before) begin
       fail($sformatf("%s accepts nothing in the first cycles after the reset", port));
     end
+  endtask
+
+  // Grants and owner tags written by CRED into unused indices above every
+  // enabled one, one tag of each parity. The first pair is written just after
+  // a release, the second just before a reset that comes ahead of pass 2. A
+  // full walk after the reset must leave g and E at 0, and clear each tag
+  // once a map of the other parity has been built.
+  localparam int AFTER_RESET_INDEX = 406;
+  localparam int BEFORE_RESET_INDEX = 404;
+
+  int parities_seen = 0;
+
+  task automatic write_stale_pair(input int index);
+    table_write(TABLE_CRED, index, credit_word(0, 77, 99, owner_tag(0, 7)));
+    table_write(TABLE_CRED, index + 1, credit_word(0, 55, 12, owner_tag(1, 9)));
+    parities_seen = 0;
+  endtask
+
+  task automatic check_stale_pair(input string when, input int index);
+    if (parities_seen == 0) begin
+      fail($sformatf("%s: no map built since credit words %0d and %0d were written", when, index, index + 1));
+    end
+    expect_credit(when, index, credit_word(0, 0, 0, parities_seen[1] ? 10'd0 : owner_tag(0, 7)));
+    expect_credit(when, index + 1, credit_word(0, 0, 0, parities_seen[0] ? 10'd0 : owner_tag(1, 9)));
   endtask
 
   task automatic test_reset_sys();
@@ -310,8 +335,11 @@
       end
     join_none
     sys_cycles(300);
+
+    // The grants are large and the reports queued over the reset are 0, so
+    // the maps after it are quiet and only a full pass 2 can clear the grants
     for (int i = 0; i < 64; i++) begin
-      report_push(i % 16, REPORT_LARGE);
+      report_push(i % 16, 0);
     end
     sys_cycles(2);
     reset_time = $realtime;
@@ -336,6 +364,7 @@
     sys_reset_quiet_ports();
     cut_table_reads();
     stop_own_traffic();
+    check_stale_pair("after the cut reads", BEFORE_RESET_INDEX);
     require_enables(0, 1);
   endtask
 
@@ -350,14 +379,26 @@
   localparam int QUIET_RESET_CYCLES = 60;
   localparam int SPARE_REPORT_INDEX = 250;
   localparam int HOLD_LAST_EDGE = SYS_SYNC_RELEASE + 3;
+  localparam int ZERO_REPORTS_CYCLE = 570;
+  localparam int QUIET_RESET_CYCLE = 3000;
+  localparam int IDLE_FROM = 6500;
+  localparam int IDLE_TO = 14500;
 
   task automatic sys_reset_quiet_ports();
     logic [31:0] data;
     logic [63:0] word;
     int          resume_from;
     bit          exact;
-    wait_sys_frame(sys_index + 1, 1000);
     report_refresh = 1'b0;
+
+    // Pass 2 reads the large reports, then they fall to 0, and the first reset
+    // comes in pass 4 of the full timeline
+    wait_sys_frame(sys_index + 1, ZERO_REPORTS_CYCLE);
+    for (int i = 0; i < 16; i++) begin
+      report_push(i, 0);
+    end
+    reports_drain();
+    wait_sys_frame(sys_index, QUIET_RESET_CYCLE);
     resume_label = -1;
     sys_reset_offers(SYS_SYNC_RELEASE, SYS_SYNC_RELEASE + 1, 1'b1);
     sys_cycles(100);
@@ -373,8 +414,18 @@
     if (word != desc_shadow[9]) begin
       fail($sformatf("descriptor 9 reads %016h after the sys reset, written %016h", word, desc_shadow[9]));
     end
+    write_stale_pair(AFTER_RESET_INDEX);
     check_resume("sys", resume_from, exact);
     report_refresh = 1'b1;
+
+    // Between frames, well before the start that the cut reads begin with
+    if (sys_cycle < IDLE_FROM) begin
+      wait_sys_frame(sys_index, IDLE_FROM);
+    end else if (sys_cycle > IDLE_TO) begin
+      wait_sys_frame(sys_index + 1, IDLE_FROM);
+    end
+    check_stale_pair("after the quiet resets", AFTER_RESET_INDEX);
+    write_stale_pair(BEFORE_RESET_INDEX);
     wait_stream(1);
   endtask
 
@@ -390,7 +441,10 @@
     sys_edge();
     report_hold = 1'b1;
     sdu_hold = 1'b1;
-    report_push(SPARE_REPORT_INDEX, 11);
+
+    // A report of 0 raises no span, so the passes after the release still
+    // need the full walk that follows a sys reset
+    report_push(SPARE_REPORT_INDEX, 0);
     fork
       pulse_sys_reset(QUIET_RESET_CYCLES);
       if (with_axi) begin
@@ -647,12 +701,43 @@
     wait_sdus_delivered(2);
   endtask
 
+  // While dba_enable is clear the passes do not run, so what is written then
+  // must reach the first map after the enable (r2_windows has the case of
+  // one frame start without passes, this run two). Entry 230 of the active
+  // half lies above every valid entry that the passes have seen and owns the
+  // group of indices 12 to 15, which must follow it, and index 460 lies above
+  // every enabled one. The cfg reset later clears dba_enable again, and entry
+  // 230 is removed before the bench sets it.
+  localparam int LOAD_ENTRY = 230;
+  localparam int LOAD_START = 30000;
+  localparam int LOAD_SIZE = 1000;
+  localparam int LOAD_INDEX = 460;
+
+  task automatic dba_on_after(input int off_from, input int frames);
+    wait_sys_frame(off_from + frames - 1, 200);
+    if (sys_index != off_from + frames - 1) begin
+      fail($sformatf("tables loaded with the DBA off not done before frame %0d", off_from + frames - 1));
+    end
+    set_control(1'b1, 1'b1);
+  endtask
+
+  task automatic check_loaded_map(input int label, input bit window);
+    wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+    if (north_label[label & 15] != label) begin
+      fail($sformatf("no map %0d after the DBA was enabled again", label));
+    end else if (window_in_map(label, LOAD_START, LOAD_SIZE) != window) begin
+      fail($sformatf("map %0d %0s the window of entry %0d", label, window ? "lacks" : "still holds", LOAD_ENTRY));
+    end
+    expect_grant(label, LOAD_INDEX, 1);
+  endtask
+
   task automatic test_reset_cfg();
     logic [31:0] data;
     logic [31:0] expected;
     logic [1:0]  response;
     bit          aborted;
     bit          stale_done;
+    int          off_from;
     small_config(4, 1'b0);
     desc_shadow[9] = descriptor(16'h0777, 3, CLASS_ASSURED, 55, 0, 0, 0, 1'b1);
     compute_groups();
@@ -703,8 +788,16 @@
       fail($sformatf("FRAME_WORDS reads %0d after the cfg reset", data[15:0]));
     end
     guard_words_value = 0;
-    set_control(1'b1, 1'b1);
+
+    // Tables loaded across two frame starts with the DBA off
+    set_control(1'b0, 1'b1);
+    off_from = sys_index + 1;
+    table_write(TABLE_CRED, LOAD_INDEX, '0);
+    write_descriptor(LOAD_INDEX, descriptor(16'h01CC, 310, CLASS_BEST_EFFORT, 0, 80, 0, 0, 1'b1));
+    write_fixed(LOAD_ENTRY, fixed_entry(LOAD_START, LOAD_SIZE, 100, 12, 4, 8'h01));
+    dba_on_after(off_from, 2);
     wait_stream(2);
+    check_loaded_map(off_from + 3, 1'b1);
     cfg_reset_quiet_ports();
     stop_own_traffic();
   endtask
@@ -721,6 +814,7 @@
   task automatic cfg_reset_quiet_ports();
     logic [31:0] data;
     logic [63:0] credit;
+    int          next_map;
     wait_sys_frame(sys_index + 1, 6000);
     sdu_load = 1'b0;
     report_refresh = 1'b0;
@@ -757,11 +851,15 @@
       fail($sformatf("PLOAM1 word 10 reads %08h after writes just after two cfg resets", data));
     end
 
-    // The registers are back at their reset values, so the bench enables the block again
+    // The registers are back at their reset values, so the bench enables the
+    // block again, once entry 230 is removed
+    write_fixed(LOAD_ENTRY, '0);
     set_control(1'b1, 1'b1);
+    next_map = sys_index + 2;
     sdu_load = 1'b1;
     report_refresh = 1'b1;
     wait_stream(1);
+    check_loaded_map(next_map, 1'b0);
   endtask
 
   // Counts cfg edges from the pin's rise and starts the access after edge k
@@ -788,6 +886,7 @@
 
   // 6. Reports and table reads at idle, polling of zero reports
   int      idle_reads = 0;
+  bit      window_reports_checked = 0;
 
   task automatic idle_activity();
     logic [31:0] data;
@@ -824,6 +923,7 @@
           fail($sformatf("descriptor 4 reads %08h outside the window", data));
         end
         idle_reads++;
+        window_report_checks(frame);
       end
     end
   endtask
@@ -836,6 +936,7 @@
   localparam int IDLE_REPORT_INDEX = 220;
 
   int reports_at_idle = 0;
+  int idle_report_last = 0;
 
   task automatic report_beside_read(input int frame);
     int          value;
@@ -875,17 +976,78 @@
       fail($sformatf("frame %0d: credit word %0d holds report %0d, the report beside the read was %0d", frame,
                      IDLE_REPORT_INDEX, credit[63:40], value));
     end
+
+    // Index 220 is above every enabled one, and the passes of this frame
+    // must still have taken the report of the frame before into its estimate
+    if (idle_report_last != 0 && int'(credit[23:10]) != idle_report_last) begin
+      fail($sformatf("frame %0d: credit word %0d holds estimate %0d after a report of %0d in the frame before",
+                     frame, IDLE_REPORT_INDEX, credit[23:10], idle_report_last));
+    end
+    idle_report_last = value;
     reports_at_idle++;
+  endtask
+
+  // Reports to unused indices above the span of the last pass 2, one early
+  // in pass 2 and one after its walk, while the passes of frame N build map
+  // N+1. Either map N+1 or N+2 may take them, but map N+2 must.
+  localparam int EARLY_REPORT_INDEX = 300;
+  localparam int EARLY_REPORT_CYCLE = 530;
+  localparam int LATE_REPORT_INDEX = 310;
+  localparam int LATE_REPORT_CYCLE = 2000;
+
+  int window_report_frame = -1;
+  int early_report_value = 0;
+  int late_report_value = 0;
+
+  task automatic window_reports();
+    while (case_first_label < 0) begin
+      sys_edge();
+    end
+    window_report_frame = case_first_label;
+    early_report_value = 24'h00_2000 + window_report_frame;
+    late_report_value = 24'h00_2100 + window_report_frame;
+    wait_sys_frame(window_report_frame, EARLY_REPORT_CYCLE);
+    report_push(EARLY_REPORT_INDEX, early_report_value);
+    wait_sys_frame(window_report_frame, LATE_REPORT_CYCLE);
+    report_push(LATE_REPORT_INDEX, late_report_value);
+  endtask
+
+  // Report, grant and estimate, whatever the owner tag of an unused word
+  task automatic window_report_check(input int frame, input int index, input int value, input bit either);
+    logic [63:0] credit;
+    int          estimate;
+    table_read(TABLE_CRED, index, credit);
+    estimate = int'(credit[23:10]);
+    if (int'(credit[63:40]) != value || credit[39:24] != 0
+        || !(estimate == value || (either && estimate == 0))) begin
+      fail($sformatf("map %0d: credit word %0d holds R %0d g %0d E %0d after a report of %0d in frame %0d", frame + 1,
+                     index, credit[63:40], credit[39:24], estimate, value, window_report_frame));
+    end
+  endtask
+
+  task automatic window_report_checks(input int frame);
+    if (frame == window_report_frame) begin
+      window_report_check(frame, EARLY_REPORT_INDEX, early_report_value, 1'b1);
+    end
+    if (frame == window_report_frame + 1) begin
+      window_report_check(frame, EARLY_REPORT_INDEX, early_report_value, 1'b0);
+      window_report_check(frame, LATE_REPORT_INDEX, late_report_value, 1'b0);
+      window_reports_checked = 1'b1;
+    end
   endtask
 
   task automatic test_r1_idle();
     run_limit_ns = 1400000.0;
     fork
       idle_activity();
+      window_reports();
     join_none
     run_map_case("map_poll", 1'b0);
     if (idle_reads < 2 || reports_at_idle < 2) begin
       fail("table reads and reports at idle not done");
+    end
+    if (!window_reports_checked) begin
+      fail("reports inside the DBA window not checked");
     end
   endtask
 
@@ -894,7 +1056,107 @@
     run_limit_ns = 2400000.0;
     run_map_case("map_windows", 1'b0);
     enable_checks();
+    phase_window_setup();
     events_at_idle();
+    phase_window_checks();
+  endtask
+
+  // A window owned by an ONU group above every enabled index, active in every
+  // other frame. Its owner tag is set in the maps that hold the window and
+  // cleared in the others, so it never outlives them when the same entry
+  // later names another group.
+  localparam int PHASE_OWNER = 300;
+  localparam int PHASE_MEMBER = 301;
+  localparam int PHASE_OTHER = 302;
+  localparam int PHASE_ENTRY = 5;
+  localparam int PHASE_START = 30000;
+  localparam int PHASE_SIZE = 200;
+  localparam int PHASE_ASSURED = 250;
+  localparam int PHASE_REPORT = 4000;
+
+  int phase_watch_from = -1;
+  int phase_present [64];
+
+  initial begin
+    for (int k = 0; k < 64; k++) begin
+      phase_present[k] = -1;
+    end
+  end
+
+  // Maps built with the window alternate with maps without it
+  function automatic void phase_map_hook(input int slot);
+    int label;
+    label = north_label[slot];
+    if (phase_watch_from < 0 || label < phase_watch_from || label >= 64) begin
+      return;
+    end
+    phase_present[label] = window_in_map(label, PHASE_START, PHASE_SIZE);
+    if (label > phase_watch_from && phase_present[label - 1] == phase_present[label]) begin
+      fail($sformatf("maps %0d and %0d both %0s the window of phase mask 01", label - 1, label,
+                     phase_present[label] == 1 ? "hold" : "lack"));
+    end
+  endfunction
+
+  // Group 300 and 301 (disabled) owns entry 5 of half 0, which the commit of
+  // events_at_idle makes active together with a fixed cycle of 2
+  task automatic phase_window_setup();
+    write_descriptor(PHASE_OWNER, descriptor(16'h0A00, 77, CLASS_FIXED, 0, 0, 0, 0, 1'b1));
+    write_descriptor(PHASE_MEMBER, descriptor(16'h0A01, 77, CLASS_ASSURED, PHASE_ASSURED, 0, 0, 0, 1'b0));
+    write_descriptor(PHASE_OTHER, descriptor(16'h0A02, 78, CLASS_FIXED, 0, 0, 0, 0, 1'b1));
+    for (int i = PHASE_OWNER; i <= PHASE_OTHER; i++) begin
+      table_write(TABLE_CRED, i, '0);
+    end
+    write_fixed(PHASE_ENTRY, fixed_entry(PHASE_START, PHASE_SIZE, PHASE_OWNER, PHASE_OWNER, 2, 8'h01));
+    fixed_cycle_value = 2;
+  endtask
+
+  // Low word of a credit word with no grant and no estimate: the owner tag alone
+  task automatic expect_tag(input int label, input int index, input logic [9:0] tag);
+    logic [31:0] data;
+    reg_read(TABLE_CRED + 16'(8 * index + 4), data);
+    table_wait_check(TABLE_CRED + 16'(8 * index + 4));
+    if (data != {22'd0, tag}) begin
+      fail($sformatf("map %0d: credit word %0d reads %08h in its low half, expected tag %03h", label, index, data,
+                     tag));
+    end
+  endtask
+
+  task automatic phase_window_checks();
+    int label;
+    bit present;
+
+    // A read this late in a frame would wait for the next DBA window
+    label = sys_index + (sys_cycle > IDLE_TO ? 2 : 1);
+    do begin
+      wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+      if (sys_index != label - 1) begin
+        fail($sformatf("bench: owner tag after map %0d read in frame %0d", label, sys_index));
+      end
+      present = window_in_map(label, PHASE_START, PHASE_SIZE);
+      expect_tag(label, PHASE_OWNER, present ? owner_tag(map_parity(label), PHASE_ENTRY) : 10'd0);
+      label++;
+    end while (present);
+
+    // The map after one without the window holds it again, with the tag
+    // parity of the last map that did. Entry 5 now names group 302, and 301
+    // is enabled with a report, so group 300 must be walked and 301 placed.
+    write_descriptor(PHASE_MEMBER, descriptor(16'h0A01, 77, CLASS_ASSURED, PHASE_ASSURED, 0, 0, 0, 1'b1));
+    report_push(PHASE_MEMBER, PHASE_REPORT);
+    reports_drain();
+    write_fixed(FIXED_ENTRIES + PHASE_ENTRY, fixed_entry(PHASE_START, PHASE_SIZE, PHASE_OTHER, PHASE_OTHER, 1,
+                                                         8'h01));
+    reg_write(REG_FIXED_CTRL, 32'h0000_0100 | fixed_cycle_value);
+    active_half = 1;
+    if (sys_index != label - 2) begin
+      fail($sformatf("entry 5 given to group %0d too late for map %0d", PHASE_OTHER, label));
+    end
+    wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+    if (!window_in_map(label, PHASE_START, PHASE_SIZE)) begin
+      fail($sformatf("map %0d lacks the window of entry 5 after a map without it", label));
+    end
+    expect_grant(label, PHASE_MEMBER, PHASE_ASSURED);
+    expect_tag(label, PHASE_OWNER, 10'd0);
+    expect_tag(label, PHASE_OTHER, owner_tag(map_parity(label), PHASE_ENTRY));
   endtask
 
   // A fixed-list commit and each PLOAM buffer alone, each written with no
@@ -919,6 +1181,7 @@
     wait_sys_frame(frame, 7000);
     reg_write(REG_FIXED_CTRL, 32'h0000_0100 | fixed_cycle_value);
     active_half = 0;
+    phase_watch_from = frame + 2;
 
     // Buffer 0 goes out in FS frame frame + 3 and must be absent from frame + 4
     wait_sys_frame(frame + 2, 200);
@@ -950,6 +1213,10 @@
     end
   endtask
 
+  localparam int OFF_LOAD_INDEX = 250;
+  localparam int OFF_LOAD_REPORT = 4000;
+  localparam int OFF_LOAD_ASSURED = 120;
+
   // dba_enable is cleared inside a DBA window and set again one frame later.
   // Then map first + 3 has the parity of map first + 1, whose tag for group
   // 50 names window 1, and the switch to half 1 leaves that window out.
@@ -961,13 +1228,17 @@
     logic [63:0] credit;
     logic [63:0] word;
 
-    // Cleared after the passes have started
+    // Cleared after the passes have started. Meanwhile index 250, above every
+    // enabled one, gets a report by a CRED write and is enabled as class 1,
+    // so that only pass 2 can give it its assured words in map first + 3.
     first = sys_index + 1;
     wait_sys_frame(first, 1000);
     set_control(1'b0, 1'b1);
     if (sys_index != first || sys_cycle > 3000) begin
       fail("dba_enable cleared too late for the passes of its frame");
     end
+    table_write(TABLE_CRED, OFF_LOAD_INDEX, credit_word(OFF_LOAD_REPORT, 0, 0, 10'd0));
+    write_descriptor(OFF_LOAD_INDEX, descriptor(16'h0250, 90, CLASS_ASSURED, OFF_LOAD_ASSURED, 0, 0, 0, 1'b1));
 
     // Set again, half 1 with window 0 only, a new report for index 51
     wait_sys_frame(first + 1, 1000);
@@ -1010,6 +1281,7 @@
     end else begin
       note($sformatf("map %0d: index 51 placed with %0d words after a stale owner tag", first + 3, grant));
     end
+    expect_grant(first + 3, OFF_LOAD_INDEX, OFF_LOAD_ASSURED);
   endtask
 
   // 8. Overload: more than 256 requesting Alloc-IDs, windows at start, middle and end
@@ -1030,6 +1302,7 @@
   int edit_old [4];
   int edit_new [4];
   int edit_done_label = -1;
+  int span_commit_label = -1;
 
   function automatic void edits_map_hook(input int slot);
     int label;
@@ -1042,8 +1315,12 @@
     if (window_half_seen != 0 && switch_label < 0) begin
       switch_label = label;
     end
-    if (switch_label >= 0 && label >= switch_label && window_half_seen != 1) begin
+    if (switch_label >= 0 && label >= switch_label && (span_commit_label < 0 || label < span_commit_label)
+        && window_half_seen != 1) begin
       fail($sformatf("map %0d goes back to the old fixed list", label));
+    end
+    if (span_commit_label >= 0 && label >= span_commit_label && window_half_seen != 0) begin
+      fail($sformatf("map %0d does not carry the list of half 0 committed for it", label));
     end
     for (int k = 0; k < north_count[slot]; k++) begin
       index = north_index[slot][k];
@@ -1181,7 +1458,7 @@
     fixed_shadow[FIXED_ENTRIES + 0] = fixed_entry(20000, 700, 100, 100, 1, 8'h01);
     fixed_shadow[FIXED_ENTRIES + 1] = fixed_entry(33000, 100, 101, 101, 1, 8'h01);
     window_either_half = 1'b1;
-    run_limit_ns = 1000000.0;
+    run_limit_ns = 1300000.0;
     for (int i = 0; i < 4; i++) begin
       edit_old[i] = int'(desc_shadow[4 * i][36:24]);
       edit_new[i] = edit_old[i] + 15 * (i + 1);
@@ -1245,17 +1522,116 @@
     end
     active_half = 1;
     window_either_half = 1'b1;
+    span_writes();
     wait_sys_frame(frame + 3, 8000);
     if (switch_label != commit_label) begin
       fail($sformatf("the new fixed list takes effect in map %0d, expected map %0d", switch_label, commit_label));
     end
     axi_wake_sequence();
+    span_top_and_commit();
+    span_top_granted();
+    span_top_disabled();
     stop_own_traffic();
+  endtask
+
+  // Pass spans: edits above every index and entry that the last passes needed
+  // Each written word must reach the next map, however short the passes were.
+  localparam int SPAN_TOP = 511;
+  localparam int SPAN_POLLED = 480;
+  localparam int SPAN_STALE = 400;
+  localparam int SPAN_KEPT = 401;
+  localparam int SPAN_REPORTED = 390;
+  localparam int SPAN_REPORT = 3000;
+  localparam int SPAN_ASSURED = 123;
+
+  int span_map = -1;
+
+  // Between frames: a class 2 T-CONT at 480 with no report (polled), stale
+  // grants and tags of both parities at 400 and 401, a report to 390 below
+  // them, and windows at entries 200 and 255 of the inactive half. Entry 255
+  // owns the group of indices 12 to 15, so its owner tag decides where that
+  // group goes.
+  task automatic span_writes();
+    int parity;
+    span_map = sys_index + 2;
+    parity = map_parity(span_map);
+    exact_grants = 1'b1;
+    sdu_load = 1'b0;
+    table_write(TABLE_CRED, SPAN_TOP, '0);
+    table_write(TABLE_CRED, SPAN_POLLED, '0);
+    table_write(TABLE_CRED, SPAN_REPORTED, '0);
+    table_write(TABLE_CRED, SPAN_STALE, credit_word(0, 77, 99, owner_tag(1 - parity, 7)));
+    table_write(TABLE_CRED, SPAN_KEPT, credit_word(0, 55, 12, owner_tag(parity, 9)));
+    write_descriptor(SPAN_POLLED, descriptor(16'h01E0, 301, CLASS_NON_ASSURED, 0, 50, 0, 0, 1'b1));
+    report_push(SPAN_REPORTED, SPAN_REPORT);
+    reports_drain();
+    write_fixed(200, fixed_entry(35000, 300, 101, 101, 1, 8'h01));
+    write_fixed(255, fixed_entry(37000, 500, 100, 12, 4, 8'h01));
+    if (sys_index != span_map - 2) begin
+      fail($sformatf("span writes for map %0d done in frame %0d", span_map, sys_index));
+    end
+  endtask
+
+  // After that map the new T-CONT is polled and the stale words are clean.
+  // Then index 511 is enabled as class 1 with a large report, and half 0 is
+  // committed.
+  task automatic span_top_and_commit();
+    string when;
+    when = $sformatf("map %0d", span_map);
+    expect_grant(span_map, SPAN_POLLED, 1);
+    expect_grant(span_map, SPAN_STALE, 0);
+    expect_grant(span_map, SPAN_KEPT, 0);
+    expect_grant(span_map, SPAN_REPORTED, 0);
+    expect_credit(when, SPAN_POLLED, credit_word(0, 1, 0, 10'd0));
+    expect_credit(when, SPAN_STALE, credit_word(0, 0, 0, 10'd0));
+    expect_credit(when, SPAN_KEPT, credit_word(0, 0, 0, owner_tag(map_parity(span_map), 9)));
+    expect_credit(when, SPAN_REPORTED, credit_word(SPAN_REPORT, 0, SPAN_REPORT, 10'd0));
+    write_descriptor(SPAN_TOP, descriptor(16'h01FF, 300, CLASS_ASSURED, SPAN_ASSURED, 0, 0, 0, 1'b1));
+    report_push(SPAN_TOP, REPORT_LARGE);
+    reports_drain();
+    reg_write(REG_FIXED_CTRL, 32'h0000_0100 | fixed_cycle_value);
+    active_half = 0;
+    span_commit_label = span_map + 1;
+    if (sys_index != span_map - 1) begin
+      fail($sformatf("index %0d enabled and half 0 committed in frame %0d, after map %0d", SPAN_TOP, sys_index,
+                     span_map));
+    end
+  endtask
+
+  // Index 511 granted, then disabled while it holds its grant
+  task automatic span_top_granted();
+    string when;
+    int    label;
+    label = span_map + 1;
+    when = $sformatf("map %0d", label);
+    wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+    expect_grant(label, SPAN_TOP, SPAN_ASSURED);
+    expect_grant(label, SPAN_POLLED, 1);
+    if (!window_in_map(label, 35000, 300) || !window_in_map(label, 37000, 500)) begin
+      fail($sformatf("map %0d lacks the windows of entries 200 and 255 of half 0", label));
+    end
+    expect_credit(when, SPAN_TOP, credit_word(REPORT_LARGE, SPAN_ASSURED, ESTIMATE_MAX, 10'd0));
+    expect_credit(when, SPAN_KEPT, credit_word(0, 0, 0, 10'd0));
+    report_push(SPAN_TOP, 0);
+    reports_drain();
+    write_descriptor(SPAN_TOP, descriptor(16'h01FF, 300, CLASS_ASSURED, SPAN_ASSURED, 0, 0, 0, 1'b0));
+  endtask
+
+  task automatic span_top_disabled();
+    int label;
+    label = span_map + 2;
+    wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+    expect_grant(label, SPAN_TOP, 0);
+    expect_credit($sformatf("map %0d", label), SPAN_TOP, credit_word(0, 0, 0, 10'd0));
   endtask
 
   // 10. Reports offered in every cycle of passes 2 to 4
   localparam int SLOTS_FROM = 700;
   localparam int SLOTS_TO = 3700;
+
+  // After the first frame pass 2 walks at least up to index 223, the last
+  // that the reports of the frame before reach, and reads it in cycle 995
+  localparam int WALK_SURE_TO = 960;
 
   int report_accept_cycles [$];
   bit report_accept_record = 0;
@@ -1267,16 +1643,23 @@
   end
 
   // With the FIFO full, a report is taken for each free cycle of the credit
-  // macro. Inside passes 2 to 4 the free cycles come as the pair of an empty
-  // slot, or as the six cycles of the two empty slots that end a pass and the
-  // slot that starts the next.
+  // macro. While pass 2 walks, the free cycles come as the pair of an empty
+  // slot. In the first frame after the enable the passes walk all indices,
+  // so the pairs go on through passes 3 and 4, with exactly two runs of six
+  // where the two empty slots that end a pass meet the slot that starts the
+  // next. Later passes may end early and leave the macro free, so only the
+  // part of pass 2 that must still walk is judged there.
   function automatic void check_report_slots(input int frame);
+    int starts [$];
     int sizes [$];
     int size;
     int last;
     int pairs;
     int boundaries;
+    int judged;
+    bit full;
     string listing;
+    full = frame == case_first_label - 1;
     size = 0;
     last = -1000;
     foreach (report_accept_cycles[k]) begin
@@ -1285,23 +1668,34 @@
           sizes.push_back(size);
           size = 0;
         end
+        if (size == 0) begin
+          starts.push_back(report_accept_cycles[k]);
+        end
         size++;
         last = report_accept_cycles[k];
       end
     end
     pairs = 0;
     boundaries = 0;
+    judged = 0;
     listing = "";
     for (int k = 1; k < sizes.size(); k++) begin
-      listing = {listing, $sformatf(" %0d", sizes[k])};
-      if (sizes[k] == 2) begin
-        pairs++;
-      end else if (sizes[k] == 6) begin
-        boundaries++;
+      if (full || starts[k] <= WALK_SURE_TO) begin
+        listing = {listing, $sformatf(" %0d", sizes[k])};
+        judged++;
+        if (sizes[k] == 2) begin
+          pairs++;
+        end else if (sizes[k] == 6) begin
+          boundaries++;
+        end
       end
     end
-    if (boundaries != 2 || pairs + boundaries != sizes.size() - 1) begin
+    if (full && (boundaries != 2 || pairs + boundaries != judged)) begin
       fail($sformatf("frame %0d: reports taken in runs of%s in passes 2 to 4", frame, listing));
+    end
+    if (!full && (judged < 4 || pairs != judged)) begin
+      fail($sformatf("frame %0d: reports taken in runs of%s up to cycle %0d of pass 2", frame, listing,
+                     WALK_SURE_TO));
     end
   endfunction
 
@@ -1562,6 +1956,7 @@
 
   // Checks that depend on the run
   function automatic void test_map_hook(input int slot);
+    parities_seen |= 1 << map_parity(north_label[slot]);
     if (exact_grants) begin
       check_grants(slot);
     end
@@ -1570,6 +1965,9 @@
     end
     if (test_name == "r7_phy") begin
       poll_map_hook(slot);
+    end
+    if (test_name == "r2_windows") begin
+      phase_map_hook(slot);
     end
   endfunction
 
