@@ -182,7 +182,15 @@ flow's builder makes the leaf trees, in clusters of at most 8 sinks within
 80 um, the Liberty fanout limit. The builder gives every leaf buffer
 ``sg13g2_buf_16``; in the free sys and free line branches, which get every
 edge at idle, those buffers are sized down to ``sg13g2_buf_4`` before the
-balancing. Sinks more than 250 um from their leaf buffer are moved to a copy
+balancing. The leaf trees below the DBA and tables taps run for the passes
+at idle and arrive 0.3 to 0.9 ns before the latest groups, so each of their
+buffers is sized to its load: ``sg13g2_buf_4`` up to 0.05 pF of pins and
+estimated wire, ``sg13g2_buf_8`` up to 0.10 pF. A DBA or tables trunk
+repeater becomes ``sg13g2_buf_8`` where every group below it keeps 0.15 ns to
+the latest sys group, plus 0.12 ns for each sized repeater above it. The
+trees behind the unit clock gates keep ``sg13g2_buf_16``, because the latest
+groups of sys_clk are among them, and the cfg root gate sits beside the cfg
+mux with no buffer in front of it. Sinks more than 250 um from their leaf buffer are moved to a copy
 of that buffer, placed among them and fed from the same input (route 7 had a
 cfg register 357 um from its buffer, with 161 ps of clock-pin slew at the
 typical corner against 150), and the ECO stage puts a buffer beside any
@@ -198,9 +206,9 @@ at the slow corner) go only where a check needs them:
 ======================================== =============================================
 delay                                    check that needs it
 ======================================== =============================================
-every group's earliest arrival within    skew of 0.6 ns in each domain, with 0.1 ns
-0.5 ns of its domain's latest, never     kept for the estimates
-past that latest
+every group's earliest arrival within    skew of 0.6 ns in each domain, with 0.16 ns
+0.44 ns of its domain's latest, never    kept for a group's last step and for the
+past that latest                         estimates
 each SRAM 0.1 ns ahead of the earliest   the SRAM read margin (early, never late)
 of its read registers
 the divider, while cfg arrives before    the timed paths between sys and cfg
@@ -214,10 +222,19 @@ root muxes                               and the east ports' budgets under scan_
 A delay that every group below a root or trunk buffer needs is put once in
 front of that buffer, so a branch near the root is brought up to its
 domain's insertion by one chain at its root rather than by delay cells at its
-leaves. Three passes are run on a legalized placement, because a chain of
-delay buffers that is dropped on one spot spreads out when it is legalized.
-The targets stay at the first pass's latest arrivals, so a chain that comes
-out slower than planned does not raise them. The branch enable registers are
+leaves. Before any delay goes in, the latest sys and cfg groups are moved
+up the trunk, each to the nearest trunk net above it with fewer than 8 loads,
+and a move is kept only if its domain's latest arrival gets earlier. Up to
+five passes are then run on a legalized placement, because a chain of delay
+buffers that is dropped on one spot spreads out when it is legalized. The
+targets stay at the first pass's latest arrivals, so a chain that comes out
+slower than planned does not raise them. The tree cells stay locked from the
+last pass to the end of the repair, so that the repair's legalization cannot
+move a chain. The balancing reads the slow corner's late arrival at each
+clock pin and takes 0.95/1.05 of it as the early one, which is how
+``scripts/clock_skew.tcl`` derates; in the flow's two-corner session the
+early arrivals that the timer gives come from the fast corner, and those of a
+generated clock mix the corners. The branch enable registers are
 delayed to the leaf arrival like any other register, which is what the
 enable budget above assumes. line_clk is asynchronous to sys_clk in function
 and capture, and its crossings are bounded without clock latency, so its

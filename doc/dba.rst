@@ -204,9 +204,14 @@ since that pass 2 started that can make an index unclean:
 * an owner tag that pass 1 writes into its credit word.
 
 ``L`` is ``n-1`` after a sys reset. A report above 0 for an index above ``L``
-that comes while pass 2 is still walking raises ``L`` at once. Pass 2 always
-starts at index 0 and keeps its empty slot after every 16 items, so every
-index that it walks is read in the same cycle as in a walk over all ``n``.
+that the FIFO takes while pass 2 is still walking raises ``L`` in the next
+cycle, so the walk still reaches that index. Whether the walk's read of the
+index comes before or after the report's write is the same as in a walk over
+all ``n``, and inside the pass window that order is free anyway. Pass 2
+always starts at index 0 and keeps its empty slot after every 16 items, so
+every index that it walks is read in the same cycle as in a walk over all
+``n``. Passes 3 and 4 walk every index as before, apart from the quiet
+map's pass 4.
 
 The spans change no cycle of the timeline above. After a pass 1 that ends
 before entry 255, the sequencer sleeps until the cycle in which the full pass
@@ -380,10 +385,11 @@ Report FIFO
 
 A report writes ``usr_rpt_bufocc`` into the report field of credit word
 ``usr_rpt_index``, through the bit mask. Reports wait in a 16-entry FIFO on
-the free-running branch, and ``usr_rpt_ready`` is 0 only while the FIFO is
-full or the sys domain is in reset. ``usr_rpt_ready`` is a register. It is 0
-in the first cycle after the reset is released, and from then on it is 0
-exactly when the FIFO holds 16 reports.
+the tables branch. ``usr_rpt_ready`` is a register. It is 0 while the FIFO
+holds 16 reports, while the sys domain is in reset and in the first cycle
+after the reset is released, and while the tables branch is closed, so that a
+report offered to a closed branch waits two cycles (:doc:`interface`, Waits
+after a quiet spell).
 
 The head of the FIFO is written in any cycle in which neither the passes,
 the builder nor a table access asks for the credit macro. Outside the DBA

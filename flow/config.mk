@@ -121,14 +121,24 @@ export CLOCK_BALANCE_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_STEP = 0.12
 export CLOCK_BALANCE_NODE_STEP = 0.14
 export CLOCK_MACRO_LEAD = 0.1
-# The skew target is 0.6 ns with 5% derates on the whole clock path; 0.1 ns is kept for the estimate
-export CLOCK_SKEW_WINDOW = 0.5
+# The skew target is 0.6 ns with 5% derates on the whole clock path. The window keeps 0.16 ns of it for a
+# group's last step, which can take it up to a step past the window's floor, and for the estimate
+export CLOCK_SKEW_WINDOW = 0.44
 # Sinks farther than this from their leaf buffer get a copy of it (route 7: 161 ps of clock-pin slew at
 # typical on a cfg register 357 um from its buffer)
 export CLOCK_LEAF_REACH = 250
 # The leaf-tree buffers of the free branches, which get every edge at idle (idle power check on the
 # clock-tree database: sg13g2_buf_16 there cost 0.6 mW of the 6.2 mW at idle on the trial of the second freeze)
 export CLOCK_IDLE_TREE_CELL = sg13g2_buf_4
+# The leaf trees below the DBA and tables taps run at idle for the passes and arrive well before the latest
+# groups, so each of their buffers is sized to its load in pF (route 13's free trees of sg13g2_buf_4 with
+# up to 8 registers had at most 67 ps of clock-pin slew at typical)
+export CLOCK_TAP_TREE_SMALL = 0.05
+export CLOCK_TAP_TREE_LARGE = 0.10
+# DBA and tables trunk repeaters become sg13g2_buf_8 where every group below them keeps CLOCK_TRUNK_ROOM ns
+# to the latest group of sys_clk, counting CLOCK_TRUNK_SLOWER ns for each sized repeater above it
+export CLOCK_TRUNK_ROOM = 0.15
+export CLOCK_TRUNK_SLOWER = 0.12
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 
 # The builder makes only the leaf trees, below the taps and the unit clock gates. Liberty's fanout limit

@@ -26,13 +26,15 @@ proc clock_late_arrival { pin } {
 }
 
 # Clock pins of the registers and macros below a net, through buffers and clock gates
+# The builder's dummy loads are no sinks: counted as such, they stood a leaf buffer before the registers
+# (0.05 ns more sys skew than the clock check reads) and made their groups look earlier than they are.
 proc clock_group_sinks { net } {
   set sinks {}
   set nets [list $net]
   while { [llength $nets] } {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
+      if { ![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]] } {
         continue
       }
       set inst [$iterm getInst]
@@ -56,21 +58,25 @@ proc clock_group_sinks { net } {
 source [file dirname [file normalize [info script]]]/clock_arrivals.tcl
 
 # Earliest and latest arrival (ns) of a rising functional clock edge at a pin, over the clocks other
-# than scan_clk
+# than scan_clk, as scripts/clock_skew.tcl reads them at the slow corner alone
+# With both corners loaded, the early arrivals come from the fast corner (1.3 to 1.6 ns before the slow
+# corner's on route 13), and cfg_clk's slow early arrivals take the fast corner's latency up to the divider
+# (0.56 ns short), so every group looked far outside the skew window and was delayed up to the latest. The
+# late arrival is the slow corner's, the same as the check's, and with 5% derates on every cell and net the
+# check's early arrival is that late arrival scaled by 0.95 / 1.05 (0.9036 to 0.9048 on route 13's sinks).
+set ::clock_early_scale [expr { 0.95 / 1.05 }]
 proc clock_arrivals { pin } {
-  set found {}
+  set late {}
   dict for {clock times} [pin_arrivals $pin] {
     if { $clock == "scan_clk" } {
       continue
     }
-    lassign $times early late
-    if { $found != {} } {
-      set early [expr { min($early, [lindex $found 0]) }]
-      set late [expr { max($late, [lindex $found 1]) }]
-    }
-    set found [list $early $late]
+    set late [expr { $late == {} ? [lindex $times 1] : max($late, [lindex $times 1]) }]
   }
-  return $found
+  if { $late == {} } {
+    return {}
+  }
+  return [list [expr { $late * $::clock_early_scale }] $late]
 }
 
 # Earliest and latest arrival below a group; the late arrivals of the cfg registers are kept for the port
@@ -257,6 +263,105 @@ foreach net $leaf_nets {
 }
 utl::info FLW 975 "Clock balance: $copies leaf buffer copies for sinks over $::env(CLOCK_LEAF_REACH) um from their leaf buffer ([llength $leaf_nets] leaf nets)."
 
+# Latest groups one trunk level up
+# The latest groups set each domain's insertion, and every other group is delayed to them. On route 13
+# they were unit clock gates with deep leaf trees (150 to 273 registers, or a few dozen spread over 400 um):
+# the framer gate _61402_ at 2.933 ns and three DBA gates at 2.89 to 2.91 ns, where the next sys group
+# came at 2.81 ns. The latest group of sys_clk and of cfg_clk moves to the input net of its trunk repeater,
+# or of the next one up where that net has eight loads already, which saves a repeater (0.12 to 0.19 ns
+# there), and a move that does not make its domain's latest group earlier is taken back.
+proc clock_latest_groups { } {
+  set latest [dict create]
+  foreach group $::clock_groups {
+    lassign $group domain kind name pin
+    if { $kind in {divider macro} } {
+      continue
+    }
+    set late [lindex [clock_group_span $group] 1]
+    if { $late != {} && (![dict exists $latest $domain] || $late > [lindex [dict get $latest $domain] 0]) } {
+      dict set latest $domain [list $late $pin $kind]
+    }
+  }
+  return $latest
+}
+
+proc clock_input_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+set latest [clock_latest_groups]
+set kept {}
+set fixed {}
+for { set round 0 } { $round < 12 } { incr round } {
+  set moves {}
+  foreach domain {sys cfg} {
+    lassign [dict get $latest $domain] late pin kind
+    if { $kind ni {gate tap} || $pin in $fixed } {
+      continue
+    }
+    # The nearest trunk net above the group with room for another load
+    set iterm [$block findITerm $pin]
+    set parent {}
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    while { [string match clk_trunk_* [$driver getName]] } {
+      set above [[$driver findITerm A] getNet]
+      if { [clock_input_loads $above] < 8 } {
+        set parent $above
+        break
+      }
+      set driver [[$above getFirstOutput] getInst]
+    }
+    if { $parent == {} } {
+      lappend fixed $pin
+      continue
+    }
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    lappend moves [list $domain $pin $net $late]
+  }
+  if { [llength $moves] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set latest [clock_latest_groups]
+  set undone 0
+  foreach move $moves {
+    lassign $move domain pin net late
+    if { [lindex [dict get $latest $domain] 0] > $late - 0.005 } {
+      set iterm [$block findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+      lappend fixed $pin
+      incr undone
+    } else {
+      lappend kept [format "%s %.3f to %.3f" [lindex [split $pin /] 0] $late [lindex [dict get $latest $domain] 0]]
+    }
+  }
+  if { $undone } {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set latest [clock_latest_groups]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match clk_trunk_* [$inst getName]] && [clock_input_loads [[$inst findITerm X] getNet]] == 0 } {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 979 "Clock balance: [llength $kept] latest groups one trunk level up ([join $kept {, }] ns)."
+
 # Tree nodes
 # The root and trunk buffers above each group, from the top down. Delay that the groups below a node
 # share is put once in front of that node instead of in front of each group.
@@ -301,6 +406,71 @@ proc clock_read_registers { macro_buffer } {
   return [lsort -unique $pins]
 }
 
+# DBA and tables trunks
+# These two branches run at idle for the passes, and most of their trunk repeaters feed only taps and
+# macros that arrive well before the latest group of sys_clk. A repeater becomes an sg13g2_buf_8 where
+# every group below it keeps CLOCK_TRUNK_ROOM ns to the latest after CLOCK_TRUNK_SLOWER for each sized
+# repeater above it, a macro twice CLOCK_MACRO_LEAD more for its lead. Should the latest group of sys_clk
+# come out later all the same, the sizes are taken back.
+proc clock_group_late { } {
+  set lates [dict create]
+  foreach group $::clock_groups {
+    set late [lindex [clock_group_span $group] 1]
+    if { $late != {} } {
+      dict set lates [lindex $group 3] $late
+    }
+  }
+  return $lates
+}
+
+set lates [clock_group_late]
+set sys_latest [lindex [dict get $latest sys] 0]
+set below [dict create]
+foreach group $::clock_groups {
+  lassign $group domain kind name pin
+  if { $domain ne "sys" || ![dict exists $lates $pin] } {
+    continue
+  }
+  set room [expr { $sys_latest - [dict get $lates $pin] - ($kind eq "macro" ? 2 * $macro_lead : 0.0) }]
+  foreach node [clock_group_nodes $pin] {
+    dict lappend below $node [list $pin $room]
+  }
+}
+set sized {}
+set slower [dict create]
+foreach node [lsort -command { apply {{a b} { expr { [llength [clock_group_nodes $a]] - [llength [clock_group_nodes $b]] }}} } [dict keys $below]] {
+  set inst [$block findInst [lindex [split $node /] 0]]
+  if { ![regexp {^clk_trunk_sys_(dba|tbl)_} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16" } {
+    continue
+  }
+  set least [tcl::mathfunc::min {*}[lmap entry [dict get $below $node] {
+    expr { [lindex $entry 1] - ([dict exists $slower [lindex $entry 0]] ? [dict get $slower [lindex $entry 0]] : 0.0) }
+  }]]
+  if { $least - $::env(CLOCK_TRUNK_SLOWER) < $::env(CLOCK_TRUNK_ROOM) } {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+  lappend sized [$inst getName]
+  foreach entry [dict get $below $node] {
+    set pin [lindex $entry 0]
+    dict set slower $pin [expr { ([dict exists $slower $pin] ? [dict get $slower $pin] : 0.0) + $::env(CLOCK_TRUNK_SLOWER) }]
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+set latest [clock_latest_groups]
+if { [lindex [dict get $latest sys] 0] > $sys_latest + 0.005 } {
+  foreach name $sized {
+    replace_cell [get_cells $name] sg13g2_buf_16
+  }
+  utl::info FLW 980 [format "Clock balance: sizing %d DBA and tables trunk repeaters down moved sys_clk's latest group to %.3f ns, taken back." \
+    [llength $sized] [lindex [dict get $latest sys] 0]]
+  estimate_parasitics -placement
+  report_worst_slack -max
+} else {
+  utl::info FLW 980 "Clock balance: [llength $sized] DBA and tables trunk repeaters sized to sg13g2_buf_8."
+}
+
 set skew_window $::env(CLOCK_SKEW_WINDOW)
 set sink_group [dict create]
 set macro_registers [dict create]
@@ -315,6 +485,19 @@ foreach group $::clock_groups {
   }
 }
 
+# Groups that hold read registers of a macro
+# A macro is clocked about CLOCK_MACRO_LEAD ahead of its read registers (half the lead to the lead and half
+# a step, in whole steps) and is the earliest pin of their domain, so the skew window counts from the
+# macro: the floor of these groups is raised by the most that the lead can come to.
+set reader_groups [dict create]
+dict for {macro clks} $macro_registers {
+  foreach clk $clks {
+    if { [dict exists $sink_group $clk] } {
+      dict set reader_groups [dict get $sink_group $clk] 1
+    }
+  }
+}
+
 # Balancing
 # Each group needs delay only for a named check:
 #   skew: every group's earliest arrival within CLOCK_SKEW_WINDOW of its domain's latest arrival,
@@ -325,7 +508,7 @@ foreach group $::clock_groups {
 # line_clk is asynchronous to sys_clk in function and capture, so its groups follow only its own latest.
 # Each pass measures on a legal placement: a chain of delay buffers dropped on one spot spreads out
 # when it is legalized, and the wire between them adds delay.
-for { set pass 1 } { $pass <= 3 } { incr pass } {
+for { set pass 1 } { $pass <= 5 } { incr pass } {
   detailed_placement
   estimate_parasitics -placement
   report_worst_slack -max
@@ -384,7 +567,8 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
       continue
     }
     set moved [expr { $domain eq "cfg" ? 0.95 * $cfg_shift : 0.0 }]
-    set floor [expr { [dict get $target $domain] + ($domain eq "cfg" ? $cfg_shift : 0.0) - $skew_window }]
+    set floor [expr { [dict get $target $domain] + ($domain eq "cfg" ? $cfg_shift : 0.0) - $skew_window \
+      + ([dict exists $reader_groups $pin] ? ($macro_lead + $balance_step / 2) * $::clock_early_scale : 0.0) }]
     # Never past the latest group: a group whose own spread is wider than the window cannot be mended here
     set ceiling [expr { max([dict get $target $domain] + ($domain eq "cfg" ? $cfg_shift : 0.0) - $late - $moved / 0.95, 0.0) }]
     dict set need $pin [expr { max(min(($floor - $early - $moved) / 0.95, $ceiling), 0.0) }]
@@ -410,7 +594,8 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
       set registers_late [dict get $target $domain]
     }
     dict set need $pin [expr { max($registers_late - $macro_lead - $late, 0.0) }]
-    dict set room $pin [dict get $need $pin]
+    # Rounded to the nearest step, but never less than half the lead ahead
+    dict set room $pin [expr { [dict get $need $pin] + $macro_lead / 2 }]
   }
 
   # Delays, lifted to the highest node that the groups share
@@ -448,8 +633,13 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
       }
     }
   }
+  # After the first pass a group's last step is rounded up, within the most that it can take, so that no
+  # group stays short of the window (a macro's to the nearest, see above)
   dict for {pin delay} $remaining {
-    set count [expr { int($delay / $balance_step) }]
+    set count [expr { $pass == 1 ? int($delay / $balance_step) : int(ceil($delay / $balance_step - 0.05)) }]
+    if { $count * $balance_step > [dict get $room $pin] } {
+      set count [expr { int([dict get $room $pin] / $balance_step) }]
+    }
     if { $count > 0 } {
       clock_delay $pin $count
       incr added $count
@@ -476,8 +666,9 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 # Macros after their read registers
 # A delay buffer adds more than its step where it drives a large input or legalization moves it away
 # from its load: four buffers in front of the credit SRAM's tap added 0.58 ns for 0.48 planned. A macro
-# clocked after its read registers therefore loses buffers from its own chain, nearest the macro first,
-# until it is ahead.
+# clocked less than half CLOCK_MACRO_LEAD ahead of its read registers therefore loses buffers from its
+# own chain, nearest the macro first, until it is. Route 13's history macro, left 0.003 ns ahead here,
+# was 0.005 ns late after the timing repair and the last legalization.
 proc clock_own_chain { pin } {
   set chain {}
   set iterm [[ord::get_db_block] findITerm $pin]
@@ -505,7 +696,7 @@ foreach group $::clock_groups {
     set late [lindex [clock_group_span $group] 1]
     set registers_late [tcl::mathfunc::min {*}[lmap clk [dict get $macro_registers $pin] {
       lindex [clock_arrivals [sta::find_pin $clk]] 1 }]]
-    if { $late <= $registers_late || [llength $chain] == 0 } {
+    if { $late <= $registers_late - $macro_lead / 2 || [llength $chain] == 0 } {
       break
     }
     remove_buffers [lindex $chain 0]
@@ -519,6 +710,19 @@ foreach group $::clock_groups {
   } elseif { $removed > 0 } {
     utl::info FLW 968 [format "Clock balance: %d delay buffers out in front of %s, now %.3f ns ahead." $removed $name \
       [expr { $registers_late - $late }]]
+  }
+}
+
+# Tree cells locked
+# The repair's legalization moved the controller registers' chain of 16 delay buffers at the crowded root
+# and made them 0.03 to 0.07 ns later than balanced, past the latest group. The tree's cells keep their
+# places from here to the end of the repair.
+set ::clock_locked {}
+foreach inst [$block getInsts] {
+  if { ([regexp {^clk(_|buf_|load)} [$inst getName]] || [[$inst getMaster] getName] == $::env(CLOCK_GATE_CELL))
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend ::clock_locked $inst
   }
 }
 

@@ -204,14 +204,11 @@ proc clock_branch_trunk { branch domain net max_loads max_span } {
       lappend loads $load
     }
   }
+  # A root gate on this net (the cfg gate on cfg_clk_root) starts a branch of its own and stays on the
+  # driver's net, so that a delay chain in front of this branch's root buffer does not delay the gated
+  # branch too. The placement anchors the gate beside the driver, and a buffer of its own in front of it
+  # only added 0.18 ns to every register behind it (route 13).
   lassign [clock_buffer $net sg13g2_buf_16 $loads $dx $dy clk_root_$branch] root_pin rx ry
-
-  # A root gate on this net (the cfg gate on cfg_clk_root) starts a branch of its own. It gets its own
-  # buffer beside the driver, so that a delay chain at this branch's root does not delay the gated
-  # branch too, and so that the gate, which is placed with the registers that it feeds, is driven hard.
-  foreach gate $root_gates {
-    clock_buffer $net sg13g2_buf_16 [list $gate] $dx $dy clk_root_${branch}_gate
-  }
   set root_net [[[$block findInst [lindex [split $root_pin /] 0]] findITerm X] getNet]
 
   set gates {}

@@ -62,6 +62,66 @@ while { [llength $idle_roots] > 0 } {
   }
 }
 utl::info FLW 946 "Repair: $resized leaf-tree buffers of the free branches sized to $::env(CLOCK_IDLE_TREE_CELL)."
+
+# Leaf trees of the DBA and tables taps
+# The DBA and tables branches run at idle for the passes. Their taps serve 7 to 15 registers each, and
+# the builder gave every one of them two or three levels of sg13g2_buf_16 (169 buffers, 1.1 of the
+# 5.6 mW at idle on route 13). The taps arrive 0.3 to 0.9 ns before the latest groups of sys_clk, so
+# these buffers are sized to their load, from the registers up: sg13g2_buf_4 up to CLOCK_TAP_TREE_SMALL
+# pF of pins and estimated wire, sg13g2_buf_8 up to CLOCK_TAP_TREE_LARGE. The unit clock gates' trees
+# in these branches keep their size, because the latest groups of sys_clk are among them.
+proc clock_net_load { net } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set load 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+    set port [[sta::find_pin [$iterm getName]] liberty_port]
+    if { [$iterm isInputSignal] && $port != "NULL" } {
+      set load [expr { $load + [get_property $port capacitance] }]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set length [expr { ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu) }]
+  # Steiner length about 1.2 times the half perimeter, clock wire at the slow corner
+  return [expr { $load + 1.2 * $length * 0.146e-3 * 1.12 }]
+}
+
+set tap_trees {}
+set nets {}
+foreach name [list {u_clk.u_sys_ctrl.g_branch\[1\].u_gate.u_icg} {u_clk.u_sys_ctrl.g_branch\[4\].u_gate.u_icg}] {
+  lappend nets [[[[ord::get_db_block] findInst $name] findITerm GCLK] getNet]
+}
+while { [llength $nets] > 0 } {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [string match clkbuf_* [$inst getName]] } {
+      lappend tap_trees $inst
+    }
+    if { [[$inst findITerm X] getNet] != "NULL" } {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+set sizes [dict create]
+foreach inst [lreverse $tap_trees] {
+  set load [clock_net_load [[$inst findITerm X] getNet]]
+  set cell [expr { $load <= $::env(CLOCK_TAP_TREE_SMALL) ? "sg13g2_buf_4" : \
+    ($load <= $::env(CLOCK_TAP_TREE_LARGE) ? "sg13g2_buf_8" : "sg13g2_buf_16") }]
+  if { $cell != [[$inst getMaster] getName] } {
+    replace_cell [get_cells [$inst getName]] $cell
+  }
+  dict incr sizes $cell
+}
+utl::info FLW 947 "Repair: leaf trees of the DBA and tables taps sized to their loads ([llength $tap_trees] buffers: $sizes)."
 estimate_parasitics -placement
 
 source [file dirname [file normalize [info script]]]/clock_tree_balance.tcl
@@ -109,3 +169,34 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+foreach inst $::clock_locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Clock tree as the clock check reads it, after the repair and the last legalization
+set result [dict create]
+foreach group $::clock_groups {
+  lassign $group domain kind name pin
+  lassign [clock_group_span $group] early late
+  if { $kind eq "divider" || $late == {} } {
+    continue
+  }
+  if { [dict exists $result $domain] } {
+    lassign [dict get $result $domain] first last
+    set early [expr { min($early, $first) }]
+    set late [expr { max($late, $last) }]
+  }
+  dict set result $domain [list $early $late]
+}
+set delays 0
+foreach inst [$block getInsts] {
+  if { [string match clk_delay* [$inst getName]] } {
+    incr delays
+  }
+}
+utl::info FLW 976 [format "Clock balance result: sys %.3f / %.3f, line %.3f / %.3f, cfg %.3f / %.3f ns (insertion / skew), %d delay buffers." \
+  {*}[concat {*}[lmap domain {sys line cfg} {
+    lassign [dict get $result $domain] early late
+    list $late [expr { $late - $early }]
+  }]] $delays]
