@@ -274,3 +274,83 @@ names for it.
      - ``test=rst_sys``, ``test=rst_cfg`` and ``test=rst_line``, with an
        access in the first cycle after each reset ends, passes; R1's case in
        ``test=r1_idle`` with the tables branch closed, passes
+
+Hazards of the pass spans
+-------------------------
+
+The idle ratio on the clock-tree database of the second freeze was 20.6%
+against 16%, with the DBA and tables branches running about 2,470 cycles of
+an idle frame. Pass 1 and pass 2 were therefore cut to their spans
+(:doc:`dba`, Pass spans). Before the RTL was written, the spans were checked
+against the full walks for every way an index or entry above the span could
+still matter. Each case below broke a simpler span rule, and each has a bench
+case that failed on an RTL copy with that fault planted (``tb/README.rst``,
+Pass spans). "passes" means on the RTL of a8322e2 with the bench of 35896af.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - P1
+     - Software enables index 511 between frames while the span ends at 63.
+       A span kept from the enabled descriptors of an earlier frame never
+       reads 511, so it is never granted.
+     - high
+     - A table write to a descriptor or credit word raises the span end to
+       its index.
+     - ``test=r4_edits``, passes
+   * - P2
+     - Software disables the highest enabled index while its grant is not 0.
+       A span taken from the enabled descriptors stops below it, its grant
+       is never cleared, and the builder, which does not read the enable
+       bit, places it in every later map.
+     - high
+     - The span ends at the highest index that is not clean, and a grant
+       above 0 makes an index unclean.
+     - ``test=r4_edits``, passes
+   * - P3
+     - A report above 0 for an unused index above the span. The full walk
+       writes its estimate and leaves the map out of the quiet case; a short
+       walk does neither.
+     - medium
+     - A report above 0 raises the span end, also while pass 2 walks.
+     - ``test=r1_idle`` and ``test=r4_edits``, pass
+   * - P4
+     - A fixed window whose owner group starts above the span. Pass 1 tags
+       it, the next short pass 2 does not clear the stale tag, and two maps
+       later the builder skips that group when another group owns the
+       window.
+     - high
+     - An owner tag from pass 1 raises the span end, and a valid tag makes
+       an index unclean.
+     - ``test=r2_windows``, passes
+   * - P5
+     - A sys reset leaves the tables with random or half-updated words. A
+       span that resets to empty never clears them.
+     - high
+     - Both span ends reset to the last index or entry.
+     - ``test=rst_sys``, passes
+   * - P6
+     - A valid fixed entry written above the end of pass 1, into the active
+       half or into the other half before a commit. A single end for both
+       halves, or one that ignores writes, misses the window's budget and
+       its owner tag.
+     - high
+     - One end for each half, raised by every write to that half.
+     - ``test=r4_edits`` and ``test=rst_cfg``, pass
+   * - P7
+     - A short walk that ends early moves every later pass, the report
+       slots, ``passes_done`` and the builder, and with them the map's
+       timing and the AXI answers.
+     - high
+     - The sequencer sleeps after a short pass 1 until pass 2 is due, and
+       after the last pass until the full passes would end.
+     - assertions in ``dba_ports`` and ``dba_passes``, which hold in the
+       twelve runs; the twelve runs were also compared side by side with the
+       previous RTL in a scratch harness that is not in the repository, and
+       every port was equal except ``usr_rpt_ready``
