@@ -1531,6 +1531,7 @@
     span_top_and_commit();
     span_top_granted();
     span_top_disabled();
+    span_write_beside_reports();
     stop_own_traffic();
   endtask
 
@@ -1543,6 +1544,8 @@
   localparam int SPAN_REPORTED = 390;
   localparam int SPAN_REPORT = 3000;
   localparam int SPAN_ASSURED = 123;
+  localparam int SPAN_BESIDE = 500;
+  localparam int SPAN_STREAM = 96;
 
   int span_map = -1;
 
@@ -1560,6 +1563,7 @@
     table_write(TABLE_CRED, SPAN_TOP, '0);
     table_write(TABLE_CRED, SPAN_POLLED, '0);
     table_write(TABLE_CRED, SPAN_REPORTED, '0);
+    table_write(TABLE_CRED, SPAN_BESIDE, '0);
     table_write(TABLE_CRED, SPAN_STALE, credit_word(0, 77, 99, owner_tag(1 - parity, 7)));
     table_write(TABLE_CRED, SPAN_KEPT, credit_word(0, 55, 12, owner_tag(parity, 9)));
     write_descriptor(SPAN_POLLED, descriptor(16'h01E0, 301, CLASS_NON_ASSURED, 0, 50, 0, 0, 1'b1));
@@ -1623,6 +1627,59 @@
     wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
     expect_grant(label, SPAN_TOP, 0);
     expect_credit($sformatf("map %0d", label), SPAN_TOP, credit_word(0, 0, 0, 10'd0));
+  endtask
+
+  // Cycles of the watched write in which the FIFO took no report above 0
+  bit span_stream_watch = 0;
+  int span_stream_cycles = 0;
+  int span_stream_gaps = 0;
+
+  always @(negedge sys_clk) begin
+    if (span_stream_watch) begin
+      span_stream_cycles++;
+      if (!(usr_rpt_valid && usr_rpt_ready && usr_rpt_bufocc != 24'd0)) begin
+        span_stream_gaps++;
+      end
+    end
+  end
+
+  // A stale grant written into 500, above the span, while the FIFO takes a
+  // report to 390 in every sys cycle of the write. The cycle in which the
+  // write reaches the credit macro is not seen at the ports, so the stream
+  // covers the whole transaction and one report arrives with the write.
+  task automatic span_write_beside_reports();
+    int          label;
+    string       when;
+    logic [63:0] stale;
+    label = span_map + 3;
+    stale = credit_word(0, 77, 99, 10'd0);
+    when = $sformatf("map %0d", label);
+    for (int k = 0; k < SPAN_STREAM; k++) begin
+      report_push(SPAN_REPORTED, SPAN_REPORT);
+    end
+    while (!report_taken) begin
+      sys_edge();
+    end
+
+    span_stream_cycles = 0;
+    span_stream_gaps = 0;
+    span_stream_watch = 1'b1;
+    table_write_word(TABLE_CRED + 16'(8 * SPAN_BESIDE + 4), stale[31:0]);
+    span_stream_watch = 1'b0;
+    if (span_stream_gaps != 0) begin
+      fail($sformatf("reports to %0d taken in %0d of the %0d cycles of the write to %0d", SPAN_REPORTED,
+                     span_stream_cycles - span_stream_gaps, span_stream_cycles, SPAN_BESIDE));
+    end
+    note($sformatf("write to credit word %0d with a report taken in each of its %0d cycles", SPAN_BESIDE,
+                   span_stream_cycles));
+    reports_drain();
+    if (sys_index != label - 2) begin
+      fail($sformatf("write to credit word %0d for map %0d done in frame %0d", SPAN_BESIDE, label, sys_index));
+    end
+
+    wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+    expect_grant(label, SPAN_BESIDE, 0);
+    expect_credit(when, SPAN_BESIDE, credit_word(0, 0, 0, 10'd0));
   endtask
 
   // 10. Reports offered in every cycle of passes 2 to 4
