@@ -27,30 +27,24 @@ set eco_clock_margin 0.02
 
 # Earliest and latest arrival (ns) of a rising edge at a pin over the functional clocks at the slow
 # corner: {early late clock}. The caller updates the timing first (eco_clock_update).
+# Only the late arrival is read. In a session with both corners the timer's early arrivals of a generated
+# clock mix the corners (cfg_clk's were 0.56 ns short on route 13), so the early one is the late one
+# scaled by 0.95 / 1.05, as the clock check derates it.
 proc eco_clock_arrival { pin } {
   set found {}
   set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { ![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock == "scan_clk" } {
-        continue
-      }
-      set time [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9 }]
-      if { $found == {} } {
-        set found [list $time $time $clock]
-      }
-      lassign $found early late
-      if { $side == "min" } {
-        set early [expr { min($early, $time) }]
-      } else {
-        set late [expr { max($late, $time) }]
-      }
-      set found [list $early $late $clock]
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock == "scan_clk" } {
+      continue
     }
-    $paths finish
+    set time [expr { ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9 }]
+    if { $found == {} || $time > [lindex $found 1] } {
+      set found [list [expr { $time * 0.95 / 1.05 }] $time $clock]
+    }
   }
+  $paths finish
   return $found
 }
 
