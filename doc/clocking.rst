@@ -180,9 +180,20 @@ the root (the free sys cluster, the cfg front end on ``cfg_clk_root``) gets a
 root buffer and one or two taps. Below the taps and the unit gates the
 flow's builder makes the leaf trees, in clusters of at most 8 sinks within
 80 um, the Liberty fanout limit. The builder gives every leaf buffer
-``sg13g2_buf_16``; in the free sys and free line branches, which get every
-edge at idle, those buffers are sized down to ``sg13g2_buf_4`` before the
-balancing. The leaf trees below the DBA and tables taps run for the passes
+``sg13g2_buf_16``. In the free sys and free line branches, which get every
+edge at idle, those buffers are sized down before the balancing, to
+``sg13g2_buf_2`` up to 0.04 pF of pins and estimated wire and to
+``sg13g2_buf_4`` above that. The rest of the trees that run on every edge
+(the free sys cluster, the free line branch, the cfg front end on
+``cfg_clk_root`` and the controller registers) are sized to their loads in
+the same way: each root buffer, trunk repeater, tap, fanout buffer and line
+port buffer there becomes the smallest of ``sg13g2_buf_2``,
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` rated for its load (0.04, 0.08 and
+0.16 pF), or stays ``sg13g2_buf_16``. These branches arrive early and are
+delayed to their domain's latest group anyway, so the balancing, which runs
+after the sizing, only needs less delay in front of them. The sys port
+buffers keep ``sg13g2_buf_16``, because every sys group is behind them.
+The leaf trees below the DBA and tables taps run for the passes
 at idle and arrive 0.3 to 0.9 ns before the latest groups, so each of their
 buffers is sized to its load: ``sg13g2_buf_4`` up to 0.05 pF of pins and
 estimated wire, ``sg13g2_buf_8`` up to 0.10 pF. A DBA or tables trunk
@@ -242,6 +253,19 @@ tree follows only its own latest arrival (about 2.0 ns on route 11) and is
 no longer brought up to the sys tree. In shift every register runs on
 scan_clk, so the line mux's scan input gets the delay that the line tree
 lacks there.
+
+On the trees that get every edge (the free sys cluster, the free line
+branch, the cfg front end, the controller registers and ``cfg_clk_out``)
+the delay chains are built from delay cells (``sg13g2_dlygate4sd3_1``, 0.54 to
+0.73 ns at the slow corner with 1.47 fF of input), and ``sg13g2_buf_2`` only
+makes up the rest. One delay cell replaces about five delay buffers and
+switches far less capacitance. Inside a chain a delay cell takes about
+0.61 ns, so each is planned at 0.66 ns with the derate. The first pass
+rounds a chain to the nearest whole cell, as far as its groups have room
+before the latest group, and the later passes add buffers where it came out
+short. The delay cell and ``sg13g2_buf_2`` both take about 0.45 times their
+slow-corner delay at the fast corner, so such a chain stays balanced there
+too. Chains in the gated branches stay ``sg13g2_buf_2``.
 
 The divider is the exception. cfg_clk is counted from the sys_clk pin, so the
 cfg registers see the divider's own clock arrival, its clock-to-output time

@@ -120,6 +120,11 @@ export CLOCK_BALANCE_CELL = sg13g2_buf_2
 # buffer, 0.14 ns in front of a root or trunk buffer (medians over 720 buffers on route 9's placement)
 export CLOCK_BALANCE_STEP = 0.12
 export CLOCK_BALANCE_NODE_STEP = 0.14
+# Chains on the always-running trees are built from CLOCK_DELAY_CELL, with CLOCK_BALANCE_CELL for the
+# rest below a step. Its delay is 0.54 to 0.73 ns at the slow corner for its loads here. Each one is
+# counted at a little over its delay inside a chain, and the next pass makes up a shortfall with delay buffers.
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CLOCK_DELAY_CELL_STEP = 0.66
 export CLOCK_MACRO_LEAD = 0.1
 # The skew target is 0.6 ns with 5% derates on the whole clock path. The window keeps 0.16 ns of it for a
 # group's last step, which can take it up to a step past the window's floor, and for the estimate
@@ -128,8 +133,15 @@ export CLOCK_SKEW_WINDOW = 0.44
 # typical on a cfg register 357 um from its buffer)
 export CLOCK_LEAF_REACH = 250
 # The leaf-tree buffers of the free branches, which get every edge at idle (idle power check on the
-# clock-tree database: sg13g2_buf_16 there cost 0.6 mW of the 6.2 mW at idle on the trial of the second freeze)
-export CLOCK_IDLE_TREE_CELL = sg13g2_buf_4
+# clock-tree database: sg13g2_buf_16 there cost 0.6 mW of the 6.2 mW at idle on the trial of the second freeze).
+# A leaf buffer with more than CLOCK_IDLE_TREE_LOAD pF of pins and estimated wire gets sg13g2_buf_4 instead
+# (sg13g2_buf_2 rises in about 0.1 ns into 0.047 pF at the typical corner).
+export CLOCK_IDLE_TREE_CELL = sg13g2_buf_2
+export CLOCK_IDLE_TREE_LOAD = 0.04
+# Roots, trunk repeaters, taps and fanout buffers of the always-running trees (free sys, free line, cfg_clk_root,
+# the controller registers) and the line port buffers take the smallest of these cells whose load in pF covers
+# their own, and sg13g2_buf_16 above that
+export CLOCK_IDLE_SIZES = sg13g2_buf_2 0.04 sg13g2_buf_4 0.08 sg13g2_buf_8 0.16
 # The leaf trees below the DBA and tables taps run at idle for the passes and arrive well before the latest
 # groups, so each of their buffers is sized to its load in pF (route 13's free trees of sg13g2_buf_4 with
 # up to 8 registers had at most 67 ps of clock-pin slew at typical)

@@ -101,12 +101,15 @@ proc clock_group_span { group } {
 }
 
 # Delay buffers in series in front of one pin
-proc clock_delay { pin count } {
+proc clock_delay { pin count { cell {} } } {
+  if { $cell eq {} } {
+    set cell $::env(CLOCK_BALANCE_CELL)
+  }
   set iterm [[ord::get_db_block] findITerm $pin]
   lassign [$iterm getAvgXY] - x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   for { set i 0 } { $i < $count } { incr i } {
-    set inst [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -net [get_nets [[$iterm getNet] getName]] \
+    set inst [insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
       -load_pins [sta::find_pin $pin] -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
       -buffer_name clk_delay -net_name clk_delay_net]
     [[ord::get_db_block] findInst [get_full_name $inst]] setSourceType NETLIST
@@ -262,6 +265,71 @@ foreach net $leaf_nets {
   incr copies [clock_leaf_split $net $::env(CLOCK_LEAF_REACH) [incr index]]
 }
 utl::info FLW 975 "Clock balance: $copies leaf buffer copies for sinks over $::env(CLOCK_LEAF_REACH) um from their leaf buffer ([llength $leaf_nets] leaf nets)."
+
+# Always-running trees sized to their loads
+# The free sys cluster, the free line branch, the cfg front end on cfg_clk_root and the controller
+# registers get every edge at idle, and on route 14 their sg13g2_buf_16 roots, trunks, port buffers and
+# fanout buffers and sg13g2_buf_8 taps took about 0.4 mW of the 4.2 mW at idle. They sit near the root and
+# are brought up to the latest groups by delay anyway, so each takes the smallest cell of CLOCK_IDLE_SIZES
+# for its load, and the chains below make up the delay. The sys port buffers keep their size, because
+# every sys group is behind them. The nets walked here, down to the clock gates, are the ones on which
+# the chains are built from CLOCK_DELAY_CELL.
+set idle_nets {}
+foreach name [list {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg} {u_clk.u_line_ctrl.g_branch\[0\].u_gate.u_icg}] {
+  lappend idle_nets [[[$block findInst $name] findITerm GCLK] getNet]
+}
+lappend idle_nets [[[$block findInst u_clk.u_cfg_mux.u_mux] findITerm X] getNet]
+set idle_cells {}
+foreach group $::clock_groups {
+  lassign $group domain kind name pin
+  if { $kind eq "root" } {
+    lappend idle_nets [[$block findITerm $pin] getNet] [[[$block findInst $name] findITerm X] getNet]
+    lappend idle_cells [$block findInst $name]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match clk_port_line_clk_* [$inst getName]] } {
+    lappend idle_cells $inst
+  }
+}
+set ::clock_idle_nets [dict create]
+set nets $idle_nets
+while { [llength $nets] } {
+  set nets [lassign $nets net]
+  dict set ::clock_idle_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [$inst findITerm X] == "NULL" || [[$inst findITerm X] getNet] == "NULL" } {
+      continue
+    }
+    # The port buffer of cfg_clk_out keeps its size for the port budgets
+    if { [regexp {^clk_(root_|trunk_|tap_|fanout)} [$inst getName]] } {
+      lappend idle_cells $inst
+    }
+    if { ![string match clk_p* [$inst getName]] } {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+set idle_sizes [dict create]
+foreach inst [lreverse $idle_cells] {
+  set load [clock_net_load [[$inst findITerm X] getNet]]
+  set cell sg13g2_buf_16
+  foreach {size most} $::env(CLOCK_IDLE_SIZES) {
+    if { $load <= $most } {
+      set cell $size
+      break
+    }
+  }
+  if { $cell ne [[$inst getMaster] getName] } {
+    replace_cell [get_cells [$inst getName]] $cell
+  }
+  dict lappend idle_sizes $cell [$inst getName]
+}
+dict for {cell names} $idle_sizes {
+  utl::info FLW 981 "Clock balance: [llength $names] always-running tree cells as $cell ([join [lrange $names 0 7] {, }])."
+}
+estimate_parasitics -placement
 
 # Latest groups one trunk level up
 # The latest groups set each domain's insertion, and every other group is delayed to them. On route 13
@@ -498,6 +566,23 @@ dict for {macro clks} $macro_registers {
   }
 }
 
+# Chain pins on the always-running trees, which take delay cells
+set delay_cell $::env(CLOCK_DELAY_CELL)
+set delay_step $::env(CLOCK_DELAY_CELL_STEP)
+set idle_pins [dict create]
+foreach group $::clock_groups {
+  set pin [lindex $group 3]
+  if { [dict exists $::clock_idle_nets [[[$block findITerm $pin] getNet] getName]] } {
+    dict set idle_pins $pin 1
+  }
+}
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_(root|trunk)_} [$inst getName]] && [dict exists $::clock_idle_nets [[[$inst findITerm A] getNet] getName]] } {
+    dict set idle_pins [$inst getName]/A 1
+  }
+}
+utl::info FLW 982 "Clock balance: [dict size $idle_pins] chain pins on the always-running trees take $delay_cell."
+
 # Balancing
 # Each group needs delay only for a named check:
 #   skew: every group's earliest arrival within CLOCK_SKEW_WINDOW of its domain's latest arrival,
@@ -622,20 +707,39 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
     set pins [dict get $below $node]
     set most [tcl::mathfunc::max {*}[lmap pin $pins { dict get $remaining $pin }]]
     set space [tcl::mathfunc::min {*}[lmap pin $pins { dict get $room $pin }]]
-    set count [expr { int(min($most, $space * ($pass == 1 ? 0.9 : 1.0)) / $node_step) }]
+    set amount [expr { min($most, $space * ($pass == 1 ? 0.9 : 1.0)) }]
+    set cells [expr { [dict exists $idle_pins $node] ? int($amount / $delay_step + ($pass == 1 ? 0.5 : 0.0)) : 0 }]
+    if { $cells * $delay_step > $space * ($pass == 1 ? 0.9 : 1.0) } {
+      set cells [expr { int($space * ($pass == 1 ? 0.9 : 1.0) / $delay_step) }]
+    }
+    set amount [expr { max($amount, $cells * $delay_step) }]
+    set count [expr { int(($amount - $cells * $delay_step) / $node_step) }]
+    if { $cells > 0 } {
+      clock_delay $node $cells $delay_cell
+    }
     if { $count > 0 } {
       clock_delay $node $count
-      incr added $count
-      incr lifted $count
+    }
+    set delay [expr { $cells * $delay_step + $count * $node_step }]
+    if { $cells + $count > 0 } {
+      incr added [expr { $cells + $count }]
+      incr lifted [expr { $cells + $count }]
       foreach pin $pins {
-        dict set remaining $pin [expr { [dict get $remaining $pin] - $count * $node_step }]
-        dict set room $pin [expr { [dict get $room $pin] - $count * $node_step }]
+        dict set remaining $pin [expr { [dict get $remaining $pin] - $delay }]
+        dict set room $pin [expr { [dict get $room $pin] - $delay }]
       }
     }
   }
   # After the first pass a group's last step is rounded up, within the most that it can take, so that no
   # group stays short of the window (a macro's to the nearest, see above)
   dict for {pin delay} $remaining {
+    set cells [expr { [dict exists $idle_pins $pin] ? int(min($delay + ($pass == 1 ? $delay_step / 2 : 0.0), [dict get $room $pin]) / $delay_step) : 0 }]
+    if { $cells > 0 } {
+      clock_delay $pin $cells $delay_cell
+      incr added $cells
+      set delay [expr { $delay - $cells * $delay_step }]
+      dict set room $pin [expr { [dict get $room $pin] - $cells * $delay_step }]
+    }
     set count [expr { $pass == 1 ? int($delay / $balance_step) : int(ceil($delay / $balance_step - 0.05)) }]
     if { $count * $balance_step > [dict get $room $pin] } {
       set count [expr { int([dict get $room $pin] / $balance_step) }]
@@ -650,11 +754,15 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
   if { $cfg_shift <= $balance_step } {
     set mean [expr { [tcl::mathop::+ {*}$::clock_cfg_arrivals] / [llength $::clock_cfg_arrivals] }]
     set port [clock_late_arrival [sta::get_port_pin [get_ports cfg_clk_out]]]
-    set count [expr { int(($mean - $port) / $balance_step) }]
+    set cells [expr { int(($mean - $port) / $delay_step) }]
+    set count [expr { int(($mean - $port - $cells * $delay_step) / $balance_step) }]
+    if { $cells > 0 } {
+      clock_delay [lindex $::clock_port_group 3] $cells $delay_cell
+    }
     if { $count > 0 } {
       clock_delay [lindex $::clock_port_group 3] $count
-      incr added $count
     }
+    incr added [expr { $cells + $count }]
   }
   utl::info FLW 970 [format "Clock balance pass %d: sys %.3f, line %.3f, cfg %.3f ns, %d delay buffers (%d in front of shared nodes)." \
     $pass [dict get $target sys] [dict get $target line] [dict get $target cfg] $added $lifted]

@@ -20,56 +20,7 @@ set_clock_uncertainty -hold 0.35 $sram_clocks
 utl::info FLW 943 "Repair: [llength $sram_clocks] SRAM clock pins with 0.35 ns of hold uncertainty."
 estimate_parasitics -placement
 
-# Trees that run at idle
-# The builder gives every buffer of the leaf trees sg13g2_buf_16. The free branches (the free sys
-# cluster, the free line branch and the cfg front end) get every edge at idle, and their registers sit
-# close together, so the buffers of their leaf trees, behind their leaf clock gates too, are sized down to
-# CLOCK_IDLE_TREE_CELL. Our own trunk, taps and chains keep their sizes. The DBA and tables branches run
-# at idle for their passes too, but sized down there the spread trees added 0.3 ns to the sys insertion
-# (route 12), over the 3.0 ns limit. The balancing below works with the new delays.
-set idle_roots {}
-foreach name [list {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg} {u_clk.u_line_ctrl.g_branch\[0\].u_gate.u_icg}] {
-  set inst [[ord::get_db_block] findInst $name]
-  if { $inst == "NULL" } {
-    utl::error FLW 945 "Repair: no clock gate $name."
-  }
-  lappend idle_roots [[$inst findITerm GCLK] getNet]
-}
-lappend idle_roots [[[[ord::get_db_block] findInst u_clk.u_cfg_mux.u_mux] findITerm X] getNet]
-set resized 0
-while { [llength $idle_roots] > 0 } {
-  set net [lindex $idle_roots 0]
-  set idle_roots [lrange $idle_roots 1 end]
-  if { $net == "NULL" } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    # The cfg root gate starts a branch that is closed at idle
-    if { $master == $::env(CLOCK_GATE_CELL) && [$inst getName] != "u_clk.u_cfg_gate.u_icg" } {
-      lappend idle_roots [[$inst findITerm GCLK] getNet]
-    } elseif { [string match sg13g2_buf_* $master] } {
-      lappend idle_roots [[$inst findITerm X] getNet]
-      if { [string match clkbuf_* [$inst getName]] && $master != $::env(CLOCK_IDLE_TREE_CELL) } {
-        replace_cell [get_cells [$inst getName]] $::env(CLOCK_IDLE_TREE_CELL)
-        incr resized
-      }
-    }
-  }
-}
-utl::info FLW 946 "Repair: $resized leaf-tree buffers of the free branches sized to $::env(CLOCK_IDLE_TREE_CELL)."
-
-# Leaf trees of the DBA and tables taps
-# The DBA and tables branches run at idle for the passes. Their taps serve 7 to 15 registers each, and
-# the builder gave every one of them two or three levels of sg13g2_buf_16 (169 buffers, 1.1 of the
-# 5.6 mW at idle on route 13). The taps arrive 0.3 to 0.9 ns before the latest groups of sys_clk, so
-# these buffers are sized to their load, from the registers up: sg13g2_buf_4 up to CLOCK_TAP_TREE_SMALL
-# pF of pins and estimated wire, sg13g2_buf_8 up to CLOCK_TAP_TREE_LARGE. The unit clock gates' trees
-# in these branches keep their size, because the latest groups of sys_clk are among them.
+# Clock load of a net in pF
 proc clock_net_load { net } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set load 0.0
@@ -91,6 +42,62 @@ proc clock_net_load { net } {
   return [expr { $load + 1.2 * $length * 0.146e-3 * 1.12 }]
 }
 
+# Trees that run at idle
+# The builder gives every buffer of the leaf trees sg13g2_buf_16. The free branches (the free sys
+# cluster, the free line branch and the cfg front end) get every edge at idle, and their registers sit
+# close together, so the buffers of their leaf trees, behind their leaf clock gates too, are sized down to
+# CLOCK_IDLE_TREE_CELL, or to sg13g2_buf_4 above CLOCK_IDLE_TREE_LOAD. Their roots, trunks and taps are
+# sized in the balancing, after the fanout buffers. The DBA and tables branches run at idle for their
+# passes too, but sized down there the spread trees added 0.3 ns to the sys insertion (route 12), over the
+# 3.0 ns limit. The balancing below works with the new delays.
+set idle_roots {}
+foreach name [list {u_clk.u_sys_ctrl.g_branch\[0\].u_gate.u_icg} {u_clk.u_line_ctrl.g_branch\[0\].u_gate.u_icg}] {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 945 "Repair: no clock gate $name."
+  }
+  lappend idle_roots [[$inst findITerm GCLK] getNet]
+}
+lappend idle_roots [[[[ord::get_db_block] findInst u_clk.u_cfg_mux.u_mux] findITerm X] getNet]
+set resized [dict create]
+while { [llength $idle_roots] > 0 } {
+  set net [lindex $idle_roots 0]
+  set idle_roots [lrange $idle_roots 1 end]
+  if { $net == "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    # The cfg root gate starts a branch that is closed at idle
+    if { $master == $::env(CLOCK_GATE_CELL) && [$inst getName] != "u_clk.u_cfg_gate.u_icg" } {
+      lappend idle_roots [[$inst findITerm GCLK] getNet]
+    } elseif { [string match sg13g2_buf_* $master] } {
+      lappend idle_roots [[$inst findITerm X] getNet]
+      if { ![string match clkbuf_* [$inst getName]] } {
+        continue
+      }
+      set cell [expr { [clock_net_load [[$inst findITerm X] getNet]] <= $::env(CLOCK_IDLE_TREE_LOAD) ? \
+        $::env(CLOCK_IDLE_TREE_CELL) : "sg13g2_buf_4" }]
+      if { $master != $cell } {
+        replace_cell [get_cells [$inst getName]] $cell
+        dict incr resized $cell
+      }
+    }
+  }
+}
+utl::info FLW 946 "Repair: leaf-tree buffers of the free branches sized down ($resized)."
+
+# Leaf trees of the DBA and tables taps
+# The DBA and tables branches run at idle for the passes. Their taps serve 7 to 15 registers each, and
+# the builder gave every one of them two or three levels of sg13g2_buf_16 (169 buffers, 1.1 of the
+# 5.6 mW at idle on route 13). The taps arrive 0.3 to 0.9 ns before the latest groups of sys_clk, so
+# these buffers are sized to their load, from the registers up: sg13g2_buf_4 up to CLOCK_TAP_TREE_SMALL
+# pF of pins and estimated wire, sg13g2_buf_8 up to CLOCK_TAP_TREE_LARGE. The unit clock gates' trees
+# in these branches keep their size, because the latest groups of sys_clk are among them.
 set tap_trees {}
 set nets {}
 foreach name [list {u_clk.u_sys_ctrl.g_branch\[1\].u_gate.u_icg} {u_clk.u_sys_ctrl.g_branch\[4\].u_gate.u_icg}] {

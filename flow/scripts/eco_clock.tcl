@@ -214,6 +214,13 @@ proc eco_clock_groups { } {
 # further than that.
 proc eco_clock_plan { record gap { limit {} } } {
   set length [llength [dict get $record chain]]
+  # A chain with delay cells (the trees that run on every edge) is left as it is, because taking out or
+  # resizing one of its cells would move the group by about 0.6 ns; such a group only gets new buffers.
+  foreach name [dict get $record chain] {
+    if { [[[[ord::get_db_block] findInst $name] getMaster] getName] eq $::env(CLOCK_DELAY_CELL) } {
+      set length 0
+    }
+  }
   set per [expr { $length ? [dict get $record chain_delay] / $length : 0.0 }]
   set most [expr { $gap > 0 ? int(ceil($gap / $::eco_clock_add_step)) + 1 : 0 }]
   set best {}
