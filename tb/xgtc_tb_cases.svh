@@ -126,6 +126,11 @@
   // Memories start unknown after power-up, so every word that decides a
   // grant is written: every descriptor's enable, the credit words of the
   // enabled ones and every valid bit of the active fixed half.
+  // Runs with pass-span cases set clear_credits to write the whole credit
+  // table, as software does after power-up. A random unused word is not
+  // clean and holds the pass 2 span at the top, which hides a short span.
+  bit clear_credits = 0;
+
   task automatic write_tables(input bit both_halves);
     realtime begun;
     begun = $realtime;
@@ -136,7 +141,7 @@
       end
     end
     for (int i = 0; i < 512; i++) begin
-      if (desc_shadow[i][63] || cred_shadow[i] != 0) begin
+      if (clear_credits || desc_shadow[i][63] || cred_shadow[i] != 0) begin
         table_write(TABLE_CRED, i, cred_shadow[i]);
       end
     end

@@ -317,6 +317,7 @@
     bit          exact;
     small_config(4, 1'b0);
     exact_grants = 1'b1;
+    clear_credits = 1'b1;
     run_limit_ns = 2600000.0;
     start_own_traffic(16);
     wait_stream(1);
@@ -742,6 +743,7 @@
     desc_shadow[9] = descriptor(16'h0777, 3, CLASS_ASSURED, 55, 0, 0, 0, 1'b1);
     compute_groups();
     exact_grants = 1'b1;
+    clear_credits = 1'b1;
     run_limit_ns = 1500000.0;
     start_own_traffic(16);
     wait_stream(1);
@@ -1038,6 +1040,7 @@
 
   task automatic test_r1_idle();
     run_limit_ns = 1400000.0;
+    clear_credits = 1'b1;
     fork
       idle_activity();
       window_reports();
@@ -1054,6 +1057,7 @@
   // 7. Adjacent windows and a window-owning ONU
   task automatic test_r2_windows();
     run_limit_ns = 2400000.0;
+    clear_credits = 1'b1;
     run_map_case("map_windows", 1'b0);
     enable_checks();
     phase_window_setup();
@@ -1458,6 +1462,7 @@
     fixed_shadow[FIXED_ENTRIES + 0] = fixed_entry(20000, 700, 100, 100, 1, 8'h01);
     fixed_shadow[FIXED_ENTRIES + 1] = fixed_entry(33000, 100, 101, 101, 1, 8'h01);
     window_either_half = 1'b1;
+    clear_credits = 1'b1;
     run_limit_ns = 1300000.0;
     for (int i = 0; i < 4; i++) begin
       edit_old[i] = int'(desc_shadow[4 * i][36:24]);
@@ -1781,6 +1786,7 @@
   task automatic test_r5_reports();
     logic [63:0] value;
     run_limit_ns = 1200000.0;
+    clear_credits = 1'b1;
     fork
       report_bursts();
     join_none
@@ -1944,6 +1950,7 @@
     fixed_shadow[1] = fixed_entry(30000, 1000, 7, 4, 4, 8'h01);
     compute_groups();
     exact_grants = 1'b1;
+    clear_credits = 1'b1;
     run_limit_ns = 3200000.0;
 
     // Short frames until frame 13, whose start is the last with the DBA off
