@@ -17,6 +17,9 @@ wake-up      working tree             25        19            2 proved equal, 93
 first frame  working tree on 3094047  23        19            2 proved equal, 920 s at 4 jobs
 quiet maps   working tree on 2a8d392  23        19            2 proved equal, 906 s at 4 jobs
 port search  working tree on 223c408  23        19            2 proved equal, 940 s at 3 jobs
+spans        a8322e2, bench 35896af   23        20            2 proved equal, 1,502 s at 4 jobs
+span stream  a8322e2, bench 4716368   23        20            2 proved equal, 1,360 s at 4 jobs
+clear        a8322e2, bench 4503ea6   24        20            2 proved equal, 1,798 s at 3 jobs
 ============ ======================== ========= ============= =================
 
 The second run followed new bench checks, each stating a behaviour of the
@@ -237,3 +240,21 @@ each mutated netlist side by side, comparing every output on each falling
 clock edge, found no difference in any of the twelve runs for the six, and
 the expected differences for 95 and 100. The stimulus searches and the
 bounded miter check above were not repeated on the new RTL.
+
+The third RTL change (a8322e2, the pass spans) moved the draw. Its new
+survivor is the choice of index when a report arrives in the same cycle as
+another span event (``span_event_index`` in ``dba_ports``): the mutant keeps
+the report's index even when the other one is higher, so that index can be
+left out of the next pass 2. The bench of 4716368 catches it in
+``r4_edits``, where a credit write to an unused word is made while the report
+FIFO takes a report in every cycle; with the mutant planted in a copy of the
+RTL that run fails ("index 500 granted 77 words, expected 0"). signoff's
+mutant runs still list it as a survivor, because they start every memory
+and register at random (``+verilator+rand+reset+1``): the bench writes only
+the credit words of its enabled descriptors, the random words above them are
+never clean, and pass 2 then walks all 512 indices, so no span fault shows.
+The bench of 4503ea6 therefore clears the whole credit table in the seven
+runs that hold span cases, as the integration notes ask software to do, and
+the mutant run then counts the survivor as caught (24 of 30). The other six
+survivors are the earlier ones, so the check stays open.
+

@@ -36,10 +36,11 @@ at buf_4                                                             SRAM 0.005 
 On route 11 the latest sys pin is the tables branch's enable register
 (``branch_pulse_enable[4]``): the controller registers' group is delayed to
 the leaf arrival as the enable budget assumes, and its chain came out 0.1
-ns later than the balancing planned. The balancing measures its groups
-without the derate on the shared part of the tree, so it read sys at 2.933
-ns where the check reads 3.035; its target needs about 0.1 ns of margin for
-that. Line now ends at 2.0 ns instead of 2.9, since nothing in function or
+ns later than the balancing planned. The balancing read sys at 2.933 ns
+where the check reads 3.035. We first put this down to the derate on the
+shared part of the tree; route 14's analysis found otherwise (late arrivals
+agree to 0.1 ps, the balancing never measured again after its last pass, and
+the repair's legalization moved the chain), see ``route-14.rst``. Line now ends at 2.0 ns instead of 2.9, since nothing in function or
 capture needs it at the sys insertion; shift gets a chain of 8 delay
 buffers on the line mux's scan input and 3 on the cfg mux's.
 

@@ -47,6 +47,10 @@ route 10           d965b40 placement +0.115   0        n/a    n/a      n/a   0.9
 route 11           2d78402 glob. rt. -0.089   -0.7     +0.10  0        n/a   n/a       route-11.rst
 route 12           9a53a1a clock     n/a      n/a      n/a    n/a      n/a   n/a       route-11.rst
 route 13           26b4885 clock     0        0        +0.05  n/a      n/a   n/a       route-11.rst
+route 14           a8322e2 placement +0.090   0        n/a    n/a      n/a   0.986     route-14.rst
+route 14           a21e0b6 clock     -0.14    -0.14    +0.07  n/a      n/a   n/a       route-14.rst
+route 14           a21e0b6 glob. rt. 0        0        +0.10  0        n/a   n/a       route-14.rst
+route 15           56437a0 clock     -0.08    n/a      +0.07  n/a      n/a   n/a       route-14.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
@@ -61,3 +65,7 @@ of route 9 eco2), ``signoff-route7eco.rst`` and
 Routes 10 to 13 have the RTL of the second freeze (004fcee); route 10 was
 stopped after placement, routes 12 and 13 rebuilt only route 11's clock tree,
 and the clock rows give the tree stage's setup and hold after its repair.
+Routes 14 and 15 have the RTL of the third change (a8322e2); route 15 rebuilt
+only route 14's clock tree. The clock rows of routes 14 and 15 give the
+placement estimate after the tree stage's repair (its log's WNS), and route
+14's global-route row the repair's end with no endpoint below zero.

@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan, clock-tree and repair scripts.
 
-![placed layout of the second freeze, route 10 (macros blue, standard cells orange)](runs/route10_placed.png)
+![placed layout of the third RTL change, route 14 (macros blue, standard cells orange)](runs/route14_placed.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -21,67 +21,58 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 
 ## Status
 
-The design is not signed off. The RTL was changed after its first freeze,
-because the idle power check of the first layout read 47.3% against 18%
-([runs/idle-power.rst](runs/idle-power.rst)): the clock structure now has a
-small free sys cluster, a gated tables branch, the framer's control on the
-framer branch, a cfg root gate with `cfg_clk_out` before it, and idle fill
-sent as TX FIFO runs ([doc/clocking.rst](doc/clocking.rst), What runs at
-idle). The layout of that RTL is being built. It has reached the clock tree;
-detailed routing waits until the idle estimate on the clock-tree database
-meets its 16%, which it does not yet (below).
+The design is not signed off. The RTL was changed twice after its first
+freeze, both times for idle power. The first layout read 47.3% of full-load
+power at idle against 18% ([runs/idle-power.rst](runs/idle-power.rst)), so
+the clock structure was revised (the second freeze). Its tree then read
+20.6% on the estimate that must be at most 16% before detailed routing, so
+the DBA's first two passes now walk only their spans (the third change). The
+layout of that RTL has its clock tree and meets both tree checks. Detailed
+routing has not started.
 
-**Second RTL freeze: commit 004fcee.** The bench of 2899a7c runs on it. The
-outline is sized from its trial placement: a core of 478 rows, 2,576.64 x
-1,806.84 um, and a die of 2,596.8 x 1,829.52 um (4,750,898 um2, limit
-4,760,000), which puts route 10's and route 11's placed cells and macros at
-53.15% of the core ([runs/trial-placement-6.rst](runs/trial-placement-6.rst)).
+**Second RTL freeze: commit 004fcee.** It brought a small free sys cluster,
+a gated tables branch, the framer's control on the framer branch, a cfg root
+gate with `cfg_clk_out` before it, and idle fill sent as TX FIFO runs
+([doc/clocking.rst](doc/clocking.rst), What runs at idle). The outline is
+sized from its trial placement: a core of 478 rows, 2,576.64 x 1,806.84 um,
+and a die of 2,596.8 x 1,829.52 um (4,750,898 um2, limit 4,760,000)
+([runs/trial-placement-6.rst](runs/trial-placement-6.rst)).
 
-Closed on the second freeze:
-- The RTL of every unit with the revised clock structure, and the twelve
-  bench runs with the new directed cases: R1 with the tables branch closed,
-  AXI after a quiet spell, PLOAM buffers and a fixed-list commit at idle,
-  SDUs arriving across idle runs (within 96 words), a line reset in a run,
-  and an access in the first cycle after each reset. All pass, and the
-  throughput stays at 8,465 cycles (`signoff run --only bench`, 17 of 17).
-- The design review's second pass, R13 to R17, with their covers
-  ([doc/design_review.rst](doc/design_review.rst)).
-- Capture: every branch of both controllers, the free ones included, gets
-  exactly two pulses in each domain alone and both together, and the cfg
-  nets follow scan_clk in test mode (`make check-capture`); four-state passes
-  on the RTL.
-- Placed utilization 53.15% (`make check-utilization`, route 11's
-  placement), and the floorplan and scan checks pass at global placement
-  (CI).
-- Coverage and control-logic mutants (20 of 20).
+**Third RTL change: commit a8322e2**, made because the idle estimate on the
+tree of the second freeze read 20.6% against 16%
+([runs/route-11.rst](runs/route-11.rst)). Pass 1 walks the fixed entries only
+up to the last that can be valid, pass 2 the indices only up to the last that
+is not clean, and the sequencer sleeps through the cycles saved, so no cycle
+of the pass timeline moves ([doc/dba.rst](doc/dba.rst), Pass spans). In the
+workload's idle frame the DBA branch runs 1,013 edges instead of 2,470. The
+wake register and release hold of the three ports are one module
+(`port_wake`). The bench of 4503ea6 runs on it. The outline is unchanged.
+
+Closed on the third change:
+- The twelve bench runs pass with the pass-span cases, each of which failed
+  on an RTL copy with its fault planted, from zeroed and from random
+  memories, and the throughput stays at 8,465 cycles (`signoff run --only
+  bench`, 17 of 17, 31.8 s of simulation).
+  The hazards of the spans are P1 to P7 in
+  [doc/design_review.rst](doc/design_review.rst).
+- Placed utilization 53.50% (`make check-utilization`, route 14).
+- The clock check on the tree stage's database passes, and so does the idle
+  estimate there: 15.6% against 16% (route 15, below,
+  [runs/route-14.rst](runs/route-14.rst)).
+- Capture, four-state on the RTL, the floorplan and scan checks at global
+  placement, and coverage (98.2% lines, 97.7% branches) pass.
 
 Open (the first three stand in signoff/pending with their figures):
-- Idle power: the estimate on the clock-tree database reads 20.6% of full
-  load (5.57 against 27.04 mW of standard cells, route 13, whose tree this
-  commit's flow builds; 22.5% on route 11, `make check-idle-power-cts`)
-  against the 16% that must hold before
-  detailed routing, and the final layout's 18%. The free sys cluster and the
-  free line branch run on every edge, and the DBA and tables branches for
-  the quiet map's passes, 16% of the edges. Sizing the trees of those
-  branches down reaches 18.4% at best (resized in memory, no timing), so the
-  passes' idle work must shrink as well. A pass 2 that stops after the last
-  index with anything to clear kept every port value in all twelve runs in a
-  scratch copy and would give about 18%, and a pass 1 over only the valid
-  fixed entries about 16.6% (both scaled from the breakdown, not run)
-  ([runs/route-11.rst](runs/route-11.rst)).
-- The clock check on the tree stage's database: route 11 reads 3.035 ns of
-  sys insertion against 3.0 (skew 0.591, line 2.024 / 0.337, cfg 2.966 /
-  0.401 ns); route 13, with the free trees sized down, 3.008 ns of sys and
-  3.052 ns of cfg insertion and the history SRAM 0.005 ns late. The
-  balancing reads its groups about 0.1 ns earlier than the check does.
 - Mutants: 24 of 30 caught over all modules (26 needed), 20 of 20 in control
-  logic. The six survivors and why no port shows them are in tb/README.rst
-  ([runs/mutants.rst](runs/mutants.rst)).
-- Everything from routing on for the second freeze: the layout of this RTL
-  is not routed, so routing, DRC, LVS, IR drop, timing with extraction, the
-  gate-level bench, the hand-off views and the whole `signoff run` have not
-  been run on it. The ECO script (flow/scripts/eco_clock.tcl) was changed
-  for the new tree and has not run yet.
+  logic, on a8322e2 with the bench of 4503ea6. The span survivor is caught
+  once the runs clear the credit table; the six that are left change no port
+  value by our analysis ([runs/mutants.rst](runs/mutants.rst), tb/README.rst).
+- Clock skew and insertion on a routed layout, and idle power on the final
+  layout (18%): the layout of this RTL is not routed.
+- Everything from detailed routing on: routing, DRC, LVS, IR drop, timing
+  with extraction, the gate-level bench, the hand-off views and the whole
+  `signoff run` have not been run on this RTL. The ECO stage's clock step
+  was changed for the new trees and has not run.
 - DRC with the kit's extra rules (latch-up among them) is not run: those
   decks ran past sign-off's 180-minute time-out on the first layout, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
@@ -94,8 +85,8 @@ and fast corners (worst setup +0.019 ns), and routing, antenna, DRC (the
 kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the
 gate-level bench and the crossings passed
 ([runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)). Its figures
-are kept in the second table below, because no layout of the second freeze
-is routed yet. CI (`.ci/run` from a clean clone with an empty HOME) passed
+are kept in the second table below, because no layout of a later RTL is
+routed yet. CI (`.ci/run` from a clean clone with an empty HOME) passed
 on commit fe38c2c in 1,039 s.
 
 Notes:
@@ -138,37 +129,38 @@ Notes:
   TopMetal1 straps, not only where the chip's TopMetal2 straps will cross as
   the specification describes; `[power] sources` in the sign-off
   configuration is not set.
-- The quiet map, and so the idle power, needs every unused credit word to be
-  0: a random word left from power-up can hold a report above 0, and the
-  passes then run in full. Software should clear the credit table once after
-  power-up ([doc/integration.rst](doc/integration.rst), Idle behaviour); the
-  bench writes only the credit words of the enabled descriptors.
+- The quiet map and the pass spans, and so the idle power, need every
+  unused credit word to be 0: a random word left from power-up can hold a
+  report above 0, and the passes then run in full. Software should clear the
+  credit table once after power-up ([doc/integration.rst](doc/integration.rst),
+  Idle behaviour). Seven bench runs do so; the other five write only the
+  credit words of the enabled descriptors.
 - The hand-off models relate the AXI arcs to sys_clk, so the chip needs the
   two multicycle pairs that the integration notes give to time them over one
   cfg_clk period.
 
 ## Targets and results
 
-Second freeze (RTL 004fcee, bench 2899a7c), layout in progress:
+Third RTL change (RTL a8322e2, bench 4503ea6), layout in progress:
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 32,639 without buffers, 8,737 flip-flops, 337 clock gates (7,340 buffers not counted) | synthesis of route 11 | 004fcee |
-| die outline at freeze | 53% utilization, at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,898 um2 (core 2,576.64 x 1,806.84 um) | trial placement 6 | 004fcee, d965b40 |
-| utilization, (cells + macros) / core | 53% | 53.15% placed (`make check-utilization`) | route 11 placement | 004fcee, 2d78402 |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | `signoff run --only bench` | 004fcee, 2899a7c |
-| setup WNS after placement, ideal clocks | | sys +0.115, line +0.239, cfg +3.621 ns | route 10 placement (`make trial`) | 004fcee, d965b40 |
-| setup and hold after the tree's repair | | WNS 0, worst hold +0.05 ns | route 11 clock tree | 004fcee, 2d78402 |
-| clock insertion and skew on the tree database (flow's estimates) | 3.0 / 0.6 ns | route 13: sys 3.008 / 0.586, line 1.961 / 0.278, cfg 3.052 / 0.475 ns, history SRAM 0.005 ns late (open); route 11: sys 3.035 / 0.591, line 2.024 / 0.337, cfg 2.966 / 0.401 ns, every SRAM ahead (open) | `make check-clock-skew`, routes 13 and 11 | 004fcee, 26b4885 and 2d78402 |
-| idle power, design estimate on the tree database | at most 16% | 20.6% (5.57 / 27.04 mW of standard cells) on route 13; 22.5% on route 11 (open) | `make check-idle-power-cts`, routes 13 and 11 | 004fcee, 26b4885 and 2d78402 |
+| cells | about 31,000 | 34,107 without buffers, 8,793 flip-flops, 342 clock gates (7,921 buffers not counted) | synthesis of route 14 | a8322e2 |
+| die outline | 53% utilization, at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,898 um2 (core 2,576.64 x 1,806.84 um), sized at the second freeze | trial placement 6 | 004fcee, d965b40 |
+| utilization, (cells + macros) / core | 53% (52 to 54) | 53.50% placed (`make check-utilization`) | route 14 placement | a8322e2 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | `signoff run --only bench` | a8322e2, 4503ea6 |
+| setup WNS after placement, ideal clocks | | sys +0.090, line +0.730, cfg +3.182 ns | route 14 placement (`make trial`) | a8322e2 |
+| setup and hold after the tree's repair (placement estimate) | | setup -0.08 ns, worst hold +0.07 ns | route 15 clock tree | a8322e2, 56437a0 |
+| clock insertion and skew on the tree database (flow's estimates) | 3.0 / 0.6 ns | sys 2.725 / 0.497, line 1.992 / 0.437, cfg 2.806 / 0.447 ns, every SRAM 0.054 to 0.138 ns ahead (pass) | `make check-clock-skew`, route 15 | a8322e2, 56437a0 |
+| clock-pin slew on the tree database | 150 ps at typical | 88.8 ps worst (placement estimate) | route 15, a slew report of the tree | a8322e2, 56437a0 |
+| idle power, design estimate on the tree database | at most 16% | 15.6% (3.811 / 24.440 mW of standard cells, pass); 16.9% on route 14 with the earlier trees | `make check-idle-power-cts`, routes 15 and 14 | a8322e2, 56437a0 and a21e0b6 |
 | idle power, final layout | at most 18% | not routed yet (open) | | |
-| global-route overflow | none | 0 (Metal2 43.7%, Metal3 42.1%); setup after its repair -0.089 ns | route 11 (detailed routing not started) | 004fcee, 2d78402 |
-| capture | two pulses per enabled controller, none to the other | pass: every branch of both controllers, free ones included, two pulses or none; cfg nets follow scan_clk | `make check-capture` | 004fcee, c06e65e |
-| four-state, RTL | no control output unknown | pass | `make check-fourstate` (CI) | 004fcee |
-| coverage | 90% lines and branches | 98.3% lines, 97.2% branches by the design's own bench | CI dry run | d965b40 |
-| mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | `signoff run --only bench,mutants` | 004fcee, 2899a7c |
-| floorplan and scan targets | | pass (50.5% at global placement, 8 chains, 8,719 flops) | `make check-floorplan`, CI dry run | d965b40 |
-| synchronous reset at the DBA tables | pass | pass (996 cfg registers sample 55 sys registers, all synchronous) | `make check-sram-resets`, CI dry run | d965b40 |
+| global-route overflow | none | 0 (Metal2 44.4%); no endpoint below zero after its repair | route 14 (detailed routing not started) | a8322e2, a21e0b6 |
+| capture | two pulses per enabled controller, none to the other | pass: every branch of both controllers, free ones included, two pulses or none | `make check-capture` | a8322e2 |
+| four-state, RTL | no control output unknown | pass | `make check-fourstate` | a8322e2 |
+| coverage | 90% lines and branches | 98.2% lines, 97.7% branches by the design's own bench | `signoff run --only coverage` | a8322e2, 35896af |
+| mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | `signoff run --only bench,mutants` | a8322e2, 4503ea6 |
+| floorplan and scan targets | | pass at global placement (CI) | `make check-floorplan` | d965b40 |
 
 Last routed layout, route 9 eco3 patch, of the first freeze (RTL 4107b9b,
 bench 44d1d35); these figures do not describe the second freeze:
