@@ -147,9 +147,23 @@ minutes.
 Left open
 ---------
 
-- Detailed routing, the ECO stage and everything after it have not run on
-  this RTL. The global route of route 15 was started at the end of the
-  session (see the runs table for its outcome).
+- Route 15's global route failed. The first route had no overflow (Metal2
+  44.44%, total 25.99%), and the repair after it ended with no endpoint
+  below zero (85 buffers, 130 cells resized) and inserted its hold buffers,
+  but the incremental route after the repair's legalization stopped with
+  GRT-0232: one vertical gcell at (1,627, 526) um needs 18 tracks where it
+  has 17, among them a delay chain net of the new tree::
+
+     violation type: Vertical congestion
+        comment: capacity:17 usage:18 overflow:1
+        bbox = (1627.2000, 525.6000) - (1634.4000, 532.8000) on Layer -
+
+  A smaller Metal2 adjustment (0.6 instead of 0.65) would give that gcell
+  the track, but flow/scripts/fastroute.tcl is also an input of the
+  floorplan stage, so the change reruns the flow from the floorplan; it was
+  tried and stopped at once, and the build was restored to route 15's
+  stages. Detailed routing, the ECO stage and everything after them have not
+  run on this RTL.
 - The repair after the tree inserts about 1,000 hold buffers, most on the
   credit SRAM's address and data inputs: the tables branch's request
   registers now arrive up to 0.44 ns before the SRAM clock, where route 13's

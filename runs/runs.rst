@@ -51,6 +51,7 @@ route 14           a8322e2 placement +0.090   0        n/a    n/a      n/a   0.9
 route 14           a21e0b6 clock     -0.14    -0.14    +0.07  n/a      n/a   n/a       route-14.rst
 route 14           a21e0b6 glob. rt. 0        0        +0.10  0        n/a   n/a       route-14.rst
 route 15           56437a0 clock     -0.08    n/a      +0.07  n/a      n/a   n/a       route-14.rst
+route 15           56437a0 glob. rt. 0        0        n/a    GRT-0232 n/a   n/a       route-14.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow

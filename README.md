@@ -27,8 +27,9 @@ power at idle against 18% ([runs/idle-power.rst](runs/idle-power.rst)), so
 the clock structure was revised (the second freeze). Its tree then read
 20.6% on the estimate that must be at most 16% before detailed routing, so
 the DBA's first two passes now walk only their spans (the third change). The
-layout of that RTL has its clock tree and meets both tree checks. Detailed
-routing has not started.
+layout of that RTL has its clock tree and meets both tree checks. Its
+global route stopped after the repair with one gcell over by one track
+(GRT-0232), and detailed routing has not started.
 
 **Second RTL freeze: commit 004fcee.** It brought a small free sys cluster,
 a gated tables branch, the framer's control on the framer branch, a cfg root
@@ -69,6 +70,8 @@ Open (the first three stand in signoff/pending with their figures):
   value by our analysis ([runs/mutants.rst](runs/mutants.rst), tb/README.rst).
 - Clock skew and insertion on a routed layout, and idle power on the final
   layout (18%): the layout of this RTL is not routed.
+- Global route of route 15: GRT-0232 after the repair, one vertical gcell
+  over by one track ([runs/route-14.rst](runs/route-14.rst)).
 - Everything from detailed routing on: routing, DRC, LVS, IR drop, timing
   with extraction, the gate-level bench, the hand-off views and the whole
   `signoff run` have not been run on this RTL. The ECO stage's clock step
@@ -155,7 +158,7 @@ Third RTL change (RTL a8322e2, bench 4503ea6), layout in progress:
 | clock-pin slew on the tree database | 150 ps at typical | 88.8 ps worst (placement estimate) | route 15, a slew report of the tree | a8322e2, 56437a0 |
 | idle power, design estimate on the tree database | at most 16% | 15.6% (3.811 / 24.440 mW of standard cells, pass); 16.9% on route 14 with the earlier trees | `make check-idle-power-cts`, routes 15 and 14 | a8322e2, 56437a0 and a21e0b6 |
 | idle power, final layout | at most 18% | not routed yet (open) | | |
-| global-route overflow | none | 0 (Metal2 44.4%); no endpoint below zero after its repair | route 14 (detailed routing not started) | a8322e2, a21e0b6 |
+| global-route overflow | none | route 15: 0 on the first route, then one gcell over by one track after the repair (GRT-0232, open); route 14: 0 (Metal2 44.4%), no endpoint below zero after its repair | routes 15 and 14 (detailed routing not started) | a8322e2, 56437a0 and a21e0b6 |
 | capture | two pulses per enabled controller, none to the other | pass: every branch of both controllers, free ones included, two pulses or none | `make check-capture` | a8322e2 |
 | four-state, RTL | no control output unknown | pass | `make check-fourstate` | a8322e2 |
 | coverage | 90% lines and branches | 98.2% lines, 97.7% branches by the design's own bench | `signoff run --only coverage` | a8322e2, 35896af |
