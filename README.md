@@ -90,7 +90,8 @@ gate-level bench and the crossings passed
 ([runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)). Its figures
 are kept in the second table below, because no layout of a later RTL is
 routed yet. CI (`.ci/run` from a clean clone with an empty HOME) passed
-on commit fe38c2c in 1,039 s.
+on commit 2ddc3e9 in 1,260 s; the commits after it change only the README
+and the run records.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
