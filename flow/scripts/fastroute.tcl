@@ -1,6 +1,6 @@
 # Global-route capacity
 # Metal2 carries the cell pins and the SRAM pins, so it gets the largest reduction.
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
