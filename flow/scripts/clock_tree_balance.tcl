@@ -314,13 +314,7 @@ while { [llength $nets] } {
 set idle_sizes [dict create]
 foreach inst [lreverse $idle_cells] {
   set load [clock_net_load [[$inst findITerm X] getNet]]
-  set cell sg13g2_buf_16
-  foreach {size most} $::env(CLOCK_IDLE_SIZES) {
-    if { $load <= $most } {
-      set cell $size
-      break
-    }
-  }
+  set cell [clock_cell_for_load $load [concat $::env(CLOCK_IDLE_SIZES) sg13g2_buf_16]]
   if { $cell ne [[$inst getMaster] getName] } {
     replace_cell [get_cells [$inst getName]] $cell
   }

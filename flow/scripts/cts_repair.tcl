@@ -42,6 +42,17 @@ proc clock_net_load { net } {
   return [expr { $load + 1.2 * $length * 0.146e-3 * 1.12 }]
 }
 
+# The cell of a size table {cell most cell most ... cell} for a clock load in pF: the first cell whose
+# most covers the load, else the last one. The free leaf trees, the DBA and tables tap trees and the
+# always-running trees of the balancing are sized by it, each with its own table.
+proc clock_cell_for_load { load sizes } {
+  foreach {cell most} $sizes {
+    if { $most eq {} || $load <= $most } {
+      return $cell
+    }
+  }
+}
+
 # Trees that run at idle
 # The builder gives every buffer of the leaf trees sg13g2_buf_16. The free branches (the free sys
 # cluster, the free line branch and the cfg front end) get every edge at idle, and their registers sit
@@ -80,8 +91,8 @@ while { [llength $idle_roots] > 0 } {
       if { ![string match clkbuf_* [$inst getName]] } {
         continue
       }
-      set cell [expr { [clock_net_load [[$inst findITerm X] getNet]] <= $::env(CLOCK_IDLE_TREE_LOAD) ? \
-        $::env(CLOCK_IDLE_TREE_CELL) : "sg13g2_buf_4" }]
+      set cell [clock_cell_for_load [clock_net_load [[$inst findITerm X] getNet]] \
+        [list $::env(CLOCK_IDLE_TREE_CELL) $::env(CLOCK_IDLE_TREE_LOAD) sg13g2_buf_4]]
       if { $master != $cell } {
         replace_cell [get_cells [$inst getName]] $cell
         dict incr resized $cell
@@ -121,8 +132,8 @@ while { [llength $nets] > 0 } {
 set sizes [dict create]
 foreach inst [lreverse $tap_trees] {
   set load [clock_net_load [[$inst findITerm X] getNet]]
-  set cell [expr { $load <= $::env(CLOCK_TAP_TREE_SMALL) ? "sg13g2_buf_4" : \
-    ($load <= $::env(CLOCK_TAP_TREE_LARGE) ? "sg13g2_buf_8" : "sg13g2_buf_16") }]
+  set cell [clock_cell_for_load $load \
+    [list sg13g2_buf_4 $::env(CLOCK_TAP_TREE_SMALL) sg13g2_buf_8 $::env(CLOCK_TAP_TREE_LARGE) sg13g2_buf_16]]
   if { $cell != [[$inst getMaster] getName] } {
     replace_cell [get_cells [$inst getName]] $cell
   }
