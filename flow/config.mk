@@ -173,6 +173,7 @@ export FLOW_SDC = $(PROJECT_DIR)/build/flow/sdc/flow.sdc
 
 # Routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_ndr.tcl
 
 # The hold repair in shift after global routing reads the shift constraints
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc

@@ -38,7 +38,7 @@ STAGES = {
              "sram_inputs.tcl", "global_connect.tcl"],
             ["do-cts"], "4_cts.odb"),
     # Hold in shift is repaired after the stock global route, by the project's own script
-    "global-route": ("cts", ["Routing"], ["fastroute.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl"],
+    "global-route": ("cts", ["Routing"], ["grt_ndr.tcl", "fastroute.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl"],
                      ["do-5_1_grt", "run", f"RUN_SCRIPT={SCRIPTS / 'shift_hold.tcl'}",
                       "RUN_LOG_NAME_STEM=5_1_shift_hold"], "5_1_grt.odb"),
     "route": ("global-route", ["Routing"], [], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
