@@ -52,6 +52,10 @@ route 14           a21e0b6 clock     -0.14    -0.14    +0.07  n/a      n/a   n/a
 route 14           a21e0b6 glob. rt. 0        0        +0.10  0        n/a   n/a       route-14.rst
 route 15           56437a0 clock     -0.08    n/a      +0.07  n/a      n/a   n/a       route-14.rst
 route 15           56437a0 glob. rt. 0        0        n/a    GRT-0232 n/a   n/a       route-14.rst
+route 16           4eb61d3 placement n/a      n/a      n/a    n/a      n/a   0.986     route-16.rst
+route 16           4eb61d3 clock     n/a      n/a      n/a    n/a      n/a   n/a       route-16.rst
+route 16           4eb61d3 glob. rt. n/a      n/a      n/a    GRT-0183 n/a   n/a       route-16.rst
+route 16b          a7b3f09 glob. rt. 0        0        +0.10  0        n/a   n/a       route-16.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
@@ -69,4 +73,8 @@ and the clock rows give the tree stage's setup and hold after its repair.
 Routes 14 and 15 have the RTL of the third change (a8322e2); route 15 rebuilt
 only route 14's clock tree. The clock rows of routes 14 and 15 give the
 placement estimate after the tree stage's repair (its log's WNS), and route
-14's global-route row the repair's end with no endpoint below zero.
+14's global-route row the repair's end with no endpoint below zero. Route 16
+ran the third change again from synthesis with the Metal2 adjustment at 0.6;
+its placement and tree equal routes 14 and 15, and its rows give the
+repair's end (no setup endpoint below the 0.2 ns margin) where the stage
+printed it. Route 16b reran only its global route.

@@ -27,9 +27,9 @@ power at idle against 18% ([runs/idle-power.rst](runs/idle-power.rst)), so
 the clock structure was revised (the second freeze). Its tree then read
 20.6% on the estimate that must be at most 16% before detailed routing, so
 the DBA's first two passes now walk only their spans (the third change). The
-layout of that RTL has its clock tree and meets both tree checks. Its
-global route stopped after the repair with one gcell over by one track
-(GRT-0232), and detailed routing has not started.
+layout of that RTL has its clock tree, meets both tree checks and has
+passed global route with no overflow (route 16b,
+[runs/route-16.rst](runs/route-16.rst)). Detailed routing has not started.
 
 **Second RTL freeze: commit 004fcee.** It brought a small free sys cluster,
 a gated tables branch, the framer's control on the framer branch, a cfg root
@@ -70,8 +70,11 @@ Open (the first three stand in signoff/pending with their figures):
   value by our analysis ([runs/mutants.rst](runs/mutants.rst), tb/README.rst).
 - Clock skew and insertion on a routed layout, and idle power on the final
   layout (18%): the layout of this RTL is not routed.
-- Global route of route 15: GRT-0232 after the repair, one vertical gcell
-  over by one track ([runs/route-14.rst](runs/route-14.rst)).
+- Detailed routing of route 16b's global route, and the stages after it.
+  Route 15's global route had stopped with GRT-0232 and route 16's with
+  GRT-0183 on a tree net; route 16b (Metal2 adjustment 0.6, the tree's
+  non-default rule taken off before global routing) passed
+  ([runs/route-16.rst](runs/route-16.rst)).
 - Everything from detailed routing on: routing, DRC, LVS, IR drop, timing
   with extraction, the gate-level bench, the hand-off views and the whole
   `signoff run` have not been run on this RTL. The ECO stage's clock step
@@ -155,11 +158,11 @@ Third RTL change (RTL a8322e2, bench 4503ea6), layout in progress:
 | throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | `signoff run --only bench` | a8322e2, 4503ea6 |
 | setup WNS after placement, ideal clocks | | sys +0.090, line +0.730, cfg +3.182 ns | route 14 placement (`make trial`) | a8322e2 |
 | setup and hold after the tree's repair (placement estimate) | | setup -0.08 ns, worst hold +0.07 ns | route 15 clock tree | a8322e2, 56437a0 |
-| clock insertion and skew on the tree database (flow's estimates) | 3.0 / 0.6 ns | sys 2.725 / 0.497, line 1.992 / 0.437, cfg 2.806 / 0.447 ns, every SRAM 0.054 to 0.138 ns ahead (pass) | `make check-clock-skew`, route 15 | a8322e2, 56437a0 |
+| clock insertion and skew on the tree database (flow's estimates) | 3.0 / 0.6 ns | sys 2.725 / 0.497, line 1.992 / 0.437, cfg 2.806 / 0.447 ns, every SRAM 0.054 to 0.138 ns ahead (pass) | `make check-clock-skew`, routes 15 and 16 (the same figures) | a8322e2, 56437a0 and 4eb61d3 |
 | clock-pin slew on the tree database | 150 ps at typical | 88.8 ps worst (placement estimate) | route 15, a slew report of the tree | a8322e2, 56437a0 |
-| idle power, design estimate on the tree database | at most 16% | 15.6% (3.811 / 24.440 mW of standard cells, pass); 16.9% on route 14 with the earlier trees | `make check-idle-power-cts`, routes 15 and 14 | a8322e2, 56437a0 and a21e0b6 |
+| idle power, design estimate on the tree database | at most 16% | 15.6% (3.811 / 24.440 mW of standard cells, pass; route 16 the same); 16.9% on route 14 with the earlier trees | `make check-idle-power-cts`, routes 15, 16 and 14 | a8322e2, 56437a0 and a21e0b6 |
 | idle power, final layout | at most 18% | not routed yet (open) | | |
-| global-route overflow | none | route 15: 0 on the first route, then one gcell over by one track after the repair (GRT-0232, open); route 14: 0 (Metal2 44.4%), no endpoint below zero after its repair | routes 15 and 14 (detailed routing not started) | a8322e2, 56437a0 and a21e0b6 |
+| global-route overflow | none | route 16b: 0 on the first route and after every repair, no setup endpoint below the 0.2 ns margin, worst hold +0.10 ns (86 hold buffers); route 15 stopped with GRT-0232 and route 16 with GRT-0183 | route 16b (detailed routing not started) | a8322e2, a7b3f09 |
 | capture | two pulses per enabled controller, none to the other | pass: every branch of both controllers, free ones included, two pulses or none | `make check-capture` | a8322e2 |
 | four-state, RTL | no control output unknown | pass | `make check-fourstate` | a8322e2 |
 | coverage | 90% lines and branches | 98.2% lines, 97.7% branches by the design's own bench | `signoff run --only coverage` | a8322e2, 35896af |
