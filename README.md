@@ -93,7 +93,7 @@ gate-level bench and the crossings passed
 ([runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)). Its figures
 are kept in the second table below, because no layout of a later RTL is
 routed yet. CI (`.ci/run` from a clean clone with an empty HOME) passed
-on commit 2ddc3e9 in 1,260 s; the commits after it change only the README
+on commit a7b3f09 in 1,307 s; the commits after it change only the README
 and the run records.
 
 Notes:
