@@ -14,7 +14,9 @@ Synthesis to the tree
 Synthesis, the floorplan and the placement gave route 14's figures: 53.50%
 of the core (0.9859 mm2 of cells, 1.5049 mm2 of macros, range 52 to 54%,
 ``scripts/utilization.py`` on the base variant's ``3_place.odb``), and the
-placement repair ended at WNS 0.00. The tree stage's own report and the
+placement repair ended at WNS 0.00. The placed layout picture (``make image``)
+is byte for byte route 14's, ``runs/route14_placed.png``, so no new one is
+committed. The tree stage's own report and the
 checks on ``4_cts.odb`` equal route 15's to the picosecond, apart from
 0.001 ns of sys and cfg skew in the stage's last line::
 
