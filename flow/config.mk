@@ -29,7 +29,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
-export NUM_CORES = 8
+export NUM_CORES = 12
 export SKIP_REPORT_METRICS = 1
 
 # Parasitics of the estimates at every stage, per corner, as sign-off extracts them
