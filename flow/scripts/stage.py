@@ -183,6 +183,10 @@ def write_sdc_wrapper():
 
 
 def main():
+    # A stage's make of the flow runs its steps in order: under 'make -j' the jobserver would otherwise
+    # reach it through MAKEFLAGS and start synthesis steps that read each other's results side by side
+    for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL"):
+        os.environ.pop(name, None)
     parser = argparse.ArgumentParser()
     parser.add_argument("stage", choices=STAGES)
     parser.add_argument("--standin", default=os.environ.get("STANDIN_DIR", ""))
