@@ -122,10 +122,15 @@ proc eco_clock_loads { net } {
 }
 
 # The tree above the groups: port runs, root and trunk buffers, the root's muxes and branch gates, and
-# any slew buffer (flow/scripts/eco_slew.tcl) in front of one of them
+# a slew buffer (flow/scripts/eco_slew.tcl) that the tree above drives. A slew buffer inside a group (below
+# a root delay chain, say) belongs to that group, whose chain delays it too.
 proc eco_clock_is_trunk { inst } {
   set name [$inst getName]
-  expr { [regexp {^clk_(port|root|trunk)_|^clk_pin_slew} $name] || [regexp {^u_clk\..*u_(mux|icg)$} $name] }
+  if { [string match clk_pin_slew* $name] } {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    return [expr { $driver == "NULL" || [eco_clock_is_trunk [$driver getInst]] }]
+  }
+  expr { [regexp {^clk_(port|root|trunk)_} $name] || [regexp {^u_clk\..*u_(mux|icg)$} $name] }
 }
 
 # Register and macro clock pins below a group pin, through buffers and clock gates
@@ -147,7 +152,7 @@ proc eco_clock_sinks { iterm } {
         if { $pin ni {GATE D SCD SCE RESET_B} } {
           lappend sinks $load
         }
-      } elseif { $pin ne "GATE" } {
+      } elseif { $pin ne "GATE" && ![eco_clock_is_trunk $inst] } {
         lappend nets $output
       }
     }
