@@ -9,8 +9,8 @@
 # are read with the extraction, and the checks of the tree stage (flow/scripts/clock_tree_balance.tcl)
 # are applied again: a group later than the latest arrival that its domain could have without its own
 # delay buffers is brought back to it, and one whose earliest arrival is more than CLOCK_SKEW_WINDOW
-# before it is brought into that window. Buffers come out of a chain, go in, or a larger buffer in place
-# of a chain's gives the fine step (eco_clock_plan). The macros follow their read registers
+# before it is brought into that window. Buffers come out of a chain or go in, and a new buffer of the
+# larger size gives the fine step (eco_clock_plan). The macros follow their read registers
 # (CLOCK_MACRO_LEAD ns ahead, never behind), cfg_clk_out the mean arrival of the cfg registers, and the
 # scan inputs of the cfg and line muxes the offsets that the tree stage sets; cfg_clk is held no earlier
 # than sys_clk.
@@ -213,26 +213,34 @@ proc eco_clock_groups { } {
 }
 
 # How to move a group by gap ns: {remove R add A upsize U shift S}. R buffers come out of its chain, each
-# worth the chain's mean delay, or A new ones go in (ECO_CLOCK_STEP each); U of the buffers left, new ones
-# first, become ECO_CLOCK_FINE_CELL, ECO_CLOCK_FINE later each. The plan closest to the gap wins, and of
+# worth the chain's mean delay, or A new ones go in (ECO_CLOCK_STEP each); U of the new ones are
+# ECO_CLOCK_FINE_CELL, ECO_CLOCK_FINE later each. A chain's own buffer is never made larger: it often drives
+# the long wire to its group, and on route 17's global route the larger cell moved such a group 0.10 to
+# 0.17 ns earlier instead of 0.025 ns later. The plan closest to the gap wins, and of
 # those within 5 ps of each other the one with the fewest changes. With a limit, no plan moves the group
 # further than that.
+proc eco_clock_has_delay_cell { chain } {
+  foreach name $chain {
+    if { [[[[ord::get_db_block] findInst $name] getMaster] getName] eq $::env(CLOCK_DELAY_CELL) } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_clock_plan { record gap { limit {} } } {
   set length [llength [dict get $record chain]]
   # A chain with delay cells (the trees that run on every edge) is left as it is, because taking out or
   # resizing one of its cells would move the group by about 0.6 ns; such a group only gets new buffers.
-  foreach name [dict get $record chain] {
-    if { [[[[ord::get_db_block] findInst $name] getMaster] getName] eq $::env(CLOCK_DELAY_CELL) } {
-      set length 0
-    }
+  if { [eco_clock_has_delay_cell [dict get $record chain]] } {
+    set length 0
   }
   set per [expr { $length ? [dict get $record chain_delay] / $length : 0.0 }]
   set most [expr { $gap > 0 ? int(ceil($gap / $::eco_clock_add_step)) + 1 : 0 }]
   set best {}
   for { set remove 0 } { $remove <= $length } { incr remove } {
     for { set add 0 } { $add <= ($remove ? 0 : $most) } { incr add } {
-      set slots [expr { $length - $remove + $add }]
-      for { set upsize 0 } { $upsize <= $slots } { incr upsize } {
+      for { set upsize 0 } { $upsize <= $add } { incr upsize } {
         set moved [expr { -$remove * $per + $add * $::eco_clock_add_step + $upsize * $::eco_clock_fine_step }]
         if { $limit != {} && $moved > $limit } {
           continue
@@ -344,11 +352,17 @@ proc eco_clock_rebalance { } {
       set top [lindex [eco_clock_arrival [sta::find_pin [lindex $chain 0]/A]] 1]
       set bottom [lindex [eco_clock_arrival [sta::find_pin $pin]] 1]
       set chain_delay [expr { $bottom - $top }]
+    }
+    # A chain with delay cells stays (eco_clock_plan), so its group cannot come earlier than it is
+    set natural [expr { $late - $chain_delay }]
+    if { [llength $chain] && [eco_clock_has_delay_cell $chain] } {
+      set natural $late
+    } elseif { [llength $chain] } {
       set step_sum [expr { $step_sum + $chain_delay }]
       incr step_count [llength $chain]
     }
     lappend records [dict create pin $pin kind $kind chain $chain clock $clock early $early late $late \
-      natural [expr { $late - $chain_delay }] chain_delay $chain_delay sinks $sink_names]
+      natural $natural chain_delay $chain_delay sinks $sink_names]
   }
   set owner [dict create]
   foreach record $records {
@@ -461,29 +475,21 @@ proc eco_clock_rebalance { } {
     }
   }
 
-  # Apply: buffers out of a chain from its bottom, new ones in front of the group pin, and the
-  # fine step by the larger buffer in place of the smaller, new buffers first, then the chain's from the top
+  # Apply: buffers out of a chain from its bottom, and new ones in front of the group pin
   set added 0
   set removed {}
-  set resized 0
   foreach change $changes {
     lassign $change record plan
     set chain [dict get $record chain]
     set upsize [dict get $plan upsize]
     set add [dict get $plan add]
     if { $add > 0 } {
-      set fine [expr { min($upsize, $add) }]
-      eco_clock_add [dict get $record pin] [expr { $add - $fine }] $::eco_clock_cell
-      eco_clock_add [dict get $record pin] $fine $::eco_clock_fine_cell
-      incr upsize -$fine
+      eco_clock_add [dict get $record pin] [expr { $add - $upsize }] $::eco_clock_cell
+      eco_clock_add [dict get $record pin] $upsize $::eco_clock_fine_cell
       incr added $add
     }
     set keep [expr { [llength $chain] - [dict get $plan remove] }]
     lappend removed {*}[lrange $chain $keep end]
-    foreach name [lrange $chain 0 [expr { $upsize - 1 }]] {
-      replace_cell [get_cells $name] $::eco_clock_fine_cell
-      incr resized
-    }
   }
   if { [llength $removed] } {
     remove_buffers {*}$removed
@@ -497,7 +503,7 @@ proc eco_clock_rebalance { } {
     }
   }
   eco_clock_refresh $nets
-  utl::info FLW 983 "Clock ECO: [llength $changes] groups, $added delay buffers added, [llength $removed] taken out, $resized made larger."
+  utl::info FLW 983 "Clock ECO: [llength $changes] groups, $added delay buffers added, [llength $removed] taken out."
 
   # What the estimate now gives, by clock, over the groups' sinks
   foreach clock {sys_clk line_clk cfg_clk} {

@@ -24,10 +24,10 @@ global_route -start_incremental
 detailed_placement
 source [file dirname [file normalize [info script]]]/eco_slew.tcl
 sram_slow_input_buffers 0.5
-# 0.18 ns at the slow corner is about 145 ps at typical (route 8: 247 ps slow, 199 ps typical), under
-# sign-off's 150 ps. A buffer costs its pin about 0.37 ns of arrival, which at 0.16 ns made four free
-# cluster registers 1 ps over the limit the latest sinks of sys_clk (route 17, global-route estimate).
-clock_slow_pin_buffers 0.18
+# A pin is buffered only where sign-off would fail it: 0.186 ns at the slow corner is 150 ps at typical by
+# route 8's ratio (247 to 199 ps). Each buffer costs its pin about 0.37 ns of arrival, and on route 17's
+# extraction the 13 pins over 0.18 ns, all on the free cluster's tap, set the sys target at 3.084 ns.
+clock_slow_pin_buffers 0.186
 source [file dirname [file normalize [info script]]]/eco_clock.tcl
 eco_clock_rebalance
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
