@@ -354,3 +354,21 @@ Pass spans). "passes" means on the RTL of a8322e2 with the bench of 35896af.
        twelve runs; the twelve runs were also compared side by side with the
        previous RTL in a scratch harness that is not in the repository, and
        every port was equal except ``usr_rpt_ready``
+   * - P8
+     - A report above the span end raises it in the cycle in which pass 2
+       issues its last item. The walk has already ended, pass 2 is not
+       marked short, and passes 3 and 4 run without the sleep, so
+       ``passes_done`` and the builder come about 1,080 cycles early, and
+       the statement of Pass spans that the walk still reaches the index
+       does not hold in that cycle. Found by reading the RTL of the third
+       change and seen in a harness of the DBA engine alone (descriptor 0 of
+       class 1 with a report of 1,000, a report of 5 to index 511 taken two
+       cycles after the span: ``passes_done`` at cycle 2,712 instead of
+       3,796, and the pass timer assertion fails).
+     - high
+     - Open in the RTL of a8322e2, which route 17 lays out. The fix is one
+       term: ``last_item`` is false while the span is raised, so the walk
+       goes on to the raised end; with it the same harness gives 3,796 and
+       the twelve bench runs pass with the throughput at 8,465 cycles.
+     - no bench case yet; the pass timer assertion in ``dba_passes`` is the
+       only check, and gate-level and mutant runs carry no assertions
