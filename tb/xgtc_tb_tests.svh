@@ -283,9 +283,11 @@
 
   // Grants and owner tags written by CRED into unused indices above every
   // enabled one, one tag of each parity. The first pair is written just after
-  // a release, the second just before a reset that comes ahead of pass 2. A
-  // full walk after the reset must leave g and E at 0, and clear each tag
-  // once a map of the other parity has been built.
+  // a release, the second between frames, ahead of a pass 2 that a reset cuts
+  // before it reaches the pair. That pass 2 has already taken the span end
+  // that the writes raised, so only a span end of n-1 after the reset brings
+  // the walk back to the pair. A full walk after the reset must leave g and E
+  // at 0, and clear each tag once a map of the other parity has been built.
   localparam int AFTER_RESET_INDEX = 406;
   localparam int BEFORE_RESET_INDEX = 404;
 
@@ -321,6 +323,7 @@
     run_limit_ns = 2600000.0;
     start_own_traffic(16);
     wait_stream(1);
+    write_pair_between_frames(BEFORE_RESET_INDEX);
 
     // A table read waits in the DBA window when the reset comes
     wait_sys_frame(sys_index + 1, 300);
@@ -361,11 +364,11 @@
     // The first map after release comes with the first frame start
     check_resume("sys", resume_from, exact);
     wait_stream(1);
+    check_stale_pair("after the reset in pass 2", BEFORE_RESET_INDEX);
     framer_pause();
     sys_reset_quiet_ports();
     cut_table_reads();
     stop_own_traffic();
-    check_stale_pair("after the cut reads", BEFORE_RESET_INDEX);
     require_enables(0, 1);
   endtask
 
@@ -426,8 +429,16 @@
       wait_sys_frame(sys_index + 1, IDLE_FROM);
     end
     check_stale_pair("after the quiet resets", AFTER_RESET_INDEX);
-    write_stale_pair(BEFORE_RESET_INDEX);
     wait_stream(1);
+  endtask
+
+  task automatic write_pair_between_frames(input int index);
+    if (sys_cycle < IDLE_FROM) begin
+      wait_sys_frame(sys_index, IDLE_FROM);
+    end else if (sys_cycle > IDLE_TO) begin
+      wait_sys_frame(sys_index + 1, IDLE_FROM);
+    end
+    write_stale_pair(index);
   endtask
 
   // The pin rises 1 ns after edge 0, and a hold cleared 2 ns after edge k-1
@@ -1692,8 +1703,11 @@
   localparam int SLOTS_TO = 3700;
 
   // After the first frame pass 2 walks at least up to index 223, the last
-  // that the reports of the frame before reach, and reads it in cycle 995
-  localparam int WALK_SURE_TO = 960;
+  // that the reports of the frame before reach, and reads it in cycle 995.
+  // The free cycles of the slot after it come in cycle 997, and the bench
+  // sees the reports taken from cycle 999 or 1,000. A pass 2 that ends below
+  // 223 ends with a run of six that starts by cycle 998.
+  localparam int WALK_SURE_TO = 998;
 
   int report_accept_cycles [$];
   bit report_accept_record = 0;
@@ -1785,7 +1799,7 @@
 
   task automatic test_r5_reports();
     logic [63:0] value;
-    run_limit_ns = 1200000.0;
+    run_limit_ns = 5000000.0;
     clear_credits = 1'b1;
     fork
       report_bursts();
@@ -1799,6 +1813,252 @@
         fail($sformatf("credit word %0d holds report %0d, the last one sent was %0d", 200 + k, value[63:40],
                        report_value[200 + k]));
       end
+    end
+    span_raise_sweep();
+  endtask
+
+  // Reports above the span end around the last item of a short pass 2. Index
+  // 0 alone is enabled, with a report of 1,000, so pass 2 ends at index 0 and
+  // issues it in cycle 523, while the maps are never quiet. A report above 0
+  // to a higher index that raises the span by then must extend the walk to
+  // that index. Whatever the cycle, the pass timeline and the map stay. The
+  // bench's count is 2 or 3 cycles higher than the design's, so the last item
+  // is issued in cycle 525 or 526 of it, and one of the probes taken in
+  // cycles 521 to 528 raises the span in that cycle.
+  localparam int SWEEP_TOP = 511;
+  localparam int SWEEP_MIDDLE = 300;
+  localparam int SWEEP_CLEAN = 450;
+  localparam int SWEEP_PROBE_VALUE = 5;
+  localparam int SWEEP_REPORT = 1000;
+  localparam int SWEEP_GRANT = 200;
+  localparam int SWEEP_TAKEN_FROM = 521;
+  localparam int SWEEP_TAKEN_TO = 528;
+  localparam int SWEEP_SURE_TO = 523;
+
+  // The probe is taken two cycles after the stream is switched to it
+  localparam int PROBE_LEAD = 2;
+  localparam int SWEEP_MIDDLE_FROM = 524;
+  localparam int SWEEP_MIDDLE_TO = 526;
+
+  // The builder starts in cycle 3,799 and leaves the credit macro to the
+  // report FIFO one cycle in 17, so reports offered in every cycle from just
+  // after passes_done fill the 16 entries and the first one is refused 16
+  // cycles after the builder starts, in cycles 3,817 to 3,819 of the bench's
+  // count. A map built early leaves the window closed by then and the FIFO
+  // takes every report.
+  localparam int BUILDER_START = 3799;
+  localparam int REFUSAL_FROM = 3800;
+  localparam int REFUSAL_FIRST = 3817;
+  localparam int REFUSAL_LAST = 3819;
+  localparam int REFUSAL_UNTIL = 3840;
+
+  int  sweep_probe_index = -1;
+  int  sweep_probe_cycle = -1;
+  int  sweep_first_beat = -1;
+  bit  sweep_refusal_watch = 0;
+  int  sweep_refused = -1;
+  bit  sweep_taken [SWEEP_TAKEN_TO + 1];
+
+  always @(negedge sys_clk) begin
+    if (usr_alloc_valid && usr_alloc_first && sys_rst_n && sweep_first_beat < 0) begin
+      sweep_first_beat = sys_cycle;
+    end
+    if (usr_rpt_valid && usr_rpt_ready && sys_rst_n && int'(usr_rpt_index) == sweep_probe_index
+        && usr_rpt_bufocc != 24'd0) begin
+      sweep_probe_cycle = sys_cycle;
+    end
+    if (sweep_refusal_watch && sweep_refused < 0 && usr_rpt_valid && !usr_rpt_ready) begin
+      sweep_refused = sys_cycle;
+    end
+  end
+
+  // One frame of the sweep, with a probe report taken near the last item of
+  // pass 2 when index is above 0. A stream of reports of 0 to a clean index
+  // keeps the tables branch open until the probe, so that the probe is taken
+  // in the cycle in which it is offered.
+  task automatic sweep_frame(input int index, input int offer_at);
+    int    frame;
+    int    label;
+    int    slot;
+    string when;
+    frame = sys_index + 1;
+    label = frame + 1;
+    when = $sformatf("map %0d", label);
+    sweep_probe_index = index;
+    sweep_probe_cycle = -1;
+    sweep_first_beat = -1;
+    sweep_refused = -1;
+
+    if (index > 0) begin
+      wait_sys_frame(frame, offer_at - 24);
+      for (int k = 0; k < 64; k++) begin
+        report_push(SWEEP_CLEAN, 0);
+      end
+      wait_sys_frame(frame, offer_at);
+      report_plan.delete();
+      report_push(index, SWEEP_PROBE_VALUE);
+      reports_drain();
+      if (sweep_probe_cycle >= SWEEP_TAKEN_FROM && sweep_probe_cycle <= SWEEP_TAKEN_TO) begin
+        sweep_taken[sweep_probe_cycle] = 1'b1;
+      end
+    end
+
+    // Builder start seen at the report port
+    wait_sys_frame(frame, REFUSAL_FROM - 1);
+    for (int k = 0; k < REFUSAL_UNTIL - REFUSAL_FROM + 20; k++) begin
+      report_push(SWEEP_CLEAN, 0);
+    end
+    sweep_refusal_watch = 1'b1;
+    wait_sys_frame(frame, REFUSAL_UNTIL);
+    sweep_refusal_watch = 1'b0;
+    report_plan.delete();
+    reports_drain();
+    if (sweep_refused < REFUSAL_FIRST || sweep_refused > REFUSAL_LAST) begin
+      fail($sformatf("%s: probe to %0d taken in cycle %0d, first report refused after cycle %0d in cycle %0d, expected %0d to %0d",
+                     when, index, sweep_probe_cycle, REFUSAL_FROM, sweep_refused, REFUSAL_FIRST, REFUSAL_LAST));
+    end
+
+    // The map: index 0 alone, and nothing sent before the builder starts
+    wait_sys_frame(frame, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+    slot = label & 15;
+    if (sweep_first_beat >= 0 && sweep_first_beat <= BUILDER_START) begin
+      fail($sformatf("%s: first allocation sent in cycle %0d, before the builder starts", when, sweep_first_beat));
+    end
+    if (north_label[slot] != label || north_count[slot] != 1 || north_index[slot][0] != 0
+        || !north_data[slot][0][49] || north_data[slot][0][47:32] != 16'd0
+        || int'(north_data[slot][0][31:16]) != SWEEP_GRANT) begin
+      fail($sformatf("%s: not a single allocation of %0d words to index 0 at word 0", when, SWEEP_GRANT));
+    end
+
+    // The probe, read by pass 2 if it came in time, is then cleared
+    if (index > 0) begin
+      expect_credit_either(when, index, credit_word(SWEEP_PROBE_VALUE, 0, SWEEP_PROBE_VALUE, 10'd0),
+                           credit_word(SWEEP_PROBE_VALUE, 0, 0, 10'd0), sweep_probe_cycle > SWEEP_SURE_TO);
+      report_push(index, 0);
+      reports_drain();
+    end
+  endtask
+
+  task automatic expect_credit_either(input string when, input int index, input logic [63:0] read,
+                                      input logic [63:0] unread, input bit either);
+    logic [63:0] value;
+    table_read(TABLE_CRED, index, value);
+    if (value != read && (!either || value != unread)) begin
+      fail($sformatf("%s: credit word %0d holds R %0d g %0d E %0d tag %03h after a report taken in cycle %0d",
+                     when, index, value[63:40], value[39:24], value[23:10], value[9:0], sweep_probe_cycle));
+    end
+  endtask
+
+  // Descriptor writes beside a stream of reports to index 0. The FIFO takes
+  // a report in every cycle of each write, so one reaches the credit macro in
+  // the cycle in which the write reaches the descriptor macro, and the span
+  // must take the higher index, the one written.
+  localparam int STREAM_TOP = 480;
+
+  task automatic descriptor_beside_reports(input logic [63:0] word);
+    for (int k = 0; k < SPAN_STREAM; k++) begin
+      report_push(0, SWEEP_REPORT);
+    end
+    while (!report_taken) begin
+      sys_edge();
+    end
+    span_stream_cycles = 0;
+    span_stream_gaps = 0;
+    span_stream_watch = 1'b1;
+    write_descriptor(STREAM_TOP, word);
+    span_stream_watch = 1'b0;
+    if (span_stream_gaps != 0) begin
+      fail($sformatf("reports to 0 taken in %0d of the %0d cycles of the writes to descriptor %0d",
+                     span_stream_cycles - span_stream_gaps, span_stream_cycles, STREAM_TOP));
+    end
+    reports_drain();
+    if (sys_cycle < MAP_DEADLINE + SYNC_ALLOWANCE) begin
+      fail($sformatf("writes to descriptor %0d ended in cycle %0d, inside the DBA window", STREAM_TOP, sys_cycle));
+    end
+  endtask
+
+  // Index 480 enabled above the span as class 3 with poll exponent 1 and a
+  // report of 0 must be polled in every map of even number, and nothing else.
+  // A span that misses the write leaves pass 2 short of 480, so the poll grant
+  // of pass 4 is never cleared and shows in the next odd map. Disabled again
+  // while it holds that poll grant, it must have no entry in the next maps,
+  // and its credit word must be clean.
+  task automatic top_index_beside_reports();
+    int label;
+    wait_sys_frame(sys_index + 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+    descriptor_beside_reports(descriptor(16'h0600, 0, CLASS_BEST_EFFORT, 0, 500, 0, 1, 1'b1));
+    label = sys_index + 2;
+    for (int m = 0; m < 3 || map_parity(label - 1) != 0; m++) begin
+      wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+      expect_grant(label, 0, SWEEP_GRANT);
+      expect_grant(label, STREAM_TOP, map_parity(label) == 0 ? 1 : 0);
+      label++;
+    end
+
+    descriptor_beside_reports(64'd0);
+    if (sys_index != label - 2) begin
+      fail($sformatf("descriptor %0d disabled in frame %0d, planned %0d", STREAM_TOP, sys_index, label - 2));
+    end
+    for (int m = 0; m < 2; m++) begin
+      wait_sys_frame(label - 1, MAP_DEADLINE + SYNC_ALLOWANCE + 20);
+      expect_grant(label, 0, SWEEP_GRANT);
+      expect_grant(label, STREAM_TOP, 0);
+      if (m == 0) begin
+        expect_credit($sformatf("map %0d", label), STREAM_TOP, credit_word(0, 0, 0, 10'd0));
+      end
+      label++;
+    end
+  endtask
+
+  task automatic span_raise_sweep();
+    int covered;
+    set_control(1'b1, 1'b0);
+    wait_sys_frame(sys_index + 2, 100);
+    phy_fast_limit = 32'h3FFF_FFFF;
+
+    // Index 0 alone, no windows, every credit word clean
+    for (int i = 1; i < 512; i++) begin
+      if (desc_shadow[i] != 0) begin
+        write_descriptor(i, 64'd0);
+      end
+    end
+    for (int j = 0; j < 2 * FIXED_ENTRIES; j++) begin
+      if (fixed_shadow[j] != 0) begin
+        write_fixed(j, 64'd0);
+      end
+    end
+    for (int i = 1; i < 512; i++) begin
+      if (i < 32 || report_value[i] != 0) begin
+        table_write(TABLE_CRED, i, 64'd0);
+        report_value[i] = 0;
+      end
+    end
+    report_push(0, SWEEP_REPORT);
+    reports_drain();
+
+    // The writes raise the span of the next pass 2, which finds every word
+    // but index 0 clean
+    for (int k = 0; k < 2; k++) begin
+      sweep_frame(0, 0);
+    end
+    for (int t = SWEEP_TAKEN_FROM; t <= SWEEP_TAKEN_TO; t++) begin
+      sweep_frame(SWEEP_TOP, t - PROBE_LEAD);
+      sweep_frame(0, 0);
+    end
+    for (int t = SWEEP_MIDDLE_FROM; t <= SWEEP_MIDDLE_TO; t++) begin
+      sweep_frame(SWEEP_MIDDLE, t - PROBE_LEAD);
+      sweep_frame(0, 0);
+    end
+    top_index_beside_reports();
+    covered = 0;
+    for (int t = SWEEP_TAKEN_FROM; t <= SWEEP_TAKEN_TO; t++) begin
+      covered += sweep_taken[t];
+    end
+    note($sformatf("span raise sweep: probes taken in %0d of cycles %0d to %0d", covered, SWEEP_TAKEN_FROM,
+                   SWEEP_TAKEN_TO));
+    if (covered != SWEEP_TAKEN_TO - SWEEP_TAKEN_FROM + 1) begin
+      fail($sformatf("probes of the span raise sweep taken in only %0d of cycles %0d to %0d", covered,
+                     SWEEP_TAKEN_FROM, SWEEP_TAKEN_TO));
     end
   endtask
 
