@@ -205,7 +205,10 @@ since that pass 2 started that can make an index unclean:
 
 ``L`` is ``n-1`` after a sys reset. A report above 0 for an index above ``L``
 that the FIFO takes while pass 2 is still walking raises ``L`` in the next
-cycle, so the walk still reaches that index. Whether the walk's read of the
+cycle, so the walk still reaches that index. A raise that comes in the cycle
+in which the walk issues the item at ``L`` counts too: that item is then not
+the last one, and the walk goes on to the new end. A report taken after that
+cycle waits for the next pass 2, as it would if it had come after the pass. Whether the walk's read of the
 index comes before or after the report's write is the same as in a walk over
 all ``n``, and inside the pass window that order is free anyway. Pass 2
 always starts at index 0 and keeps its empty slot after every 16 items, so

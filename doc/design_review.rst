@@ -366,9 +366,9 @@ Pass spans). "passes" means on the RTL of a8322e2 with the bench of 35896af.
        cycles after the span: ``passes_done`` at cycle 2,712 instead of
        3,796, and the pass timer assertion fails).
      - high
-     - Open in the RTL of a8322e2, which route 17 lays out. The fix is one
-       term: ``last_item`` is false while the span is raised, so the walk
-       goes on to the raised end; with it the same harness gives 3,796 and
-       the twelve bench runs pass with the throughput at 8,465 cycles.
-     - no bench case yet; the pass timer assertion in ``dba_passes`` is the
-       only check, and gate-level and mutant runs carry no assertions
+     - A raise in the issue cycle of the last item makes that item not the
+       last, and the walk goes on to the raised end (fourth RTL change).
+       Route 17 lays out the RTL of a8322e2, which still has the fault.
+     - ``test=r5_reports`` (reports to index 511 in cycles 521 to 528 and to
+       index 300 in 524 to 526, the builder's start judged at the report
+       port), fails on a8322e2 also with assertions off, passes

@@ -209,7 +209,10 @@ module dba_passes
   assign sequence_start = (sequence_state == SEQUENCE_IDLE) && start_pending && !table_busy;
   assign bubble = !pass_one && (group_count == 5'd16);
   assign issue_item = (sequence_state == SEQUENCE_RUN) && issue_cycle && (slot_state == SLOT_ITEMS) && !bubble;
-  assign last_item = (item == final_item);
+  // A raise of the pass 2 span in the issue cycle of its last item comes too
+  // late for final_item, so that item is not the last and the walk goes on to
+  // the raised end.
+  assign last_item = (item == final_item) && !walk_raise;
 
   // Sequencer
   // The pass number and map parity reach the credit and history macros' data
