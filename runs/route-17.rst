@@ -103,3 +103,51 @@ On the base layout, sign-off's electrical check (``--only clocks,electrical``
 with the base results) found two pins over the 300 fF capacitance limit
 (``_60936_/Y`` 351.4 fF and ``u_clk.u_sys_rst.u_stage2/Q`` 330.6 fF at the
 slow corner); the ECO stage does not run a design repair.
+
+ECO and patch stages, and the results
+-------------------------------------
+
+The ECO stage's detailed routing ended with no violation and no antenna
+violation. The patch stage found one setup endpoint and two hold endpoints
+on sign-off's extraction of the ECO layout (worst setup +0.08, hold
+-0.01 ns), resized one inverter, moved two, added two hold cells and routed
+10 nets again (worst setup +0.18, hold +0.04 ns on its estimate).
+
+``signoff run`` on the patch layout said SIGNOFF FAIL, on two pins over the
+capacitance limit and on the record of figures, with the mutants open
+(``signoff-route17.rst``). Setup and hold passed in every mode and corner
+(worst setup +0.174 ns, worst hold +0.048 ns). Power on the workload fell
+from route 9's 34.0 to 17.9 mW.
+
+Our own checks beside it (``make -k signoff-checks``):
+
+=================================== ========= ==============================================
+check                               result    figure
+=================================== ========= ==============================================
+four-state, RTL                     pass
+capture                             pass      every branch two pulses or none
+SAIF window reading                 pass
+four-state, final netlist           fail      7 outputs unknown after reset (below)
+scan shift, final netlist           pass      8 chains
+clock check, tree database          pass      sys 2.725 / 0.497 ns
+clock check, final layout           fail      sys 3.517 / 1.017, cfg 3.102 / 0.579,
+                                              line 2.068 / 0.368 ns (limit 3.0 / 0.6)
+idle power, final layout            not read  still running when this record was written
+=================================== ========= ==============================================
+
+On the final layout the latest sys sink is a sys controller register
+(``u_clk.u_sys_ctrl.branch_pulse_enable[2]``) at 3.517 ns and the earliest
+a map macro at 2.500 ns; the ECO stage's estimate had said 3.149 ns latest
+and 0.649 ns of skew, so its estimate of the changed clock nets missed by
+about 0.37 ns at the latest sink as well. The four-state check on the final
+netlist leaves ``usr_rpt_ready``, ``usr_alloc_valid``, ``usr_alloc_first``,
+``usr_alloc_last``, ``axi_awready``, ``axi_wready`` and ``axi_arready``
+unknown from about 257 ns after the reset release on; the same check passes
+on the RTL and passed on route 9's netlist. Its cause has not been looked
+for yet.
+
+``make views`` wrote the nine timing models, the LEF, GDS, netlist, SPEF per
+corner and the constraints, and the LEF and the nine models read back with
+the same 483 signal pins.
+
+The routed picture is ``route17patch_final.png``.

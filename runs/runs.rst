@@ -56,6 +56,8 @@ route 16           4eb61d3 placement n/a      n/a      n/a    n/a      n/a   0.9
 route 16           4eb61d3 clock     n/a      n/a      n/a    n/a      n/a   n/a       route-16.rst
 route 16           4eb61d3 glob. rt. n/a      n/a      n/a    GRT-0183 n/a   n/a       route-16.rst
 route 16b          a7b3f09 glob. rt. 0        0        +0.10  0        n/a   n/a       route-16.rst
+route 17           65264ce routing   n/a      n/a      n/a    0        0     n/a       route-17.rst
+route 17 patch     65264ce sign-off  +0.174   0        +0.048 0        0     1.175     signoff-route17.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
@@ -77,4 +79,6 @@ placement estimate after the tree stage's repair (its log's WNS), and route
 ran the third change again from synthesis with the Metal2 adjustment at 0.6;
 its placement and tree equal routes 14 and 15, and its rows give the
 repair's end (no setup endpoint below the 0.2 ns margin) where the stage
-printed it. Route 16b reran only its global route.
+printed it. Route 16b reran only its global route. Route 17 ran the same
+RTL from synthesis at 12 threads through the ECO and patch stages; its
+routing row is the base variant's detailed routing (no router violation).

@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan, clock-tree and repair scripts.
 
-![placed layout of the third RTL change, route 14 (macros blue, standard cells orange)](runs/route14_placed.png)
+![routed layout of route 17 patch, the layout of record (macros blue, standard cells orange)](runs/route17patch_final.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -22,14 +22,19 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 ## Status
 
 The design is not signed off. The RTL was changed twice after its first
-freeze, both times for idle power. The first layout read 47.3% of full-load
-power at idle against 18% ([runs/idle-power.rst](runs/idle-power.rst)), so
-the clock structure was revised (the second freeze). Its tree then read
-20.6% on the estimate that must be at most 16% before detailed routing, so
-the DBA's first two passes now walk only their spans (the third change). The
-layout of that RTL has its clock tree, meets both tree checks and has
-passed global route with no overflow (route 16b,
-[runs/route-16.rst](runs/route-16.rst)). Detailed routing has not started.
+freeze for idle power (the second freeze and the third change), and once
+more at 7badc88 for a fault of the third change (the fourth change, below).
+The layout of record is **route 17**: the RTL of the third change (a8322e2)
+taken through the whole flow, the ECO stage and the patch stage, with the
+flow of 65264ce ([runs/route-17.rst](runs/route-17.rst)). On it the whole
+`signoff run` said SIGNOFF FAIL, on two pins over the capacitance limit
+and on the record of figures (which still holds route 9's), with the mutants
+open ([runs/signoff-route17.rst](runs/signoff-route17.rst)).
+Setup and hold pass in all three modes at every corner, and routing,
+antenna, LVS, IR drop, equivalence, the bench and the crossings pass. Our
+clock check on the final layout fails (sys_clk insertion 3.517 ns and skew
+1.017 ns), because the ECO stage's clock step planned to a target over the
+limit (below). The layout of the fourth change has not been built.
 
 **Second RTL freeze: commit 004fcee.** It brought a small free sys cluster,
 a gated tables branch, the framer's control on the framer branch, a cfg root
@@ -49,6 +54,17 @@ workload's idle frame the DBA branch runs 1,013 edges instead of 2,470. The
 wake register and release hold of the three ports are one module
 (`port_wake`). The bench of 4503ea6 runs on it. The outline is unchanged.
 
+**Fourth RTL change: commit 7badc88.** A report above the pass 2 span end
+that raises the span in the issue cycle of pass 2's last item came too late:
+the walk stopped without being marked short, passes 3 and 4 ran without the
+sleep, and `passes_done`, the builder, `usr_alloc_*` and the AXI answers
+came about 1,080 cycles early (design review P8). The last item is now not
+the last while the span is raised. `r5_reports` sweeps such reports around
+the last item and judges the builder's start at the report port; it fails on
+a8322e2 with and without assertions and passes on 7badc88, with the
+throughput at 8,465 cycles (`signoff run --only bench`, 17 of 17). Route 17
+lays out a8322e2, so its layout still has the fault.
+
 Closed on the third change:
 - The twelve bench runs pass with the pass-span cases, each of which failed
   on an RTL copy with its fault planted, from zeroed and from random
@@ -63,38 +79,49 @@ Closed on the third change:
 - Capture, four-state on the RTL, the floorplan and scan checks at global
   placement, and coverage (98.2% lines, 97.7% branches) pass.
 
-Open (the first three stand in signoff/pending with their figures):
+Open (the sign-off items stand in signoff/pending with their figures):
 - Mutants: 24 of 30 caught over all modules (26 needed), 20 of 20 in control
-  logic, on a8322e2 with the bench of 4503ea6. The span survivor is caught
-  once the runs clear the credit table; the six that are left change no port
-  value by our analysis ([runs/mutants.rst](runs/mutants.rst), tb/README.rst).
-- Clock skew and insertion on a routed layout, and idle power on the final
-  layout (18%): the layout of this RTL is not routed.
-- Detailed routing of route 16b's global route, and the stages after it.
-  Route 15's global route had stopped with GRT-0232 and route 16's with
-  GRT-0183 on a tree net; route 16b (Metal2 adjustment 0.6, the tree's
-  non-default rule taken off before global routing) passed
-  ([runs/route-16.rst](runs/route-16.rst)).
-- Everything from detailed routing on: routing, DRC, LVS, IR drop, timing
-  with extraction, the gate-level bench, the hand-off views and the whole
-  `signoff run` have not been run on this RTL. The ECO stage's clock step
-  was changed for the new trees and has not run.
+  logic, on a8322e2 with the bench of 4503ea6 (sign-off of route 17). The six
+  survivors change no port value by our analysis
+  ([runs/mutants.rst](runs/mutants.rst), tb/README.rst).
+- Record: `signoff.csv` holds route 9 eco3 patch's figures, and route 17's
+  run was not made with `--record`, so the record check fails on power,
+  cells, areas, wire and excepted endpoints.
+- Clock skew and insertion on the final layout of route 17 (`make
+  check-clock-skew-final`, sign-off's slow extraction, 5% derates): sys_clk
+  3.517 / 1.017 ns, cfg_clk 3.102 / 0.579 ns, line_clk 2.068 / 0.368 ns
+  against 3.0 / 0.6 ns. The tree database passes (2.725 / 0.497 ns). The ECO
+  stage buffered 13 slow clock pins of the free cluster's tap, each about
+  0.37 ns later, and planned the whole sys domain up to 3.084 ns. The mend
+  belongs in the tree stage: larger leaf buffers or a tap per region for the
+  free cluster ([runs/route-17.rst](runs/route-17.rst)).
+- Electrical: two pins over 300 fF at the slow corner on route 17
+  (`u_clk.u_sys_rst.u_stage2/Q` 333.1 fF, `_60936_/Y` 325.8 fF); the ECO and
+  patch stages run no design repair.
+- Four-state on the final netlist of route 17 (`make
+  check-fourstate-netlist`): seven outputs stay unknown after reset
+  (`usr_rpt_ready`, `usr_alloc_valid/first/last`, `axi_awready`,
+  `axi_wready`, `axi_arready`), where route 9's netlist and the RTL pass. The
+  cause is not yet found.
+- Idle power on the final layout (18%): `make check-idle-power` on route 17
+  had not finished when this README was written, so no figure is given.
+  The estimate on the tree database passed at 15.6% (route 16).
+- The layout of the fourth change (7badc88) is not built, so release 1.0
+  waits for it. Its bench passes; its mutants draw comes from CI.
 - DRC with the kit's extra rules (latch-up among them) is not run: those
   decks ran past sign-off's 180-minute time-out on the first layout, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
   cells does. Density is not checked (no metal fill in the block).
 
-The last routed layout, route 9 eco3 patch, has the RTL of the first freeze
+The routed layout before route 17, route 9 eco3 patch, has the RTL of the first freeze
 (4107b9b) and its flow. On it `signoff run` said SIGNOFF OPEN with only the
 mutants open, setup and hold passed in all three modes at the slow, typical
 and fast corners (worst setup +0.019 ns), and routing, antenna, DRC (the
 kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the
 gate-level bench and the crossings passed
 ([runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)). Its figures
-are kept in the second table below, because no layout of a later RTL is
-routed yet. CI (`.ci/run` from a clean clone with an empty HOME) passed
-on commit a7b3f09 in 1,307 s; the commits after it change only the README
-and the run records.
+are kept in the last table below for comparison. CI (`.ci/run` from a
+clean clone with an empty HOME) passed on commit 65264ce in 1,429 s.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
@@ -148,7 +175,36 @@ Notes:
 
 ## Targets and results
 
-Third RTL change (RTL a8322e2, bench 4503ea6), layout in progress:
+Route 17 patch (RTL a8322e2, bench 4503ea6, flow 65264ce), the layout of
+record, from `make -k -j3 signoff` in a clean clone
+([runs/route-17.rst](runs/route-17.rst),
+[runs/signoff-route17.rst](runs/signoff-route17.rst)):
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| cells | about 31,000 | 34,105 logic cells, 8,793 registers (42,028 after synthesis with buffers, 60,749 placed) | sign-off of route 17 | a8322e2, 65264ce |
+| die outline | at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,898 um2 | sign-off of route 17 | 65264ce |
+| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.50% placed (route 16's placement, repeated); 57.6% final by sign-off's count | `make check-utilization`, sign-off | a8322e2 |
+| setup WNS, func | no negative slack | slow +0.174, typical +1.827, fast +2.345 ns | sign-off of route 17 | 65264ce |
+| hold WNS, func | no negative slack | slow +0.118, typical +0.079, fast +0.048 ns | sign-off of route 17 | 65264ce |
+| setup / hold, shift | no negative slack | setup +0.551, +2.874, +4.135 ns; hold as func | sign-off of route 17 | 65264ce |
+| setup / hold, capture | no negative slack | as func | sign-off of route 17 | 65264ce |
+| router violations, DRC (main rules), LVS, antenna | clean | 0, clean, 11 of 11, pass | sign-off of route 17 | 65264ce |
+| static IR drop | 3% per rail | 0.071% (0.85 mV) | sign-off of route 17 | 65264ce |
+| electrical | within the cell limits | fail: 2 pins over 300 fF at slow | sign-off of route 17 | 65264ce |
+| power, workload | | 17.9 mW (clock 7.8, macros 4.4); route 9 eco3 patch 34.0 | sign-off of route 17 | 65264ce |
+| clock insertion / skew, final layout | 3.0 / 0.6 ns | fail: sys 3.517 / 1.017, cfg 3.102 / 0.579, line 2.068 / 0.368 ns | `make check-clock-skew-final` | 65264ce |
+| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.725 / 0.497, line 1.992 / 0.437, cfg 2.806 / 0.447 ns | `make check-clock-skew` | 65264ce |
+| clock-pin slew and the clocks check | 150 ps at typical | pass (27 of 27) | sign-off of route 17 | 65264ce |
+| scan shift, final netlist | every chain | pass | `make check-scan` | 65264ce |
+| four-state, final netlist | no control output unknown | fail: 7 outputs unknown after reset | `make check-fourstate-netlist` | 65264ce |
+| capture, four-state RTL | | pass | `make check-capture`, `make check-fourstate` | 65264ce |
+| idle power, final layout | at most 18% | not read: the check had not finished when this was written | `make check-idle-power` | 65264ce |
+| coverage | 90% lines and branches | 98.4% lines, 97.9% branches | sign-off of route 17 | a8322e2, 4503ea6 |
+| mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | sign-off of route 17 | a8322e2, 4503ea6 |
+
+
+Third RTL change (RTL a8322e2, bench 4503ea6), before detailed routing:
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -169,7 +225,7 @@ Third RTL change (RTL a8322e2, bench 4503ea6), layout in progress:
 | mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | `signoff run --only bench,mutants` | a8322e2, 4503ea6 |
 | floorplan and scan targets | | pass at global placement (CI) | `make check-floorplan` | d965b40 |
 
-Last routed layout, route 9 eco3 patch, of the first freeze (RTL 4107b9b,
+Route 9 eco3 patch, of the first freeze (RTL 4107b9b,
 bench 44d1d35); these figures do not describe the second freeze:
 
 | target | specification | measured | run | commit |
