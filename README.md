@@ -83,7 +83,9 @@ Open (the sign-off items stand in signoff/pending with their figures):
 - Mutants: 24 of 30 caught over all modules (26 needed), 20 of 20 in control
   logic, on a8322e2 with the bench of 4503ea6 (sign-off of route 17). The six
   survivors change no port value by our analysis
-  ([runs/mutants.rst](runs/mutants.rst), tb/README.rst).
+  ([runs/mutants.rst](runs/mutants.rst), tb/README.rst). On the fourth
+  change (7badc88 with the bench of b78c9fb) the CI run drew the same six
+  survivors and gives the same 24 of 30.
 - Record: `signoff.csv` holds route 9 eco3 patch's figures, and route 17's
   run was not made with `--record`, so the record check fails on power,
   cells, areas, wire and excepted endpoints.
@@ -107,7 +109,7 @@ Open (the sign-off items stand in signoff/pending with their figures):
   had not finished when this README was written, so no figure is given.
   The estimate on the tree database passed at 15.6% (route 16).
 - The layout of the fourth change (7badc88) is not built, so release 1.0
-  waits for it. Its bench passes; its mutants draw comes from CI.
+  waits for it. Its bench passes and its mutants give 24 of 30 (CI dry run).
 - DRC with the kit's extra rules (latch-up among them) is not run: those
   decks ran past sign-off's 180-minute time-out on the first layout, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
@@ -121,7 +123,9 @@ kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the
 gate-level bench and the crossings passed
 ([runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)). Its figures
 are kept in the last table below for comparison. CI (`.ci/run` from a
-clean clone with an empty HOME) passed on commit 65264ce in 1,429 s.
+clean clone with an empty HOME) passed on commit 7badc88 in 1,520 s (and on
+65264ce in 1,429 s); the commits after it change only the README, the run
+records and signoff/pending.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
