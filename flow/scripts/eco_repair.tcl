@@ -26,7 +26,8 @@ source [file dirname [file normalize [info script]]]/eco_slew.tcl
 sram_slow_input_buffers 0.5
 # A pin is buffered only where sign-off would fail it: 0.186 ns at the slow corner is 150 ps at typical by
 # route 8's ratio (247 to 199 ps). Each buffer costs its pin about 0.37 ns of arrival, and on route 17's
-# extraction the 13 pins over 0.18 ns, all on the free cluster's tap, set the sys target at 3.084 ns.
+# extraction 13 pins of the free cluster's tap were over 0.186 ns as well, and their buffers set the sys
+# target at 3.084 ns, over the insertion limit. The mend for that tap belongs in the tree stage.
 clock_slow_pin_buffers 0.186
 source [file dirname [file normalize [info script]]]/eco_clock.tcl
 eco_clock_rebalance
