@@ -135,13 +135,16 @@ export CLOCK_LEAF_REACH = 250
 # The leaf-tree buffers of the free branches, which get every edge at idle (idle power check on the
 # clock-tree database: sg13g2_buf_16 there cost 0.6 mW of the 6.2 mW at idle on the trial of the second freeze).
 # A leaf buffer with more than CLOCK_IDLE_TREE_LOAD pF of pins and estimated wire gets sg13g2_buf_4 instead
-# (sg13g2_buf_2 rises in about 0.1 ns into 0.047 pF at the typical corner).
+# (sg13g2_buf_2 rises in about 0.1 ns into 0.047 pF at the typical corner). The limit was 0.04 pF up to
+# route 17, whose extraction had 0.186 to 0.190 ns of slew at the slow corner on eight register clock pins
+# behind sg13g2_buf_2 (four or five loads over 165 to 185 um, about 0.04 pF by the estimate below); the ECO
+# stage buffered them, 0.37 ns later each, and one of them became the latest sys sink.
 export CLOCK_IDLE_TREE_CELL = sg13g2_buf_2
-export CLOCK_IDLE_TREE_LOAD = 0.04
+export CLOCK_IDLE_TREE_LOAD = 0.03
 # Roots, trunk repeaters, taps and fanout buffers of the always-running trees (free sys, free line, cfg_clk_root,
 # the controller registers) and the line port buffers take the smallest of these cells whose load in pF covers
-# their own, and sg13g2_buf_16 above that
-export CLOCK_IDLE_SIZES = sg13g2_buf_2 0.04 sg13g2_buf_4 0.08 sg13g2_buf_8 0.16
+# their own, and sg13g2_buf_16 above that (sg13g2_buf_2 up to 0.03 pF since route 17, as above)
+export CLOCK_IDLE_SIZES = sg13g2_buf_2 0.03 sg13g2_buf_4 0.08 sg13g2_buf_8 0.16
 # The leaf trees below the DBA and tables taps run at idle for the passes and arrive well before the latest
 # groups, so each of their buffers is sized to its load in pF (route 13's free trees of sg13g2_buf_4 with
 # up to 8 registers had at most 67 ps of clock-pin slew at typical)

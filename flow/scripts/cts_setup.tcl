@@ -127,6 +127,31 @@ if { $cfg_gate != "NULL" } {
 if { [llength $drivers] < 7 } {
   utl::error FLW 963 "Clock tree: [llength $drivers] clock branch drivers found, expected at least 7."
 }
+
+# Branch gates of sys_clk behind one buffer
+# The placement anchors put every controller cell on one point, and legalization spreads them over the
+# free sys cluster beside it. On route 17 the sys root mux (sg13g2_mux2_2, the largest mux of the
+# library) reached its five branch gates over 198 um of wire (half perimeter), with 0.267 ns of slew at
+# their clock pins on sign-off's extraction at the slow corner, and the ECO stage's slew buffers in front
+# of the five gates delayed the whole sys domain by about 0.37 ns, over the insertion limit. The mux now
+# drives one sg13g2_buf_8 among the gates, which drives them. Moving the gates to the mux instead was
+# tried on route 17's placement: legalization in that crowded spot moved the mux and left the gates 40
+# to 60 um from it and their trunk roots up to 100 um from the gates, 0.21 ns later at the sys insertion.
+set sys_mux_net [[[$block findInst u_clk.u_sys_ctrl.u_root_mux.u_mux] findITerm X] getNet]
+set gate_loads {}
+foreach load [clock_net_loads $sys_mux_net] {
+  if { [regexp {^u_clk\.u_sys_ctrl\.g_branch.*\.u_icg/CLK$} [lindex $load 0]] } {
+    lappend gate_loads $load
+  }
+}
+if { [llength $gate_loads] != [llength [lsearch -all -index 1 $drivers sys]] } {
+  utl::error FLW 954 "Clock tree: [llength $gate_loads] sys branch gates on the sys root mux's net."
+}
+set ::clock_branch sys_gates
+set ::clock_buffers(sys_gates) {}
+lassign [clock_centroid $gate_loads] x y
+clock_buffer $sys_mux_net sg13g2_buf_8 $gate_loads $x $y clk_root_sys_gates
+utl::info FLW 955 [format "Clock tree: %d sys branch gates behind one buffer at (%.0f, %.0f) um." [llength $gate_loads] $x $y]
 foreach driver $drivers {
   lassign $driver branch domain inst
   set output [expr { [$inst findITerm GCLK] != "NULL" ? "GCLK" : "X" }]
