@@ -112,8 +112,9 @@ ci: ci-bench ci-model ci-flow signoff-early check-floorplan-placed ci-checks
 # views. Run as 'make -k signoff' so that every part reports when one fails.
 signoff: signoff-run signoff-checks views
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 signoff-run: patch
-	signoff run signoff/xgtc_ds.toml -j 8
+	signoff run signoff/xgtc_ds.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-checks: patch
 	$(MAKE) -k checks checks-layout check-sram-resets check-floorplan

@@ -31,6 +31,12 @@ sram_slow_input_buffers 0.5
 clock_slow_pin_buffers 0.186
 source [file dirname [file normalize [info script]]]/eco_clock.tcl
 eco_clock_rebalance
+# Capacitance and slew on the extraction
+# Route 17 failed sign-off on two pins over the 300 fF limit at the slow corner (u_clk.u_sys_rst.u_stage2/Q
+# at 333 fF, a scan hop of 481 um, and _60936_/Y at 326 fF), which the placement's estimate had put under
+# it. A dry run of this repair with a 10% capacitance margin on route 17's extraction mended both, with 16
+# cells resized and 19 buffers in 27 nets. It leaves clock nets alone.
+repair_design -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
