@@ -24,13 +24,21 @@ def main():
         if args.netlist:
             if not args.netlist.exists():
                 raise CheckError(f"{args.netlist} does not exist")
-            design = [args.netlist.resolve()]
+            # With zero-delay cells the cfg_clk tree and the sys data launched on the divider's own
+            # sys_clk edge land in one time step, and on a routed netlist, whose tree has more cells
+            # than the data path, the data came first (route 17: cfg toggle registers X from the
+            # first clean cfg edge on, where sign-off's hold was +0.39 ns at the fast corner). The
+            # divider's flop therefore gets a faster clock-to-output than the sys flops.
+            netlist, divider = simulation.faster_clock_sources(folder, args.netlist.resolve())
+            design = [netlist]
+            clock_sources = [divider]
         else:
             design = [simulation.elaborate_rtl(folder)]
+            clock_sources = []
 
         # The bench goes first so that its timescale also covers the design files
         sources = [simulation.PROJECT / "tests" / "fourstate_tb.sv"] + design
-        sources += simulation.cell_models(folder) + simulation.sram_models()
+        sources += simulation.cell_models(folder, clock_sources) + simulation.sram_models()
         plusargs = [f"+cycles={args.cycles}"] + (["+no_reset"] if args.no_reset else [])
         log = simulation.icarus(folder, "fourstate_tb", sources, plusargs)
     except CheckError as error:

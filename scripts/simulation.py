@@ -91,11 +91,12 @@ def elaborate_rtl(folder, replace=None):
     return output
 
 
-def cell_models(folder):
+def cell_models(folder, clock_sources=()):
     """The kit's cell models, with 0.1 ns from clock to Q on every flip-flop and latch.
 
     With zero delays Icarus lets a flop behind a buffered or gated clock sample data that another
     flop changed on the same edge, so shifted bits are lost. The copy stays in build/checks.
+    Each cell type in clock_sources also gets a copy named <type>_clock_source with 0.05 ns.
     """
     libs = kit()
     source = libs / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"
@@ -103,9 +104,44 @@ def cell_models(folder):
     text, count = pattern.subn(r"\1 = (0.1,0.1);", source.read_text())
     if count == 0:
         raise CheckError(f"no clock-to-output path found in {source}")
+
+    # Faster copies for flops that launch a clock
+    for cell in clock_sources:
+        model = re.search(rf"^module {cell} \(.*?^endmodule", text, re.M | re.S)
+        if model is None:
+            raise CheckError(f"no model of {cell} in {source}")
+        copy = model.group(0).replace(f"module {cell} ", f"module {cell}_clock_source ", 1)
+        copy = copy.replace(": D)) = (0.1,0.1);", ": D)) = (0.05,0.05);")
+        text += f"\n`timescale 1ns/10ps\n`celldefine\n{copy}\n`endcelldefine\n"
+
     output = folder / "sg13g2_stdcell_delayed.v"
     output.write_text(text)
     return [output, libs / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"]
+
+
+def faster_clock_sources(folder, netlist):
+    """A copy of the netlist whose cfg_clk divider flop uses the faster model of cell_models.
+
+    The divider launches cfg_clk on the same sys_clk edge, and with the same clock-to-Q as the sys
+    flops a cfg edge and the sys data that it must not capture land in one time step. The longer
+    zero-delay cfg tree then loses the race to the data path, although the layout meets hold on
+    it. Returns the copy and the divider's cell type.
+    """
+    text = netlist.read_text()
+    mux = re.search(r"^\s*sg13g2_mux2_\w+ \\u_clk\.u_cfg_mux\.u_mux\s*\((.*?)\);", text, re.M | re.S)
+    if mux is None:
+        raise CheckError(f"no cfg clock mux in {netlist}")
+    clock0 = re.search(r"\.A0\((.*?)\)", mux.group(1))
+    net = re.escape(clock0.group(1).strip())
+    flops = list(re.finditer(rf"^\s*(sg13g2_\w+) (\S+)\s*\([^;]*?\.Q\({net}\s*\)", text, re.M | re.S))
+    if len(flops) != 1:
+        raise CheckError(f"the flop driving {clock0.group(1).strip()} was not found in {netlist}")
+    cell = flops[0].group(1)
+    start = flops[0].start(1)
+    text = text[:start] + f"{cell}_clock_source" + text[start + len(cell):]
+    output = folder / "netlist.v"
+    output.write_text(text)
+    return output, cell
 
 
 def sram_models():
