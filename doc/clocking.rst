@@ -168,7 +168,10 @@ tree, ``cts_repair.tcl`` with ``clock_tree_balance.tcl`` after it). Each
 clock pin gets an ``sg13g2_buf_16`` beside the pad, so the run of about
 0.63 mm (sys_clk) or 0.93 mm (line_clk) to the controllers in the column is
 driven hard. The branch gates, the cfg mux and the cfg root gate sit
-together at the root. Behind each gate a root buffer starts a trunk of
+together at the root. The sys root mux drives one buffer among its five
+branch gates, which drives them, since the mux alone gave their clock pins
+0.267 ns of slew at the slow corner over the 198 um that the crowded root
+spreads them (route 17). Behind each gate a root buffer starts a trunk of
 ``sg13g2_buf_16`` repeaters at most 700 um apart, where the branch's
 registers are spread; long runs split two ways, and near the end a repeater
 fans out to groups of up to eight nearby loads. The trunk ends at taps
@@ -182,14 +185,16 @@ flow's builder makes the leaf trees, in clusters of at most 8 sinks within
 80 um, the Liberty fanout limit. The builder gives every leaf buffer
 ``sg13g2_buf_16``. In the free sys and free line branches, which get every
 edge at idle, those buffers are sized down before the balancing, to
-``sg13g2_buf_2`` up to 0.04 pF of pins and estimated wire and to
+``sg13g2_buf_2`` up to 0.03 pF of pins and estimated wire and to
 ``sg13g2_buf_4`` above that. The rest of the trees that run on every edge
 (the free sys cluster, the free line branch, the cfg front end on
 ``cfg_clk_root`` and the controller registers) are sized to their loads in
 the same way: each root buffer, trunk repeater, tap, fanout buffer and line
 port buffer there becomes the smallest of ``sg13g2_buf_2``,
-``sg13g2_buf_4`` and ``sg13g2_buf_8`` rated for its load (0.04, 0.08 and
-0.16 pF), or stays ``sg13g2_buf_16``. These branches arrive early and are
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` rated for its load (0.03, 0.08 and
+0.16 pF), or stays ``sg13g2_buf_16``. The limit of ``sg13g2_buf_2`` was
+0.04 pF up to route 17, whose extraction had up to 0.190 ns of slew at the
+slow corner behind it. These branches arrive early and are
 delayed to their domain's latest group anyway, so the balancing, which runs
 after the sizing, only needs less delay in front of them. The sys port
 buffers keep ``sg13g2_buf_16``, because every sys group is behind them.
