@@ -151,3 +151,11 @@ corner and the constraints, and the LEF and the nine models read back with
 the same 483 signal pins.
 
 The routed picture is ``route17patch_final.png``.
+
+Later findings (route 18's record, ``route-18.rst``): of the 13 slow clock
+pins above, five were the sys branch gates' clock pins behind the sys root
+mux, four free-cluster registers and four sys controller registers, not all
+the free cluster's tap. The four-state failure on the final netlist was a
+race of the zero-delay simulation between the cfg_clk divider's edge and
+the sys data launched on the same edge; with the check of d21bc8f this
+layout's netlist passes.

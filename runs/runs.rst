@@ -58,13 +58,15 @@ route 16           4eb61d3 glob. rt. n/a      n/a      n/a    GRT-0183 n/a   n/a
 route 16b          a7b3f09 glob. rt. 0        0        +0.10  0        n/a   n/a       route-16.rst
 route 17           65264ce routing   n/a      n/a      n/a    0        0     n/a       route-17.rst
 route 17 patch     65264ce sign-off  +0.174   0        +0.048 0        0     1.175     signoff-route17.rst
+route 18           4f7a05f routing   n/a      n/a      n/a    0        0     n/a       route-18.rst
+route 18 patch     4f7a05f sign-off  +0.014   0        +0.049 0        0     1.174     signoff-route18.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
 extraction, as the patch stage read it; that layout had no sign-off of its
 own. Other records: ``signoff-route9eco3.rst`` (the sign-off of route 9
 eco3 patch), ``signoff-route9patch.rst`` (the sign-off of route 9 patch in
-excerpts, with ``signoff.csv``, its figures), ``signoff-route9eco.rst`` (that
+excerpts; ``signoff.csv`` holds route 18 patch's figures since its --record run), ``signoff-route9eco.rst`` (that
 of route 9 eco2), ``signoff-route7eco.rst`` and
 ``signoff-route4.rst`` (those of route 7 eco and route 4), ``mutants.rst``
 (the bench against mutants), ``sram-resets.rst`` (the synchronous reset at the DBA tables) and
@@ -81,4 +83,7 @@ its placement and tree equal routes 14 and 15, and its rows give the
 repair's end (no setup endpoint below the 0.2 ns margin) where the stage
 printed it. Route 16b reran only its global route. Route 17 ran the same
 RTL from synthesis at 12 threads through the ECO and patch stages; its
-routing row is the base variant's detailed routing (no router violation).
+routing row is the base variant's detailed routing (no router violation). Route 18 ran
+the fourth change (7badc88) the same way, with the tree and ECO stages of
+d241d20 and 4f7a05f; its routing row is again the base variant's detailed
+routing.
