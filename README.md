@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan, clock-tree and repair scripts.
 
-![routed layout of route 17 patch, the layout of record (macros blue, standard cells orange)](runs/route17patch_final.png)
+![routed layout of route 18 patch, the layout of record (macros blue, standard cells orange)](runs/route18patch_final.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -21,111 +21,86 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 
 ## Status
 
-The design is not signed off. The RTL was changed twice after its first
-freeze for idle power (the second freeze and the third change), and once
-more at 7badc88 for a fault of the third change (the fourth change, below).
-The layout of record is **route 17**: the RTL of the third change (a8322e2)
-taken through the whole flow, the ECO stage and the patch stage, with the
-flow of 65264ce ([runs/route-17.rst](runs/route-17.rst)). On it the whole
-`signoff run` said SIGNOFF FAIL, on two pins over the capacitance limit
-and on the record of figures (which still holds route 9's), with the mutants
-open ([runs/signoff-route17.rst](runs/signoff-route17.rst)).
-Setup and hold pass in all three modes at every corner, and routing,
-antenna, LVS, IR drop, equivalence, the bench and the crossings pass. Our
-clock check on the final layout fails (sys_clk insertion 3.517 ns and skew
-1.017 ns), because the ECO stage's clock step planned to a target over the
-limit (below). The layout of the fourth change has not been built.
+The design is not signed off. The layout of record is **route 18**: the RTL
+of the fourth change (7badc88) taken through the whole flow, the ECO stage
+and the patch stage, with the tree and ECO stages of d241d20 and 4f7a05f
+([runs/route-18.rst](runs/route-18.rst)). Its `signoff run --record` said
+SIGNOFF FAIL, but both failures were pending rows that no longer matched a
+failure (the two pins over 300 fF of route 17, and the record of figures,
+which this run renewed); those rows are removed, and the mutants stay open
+([runs/signoff-route18.rst](runs/signoff-route18.rst)). With the rows removed, `signoff run --only electrical,record` in the same clone passed electrical (28 of 28); record cannot be judged by `--only` alone ("the checks that ran gave no figure"), and a whole run with the rows removed was not made in this session, so the verdict SIGNOFF OPEN that they leave is expected, not measured. Setup
+and hold pass in all three modes at every corner (worst setup +0.014 ns,
+worst hold +0.049 ns), and electrical, routing, antenna, DRC (main rules),
+LVS, IR drop, clocks, equivalence, the bench, the gate-level bench and the
+crossings pass. Our own clock check on the final layout fails on the
+requirement of 3.0 ns insertion and 0.6 ns skew: sys_clk 3.188 / 0.626 ns,
+cfg_clk 3.336 / 0.614 ns (below). Release 1.0 is not declared.
 
-**Second RTL freeze: commit 004fcee.** It brought a small free sys cluster,
-a gated tables branch, the framer's control on the framer branch, a cfg root
+**RTL.** The second freeze (004fcee) brought a small free sys cluster, a
+gated tables branch, the framer's control on the framer branch, a cfg root
 gate with `cfg_clk_out` before it, and idle fill sent as TX FIFO runs
-([doc/clocking.rst](doc/clocking.rst), What runs at idle). The outline is
+([doc/clocking.rst](doc/clocking.rst), What runs at idle); the outline is
 sized from its trial placement: a core of 478 rows, 2,576.64 x 1,806.84 um,
 and a die of 2,596.8 x 1,829.52 um (4,750,898 um2, limit 4,760,000)
-([runs/trial-placement-6.rst](runs/trial-placement-6.rst)).
+([runs/trial-placement-6.rst](runs/trial-placement-6.rst)). The third
+change (a8322e2), made because the idle estimate on the tree of the second
+freeze read 20.6% against 16% ([runs/route-11.rst](runs/route-11.rst)),
+walks pass 1 only up to the last fixed entry that can be valid and pass 2
+only up to the last index that is not clean, and the sequencer sleeps
+through the cycles saved, so no cycle of the pass timeline moves
+([doc/dba.rst](doc/dba.rst), Pass spans). The fourth change (7badc88) mends
+a fault of the third: a report that raised the pass 2 span in the issue
+cycle of pass 2's last item ended the walk unmarked, and `passes_done`, the
+builder, `usr_alloc_*` and the AXI answers came about 1,080 cycles early
+(design review P8). `r5_reports` of the bench (b78c9fb) sweeps such reports
+and fails on a8322e2; the twelve runs pass on 7badc88 with the throughput at
+8,465 cycles.
 
-**Third RTL change: commit a8322e2**, made because the idle estimate on the
-tree of the second freeze read 20.6% against 16%
-([runs/route-11.rst](runs/route-11.rst)). Pass 1 walks the fixed entries only
-up to the last that can be valid, pass 2 the indices only up to the last that
-is not clean, and the sequencer sleeps through the cycles saved, so no cycle
-of the pass timeline moves ([doc/dba.rst](doc/dba.rst), Pass spans). In the
-workload's idle frame the DBA branch runs 1,013 edges instead of 2,470. The
-wake register and release hold of the three ports are one module
-(`port_wake`). The bench of 4503ea6 runs on it. The outline is unchanged.
-
-**Fourth RTL change: commit 7badc88.** A report above the pass 2 span end
-that raises the span in the issue cycle of pass 2's last item came too late:
-the walk stopped without being marked short, passes 3 and 4 ran without the
-sleep, and `passes_done`, the builder, `usr_alloc_*` and the AXI answers
-came about 1,080 cycles early (design review P8). The last item is now not
-the last while the span is raised. `r5_reports` sweeps such reports around
-the last item and judges the builder's start at the report port; it fails on
-a8322e2 with and without assertions and passes on 7badc88, with the
-throughput at 8,465 cycles (`signoff run --only bench`, 17 of 17). Route 17
-lays out a8322e2, so its layout still has the fault.
-
-Closed on the third change:
-- The twelve bench runs pass with the pass-span cases, each of which failed
-  on an RTL copy with its fault planted, from zeroed and from random
-  memories, and the throughput stays at 8,465 cycles (`signoff run --only
-  bench`, 17 of 17, 31.8 s of simulation).
-  The hazards of the spans are P1 to P7 in
-  [doc/design_review.rst](doc/design_review.rst).
-- Placed utilization 53.50% (`make check-utilization`, route 14).
-- The clock check on the tree stage's database passes, and so does the idle
-  estimate there: 15.6% against 16% (route 15, below,
-  [runs/route-14.rst](runs/route-14.rst)).
-- Capture, four-state on the RTL, the floorplan and scan checks at global
-  placement, and coverage (98.2% lines, 97.7% branches) pass.
+**Mends in this layout.**
+- Clock tree (d241d20): on route 17 the sys root mux drove its five branch
+  gates over 198 um with 0.267 ns of slew at the slow corner, and the ECO
+  stage's slew buffers in front of the gates (0.37 ns each) delayed the
+  whole sys domain. The mux now drives one buffer among the gates, and the
+  free trees take `sg13g2_buf_2` only up to 0.03 pF. On route 18's
+  extraction no clock pin was over the ECO stage's 0.186 ns, so no slew
+  buffer went in (13 on route 17).
+- Electrical (4f7a05f): the ECO stage runs `repair_design` with a 10%
+  capacitance margin on sign-off's extraction; the two pins over 300 fF of
+  route 17 are mended.
+- Four-state check on a netlist (d21bc8f): route 17's failure was a race
+  of the zero-delay simulation between the cfg_clk divider's edge and the
+  sys data launched on the same edge, where sign-off's hold is +0.39 ns.
+  The divider flop now has 0.05 ns from clock to Q in the check, against
+  0.1 ns for the other flops; route 17's and route 18's netlists pass, and
+  the check still fails with the resets held off.
 
 Open (the sign-off items stand in signoff/pending with their figures):
 - Mutants: 24 of 30 caught over all modules (26 needed), 20 of 20 in control
-  logic, on a8322e2 with the bench of 4503ea6 (sign-off of route 17). The six
-  survivors change no port value by our analysis
-  ([runs/mutants.rst](runs/mutants.rst), tb/README.rst). On the fourth
-  change (7badc88 with the bench of b78c9fb) the CI run drew the same six
-  survivors and gives the same 24 of 30.
-- Record: `signoff.csv` holds route 9 eco3 patch's figures, and route 17's
-  run was not made with `--record`, so the record check fails on power,
-  cells, areas, wire and excepted endpoints.
-- Clock skew and insertion on the final layout of route 17 (`make
+  logic, on 7badc88 with the bench of b78c9fb (sign-off of route 18, and the
+  CI dry runs). The six survivors change no port value by our analysis
+  ([runs/mutants.rst](runs/mutants.rst), tb/README.rst).
+- Clock insertion and skew on the final layout (`make
   check-clock-skew-final`, sign-off's slow extraction, 5% derates): sys_clk
-  3.517 / 1.017 ns, cfg_clk 3.102 / 0.579 ns, line_clk 2.068 / 0.368 ns
-  against 3.0 / 0.6 ns. The tree database passes (2.725 / 0.497 ns). The ECO
-  stage buffered 13 slow clock pins of the free cluster's tap, each about
-  0.37 ns later, and planned the whole sys domain up to 3.084 ns. The mend
-  belongs in the tree stage: larger leaf buffers or a tap per region for the
-  free cluster ([runs/route-17.rst](runs/route-17.rst)).
-- Electrical: two pins over 300 fF at the slow corner on route 17
-  (`u_clk.u_sys_rst.u_stage2/Q` 333.1 fF, `_60936_/Y` 325.8 fF); the ECO and
-  patch stages run no design repair.
-- Four-state on the final netlist of route 17 (`make
-  check-fourstate-netlist`): seven outputs stay unknown after reset
-  (`usr_rpt_ready`, `usr_alloc_valid/first/last`, `axi_awready`,
-  `axi_wready`, `axi_arready`), where route 9's netlist and the RTL pass. The
-  cause is not yet found.
-- Idle power on the final layout (18%): `make check-idle-power` on route 17
-  had not finished when this README was written, so no figure is given.
-  The estimate on the tree database passed at 15.6% (route 16).
-- The layout of the fourth change (7badc88) is not built, so release 1.0
-  waits for it. Its bench passes and its mutants give 24 of 30 (CI dry run).
+  3.188 / 0.626 ns, cfg_clk 3.336 / 0.614 ns, line_clk 1.953 / 0.437 ns
+  against 3.0 / 0.6 ns. The tree stage's estimate said sys 2.905 / 0.526 ns
+  and the tree database passes, but sign-off's extraction of the base layout
+  reads the framer branch's latest sinks (the SDU read registers) at 3.223
+  ns, and the ECO stage balances every group to that target (3.211 ns). The
+  mend belongs in the tree stage: the framer trunk towards the SDU macros,
+  or an estimate of the clock wires that matches the extraction (on route
+  17 it read 0.19 ns early, here about 0.3 ns).
+- Idle power on the final layout (18%) and on the tree database (16%): `make check-idle-power` and `make check-idle-power-cts` on route 18 had not finished when this was written, so neither figure is judged; the tree estimate passed at 15.6% on route 16 (third change).
 - DRC with the kit's extra rules (latch-up among them) is not run: those
   decks ran past sign-off's 180-minute time-out on the first layout, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
   cells does. Density is not checked (no metal fill in the block).
 
-The routed layout before route 17, route 9 eco3 patch, has the RTL of the first freeze
-(4107b9b) and its flow. On it `signoff run` said SIGNOFF OPEN with only the
-mutants open, setup and hold passed in all three modes at the slow, typical
-and fast corners (worst setup +0.019 ns), and routing, antenna, DRC (the
-kit's main rules), LVS, IR drop, clocks, electrical, equivalence, the
-gate-level bench and the crossings passed
-([runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)). Its figures
-are kept in the last table below for comparison. CI (`.ci/run` from a
-clean clone with an empty HOME) passed on commit 7badc88 in 1,520 s (and on
-65264ce in 1,429 s); the commits after it change only the README, the run
-records and signoff/pending.
+The routed layouts before, route 17 patch (RTL a8322e2, [runs/route-17.rst](runs/route-17.rst))
+and route 9 eco3 patch (RTL 4107b9b, [runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)),
+are described in their records; route 9 eco3 patch's figures are kept in the
+last table below for comparison. CI (`.ci/run` from a clean clone with an
+empty HOME) passed on commit 38db42a in 1,426 s; the commits after it
+change only the README, the run records, signoff.csv and signoff/pending.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
@@ -179,33 +154,36 @@ Notes:
 
 ## Targets and results
 
-Route 17 patch (RTL a8322e2, bench 4503ea6, flow 65264ce), the layout of
-record, from `make -k -j3 signoff` in a clean clone
-([runs/route-17.rst](runs/route-17.rst),
-[runs/signoff-route17.rst](runs/signoff-route17.rst)):
+Route 18 patch (RTL 7badc88, bench b78c9fb, flow 4f7a05f), the layout of
+record, from `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone
+([runs/route-18.rst](runs/route-18.rst),
+[runs/signoff-route18.rst](runs/signoff-route18.rst)):
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 34,105 logic cells, 8,793 registers (42,028 after synthesis with buffers, 60,749 placed) | sign-off of route 17 | a8322e2, 65264ce |
-| die outline | at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,898 um2 | sign-off of route 17 | 65264ce |
-| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.50% placed (route 16's placement, repeated); 57.6% final by sign-off's count | `make check-utilization`, sign-off | a8322e2 |
-| setup WNS, func | no negative slack | slow +0.174, typical +1.827, fast +2.345 ns | sign-off of route 17 | 65264ce |
-| hold WNS, func | no negative slack | slow +0.118, typical +0.079, fast +0.048 ns | sign-off of route 17 | 65264ce |
-| setup / hold, shift | no negative slack | setup +0.551, +2.874, +4.135 ns; hold as func | sign-off of route 17 | 65264ce |
-| setup / hold, capture | no negative slack | as func | sign-off of route 17 | 65264ce |
-| router violations, DRC (main rules), LVS, antenna | clean | 0, clean, 11 of 11, pass | sign-off of route 17 | 65264ce |
-| static IR drop | 3% per rail | 0.071% (0.85 mV) | sign-off of route 17 | 65264ce |
-| electrical | within the cell limits | fail: 2 pins over 300 fF at slow | sign-off of route 17 | 65264ce |
-| power, workload | | 17.9 mW (clock 7.8, macros 4.4); route 9 eco3 patch 34.0 | sign-off of route 17 | 65264ce |
-| clock insertion / skew, final layout | 3.0 / 0.6 ns | fail: sys 3.517 / 1.017, cfg 3.102 / 0.579, line 2.068 / 0.368 ns | `make check-clock-skew-final` | 65264ce |
-| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.725 / 0.497, line 1.992 / 0.437, cfg 2.806 / 0.447 ns | `make check-clock-skew` | 65264ce |
-| clock-pin slew and the clocks check | 150 ps at typical | pass (27 of 27) | sign-off of route 17 | 65264ce |
-| scan shift, final netlist | every chain | pass | `make check-scan` | 65264ce |
-| four-state, final netlist | no control output unknown | fail: 7 outputs unknown after reset | `make check-fourstate-netlist` | 65264ce |
-| capture, four-state RTL | | pass | `make check-capture`, `make check-fourstate` | 65264ce |
-| idle power, final layout | at most 18% | not read: the check had not finished when this was written | `make check-idle-power` | 65264ce |
-| coverage | 90% lines and branches | 98.4% lines, 97.9% branches | sign-off of route 17 | a8322e2, 4503ea6 |
-| mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | sign-off of route 17 | a8322e2, 4503ea6 |
+| cells | about 31,000 | 34,071 logic cells, 8,793 registers (41,941 after synthesis with buffers, 60,584 placed) | sign-off of route 18 | 7badc88, 4f7a05f |
+| die outline | at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,898 um2 | sign-off of route 18 | 4f7a05f |
+| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.54% placed; 57.5% final by sign-off's count | `make check-utilization`, sign-off of route 18 | 7badc88, 4f7a05f |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 18 | 7badc88, b78c9fb |
+| setup WNS, func | no negative slack | slow +0.014, typical +1.658, fast +2.173 ns | sign-off of route 18 | 4f7a05f |
+| hold WNS, func | no negative slack | slow +0.152, typical +0.094, fast +0.049 ns | sign-off of route 18 | 4f7a05f |
+| setup / hold, shift | no negative slack | setup +0.071, +2.510, +3.896 ns; hold +0.145, +0.094, +0.049 ns | sign-off of route 18 | 4f7a05f |
+| setup / hold, capture | no negative slack | as func | sign-off of route 18 | 4f7a05f |
+| router violations, DRC (main rules), LVS, antenna | clean | 0, clean, 11 of 11, pass | sign-off of route 18 | 4f7a05f |
+| static IR drop | 3% per rail | 0.080% (0.96 mV) | sign-off of route 18 | 4f7a05f |
+| electrical | within the cell limits | pass (route 17's two pins over 300 fF mended) | sign-off of route 18 | 4f7a05f |
+| power, workload | | 17.8 mW (clock 7.7, macros 4.4); route 9 eco3 patch 34.0 | sign-off of route 18 | 4f7a05f |
+| clock insertion / skew, final layout | 3.0 / 0.6 ns | fail: sys 3.188 / 0.626, cfg 3.336 / 0.614, line 1.953 / 0.437 ns | `make check-clock-skew-final` | 4f7a05f |
+| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.905 / 0.530, line 1.990 / 0.403, cfg 2.911 / 0.481 ns | `make check-clock-skew` | 4f7a05f |
+| clock-pin slew and the clocks check | 150 ps at typical | pass, 93 ps worst | sign-off of route 18 | 4f7a05f |
+| scan shift, final netlist | every chain | pass, 8 chains | `make check-scan` | 4f7a05f |
+| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist` | 4f7a05f, d21bc8f (check) |
+| capture, four-state RTL | | pass | `make check-capture`, `make check-fourstate` | 7badc88 |
+| idle power, tree database | at most 16% | not read: the check was still simulating when this was written | `make check-idle-power-cts` | 4f7a05f |
+| idle power, final layout | at most 18% | not read: the check was still simulating when this was written | `make check-idle-power` | 4f7a05f |
+| gate-level bench, equivalence, crossings | | 24 of 24, 6 of 6, 14 of 14 | sign-off of route 18 | 4f7a05f |
+| coverage | 90% lines and branches | 98.4% lines, 98.0% branches | sign-off of route 18 | 7badc88, b78c9fb |
+| mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | sign-off of route 18 | 7badc88, b78c9fb |
 
 
 Third RTL change (RTL a8322e2, bench 4503ea6), before detailed routing:
@@ -221,7 +199,7 @@ Third RTL change (RTL a8322e2, bench 4503ea6), before detailed routing:
 | clock insertion and skew on the tree database (flow's estimates) | 3.0 / 0.6 ns | sys 2.725 / 0.497, line 1.992 / 0.437, cfg 2.806 / 0.447 ns, every SRAM 0.054 to 0.138 ns ahead (pass) | `make check-clock-skew`, routes 15 and 16 (the same figures) | a8322e2, 56437a0 and 4eb61d3 |
 | clock-pin slew on the tree database | 150 ps at typical | 88.8 ps worst (placement estimate) | route 15, a slew report of the tree | a8322e2, 56437a0 |
 | idle power, design estimate on the tree database | at most 16% | 15.6% (3.811 / 24.440 mW of standard cells, pass; route 16 the same); 16.9% on route 14 with the earlier trees | `make check-idle-power-cts`, routes 15, 16 and 14 | a8322e2, 56437a0 and a21e0b6 |
-| idle power, final layout | at most 18% | not routed yet (open) | | |
+| idle power, final layout | at most 18% | routed as route 17 and route 18; see the table above | | |
 | global-route overflow | none | route 16b: 0 on the first route and after every repair, no setup endpoint below the 0.2 ns margin, worst hold +0.10 ns (86 hold buffers); route 15 stopped with GRT-0232 and route 16 with GRT-0183 | route 16b (detailed routing not started) | a8322e2, a7b3f09 |
 | capture | two pulses per enabled controller, none to the other | pass: every branch of both controllers, free ones included, two pulses or none | `make check-capture` | a8322e2 |
 | four-state, RTL | no control output unknown | pass | `make check-fourstate` | a8322e2 |
