@@ -110,8 +110,8 @@ utilization                         pass      53.54% placed
 clock check, tree database          pass
 clock check, final layout           fail      sys 3.188 / 0.626, cfg 3.336 / 0.614,
                                               line 1.953 / 0.437 ns (limit 3.0 / 0.6)
-idle power, tree database           not read: the check was still simulating when this was written
-idle power, final layout            not read: the check was still simulating when this was written
+idle power, tree database           pass      15.2% (3.845 / 25.220 mW), limit 16%
+idle power, final layout            pass      15.9% (4.091 / 25.730 mW), limit 18%
 =================================== ========= ==============================================
 
 On the final layout the latest sys sink is a map register

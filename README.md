@@ -32,7 +32,8 @@ which this run renewed); those rows are removed, and the mutants stay open
 and hold pass in all three modes at every corner (worst setup +0.014 ns,
 worst hold +0.049 ns), and electrical, routing, antenna, DRC (main rules),
 LVS, IR drop, clocks, equivalence, the bench, the gate-level bench and the
-crossings pass. Our own clock check on the final layout fails on the
+crossings pass, and our idle power check passes on the final layout (15.9%
+against 18%) and on the tree database (15.2% against 16%). Our own clock check on the final layout fails on the
 requirement of 3.0 ns insertion and 0.6 ns skew: sys_clk 3.188 / 0.626 ns,
 cfg_clk 3.336 / 0.614 ns (below). Release 1.0 is not declared.
 
@@ -89,7 +90,6 @@ Open (the sign-off items stand in signoff/pending with their figures):
   mend belongs in the tree stage: the framer trunk towards the SDU macros,
   or an estimate of the clock wires that matches the extraction (on route
   17 it read 0.19 ns early, here about 0.3 ns).
-- Idle power on the final layout (18%) and on the tree database (16%): `make check-idle-power` and `make check-idle-power-cts` on route 18 had not finished when this was written, so neither figure is judged; the tree estimate passed at 15.6% on route 16 (third change).
 - DRC with the kit's extra rules (latch-up among them) is not run: those
   decks ran past sign-off's 180-minute time-out on the first layout, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
@@ -179,8 +179,8 @@ record, from `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone
 | scan shift, final netlist | every chain | pass, 8 chains | `make check-scan` | 4f7a05f |
 | four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist` | 4f7a05f, d21bc8f (check) |
 | capture, four-state RTL | | pass | `make check-capture`, `make check-fourstate` | 7badc88 |
-| idle power, tree database | at most 16% | not read: the check was still simulating when this was written | `make check-idle-power-cts` | 4f7a05f |
-| idle power, final layout | at most 18% | not read: the check was still simulating when this was written | `make check-idle-power` | 4f7a05f |
+| idle power, tree database | at most 16% | pass: 15.2% (3.845 / 25.220 mW of standard cells) | `make check-idle-power-cts` | 4f7a05f |
+| idle power, final layout | at most 18% | pass: 15.9% (4.091 / 25.730 mW of standard cells) | `make check-idle-power` | 4f7a05f |
 | gate-level bench, equivalence, crossings | | 24 of 24, 6 of 6, 14 of 14 | sign-off of route 18 | 4f7a05f |
 | coverage | 90% lines and branches | 98.4% lines, 98.0% branches | sign-off of route 18 | 7badc88, b78c9fb |
 | mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | sign-off of route 18 | 7badc88, b78c9fb |
