@@ -100,7 +100,8 @@ and route 9 eco3 patch (RTL 4107b9b, [runs/signoff-route9eco3.rst](runs/signoff-
 are described in their records; route 9 eco3 patch's figures are kept in the
 last table below for comparison. CI (`.ci/run` from a clean clone with an
 empty HOME) passed on commit 792f3d7 in 1,814 s (and on 38db42a in
-1,426 s); the commits after it change only the README and the run records.
+1,426 s); the commits after it change only the README, the run records
+and signoff/pending (the idle power row removed).
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
