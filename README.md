@@ -164,7 +164,7 @@ record, from `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone
 |---|---|---|---|---|
 | cells | about 31,000 | 34,071 logic cells, 8,793 registers (41,941 after synthesis with buffers, 60,584 placed) | sign-off of route 18 | 7badc88, 4f7a05f |
 | die outline | at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,898 um2 | sign-off of route 18 | 4f7a05f |
-| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.54% placed; 57.5% final by sign-off's count | `make check-utilization`, sign-off of route 18 | 7badc88, 4f7a05f |
+| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.54% placed; 57.5% final by sign-off's count | `make check-utilization` and sign-off, route 18 patch | 7badc88, 4f7a05f |
 | throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 18 | 7badc88, b78c9fb |
 | setup WNS, func | no negative slack | slow +0.014, typical +1.658, fast +2.173 ns | sign-off of route 18 | 4f7a05f |
 | hold WNS, func | no negative slack | slow +0.152, typical +0.094, fast +0.049 ns | sign-off of route 18 | 4f7a05f |
@@ -174,14 +174,14 @@ record, from `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone
 | static IR drop | 3% per rail | 0.080% (0.96 mV) | sign-off of route 18 | 4f7a05f |
 | electrical | within the cell limits | pass (route 17's two pins over 300 fF mended) | sign-off of route 18 | 4f7a05f |
 | power, workload | | 17.8 mW (clock 7.7, macros 4.4); route 9 eco3 patch 34.0 | sign-off of route 18 | 4f7a05f |
-| clock insertion / skew, final layout | 3.0 / 0.6 ns | fail: sys 3.188 / 0.626, cfg 3.336 / 0.614, line 1.953 / 0.437 ns | `make check-clock-skew-final` | 4f7a05f |
-| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.905 / 0.530, line 1.990 / 0.403, cfg 2.911 / 0.481 ns | `make check-clock-skew` | 4f7a05f |
+| clock insertion / skew, final layout | 3.0 / 0.6 ns | fail: sys 3.188 / 0.626, cfg 3.336 / 0.614, line 1.953 / 0.437 ns | `make check-clock-skew-final`, route 18 patch | 4f7a05f |
+| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.905 / 0.530, line 1.990 / 0.403, cfg 2.911 / 0.481 ns | `make check-clock-skew`, route 18 patch | 4f7a05f |
 | clock-pin slew and the clocks check | 150 ps at typical | pass, 93 ps worst | sign-off of route 18 | 4f7a05f |
-| scan shift, final netlist | every chain | pass, 8 chains | `make check-scan` | 4f7a05f |
-| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist` | 4f7a05f, d21bc8f (check) |
-| capture, four-state RTL | | pass | `make check-capture`, `make check-fourstate` | 7badc88 |
-| idle power, tree database | at most 16% | pass: 15.2% (3.845 / 25.220 mW of standard cells) | `make check-idle-power-cts` | 4f7a05f |
-| idle power, final layout | at most 18% | pass: 15.9% (4.091 / 25.730 mW of standard cells) | `make check-idle-power` | 4f7a05f |
+| scan shift, final netlist | every chain | pass, 8 chains | `make check-scan`, route 18 patch | 4f7a05f |
+| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 18 patch | 4f7a05f, d21bc8f (check) |
+| capture, four-state RTL | | pass | `make check-capture`, `make check-fourstate`, route 18 patch | 7badc88 |
+| idle power, tree database | at most 16% | pass: 15.2% (3.845 / 25.220 mW of standard cells) | `make check-idle-power-cts`, route 18 patch | 4f7a05f |
+| idle power, final layout | at most 18% | pass: 15.9% (4.091 / 25.730 mW of standard cells) | `make check-idle-power`, route 18 patch | 4f7a05f |
 | gate-level bench, equivalence, crossings | | 24 of 24, 6 of 6, 14 of 14 | sign-off of route 18 | 4f7a05f |
 | coverage | 90% lines and branches | 98.4% lines, 98.0% branches | sign-off of route 18 | 7badc88, b78c9fb |
 | mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | sign-off of route 18 | 7badc88, b78c9fb |
