@@ -197,6 +197,13 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_CLOCK_STEP = 0.10
 export ECO_CLOCK_FINE = 0.025
 export ECO_CLOCK_FINE_CELL = sg13g2_buf_4
+# Each domain's insertion goal for the ECO's balancing, under the 3.0 ns limit. On route 18 the tree stage's
+# estimate put the framer branch, the free cluster and the cfg tree 0.24 to 0.30 ns earlier than the
+# extraction of the routed layout, and the ECO stage, which kept the shared chains, planned sys_clk at
+# 3.211 ns. A dry run of the new balancing on that extraction with a goal of 2.88 ns ended at sys 2.955,
+# cfg 2.908 and line 1.894 ns on its estimate; route 18's final extraction read cfg_clk 0.058 ns later
+# than the ECO's estimate, so the goal keeps 0.15 ns.
+export ECO_CLOCK_GOAL = 2.85
 # Patch
 # Setup repair on sign-off's extraction of the eco variant's routed layout, by sizing and input swaps only,
 # with only the changed cells' nets routed again, as the variant "patch" (flow/scripts/patch_route.tcl).

@@ -14,6 +14,14 @@
 # (CLOCK_MACRO_LEAD ns ahead, never behind), cfg_clk_out the mean arrival of the cfg registers, and the
 # scan inputs of the cfg and line muxes the offsets that the tree stage sets; cfg_clk is held no earlier
 # than sys_clk.
+# The shared chains, in front of a root or trunk buffer, a branch gate or the divider, are trimmed too,
+# from the top down, where every group below them is later than its domain's goal (ECO_CLOCK_GOAL ns) even
+# with its own chain taken out. On route 18 the tree stage's estimate put the framer branch, the free
+# cluster and the cfg tree 0.24 to 0.30 ns earlier than sign-off's extraction of the routed layout, while
+# the DBA and tables branches came within 0.03 ns; the sys target then rose to 3.211 ns from shared chains
+# alone, over the 3.0 ns insertion limit, although the sys groups could reach 2.863 ns without their delay
+# buffers. A domain's target is now its goal, or the latest arrival that its groups could reach without any
+# delay buffer that the ECO may take out, if that is later; never later than the old target.
 # The caller has read the extraction, started the incremental global route and legalized the placement.
 # Nets that change here are routed again by the incremental global route and estimated from it.
 
@@ -318,6 +326,204 @@ proc eco_clock_span { pins } {
   return [list $early $late]
 }
 
+# The pin through which a tree cell takes its clock: a buffer's input, a gate's clock, a mux's
+# functional input
+proc eco_clock_input { inst } {
+  foreach name {A CLK A0} {
+    set iterm [$inst findITerm $name]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# The delay buffers in series in front of a pin, from the top down
+proc eco_clock_chain_above { iterm } {
+  set chain {}
+  while { 1 } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" || ![string match clk_delay* [[$driver getInst] getName]] } {
+      break
+    }
+    set chain [linsert $chain 0 [[$driver getInst] getName]]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $chain
+}
+
+# Shared chains: {key chain}, for each root or trunk buffer, branch gate or root mux with delay buffers in
+# front of its clock input, keyed by its name
+proc eco_clock_shared_chains { } {
+  set chains [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![eco_clock_is_trunk $inst] } {
+      continue
+    }
+    set iterm [eco_clock_input $inst]
+    if { $iterm == {} } {
+      continue
+    }
+    set chain [eco_clock_chain_above $iterm]
+    if { [llength $chain] } {
+      dict set chains [$inst getName] $chain
+    }
+  }
+  return $chains
+}
+
+# The tree cells above a group, from the bottom up, through the shared chains; "divider" where the walk
+# reaches the cfg_clk divider, whose own chain every cfg_clk group shares
+proc eco_clock_ancestors { pin chain } {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [expr { [llength $chain] ? "[lindex $chain 0]/A" : $pin }]]
+  set found {}
+  while { [$iterm getNet] != "NULL" } {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    while { [string match clk_delay* [$inst getName]] } {
+      set next [[[$inst findITerm A] getNet] getFirstOutput]
+      if { $next == "NULL" } {
+        return $found
+      }
+      set inst [$next getInst]
+    }
+    # The divider, and the pad buffer that clocks it, lead on to the sys tree above them
+    if { [regexp {^u_clk\.divider} [$inst getName]] } {
+      lappend found divider
+    } elseif { [regexp {^clk_pad_divider} [$inst getName]] } {
+    } elseif { [eco_clock_is_trunk $inst] } {
+      lappend found [$inst getName]
+    } else {
+      break
+    }
+    set iterm [eco_clock_input $inst]
+    if { $iterm == {} } {
+      break
+    }
+  }
+  return $found
+}
+
+# Each buffer's own delay in a chain, {name delay}, and whether the ECO may take it out: only the
+# balancing cell and the ECO's fine cell, never a delay cell
+proc eco_clock_chain_delays { chain } {
+  set out {}
+  foreach name $chain {
+    set top [lindex [eco_clock_arrival [sta::find_pin $name/A]] 1]
+    set bottom [lindex [eco_clock_arrival [sta::find_pin $name/X]] 1]
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set removable [expr { [$master getName] in [list $::env(CLOCK_BALANCE_CELL) $::env(ECO_CLOCK_FINE_CELL)] }]
+    if { $top == {} || $bottom == {} } {
+      set removable 0
+      set delay 0.0
+    } else {
+      set delay [expr { $bottom - $top }]
+    }
+    lappend out [list $name $delay $removable]
+  }
+  return $out
+}
+
+# Before the balancing: the root buffer that a branch gate drives alone moves beside the gate, and a late
+# group's leaf tree of two levels for eight sinks or fewer loses its lower level.
+# On route 18's extraction of the base layout the cfg root gate (sg13g2_slgcp_1) drove its root buffer
+# (sg13g2_buf_16) 92 um away in 0.385 ns, against 0.23 ns for a sys branch gate with 0.02 pF, and every
+# cfg_clk register came after it. The latest cfg group, eight registers below one unit gate, took two
+# levels of sg13g2_buf_16 leaf buffers (0.33 ns) where the upper one can drive the eight itself; with the
+# divider's chain out, that group alone put the cfg_clk target at 3.032 ns, over the insertion limit.
+proc eco_clock_restructure { goal } {
+  set block [ord::get_db_block]
+  eco_clock_update
+  set nets {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^u_clk\..*u_icg$} [$inst getName]] } {
+      continue
+    }
+    set net [eco_clock_output $inst]
+    if { $net == {} } {
+      continue
+    }
+    set loads [eco_clock_loads $net]
+    if { [llength $loads] != 1 } {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if { ![regexp {^clk_root_} [$root getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] gx gy
+    lassign [$root getLocation] rx ry
+    set distance [expr { (abs($gx - $rx) + abs($gy - $ry)) / double([$block getDbUnitsPerMicron]) }]
+    if { $distance < 20 } {
+      continue
+    }
+    $root setLocation [expr { $gx + [[$inst getMaster] getWidth] }] $gy
+    lappend nets [$net getName] [[eco_clock_output $root] getName]
+    incr moved
+    utl::info FLW 989 [format "Clock ECO: root buffer %s moved %.0f um, beside its gate %s." [$root getName] $distance [$inst getName]]
+  }
+
+  set tops {}
+  set lower {}
+  foreach group [eco_clock_groups] {
+    lassign $group pin kind chain
+    if { $kind ni {gate tap} } {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    set sinks [lmap sink [eco_clock_sinks $iterm] { $sink getName }]
+    if { [llength $sinks] == 0 || [llength $sinks] > 8 } {
+      continue
+    }
+    set late [lindex [eco_clock_span $sinks] 1]
+    if { $late == {} || $late <= $goal } {
+      continue
+    }
+    set loads [eco_clock_loads [eco_clock_output [$iterm getInst]]]
+    if { [llength $loads] != 1 } {
+      continue
+    }
+    set top [[lindex $loads 0] getInst]
+    set top_net [eco_clock_output $top]
+    if { [[$top getMaster] isBlock] || $top_net == {} || [eco_clock_is_trunk $top] || [string match clk_delay* [$top getName]] } {
+      continue
+    }
+    set below {}
+    set ok 1
+    foreach load [eco_clock_loads $top_net] {
+      set inst [$load getInst]
+      set output [eco_clock_output $inst]
+      if { $output == {} || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach next [eco_clock_loads $output] {
+        if { [eco_clock_output [$next getInst]] != {} && ![[[$next getInst] getMaster] isBlock] } {
+          set ok 0
+        }
+      }
+      lappend below [$inst getName]
+    }
+    if { $ok && [llength $below] } {
+      lappend lower {*}$below
+      lappend tops [$top getName]
+    }
+  }
+  if { [llength $lower] } {
+    remove_buffers {*}$lower
+  }
+  detailed_placement
+  foreach name $tops {
+    lappend nets [[eco_clock_output [$block findInst $name]] getName]
+  }
+  eco_clock_refresh $nets
+  utl::info FLW 990 "Clock ECO: [llength $lower] leaf buffers taken out below [llength $tops] groups later than $goal ns; $moved root buffers moved."
+}
+
 proc eco_clock_rebalance { } {
   set block [ord::get_db_block]
   eco_clock_update
@@ -396,15 +602,145 @@ proc eco_clock_rebalance { } {
       utl::error FLW 995 "Clock ECO: no group of $clock."
     }
   }
-  set target [dict create sys_clk [dict get $natural sys_clk]]
-  dict set target line_clk [dict get $natural line_clk]
-  dict set target cfg_clk [expr { max([dict get $natural cfg_clk], [dict get $natural sys_clk]) }]
-  utl::info FLW 981 [format "Clock ECO: targets sys %.3f, line %.3f, cfg %.3f ns; the chains' buffers take %.3f ns each on average." \
-    [dict get $target sys_clk] [dict get $target line_clk] [dict get $target cfg_clk] $step]
+  # Shared chains, the divider's among them, with each buffer's delay
+  set shared [dict create]
+  dict for {key chain} [eco_clock_shared_chains] {
+    dict set shared $key [eco_clock_chain_delays $chain]
+  }
+  foreach record $records {
+    if { [dict get $record kind] eq "divider" && [llength [dict get $record chain]] } {
+      dict set shared divider [eco_clock_chain_delays [dict get $record chain]]
+    }
+  }
+  set shared_room [dict create]
+  dict for {key delays} $shared {
+    set sum 0.0
+    foreach entry $delays {
+      if { [lindex $entry 2] } {
+        set sum [expr { $sum + [lindex $entry 1] }]
+      }
+    }
+    dict set shared_room $key $sum
+  }
+  # Each group's shared chains above it, and the latest arrival that each domain's groups could reach
+  # with their own chains and the shared ones above them taken out as far as the ECO may
+  set hard [dict create]
+  set updated {}
+  foreach record $records {
+    set above [lmap key [eco_clock_ancestors [dict get $record pin] [dict get $record chain]] {
+      if { ![dict exists $shared $key] } { continue }
+      set key
+    }]
+    dict set record above $above
+    set own [expr { [llength [dict get $record chain]] && ![eco_clock_has_delay_cell [dict get $record chain]] ?
+                    [dict get $record chain_delay] : 0.0 }]
+    dict set record own $own
+    lappend updated $record
+    if { [dict get $record kind] in {macro port divider} } {
+      continue
+    }
+    set value [expr { [dict get $record late] - $own }]
+    foreach key $above {
+      set value [expr { $value - [dict get $shared_room $key] }]
+    }
+    set clock [dict get $record clock]
+    if { ![dict exists $hard $clock] || $value > [dict get $hard $clock] } {
+      dict set hard $clock $value
+    }
+  }
+  set records $updated
+
+  set insertion_goal [expr { [info exists ::env(ECO_CLOCK_GOAL)] ? $::env(ECO_CLOCK_GOAL) : 1e9 }]
+  set target [dict create]
+  foreach clock {sys_clk line_clk cfg_clk} {
+    dict set target $clock [expr { max([dict get $hard $clock], min([dict get $natural $clock], $insertion_goal)) }]
+  }
+  dict set target cfg_clk [expr { max([dict get $target cfg_clk], [dict get $target sys_clk]) }]
+  utl::info FLW 981 [format "Clock ECO: targets sys %.3f, line %.3f, cfg %.3f ns (without the shared chains' buffers at least %.3f, %.3f, %.3f; with them %.3f, %.3f, %.3f); the chains' buffers take %.3f ns each on average." \
+    [dict get $target sys_clk] [dict get $target line_clk] [dict get $target cfg_clk] \
+    [dict get $hard sys_clk] [dict get $hard line_clk] [dict get $hard cfg_clk] \
+    [dict get $natural sys_clk] [dict get $natural line_clk] [dict get $natural cfg_clk] $step]
+
+  # Shared chains from the top down: buffers come out from the bottom of a chain until every group below
+  # it, with its own chain out, is back at its target, or the chain has no removable buffer left
+  set depth [dict create]
+  foreach record $records {
+    set above [dict get $record above]
+    set count [llength $above]
+    for { set i 0 } { $i < $count } { incr i } {
+      dict set depth [lindex $above $i] [expr { $count - 1 - $i }]
+    }
+  }
+  set preshift [dict create]
+  foreach record $records {
+    dict set preshift [dict get $record pin] 0.0
+  }
+  set shared_removed {}
+  set shared_nets {}
+  foreach key [lsort -command { apply {{a b} { expr { [dict get $::eco_clock_depth $a] - [dict get $::eco_clock_depth $b] }}} } \
+                 [set ::eco_clock_depth $depth; dict keys $depth]] {
+    set excess {}
+    foreach record $records {
+      if { [dict get $record kind] in {macro port divider} || $key ni [dict get $record above] } {
+        continue
+      }
+      set value [expr { [dict get $record late] + [dict get $preshift [dict get $record pin]] - [dict get $record own] \
+                        - [dict get $target [dict get $record clock]] }]
+      set excess [expr { $excess == {} ? $value : max($excess, $value) }]
+    }
+    if { $excess == {} || $excess <= 0.01 } {
+      continue
+    }
+    set saved 0.0
+    set out {}
+    foreach entry [lreverse [dict get $shared $key]] {
+      if { $saved >= $excess - 0.01 } {
+        break
+      }
+      lassign $entry name delay removable
+      if { $removable } {
+        lappend out $name
+        set saved [expr { $saved + $delay }]
+      }
+    }
+    if { [llength $out] == 0 } {
+      continue
+    }
+    lappend shared_removed {*}$out
+    lappend shared_nets $key
+    foreach record $records {
+      if { $key in [dict get $record above] } {
+        dict set preshift [dict get $record pin] [expr { [dict get $preshift [dict get $record pin]] - $saved }]
+      }
+    }
+    utl::info FLW 988 [format "Clock ECO: %d of %d buffers out of the shared chain in front of %s, %.3f ns earlier (%.3f ns wanted)." \
+      [llength $out] [llength [dict get $shared $key]] $key $saved $excess]
+  }
+  # The groups' arrivals as the shared chains leave them; an early arrival moves by 0.95 of a late one
+  set updated {}
+  foreach record $records {
+    set moved [dict get $preshift [dict get $record pin]]
+    dict set record late [expr { [dict get $record late] + $moved }]
+    dict set record early [expr { [dict get $record early] + $moved * 0.95 / 1.05 }]
+    dict set record preshift $moved
+    lappend updated $record
+  }
+  set records $updated
 
   # Register, gate, tap and controller groups: back to the target where later, into the window where
   # earlier. A delay buffer moves the early arrival by 0.95 of its late delay.
+  # A group with a macro's read registers keeps CLOCK_MACRO_LEAD more inside the window, so that the macro,
+  # that far ahead of them, is inside it too (the clock check counts the macros' clock pins); without it,
+  # route 18 patch had 0.626 ns of sys_clk skew from a map macro to the latest register.
   set window $::env(CLOCK_SKEW_WINDOW)
+  set readers [dict create]
+  foreach record $records {
+    if { [dict get $record kind] eq "macro" } {
+      foreach clk [eco_clock_read_registers [dict get $record sinks]] {
+        dict set readers $clk 1
+      }
+    }
+  }
   set shift [dict create]
   set changes {}
   foreach record $records {
@@ -413,15 +749,24 @@ proc eco_clock_rebalance { } {
       continue
     }
     set goal [dict get $target [dict get $record clock]]
+    set floor [expr { $goal - $window }]
+    foreach sink [dict get $record sinks] {
+      if { [dict exists $readers $sink] } {
+        set floor [expr { $floor + $::eco_clock_lead }]
+        break
+      }
+    }
+    set limit {}
     if { [dict get $record late] > $goal } {
       set gap [expr { $goal - [dict get $record late] }]
     } else {
-      set gap [expr { max(($goal - $window - [dict get $record early]) / 0.95, 0.0) }]
+      set gap [expr { max(($floor - [dict get $record early]) / 0.95, 0.0) }]
+      set limit [expr { $goal - [dict get $record late] }]
     }
-    set plan [eco_clock_plan $record $gap]
+    set plan [eco_clock_plan $record $gap $limit]
     lappend changes [list $record $plan]
     foreach sink [dict get $record sinks] {
-      dict set shift $sink [dict get $plan shift]
+      dict set shift $sink [expr { [dict get $record preshift] + [dict get $plan shift] }]
     }
   }
 
@@ -491,11 +836,24 @@ proc eco_clock_rebalance { } {
     set keep [expr { [llength $chain] - [dict get $plan remove] }]
     lappend removed {*}[lrange $chain $keep end]
   }
+  lappend removed {*}$shared_removed
   if { [llength $removed] } {
     remove_buffers {*}$removed
   }
   detailed_placement
   set nets {}
+  # The net into each trimmed shared chain's cell now runs from the cell above
+  foreach key $shared_nets {
+    if { $key eq "divider" } {
+      foreach record $records {
+        if { [dict get $record kind] eq "divider" } {
+          lappend nets [[[$block findITerm [dict get $record pin]] getNet] getName]
+        }
+      }
+    } else {
+      lappend nets [[[eco_clock_input [$block findInst $key]] getNet] getName]
+    }
+  }
   foreach change $changes {
     lassign $change record plan
     if { [dict get $plan remove] || [dict get $plan add] } {
@@ -503,7 +861,7 @@ proc eco_clock_rebalance { } {
     }
   }
   eco_clock_refresh $nets
-  utl::info FLW 983 "Clock ECO: [llength $changes] groups, $added delay buffers added, [llength $removed] taken out."
+  utl::info FLW 983 "Clock ECO: [llength $changes] groups, $added delay buffers added, [llength $removed] taken out ([llength $shared_removed] of them from shared chains)."
 
   # What the estimate now gives, by clock, over the groups' sinks
   foreach clock {sys_clk line_clk cfg_clk} {
@@ -516,6 +874,24 @@ proc eco_clock_rebalance { } {
     lassign [eco_clock_span $pins] early late
     utl::info FLW 985 [format "Clock ECO: %s over %d sinks, latest %.3f ns, skew %.3f ns after the changes." \
       $clock [llength $pins] $late [expr { $late - $early }]]
+  }
+
+  # Each group's planned and estimated arrivals, for the run record
+  if { [info exists ::env(REPORTS_DIR)] } {
+    set file [open $::env(REPORTS_DIR)/eco_clock_groups.rpt w]
+    puts $file "# Clock ECO groups: pin kind clock, early and late before, shift of the shared chains and of the plan, planned late, estimated early and late after (ns)"
+    foreach change $changes {
+      lassign $change record plan
+      lassign [eco_clock_span [dict get $record sinks]] early late
+      if { $late == {} } {
+        continue
+      }
+      set before [expr { [dict get $record late] - [dict get $record preshift] }]
+      puts $file [format "%s %s %s %.3f %.3f %.3f %.3f %.3f %.3f %.3f" [dict get $record pin] [dict get $record kind] \
+        [dict get $record clock] [expr { [dict get $record early] - [dict get $record preshift] * 0.95 / 1.05 }] $before \
+        [dict get $record preshift] [dict get $plan shift] [expr { [dict get $record late] + [dict get $plan shift] }] $early $late]
+    }
+    close $file
   }
 
   # Every macro ahead of its read registers on the estimate
@@ -543,7 +919,7 @@ proc eco_clock_rebalance { } {
       continue
     }
     set clock [dict get $record clock]
-    set late [expr { [dict get $record late] + [dict get $shift [lindex [dict get $record sinks] 0]] }]
+    set late [expr { [dict get $record late] + [dict get $shift [lindex [dict get $record sinks] 0]] - [dict get $record preshift] }]
     if { ![dict exists $latest $clock] || $late > [dict get $latest $clock] } {
       dict set latest $clock $late
     }

@@ -30,6 +30,12 @@ sram_slow_input_buffers 0.5
 # target at 3.084 ns, over the insertion limit. The mend for that tap belongs in the tree stage.
 clock_slow_pin_buffers 0.186
 source [file dirname [file normalize [info script]]]/eco_clock.tcl
+# The root buffers beside their gates and the late leaf trees flattened first, then two rounds of
+# balancing: the second corrects the first on the estimate of the nets that it changed. In a dry run on
+# route 18's base extraction, the first round's new buffers in front of taps took 0.15 to 0.25 ns each
+# for the 0.10 ns planned, and the second round mended most of that (sys_clk latest 2.990 to 2.955 ns).
+eco_clock_restructure $::env(ECO_CLOCK_GOAL)
+eco_clock_rebalance
 eco_clock_rebalance
 # Capacitance and slew on the extraction
 # Route 17 failed sign-off on two pins over the 300 fF limit at the slow corner (u_clk.u_sys_rst.u_stage2/Q
