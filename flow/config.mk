@@ -213,3 +213,6 @@ export PATCH_HOLD_MARGIN = 0.03
 export PATCH_SEQUENCE = sizeup,swap
 export PATCH_NEIGHBOUR_X = 10
 export PATCH_NEIGHBOUR_Y = 4
+# The clock trim (flow/scripts/patch_clock.tcl) acts on a domain whose skew, as it measures it on the
+# extraction, is over this (ns); our clock check read 0.005 ns more than that measure on route 18 eco2
+export PATCH_CLOCK_SKEW = 0.57

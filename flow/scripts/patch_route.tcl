@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# A macro that is its domain's earliest clock pin, with the skew over PATCH_CLOCK_SKEW, is clocked later
+source [file dirname [file normalize [info script]]]/eco_clock.tcl
+source [file dirname [file normalize [info script]]]/patch_clock.tcl
+eco_clock_macro_trim $::env(PATCH_CLOCK_SKEW)
 repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -sequence $::env(PATCH_SEQUENCE) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose

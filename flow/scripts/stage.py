@@ -52,7 +52,7 @@ STAGES = {
             "6_final.gds"),
     # Sizing on sign-off's extraction of the eco variant's layout, rerouting only the changed cells' nets,
     # as the flow variant "patch"
-    "patch": ("eco", ["Patch"], ["patch_route.tcl", "global_connect.tcl", "final_names.tcl"],
+    "patch": ("eco", ["Patch"], ["patch_route.tcl", "patch_clock.tcl", "global_connect.tcl", "final_names.tcl"],
               ["do-finish", "do-gds"], "6_final.gds"),
 }
 ECO_SPEF = PROJECT / "build" / "signoff" / "xgtc_ds.eco_spef" / "parasitics"
