@@ -33,6 +33,12 @@ global_route -start_incremental
 source [file dirname [file normalize [info script]]]/eco_clock.tcl
 source [file dirname [file normalize [info script]]]/patch_clock.tcl
 eco_clock_macro_trim $::env(PATCH_CLOCK_SKEW)
+# The trim's new net has no parasitics, and repair_timing stops on that state (EST-0104): the estimate and
+# the extraction are read again, as above, so that only the new net keeps the placement estimate
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
+}
 repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -sequence $::env(PATCH_SEQUENCE) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose
