@@ -208,7 +208,10 @@ export ECO_CLOCK_GOAL = 2.85
 # Setup repair on sign-off's extraction of the eco variant's routed layout, by sizing and input swaps only,
 # with only the changed cells' nets routed again, as the variant "patch" (flow/scripts/patch_route.tcl).
 # Cells within the reach of a resized cell may move to make room for it.
-export PATCH_SETUP_MARGIN = 0.1
+# Route 18 eco2's first patch stage (margin 0.1) repaired to +0.112 ns, read +0.05 ns once the cells that it
+# moved were estimated, and sign-off found -0.022 ns at the slow corner on a framer clock gate's enable after
+# those cells' nets were routed again; the margin is now 0.2 ns.
+export PATCH_SETUP_MARGIN = 0.2
 export PATCH_HOLD_MARGIN = 0.03
 export PATCH_SEQUENCE = sizeup,swap
 export PATCH_NEIGHBOUR_X = 10
