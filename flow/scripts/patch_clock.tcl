@@ -54,7 +54,7 @@ proc eco_clock_macro_trim { limit } {
       set skew [expr { $late - [dict get $early_min $clock] }]
       lassign [dict get $earliest $clock] pin kind chain sinks
       if { $round == 0 } {
-        utl::info FLW 991 [format "Clock trim: %s skew %.3f ns on the extraction, earliest at %s (%s)." $clock $skew $pin $kind]
+        utl::info FLW 956 [format "Clock trim: %s skew %.3f ns on the extraction, earliest at %s (%s)." $clock $skew $pin $kind]
       }
       if { $skew <= $limit || $kind ne "macro" } {
         continue
@@ -89,7 +89,7 @@ proc eco_clock_macro_trim { limit } {
         set macro_late [lindex [eco_clock_span $sinks] 1]
         set now [tcl::mathfunc::min {*}[lmap clk $registers { lindex [eco_clock_arrival [sta::find_pin $clk]] 1 }]]
         if { $macro_late > $now - $::eco_clock_margin } {
-          utl::info FLW 994 [format "Clock trim: a new %s in front of %s not kept (macro %.3f to %.3f ns, %.3f ns ahead)." \
+          utl::info FLW 958 [format "Clock trim: a new %s in front of %s not kept (macro %.3f to %.3f ns, %.3f ns ahead)." \
             $::eco_clock_cell $pin $before $macro_late [expr { $now - $macro_late }]]
           $iterm disconnect
           $iterm connect $above
@@ -98,7 +98,7 @@ proc eco_clock_macro_trim { limit } {
           sta::delays_invalid
           eco_clock_update
         } else {
-          utl::info FLW 992 [format "Clock trim: a new %s (%s) in front of %s, the macro at %.3f ns, %.3f ns ahead of its read registers." \
+          utl::info FLW 957 [format "Clock trim: a new %s (%s) in front of %s, the macro at %.3f ns, %.3f ns ahead of its read registers." \
             $::eco_clock_cell $new $pin $macro_late [expr { $now - $macro_late }]]
           incr changed
           set step 1
@@ -127,14 +127,14 @@ proc eco_clock_macro_trim { limit } {
           set slew [expr { max($slew, [get_property [sta::find_pin $check] slew_max]) }]
         }
         if { $macro_late < $before + 0.005 || $macro_late > $now - $::eco_clock_margin || $slew > 0.186 } {
-          utl::info FLW 994 [format "Clock trim: %s %s to %s not kept (macro %.3f to %.3f ns, %.3f ns ahead, slew %.3f ns)." \
+          utl::info FLW 958 [format "Clock trim: %s %s to %s not kept (macro %.3f to %.3f ns, %.3f ns ahead, slew %.3f ns)." \
             $name $master $next $before $macro_late [expr { $now - $macro_late }] $slew]
           replace_cell $name $master
           eco_clock_update
           dict set tried $name 1
           continue
         }
-        utl::info FLW 992 [format "Clock trim: %s %s to %s, the macro at %.3f ns, %.3f ns ahead of its read registers." \
+        utl::info FLW 957 [format "Clock trim: %s %s to %s, the macro at %.3f ns, %.3f ns ahead of its read registers." \
           $name $master $next $macro_late [expr { $now - $macro_late }]]
         incr changed
         set step 1
@@ -147,7 +147,7 @@ proc eco_clock_macro_trim { limit } {
   }
   eco_clock_update
   dict for {clock late} $late_max {
-    utl::info FLW 993 [format "Clock trim: %s skew %.3f ns on the extraction after %d cells added or made smaller." \
+    utl::info FLW 959 [format "Clock trim: %s skew %.3f ns on the extraction after %d cells added or made smaller." \
       $clock [expr { $late - [dict get $early_min $clock] }] $changed]
   }
 }

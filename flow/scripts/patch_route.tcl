@@ -43,6 +43,23 @@ repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -sequence $::env(P
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose
 
+# Cells on the paths that end under the setup margin stay where they are, unless they changed themselves.
+# Route 18 eco2's first patch stage moved a fanout buffer on the framer's words_left path 7.7 um to make
+# room for a resized neighbour; with its nets routed again the path lost 0.13 ns and missed by 0.022 ns.
+# Up to 20 paths an endpoint are read, since the worst one can change once a neighbour moves.
+set critical [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(PATCH_SETUP_MARGIN) -group_path_count 2000 \
+                    -endpoint_path_count 20] {
+  foreach point [get_property $path_end points] {
+    set name [get_full_name [get_property $point pin]]
+    set slash [string last / $name]
+    if { $slash > 0 } {
+      dict set critical [string map {[ \\[ ] \\]} [string range $name 0 [expr { $slash - 1 }]]] 1
+    }
+  }
+}
+utl::info FLW 949 "Patch: [dict size $critical] cells on paths under the setup margin stay in place unless changed."
+
 # Only new and resized cells and their neighbours move: the other cells are locked while the
 # placement is legalized. With every other cell locked, a wider cell went up to 50 um away to find a gap.
 set dbu [$block getDbUnitsPerMicron]
@@ -71,7 +88,9 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if { !$free } {
+  set name [$inst getName]
+  if { !$free || ([dict exists $critical $name] && [dict exists $before $name] &&
+                  [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]) } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
