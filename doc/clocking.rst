@@ -376,6 +376,57 @@ groups can remove. The tree database itself, before this stage, still reads
 3.140 ns of cfg insertion and three macros up to 0.028 ns late on the flow's
 estimates (``make check-clock-skew``).
 
+Route 18's tree stage estimated sys_clk at 2.905 ns, but sign-off's
+extraction of its base layout put the framer branch, the free cluster and
+the whole cfg tree 0.24 to 0.30 ns later than that estimate, while the DBA
+and tables branches came within 0.03 ns of it. The delay buffers in front of
+the framer branch's root and trunk buffers had been chosen on the estimate,
+and the ECO stage of that run left such shared chains as they were: it
+brought every sys group up to 3.211 ns, over the 3.0 ns limit, although the
+sys groups could reach 2.863 ns without their delay buffers. The cfg tree
+itself reached 3.03 ns there, and 0.17 ns of delay stood in front of the
+divider. Since d312fad the ECO stage does more, in this order:
+
+* A root buffer that a branch gate drives alone moves beside the gate when
+  it stands 20 um or more from it. The cfg root buffer was 92 um from the cfg
+  root gate, whose ``sg13g2_slgcp_1`` took 0.385 ns to drive it.
+* A group later than the goal whose sinks, eight at most, hang on two
+  levels of leaf buffers loses the lower level, and the upper buffer drives
+  them itself (the latest cfg group took 0.33 ns in two levels of
+  ``sg13g2_buf_16`` for eight registers).
+* Each domain's target is its goal (``ECO_CLOCK_GOAL``, 2.85 ns), or, if that
+  is later, the latest arrival that its groups could reach with every
+  removable delay buffer out, their own and those of the shared chains above
+  them; never later than the old target.
+* The shared chains, in front of a root or trunk buffer, a branch gate, a
+  root mux or the divider, are trimmed from the top down: balancing buffers
+  come out from the bottom of a chain until every group below it, with its
+  own chain out, is back at its target. Delay cells stay.
+* A group with a macro's read registers keeps ``CLOCK_MACRO_LEAD`` more
+  inside the skew window, so that the macro, that far ahead of them, is
+  inside it too.
+* Two rounds of balancing: the second corrects the first on the estimate of
+  the nets that it changed. In front of a tap buffer a new ``sg13g2_buf_2``
+  took 0.15 to 0.25 ns where the plan counted 0.10.
+
+The patch stage (89bc86f) then trims what the extraction of the ECO layout
+still shows (``flow/scripts/patch_clock.tcl``): a macro that is its
+domain's earliest clock pin, with the skew over 0.57 ns on the trim's own
+measure, gets one new balancing buffer in front of its macro buffer, then
+smaller cells, while it stays 0.02 ns ahead of its read registers.
+
+Route 18 eco2 patch (RTL 7badc88, flow e973a99), the layout of record, then
+measures as follows with sign-off's slow extraction (``make
+check-clock-skew-final``, ``runs/route-18-eco2.rst``):
+
+========= ============== ========= ============================================
+clock     insertion (ns) skew (ns) route 18 patch, before (insertion / skew)
+========= ============== ========= ============================================
+sys_clk   2.930          0.585     3.188 / 0.626
+line_clk  1.969          0.482     1.953 / 0.437
+cfg_clk   2.920          0.491     3.336 / 0.614
+========= ============== ========= ============================================
+
 In shift scan_clk enters the cfg mux directly and skips the divider, whose
 clock-to-output the cfg arrival includes in function. The balancing
 therefore delays the cfg mux's scan input until cfg trails sys under

@@ -60,6 +60,8 @@ route 17           65264ce routing   n/a      n/a      n/a    0        0     n/a
 route 17 patch     65264ce sign-off  +0.174   0        +0.048 0        0     1.175     signoff-route17.rst
 route 18           4f7a05f routing   n/a      n/a      n/a    0        0     n/a       route-18.rst
 route 18 patch     4f7a05f sign-off  +0.014   0        +0.049 0        0     1.174     signoff-route18.rst
+route 18 eco2 p1   d312fad sign-off  -0.022   -0.033   +0.045 0        0     n/a       route-18-eco2.rst
+route 18 eco2 p3   e973a99 sign-off  +0.064   0        +0.025 0        0     1.155     route-18-eco2.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
@@ -86,4 +88,9 @@ RTL from synthesis at 12 threads through the ECO and patch stages; its
 routing row is the base variant's detailed routing (no router violation). Route 18 ran
 the fourth change (7badc88) the same way, with the tree and ECO stages of
 d241d20 and 4f7a05f; its routing row is again the base variant's detailed
-routing.
+routing. Route 18 eco2 took route 18's base layout
+through the ECO stage of d312fad and the patch stage three times: p1 (d312fad)
+was stopped during its sign-off, after slack had failed, p2 (50e9a9a) before
+sign-off, and p3 (e973a99) is the layout of record. Their WNS is the worst
+setup over all modes at the slow corner and their hold the worst at the fast
+corner over all modes (shift).

@@ -11,7 +11,7 @@ one flat block in IHP SG13G2 at 124.416 MHz with ten SRAM macros, taken from
 SystemVerilog through OpenROAD-flow-scripts with our own floorplan, grid,
 scan, clock-tree and repair scripts.
 
-![routed layout of route 18 patch, the layout of record (macros blue, standard cells orange)](runs/route18patch_final.png)
+![routed layout of route 18 eco2 patch, the layout of record (macros blue, standard cells orange)](runs/route18eco2_final.png)
 
 The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [interface](doc/interface.rst), [DBA and map builder](doc/dba.rst),
@@ -21,21 +21,35 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 
 ## Status
 
-The design is not signed off. The layout of record is **route 18**: the RTL
-of the fourth change (7badc88) taken through the whole flow, the ECO stage
-and the patch stage, with the tree and ECO stages of d241d20 and 4f7a05f
-([runs/route-18.rst](runs/route-18.rst)). Its `signoff run --record` said
-SIGNOFF FAIL, but both failures were pending rows that no longer matched a
-failure (the two pins over 300 fF of route 17, and the record of figures,
-which this run renewed); those rows are removed, and the mutants stay open
-([runs/signoff-route18.rst](runs/signoff-route18.rst)). With the rows removed, `signoff run --only electrical,record` in the same clone passed electrical (28 of 28); record cannot be judged by `--only` alone ("the checks that ran gave no figure"), and a whole run with the rows removed was not made in this session, so the verdict SIGNOFF OPEN that they leave is expected, not measured. Setup
-and hold pass in all three modes at every corner (worst setup +0.014 ns,
-worst hold +0.049 ns), and electrical, routing, antenna, DRC (main rules),
-LVS, IR drop, clocks, equivalence, the bench, the gate-level bench and the
-crossings pass, and our idle power check passes on the final layout (15.9%
-against 18%) and on the tree database (15.2% against 16%). Our own clock check on the final layout fails on the
-requirement of 3.0 ns insertion and 0.6 ns skew: sys_clk 3.188 / 0.626 ns,
-cfg_clk 3.336 / 0.614 ns (below). Release 1.0 is not declared.
+The design is not signed off: `signoff run --record` on the layout of
+record says **SIGNOFF OPEN**, with 27 checks passed and only the mutants
+open (24 of 30 caught, 26 needed). The layout of record is **route 18 eco2
+patch**: route 18's base layout (RTL 7badc88, bench b78c9fb) taken through
+the ECO stage of d312fad and the patch stage of e973a99
+([runs/route-18-eco2.rst](runs/route-18-eco2.rst)). Setup and hold pass in
+all three modes at every corner (worst setup +0.064 ns, shift at the slow
+corner; worst hold +0.025 ns, shift at the fast corner; TNS 0), and
+electrical, clocks, DRC (main rules), LVS, antenna, routing, IR drop (0.05%
+VDD, 0.08% VSS), power (16.96 mW), equivalence, the bench, the gate-level
+bench, coverage and the crossings pass. Our own checks pass on the final
+layout: clock insertion and skew (sys_clk 2.930 / 0.585, cfg_clk
+2.920 / 0.491, line_clk 1.969 / 0.482 ns against 3.0 / 0.6), idle power
+(15.8% against 18%; 15.2% against 16% on the tree database), utilization
+(53.54%), capture, scan shift through the eight chains, four-state on the
+RTL and the netlist, and the floorplan check. Release 1.0 is not declared:
+`make signoff` has not been run from a clean checkout.
+
+**Mends in this layout** (runs/route-18-eco2.rst, doc/clocking.rst):
+- ECO clock step (d312fad): shared delay chains trimmed from the top down
+  (the divider's among them) against a goal of 2.85 ns, root buffers beside
+  their gates, late leaf trees of eight sinks flattened, the macro lead kept
+  inside the skew window, two balancing rounds. Route 18's ECO stage had
+  planned sys_clk at 3.211 ns from shared chains alone.
+- Patch stage: a clock trim for a macro that sets its domain's skew
+  (89bc86f; the DBA history SRAM had put sys skew at 0.616 ns), a setup
+  margin of 0.2 ns (50e9a9a) and cells on paths under that margin held in
+  place (e973a99). The first patch of this run missed setup by 0.022 ns at
+  sign-off after moving a buffer of a framer path.
 
 **RTL.** The second freeze (004fcee) brought a small free sys cluster, a
 gated tables branch, the framer's control on the framer branch, a cfg root
@@ -77,31 +91,26 @@ and fails on a8322e2; the twelve runs pass on 7badc88 with the throughput at
 
 Open (the sign-off items stand in signoff/pending with their figures):
 - Mutants: 24 of 30 caught over all modules (26 needed), 20 of 20 in control
-  logic, on 7badc88 with the bench of b78c9fb (sign-off of route 18, and the
-  CI dry runs). The six survivors change no port value by our analysis
+  logic, on 7badc88 with the bench of b78c9fb (sign-off of route 18 eco2 patch,
+  and the CI dry runs). The six survivors change no port value by our analysis
   ([runs/mutants.rst](runs/mutants.rst), tb/README.rst).
-- Clock insertion and skew on the final layout (`make
-  check-clock-skew-final`, sign-off's slow extraction, 5% derates): sys_clk
-  3.188 / 0.626 ns, cfg_clk 3.336 / 0.614 ns, line_clk 1.953 / 0.437 ns
-  against 3.0 / 0.6 ns. The tree stage's estimate said sys 2.905 / 0.526 ns
-  and the tree database passes, but sign-off's extraction of the base layout
-  reads the framer branch's latest sinks (the SDU read registers) at 3.223
-  ns, and the ECO stage balances every group to that target (3.211 ns). The
-  mend belongs in the tree stage: the framer trunk towards the SDU macros,
-  or an estimate of the clock wires that matches the extraction (on route
-  17 it read 0.19 ns early, here about 0.3 ns).
+- Release 1.0: `make signoff` from a clean checkout and `signoff run
+  --release` have not been run.
 - DRC with the kit's extra rules (latch-up among them) is not run: those
   decks ran past sign-off's 180-minute time-out on the first layout, so
   `decks.extra_rules = false` leaves them out, as a release of over 10,000
   cells does. Density is not checked (no metal fill in the block).
 
-The routed layouts before, route 17 patch (RTL a8322e2, [runs/route-17.rst](runs/route-17.rst))
+The routed layouts before, route 18 patch (RTL 7badc88, [runs/route-18.rst](runs/route-18.rst)), route 17 patch (RTL a8322e2, [runs/route-17.rst](runs/route-17.rst))
 and route 9 eco3 patch (RTL 4107b9b, [runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)),
 are described in their records; route 9 eco3 patch's figures are kept in the
 last table below for comparison. CI (`.ci/run` from a clean clone with an
-empty HOME) passed on commit 792f3d7 in 1,814 s (and on 38db42a in
-1,426 s); the commits after it change only the README, the run records
-and signoff/pending (the idle power row removed).
+empty HOME) passed on commit 50e9a9a in 1,714 s; the commits after it
+change the patch stage's scripts, which CI does not run, the README, the
+run records, doc/clocking.rst and signoff/pending (the clock_skew row
+removed). The README's targets table below still gives route 18 patch's
+figures where this status section gives newer ones; the figures of record
+are those above and in runs/route-18-eco2.rst.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
