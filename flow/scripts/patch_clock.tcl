@@ -14,10 +14,16 @@
 # skew of this procedure's measure fell from 0.611 to 0.578 ns; the read registers' setup slack from the
 # macro was 0.62 ns at the slow corner.
 set ::eco_clock_trim_count 0
+
+# Earliest late arrival over a macro's read registers
+proc eco_clock_registers_late { registers } {
+  tcl::mathfunc::min {*}[lmap clk $registers { lindex [eco_clock_arrival [sta::find_pin $clk]] 1 }]
+}
+
 proc eco_clock_macro_trim { limit } {
   set block [ord::get_db_block]
-  set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
-  set smaller [dict create {*}$smaller]
+  set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 \
+                 sg13g2_buf_2 sg13g2_buf_1]
   set groups {}
   foreach group [eco_clock_groups] {
     lassign $group pin kind chain
@@ -63,7 +69,6 @@ proc eco_clock_macro_trim { limit } {
       if { [llength $registers] == 0 } {
         continue
       }
-      set registers_late [tcl::mathfunc::min {*}[lmap clk $registers { lindex [eco_clock_arrival [sta::find_pin $clk]] 1 }]]
       # First one new balancing buffer in front of the macro buffer, where the macro has room for it
       if { ![dict exists $tried $pin] } {
         dict set tried $pin 1
@@ -87,7 +92,7 @@ proc eco_clock_macro_trim { limit } {
         sta::delays_invalid
         eco_clock_update
         set macro_late [lindex [eco_clock_span $sinks] 1]
-        set now [tcl::mathfunc::min {*}[lmap clk $registers { lindex [eco_clock_arrival [sta::find_pin $clk]] 1 }]]
+        set now [eco_clock_registers_late $registers]
         if { $macro_late > $now - $::eco_clock_margin } {
           utl::info FLW 958 [format "Clock trim: a new %s in front of %s not kept (macro %.3f to %.3f ns, %.3f ns ahead)." \
             $::eco_clock_cell $pin $before $macro_late [expr { $now - $macro_late }]]
@@ -119,7 +124,7 @@ proc eco_clock_macro_trim { limit } {
         replace_cell $name $next
         eco_clock_update
         set macro_late [lindex [eco_clock_span $sinks] 1]
-        set now [tcl::mathfunc::min {*}[lmap clk $registers { lindex [eco_clock_arrival [sta::find_pin $clk]] 1 }]]
+        set now [eco_clock_registers_late $registers]
         # Kept only if the macro comes later, stays ahead of its read registers, and no clock pin of the
         # macro or input of the chain is over the ECO stage's slew threshold
         set slew 0.0
