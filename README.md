@@ -108,9 +108,7 @@ last table below for comparison. CI (`.ci/run` from a clean clone with an
 empty HOME) passed on commit 50e9a9a in 1,714 s; the commits after it
 change the patch stage's scripts, which CI does not run, the README, the
 run records, doc/clocking.rst and signoff/pending (the clock_skew row
-removed). The README's targets table below still gives route 18 patch's
-figures where this status section gives newer ones; the figures of record
-are those above and in runs/route-18-eco2.rst.
+removed). The targets table below gives route 18 eco2 patch's figures.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
@@ -164,36 +162,38 @@ Notes:
 
 ## Targets and results
 
-Route 18 patch (RTL 7badc88, bench b78c9fb, flow 4f7a05f), the layout of
-record, from `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone
-([runs/route-18.rst](runs/route-18.rst),
-[runs/signoff-route18.rst](runs/signoff-route18.rst)):
+Route 18 eco2 patch (RTL 7badc88, bench b78c9fb, flow e973a99; the stages
+up to route 18's final layout of 4f7a05f), the layout of record, from `make -k
+-j3 signoff SIGNOFF_FLAGS=--record` in a clean clone at e973a99 with a copy of
+route 18's build ([runs/route-18-eco2.rst](runs/route-18-eco2.rst)). Cell
+counts and the outline come from route 18's synthesis and floorplan, which
+this run kept.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 31,000 | 34,071 logic cells, 8,793 registers (41,941 after synthesis with buffers, 60,584 placed) | sign-off of route 18 | 7badc88, 4f7a05f |
-| die outline | at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,898 um2 | sign-off of route 18 | 4f7a05f |
-| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.54% placed; 57.5% final by sign-off's count | `make check-utilization` and sign-off, route 18 patch | 7badc88, 4f7a05f |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 18 | 7badc88, b78c9fb |
-| setup WNS, func | no negative slack | slow +0.014, typical +1.658, fast +2.173 ns | sign-off of route 18 | 4f7a05f |
-| hold WNS, func | no negative slack | slow +0.152, typical +0.094, fast +0.049 ns | sign-off of route 18 | 4f7a05f |
-| setup / hold, shift | no negative slack | setup +0.071, +2.510, +3.896 ns; hold +0.145, +0.094, +0.049 ns | sign-off of route 18 | 4f7a05f |
-| setup / hold, capture | no negative slack | as func | sign-off of route 18 | 4f7a05f |
-| router violations, DRC (main rules), LVS, antenna | clean | 0, clean, 11 of 11, pass | sign-off of route 18 | 4f7a05f |
-| static IR drop | 3% per rail | 0.080% (0.96 mV) | sign-off of route 18 | 4f7a05f |
-| electrical | within the cell limits | pass (route 17's two pins over 300 fF mended) | sign-off of route 18 | 4f7a05f |
-| power, workload | | 17.8 mW (clock 7.7, macros 4.4); route 9 eco3 patch 34.0 | sign-off of route 18 | 4f7a05f |
-| clock insertion / skew, final layout | 3.0 / 0.6 ns | fail: sys 3.188 / 0.626, cfg 3.336 / 0.614, line 1.953 / 0.437 ns | `make check-clock-skew-final`, route 18 patch | 4f7a05f |
-| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.905 / 0.530, line 1.990 / 0.403, cfg 2.911 / 0.481 ns | `make check-clock-skew`, route 18 patch | 4f7a05f |
-| clock-pin slew and the clocks check | 150 ps at typical | pass, 93 ps worst | sign-off of route 18 | 4f7a05f |
-| scan shift, final netlist | every chain | pass, 8 chains | `make check-scan`, route 18 patch | 4f7a05f |
-| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 18 patch | 4f7a05f, d21bc8f (check) |
-| capture, four-state RTL | | pass | `make check-capture`, `make check-fourstate`, route 18 patch | 7badc88 |
-| idle power, tree database | at most 16% | pass: 15.2% (3.845 / 25.220 mW of standard cells) | `make check-idle-power-cts`, route 18 patch | 4f7a05f |
-| idle power, final layout | at most 18% | pass: 15.9% (4.091 / 25.730 mW of standard cells) | `make check-idle-power`, route 18 patch | 4f7a05f |
-| gate-level bench, equivalence, crossings | | 24 of 24, 6 of 6, 14 of 14 | sign-off of route 18 | 4f7a05f |
-| coverage | 90% lines and branches | 98.4% lines, 98.0% branches | sign-off of route 18 | 7badc88, b78c9fb |
-| mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 20 of 20 | sign-off of route 18 | 7badc88, b78c9fb |
+| cells | about 31,000 | 34,071 logic cells, 8,793 registers (41,941 after synthesis with buffers) | sign-off of route 18 (synthesis kept by route 18 eco2) | 7badc88, 4f7a05f |
+| die outline | at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,900 um2 | sign-off of route 18 eco2 patch | 4f7a05f, e973a99 |
+| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.54% placed | `make check-utilization`, sign-off of route 18 eco2 patch | 4f7a05f, e973a99 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | sign-off of route 18 eco2 patch | 7badc88, b78c9fb |
+| setup WNS, func | no negative slack | slow +0.072, typical +1.560, fast +2.284 ns; TNS 0 | sign-off of route 18 eco2 patch | e973a99 |
+| hold WNS, func | no negative slack | slow +0.249, typical +0.116, fast +0.044 ns | sign-off of route 18 eco2 patch | e973a99 |
+| setup / hold, shift | no negative slack | setup +0.064, +2.546, +3.920 ns; hold +0.127, +0.065, +0.025 ns | sign-off of route 18 eco2 patch | e973a99 |
+| setup / hold, capture | no negative slack | setup as func; hold +0.184, +0.090, +0.031 ns | sign-off of route 18 eco2 patch | e973a99 |
+| router violations, DRC (main rules), LVS, antenna | clean | 0, clean, 11 of 11, pass | sign-off of route 18 eco2 patch | e973a99 |
+| static IR drop | 3% per rail | 0.05% VDD (0.56 mV), 0.08% VSS (0.95 mV) | sign-off of route 18 eco2 patch | e973a99 |
+| electrical | within the cell limits | pass, 28 of 28 | sign-off of route 18 eco2 patch | e973a99 |
+| power, workload | | 16.96 mW | sign-off of route 18 eco2 patch | e973a99 |
+| clock insertion / skew, final layout | 3.0 / 0.6 ns | pass: sys 2.930 / 0.585, cfg 2.920 / 0.491, line 1.969 / 0.482 ns | `make check-clock-skew-final`, route 18 eco2 patch | e973a99 |
+| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.905 / 0.530, line 1.990 / 0.403, cfg 2.911 / 0.481 ns | `make check-clock-skew`, route 18 eco2 patch (route 18's tree) | 4f7a05f |
+| clock-pin slew and the clocks check | 150 ps at typical | pass, 27 of 27 (the worst slew was not read out) | sign-off of route 18 eco2 patch | e973a99 |
+| scan shift, final netlist | every chain | pass, 8 chains | `make check-scan`, route 18 eco2 patch | e973a99 |
+| four-state, final netlist | no control output unknown | pass | `make check-fourstate-netlist`, route 18 eco2 patch | e973a99 |
+| capture, four-state RTL | | pass | `make check-capture`, `make check-fourstate`, route 18 eco2 patch | 7badc88 |
+| idle power, tree database | at most 16% | pass: 15.2% | `make check-idle-power-cts`, route 18 eco2 patch (route 18's tree) | 4f7a05f |
+| idle power, final layout | at most 18% | pass: 15.8% (3.868 / 24.410 mW of standard cells) | `make check-idle-power`, route 18 eco2 patch | e973a99 |
+| gate-level bench, equivalence, crossings | | 24 of 24, 6 of 6, 14 of 14 | sign-off of route 18 eco2 patch | e973a99 |
+| coverage | 90% lines and branches | pass, 3 of 3 (98.2% lines, 97.8% branches by the design's own bench alone) | sign-off of route 18 eco2 patch | 7badc88, b78c9fb |
+| mutants | 26 of 30, 14 of 20 | open: 24 of 30, 20 of 20 | sign-off of route 18 eco2 patch | 7badc88, b78c9fb |
 
 
 Third RTL change (RTL a8322e2, bench 4503ea6), before detailed routing:
