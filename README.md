@@ -105,10 +105,8 @@ The routed layouts before, route 18 patch (RTL 7badc88, [runs/route-18.rst](runs
 and route 9 eco3 patch (RTL 4107b9b, [runs/signoff-route9eco3.rst](runs/signoff-route9eco3.rst)),
 are described in their records; route 9 eco3 patch's figures are kept in the
 last table below for comparison. CI (`.ci/run` from a clean clone with an
-empty HOME) passed on commit 50e9a9a in 1,714 s; the commits after it
-change the patch stage's scripts, which CI does not run, the README, the
-run records, doc/clocking.rst and signoff/pending (the clock_skew row
-removed). The targets table below gives route 18 eco2 patch's figures.
+empty HOME) passed on commit 99a683a in 1,568 s (exit status 0), and on
+50e9a9a in 1,714 s. The targets table below gives route 18 eco2 patch's figures.
 
 Notes:
 - Flat timing across a hierarchy does not apply: xgtc_ds is one flat level.
