@@ -20,6 +20,7 @@ port search  working tree on 223c408  23        19            2 proved equal, 94
 spans        a8322e2, bench 35896af   23        20            2 proved equal, 1,502 s at 4 jobs
 span stream  a8322e2, bench 4716368   23        20            2 proved equal, 1,360 s at 4 jobs
 clear        a8322e2, bench 4503ea6   24        20            2 proved equal, 1,798 s at 3 jobs
+fourth       7badc88, bench b78c9fb   24        20            2 proved equal, 2,607 s in the sign-off of route 18 eco2 patch
 ============ ======================== ========= ============= =================
 
 The second run followed new bench checks, each stating a behaviour of the
@@ -250,11 +251,25 @@ left out of the next pass 2. The bench of 4716368 catches it in
 FIFO takes a report in every cycle; with the mutant planted in a copy of the
 RTL that run fails ("index 500 granted 77 words, expected 0"). signoff's
 mutant runs still list it as a survivor, because they start every memory
-and register at random (``+verilator+rand+reset+1``): the bench writes only
-the credit words of its enabled descriptors, the random words above them are
-never clean, and pass 2 then walks all 512 indices, so no span fault shows.
+and register at all ones (``+verilator+rand+reset+1``; we first took this
+for a random start). The bench writes only the credit words of its enabled
+descriptors, the words above them are never clean, and pass 2 then walks
+all 512 indices, so no span fault shows.
 The bench of 4503ea6 therefore clears the whole credit table in the seven
 runs that hold span cases, as the integration notes ask software to do, and
 the mutant run then counts the survivor as caught (24 of 30). The other six
 survivors are the earlier ones, so the check stays open.
 
+The fourth change (7badc88) moved the draw again. Its six survivors are 8,
+10, 20, 27, 28 and 29 in the ``mutants.csv`` of the sign-off of route 18 eco2
+patch (and of the CI runs since). Five are the earlier ones under new
+numbers. Survivor 20 is new: the second stage of bit 0 of the TX FIFO's
+write-pointer synchronizer loses its reset, where the draw before had the
+first stage of a read-pointer synchronizer. A shadow copy of the bench of
+b78c9fb with the RTL and that run's mutated netlist side by side, comparing
+all 20 outputs on every falling edge of sys_clk, line_clk and
+``cfg_clk_out``, found no difference for the six in any of the twelve runs,
+none with no mutant on, and differences in 10 of the 12 runs for the caught
+mutant 0. The reason for each survivor is in the survivor table of
+tb/README.rst. The check stays open at 24 of 30 and 20 of 20, and at a
+release at 23 and 19, because the capture bench does not count there.
