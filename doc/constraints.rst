@@ -391,8 +391,8 @@ covers that synchronizer instead.
 Checks run
 ----------
 
-Sign-off of route 9 eco3 patch (``runs/signoff-route9eco3.rst``) read the
-three mode files at the slow, typical and fast corners.
+Sign-off of route 18 eco2 patch, the layout of record, read the three mode
+files at the slow, typical and fast corners.
 
 ================ ================================================================================
 check            result
@@ -408,6 +408,7 @@ crossings        every crossing in func and capture is listed. The entries ``oth
                  ``static`` are listed with their reason and are not verified.
 ================ ================================================================================
 
-That run read ``shift.sdc`` with the branch enable registers matched by their
-old name, ``pulse_enable``. Finding them from the branch gates, as the file
-does now, has not been through sign-off yet.
+That run read ``shift.sdc`` as it stands, with the branch enable registers
+found from the branch gates. The search found the seven registers of the five
+sys and two line branch gates (``branch_pulse_enable`` in the netlist), and
+its four exceptions are among the 39 that match paths.

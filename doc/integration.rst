@@ -1,18 +1,18 @@
 Integration notes
 =================
 
-xgtc_ds is handed over as one hard block, a rectangle of 2,596.8 x 1,776.6 um.
+xgtc_ds is handed over as one hard block, a rectangle of 2,596.8 x 1,829.52 um.
 Its signal pins sit on all four edges on Metal2 and Metal3, its supply enters
 on TopMetal1 straps, and it leaves TopMetal2 to the chip.
 
-Figures read from the layout come from route 9 eco3 patch, the layout that
-sign-off reads today: RTL of commit 4107b9b, the flow of 5a24da8, the ECO stage
-of b1caf4a and the patch stage of 9ecbcb9. That layout still has the clock
-structure from before the tables branch, the cfg root gate and idle fill as
-runs (:doc:`clocking`), so the block will be rebuilt. The outline, the macro
-rows, the pin sides and layers and the supply straps are set by the flow
-scripts and stay. Pin positions within a side, chain lengths, clock, power and
-IR-drop figures, and the views themselves will change with the rebuild.
+Figures read from the layout come from route 18 eco2 patch, the layout of
+record: RTL of commit 7badc88, the flow stages up to the final layout of
+4f7a05f, the ECO stage of d312fad and the patch stage of e973a99. Its
+sign-off, our own checks on the final layout and the hand-off views described
+below all read that layout. The outline, the macro rows, the pin sides and
+layers and the supply straps are set by the flow scripts, and the other
+figures (pin positions within a side, chain lengths, clock, power and IR-drop
+figures, and the model values) are those of that one build.
 
 Outline and macros
 ------------------
@@ -28,13 +28,13 @@ instance                        macro                            orientation x (
 ``u_stage.u_sdu_ram0.u_sram``   RM_IHPSG13_2P_512x32_c2_bm_bist  MX          10.08     11.34
 ``u_stage.u_sdu_ram1.u_sram``   RM_IHPSG13_2P_512x32_c2_bm_bist  MX          735.57    11.34
 ``u_map.u_map_ram0.u_sram``     RM_IHPSG13_2P_512x32_c2_bm_bist  MX          1,901.23  11.34
-``u_stage.u_sdu_ram2.u_sram``   RM_IHPSG13_2P_512x32_c2_bm_bist  R0          10.08     704.75
-``u_stage.u_sdu_ram3.u_sram``   RM_IHPSG13_2P_512x32_c2_bm_bist  R0          735.57    704.75
-``u_map.u_map_ram1.u_sram``     RM_IHPSG13_2P_512x32_c2_bm_bist  R0          1,901.23  704.75
-``u_dba.u_fixed_ram.u_sram``    RM_IHPSG13_1P_512x64_c2_bm_bist  MX          10.08     972.95
-``u_dba.u_hist_ram.u_sram``     RM_IHPSG13_2P_512x32_c2_bm_bist  MX          1,901.23  944.52
-``u_dba.u_desc_ram.u_sram``     RM_IHPSG13_1P_512x64_c2_bm_bist  R0          10.08     1,573.92
-``u_dba.u_cred_ram.u_sram``     RM_IHPSG13_1P_512x64_c2_bm_bist  R0          834.56    1,573.92
+``u_stage.u_sdu_ram2.u_sram``   RM_IHPSG13_2P_512x32_c2_bm_bist  R0          10.08     733.125
+``u_stage.u_sdu_ram3.u_sram``   RM_IHPSG13_2P_512x32_c2_bm_bist  R0          735.57    733.125
+``u_map.u_map_ram1.u_sram``     RM_IHPSG13_2P_512x32_c2_bm_bist  R0          1,901.23  733.125
+``u_dba.u_fixed_ram.u_sram``    RM_IHPSG13_1P_512x64_c2_bm_bist  MX          10.08     1,001.325
+``u_dba.u_hist_ram.u_sram``     RM_IHPSG13_2P_512x32_c2_bm_bist  MX          1,901.23  972.895
+``u_dba.u_desc_ram.u_sram``     RM_IHPSG13_1P_512x64_c2_bm_bist  R0          10.08     1,626.84
+``u_dba.u_cred_ram.u_sram``     RM_IHPSG13_1P_512x64_c2_bm_bist  R0          834.56    1,626.84
 =============================== ================================ =========== ========= =========
 
 Pins
@@ -51,9 +51,9 @@ The pin placer chooses the positions inside each region.
 ===== ====== ============================================== ===== =======================
 side  layer  pins                                           count centres along the edge
 ===== ====== ============================================== ===== =======================
-west  Metal3 ``tm_*``                                       165   y 343.1 to 684.2 um
-east  Metal3 ``phy_*``, ``line_clk``, ``line_rst_n``        70    y 282.7 to 647.2 um
-north Metal2 ``usr_rpt_*`` (35), ``usr_alloc_*`` (76)       111   x 1,659.4 to 2,190.2 um
+west  Metal3 ``tm_*``                                       165   y 421.3 to 712.7 um
+east  Metal3 ``phy_*``, ``line_clk``, ``line_rst_n``        70    y 260.0 to 666.5 um
+north Metal2 ``usr_rpt_*`` (35), ``usr_alloc_*`` (76)       111   x 1,659.4 to 2,179.7 um
 south Metal2 ``axi_*`` (114), ``cfg_clk_out``, ``sys_clk``, 137   x 1,461.6 to 1,861.0 um
              ``scan_clk``, ``sys_rst_n``, ``cfg_rst_n``,
              ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
@@ -62,20 +62,20 @@ south Metal2 ``axi_*`` (114), ``cfg_clk_out``, ``sys_clk``, 137   x 1,461.6 to 1
 
 Every pin is a 0.20 x 0.72 um rectangle on the die edge (0.72 x 0.20 um on
 Metal3), at a pitch of at least 0.96 um on Metal2 and 0.84 um on Metal3. The
-clock and control pins of route 9 eco3 patch are at these centres:
+clock and control pins of route 18 eco2 patch are at these centres:
 
 =============== ====== ==============
 pin             side   centre (um)
 =============== ====== ==============
-``sys_clk``     south  x 1,468.3
-``cfg_rst_n``   south  x 1,470.2
-``sys_rst_n``   south  x 1,505.8
-``scan_clk``    south  x 1,540.3
-``test_mode``   south  x 1,556.6
-``cfg_clk_out`` south  x 1,564.3
-``scan_en``     south  x 1,566.2
-``line_clk``    east   y 630.4
-``line_rst_n``  east   y 647.2
+``cfg_clk_out`` south  x 1,465.4
+``sys_clk``     south  x 1,502.9
+``test_mode``   south  x 1,503.8
+``scan_clk``    south  x 1,527.8
+``sys_rst_n``   south  x 1,529.8
+``cfg_rst_n``   south  x 1,541.3
+``scan_en``     south  x 1,552.8
+``line_clk``    east   y 644.7
+``line_rst_n``  east   y 650.6
 =============== ====== ==============
 
 The 483 signal pins and the port directions are those of :doc:`interface`
@@ -115,11 +115,12 @@ runs at idle, and the divider stops only while all three reset pins are low,
 so it runs through a reset of any one domain. In shift and capture it carries
 scan_clk.
 
-On route 9 eco3 patch, with sign-off's slow extraction and 5% derates,
-``make check-clock-skew-final`` reads an insertion delay of 2.928 ns (sys_clk),
-2.853 ns (line_clk) and 2.929 ns (cfg_clk) against the specification's 3.0 ns,
-and sign-off reads a skew at the port registers of 0.072 ns (sys), 0.035 ns
-(line) and 0.088 ns (cfg).
+On route 18 eco2 patch, with sign-off's slow extraction and 5% derates,
+``make check-clock-skew-final`` reads an insertion delay of 2.930 ns (sys_clk),
+1.969 ns (line_clk) and 2.920 ns (cfg_clk) against the specification's 3.0 ns,
+and a skew of 0.585, 0.482 and 0.491 ns against its 0.6 ns. Sign-off reads a
+skew at the port registers of 0.159 ns (sys), 0.086 ns (line) and 0.062 ns
+(cfg) at the slow corner in the functional mode.
 
 Resets
 ------
@@ -168,9 +169,10 @@ The block has one supply pair. ``flow/scripts/pdn.tcl`` joins the SRAMs'
 net   layer      pins
 ===== ========== ============================================================================
 VDD   TopMetal1  34 vertical straps, 2.2 um wide, left edges at x = 60.38 + 75.6 k um
-                 (k = 0 to 33), from y 11.1 to 1,765.5 um
+                 (k = 0 to 33), from y 11.1 to 1,818.4 um
 VSS   TopMetal1  34 vertical straps, 2.2 um wide, left edges at x = 22.58 + 75.6 k um
-                 (k = 0 to 33), from y 11.1 to 1,765.9 um
+                 (k = 0 to 33), from y 11.1 to 1,818.4 um, some of them 0.4 um longer
+                 at one end or both
 ===== ========== ============================================================================
 
 The straps alternate every 37.8 um and run over the full core height, macros
@@ -184,15 +186,19 @@ nets.
 The specification limits the static drop to 3% of the supply per rail
 (36 mV at 1.2 V). xgtc_ds is one level with nothing hardened inside it, so the
 whole 3% is its own, measured from its TopMetal1 straps. The drop in the chip's
-grid above the straps is outside that figure. Sign-off of route 9 eco3 patch
-measured, at the typical corner with the workload's power of 34.0 mW:
+grid above the straps is outside that figure. Sign-off of route 18 eco2 patch
+measured, at the typical corner with the workload's power of 16.96 mW:
 
-===== ================= ============= ========================================
+===== ================= ============= =========================================================
 rail  drop              share of 3%   worst point (um)
-===== ================= ============= ========================================
-VDD   1.77 mV (0.148%)  about 5%      (174.5, 1,217.7), sys free clock tree
-VSS   1.29 mV (0.107%)  about 4%      (221.5, 1,213.8), sys free clock trunk
-===== ================= ============= ========================================
+===== ================= ============= =========================================================
+VDD   0.556 mV (0.046%) about 1.5%    (2,522.2, 680.9), sys framer-branch clock buffers
+                                      (``sg13g2_buf_16``) of the read registers of
+                                      ``map_ram1``, below that macro
+VSS   0.951 mV (0.079%) about 2.6%    (2,576.8, 283.8), a sys framer-branch tap and its
+                                      delay buffer, which clock the read registers of
+                                      ``map_ram0``, above that macro at the east edge
+===== ================= ============= =========================================================
 
 These are estimates in two respects. The run feeds each rail with an ideal
 supply over the whole length of its 34 TopMetal1 straps, which are the
@@ -214,13 +220,15 @@ that global placement counts them as full. Both stay inside the block, and
 the LEF abstract does not show them.
 
 Signals are routed on Metal2 to Metal5 (the flow's ``MIN_ROUTING_LAYER`` and
-``MAX_ROUTING_LAYER``). In route 9 eco3 patch, Metal1 carries no signal wire,
+``MAX_ROUTING_LAYER``). In route 18 eco2 patch, Metal1 carries no signal wire,
 only the landings of the vias to the cell pins, and the clock trunks run on
-Metal4 and Metal5. TopMetal1 carries only the supply straps, and nothing at all
-is drawn on TopMetal2. The LEF abstract obstructs Metal1 to TopMetal1 over the
-whole outline, so the chip can route across the block only on TopMetal2. The
-block has no metal fill of its own, and density is not checked at block
-level.
+Metal4 and Metal5 (49.0 of their 49.8 mm of wire). Sign-off counts 4,432 mm
+of signal and clock wire, of which 1,074 mm is on Metal2, 1,596 mm on Metal3,
+868 mm on Metal4 and 893 mm on Metal5. TopMetal1 carries only the supply
+straps, and nothing at all is drawn on TopMetal2. The LEF abstract obstructs
+Metal1 to TopMetal1 over the whole outline, so the chip can route across the
+block only on TopMetal2. The block has no metal fill of its own, and density
+is not checked at block level.
 
 Idle behaviour
 --------------
@@ -297,13 +305,13 @@ lockup latch is needed, and no chain ends on the first stage of a
 synchronizer. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The
 scan ports have 10 ns each way against scan_clk in shift.
 
-====== ========= ==================================
-chains domain    flops each on route 9 eco3 patch
-====== ========= ==================================
-0 to 5 sys_clk   1,256
-6      cfg_clk   991
-7      line_clk  136
-====== ========= ==================================
+====== ========= ====================================
+chains domain    flops each on route 18 eco2 patch
+====== ========= ====================================
+0 to 5 sys_clk   1,273
+6      cfg_clk   996
+7      line_clk  141
+====== ========= ====================================
 
 ======== =========== ========= ===============================================================
 mode     test_mode   scan_en   clocks
@@ -318,7 +326,9 @@ capture  1           0         two sys_clk or line_clk pulses per enabled domain
 
 A few registers under ``u_clk`` stay out of the chains because they must keep
 their state through shift. They run on the functional clocks and make the
-capture pulses, or cfg_clk itself. In route 9 eco3 patch they were 17 flops.
+capture pulses, or cfg_clk itself. In route 18 eco2 patch they are 18 flops,
+against 8,775 scan flops in the chains. The names below are those of the
+final netlist.
 
 ================================================= =================================================
 registers                                         reason
@@ -327,14 +337,14 @@ registers                                         reason
 ``u_line_ctrl.u_scan_en_pulse_sync``
 ``u_sys_ctrl.pulse_count``,                       count of the edges after ``scan_en`` falls
 ``u_line_ctrl.pulse_count``
-``u_sys_ctrl.pulse_enable``,                      branch gate enables, which shifted data would
-``u_line_ctrl.pulse_enable``                      open at the start of capture
+``u_sys_ctrl.branch_pulse_enable``,               branch gate enables, which shifted data would
+``u_line_ctrl.branch_pulse_enable``               open at the start of capture
 ``divider``, ``u_divider_rst``                    cfg_clk divider and its reset synchronizer
 ================================================= =================================================
 
-On route 9 eco3 patch ``make check-scan`` shifts a pattern through all eight
+On route 18 eco2 patch ``make check-scan`` shifts a pattern through all eight
 chains of the final netlist without a mismatch, and ``make check-capture``
-counts the pulses of every branch on the RTL of 4107b9b.
+counts the pulses of every branch on the RTL of 7badc88.
 
 Hand-off views
 --------------
@@ -370,11 +380,17 @@ file                                      contents
 The chip uses the LEF and GDS to place the block and to run DRC and LVS with
 it, the models or the netlist with its SPEF to time the paths that cross the
 boundary, and the written SDC files to see the budgets and exceptions that the
-block was closed against. On route 9 eco3 patch the LEF and the models read
-back with the same 483 signal pins. The timing sessions report their worst
-slacks without the input driving cells, which the models leave out, so they
-read a little below sign-off's (func hold 0.19, 0.11 and 0.05 ns at the slow,
-typical and fast corners, against sign-off's 0.23, 0.12 and 0.06).
+block was closed against. On route 18 eco2 patch the LEF and all nine models
+read back with the same 483 signal pins. The timing sessions report their
+worst slacks without the input driving cells, which the models leave out, so
+they read below sign-off's. In func the worst hold is 0.12, 0.05 and 0.01 ns
+at the slow, typical and fast corners, against sign-off's 0.25, 0.12 and
+0.04 ns. In shift it is -0.03, -0.02 and -0.02 ns, against sign-off's 0.13,
+0.06 and 0.03 ns. Sign-off's worst hold in shift is an input path, from
+``scan_in[6]`` to the scan input of a cfg flop, where the left-out
+``sg13g2_buf_4`` driver counts in full. The shift models give that hold
+requirement at ``scan_in[6]``, and the chip must meet it with its own scan
+driver and wire.
 
 Timing models
 -------------
@@ -387,10 +403,11 @@ through the block's own tree, so the arcs include its insertion delay.
 
 The models time the block from its clock ports: an input's setup and hold
 constraints and an output's clock-to-output include the block's own clock
-tree (about 2.7 ns at the slow corner). In the func models of route 9 eco3
-patch at the slow corner, ``phy_frame_start`` therefore needs 2.10 ns of hold
-after ``line_clk`` at the pin, ``phy_ready`` 1.93 ns, and ``usr_rpt_index``
-2.05 ns after ``sys_clk``.
+tree (at the slow corner sign-off reads a mean arrival at the registers of
+2.61 ns for sys_clk and 1.66 ns for line_clk). In the func models of route 18
+eco2 patch at the slow corner, ``phy_frame_start`` therefore needs 1.03 ns of
+hold after ``line_clk`` at the pin, ``phy_ready`` 0.89 ns, and
+``usr_rpt_index`` up to 2.12 ns after ``sys_clk`` (bit 0).
 
 The AXI registers run on cfg_clk, which the block makes from sys_clk with its own
 divider, and the model writer relates arcs only to clock ports. The timing session
@@ -408,9 +425,9 @@ scan_clk.
 ========================= ======================================= ==============
 pin (func, slow corner)   arc from ``sys_clk`` rising             value (ns)
 ========================= ======================================= ==============
-``cfg_clk_out``           rise, fall at 1 fF                      2.62, 2.57
-``axi_awvalid``           setup, hold (rise)                      -0.85, 1.19
-``axi_rdata[0]``          clock to output at 1 fF (rise)          3.02
+``cfg_clk_out``           rise, fall at 1 fF                      2.59, 2.60
+``axi_awvalid``           setup, hold (rise)                      -1.18, 2.02
+``axi_rdata[0]``          clock to output at 1 fF (rise)          3.22
 ========================= ======================================= ==============
 
 The chip defines the forwarded clock on the instance's ``cfg_clk_out`` pin and
@@ -431,13 +448,13 @@ launching edge::
     set_multicycle_path 1 -hold -start -from [get_clocks sys_clk] -through [get_pins u_xgtc/axi_*] \
         -to [get_clocks cfg_clk_out]
 
-For example, with the func slow model ``cfg_clk_out`` rises 2.62 ns after
-sys_clk at the pin, and ``axi_awvalid`` must be set up 0.85 ns after the
+For example, with the func slow model ``cfg_clk_out`` rises 2.59 ns after
+sys_clk at the pin, and ``axi_awvalid`` must be set up 1.18 ns after the
 sys_clk edge one cfg_clk period later. The master thus has
-16.08 + 0.85 - 2.62 = 14.31 ns from its clock edge at the block's pin, and the
-budget of 8.0 ns with 0.48 ns of uncertainty leaves 5.8 ns, against 5.6 ns that
-sign-off reads on that path with its derates. The model itself carries no
-derate or uncertainty.
+16.08 + 1.18 - 2.59 = 14.67 ns from its clock edge at the block's pin, and the
+budget of 8.0 ns with 0.48 ns of uncertainty leaves 6.2 ns, against 6.0 ns that
+sign-off reads on that path (to a clock gate's enable in ``cfg_regs``) with its
+derates. The model itself carries no derate or uncertainty.
 
 The mode's constraints are read without their ``set_driving_cell``
 (``sg13g2_buf_4`` at every input): the model would otherwise count that
@@ -456,8 +473,8 @@ Not in the views
 
 No power intent file: the block has one supply pair (VDD, VSS) on its own
 grid, and the LEF shows its pins. No noise or power model. Power on the
-workload is 34.0 mW at the typical corner on route 9 eco3 patch (clock network
-20.7 mW, macros 6.9 mW), and no layout of the revised clock structure has been
-measured yet. The timing models are as good as the cell and SRAM Liberty that
-they come from: the flow and sign-off read the ORFS platform's copy of the
-cell Liberty (revision 0.1.3).
+workload is 16.96 mW at the typical corner on route 18 eco2 patch (clock
+network 6.86 mW, macros 4.40 mW). The activity comes from a simulation without
+cell delays, so glitch power is not included. The timing models are as good
+as the cell and SRAM Liberty that they come from: the flow and sign-off read
+the ORFS platform's copy of the cell Liberty (revision 0.1.3).
