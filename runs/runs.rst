@@ -62,6 +62,7 @@ route 18           4f7a05f routing   n/a      n/a      n/a    0        0     n/a
 route 18 patch     4f7a05f sign-off  +0.014   0        +0.049 0        0     1.174     signoff-route18.rst
 route 18 eco2 p1   d312fad sign-off  -0.022   -0.033   +0.045 0        0     n/a       route-18-eco2.rst
 route 18 eco2 p3   e973a99 sign-off  +0.064   0        +0.025 0        0     1.155     route-18-eco2.rst
+release 1.0        c695d90 sign-off  +0.064   0        +0.025 0        0     1.155     release-1.0.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
@@ -91,6 +92,7 @@ d241d20 and 4f7a05f; its routing row is again the base variant's detailed
 routing. Route 18 eco2 took route 18's base layout
 through the ECO stage of d312fad and the patch stage three times: p1 (d312fad)
 was stopped during its sign-off, after slack had failed, p2 (50e9a9a) before
-sign-off, and p3 (e973a99) is the layout of record. Their WNS is the worst
+sign-off, and p3 (e973a99) is the layout of record. The release run
+rebuilt it from a clean checkout of c695d90. Their WNS is the worst
 setup over all modes at the slow corner and their hold the worst at the fast
 corner over all modes (shift).
