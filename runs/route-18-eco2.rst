@@ -129,8 +129,8 @@ Worst slack by mode and corner (ns, from sign-off's timing tables):
 ======== ================ ================ ================
 mode     slow setup/hold  typ setup/hold   fast setup/hold
 ======== ================ ================ ================
-func     +0.072 / +0.249  +1.560 / +0.116  +2.284 / +0.044
-capture  +0.072 / +0.184  +1.560 / +0.090  +2.284 / +0.031
+func     +0.072 / +0.249  +1.560 / +0.116  +2.143 / +0.044
+capture  +0.072 / +0.184  +1.560 / +0.090  +2.143 / +0.031
 shift    +0.064 / +0.127  +2.546 / +0.065  +3.920 / +0.025
 ======== ================ ================ ================
 
