@@ -134,7 +134,9 @@ behaviour (7d04670), and the release run ran it as committed.
 The routed layouts before are described in their records, and their
 figures are kept in [runs/earlier-results.md](runs/earlier-results.md).
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-99a683a in 1,568 s (exit status 0), and on 50e9a9a in 1,714 s.
+c4d18cc in 1,949 s (exit status 0), while the release run's sign-off shared
+the machine, and on 99a683a in 1,568 s. The commits after c4d18cc change
+only the README and run records.
 
 ## Weaknesses and notes
 
@@ -210,7 +212,7 @@ off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls `make -k ci`): `signoff run --only lock,design,bench,coverage,mutants`, the model's self-checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, and the four-state, capture and SRAM-reset checks and the idle power check's reading of a known SAIF trace |
-| `make -k signoff` | the whole flow to the GDS with the ECO and patch variants, the whole `signoff run`, our own checks on that layout (`make checks checks-layout check-sram-resets check-floorplan`) and the hand-off views |
+| `make -k signoff` | (with `SIGNOFF_FLAGS=--release` for a release; `signoff run` refuses it together with `--record`) the whole flow to the GDS with the ECO and patch variants, the whole `signoff run`, our own checks on that layout (`make checks checks-layout check-sram-resets check-floorplan`) and the hand-off views |
 | `make final` | the flow alone: synthesis, floorplan and grid, scan, placement, our clock tree, routing, fill and the GDS |
 | `make eco` | after `make final`: sign-off's extraction of the final layout, the repair of the global route on it, and routing again as the variant `eco` |
 | `make patch` | after `make eco`: sign-off's extraction of the eco layout, sizing on it, and routing again only the changed cells' nets, as the variant `patch`, which sign-off and our layout checks read |
