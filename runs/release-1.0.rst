@@ -3,10 +3,12 @@ Release 1.0: make signoff from a clean checkout
 
 The release run is ``make -k -j3 signoff SIGNOFF_FLAGS="--release --record"``
 with ``NUM_CORES=12`` in a fresh clone of commit c695d90, with ``build``
-linked to an empty folder. It rebuilt everything from the committed
-files: synthesis, floorplan, placement, the clock tree, routing, the ECO and
-patch stages, the whole ``signoff run`` with the release bars, our own checks
-on the final layout and the hand-off views. No database of an earlier run was
+linked to an empty folder, and ``make signoff-run SIGNOFF_FLAGS=--release``
+in the same checkout after ``signoff run`` had refused the two flags
+together (see Sign-off). It rebuilt everything from the committed files:
+synthesis, floorplan, placement, the clock tree, routing, the ECO and patch
+stages, the whole ``signoff run`` with the release bars, our own checks on
+the final layout and the hand-off views. No database of an earlier run was
 copied in.
 
 Stages
@@ -36,9 +38,10 @@ eco2 patch, which ran the same stages from the commits named in their
 records at the same thread count. The floorplan, the global and detailed
 placement, the clock tree, the routed and final databases of the base
 variant, the ECO variant's routed and final databases and netlist, and the
-patch variant's final database and netlist have the same MD5 sums as in the
-build of route 18 eco2 patch. The synthesized netlist differs only in the
-paths that Yosys writes into it. The patch stage of c695d90 includes the
+patch variant's routed and final databases and netlist have the same MD5
+sums as in the build of route 18 eco2 patch, and so has the synthesized
+database. The synthesized Verilog differs only in the source paths that
+Yosys writes into it (the clone's folder name). The patch stage of c695d90 includes the
 refactor of 7d04670, which the layout of record had not run, and it gives
 the same layout.
 
@@ -68,7 +71,8 @@ design's own bench counts: 23 of 30 and 19 of 20 (95%). Survivor 18
 catches. The record check found every main figure within 2% of
 runs/signoff.csv, and every figure of report.json equals that of route 18
 eco2 patch except the bench-alone coverage and mutant figures, which the
-release counts without the capture bench (98.2% lines and 97.8% branches).
+release counts without the capture bench (98.2% lines and 97.8% branches),
+and the RTL simulation time (36.0 s against 29.4 s, on a busier machine).
 ``lock`` is not applicable because the clone has no locked folder beside
 it.
 

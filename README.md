@@ -32,9 +32,11 @@ the start. `signoff run` refused the flags `--release --record` together, so
 its release run was started again as `make signoff-run
 SIGNOFF_FLAGS=--release` in the same checkout (53 min), while our checks
 and the views went on. The run rebuilt route 18 eco2 patch, the layout of
-record, file for file: the routed and final databases and netlists of every
-stage have the MD5 sums of that build, and the views differ only in the
-date of the SPEF files and the GDS time stamps. The commits after c695d90
+record, file for file: the synthesized, placed, clock-tree, routed and
+final databases and the final netlists of the base, ECO and patch variants
+have the MD5 sums of that build, the synthesized Verilog differs only in
+the source paths that Yosys writes into it, and the views differ only in
+the date of the SPEF files and the GDS time stamps. The commits after c695d90
 change only documents, run records and the reason text of signoff/pending,
 and no file that the flow reads.
 
@@ -67,34 +69,34 @@ Open:
 ## Targets and results
 
 Every figure is from the release run on c695d90 (RTL 7badc88, bench
-b78c9fb), unless the row names another run.
+b78c9fb), unless the row names another run and commit.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| cells | about 31,000 | 34,071 logic cells, 8,793 registers (41,941 after synthesis with buffers) | release run, synthesis |
-| die outline | at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,900 um2 | release run |
-| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.54% placed | release run, `make check-utilization` |
-| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | release run |
-| setup WNS, func | no negative slack | slow +0.072, typical +1.560, fast +2.143 ns; TNS 0 | release run |
-| hold WNS, func | no negative slack | slow +0.249, typical +0.116, fast +0.044 ns | release run |
-| setup / hold, shift | no negative slack | setup +0.064, +2.546, +3.920 ns; hold +0.127, +0.065, +0.025 ns | release run |
-| setup / hold, capture | no negative slack | setup as func; hold +0.184, +0.090, +0.031 ns | release run |
-| router violations, DRC (main rules), LVS, antenna | clean | 0, clean, 11 of 11, pass | release run |
-| static IR drop | 3% per rail | 0.05% VDD (0.56 mV), 0.08% VSS (0.95 mV) | release run |
-| electrical | within the cell limits | pass, 28 of 28 | release run |
-| power, workload | | 16.96 mW | release run |
-| clock insertion / skew, final layout | 3.0 / 0.6 ns | pass: sys 2.930 / 0.585, cfg 2.920 / 0.491, line 1.969 / 0.482 ns | release run, `make check-clock-skew-final` |
-| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.905 / 0.530, line 1.990 / 0.403, cfg 2.911 / 0.481 ns | release run, `make check-clock-skew` |
-| clock-pin slew and the clocks check | 150 ps at typical | pass, 27 of 27, worst 117.7 ps | release run |
-| scan shift, final netlist | every chain | pass, 8 chains | release run, `make check-scan` |
-| four-state, final netlist | no control output unknown | pass | release run, `make check-fourstate-netlist` |
-| capture, four-state RTL | two pulses per enabled controller | pass | release run, `make check-capture`, `make check-fourstate` |
-| idle power, tree database | at most 16% | pass: 15.2% | release run, `make check-idle-power-cts` |
-| idle power, final layout | at most 18% | pass: 15.8% (3.868 / 24.410 mW of standard cells) | release run, `make check-idle-power` |
-| gate-level bench, equivalence, crossings | | 24 of 24, 6 of 6, 14 of 14 | release run |
-| coverage | 90% lines and branches | pass, 3 of 3 (98.2% lines, 97.8% branches by the design's own bench alone) | release run |
-| mutants | 26 of 30, 14 of 20 | open: 23 of 30, 19 of 20 at the release; 24 and 20 with the capture bench | release run; route 18 eco2 patch |
-| hand-off views | GDS, LEF, Liberty and SDC per mode and corner, netlist, SPEF | built and read back, 483 pins | release run, `make views` |
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| cells | about 31,000 | 34,071 logic cells, 8,793 registers (41,941 after synthesis with buffers) | release run, synthesis | c695d90 |
+| die outline | at most 4,760,000 um2 | 2,596.8 x 1,829.52 um, 4,750,900 um2 | release run | c695d90 |
+| utilization, (cells + macros) / core | 53% (52 to 54) at placement | 53.54% placed | release run, `make check-utilization` | c695d90 |
+| throughput, `bench_frame_cycles` | at most 8,465 | 8,465 | release run | c695d90 (RTL 7badc88, bench b78c9fb) |
+| setup WNS, func | no negative slack | slow +0.072, typical +1.560, fast +2.143 ns; TNS 0 | release run | c695d90 |
+| hold WNS, func | no negative slack | slow +0.249, typical +0.116, fast +0.044 ns | release run | c695d90 |
+| setup / hold, shift | no negative slack | setup +0.064, +2.546, +3.920 ns; hold +0.127, +0.065, +0.025 ns | release run | c695d90 |
+| setup / hold, capture | no negative slack | setup as func; hold +0.184, +0.090, +0.031 ns | release run | c695d90 |
+| router violations, DRC (main rules), LVS, antenna | clean | 0, clean, 11 of 11, pass | release run | c695d90 |
+| static IR drop | 3% per rail | 0.05% VDD (0.56 mV), 0.08% VSS (0.95 mV) | release run | c695d90 |
+| electrical | within the cell limits | pass, 28 of 28 | release run | c695d90 |
+| power, workload | | 16.96 mW | release run | c695d90 |
+| clock insertion / skew, final layout | 3.0 / 0.6 ns | pass: sys 2.930 / 0.585, cfg 2.920 / 0.491, line 1.969 / 0.482 ns | release run, `make check-clock-skew-final` | c695d90 |
+| clock insertion / skew, tree database | 3.0 / 0.6 ns | pass: sys 2.905 / 0.530, line 1.990 / 0.403, cfg 2.911 / 0.481 ns | release run, `make check-clock-skew` | c695d90 |
+| clock-pin slew and the clocks check | 150 ps at typical | pass, 27 of 27, worst 117.7 ps | release run | c695d90 |
+| scan shift, final netlist | every chain | pass, 8 chains | release run, `make check-scan` | c695d90 |
+| four-state, final netlist | no control output unknown | pass | release run, `make check-fourstate-netlist` | c695d90 |
+| capture, four-state RTL | two pulses per enabled controller | pass | release run, `make check-capture`, `make check-fourstate` | c695d90 |
+| idle power, tree database | at most 16% | pass: 15.2% | release run, `make check-idle-power-cts` | c695d90 |
+| idle power, final layout | at most 18% | pass: 15.8% (3.868 / 24.410 mW of standard cells) | release run, `make check-idle-power` | c695d90 |
+| gate-level bench, equivalence, crossings | | 24 of 24, 6 of 6, 14 of 14 | release run | c695d90 |
+| coverage | 90% lines and branches | pass, 3 of 3 (98.2% lines, 97.8% branches by the design's own bench alone) | release run | c695d90 (RTL 7badc88, bench b78c9fb) |
+| mutants | 26 of 30, 14 of 20 | open: 23 of 30, 19 of 20 at the release; 24 and 20 with the capture bench | release run; route 18 eco2 patch | c695d90 (RTL 7badc88, bench b78c9fb); e973a99 for route 18 eco2 patch |
+| hand-off views | GDS, LEF, Liberty and SDC per mode and corner, netlist, SPEF | built and read back, 483 pins | release run, `make views` | c695d90 |
 
 ## How the layout of record was reached
 
