@@ -136,9 +136,8 @@ behaviour (7d04670), and the release run ran it as committed.
 The routed layouts before are described in their records, and their
 figures are kept in [runs/earlier-results.md](runs/earlier-results.md).
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-c4d18cc in 1,949 s (exit status 0), while the release run's sign-off shared
-the machine, and on 99a683a in 1,568 s. The commits after c4d18cc change
-only the README and run records.
+cd9775b in 1,841 s (exit status 0), and on c4d18cc in 1,949 s while the
+release run's sign-off shared the machine.
 
 ## Weaknesses and notes
 
