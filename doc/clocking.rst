@@ -544,9 +544,11 @@ same condition. It finds the clock of a register by following its clock pin
 back through buffers and clock gates to ``clk_ctrl``.
 
 ``make check-sram-resets`` runs it on the synthesized netlist.
-``make check-sram-resets-bad`` first moves the reset of
-``u_dba.u_ports.cred_enable`` to ``sys_rst_n_s`` in memory, and passes only
-when the check reports that register and exits with 1.
+``make check-sram-resets-bad`` runs it twice, having first moved the reset
+of ``u_framer.read_ptr[0]`` (behind the staging macros' read address), then
+that of ``u_dba.u_ports.cred_enable`` (behind the credit macro's enable), to
+``sys_rst_n_s`` in memory. It passes only when each run reports that register
+and exits with 1.
 
 ====== ===============================================================
 status result

@@ -190,8 +190,8 @@ concrete cases, found five more faults. All are fixed in the specification.
        uses the synchronous sys reset, and the gated branches stay open while
        it is asserted.
      - ``test=rst_sys``, passes, and ``scripts/check_sram_resets.py`` on the
-       synthesized netlist, passes for the four DBA table macros and the
-       cfg-sampled registers
+       synthesized netlist over all ten macros and the cfg-sampled registers
+       (runs/sram-resets.rst)
 
 Review of the idle power revision
 ---------------------------------

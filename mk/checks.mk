@@ -116,5 +116,8 @@ SRAM_RESETS_ODB ?= build/flow/results/ihp-sg13g2/xgtc_ds/base/1_synth.odb
 check-sram-resets:
 	$(CHECKS_OPENROAD) -python scripts/check_sram_resets.py $(SRAM_RESETS_ODB)
 
+# An asynchronous reset put on a register behind a staging macro's read address, then on one behind the
+# credit table's enable: each run must end in exit status 1 with that register flagged
 check-sram-resets-bad:
+	$(CHECKS_OPENROAD) -python scripts/check_sram_resets.py $(SRAM_RESETS_ODB) --inject 'u_framer.read_ptr[0]'; test $$? -eq 1
 	$(CHECKS_OPENROAD) -python scripts/check_sram_resets.py $(SRAM_RESETS_ODB) --inject u_dba.u_ports.cred_enable; test $$? -eq 1

@@ -72,7 +72,7 @@ eco3 patch), ``signoff-route9patch.rst`` (the sign-off of route 9 patch in
 excerpts; ``signoff.csv`` holds route 18 patch's figures since its --record run), ``signoff-route9eco.rst`` (that
 of route 9 eco2), ``signoff-route7eco.rst`` and
 ``signoff-route4.rst`` (those of route 7 eco and route 4), ``mutants.rst``
-(the bench against mutants), ``sram-resets.rst`` (the synchronous reset at the DBA tables) and
+(the bench against mutants), ``sram-resets.rst`` (the synchronous reset at the SRAMs) and
 ``idle-power.rst`` (the idle power check on route 9 eco3 patch and its breakdown by clock branch).
 Routes 10 to 13 have the RTL of the second freeze (004fcee); route 10 was
 stopped after placement, routes 12 and 13 rebuilt only route 11's clock tree,

@@ -1,9 +1,8 @@
-Synchronous reset at the DBA tables
-===================================
+Synchronous reset at the SRAMs
+==============================
 
 ``scripts/check_sram_resets.py`` traces the fan-in of every input pin of the
-four DBA table macros (descriptor, credit, fixed schedule, grant history)
-back to the driving registers, and the sys registers that cfg_clk registers
+SRAM macros back to the driving registers, and the sys registers that cfg_clk registers
 sample, and fails on any such register with an asynchronous reset.
 
 ============================ ========== ============== ======================
@@ -28,3 +27,29 @@ hold frame data that the same reset discards, the framer only reads them on
 those enables, and the builder's writes to the map are kept apart from the
 framer's reads. A synchronous reset there would need a clock on the gated FIFO
 branch during a line reset, which it does not always have.
+
+All ten macros again
+--------------------
+
+The narrowing did not hold for a line reset alone. It leaves the staging and
+the framer running while ``xfer_sys_rst_n`` clears the FIFO's write side
+asynchronously, and ``write_live`` reaches the framer's advance, and through
+it the staging and map enables and the framer's stage registers, inside a
+clock period. The check traces all ten macros again, and the bad-input target
+now also injects a register behind a staging macro's read address.
+
+============================ ========== ============== ======================
+netlist                      RTL        result         note
+============================ ========== ============== ======================
+1_synth.odb                  7badc88    13 violations  all ten macros, exit 1
+same, ``--inject``           7badc88    14 violations  ``u_framer.read_ptr[0]``, exit 1
+same, ``--inject``           7badc88    14 violations  ``u_dba.u_ports.cred_enable``, exit 1
+============================ ========== ============== ======================
+
+The 13 violations are the FIFO's ``write_live``, ``write_gray[2:0]``,
+``write_bin[3]`` and ``reserve_left[3:0]`` on ``xfer_sys_rst_n`` and the second
+stages of the four read-pointer synchronizers, all reaching
+``u_stage.u_sdu_ram0.u_sram/B_MEN`` first::
+
+  SRAM  u_fifo.write_live$_DFF_PN0_ (sys_clk_free) RESET_B on u_clk.u_xfer_sys_rst.rst_out_n from u_clk.u_xfer_sys_rst.u_bypass, reaches u_stage.u_sdu_ram0.u_sram/B_MEN
+  SRAM_RESETS FAIL 13 violations

@@ -1,4 +1,4 @@
-"""No asynchronous reset on registers that drive the DBA tables' SRAM inputs or that cfg_clk samples (openroad -python)."""
+"""No asynchronous reset on registers that drive SRAM inputs or that cfg_clk samples (openroad -python)."""
 
 import argparse
 import sys
@@ -195,20 +195,11 @@ def fan_in(starts):
     return reached
 
 
-# The rule protects the tables that software loads and the passes keep (descriptors,
-# credits, fixed schedule, grant history). The staging and map macros hold frame data
-# that a sys or line reset discards anyway, and the framer only reads them through the
-# enables that the TX FIFO's reset can move.
-TABLE_PREFIX = "u_dba."
-
-
 def sram_pins(block):
     pins = []
     srams = 0
     for inst in block.getInsts():
         if not inst.getMaster().getName().startswith("RM_IHPSG13_"):
-            continue
-        if not plain(inst.getName()).startswith(TABLE_PREFIX):
             continue
         srams += 1
         for iterm in signal_inputs(inst):
