@@ -177,13 +177,25 @@ in a 16-entry descriptor queue with one output register.
 
 ``tm_ready`` is a register. It is 1 when at most 2,036 words are in use, so
 that the beat being written, the beat accepted now and the next one all fit,
-and when the descriptor queue has room for three more SDUs. It is 0 in
-reset, and it is 1 only in cycles whose clock edge the unit has requested.
-The wake-up request comes from a register on the free-running branch that
-samples ``tm_valid``, because the branch enable register is captured at the
-clock root, too early for a path from the port. After a cycle without
-``tm_valid``, if ``tm_valid`` rises in cycle ``c``, the ready is 0 in ``c``
-and ``c+1`` and can be 1 from ``c+2``, as at the other ports.
+and when the descriptor queue and its output register have room for three
+more SDUs. While the framer takes none, the staging therefore fills up to
+19 whole SDUs (16 in the descriptor queue, one in its output register and
+two in the framer's head and second registers) or to its 2,048 words,
+whichever comes first.
+
+The ready is 0 in reset, and it is 1 only in cycles whose clock edge the
+unit has requested. The wake-up request comes from a register on the
+free-running branch that samples ``tm_valid``, because the branch enable
+register is captured at the clock root, too early for a path from the port.
+So ``tm_ready`` can be 1 in cycle ``t`` only if ``tm_valid`` was 1 in
+``t-2``, and, unless ``sys_clk_frm`` runs for other work, also in ``t-3``.
+If ``tm_valid`` rises in cycle ``c`` after two or more cycles without it,
+the ready is 0 in ``c`` and ``c+1``, and also in ``c+2`` unless
+``sys_clk_frm`` is already running. After a single cycle without
+``tm_valid`` the ready can stay 1 in ``c``, but it is 0 in ``c+1``, and also
+in ``c+2`` unless ``sys_clk_frm`` is already running. After a sys reset
+these rules apply only once ``tm_valid`` has been 0 for four consecutive
+cycles, because the branch is held open until then.
 
 Beat pipeline
 -------------

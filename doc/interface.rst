@@ -379,7 +379,8 @@ ready of that channel is 0 in ``c`` and ``c+1`` and then follows the
 channel's own rule, so the first transfer of a transaction waits two cfg
 cycles. Transfers that follow while the transaction or its response is
 pending do not wait. The same holds for ``usr_rpt_ready`` and the tables'
-clock branch. ``tm_ready`` rises only after ``tm_valid`` has been seen.
+clock branch. The wake-up of ``tm_ready`` is given in :doc:`framer`
+(Staging).
 
 Resets at the ports
 -------------------

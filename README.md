@@ -160,9 +160,6 @@ release run's sign-off shared the machine.
   commit while the DBA is disabled; software can clear the tags by a CRED
   write ([doc/dba.rst](doc/dba.rst)). A map built after a frame shorter than
   the passes is labelled correctly, but no bench run produces such a frame.
-- `tm_ready` rises one cycle sooner after `tm_valid` rises from idle whenever
-  another request keeps the framer's branch clock running; the bench judges
-  the wake-up only when none does, as the framer document describes it.
 - Weaknesses of the second freeze found by reasoning and left as they are:
   the tables branch closes one edge after its last request, which assumes
   that the DBA never leaves a table access asserted while the branch is
