@@ -120,13 +120,13 @@ port                branch            when valid rises in cycle ``c`` with the b
 =================== ================= ====================================================
 
 After a reset, a closed gate would make the first access wait in the same
-way, although the reset rules below say that the first cycle after release
-accepts a transfer. The gate in front of each port's logic (the tables branch
-for ``usr_rpt_``, the cfg root gate for ``axi_``, ``sys_clk_frm`` for ``tm_``)
-therefore stays open after the synchronous clear of its domain ends, until
-that port's valid inputs have been 0 for four consecutive cycles of its clock,
-counted from the first cycle after the clear.
-Only later transfers can meet a closed gate.
+way, although a port may take a transfer as soon as its logic leaves reset
+(:doc:`interface`, Resets at the ports). The gate in front of each port's
+logic (the tables branch for ``usr_rpt_``, the cfg root gate for ``axi_``,
+``sys_clk_frm`` for ``tm_``) therefore stays open after the synchronous
+clear of its domain ends, until that port's valid inputs have been 0 for four
+consecutive cycles of its clock, counted from the first cycle after the
+clear. Only later transfers can meet a closed gate.
 
 Behind the branch gates, synthesis puts a leaf clock gate (``sg13g2_slgcp_1``)
 in front of every group of at least four registers that share a load enable,
@@ -490,8 +490,8 @@ pending answers SLVERR at once, and one that arrives during the reset answers
 SLVERR without reaching the sys side. A pending fixed-schedule commit is
 cancelled (FIXED_CTRL [8] reads 0), and STATUS shows half 0 and frame number 0.
 The PLOAM valid bits are kept, so a message waiting to be sent goes out after
-the reset. The sys ports may accept a transfer in the first cycle after
-``sys_rst_n_s`` rises.
+the reset. :doc:`interface` (Resets at the ports) gives the edges on which the
+first report and the first SDU beat can be taken after release.
 
 **line reset.** ``line_rst_n_s`` and both ``xfer_*`` resets are asserted.
 ``phy_if`` restarts its frame count and ``phy_valid`` is 0, and it keeps the
@@ -502,15 +502,14 @@ so its frame lasts until the first line start after the reset. That start
 brings the next number. The DBA, the builder and cfg are not affected.
 
 **cfg reset.** ``cfg_rst_n_s`` clears the AXI channels at once. The ready
-outputs fall with it and stay 0 until ``cfg_srst_n`` is released, because a
-write accepted earlier would be undone by the synchronous reset. Every
-register then returns to its reset value, including CTRL, so the DBA and the
-framer are disabled until software enables them again. The PLOAM valid bits
-are cleared, and the PLOAM message words keep their contents. The table
-request toggle is set equal to the answer toggle, which withdraws any request
-in flight, and ``cfg_rst_sys_n`` makes the sys side drop it without an answer.
-The first AXI transfer may be accepted in the cycle after the fourth cfg_clk
-edge after ``cfg_rst_n`` rises.
+outputs fall with it and stay 0 until ``cfg_srst_n`` is released
+(:doc:`interface`, Resets at the ports), because a write accepted earlier
+would be undone by the synchronous reset. Every register then returns to
+its reset value, including CTRL, so the DBA and the framer are disabled
+until software enables them again. The PLOAM valid bits are cleared, and
+the PLOAM message words keep their contents. The table request toggle is set
+equal to the answer toggle, which withdraws any request in flight, and
+``cfg_rst_sys_n`` makes the sys side drop it without an answer.
 
 Synchronous reset at the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -128,27 +128,27 @@ Resets
 ``sys_rst_n``, ``line_rst_n`` and ``cfg_rst_n`` are asynchronous and active
 low. Each is asserted at once and released through a synchronizer in the
 domain that uses it, and each can be pulsed alone, in any order, in the
-middle of traffic. While a domain is in reset its ports accept nothing, and
-the first cycle after release may accept a transfer. :doc:`clocking` (Resets)
-gives the release edge of every internal reset, and :doc:`spec` (Resets) the
-whole effect of each.
+middle of traffic. While a domain is in reset its ports accept nothing.
+:doc:`interface` (Resets at the ports) gives the first edge on which each port
+can take a transfer after release, :doc:`clocking` (Resets) the release edge
+of every internal reset, and :doc:`spec` (Resets) the whole effect of each.
 
 ============== ============================================ =================== ==========================
 pin            a reset of this domain alone                 held at 0           after release
 ============== ============================================ =================== ==========================
-``sys_rst_n``  Frame timer, DBA, builder, staging and       ``tm_ready``,       the first sys cycle after
-               framer restart. Staged SDUs and both maps    ``usr_rpt_ready``,  ``sys_rst_n_s`` rises (2nd
-               are dropped, the TX FIFO is cleared on both  ``usr_alloc_valid`` sys edge after the pin)
-               sides, and a pending table access answers                        may accept
+``sys_rst_n``  Frame timer, DBA, builder, staging and       ``tm_ready``,       first report and SDU beat
+               framer restart. Staged SDUs and both maps    ``usr_rpt_ready``,  on the edges in
+               are dropped, the TX FIFO is cleared on both  ``usr_alloc_valid`` :doc:`interface` (Resets
+               sides, and a pending table access answers                        at the ports)
                SLVERR. Tables and cfg registers keep their
                contents.
 ``line_rst_n`` ``phy_if`` restarts its count and word path, ``phy_valid``       FS frames resume at the
                the TX FIFO is cleared, and the FS frame in                      first line frame start
                progress is lost at the PHY. The line frame
                number is kept.
-``cfg_rst_n``  Every cfg register returns to its reset      ``axi_awready``,    the cycle after the 4th
-               value, so the DBA and the framer stay        ``axi_wready``,     cfg_clk edge after the
-               disabled until software enables them. The    ``axi_arready``     pin rises may accept
+``cfg_rst_n``  Every cfg register returns to its reset      ``axi_awready``,    first AXI transfer on the
+               value, so the DBA and the framer stay        ``axi_wready``,     edge in :doc:`interface`
+               disabled until software enables them. The    ``axi_arready``     (Resets at the ports)
                sys side drops a pending table request.
 ============== ============================================ =================== ==========================
 
@@ -262,8 +262,8 @@ testbench checks.
 
 Third, a reset does not add such a wait. After a reset of its domain, the gate
 in front of each port's logic stays open until that port's valid inputs have
-been 0 for four consecutive cycles of its clock, so an access in the first
-cycle after release is accepted.
+been 0 for four consecutive cycles of its clock, so an access offered by the
+first edge that :doc:`interface` (Resets at the ports) allows is taken on it.
 
 The DBA's quiet map, which keeps its branches closed for most of an idle
 frame, needs every credit word without a T-CONT to be 0. The SRAMs power up

@@ -104,8 +104,8 @@ Reports wait in a 16-entry FIFO. ``usr_rpt_ready`` is 0 while the FIFO's
 clock branch is closed, which it is at idle, so a report that arrives then
 waits two cycles: if ``usr_rpt_valid`` rises in cycle ``c`` with the branch
 closed, ``usr_rpt_ready`` is 0 in ``c`` and ``c+1``. While a report is
-offered, ``usr_rpt_ready`` is otherwise low only while the FIFO is full or
-the sys domain is in reset. The FIFO drains whenever the
+offered, ``usr_rpt_ready`` is otherwise low only while the FIFO is full and
+around a sys reset (Resets at the ports). The FIFO drains whenever the
 credit macro is free. Outside the pass window that is every cycle, in pass 1
 every free odd edge, and in passes 2 to 4 one step in every 16 indices, which
 is one report every 34 cycles. So ``usr_rpt_ready`` stays low for at most 40
@@ -387,13 +387,26 @@ Resets at the ports
 
 While a domain is in reset its ports accept nothing: ``tm_ready`` and
 ``usr_rpt_ready`` are 0 during a sys reset, and ``axi_awready``,
-``axi_wready`` and ``axi_arready`` are 0 during a cfg reset. The first cycle
-after release may accept a transfer, and the clock gates behind each port stay
-open after a reset until the port has been idle for four cycles, so an access
-in that first cycle meets no wait. ``usr_alloc_valid`` and ``phy_valid`` are
-0 in reset. A sys reset completes a pending table access at once with SLVERR,
-a table access that arrives while sys is in reset answers SLVERR without
-reaching the tables, and a cfg reset drops a pending access. After a cfg reset
-the first AXI transfer may be accepted in the cycle after the fourth cfg_clk
-edge after ``cfg_rst_n`` rises. The effect of each reset on the rest of the block is
-given in :doc:`spec`.
+``axi_wready`` and ``axi_arready`` are 0 during a cfg reset. After the reset
+pin rises, the first transfer can be taken on the clock edge in the table,
+edge 1 being the first edge of the port's clock after the pin rises.
+
+========================== ========== ==========================================================
+port                       first edge reason
+========================== ========== ==========================================================
+``usr_rpt_``               sys 4      the report FIFO leaves reset with ``sys_rst_n_s`` on edge 2,
+                                      and its ready rises on edge 3
+``tm_``                    sys 6      ``tm_ready`` rises on edge 5, after ``sys_srst_n``, because
+                                      the staging registers that drive the SRAM inputs reset
+                                      synchronously
+``axi_aw``, ``axi_w``,     cfg 5      the readies rise on edge 4 with ``cfg_srst_n``, so that the
+``axi_ar``                            synchronous reset cannot undo an accepted write
+========================== ========== ==========================================================
+
+The clock gate behind each port stays open after a reset until the port has
+been idle for four cycles, so a transfer that is offered by that edge is
+taken on it. ``usr_alloc_valid`` and ``phy_valid`` are 0 in reset. A
+sys reset completes a pending table access at once with SLVERR, a table
+access that arrives while sys is in reset answers SLVERR without reaching
+the tables, and a cfg reset drops a pending access. The effect of each reset
+on the rest of the block is given in :doc:`spec`.

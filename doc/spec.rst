@@ -211,7 +211,8 @@ input, or that cfg_clk logic reads, use the synchronous copy ``srst_n``,
 because an asynchronous change beside a running macro clock or under a cfg
 sampling edge is not allowed. No port accepts a transfer while the logic behind
 it is in reset (``tm_ready``, ``usr_rpt_ready`` and the AXI ready signals are
-0), and the first cycle after release may accept.
+0), and :doc:`interface` (Resets at the ports) gives the first edge on which
+each port can take a transfer after release.
 
 The table says what a reset of one domain alone does, and :doc:`clocking`
 gives the release timing of every reset. The SRAM contents are never cleared
