@@ -70,29 +70,16 @@ the framer builds FS frame ``K`` with the map whose number is ``K``. So the map
 carried in FS frame ``K`` is always the map that was copied north for frame
 ``K``.
 
-The table gives the cycles after the synchronized frame start. Each pass step
-takes two cycles (a read on an even edge, the write-back three edges later on
-an odd edge), and passes 2 to 4 give up one step in every 16 indices for a
-report write.
-
-========================= =============== ====================================
-step                      cycles          derivation
-========================= =============== ====================================
-pipeline start            8               toggle synchronizer and frame start
-pass 1 (fixed)            512             256 fixed entries x 2
-pass 2 (assured)          1,088           512 x 2, plus 32 report steps x 2
-pass 3 (non-assured)      1,088           as pass 2
-pass 4 (best effort)      1,088           as pass 2
-pass pipeline drain       12              3 edges after each pass's last read
-map builder               up to 1,312     512 indices x 2, one cycle per
-                                          skipped window (256 at most), one
-                                          read per skipped owner group (32)
-map complete              about 5,110     against the limit of 6,000
-========================= =============== ====================================
-
-So the map is complete with about 890 cycles to spare in the worst case, and
-the builder reports the cycle at which it finished in a status field, so the
-testbench measures the real figure.
+The passes run from the ``frame_start`` pulse, and the builder follows
+them. :doc:`dba` gives the cycle of every step as measured on the RTL (Pass
+timeline, and North copy and completion). With the DBA enabled the passes
+end in the same cycle in every map, and the builder's time grows with the
+number of groups and of windows that own a group. In the slowest table
+measured there with ``ALLOC_IDS`` at 512, 256 windows each owning a group of
+two indices, the builder takes 1,842 cycles, and Map deadline below gives
+the margin. A map with entries is complete in the cycle of
+``usr_alloc_last``, in which ``map_valid`` is set, so the testbench measures
+the real figure at the port.
 
 The framer starts the header of FS frame ``K+1`` in the cycle after the last
 beat of frame ``K``. At that time map ``K+1`` has been complete for most of a
@@ -488,10 +475,9 @@ activity in a full-load window and an idle window.
 Map deadline
 ~~~~~~~~~~~~
 
-The frame timeline above gives about 5,110 cycles in the worst case, with
-256 windows and every group skipping a window. The limit is 6,000 cycles from
-the frame start, so about 890 cycles are spare. With few windows the builder
-is done near 4,820.
+The limit is 6,000 cycles from the frame start. The slowest table measured
+on the RTL (:doc:`dba`, North copy and completion) completes the map 359
+cycles before it.
 
 Throughput
 ~~~~~~~~~~
