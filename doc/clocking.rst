@@ -646,8 +646,8 @@ sets ``frame_cycle`` to 0. After a sys reset it starts the line's frame. With
 the pulses on time at least 9,720 line cycles, and with them the map deadline,
 then remain before the next line start.
 
-``build_phase`` steps at every frame start, modulo ``fixed_cycle``. A
-``fixed_cycle`` of 0 counts as 1, and values above 8 count as 8.
+``build_phase`` steps at every frame start by the rule of :doc:`spec`
+(Frame starts and numbers).
 
 Registers
 ---------

@@ -99,13 +99,18 @@ is given). Each frame start steps ``line_frame_number`` and flips
 ``frame_timer`` brings the toggle into sys_clk through ``sync_2ff``, samples the
 number when the synchronized toggle changes, and gives a one-cycle
 ``frame_start`` with that number and ``frame_cycle = 0``. Without starts it
-free-runs, wrapping after 15,551 and stepping the number. When sys_clk runs
-slightly fast against line_clk, the timer wraps just before the line start
+free-runs, wrapping after 15,551 and stepping the number. The design works
+with sys_clk up to 1,000 ppm fast or slow against line_clk, relative to
+their rated ratio of 4 to 5. When sys_clk runs fast, the timer wraps just before the line start
 arrives. That line start brings the number already shown, so it only sets
-``frame_cycle`` back to 0 and no frame starts twice. ``build_phase`` is the
-fixed-schedule phase of frame ``frame_number + 1``. It is 0 after reset and
-steps at every frame start, modulo ``fixed_cycle`` (1 to 8, where 0 counts as
-1 and larger values as 8).
+``frame_cycle`` back to 0 and no frame starts twice.
+
+``build_phase`` is the fixed-schedule phase of frame ``frame_number + 1``. It
+is 0 after a sys reset. At every frame start it steps to ``build_phase + 1``,
+or to 0 when that is ``fixed_cycle`` or more (where a ``fixed_cycle`` of 0
+counts as 1 and values above 8 as 8). The passes of frame ``N`` use the value
+after its step at that frame start, so the first map after a sys reset is
+built in phase 1, or in phase 0 when ``fixed_cycle`` is 0 or 1.
 
 A missing or late pulse therefore leaves both sides counting the same frames,
 and the number that crosses with each start keeps the map and FS frame
