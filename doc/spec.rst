@@ -234,11 +234,15 @@ line         ``phy_if`` restarts its frame count and its word path, and the TX
              next number and the maps built before the reset stay valid. The
              sys frame timer holds its cycle count at 0 during the reset, so
              the frame under way lasts until that line frame start. The FS
-             frame in progress is lost at the PHY. The framer completes the
-             frame under way without writing it and without starting an SDU
-             in it, then builds the frame for the first line frame start, and
-             FS frames resume there. SDUs accepted after release are never
-             lost. The DBA and the tables are not disturbed.
+             frame in progress is lost at the PHY, and so is the frame under
+             way in the framer. The framer completes that frame without
+             writing it and without starting an SDU in it, then builds the
+             frame for the first line frame start, and FS frames resume
+             there. The SDUs that the framer had put into either frame are
+             lost with it, even when the PHY had not begun the framer's
+             frame. Those that it had not started, and those accepted after
+             release, go out in later frames. The DBA and the tables are not
+             disturbed.
 cfg          Registers return to their reset values, so ``dba_enable`` and
              ``framer_enable`` are 0, the PLOAM valid bits are 0 and
              ``FRAME_WORDS``, ``GUARD_WORDS``, ``MIN_BURST`` and
