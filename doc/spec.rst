@@ -70,29 +70,16 @@ the framer builds FS frame ``K`` with the map whose number is ``K``. So the map
 carried in FS frame ``K`` is always the map that was copied north for frame
 ``K``.
 
-The table gives the cycles after the synchronized frame start. Each pass step
-takes two cycles (a read on an even edge, the write-back three edges later on
-an odd edge), and passes 2 to 4 give up one step in every 16 indices for a
-report write.
-
-========================= =============== ====================================
-step                      cycles          derivation
-========================= =============== ====================================
-pipeline start            8               toggle synchronizer and frame start
-pass 1 (fixed)            512             256 fixed entries x 2
-pass 2 (assured)          1,088           512 x 2, plus 32 report steps x 2
-pass 3 (non-assured)      1,088           as pass 2
-pass 4 (best effort)      1,088           as pass 2
-pass pipeline drain       12              3 edges after each pass's last read
-map builder               up to 1,312     512 indices x 2, one cycle per
-                                          skipped window (256 at most), one
-                                          read per skipped owner group (32)
-map complete              about 5,110     against the limit of 6,000
-========================= =============== ====================================
-
-So the map is complete with about 890 cycles to spare in the worst case, and
-the builder reports the cycle at which it finished in a status field, so the
-testbench measures the real figure.
+The passes run from the ``frame_start`` pulse, and the builder follows
+them. :doc:`dba` gives the cycle of every step as measured on the RTL (Pass
+timeline, and North copy and completion). With the DBA enabled the passes
+end in the same cycle in every map, and the builder's time grows with the
+number of groups and of windows that own a group. In the slowest table
+measured there with ``ALLOC_IDS`` at 512, 256 windows each owning a group of
+two indices, the builder takes 1,842 cycles, and Map deadline below gives
+the margin. A map with entries is complete in the cycle of
+``usr_alloc_last``, in which ``map_valid`` is set, so the testbench measures
+the real figure at the port.
 
 The framer starts the header of FS frame ``K+1`` in the cycle after the last
 beat of frame ``K``. At that time map ``K+1`` has been complete for most of a
@@ -112,13 +99,18 @@ is given). Each frame start steps ``line_frame_number`` and flips
 ``frame_timer`` brings the toggle into sys_clk through ``sync_2ff``, samples the
 number when the synchronized toggle changes, and gives a one-cycle
 ``frame_start`` with that number and ``frame_cycle = 0``. Without starts it
-free-runs, wrapping after 15,551 and stepping the number. When sys_clk runs
-slightly fast against line_clk, the timer wraps just before the line start
+free-runs, wrapping after 15,551 and stepping the number. The design works
+with sys_clk up to 1,000 ppm fast or slow against line_clk, relative to
+their rated ratio of 4 to 5. When sys_clk runs fast, the timer wraps just before the line start
 arrives. That line start brings the number already shown, so it only sets
-``frame_cycle`` back to 0 and no frame starts twice. ``build_phase`` is the
-fixed-schedule phase of frame ``frame_number + 1``. It is 0 after reset and
-steps at every frame start, modulo ``fixed_cycle`` (1 to 8, where 0 counts as
-1 and larger values as 8).
+``frame_cycle`` back to 0 and no frame starts twice.
+
+``build_phase`` is the fixed-schedule phase of frame ``frame_number + 1``. It
+is 0 after a sys reset. At every frame start it steps to ``build_phase + 1``,
+or to 0 when that is ``fixed_cycle`` or more (where a ``fixed_cycle`` of 0
+counts as 1 and values above 8 as 8). The passes of frame ``N`` use the value
+after its step at that frame start, so the first map after a sys reset is
+built in phase 1, or in phase 0 when ``fixed_cycle`` is 0 or 1.
 
 A missing or late pulse therefore leaves both sides counting the same frames,
 and the number that crosses with each start keeps the map and FS frame
@@ -211,7 +203,8 @@ input, or that cfg_clk logic reads, use the synchronous copy ``srst_n``,
 because an asynchronous change beside a running macro clock or under a cfg
 sampling edge is not allowed. No port accepts a transfer while the logic behind
 it is in reset (``tm_ready``, ``usr_rpt_ready`` and the AXI ready signals are
-0), and the first cycle after release may accept.
+0), and :doc:`interface` (Resets at the ports) gives the first edge on which
+each port can take a transfer after release.
 
 The table says what a reset of one domain alone does, and :doc:`clocking`
 gives the release timing of every reset. The SRAM contents are never cleared
@@ -241,11 +234,15 @@ line         ``phy_if`` restarts its frame count and its word path, and the TX
              next number and the maps built before the reset stay valid. The
              sys frame timer holds its cycle count at 0 during the reset, so
              the frame under way lasts until that line frame start. The FS
-             frame in progress is lost at the PHY. The framer completes the
-             frame under way without writing it and without starting an SDU
-             in it, then builds the frame for the first line frame start, and
-             FS frames resume there. SDUs accepted after release are never
-             lost. The DBA and the tables are not disturbed.
+             frame in progress is lost at the PHY, and so is the frame under
+             way in the framer. The framer completes that frame without
+             writing it and without starting an SDU in it, then builds the
+             frame for the first line frame start, and FS frames resume
+             there. The SDUs that the framer had put into either frame are
+             lost with it, even when the PHY had not begun the framer's
+             frame. Those that it had not started, and those accepted after
+             release, go out in later frames. The DBA and the tables are not
+             disturbed.
 cfg          Registers return to their reset values, so ``dba_enable`` and
              ``framer_enable`` are 0, the PLOAM valid bits are 0 and
              ``FRAME_WORDS``, ``GUARD_WORDS``, ``MIN_BURST`` and
@@ -487,10 +484,9 @@ activity in a full-load window and an idle window.
 Map deadline
 ~~~~~~~~~~~~
 
-The frame timeline above gives about 5,110 cycles in the worst case, with
-256 windows and every group skipping a window. The limit is 6,000 cycles from
-the frame start, so about 890 cycles are spare. With few windows the builder
-is done near 4,820.
+The limit is 6,000 cycles from the frame start. The slowest table measured
+on the RTL (:doc:`dba`, North copy and completion) completes the map 359
+cycles before it.
 
 Throughput
 ~~~~~~~~~~
