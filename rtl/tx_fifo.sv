@@ -44,11 +44,20 @@ module tx_fifo (
   // while the last slot of a run is reserved and another slot stays free, so
   // that the next run can follow in the next cycle and the pointer keeps
   // moving.
+  //
+  // wr_ready reaches the framer's stage registers and SRAM enables, so every
+  // register behind it changes only on a clock edge. The write side takes
+  // wr_rst_n through a sync_2ff and clears synchronously, and the synchronized
+  // read pointer passes one more register before the full test.
 
   logic [3:0] write_bin;
   logic [3:0] write_gray;
   logic [3:0] write_bin_next;
   logic [3:0] read_gray_sync;
+  logic [3:0] read_gray_seen;
+  logic [3:0] write_gray_line;
+  logic       write_srst_n;
+  logic       clear_taken;
   logic [3:0] reserve_left;
   logic       write_live;
   logic [3:0] write_gray_next;
@@ -59,15 +68,22 @@ module tx_fifo (
 
   assign write_bin_next = write_bin + 4'd1;
   assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
-  assign full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
-  assign full_after = write_gray_next == {~read_gray_sync[3:2], read_gray_sync[1:0]};
+  assign full = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
+  assign full_after = write_gray_next == {~read_gray_seen[3:2], read_gray_seen[1:0]};
   assign wr_ready = write_live && !full && reserve_left == '0;
   assign wr_room = wr_ready || (write_live && !full && !full_after && reserve_left == 4'd1);
   assign push = wr_valid && wr_ready;
   assign reserve = reserve_left != '0 && !full;
 
-  always_ff @(posedge wr_clk_free or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  sync_2ff u_write_srst (
+    .clk   (wr_clk_free),
+    .rst_n (1'b1),
+    .d     (wr_rst_n),
+    .q     (write_srst_n)
+  );
+
+  always_ff @(posedge wr_clk_free) begin
+    if (!write_srst_n) begin
       write_live <= 1'b0;
       write_bin <= '0;
       write_gray <= '0;
@@ -96,13 +112,40 @@ module tx_fifo (
     end
   end
 
+  // The read side sees its own copy of the write pointer, cleared at once by
+  // wr_rst_n and held at zero until the synchronous clear has been taken. It
+  // may leave its reset before that clear, and must not see the old pointer.
+  always_ff @(posedge wr_clk_free or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      clear_taken <= 1'b0;
+    end else if (!write_srst_n) begin
+      clear_taken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge wr_clk_free or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      write_gray_line <= '0;
+    end else if (!clear_taken || !write_srst_n) begin
+      write_gray_line <= '0;
+    end else if (push || reserve) begin
+      write_gray_line <= write_gray_next;
+    end
+  end
+
+  // The read pointer is 0 through every reset of the write side, so the
+  // synchronizers need no reset of their own.
   for (genvar i = 0; i < 4; i++) begin : g_read_sync
     sync_2ff u_sync (
       .clk   (wr_clk_free),
-      .rst_n (wr_rst_n),
+      .rst_n (1'b1),
       .d     (read_gray[i]),
       .q     (read_gray_sync[i])
     );
+  end
+
+  always_ff @(posedge wr_clk_free) begin
+    read_gray_seen <= read_gray_sync;
   end
 
   // Read side
@@ -141,7 +184,7 @@ module tx_fifo (
     sync_2ff u_sync (
       .clk   (rd_clk_free),
       .rst_n (rd_rst_n),
-      .d     (write_gray[i]),
+      .d     (write_gray_line[i]),
       .q     (write_gray_sync[i])
     );
   end
