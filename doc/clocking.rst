@@ -530,8 +530,10 @@ asynchronous set or reset, and neither may a sys register that a cfg_clk
 register samples. These registers are cleared by ``sys_srst_n`` (or
 ``cfg_srst_n`` on the cfg side) as a synchronous reset, so they change only on
 a clock edge. Note that ``xfer_sys_rst_n`` is asynchronous too, and a line
-reset alone asserts it. A synchronizer output should not reach an SRAM input
-without a register in between.
+reset alone asserts it. It reaches the framer's read enables through the TX
+FIFO's ``wr_ready``, so the FIFO's write side takes it through a ``sync_2ff``
+and clears synchronously (see TX FIFO in the framer document). A synchronizer
+output should not reach an SRAM input without a register in between.
 
 ``scripts/check_sram_resets.py`` holds the netlist to this rule. It reads the
 database of synthesis or of any later stage and traces every SRAM input,

@@ -285,7 +285,17 @@ cross through ``sync_2ff``. The write pointer and the synchronizers of the
 read pointer run on ``sys_clk_free``, and the storage on ``sys_clk_fifo``,
 written only on a push. The read pointer and the synchronizers of the write
 pointer run on ``line_clk_free``, so that ``rd_valid`` can wake the gated
-line datapath. ``wr_ready`` is 0 in reset and in the first cycle after it.
+line datapath.
+
+``wr_ready`` reaches the framer's stage registers and the staging and map
+read enables, so every register behind it changes only on a sys edge. The
+write side takes ``xfer_sys_rst_n`` through a ``sync_2ff`` and clears
+synchronously, at the same edge at which the framer begins to discard (see
+Resets). ``wr_ready`` is 0 during that clear and in the first cycle after it.
+The synchronized read pointer passes one more register before the full test.
+The read side gets its own copy of the write pointer, which the reset clears
+at once and holds at 0 until the write side has been cleared, so a read side
+that leaves its reset first never sees the old pointer.
 
 A run entry takes one slot when it is written. The write side then reserves
 one more slot in each cycle in which one is free, until the run's beats are
