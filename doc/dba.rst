@@ -256,18 +256,18 @@ starts at the index after the first group of this frame, so the walk start
 moves by one group a frame. ``r`` is 0 after a sys reset and does not move in
 a frame built with ``dba_enable`` clear. Members whose grant is 0 give no
 allocation. A group whose first index carries the owner tag ``{1, p, j}`` is
-skipped by the walk when window ``j`` is active in this map, because it is
-placed with that window.
+skipped by the walk when window ``j`` is active in this map and this group is
+its owner group, because it is placed with that window.
 
-The check on window ``j`` matters after maps built with ``dba_enable`` clear.
-Their passes do not run, so no pass 2 clears the tags of the last map before
-them, and after an odd number of such maps these tags have parity ``p``
-again. A tag whose window is no longer active is then ignored. Pass 1 keeps
-one bit per fixed entry for the check (entry ``j`` active in this map). A
-stale tag is still taken if its window is active again with another owner
-group, which needs a commit while the DBA is off. Software that commits in
-that state can clear the tags with a CRED write of the two low bytes of the
-lower word, because pass 2 rewrites the estimate in every map.
+A tag counts only at an index where pass 1 of this map wrote it. Pass 1 keeps
+one bit per index for this check. The tag then names the last active window
+whose owner group begins there. An older tag can carry parity ``p`` as well.
+No pass 2 runs in a map built with ``dba_enable`` clear, so after an odd
+number of such maps the tags of the last map before them have parity ``p``
+again, and a sys reset restarts the parity. Such a tag may name a window
+that is active now with another owner group (after a commit while the DBA
+was off, or after a sys reset returned the schedule to half 0). It is
+ignored, and its group is walked like any other.
 
 Software must give each window an owner group (first index and length) that
 is exactly one ONU group of the walk. The builder writes the history of a

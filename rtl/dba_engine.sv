@@ -68,8 +68,9 @@ module dba_engine
   logic        pass_two_resume;
   logic        map_parity;
   logic [2:0]  active_phase;
-  logic [255:0] active_windows;
-  logic        tag_window_active;
+  logic [511:0] tag_written;
+  logic [8:0]  tag_index;
+  logic [1:0]  tag_current;
   logic        fixed_take;
   logic        fixed_arrive;
   logic [7:0]  fixed_arrive_entry;
@@ -247,7 +248,7 @@ module dba_engine
     .passes_enabled   (passes_enabled),
     .words_frame      (passes_frame_words),
     .words_guard      (passes_guard_words),
-    .active_windows   (active_windows),
+    .tag_written      (tag_written),
     .fixed_take       (fixed_take),
     .fixed_arrive     (fixed_arrive),
     .fixed_arrive_entry (fixed_arrive_entry),
@@ -332,12 +333,19 @@ module dba_engine
   );
 
   // Builder view of the tables
-  // A tag counts only if its window is active in this map. No pass 2 runs in
-  // a map built with dba_enable clear, so a tag of the map before it can come
-  // back with the same parity.
-  assign tag_window_active = active_windows[cred_rdata[7:0]];
+  // A tag counts only where pass 1 of this map wrote it. An older tag with
+  // this map's parity survives a map built with dba_enable clear or a sys
+  // reset, and may name a window that another group owns now. The written
+  // bit follows the builder's read to its data.
+  always_ff @(posedge clk_tbl) begin
+    if (bld_rd_en) begin
+      tag_index <= bld_rd_index;
+    end
+    tag_current <= {tag_current[0], tag_written[tag_index]};
+  end
+
   assign bld_desc = desc_rdata;
-  assign bld_cred = {cred_rdata[63:10], cred_rdata[9] & tag_window_active, cred_rdata[8:0]};
+  assign bld_cred = {cred_rdata[63:10], cred_rdata[9] & tag_current[1], cred_rdata[8:0]};
   assign phase_mask = fixed_rdata[62:55];
   assign bld_fx_entry = {fixed_rdata[63] & phase_mask[active_phase] & passes_enabled, fixed_rdata[62:0]};
 

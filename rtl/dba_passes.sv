@@ -40,7 +40,7 @@ module dba_passes
   output logic                         passes_enabled,
   output logic [15:0]                  words_frame,
   output logic [7:0]                   words_guard,
-  output logic [255:0]                 active_windows,
+  output logic [511:0]                 tag_written,
   output logic                         fixed_take,
   output logic                         fixed_arrive,
   output logic [7:0]                   fixed_arrive_entry,
@@ -644,13 +644,13 @@ module dba_passes
     end
   end
 
-  // Entry j active in this map, cleared when pass 1 starts. The builder
-  // checks owner tags against this.
+  // Indices whose owner tag pass 1 wrote in this map, cleared when pass 1
+  // starts. The builder checks owner tags against this.
   always_ff @(posedge clk) begin
     if (fixed_take) begin
-      active_windows <= '0;
+      tag_written <= '0;
     end else if (cred_arrive && pass_one && window_active_comb) begin
-      active_windows[arrive_index[7:0]] <= 1'b1;
+      tag_written[fixed_rdata[13:5]] <= 1'b1;
     end
   end
 
