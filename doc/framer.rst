@@ -290,8 +290,8 @@ line datapath.
 ``wr_ready`` reaches the framer's stage registers and the staging and map
 read enables, so every register behind it changes only on a sys edge. The
 write side takes ``xfer_sys_rst_n`` through a ``sync_2ff`` and clears
-synchronously, at the same edge at which the framer begins to discard (see
-Resets). ``wr_ready`` is 0 during that clear and in the first cycle after it.
+synchronously, two sys edges after the reset falls, as the framer begins to
+discard (see Resets). ``wr_ready`` is 0 during that clear and in the first cycle after it.
 The synchronized read pointer passes one more register before the full test.
 The read side gets its own copy of the write pointer, which the reset clears
 at once and holds at 0 until the write side has been cleared, so a read side
