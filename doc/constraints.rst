@@ -363,8 +363,7 @@ searched.
 ==================================================== ============= =============== ===============================================
 launching registers or pins                          scheme        modes           reason
 ==================================================== ============= =============== ===============================================
-``u_fifo.write_gray*``, ``u_fifo.read_gray*``,       synchronizer  func, capture   Gray pointers through ``sync_2ff``
-``u_fifo.write_bin*``, ``u_fifo.read_bin*``
+``u_fifo.write_gray*``, ``u_fifo.read_gray*``        synchronizer  func, capture   Gray pointers through ``sync_2ff``
 ``u_fifo.entry_data*``, ``u_fifo.entry_flags*``      qualified     func, capture   FIFO entries behind the write pointer
 ``u_phy.line_frame_toggle*``                         synchronizer  func, capture   frame start toggle
 ``u_phy.line_frame_fresh*``                          synchronizer  func, capture   frame fresh flag
