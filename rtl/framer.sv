@@ -308,6 +308,7 @@ module framer
       end
     end else begin
       item_left_next = '0;
+      item_kind_next = ITEM_IDLE;
     end
 
     // Slot contents
