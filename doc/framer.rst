@@ -440,7 +440,9 @@ ends cleanly, but it starts no SDU, writes no beat to the FIFO and flips no
 ``ploam_sent_toggle``. An SDU accepted after the reset is therefore never
 put into a frame that the PHY drops, and a PLOAM that was in the discarded
 header goes out in the next frame. When the pipeline is empty, the framer
-targets the frame after the current sys frame. The frame timer holds its
+targets the frame after the current sys frame. An SDU at the head that has
+sent a fragment is dropped at that point with its staging words, because
+the PHY has not sent it whole. The frame timer holds its
 cycle count at 0 during the reset, so that frame is the one for the first
 line frame start and its map is already built. In the top-level testbench
 (run ``rst_line``) the first FS frame after the reset goes out at the first

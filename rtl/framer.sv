@@ -139,6 +139,9 @@ module framer
   logic        fragment_fix;
   logic [10:0] fragment_words;
   logic        head_ready;
+  logic        head_cut;
+  logic        head_drop;
+  logic [11:0] head_drop_end;
 
   // Next frame setup
 
@@ -574,6 +577,7 @@ module framer
       second_delta <= '0;
       fragment_fix <= 1'b0;
       fragment_words <= '0;
+      head_cut <= 1'b0;
     end else begin
       if (promote) begin
         head_valid <= 1'b1;
@@ -581,14 +585,20 @@ module framer
         head_length <= second_length;
         head_need <= second_need;
         head_delta <= second_delta + delta_adjust;
+        head_cut <= 1'b0;
       end else if (issue && head_take) begin
         head_valid <= 1'b0;
         head_delta <= head_delta + delta_adjust;
+        head_cut <= 1'b0;
       end else if (fragment_fix) begin
         // Shorten the head by the fragment that was just sent
         head_length <= head_length - {fragment_words, 2'b00};
         head_need <= head_need - fragment_words;
         head_delta <= head_delta + {6'd0, fragment_words} + delta_adjust;
+        head_cut <= 1'b1;
+      end else if (head_drop) begin
+        head_valid <= 1'b0;
+        head_cut <= 1'b0;
       end else if (issue && head_valid) begin
         head_delta <= head_delta + delta_adjust;
       end
@@ -684,10 +694,10 @@ module framer
     end
   end
 
-  // An idle beat reads no staging word
+  // An idle beat reads no staging word. A dropped head skips its words.
   always_ff @(posedge clk) begin
-    if (!srst_n || (advance && s1_valid && !s1_idle)) begin
-      read_ptr <= srst_n ? s1_read_end : '0;
+    if (!srst_n || (advance && s1_valid && !s1_idle) || head_drop) begin
+      read_ptr <= !srst_n ? '0 : head_drop ? head_drop_end : s1_read_end;
     end
   end
 
@@ -773,6 +783,8 @@ module framer
       stage_release_addr <= '0;
     end else if (advance && s1_valid && !s1_idle) begin
       stage_release_addr <= s1_read_end;
+    end else if (head_drop) begin
+      stage_release_addr <= head_drop_end;
     end
   end
 
@@ -1162,15 +1174,26 @@ module framer
   // PHY. We still plan the rest of it, so that the SDU in progress ends
   // cleanly, but start no new SDU in it and write none of its beats. Otherwise
   // SDUs taken after the cut would be lost in a frame that the PHY drops.
+  logic discard_end;
+
+  assign discard_end = discard && fifo_live && !overtaken && !frame_active
+                    && !s1_valid && !s2_valid && !s3_valid && !hold_valid && !out_valid;
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       discard <= 1'b0;
     end else if (!fifo_live || overtaken) begin
       discard <= 1'b1;
-    end else if (!frame_active && !s1_valid && !s2_valid && !s3_valid && !hold_valid && !out_valid) begin
+    end else if (discard_end) begin
       discard <= 1'b0;
     end
   end
+
+  // The PHY drops the fragment that an SDU at the head has sent in the cut
+  // frame, so the rest of that SDU is dropped too, with its staging words, as
+  // the discard ends. The pipeline is empty then, so no beat moves read_ptr.
+  assign head_drop = discard_end && head_cut;
+  assign head_drop_end = read_ptr + {1'b0, head_need} - 12'd2;
 
   // Idle runs
   // A run goes straight from the planner to the FIFO, and only while nothing
