@@ -138,9 +138,12 @@ phase, with the run's length less one in ``wr_run``, and then looks at the
 staging again. A run of ``min(16, (Rw - 25) / 4)`` beats is planned, where
 ``Rw`` is the number of payload words left at the run's first beat, so the
 last quiet beat still starts 29 words before the payload's end. The planner
-starts a run only when its pipeline is empty, no SDU is in the head, second
-or staging output register, and the FIFO reports room for it
-(``wr_room``). The run takes the phase of the beat before it. A run
+starts a run only when its pipeline is empty, no SDU is in the head or second
+register, and the FIFO reports room for it (``wr_room``). While a quiet
+planner has that room, a run is due, and an SDU that reaches the staging
+output is taken only after the run is written. Otherwise the run would be
+lost and the PHY would empty the FIFO before the SDU's first beat arrived.
+The run takes the phase of the beat before it. A run
 ends where the packing rules would place anything else: an SDU in the second
 register, the last payload words before the frame's end (where the planner
 stops being quiet), and the BIP trailer. So the run holds exactly the beats

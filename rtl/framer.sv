@@ -546,6 +546,7 @@ module framer
   logic        promote;
   logic        second_free;
   logic        load_second;
+  logic        run_due;
   logic [16:0] delta_adjust;
   logic [15:0] left_next;
   logic [10:0] fetched_need;
@@ -553,7 +554,7 @@ module framer
   assign head_free = !head_valid || (issue && head_take);
   assign promote = head_free && second_valid;
   assign second_free = !second_valid || promote;
-  assign load_second = second_free && sdu_valid;
+  assign load_second = second_free && sdu_valid && !run_due;
   assign sdu_pop = load_second;
 
   // At the frame wrap words_left jumps from 1 back to 33,857. A run is never
@@ -1211,9 +1212,14 @@ module framer
 
   assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !hold_valid && !out_valid;
   assign pipeline_leaving = !s1_valid && !s2_valid && !s3_valid && !hold_valid && fifo_wr_ready;
-  assign run_quiet = srst_n && frame_active && quiet && !head_valid && !second_valid && !sdu_valid
-                  && !fragment_fix;
+  assign run_quiet = srst_n && frame_active && quiet && !head_valid && !second_valid && !fragment_fix;
   assign run_open = run_quiet && pipeline_empty;
+
+  // While a run is due, an SDU stays at the staging output until the run is
+  // written. Were it taken, the quiet planner would lose the run and plan
+  // nothing until the SDU reached the head, while the PHY empties the FIFO.
+  // Holding it also keeps a new delta from meeting a run's jump in words_left.
+  assign run_due = run_quiet && (discard || fifo_wr_room);
 
   // The request is made while the last beat ahead of the run, or the last
   // reserved slot of the run before, is being written, so that a PHY that
