@@ -361,10 +361,13 @@ end of the passes.
 ``map_valid[p]`` is cleared when the builder starts, before the first write
 into that half. The DBA window closes one cycle after ``map_valid[p]`` is set.
 
-The builder writes port A of the map macros only after it has raised
-``map_wr_active`` and then seen ``map_rd_active`` low. It keeps
-``map_wr_active`` high until the map is complete. The framer starts a header
-read only while ``map_wr_active`` is 0, so the two never meet on port A.
+The builder raises ``map_wr_active`` one cycle before its run starts and
+keeps it high until the map is complete. The framer starts a header read only
+while ``map_wr_active`` is 0. A header read that is already under way goes
+on, because it reads the other half. Its reads use port A of both macros,
+which the builder also writes. A write that meets a framer read (``map_rd_en``)
+waits one cycle in its register, and the placer stops for that cycle, so the
+map is only late by the cycles lost. A header read takes at most 128 of them.
 
 The builder reads one descriptor and credit word a cycle, and leaves every
 17th cycle to the report FIFO. Its time grows with the number of groups and

@@ -232,13 +232,13 @@ macros), and ``map_rd_data`` is used two cycles later. ``map_rd_en`` is
 combinational from a stage-1 register and the advance, so the builder must
 connect it to the macros without a register.
 
-``map_rd_active`` is raised when the next map is complete (``map_valid`` of
-its half with the right number) and ``map_wr_active`` is 0, either in the last
-64 beats of a frame or while the framer waits between frames. The first read
-comes no earlier than two cycles after a cycle in which ``map_rd_active`` was
-1 and ``map_wr_active`` was 0. The builder must therefore not start a write in a
-cycle after one in which ``map_rd_active`` was 1. ``map_rd_active`` falls when
-the last header beat has been assembled.
+The framer starts a header read when the next map is complete (``map_valid``
+of its half with the right number) and ``map_wr_active`` is 0, either in the
+last 64 beats of a frame or while it waits between frames. The read then goes
+on while the builder writes the next map into the other half, which happens
+when the header waits in the FIFO for a line frame that late pulses hold
+back. The builder writes port A of both macros. A framer read takes the port
+first, and a write in that cycle waits one cycle in the builder's register.
 
 PLOAM messages
 --------------

@@ -345,9 +345,10 @@ window                                ``RVALID`` in the meantime. It then comple
 AXI CRED write against a report on    The two writes are served one after the other in the order the
 one credit word                       arbiter sees them, and the later one holds for the bytes it writes.
                                       The order is free.
-builder against framer on the map     Mutually exclusive. The builder writes port A only while
-ports                                 ``map_rd_active`` is 0 and raises ``map_wr_active`` while it writes.
-                                      The framer starts a header read only while ``map_wr_active`` is 0.
+builder against framer on the map     The builder writes the half that the framer does not read. A
+ports                                 framer read takes port A first, and a builder write in that cycle
+                                      waits one cycle. The framer starts a header read only while
+                                      ``map_wr_active`` is 0.
                                       In normal operation they never meet, because the builder writes
                                       map ``N+1`` before cycle 6,000 of frame ``N`` and the framer reads
                                       it near the end of that frame.

@@ -21,7 +21,6 @@ module framer
   output logic                         map_rd_half,
   output logic [7:0]                   map_rd_pair,
   input  logic [127:0]                 map_rd_data,
-  output logic                         map_rd_active,
   input  logic                         map_wr_active,
   input  logic [1:0]                   map_valid,
   input  logic [FRAME_NUMBER_BITS-1:0] map_number0,
@@ -764,7 +763,6 @@ module framer
   assign map_rd_en = s1_map_read && s1_valid && advance;
   assign map_rd_half = s1_map_half;
   assign map_rd_pair = s1_map_pair;
-  assign map_rd_active = read_active;
 
   // Staging words are free once their read has been issued
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,8 +1,8 @@
 // Map builder: turns the final grants and the active fixed windows into map N+1.
-// After passes_done it claims port A of the map macros, then the walk reads
-// the descriptors in ONU groups while the window unit looks up the windows and
-// their owner groups, and the placer gives every allocation its start time.
-// The emitter writes each entry with its HEC, the history and the north copy.
+// After passes_done the walk reads the descriptors in ONU groups while the
+// window unit looks up the windows and their owner groups, and the placer gives
+// every allocation its start time. The emitter writes each entry with its HEC
+// into the half of map N+1, the history and the north copy.
 module map_builder
   import xgtc_pkg::*;
 (
@@ -31,7 +31,6 @@ module map_builder
   input  logic                         map_rd_half,
   input  logic [7:0]                   map_rd_pair,
   output logic [127:0]                 map_rd_data,
-  input  logic                         map_rd_active,
   output logic                         map_wr_active,
   output logic                         map_wr_clk_en_next,
   output logic [1:0]                   map_valid,
@@ -117,6 +116,7 @@ module map_builder
   logic [15:0] emit_grant;
 
   // Map macros
+  logic        write_wait;
   logic        map_write_next;
   logic        map_write_enable;
   logic [8:0]  map_write_addr;
@@ -157,11 +157,11 @@ module map_builder
           end
         end
 
-        // Wait a cycle with map_wr_active high, because a header read may
-        // start in the cycle in which it rises.
+        // map_wr_active rises a cycle before the run, so the framer starts no
+        // header read from then on.
         BUILD_CLAIM: begin
           claim_wait <= 1'b0;
-          if (!claim_wait && !map_rd_active) begin
+          if (!claim_wait) begin
             run_start <= 1'b1;
             state <= BUILD_RUN;
           end
@@ -182,8 +182,15 @@ module map_builder
   assign build_busy = (state != BUILD_IDLE);
   assign map_wr_active = (state != BUILD_IDLE);
 
-  // The map macros are on the framer's branch, which opens for each write
+  // The map macros are on the framer's branch, which opens for each write. A
+  // write that waits needs no request of its own, because the framer asks for
+  // the next edge while a beat is in its pipeline.
   assign map_wr_clk_en_next = map_write_next;
+
+  // A framer read takes port A first. The write waits in its register, and the
+  // placer stops for that cycle, so the builder only loses the cycle. The two
+  // halves are double-buffered, so the write never goes to the half under read.
+  assign write_wait = map_write_enable & map_rd_en;
 
   // Report slot, one cycle in 17
   assign report_slot = (read_run == 5'd16);
@@ -262,6 +269,7 @@ module map_builder
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (run_start),
+    .hold            (write_wait),
     .blank           (blank),
     .frame_words     (words_frame),
     .guard_words     (words_guard),
@@ -312,6 +320,7 @@ module map_builder
     .map_number       (map_number),
     .placer_finished  (placer_finished),
     .map_complete     (map_complete),
+    .write_wait       (write_wait),
     .emit_valid       (emit_valid),
     .emit_entry       (emit_entry),
     .emit_dynamic     (emit_dynamic),
@@ -383,13 +392,5 @@ module map_builder
   );
 
   assign map_rd_data = {ram0_a_rdata, ram1_a_rdata, ram0_b_rdata, ram1_b_rdata};
-
-  // The framer and the builder never share port A
-  always_ff @(posedge clk_map) begin
-    if (srst_n) begin
-      assert (!(map_rd_en && map_write_enable))
-        else $error("map port A: framer read during a builder write");
-    end
-  end
 
 endmodule

@@ -11,6 +11,7 @@ module map_emit
   input  logic [FRAME_NUMBER_BITS-1:0] map_number,
   input  logic                         placer_finished,
   output logic                         map_complete,
+  input  logic                         write_wait,
 
   input  logic                         emit_valid,
   input  logic                         emit_entry,
@@ -70,12 +71,12 @@ module map_emit
     if (!srst_n) begin
       bld_hist_we <= 1'b0;
     end else begin
-      bld_hist_we <= emit_valid && emit_dynamic;
+      bld_hist_we <= emit_valid && emit_dynamic && !write_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!srst_n || (emit_valid && emit_dynamic)) begin
+    if (!srst_n || (emit_valid && emit_dynamic && !write_wait)) begin
       if (!srst_n) begin
         bld_hist_index <= '0;
         bld_hist_grant <= '0;
@@ -87,12 +88,13 @@ module map_emit
   end
 
   // Map write
-  assign map_write_next = emit_valid && emit_entry && entry_room;
+  // While a write waits for port A, the placer holds the next emit.
+  assign map_write_next = emit_valid && emit_entry && entry_room && !write_wait;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       map_write_enable <= 1'b0;
-    end else begin
+    end else if (!write_wait) begin
       map_write_enable <= map_write_next;
     end
   end
@@ -115,7 +117,7 @@ module map_emit
       entry_index <= '0;
     end else if (start) begin
       entry_count <= '0;
-    end else if (emit_valid && emit_entry && entry_room) begin
+    end else if (map_write_next) begin
       entry_count <= entry_count + 9'd1;
       entry_index <= emit_index;
     end
@@ -151,7 +153,7 @@ module map_emit
         held_valid <= 1'b0;
         closing <= 1'b0;
         map_valid[map_parity] <= 1'b0;
-      end else if (map_write_enable) begin
+      end else if (map_write_enable && !write_wait) begin
         if (held_valid) begin
           usr_alloc_valid <= 1'b1;
           usr_alloc_first <= held_first;
@@ -162,7 +164,7 @@ module map_emit
         held_first <= (map_write_addr[7:0] == 8'd0);
         held_index <= entry_index;
         held_data <= map_write_data;
-      end else if (closing) begin
+      end else if (closing && !map_write_enable) begin
         if (held_valid) begin
           usr_alloc_valid <= 1'b1;
           usr_alloc_first <= held_first;

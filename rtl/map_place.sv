@@ -13,6 +13,7 @@ module map_place
   input  logic        rst_n,
 
   input  logic        start,
+  input  logic        hold,
   input  logic        blank,
   input  logic [15:0] frame_words,
   input  logic [7:0]  guard_words,
@@ -124,12 +125,14 @@ module map_place
   logic        walk_waiting;
 
   // Hand-over signals
+  // hold stops the placer for a cycle in which the emitter cannot take an
+  // entry, so nothing is taken from the walk or the windows then.
   assign run_ending = (state == PLACE_EMIT) && (run_member == run_last);
   assign walk_waiting = group_loaded && from_owner;
-  assign group_pop = group_valid && ((state == PLACE_NEXT) && !group_loaded || run_ending && !walk_waiting);
-  assign member_release = (state == PLACE_EMIT) && !from_owner;
-  assign owner_release = (state == PLACE_EMIT) && from_owner && (run_member == run_last);
-  assign head_pop = (state == PLACE_WINDOW) && head_resolved && head_fetched;
+  assign group_pop = !hold && group_valid && ((state == PLACE_NEXT) && !group_loaded || run_ending && !walk_waiting);
+  assign member_release = !hold && (state == PLACE_EMIT) && !from_owner;
+  assign owner_release = !hold && (state == PLACE_EMIT) && from_owner && (run_member == run_last);
+  assign head_pop = !hold && (state == PLACE_WINDOW) && head_resolved && head_fetched;
 
   // The next gap end is registered, so that the accumulator path is one add,
   // one compare with a flop and a select.
@@ -176,8 +179,10 @@ module map_place
   assign owner_slot = (state == PLACE_EMIT) ? run_member + 4'd1 : 4'd0;
 
   always_ff @(posedge clk) begin
-    owner_member_grant <= owner_grant;
-    owner_member_alloc_id <= owner_alloc_id;
+    if (!hold) begin
+      owner_member_grant <= owner_grant;
+      owner_member_alloc_id <= owner_alloc_id;
+    end
   end
 
   // Member cut
@@ -221,6 +226,8 @@ module map_place
       emit_alloc_id <= '0;
       emit_start <= '0;
       emit_grant <= '0;
+    end else if (hold) begin
+      finished <= 1'b0;
     end else begin
       finished <= 1'b0;
       emit_valid <= 1'b0;

@@ -151,7 +151,6 @@ module xgtc_ds (
   logic        map_rd_half;
   logic [7:0]  map_rd_pair;
   logic [127:0] map_rd_data;
-  logic        map_rd_active;
   logic        map_wr_active;
   logic        map_wr_clk_en_next;
   logic [1:0]  map_valid;
@@ -328,7 +327,6 @@ module xgtc_ds (
     .map_rd_half        (map_rd_half),
     .map_rd_pair        (map_rd_pair),
     .map_rd_data        (map_rd_data),
-    .map_rd_active      (map_rd_active),
     .map_wr_active      (map_wr_active),
     .map_wr_clk_en_next (map_wr_clk_en_next),
     .map_valid          (map_valid),
@@ -380,7 +378,6 @@ module xgtc_ds (
     .map_rd_half        (map_rd_half),
     .map_rd_pair        (map_rd_pair),
     .map_rd_data        (map_rd_data),
-    .map_rd_active      (map_rd_active),
     .map_wr_active      (map_wr_active),
     .map_valid          (map_valid),
     .map_number0        (map_number0),
