@@ -627,8 +627,11 @@ with ``sync_2ff``, and when the synchronized toggle changes it samples
 ``line_frame_number``, which ``phy_if`` holds for the whole frame. In the next
 cycle it starts that frame: ``frame_start`` is 1 for one cycle, with
 ``frame_number`` set to the sampled number and ``frame_cycle`` at 0. Without
-line starts the timer wraps after cycle 15,551, gives ``frame_start`` and
-counts the number on.
+a line start the timer wraps once after cycle 15,551, gives ``frame_start``
+and counts the number on. It then holds ``frame_cycle`` at 15,551 until the
+line start, however long late pulses hold the line frame. A second wrap would
+start a frame that the line never has, and the next line start would take
+the number back, so two maps would be built and sent north under one number.
 
 Because sys_clk and line_clk drift slowly against each other, our own wrap
 can come a few cycles before the line start of the same frame. A line start

@@ -1,7 +1,8 @@
 // Frame counter of the sys domain, aligned to the numbered frame starts of phy_if.
 // A change of the synchronized line toggle samples the line frame number, and one cycle
-// later the timer starts that frame. Without line starts it wraps after 15,551 and counts
-// the number on. build_phase steps at every frame start, modulo the fixed-schedule cycle.
+// later the timer starts that frame. Without a line start it wraps once after 15,551 and
+// counts the number on, then waits for the line start. build_phase steps at every frame
+// start, modulo the fixed-schedule cycle.
 module frame_timer
   import xgtc_pkg::*;
 (
@@ -33,6 +34,7 @@ module frame_timer
   logic                         line_repeat;
   logic                         line_new;
   logic                         wrap;
+  logic                         wrapped;
   logic                         next_start;
   logic [3:0]                   cycle_length;
   logic [3:0]                   phase_step;
@@ -90,8 +92,22 @@ module frame_timer
   // frame_cycle back to 0, so no frame starts twice.
   assign line_repeat = line_pending & (line_number == frame_number);
   assign line_new = line_pending & ~line_repeat;
-  assign wrap = frame_cycle == LAST_CYCLE;
+  assign wrap = frame_cycle == LAST_CYCLE && !wrapped;
   assign next_start = line_new | (wrap & ~line_pending);
+
+  // One wrap per line frame
+  // Late pulses can hold a line frame for several frame periods. A second wrap
+  // would start a frame that the line never has, and the next line start would
+  // step the number back, so maps would be built twice under one number.
+  always_ff @(posedge clk or negedge xfer_rst_n) begin
+    if (!xfer_rst_n) begin
+      wrapped <= 1'b0;
+    end else if (line_pending) begin
+      wrapped <= 1'b0;
+    end else if (wrap) begin
+      wrapped <= 1'b1;
+    end
+  end
 
   // STATUS shows frame_number to cfg_clk logic, so it resets synchronously.
   // The enable includes the reset, so that synthesis can gate the clock.
@@ -117,12 +133,13 @@ module frame_timer
 
   // A line reset holds the cycle count at 0, so the frame under way lasts
   // until the first line start after the reset, which brings the next number.
+  // After our own wrap the count stops at the last cycle.
   always_ff @(posedge clk or negedge xfer_rst_n) begin
     if (!xfer_rst_n) begin
       frame_cycle <= '0;
     end else if (next_start || line_repeat) begin
       frame_cycle <= '0;
-    end else begin
+    end else if (!(wrapped && frame_cycle == LAST_CYCLE)) begin
       frame_cycle <= frame_cycle + 1'b1;
     end
   end
