@@ -733,6 +733,15 @@ all cfg registers and the clock gates in front of them act on the same value.
 Without it, the zero-delay simulation of the netlist gave the clock gate of the
 read response registers the value before a coinciding sys edge and the
 registers beside it the value after, and table reads returned the previous
-word. During that time the request toggle follows the answer
-toggle, and the commit toggle follows ``fixed_commit_seen``, so that neither
-side is left with a request after the sys side has cleared its own toggles.
+word.
+
+A sys reset changes none of the toggles that cfg keeps, and cfg never copies
+a toggle from sys while sys is in reset. The sys side instead copies
+``tbl_req_toggle`` into ``tbl_done_toggle`` and ``fixed_commit_toggle`` into
+``fixed_commit_seen`` while ``sys_srst_n`` is low and in the sys cycle after,
+and it keeps ``ploam_sent_toggle``. A table request that cfg made before its
+copy of ``sys_srst_n`` fell is therefore answered with SLVERR on both sides
+and never served, a commit made then is cancelled, and a request made after
+the cfg cycle that follows the reset is served. Neither side acts on a change
+that the reset made, and a PLOAM buffer that is valid at the reset stays valid
+and goes out after it.

@@ -426,12 +426,16 @@ the frame start is answered in cycle 5,646. For any map that meets its limit
 of 6,000 cycles the answer comes at most 6,006 sys_clk cycles after the
 request.
 
-While ``srst_n`` is low, ``tbl_done_toggle`` follows ``tbl_req_toggle`` and
-``tbl_error`` is 1, so a request pending at a sys reset, or made during it,
-completes at once with SLVERR. While ``cfg_rst_sys_n`` is low,
+While ``srst_n`` is low and in the cycle after it rises, ``tbl_done_toggle``
+follows ``tbl_req_toggle`` and ``tbl_error`` is 1, and no request starts from
+the fall of ``rst_n`` to the end of that cycle. A request pending at a sys
+reset, or made during it, therefore completes at once with SLVERR and is never
+carried out after the reset. The extra cycle takes in a request that cfg made
+just before it saw the reset. While ``cfg_rst_sys_n`` is low,
 ``tbl_done_toggle`` also follows ``tbl_req_toggle``. A request pending at a
 cfg reset is therefore dropped without an answer, and the two toggles are
-equal when cfg leaves its reset.
+equal when cfg leaves its reset. With both resets active, as at power-up,
+``tbl_done_toggle`` is 0.
 
 Fixed half
 ----------
@@ -440,9 +444,10 @@ Fixed half
 start with ``fixed_commit_toggle`` different from ``fixed_commit_seen`` the
 block flips ``fixed_half`` and copies the toggle into ``fixed_commit_seen``,
 so the new list is used for the map that this frame builds. While ``srst_n``
-or ``cfg_rst_sys_n`` is low, ``fixed_commit_seen`` follows
-``fixed_commit_toggle``, so a pending commit is cancelled. ``fixed_half`` is 0
-after a sys reset.
+or ``cfg_rst_sys_n`` is low, and in the cycle after ``srst_n`` rises,
+``fixed_commit_seen`` follows ``fixed_commit_toggle``, so a pending commit is
+cancelled. With both resets active it is 0. ``fixed_half`` is 0 after a sys
+reset.
 
 Clocks and resets
 -----------------

@@ -246,7 +246,10 @@ PLOAM messages
 The framer samples ``ploam_valid`` when it starts a frame and places the
 valid buffers in the header, buffer 0 first. When the last header beat has
 been assembled it flips ``ploam_sent_toggle`` of each buffer that it sent.
-The buffer contents must not change before that toggle is seen.
+The buffer contents must not change before that toggle is seen. A sys reset
+keeps the toggles, so a message that waits in a valid buffer goes out after
+the reset. They are cleared only while cfg is in reset as well
+(``cfg_rst_sys_n`` low).
 
 Frame numbering
 ---------------

@@ -178,10 +178,12 @@ module cfg_regs
   // register and clock gate decides on the same value. In a zero-delay netlist
   // simulation the clock gate of the response registers would otherwise take
   // the value before a coincident sys edge and the registers beside it the
-  // value after. The window is one cycle longer than the sampled sys_srst_n, so
-  // that the toggles that the sys reset cleared are read back after it. The
-  // window runs on the root clock and opens the gate, so the registers behind
-  // it get at least its last edge.
+  // value after. The sys side copies our request and commit toggles until one
+  // sys cycle after its reset and keeps its PLOAM toggles, so ours hold. A
+  // request made before we see the reset is answered there with an error, and
+  // the window, one cycle longer than the sampled sys_srst_n, ends after that
+  // copy. The window runs on the root clock and opens the gate, so the
+  // registers behind it get at least its last edge.
   always_ff @(posedge clk_root or negedge rst_n) begin
     if (!rst_n) begin
       sys_reset_sampled <= 1'b0;
@@ -390,10 +392,10 @@ module cfg_regs
   end
 
   // Table request
-  // In reset, and while sys is in reset, the request toggle follows the answer
-  // toggle, so that no request is left pending on either side afterwards.
+  // In reset the request toggle follows the answer toggle, so that no request
+  // is left pending on either side afterwards.
   always_ff @(posedge clk) begin
-    if (!srst_n || sys_reset) begin
+    if (!srst_n) begin
       tbl_req_toggle <= tbl_done_toggle;
     end else if (write_issue || read_issue) begin
       tbl_req_toggle <= ~tbl_req_toggle;
@@ -473,7 +475,7 @@ module cfg_regs
   assign commit_request = register_write & (aw_word == WORD_FIXED_CTRL) & w_strb[1] & w_data[8] & ~commit_pending;
 
   always_ff @(posedge clk) begin
-    if (!srst_n || sys_reset) begin
+    if (!srst_n) begin
       fixed_commit_toggle <= fixed_commit_seen;
     end else if (commit_request) begin
       fixed_commit_toggle <= ~fixed_commit_toggle;

@@ -178,12 +178,16 @@ module dba_ports
   end
 
   // Fixed half switch
+  // A reset on either side copies cfg's commit toggle, so the pair stays
+  // equal and a pending commit is cancelled. The copy lasts one cycle past
+  // srst_n, to catch a commit that cfg made before it saw the reset. Only
+  // with both sides in reset, as at power-up, is the pair cleared.
   always_ff @(posedge clk_free) begin
-    if (!srst_n) begin
-      fixed_commit_seen <= 1'b0;
-      fixed_half <= 1'b0;
-    end else if (!cfg_rst_sys_n) begin
-      fixed_commit_seen <= fixed_commit_toggle;
+    if (!srst_n || reset_hold || !cfg_rst_sys_n) begin
+      fixed_commit_seen <= (srst_n || cfg_rst_sys_n) && fixed_commit_toggle;
+      if (!srst_n) begin
+        fixed_half <= 1'b0;
+      end
     end else if (frame_start && (fixed_commit_toggle != fixed_commit_seen)) begin
       fixed_commit_seen <= fixed_commit_toggle;
       fixed_half <= ~fixed_half;
@@ -227,8 +231,16 @@ module dba_ports
   assign tbl_clk_en_next = tables_needed | tables_needed_last;
 
   // Table request from cfg_regs
+  // No request starts from the fall of rst_n until the cycle after srst_n
+  // rises, the span in which the answer toggle copies the request toggle.
+  // rst_n covers the two edges before srst_n falls. It can only stop a
+  // request, so the asynchronous resets of the state and of the window no
+  // longer start one.
+  logic table_open;
+
+  assign table_open = rst_n && srst_n && !reset_hold;
   assign table_pending = (tbl_req_toggle != tbl_done_toggle);
-  assign table_issue = (table_state == TABLE_IDLE) && table_pending && !window;
+  assign table_issue = (table_state == TABLE_IDLE) && table_pending && !window && table_open;
   assign table_busy = (table_state != TABLE_IDLE);
   assign table_to_desc = table_issue && (tbl_sel == 2'd0);
   assign table_to_cred = table_issue && (tbl_sel == 2'd1);
@@ -285,12 +297,14 @@ module dba_ports
   end
 
   // A sys reset answers a request with SLVERR, and a cfg reset drops it.
+  // Either reset copies the request toggle, as the commit toggle above, so
+  // the pair is cleared only with both sides in reset.
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      tbl_done_toggle <= 1'b0;
-      tbl_error <= 1'b1;
-    end else if (!cfg_rst_sys_n) begin
-      tbl_done_toggle <= tbl_req_toggle;
+    if (!srst_n || reset_hold || !cfg_rst_sys_n) begin
+      tbl_done_toggle <= (srst_n || cfg_rst_sys_n) && tbl_req_toggle;
+      if (!srst_n) begin
+        tbl_error <= 1'b1;
+      end
     end else if (table_state == TABLE_DONE) begin
       tbl_done_toggle <= ~tbl_done_toggle;
       tbl_error <= 1'b0;

@@ -14,6 +14,7 @@ module framer
   input  logic                         rst_n,
   input  logic                         srst_n,
   input  logic                         fifo_rst_n,
+  input  logic                         cfg_rst_sys_n,
   input  logic                         framer_enable,
   input  logic                         frame_start,
   input  logic [FRAME_NUMBER_BITS-1:0] frame_number,
@@ -1129,10 +1130,12 @@ module framer
   // The PLOAM buffers are released once the last header beat is assembled
   assign header_done = compose && s3_header_last;
 
+  // A sys reset keeps the toggles, because cfg keeps the valid bits and a
+  // change would clear them. They are cleared only with cfg in reset as well.
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
+    if (!srst_n && !cfg_rst_sys_n) begin
       ploam_sent_toggle <= '0;
-    end else if (header_done && !discard) begin
+    end else if (srst_n && header_done && !discard) begin
       ploam_sent_toggle <= ploam_sent_toggle ^ frame_take;
     end
   end

@@ -373,6 +373,7 @@ module xgtc_ds (
     .rst_n              (sys_rst_n_s),
     .srst_n             (sys_srst_n),
     .fifo_rst_n         (xfer_sys_rst_n),
+    .cfg_rst_sys_n      (cfg_rst_sys_n),
     .framer_enable      (framer_enable),
     .frame_start        (frame_start),
     .frame_number       (frame_number),
