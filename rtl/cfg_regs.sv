@@ -205,10 +205,12 @@ module cfg_regs
   end
 
   // Gate enable
-  // Besides a transaction, the gate stays open while a PLOAM buffer or a
-  // fixed-list commit waits for the sys side, so that its answer is seen.
+  // The hold flags' next values keep the gate open after a transfer taken in
+  // the last open cycle. Besides a transaction, the gate stays open while a
+  // PLOAM buffer or a fixed-list commit waits for the sys side, so that its
+  // answer is seen.
   assign clk_en_next = request_seen | sys_reset | release_holding
-                     | aw_held | w_held | ar_held | b_valid | r_valid | write_wait | read_wait
+                     | aw_held_next | w_held_next | ar_held_next | b_valid | r_valid | write_wait | read_wait
                      | (|ploam_valid) | commit_pending;
 
   // Channel hold flags
