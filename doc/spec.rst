@@ -98,8 +98,9 @@ is given). Each frame start steps ``line_frame_number`` and flips
 
 ``frame_timer`` brings the toggle into sys_clk through ``sync_2ff``, samples the
 number when the synchronized toggle changes, and gives a one-cycle
-``frame_start`` with that number and ``frame_cycle = 0``. Without starts it
-free-runs, wrapping after 15,551 and stepping the number. The design works
+``frame_start`` with that number and ``frame_cycle = 0``. Without a line
+start it wraps once after 15,551, stepping the number, and then holds
+``frame_cycle`` at 15,551 until the line start comes. The design works
 with sys_clk up to 1,000 ppm fast or slow against line_clk, relative to
 their rated ratio of 4 to 5. When sys_clk runs fast, the timer wraps just before the line start
 arrives. That line start brings the number already shown, so it only sets
