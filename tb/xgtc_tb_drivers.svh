@@ -762,6 +762,7 @@
   logic [383:0] ploam_message [2];
   bit           ploam_armed [2];
   int           ploam_armed_label [2];
+  int           ploam_sent_label [2] = '{-1, -1};
   int           ploams_sent = 0;
 
   task automatic ploam_load(input int buffer, input logic [383:0] message);

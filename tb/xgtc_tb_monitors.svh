@@ -504,8 +504,57 @@
       sof_expected = 1'b0;
       take_word(phy_data, phy_sof);
     end
-    if (!line_rst_n) begin
+    if (!line_rst_n && fs_active) begin
+      chain_cut();
       fs_active = 1'b0;
+    end
+  end
+
+  // With real PHY timing an FS frame exactly fills the ready slots of its
+  // line frame, so from its first word to its last every ready slot must
+  // carry a word. A frame start or a reset ends the frame at the PHY.
+  bit fill_open = 0;
+  int fill_words = 0;
+  int fill_label = 0;
+  int fill_gaps = 0;
+  int fill_starts_seen = 0;
+  int fill_frames_checked = 0;
+  int fill_gap_frames = 0;
+
+  function automatic void fill_close();
+    if (fill_open && fill_gaps > 0) begin
+      note($sformatf("FS frame %0d: %0d ready slots without a word", fill_label, fill_gaps));
+    end
+    fill_open = 1'b0;
+  endfunction
+
+  always @(negedge line_clk) begin
+    if (!line_rst_n || !sys_rst_n || line_start_events != fill_starts_seen) begin
+      fill_close();
+      fill_starts_seen = line_start_events;
+    end
+    if (!throughput_mode && line_rst_n && sys_rst_n && phy_ready) begin
+      if (phy_valid && phy_sof) begin
+        fill_close();
+        fill_open = 1'b1;
+        fill_words = 0;
+        fill_label = line_index;
+        fill_gaps = 0;
+      end
+      if (fill_open && !phy_valid) begin
+        if (fill_gaps == 0) begin
+          fill_gap_frames++;
+          fail($sformatf("FS frame %0d: phy_valid low in a ready slot after %0d words", fill_label, fill_words));
+        end
+        fill_gaps++;
+      end
+      if (fill_open && phy_valid) begin
+        fill_words++;
+        if (fill_words == FS_WORDS) begin
+          fill_frames_checked++;
+          fill_close();
+        end
+      end
     end
   end
 
@@ -513,6 +562,9 @@
     if (sof) begin
       if (fs_active && !stream_disrupted) begin
         fail($sformatf("FS frame %0d cut after %0d words", fs_label, fs_count));
+      end
+      if (fs_active) begin
+        chain_cut();
       end
       if (!framer_enabled && line_index > framer_off_label && !stream_disrupted) begin
         fail($sformatf("FS frame %0d starts while the framer is disabled", line_index));
@@ -552,6 +604,15 @@
     return {fs_word32(offset), fs_word32(offset + 4)};
   endfunction
 
+  function automatic bit fs_ploam_matches(input int position, input logic [383:0] message);
+    for (int b = 0; b < 48; b++) begin
+      if (fs_byte(position + b) != message[383 - 8 * b -: 8]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void parse_frame();
     logic [31:0] hlend;
     logic [31:0] bip;
@@ -561,7 +622,7 @@
     int          position;
     int          buffer;
     logic [63:0] word;
-    bit          found;
+    int          repeated;
 
     fs_frames++;
     if (fs_first_label_after_enable < 0) begin
@@ -625,18 +686,24 @@
         buffer++;
       end
       if (buffer == 2) begin
-        fail($sformatf("FS frame %0d: PLOAM %0d sent with no buffer valid", fs_label, m));
-      end else begin
-        found = 1'b1;
-        for (int b = 0; b < 48; b++) begin
-          if (fs_byte(position + b) != ploam_message[buffer][383 - 8 * b -: 8]) begin
-            found = 1'b0;
+        repeated = -1;
+        for (int b = 0; b < 2; b++) begin
+          if (repeated < 0 && ploam_sent_label[b] >= 0 && fs_ploam_matches(position, ploam_message[b])) begin
+            repeated = b;
           end
         end
-        if (!found) begin
+        if (repeated >= 0) begin
+          fail($sformatf("FS frame %0d: PLOAM %0d repeats the message of buffer %0d, sent in FS frame %0d", fs_label,
+                         m, repeated, ploam_sent_label[repeated]));
+        end else begin
+          fail($sformatf("FS frame %0d: PLOAM %0d sent with no buffer valid", fs_label, m));
+        end
+      end else begin
+        if (!fs_ploam_matches(position, ploam_message[buffer])) begin
           fail($sformatf("FS frame %0d: PLOAM %0d differs from buffer %0d", fs_label, m, buffer));
         end
         ploam_armed[buffer] = 1'b0;
+        ploam_sent_label[buffer] = fs_label;
         ploams_sent++;
         buffer++;
       end
@@ -763,6 +830,41 @@
     end
   endfunction
 
+  // A frame cut at the PHY ends the fragment chain of the head SDU, unless the
+  // words sent before the cut hold its continuation whole. Otherwise the SDU is
+  // lost, and a later XGEM frame with the rest of it has nothing to continue.
+  int sdus_cut = 0;
+  int chains_ended_in_cut = 0;
+
+  function automatic void chain_cut();
+    logic [31:0] hlend;
+    logic [63:0] header;
+    int          position;
+    int          pli;
+    int          remaining;
+    if (head_offset == 0 || sdu_expected.size() == 0) begin
+      return;
+    end
+    remaining = sdu_expected[0].length - head_offset;
+    hlend = fs_word32(0);
+    position = 4 + 8 * int'(hlend[31:21]) + 48 * int'(hlend[20:13]);
+    if (fs_count > 0 && hec13({32'd0, hlend[31:13]}) == hlend[12:0] && 8 * fs_count >= position + 8) begin
+      header = fs_word64(position);
+      pli = int'(header[63:50]);
+      if (hec_ok(header) && header[13] && pli == remaining && 8 * fs_count >= position + 8 + pli
+          && int'(header[47:32]) == sdu_expected[0].port && sdu_bytes_match(0, head_offset, position + 8, pli)) begin
+        void'(sdu_expected.pop_front());
+        head_offset = 0;
+        sdus_received++;
+        chains_ended_in_cut++;
+        return;
+      end
+    end
+    void'(sdu_expected.pop_front());
+    head_offset = 0;
+    sdus_cut++;
+  endfunction
+
   // Returns 1 after a fragment of rule 3, which an 8-byte idle frame must follow
   function automatic bit take_sdu_data(input int position, input int pli, input int port, input bit last,
                                        input int left);
@@ -790,6 +892,8 @@
       end
       if (match < 0) begin
         sdus_skipped++;
+        fail($sformatf("FS frame %0d: XGEM frame at byte %0d (port 0x%04h, %0d bytes, LF %0d) neither starts an SDU nor continues one whose start the PHY sent",
+                       fs_label, position, port, pli, last));
         return 1'b0;
       end
       lost = 0;

@@ -2315,6 +2315,8 @@
     note($sformatf("maps %0d, FS frames %0d, SDUs accepted %0d received %0d cut by a reset %0d, XGEM frames skipped %0d, reports %0d",
                    maps_received, fs_frames, sdus_accepted, sdus_received, sdus_dropped_at_reset, sdus_skipped,
                    reports_accepted));
+    note($sformatf("ready slots filled in %0d FS frames, %0d with a gap; at a cut %0d fragment chains ended, %0d SDUs lost",
+                   fill_frames_checked, fill_gap_frames, chains_ended_in_cut, sdus_cut));
     note($sformatf("longest map %0d cycles, report stall %0d cycles, table wait %0d cfg cycles",
                    map_cycles_max, report_stall_max, table_wait_max));
     note($sformatf("readiness checked around %0d sys and %0d cfg releases, %0d tm_ready wake-ups", sys_releases_checked,
