@@ -89,7 +89,8 @@
       "+test=r4_edits",
       "+test=r5_reports",
       "+test=r6_ends",
-      "+test=r7_phy"
+      "+test=r7_phy",
+      "+test=f_ploam"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,6 +10,7 @@ module xgtc_ds_tb;
   `include "xgtc_tb_monitors.svh"
   `include "xgtc_tb_cases.svh"
   `include "xgtc_tb_tests.svh"
+  `include "xgtc_tb_tests_framer.svh"
 
   xgtc_ds dut (
     .tm_valid        (tm_valid),
@@ -87,6 +88,7 @@ module xgtc_ds_tb;
       "r5_reports":  test_r5_reports();
       "r6_ends":     test_r6_ends();
       "r7_phy":      test_r7_phy();
+      "f_ploam":     test_f_ploam();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

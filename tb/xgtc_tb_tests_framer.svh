@@ -1,0 +1,99 @@
+// Framer runs: a PLOAM beside a short SDU, the tail of a cut SDU, short SDUs in idle fill
+
+  // The framer is enabled well inside a frame with the DBA off, so that every
+  // map is empty and the first FS frame is the one two frames on.
+  task automatic framer_enable_inside();
+    if (sys_cycle > FRAME_CYCLES - 4000) begin
+      wait_sys_frame(sys_index + 1, 2000);
+    end else begin
+      wait_sys_frame(sys_index, 2000);
+    end
+    set_control(1'b0, 1'b1);
+  endtask
+
+  task automatic sdu_wait_taken();
+    while (sdu_plan.size() > 0 || tm_valid) begin
+      sys_edge();
+    end
+  endtask
+
+  // f_ploam: HLend and one PLOAM take 13 words, so the header ends in word 0
+  // of beat 3 and the 12-byte XGEM frame of an SDU of 1 to 4 bytes fills the
+  // rest of that beat. With an empty FIFO after an enable, the beats after it
+  // leave in consecutive cycles. Whether cfg sees the PLOAM toggle between
+  // two such cycles depends on the cfg_clk phase there, so the case is run
+  // three times. Before each new enable the line frames move by two line
+  // cycles against sys_clk (an early pulse at count 19,438 while the framer
+  // is off), which is 1.6 sys cycles less the drift of four frames, so both
+  // phases occur.
+  localparam int PLOAM_ATTEMPTS = 3;
+  localparam int PLOAM_PAYLOAD_START = 4 + 48;
+  localparam int PLOAM_SHIFT_COUNT = LINE_FRAME_CYCLES - 2;
+
+  int ploam_sdu_lengths [PLOAM_ATTEMPTS] = '{3, 1, 4};
+
+  task automatic ploam_attempt(input int attempt);
+    logic [383:0] message;
+    logic [31:0]  hlend;
+    logic [63:0]  header;
+    logic [31:0]  value;
+    int           carrier;
+    int           port;
+    int           sent;
+    for (int w = 0; w < 12; w++) begin
+      message[383 - 32 * w -: 32] = 32'h5A6B_0000 + 32'(256 * attempt + w);
+    end
+    ploam_load(0, message);
+    ploam_send(2'b01);
+    sent = ploams_sent;
+    port = 16'h0100 + sdu_next_id;
+    sdu_push_own(ploam_sdu_lengths[attempt]);
+    sdu_wait_taken();
+    framer_enable_inside();
+    carrier = enable_label + 2;
+
+    // The first FS frame must hold the case
+    while (!(fs_active && fs_label >= carrier && fs_count >= 8) && line_index <= carrier + 1) begin
+      @(negedge line_clk);
+    end
+    hlend = fs_word32(0);
+    header = fs_word64(PLOAM_PAYLOAD_START);
+    if (!fs_active || fs_label != carrier || hlend[31:13] != {11'd0, 8'd1}
+        || int'(header[63:50]) != ploam_sdu_lengths[attempt] || int'(header[47:32]) != port || !header[13]) begin
+      fail($sformatf("FS frame %0d does not start with HLend %08h, one PLOAM and the %0d-byte SDU", carrier, hlend,
+                     ploam_sdu_lengths[attempt]));
+    end
+
+    // The valid bit is cleared once that header is done
+    wait_sys_frame(carrier, 8000);
+    reg_read(REG_PLOAM_CTRL, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("PLOAM_CTRL reads %0d in the middle of FS frame %0d, which carries buffer 0", value[1:0],
+                     carrier));
+    end
+
+    // The next FS frame, the last before a disable, must not carry it
+    wait_sys_frame(carrier + 1, 4000);
+    set_control(1'b0, 1'b0);
+    while (fs_last_label < carrier + 1 && line_index <= carrier + 2) begin
+      sys_edge();
+    end
+    if (fs_last_label != carrier + 1 || ploams_sent != sent + 1 || ploam_sent_label[0] != carrier) begin
+      fail($sformatf("attempt %0d: FS frames up to %0d carry %0d PLOAMs, buffer 0 last in FS frame %0d, expected one in FS frame %0d",
+                     attempt, fs_last_label, ploams_sent - sent, ploam_sent_label[0], carrier));
+    end
+    wait_sdus_delivered(1);
+  endtask
+
+  task automatic test_f_ploam();
+    run_limit_ns = 2000000.0;
+    bring_up(1'b0);
+    write_registers();
+    for (int attempt = 0; attempt < PLOAM_ATTEMPTS; attempt++) begin
+      if (attempt > 0) begin
+        phy_pulse_cycle = PLOAM_SHIFT_COUNT;
+      end
+      ploam_attempt(attempt);
+    end
+  endtask
+
