@@ -90,7 +90,8 @@
       "+test=r5_reports",
       "+test=r6_ends",
       "+test=r7_phy",
-      "+test=f_ploam"
+      "+test=f_ploam",
+      "+test=f_cut_tail"
     ]
   },
   "spec": "doc/spec.rst",

@@ -89,6 +89,7 @@ module xgtc_ds_tb;
       "r6_ends":     test_r6_ends();
       "r7_phy":      test_r7_phy();
       "f_ploam":     test_f_ploam();
+      "f_cut_tail":  test_f_cut_tail();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

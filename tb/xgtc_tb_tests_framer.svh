@@ -97,3 +97,67 @@
     end
   endtask
 
+  // f_cut_tail: a 1,500-byte SDU whose last beat is taken at line count
+  // 19,100 to 19,250 starts at the last XGEM boundary of the FS frame and is
+  // cut by rule 2. An early pulse at count 19,390 drops the rest of that frame
+  // with the fragment, so the SDU is lost whole.
+  localparam int CUT_SDU_LENGTH = 1500;
+  localparam int CUT_PUSH_COUNT = 19050;
+  localparam int CUT_ACCEPT_FROM = 19100;
+  localparam int CUT_ACCEPT_TO = 19250;
+  localparam int CUT_PULSE_COUNT = 19390;
+  localparam int CUT_LATER_SDUS = 4;
+
+  task automatic test_f_cut_tail();
+    int accepted;
+    int accept_count;
+    int cut_label;
+    int received;
+    bring_up(1'b0);
+    write_registers();
+    framer_enable_inside();
+    wait_stream(1);
+    if (line_count > EARLY_THRESHOLD) begin
+      wait_line_starts(1);
+    end
+
+    // SDU near the end of the FS frame, then the early pulse
+    phy_pulse_cycle = CUT_PULSE_COUNT;
+    while (line_count < CUT_PUSH_COUNT) begin
+      sys_edge();
+    end
+    accepted = sdus_accepted;
+    sdu_push_own(CUT_SDU_LENGTH);
+    while (sdus_accepted == accepted) begin
+      sys_edge();
+    end
+    accept_count = line_count;
+    if (accept_count < CUT_ACCEPT_FROM || accept_count > CUT_ACCEPT_TO) begin
+      fail($sformatf("the %0d-byte SDU is taken at line count %0d, outside %0d to %0d", CUT_SDU_LENGTH, accept_count,
+                     CUT_ACCEPT_FROM, CUT_ACCEPT_TO));
+    end
+    wait_line_starts(1);
+    mark_disruption();
+    disruption_release = line_start_time;
+    resume_label = -1;
+    cut_label = line_index;
+    note($sformatf("SDU %0d taken at line count %0d, early pulse at count %0d starts line frame %0d",
+                   sdu_next_id - 1, accept_count, CUT_PULSE_COUNT, cut_label));
+
+    // FS frames resume in the next line frame, without the rest of the SDU
+    received = sdus_received;
+    for (int k = 0; k < CUT_LATER_SDUS; k++) begin
+      sdu_push_own(64 + 300 * k);
+    end
+    wait_stream(2);
+    if (resume_label != cut_label + 1) begin
+      fail($sformatf("early pulse at count %0d starts line frame %0d, the first FS frame after it is in %0d",
+                     CUT_PULSE_COUNT, cut_label, resume_label));
+    end
+    wait_sdus_delivered(1);
+    if (sdus_received - received != CUT_LATER_SDUS) begin
+      fail($sformatf("%0d SDUs delivered after the early pulse, expected %0d", sdus_received - received,
+                     CUT_LATER_SDUS));
+    end
+  endtask
+
