@@ -91,7 +91,8 @@
       "+test=r6_ends",
       "+test=r7_phy",
       "+test=f_ploam",
-      "+test=f_cut_tail"
+      "+test=f_cut_tail",
+      "+test=f_ready_fill"
     ]
   },
   "spec": "doc/spec.rst",

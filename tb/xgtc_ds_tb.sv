@@ -90,6 +90,7 @@ module xgtc_ds_tb;
       "r7_phy":      test_r7_phy();
       "f_ploam":     test_f_ploam();
       "f_cut_tail":  test_f_cut_tail();
+      "f_ready_fill": test_f_ready_fill();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

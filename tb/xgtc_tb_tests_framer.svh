@@ -161,3 +161,51 @@
     end
   endtask
 
+  // f_ready_fill: in idle fill, a 1,500-byte SDU and, 150 + k cycles after
+  // its last beat, SDUs of 24, 13, 16, 18, 1 and 6 bytes with 5 idle cycles
+  // between them, for k = 0 to 31, all between line counts 2,000 and 15,000.
+  // The planner writes idle runs of 16 beats about every 29 cycles at the
+  // PHY's pace, so the first short SDU meets every cycle of a run. The
+  // ready-slot check judges every FS frame.
+  localparam int FILL_SERIES = 32;
+  localparam int FILL_LONG = 1500;
+  localparam int FILL_WAIT = 150;
+  localparam int FILL_GAP = 5;
+  localparam int FILL_SETTLE = 300;
+  localparam int FILL_FROM_COUNT = 2000;
+  localparam int FILL_LAST_START = 13500;
+
+  int fill_lengths [6] = '{24, 13, 16, 18, 1, 6};
+
+  task automatic fill_series_send(input int series);
+    sdu_push_own(FILL_LONG);
+    sdu_wait_taken();
+    sys_cycles(FILL_WAIT + series);
+    for (int k = 0; k < 6; k++) begin
+      sdu_push_own(fill_lengths[k]);
+      sdu_wait_taken();
+      sys_cycles(FILL_GAP);
+    end
+    sys_cycles(FILL_SETTLE);
+  endtask
+
+  task automatic test_f_ready_fill();
+    int series;
+    bring_up(1'b0);
+    write_registers();
+    framer_enable_inside();
+    while (line_index < enable_label + 2) begin
+      sys_edge();
+    end
+    series = 0;
+    while (series < FILL_SERIES) begin
+      while (line_count < FILL_FROM_COUNT || line_count > FILL_LAST_START) begin
+        sys_edge();
+      end
+      fill_series_send(series);
+      series++;
+    end
+    wait_sdus_delivered(2);
+    note($sformatf("%0d series of short SDUs after a long one, %0d FS frames with every ready slot filled, %0d with a gap",
+                   series, fill_frames_checked, fill_gap_frames));
+  endtask
