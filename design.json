@@ -89,7 +89,10 @@
       "+test=r4_edits",
       "+test=r5_reports",
       "+test=r6_ends",
-      "+test=r7_phy"
+      "+test=r7_phy",
+      "+test=f_ploam",
+      "+test=f_cut_tail",
+      "+test=f_ready_fill"
     ]
   },
   "spec": "doc/spec.rst",
