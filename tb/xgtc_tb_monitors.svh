@@ -11,6 +11,11 @@
     sys_edges++;
   end
 
+  // Checkers that take sys_cycle at the falling edge wait for sys_numbered,
+  // because the order of blocks on one edge is free. The frame timer holds
+  // its count at 0 in a sys or line reset.
+  event sys_numbered;
+
   always @(negedge sys_clk) begin
     sys_cycle++;
     if (line_events_seen != line_start_events) begin
@@ -27,8 +32,28 @@
       sys_cycle = 0;
       sys_starts++;
     end
-    if (!sys_rst_n) begin
+    if (!sys_rst_n || !line_rst_n) begin
       sys_cycle = 0;
+    end
+    -> sys_numbered;
+  end
+
+  // Cycles since the last frame start, which a line start that only restarts
+  // the count leaves running
+  int start_cycle = 0;
+  int starts_seen = 0;
+  int index_seen = 0;
+
+  always @(sys_numbered) begin
+    start_cycle++;
+    if (sys_starts != starts_seen) begin
+      frame_map_check(index_seen, starts_seen);
+      starts_seen = sys_starts;
+      start_cycle = 0;
+    end
+    index_seen = sys_index;
+    if (!sys_rst_n || !line_rst_n) begin
+      start_cycle = 0;
     end
   end
 
@@ -250,6 +275,17 @@
     end
   end
 
+  // A run whose maps are never empty sets maps_required, and then every sys
+  // frame must see its map complete
+  bit maps_required = 0;
+  int map_frame_starts = -1;
+
+  function automatic void frame_map_check(input int index, input int starts);
+    if (maps_required && sys_rst_n && map_frame_starts != starts) begin
+      fail($sformatf("sys frame %0d ends without a map, map %0d not sent", index, index + 1));
+    end
+  endfunction
+
   function automatic void finish_burst();
     int slot;
     if (burst_count > MAP_ENTRIES) begin
@@ -259,12 +295,13 @@
     if (burst_starts != sys_starts) begin
       fail($sformatf("map %0d ends in the next frame", burst_label));
     end
-    if (sys_cycle > map_cycles_max) begin
-      map_cycles_max = sys_cycle;
+    if (start_cycle > map_cycles_max) begin
+      map_cycles_max = start_cycle;
     end
-    if (sys_cycle > MAP_DEADLINE + SYNC_ALLOWANCE) begin
-      fail($sformatf("map %0d complete %0d cycles after the frame start", burst_label, sys_cycle));
+    if (start_cycle > MAP_DEADLINE + SYNC_ALLOWANCE) begin
+      fail($sformatf("map %0d complete %0d cycles after the frame start", burst_label, start_cycle));
     end
+    map_frame_starts = sys_starts;
     slot = burst_label & 15;
     north_label[slot] = burst_label;
     north_count[slot] = burst_count;

@@ -1712,7 +1712,7 @@
   int report_accept_cycles [$];
   bit report_accept_record = 0;
 
-  always @(negedge sys_clk) begin
+  always @(sys_numbered) begin
     if (report_accept_record && usr_rpt_valid && usr_rpt_ready && sys_rst_n) begin
       report_accept_cycles.push_back(sys_cycle);
     end
@@ -1859,7 +1859,7 @@
   int  sweep_refused = -1;
   bit  sweep_taken [SWEEP_TAKEN_TO + 1];
 
-  always @(negedge sys_clk) begin
+  always @(sys_numbered) begin
     if (usr_alloc_valid && usr_alloc_first && sys_rst_n && sweep_first_beat < 0) begin
       sweep_first_beat = sys_cycle;
     end
