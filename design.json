@@ -89,7 +89,10 @@
       "+test=r4_edits",
       "+test=r5_reports",
       "+test=r6_ends",
-      "+test=r7_phy"
+      "+test=r7_phy",
+      "+test=m_late_map",
+      "+test=m_early_map",
+      "+test=m_late_run"
     ]
   },
   "spec": "doc/spec.rst",

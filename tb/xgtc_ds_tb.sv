@@ -10,6 +10,7 @@ module xgtc_ds_tb;
   `include "xgtc_tb_monitors.svh"
   `include "xgtc_tb_cases.svh"
   `include "xgtc_tb_tests.svh"
+  `include "xgtc_tb_tests_maps.svh"
 
   xgtc_ds dut (
     .tm_valid        (tm_valid),
@@ -87,6 +88,9 @@ module xgtc_ds_tb;
       "r5_reports":  test_r5_reports();
       "r6_ends":     test_r6_ends();
       "r7_phy":      test_r7_phy();
+      "m_late_map":  test_m_late_map();
+      "m_early_map": test_m_early_map();
+      "m_late_run":  test_m_late_run();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
