@@ -92,7 +92,10 @@
       "+test=r7_phy",
       "+test=f_ploam",
       "+test=f_cut_tail",
-      "+test=f_ready_fill"
+      "+test=f_ready_fill",
+      "+test=m_late_map",
+      "+test=m_early_map",
+      "+test=m_late_run"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,6 +11,7 @@ module xgtc_ds_tb;
   `include "xgtc_tb_cases.svh"
   `include "xgtc_tb_tests.svh"
   `include "xgtc_tb_tests_framer.svh"
+  `include "xgtc_tb_tests_maps.svh"
 
   xgtc_ds dut (
     .tm_valid        (tm_valid),
@@ -91,6 +92,9 @@ module xgtc_ds_tb;
       "f_ploam":     test_f_ploam();
       "f_cut_tail":  test_f_cut_tail();
       "f_ready_fill": test_f_ready_fill();
+      "m_late_map":  test_m_late_map();
+      "m_early_map": test_m_early_map();
+      "m_late_run":  test_m_late_run();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
