@@ -89,7 +89,12 @@
       "+test=r4_edits",
       "+test=r5_reports",
       "+test=r6_ends",
-      "+test=r7_phy"
+      "+test=r7_phy",
+      "+test=s_table_reset",
+      "+test=s_table_pending",
+      "+test=s_ploam_reset",
+      "+test=s_axi_follow",
+      "+test=s_owner_tag"
     ]
   },
   "spec": "doc/spec.rst",

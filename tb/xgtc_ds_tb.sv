@@ -10,6 +10,7 @@ module xgtc_ds_tb;
   `include "xgtc_tb_monitors.svh"
   `include "xgtc_tb_cases.svh"
   `include "xgtc_tb_tests.svh"
+  `include "xgtc_tb_tests_resets.svh"
 
   xgtc_ds dut (
     .tm_valid        (tm_valid),
@@ -87,6 +88,11 @@ module xgtc_ds_tb;
       "r5_reports":  test_r5_reports();
       "r6_ends":     test_r6_ends();
       "r7_phy":      test_r7_phy();
+      "s_table_reset":   test_s_table_reset();
+      "s_table_pending": test_s_table_pending();
+      "s_ploam_reset":   test_s_ploam_reset();
+      "s_axi_follow":    test_s_axi_follow();
+      "s_owner_tag":     test_s_owner_tag();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
