@@ -95,7 +95,12 @@
       "+test=f_ready_fill",
       "+test=m_late_map",
       "+test=m_early_map",
-      "+test=m_late_run"
+      "+test=m_late_run",
+      "+test=s_table_reset",
+      "+test=s_table_pending",
+      "+test=s_ploam_reset",
+      "+test=s_axi_follow",
+      "+test=s_owner_tag"
     ]
   },
   "spec": "doc/spec.rst",

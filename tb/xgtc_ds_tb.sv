@@ -12,6 +12,7 @@ module xgtc_ds_tb;
   `include "xgtc_tb_tests.svh"
   `include "xgtc_tb_tests_framer.svh"
   `include "xgtc_tb_tests_maps.svh"
+  `include "xgtc_tb_tests_resets.svh"
 
   xgtc_ds dut (
     .tm_valid        (tm_valid),
@@ -95,6 +96,11 @@ module xgtc_ds_tb;
       "m_late_map":  test_m_late_map();
       "m_early_map": test_m_early_map();
       "m_late_run":  test_m_late_run();
+      "s_table_reset":   test_s_table_reset();
+      "s_table_pending": test_s_table_pending();
+      "s_ploam_reset":   test_s_ploam_reset();
+      "s_axi_follow":    test_s_axi_follow();
+      "s_owner_tag":     test_s_owner_tag();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
