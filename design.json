@@ -89,7 +89,18 @@
       "+test=r4_edits",
       "+test=r5_reports",
       "+test=r6_ends",
-      "+test=r7_phy"
+      "+test=r7_phy",
+      "+test=f_ploam",
+      "+test=f_cut_tail",
+      "+test=f_ready_fill",
+      "+test=m_late_map",
+      "+test=m_early_map",
+      "+test=m_late_run",
+      "+test=s_table_reset",
+      "+test=s_table_pending",
+      "+test=s_ploam_reset",
+      "+test=s_axi_follow",
+      "+test=s_owner_tag"
     ]
   },
   "spec": "doc/spec.rst",

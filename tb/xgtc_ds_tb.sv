@@ -10,6 +10,9 @@ module xgtc_ds_tb;
   `include "xgtc_tb_monitors.svh"
   `include "xgtc_tb_cases.svh"
   `include "xgtc_tb_tests.svh"
+  `include "xgtc_tb_tests_framer.svh"
+  `include "xgtc_tb_tests_maps.svh"
+  `include "xgtc_tb_tests_resets.svh"
 
   xgtc_ds dut (
     .tm_valid        (tm_valid),
@@ -87,6 +90,17 @@ module xgtc_ds_tb;
       "r5_reports":  test_r5_reports();
       "r6_ends":     test_r6_ends();
       "r7_phy":      test_r7_phy();
+      "f_ploam":     test_f_ploam();
+      "f_cut_tail":  test_f_cut_tail();
+      "f_ready_fill": test_f_ready_fill();
+      "m_late_map":  test_m_late_map();
+      "m_early_map": test_m_early_map();
+      "m_late_run":  test_m_late_run();
+      "s_table_reset":   test_s_table_reset();
+      "s_table_pending": test_s_table_pending();
+      "s_ploam_reset":   test_s_ploam_reset();
+      "s_axi_follow":    test_s_axi_follow();
+      "s_owner_tag":     test_s_owner_tag();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

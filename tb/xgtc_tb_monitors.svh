@@ -11,6 +11,11 @@
     sys_edges++;
   end
 
+  // Checkers that take sys_cycle at the falling edge wait for sys_numbered,
+  // because the order of blocks on one edge is free. The frame timer holds
+  // its count at 0 in a sys or line reset.
+  event sys_numbered;
+
   always @(negedge sys_clk) begin
     sys_cycle++;
     if (line_events_seen != line_start_events) begin
@@ -27,8 +32,28 @@
       sys_cycle = 0;
       sys_starts++;
     end
-    if (!sys_rst_n) begin
+    if (!sys_rst_n || !line_rst_n) begin
       sys_cycle = 0;
+    end
+    -> sys_numbered;
+  end
+
+  // Cycles since the last frame start, which a line start that only restarts
+  // the count leaves running
+  int start_cycle = 0;
+  int starts_seen = 0;
+  int index_seen = 0;
+
+  always @(sys_numbered) begin
+    start_cycle++;
+    if (sys_starts != starts_seen) begin
+      frame_map_check(index_seen, starts_seen);
+      starts_seen = sys_starts;
+      start_cycle = 0;
+    end
+    index_seen = sys_index;
+    if (!sys_rst_n || !line_rst_n) begin
+      start_cycle = 0;
     end
   end
 
@@ -250,6 +275,17 @@
     end
   end
 
+  // A run whose maps are never empty sets maps_required, and then every sys
+  // frame must see its map complete
+  bit maps_required = 0;
+  int map_frame_starts = -1;
+
+  function automatic void frame_map_check(input int index, input int starts);
+    if (maps_required && sys_rst_n && map_frame_starts != starts) begin
+      fail($sformatf("sys frame %0d ends without a map, map %0d not sent", index, index + 1));
+    end
+  endfunction
+
   function automatic void finish_burst();
     int slot;
     if (burst_count > MAP_ENTRIES) begin
@@ -259,12 +295,13 @@
     if (burst_starts != sys_starts) begin
       fail($sformatf("map %0d ends in the next frame", burst_label));
     end
-    if (sys_cycle > map_cycles_max) begin
-      map_cycles_max = sys_cycle;
+    if (start_cycle > map_cycles_max) begin
+      map_cycles_max = start_cycle;
     end
-    if (sys_cycle > MAP_DEADLINE + SYNC_ALLOWANCE) begin
-      fail($sformatf("map %0d complete %0d cycles after the frame start", burst_label, sys_cycle));
+    if (start_cycle > MAP_DEADLINE + SYNC_ALLOWANCE) begin
+      fail($sformatf("map %0d complete %0d cycles after the frame start", burst_label, start_cycle));
     end
+    map_frame_starts = sys_starts;
     slot = burst_label & 15;
     north_label[slot] = burst_label;
     north_count[slot] = burst_count;
@@ -504,8 +541,57 @@
       sof_expected = 1'b0;
       take_word(phy_data, phy_sof);
     end
-    if (!line_rst_n) begin
+    if (!line_rst_n && fs_active) begin
+      chain_cut();
       fs_active = 1'b0;
+    end
+  end
+
+  // With real PHY timing an FS frame exactly fills the ready slots of its
+  // line frame, so from its first word to its last every ready slot must
+  // carry a word. A frame start or a reset ends the frame at the PHY.
+  bit fill_open = 0;
+  int fill_words = 0;
+  int fill_label = 0;
+  int fill_gaps = 0;
+  int fill_starts_seen = 0;
+  int fill_frames_checked = 0;
+  int fill_gap_frames = 0;
+
+  function automatic void fill_close();
+    if (fill_open && fill_gaps > 0) begin
+      note($sformatf("FS frame %0d: %0d ready slots without a word", fill_label, fill_gaps));
+    end
+    fill_open = 1'b0;
+  endfunction
+
+  always @(negedge line_clk) begin
+    if (!line_rst_n || !sys_rst_n || line_start_events != fill_starts_seen) begin
+      fill_close();
+      fill_starts_seen = line_start_events;
+    end
+    if (!throughput_mode && line_rst_n && sys_rst_n && phy_ready) begin
+      if (phy_valid && phy_sof) begin
+        fill_close();
+        fill_open = 1'b1;
+        fill_words = 0;
+        fill_label = line_index;
+        fill_gaps = 0;
+      end
+      if (fill_open && !phy_valid) begin
+        if (fill_gaps == 0) begin
+          fill_gap_frames++;
+          fail($sformatf("FS frame %0d: phy_valid low in a ready slot after %0d words", fill_label, fill_words));
+        end
+        fill_gaps++;
+      end
+      if (fill_open && phy_valid) begin
+        fill_words++;
+        if (fill_words == FS_WORDS) begin
+          fill_frames_checked++;
+          fill_close();
+        end
+      end
     end
   end
 
@@ -513,6 +599,9 @@
     if (sof) begin
       if (fs_active && !stream_disrupted) begin
         fail($sformatf("FS frame %0d cut after %0d words", fs_label, fs_count));
+      end
+      if (fs_active) begin
+        chain_cut();
       end
       if (!framer_enabled && line_index > framer_off_label && !stream_disrupted) begin
         fail($sformatf("FS frame %0d starts while the framer is disabled", line_index));
@@ -552,6 +641,15 @@
     return {fs_word32(offset), fs_word32(offset + 4)};
   endfunction
 
+  function automatic bit fs_ploam_matches(input int position, input logic [383:0] message);
+    for (int b = 0; b < 48; b++) begin
+      if (fs_byte(position + b) != message[383 - 8 * b -: 8]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void parse_frame();
     logic [31:0] hlend;
     logic [31:0] bip;
@@ -561,7 +659,7 @@
     int          position;
     int          buffer;
     logic [63:0] word;
-    bit          found;
+    int          repeated;
 
     fs_frames++;
     if (fs_first_label_after_enable < 0) begin
@@ -625,18 +723,24 @@
         buffer++;
       end
       if (buffer == 2) begin
-        fail($sformatf("FS frame %0d: PLOAM %0d sent with no buffer valid", fs_label, m));
-      end else begin
-        found = 1'b1;
-        for (int b = 0; b < 48; b++) begin
-          if (fs_byte(position + b) != ploam_message[buffer][383 - 8 * b -: 8]) begin
-            found = 1'b0;
+        repeated = -1;
+        for (int b = 0; b < 2; b++) begin
+          if (repeated < 0 && ploam_sent_label[b] >= 0 && fs_ploam_matches(position, ploam_message[b])) begin
+            repeated = b;
           end
         end
-        if (!found) begin
+        if (repeated >= 0) begin
+          fail($sformatf("FS frame %0d: PLOAM %0d repeats the message of buffer %0d, sent in FS frame %0d", fs_label,
+                         m, repeated, ploam_sent_label[repeated]));
+        end else begin
+          fail($sformatf("FS frame %0d: PLOAM %0d sent with no buffer valid", fs_label, m));
+        end
+      end else begin
+        if (!fs_ploam_matches(position, ploam_message[buffer])) begin
           fail($sformatf("FS frame %0d: PLOAM %0d differs from buffer %0d", fs_label, m, buffer));
         end
         ploam_armed[buffer] = 1'b0;
+        ploam_sent_label[buffer] = fs_label;
         ploams_sent++;
         buffer++;
       end
@@ -763,6 +867,41 @@
     end
   endfunction
 
+  // A frame cut at the PHY ends the fragment chain of the head SDU, unless the
+  // words sent before the cut hold its continuation whole. Otherwise the SDU is
+  // lost, and a later XGEM frame with the rest of it has nothing to continue.
+  int sdus_cut = 0;
+  int chains_ended_in_cut = 0;
+
+  function automatic void chain_cut();
+    logic [31:0] hlend;
+    logic [63:0] header;
+    int          position;
+    int          pli;
+    int          remaining;
+    if (head_offset == 0 || sdu_expected.size() == 0) begin
+      return;
+    end
+    remaining = sdu_expected[0].length - head_offset;
+    hlend = fs_word32(0);
+    position = 4 + 8 * int'(hlend[31:21]) + 48 * int'(hlend[20:13]);
+    if (fs_count > 0 && hec13({32'd0, hlend[31:13]}) == hlend[12:0] && 8 * fs_count >= position + 8) begin
+      header = fs_word64(position);
+      pli = int'(header[63:50]);
+      if (hec_ok(header) && header[13] && pli == remaining && 8 * fs_count >= position + 8 + pli
+          && int'(header[47:32]) == sdu_expected[0].port && sdu_bytes_match(0, head_offset, position + 8, pli)) begin
+        void'(sdu_expected.pop_front());
+        head_offset = 0;
+        sdus_received++;
+        chains_ended_in_cut++;
+        return;
+      end
+    end
+    void'(sdu_expected.pop_front());
+    head_offset = 0;
+    sdus_cut++;
+  endfunction
+
   // Returns 1 after a fragment of rule 3, which an 8-byte idle frame must follow
   function automatic bit take_sdu_data(input int position, input int pli, input int port, input bit last,
                                        input int left);
@@ -790,6 +929,8 @@
       end
       if (match < 0) begin
         sdus_skipped++;
+        fail($sformatf("FS frame %0d: XGEM frame at byte %0d (port 0x%04h, %0d bytes, LF %0d) neither starts an SDU nor continues one whose start the PHY sent",
+                       fs_label, position, port, pli, last));
         return 1'b0;
       end
       lost = 0;
