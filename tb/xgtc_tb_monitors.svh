@@ -13,8 +13,10 @@
 
   // Checkers that take sys_cycle at the falling edge wait for sys_numbered,
   // because the order of blocks on one edge is free. The frame timer holds
-  // its count at 0 in a sys or line reset.
+  // its count at 0 in a sys or line reset, and it wraps only once without a
+  // line start.
   event sys_numbered;
+  bit   sys_wrapped = 0;
 
   always @(negedge sys_clk) begin
     sys_cycle++;
@@ -27,13 +29,16 @@
       end
       sys_index = line_index;
       sys_cycle = 0;
-    end else if (sys_cycle >= FRAME_CYCLES) begin
+      sys_wrapped = 1'b0;
+    end else if (sys_cycle >= FRAME_CYCLES && !sys_wrapped) begin
       sys_index++;
       sys_cycle = 0;
       sys_starts++;
+      sys_wrapped = 1'b1;
     end
     if (!sys_rst_n || !line_rst_n) begin
       sys_cycle = 0;
+      sys_wrapped = 1'b0;
     end
     -> sys_numbered;
   end

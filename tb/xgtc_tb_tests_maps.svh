@@ -14,16 +14,20 @@
     stop_own_traffic();
   endtask
 
-  // The bench's frame number against STATUS, read well inside a sys frame
-  task automatic check_status_number(input string when);
+  // The bench's frame number against STATUS
+  task automatic check_status_value(input string when);
     logic [31:0] value;
-    while (sys_cycle < 2000 || sys_cycle > 5000) begin
-      sys_edge();
-    end
     reg_read(REG_STATUS, value);
     if (value[15:0] != 16'(sys_index)) begin
       fail($sformatf("%s: STATUS gives frame number %0d, the bench counts %0d", when, value[15:0], sys_index));
     end
+  endtask
+
+  task automatic check_status_number(input string when);
+    while (sys_cycle < 2000 || sys_cycle > 5000) begin
+      sys_edge();
+    end
+    check_status_value(when);
   endtask
 
   // A descriptor read issued just after a frame start waits for the whole
@@ -107,10 +111,9 @@
   endtask
 
   // Thirteen late pulses in a row at count 6,000 hold one line frame for
-  // about five frame periods. The sys frame timer wraps meanwhile and steps
-  // back to the line number at the next line start, so some map numbers are
-  // sent north twice, and an FS frame must carry the later of the two. The
-  // reports change every frame to keep the two maps of one number apart.
+  // about five frame periods, in which the sys frame timer wraps once. The
+  // reports change every frame, so that an FS frame carrying a map built
+  // under another start than the one copied north for it shows.
   localparam int LATE_RUN_PULSES = 13;
   localparam int LATE_RUN_COUNT = 6000;
 
@@ -155,7 +158,12 @@
     if (line_index != label) begin
       fail($sformatf("line frame %0d ended during the late pulses", label));
     end
-    check_status_number("end of the late pulses");
+
+    // After its one wrap the timer keeps its number up to the line start
+    while (line_count < 2000) begin
+      line_edge();
+    end
+    check_status_value("end of the late pulses");
     wait_line_starts(1);
     check_status_number("line frame after the late pulses");
     wait_stream(4);
