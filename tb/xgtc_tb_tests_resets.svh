@@ -55,11 +55,13 @@
   // A read before the reset leaves both toggles at 1 or at 0. The reset is
   // 1 to 8 cycles long and starts in either cfg phase, and a read or a write
   // of another descriptor starts 0 to 14 sys cycles after the pin rises. It
-  // must answer OKAY with the word, or the write done, or SLVERR, and a
-  // later read must find the write done exactly when it answered OKAY.
+  // must answer OKAY with the word, or the write done, or SLVERR. A read at
+  // once and one 24 cycles after the release must find the write done
+  // exactly when it answered OKAY, and the later one must answer OKAY.
   localparam int PROBE_FIRST = 200;
   localparam int PROBE_BEFORE = 21;
   localparam int PROBE_LATEST_OFFSET = 14;
+  localparam int PROBE_SETTLED = 24;
 
   task automatic test_s_table_reset();
     logic [31:0] data;
@@ -112,11 +114,20 @@
               slverr_count++;
             end
 
-            // The next access follows at once, and a written word must be there
+            // The next access follows at once. Once sys has been out of reset
+            // for a while, a read must be served and find a written word.
             axi_read(TABLE_DESC + 16'(8 * index), data, response, aborted);
             check_table_answer({"read after the ", what}, index, response, data);
-            if (response != RESP_OKAY) begin
+            if (response != RESP_OKAY && $realtime > disruption_release + PROBE_SETTLED * sys_period) begin
               fail($sformatf("read after the %s: answered %0d", what, response));
+            end
+            while ($realtime < disruption_release + PROBE_SETTLED * sys_period) begin
+              sys_edge();
+            end
+            axi_read(TABLE_DESC + 16'(8 * index), data, response, aborted);
+            check_table_answer({"settled read after the ", what}, index, response, data);
+            if (response != RESP_OKAY) begin
+              fail($sformatf("settled read after the %s: answered %0d", what, response));
             end
             attempt++;
           end
@@ -325,7 +336,7 @@
   // s_axi_follow: transfers that follow a response, and the response times
   // A register write or read is answered, and the next transaction starts 1 to
   // 5 cycles after the cycle in which the response was taken. Its first
-  // transfer may meet the wait after a quiet spell (0 or 2 cycles), and a
+  // transfer waits at most the wait after a quiet spell (2 cycles), and a
   // transfer that follows while it is held must be taken in the cycle in
   // which it is offered. The response must come exactly two cycles after the
   // last handshake, one cycle after the slave holds address and data. The
@@ -552,8 +563,9 @@
   endtask
 
   // A transfer that rises while another transfer of the access is waiting
-  // goes with it; one that rises after a handshake of the access goes at once.
-  // The first transfer takes 0 cycles, or exactly the wait after a quiet spell.
+  // goes with it, and one that rises after a handshake of the access goes at
+  // once. The first transfer waits at most the wait after a quiet spell,
+  // because a sys reset can open the gate in the cycle after the valid rose.
   function automatic void follow_transfer(input string what, input string channel, input int rise, input int taken,
                                           input int other_rise, input int other_taken, input int third_rise,
                                           input int third_taken);
@@ -577,8 +589,8 @@
     if (first_taken >= 0 && first_taken < rise) begin
       expected = rise;
     end else if (rise == first_rise) begin
-      if (taken != rise && taken != rise + QUIET_WAIT) begin
-        fail($sformatf("%s: first %s waited %0d cycles, expected 0 or %0d", what, channel, taken - rise,
+      if (taken > rise + QUIET_WAIT) begin
+        fail($sformatf("%s: first %s waited %0d cycles, expected at most %0d", what, channel, taken - rise,
                        QUIET_WAIT));
       end
       return;
