@@ -22,10 +22,10 @@
   // rest of that beat. With an empty FIFO after an enable, the beats after it
   // leave in consecutive cycles. Whether cfg sees the PLOAM toggle between
   // two such cycles depends on the cfg_clk phase there, so the case is run
-  // three times. Before each new enable the line frames move by two line
-  // cycles against sys_clk (an early pulse at count 19,438 while the framer
-  // is off), which is 1.6 sys cycles less the drift of four frames, so both
-  // phases occur.
+  // three times. The line frame of the second and third enable, which
+  // carries no FS frame, ends with an early pulse at count 19,438. That moves
+  // the line frames by two line cycles against sys_clk, 1.6 sys cycles less
+  // the drift of four frames, so both phases occur.
   localparam int PLOAM_ATTEMPTS = 3;
   localparam int PLOAM_PAYLOAD_START = 4 + 48;
   localparam int PLOAM_SHIFT_COUNT = LINE_FRAME_CYCLES - 2;
