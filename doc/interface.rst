@@ -383,7 +383,8 @@ The cfg registers are clocked only while there is work for them (see
 ``axi_arvalid`` rises in cfg cycle ``c`` while the cfg clock is stopped, the
 ready of that channel is 0 in ``c`` and ``c+1`` and then follows the
 channel's own rule, so the first transfer of a transaction waits two cfg
-cycles. Transfers that follow while the transaction or its response is
+cycles. It waits one cycle when a sys reset opens the cfg clock in ``c+1``
+for its own work. Transfers that follow while the transaction or its response is
 pending do not wait. The same holds for ``usr_rpt_ready`` and the tables'
 clock branch. The wake-up of ``tm_ready`` is given in :doc:`framer`
 (Staging).
