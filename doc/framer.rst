@@ -290,7 +290,10 @@ framer then discards the rest of frame K as after a flush of the FIFO (see
 Resets) and targets frame N+1. Without this it would go on to frame N, whose
 first word would reach the FIFO head after its line frame had begun, so
 ``phy_if`` would drop it, and every later frame would miss its line frame in
-the same way.
+the same way. The framer does the same when a beat of a frame before N is
+still in its pipeline at the frame start, also between frames. ``phy_if``
+drops that beat, so its frame is cut, and it holds the first word of frame N,
+which comes behind it, to the next frame start.
 
 The first beat of a frame carries ``wr_sof`` and ``wr_number`` = K[3:0].
 
@@ -380,12 +383,15 @@ PHY had not sent whole is lost. The SDUs that it had not started yet are
 sent from frame N+1 on.
 
 A pulse in the last few dozen cycles of a line frame comes after the framer
-has started frame N, whose first beats then wait in the FIFO behind the rest
-of frame N-1. ``phy_if`` drops that rest at the frame start, and it holds the
-first word of frame N to the next frame start and drops frame N there. The
-frame start N+1 then finds the framer behind on frame N, so FS frames resume
-in line frame N+2. A PLOAM in the header of frame N is lost in this case,
-because its buffer was released when the header was assembled. In the
+has planned all of frame N-1, and usually after it has started frame N, whose first
+beats then wait behind the rest of frame N-1. While a beat of that rest is
+still in the framer's pipeline at the sys frame start, the framer discards
+frame N (see Frame numbering) and FS frames resume in line frame N+1. Once
+the rest is all in the FIFO, ``phy_if`` drops it at the frame start, and it
+holds the first word of frame N to the next frame start and drops frame N
+there. The frame start N+1 then finds the framer behind on frame N, so FS
+frames resume in line frame N+2. A PLOAM in the header of frame N is lost in
+this case, because its buffer was released when the header was assembled. In the
 top-level testbench a pulse at count 19,400 still
 gives FS frames from line frame N+1, and one at 19,420 from N+2. A pulse at
 count 19,439 comes after the last word of frame N-1, and frame N is sent in

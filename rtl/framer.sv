@@ -1169,8 +1169,20 @@ module framer
   // phy_frame_start. That frame's line slot has begun, so phy_if would hold
   // its first word to the next frame start and drop it, and every later frame
   // would follow one slot late.
+  //
+  // A beat of an earlier frame that is still in the pipeline at a frame start
+  // has missed its line frame too. phy_if drops it, so that frame is cut, and
+  // it then holds the first word of the frame behind it to the next frame
+  // start. This is how a start between frames cuts the one with the fragment.
+  logic [3:0] start_low;
+  logic       pipeline_behind;
+
+  assign start_low = frame_number[3:0];
+  assign pipeline_behind = (s1_valid && s1_number != start_low) || (s2_valid && s2_number != start_low)
+                        || (s3_valid && s3_number != start_low) || (hold_valid && hold_number != start_low)
+                        || (out_valid && out_number != start_low);
   assign active_lead = active_number - frame_number;
-  assign overtaken = start_event && frame_active && active_lead[15];
+  assign overtaken = start_event && ((frame_active && active_lead[15]) || pipeline_behind);
 
   // A reset of the FIFO, or an overtaken frame, cuts the frame under way at the
   // PHY. We still plan the rest of it, so that the SDU in progress ends
