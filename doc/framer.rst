@@ -391,7 +391,8 @@ the rest is all in the FIFO, ``phy_if`` drops it at the frame start, and it
 holds the first word of frame N to the next frame start and drops frame N
 there. The frame start N+1 then finds the framer behind on frame N, so FS
 frames resume in line frame N+2. A PLOAM in the header of frame N is lost in
-this case, because its buffer was released when the header was assembled. In the
+this case, because its buffer was released when the header was assembled,
+and so are the SDUs that the framer had put into frame N. In the
 top-level testbench a pulse at count 19,400 still
 gives FS frames from line frame N+1, and one at 19,420 from N+2. A pulse at
 count 19,439 comes after the last word of frame N-1, and frame N is sent in

@@ -77,3 +77,33 @@ Causes and mends
 Synthesis of the mended RTL (before the tail drop of item 3 was extended)
 gave 44,091 cells and 2,277,777 um2, against 41,893 and 2,248,338 for
 06f523a, and global placement 51.46% of the core (0.891 mm2 of cells).
+
+Found by probes and left open
+-----------------------------
+
+A probe with short line resets (a copy of the bench with one extra task, not
+committed) found a defect that is not among the nine and is not mended. When
+``line_rst_n`` falls in the first few line cycles after a line frame start
+(count 0 to about 4), before ``frame_timer`` has started that frame, the
+toggle edge in flight is cleared with the crossing reset. If the sys side
+then leaves reset more than about 1.6 ns before the line side,
+``frame_timer`` samples ``line_frame_fresh`` as 0 at its single chance to
+resume, so sys frame ``N+1`` never starts: map ``N+2`` is not built and FS
+frame ``N+2`` is missing (2 of 20 pulses in that window with one phase step,
+0 of 20 with another). The cause is that ``phy_if`` clears
+``line_frame_fresh`` in the line reset and raises it only on the third line
+edge after the pin. Setting it to 1 in reset, where the count is 0 and the
+number cannot change, made every resume fire in a throwaway copy of the RTL,
+and all 23 runs passed there.
+
+The same probe showed that the bench samples ``line_rst_n`` only on clock
+edges, so a pulse shorter than a line cycle, which the design does see, can
+be missed by the bench's line model or its sys numbering. The bench's runs
+apply no such pulse.
+
+The tail drop of defect 3 misses one position of the early pulse. At count
+19,435 only the last word of frame ``N-1`` is dropped while the first word of
+frame ``N`` is already at the FIFO head, so frame ``N`` opens with the tail of
+the cut SDU as a whole XGEM frame. The framer issued that tail long before
+and cannot see this case. A sweep of the pulse from 19,385 to 19,440 in a
+copy of ``f_cut_tail`` found only this position.

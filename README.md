@@ -22,6 +22,26 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 [constraints](doc/constraints.rst), the [integration notes](doc/integration.rst)
 (hand-off views) and the [design review](doc/design_review.rst).
 
+## Main after release 1.0
+
+Main holds the mends of nine defects at the ports that were found after
+release 1.0 with legal input, each with a bench test that fails on the RTL
+of release 1.0 and passes on main
+([runs/port-defects.rst](runs/port-defects.rst)): the cfg/sys handshakes
+across a sys reset, a PLOAM sent in two FS frames, the tail of a cut SDU
+sent as a whole XGEM frame, an FS frame running dry in idle fill, late and
+lost maps behind a stalled header read, a line reset reaching the framer's
+pipeline and SRAM enables asynchronously, a wait after the cfg gate's last
+open cycle, a stale owner tag, and a BWmap other than the north map after a
+run of late pulses. The SRAM reset check traces all ten macros again
+([runs/sram-resets.rst](runs/sram-resets.rst)).
+
+**The mended RTL is not laid out or signed off yet.** The layout, the
+release run and the targets table below are release 1.0's, of the RTL of
+7badc88, and none of the mends is in that layout. FLOW_STATUS
+
+MAIN_FIGURES
+
 ## Release 1.0
 
 Release 1.0 is commit c695d90. Its figures come from `make -k -j3 signoff`
@@ -145,21 +165,11 @@ release run's sign-off shared the machine.
 - The flow estimates parasitics as sign-off extracts them (via resistance,
   the 1.12 and 0.88 corner scaling), per layer from a fit over route 7 eco's
   extraction (flow/scripts/set_rc.tcl, scripts/fit_wire_rc.py).
-- A weakness found by a probe: late `phy_frame_start` pulses in a row that
-  hold a line frame for more than two frame periods make the sys frame timer
-  wrap twice and step back; in one such run (13 late pulses at count 6,000)
-  an FS frame carried a BWmap that differed from the map sent north for it.
-  The specification's rule on late pulses holds only while the total delay
-  stays under one frame, and the bench applies no such run
-  ([runs/mutants.rst](runs/mutants.rst)).
 - The flow and sign-off time with the ORFS platform's copy of the cell
   Liberty (revision 0.1.3); the kit's own revision (0.1.4) reads up to 0.3 ns
   slower on the longest paths. Our clock skew script follows the platform's.
-- A weakness left by reasoning: a stale owner tag still counts if its window
-  becomes active again with another owner group, which needs a fixed-list
-  commit while the DBA is disabled; software can clear the tags by a CRED
-  write ([doc/dba.rst](doc/dba.rst)). A map built after a frame shorter than
-  the passes is labelled correctly, but no bench run produces such a frame.
+- A map built after a frame shorter than the passes is labelled correctly,
+  but no bench run produces such a frame.
 - Weaknesses of the second freeze found by reasoning and left as they are:
   the tables branch closes one edge after its last request, which assumes
   that the DBA never leaves a table access asserted while the branch is
