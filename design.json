@@ -92,6 +92,7 @@
       "+test=r7_phy",
       "+test=f_ploam",
       "+test=f_cut_tail",
+      "+test=f_cut_sweep",
       "+test=f_ready_fill",
       "+test=m_late_map",
       "+test=m_early_map",

@@ -92,6 +92,7 @@ module xgtc_ds_tb;
       "r7_phy":      test_r7_phy();
       "f_ploam":     test_f_ploam();
       "f_cut_tail":  test_f_cut_tail();
+      "f_cut_sweep": test_f_cut_sweep();
       "f_ready_fill": test_f_ready_fill();
       "m_late_map":  test_m_late_map();
       "m_early_map": test_m_early_map();

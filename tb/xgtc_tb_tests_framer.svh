@@ -101,6 +101,15 @@
   // 19,100 to 19,250 starts at the last XGEM boundary of the FS frame and is
   // cut by rule 2. An early pulse at count 19,390 drops the rest of that frame
   // with the fragment, so the SDU is lost whole.
+  //
+  // f_cut_sweep moves the pulse over the end of that frame. At about count
+  // 19,410 the framer has planned all of frame N-1 and its last beats wait in
+  // the pipeline, so no discard starts. Where that falls depends on the TX
+  // FIFO level and the sys phase, so the first point is 19,410 from the same
+  // start as f_cut_tail and the rest step by 3 counts. From about 19,412 the
+  // framer may have put SDUs into frame N, which phy_if drops, so the later
+  // SDUs are staged only once FS frames have resumed. From 19,436 the PHY has
+  // sent the fragment, and its tail may then continue in frame N.
   localparam int CUT_SDU_LENGTH = 1500;
   localparam int CUT_PUSH_COUNT = 19050;
   localparam int CUT_ACCEPT_FROM = 19100;
@@ -108,21 +117,28 @@
   localparam int CUT_PULSE_COUNT = 19390;
   localparam int CUT_LATER_SDUS = 4;
 
-  task automatic test_f_cut_tail();
+  // Sweep points, which +cut_first, +cut_from, +cut_to and +cut_step change
+  // (+cut_first=0 leaves the first point out)
+  int cut_first = 19410;
+  int cut_from = 19390;
+  int cut_to = 19438;
+  int cut_step = 3;
+  bit cut_later_at_once = 0;
+
+  task automatic cut_attempt(input int pulse_count, input bit sweep);
     int accepted;
     int accept_count;
     int cut_label;
     int received;
-    bring_up(1'b0);
-    write_registers();
-    framer_enable_inside();
+    int expected;
+    bit sent_whole;
     wait_stream(1);
     if (line_count > EARLY_THRESHOLD) begin
       wait_line_starts(1);
     end
 
     // SDU near the end of the FS frame, then the early pulse
-    phy_pulse_cycle = CUT_PULSE_COUNT;
+    phy_pulse_cycle = pulse_count;
     while (line_count < CUT_PUSH_COUNT) begin
       sys_edge();
     end
@@ -141,24 +157,71 @@
     disruption_release = line_start_time;
     resume_label = -1;
     cut_label = line_index;
-    note($sformatf("SDU %0d taken at line count %0d, early pulse at count %0d starts line frame %0d",
-                   sdu_next_id - 1, accept_count, CUT_PULSE_COUNT, cut_label));
+    sent_whole = fs_last_label == cut_label - 1;
+    note($sformatf("SDU %0d taken at line count %0d, early pulse at count %0d starts line frame %0d%s",
+                   sdu_next_id - 1, accept_count, pulse_count, cut_label,
+                   sent_whole ? " after the whole FS frame" : ""));
 
-    // FS frames resume in the next line frame, without the rest of the SDU
+    // FS frames resume without the rest of the SDU, unless its start was sent
     received = sdus_received;
-    for (int k = 0; k < CUT_LATER_SDUS; k++) begin
-      sdu_push_own(64 + 300 * k);
+    if (!sweep || cut_later_at_once) begin
+      for (int k = 0; k < CUT_LATER_SDUS; k++) begin
+        sdu_push_own(64 + 300 * k);
+      end
+      wait_stream(2);
+      if (!sweep && resume_label != cut_label + 1) begin
+        fail($sformatf("early pulse at count %0d starts line frame %0d, the first FS frame after it is in %0d",
+                       pulse_count, cut_label, resume_label));
+      end
+      wait_sdus_delivered(1);
+    end else begin
+      while (resume_label < 0 && line_index <= cut_label + 3) begin
+        sys_edge();
+      end
+      if (resume_label < cut_label || resume_label > cut_label + 2) begin
+        fail($sformatf("early pulse at count %0d starts line frame %0d, the first FS frame after it is in %0d",
+                       pulse_count, cut_label, resume_label));
+      end
+      for (int k = 0; k < CUT_LATER_SDUS; k++) begin
+        sdu_push_own(64 + 300 * k);
+      end
+      wait_sdus_delivered(2);
     end
-    wait_stream(2);
-    if (resume_label != cut_label + 1) begin
-      fail($sformatf("early pulse at count %0d starts line frame %0d, the first FS frame after it is in %0d",
-                     CUT_PULSE_COUNT, cut_label, resume_label));
+    expected = CUT_LATER_SDUS + (sent_whole ? 1 : 0);
+    if (sdus_received - received != expected) begin
+      fail($sformatf("%0d SDUs delivered after the early pulse at count %0d, expected %0d", sdus_received - received,
+                     pulse_count, expected));
     end
-    wait_sdus_delivered(1);
-    if (sdus_received - received != CUT_LATER_SDUS) begin
-      fail($sformatf("%0d SDUs delivered after the early pulse, expected %0d", sdus_received - received,
-                     CUT_LATER_SDUS));
+  endtask
+
+  task automatic test_f_cut_tail();
+    bring_up(1'b0);
+    write_registers();
+    framer_enable_inside();
+    cut_attempt(CUT_PULSE_COUNT, 1'b0);
+  endtask
+
+  task automatic test_f_cut_sweep();
+    int points;
+    void'($value$plusargs("cut_first=%d", cut_first));
+    void'($value$plusargs("cut_from=%d", cut_from));
+    void'($value$plusargs("cut_to=%d", cut_to));
+    void'($value$plusargs("cut_step=%d", cut_step));
+    cut_later_at_once = $test$plusargs("cut_later_at_once");
+    run_limit_ns = 1000000.0 + 800000.0 * (2 + (cut_to - cut_from) / cut_step);
+    bring_up(1'b0);
+    write_registers();
+    framer_enable_inside();
+    points = 0;
+    if (cut_first > 0) begin
+      cut_attempt(cut_first, 1'b1);
+      points++;
     end
+    for (int count = cut_from; count <= cut_to; count += cut_step) begin
+      cut_attempt(count, 1'b1);
+      points++;
+    end
+    note($sformatf("%0d early pulses at counts %0d to %0d", points, cut_from, cut_to));
   endtask
 
   // f_ready_fill: in idle fill, a 1,500-byte SDU and, 150 + k cycles after
