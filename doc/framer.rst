@@ -395,8 +395,11 @@ this case, because its buffer was released when the header was assembled,
 and so are the SDUs that the framer had put into frame N. In the
 top-level testbench a pulse at count 19,400 still
 gives FS frames from line frame N+1, and one at 19,420 from N+2. A pulse at
-count 19,439 comes after the last word of frame N-1, and frame N is sent in
-line frame N.
+count 19,435, the last ready slot, finds the last word of frame N-1 in
+``phy_data`` not yet taken. ``phy_if`` drops that word and frame N with it,
+since frame N may open with the rest of an SDU that the word ended, and FS
+frames resume in line frame N+1. A pulse at count 19,436 to 19,439 comes
+after the last word of frame N-1, and frame N is sent in line frame N.
 
 Clock branches
 --------------

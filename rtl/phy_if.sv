@@ -133,7 +133,7 @@ module phy_if
     if (head) begin
       if (frame_started) begin
         pop = 1'b1;
-        load = fifo_rd_sof && fifo_rd_number == line_frame_number[3:0];
+        load = fifo_rd_sof && fifo_rd_number == line_frame_number[3:0] && (!phy_valid || take);
       end else if (!fifo_rd_sof) begin
         if (dropping || !frame_current) begin
           pop = 1'b1;
@@ -156,7 +156,9 @@ module phy_if
       phy_sof <= 1'b0;
     end else begin
       // A frame start closes the frame before it and drops its last word
-      // if the PHY has not taken it.
+      // if the PHY has not taken it. The frame that follows is then dropped
+      // too, because it may open with the rest of an SDU whose fragment was
+      // in that word.
       if (frame_started) begin
         gate_open <= load;
         gate_toggle <= line_frame_toggle;
