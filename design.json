@@ -80,27 +80,16 @@
     "plusargs": [
       "+test=workload",
       "+test=throughput",
-      "+test=rst_sys",
-      "+test=rst_line",
-      "+test=rst_cfg",
-      "+test=r1_idle",
-      "+test=r2_windows",
-      "+test=r3_overload",
-      "+test=r4_edits",
-      "+test=r5_reports",
-      "+test=r6_ends",
-      "+test=r7_phy",
-      "+test=f_ploam",
-      "+test=f_cut_tail",
-      "+test=f_ready_fill",
-      "+test=m_late_map",
-      "+test=m_early_map",
-      "+test=m_late_run",
-      "+test=s_table_reset",
-      "+test=s_table_pending",
-      "+test=s_ploam_reset",
-      "+test=s_axi_follow",
-      "+test=s_owner_tag"
+      "+test=rst_sys,s_table_reset",
+      "+test=rst_line,f_cut_tail",
+      "+test=rst_cfg,s_axi_follow,s_ploam_reset",
+      "+test=r1_idle,s_table_pending",
+      "+test=r2_windows,s_owner_tag",
+      "+test=r3_overload,m_late_map",
+      "+test=r4_edits,m_early_map",
+      "+test=r5_reports,m_late_run",
+      "+test=r6_ends,f_ready_fill",
+      "+test=r7_phy,f_ploam"
     ]
   },
   "spec": "doc/spec.rst",

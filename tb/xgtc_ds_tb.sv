@@ -13,6 +13,7 @@ module xgtc_ds_tb;
   `include "xgtc_tb_tests_framer.svh"
   `include "xgtc_tb_tests_maps.svh"
   `include "xgtc_tb_tests_resets.svh"
+  `include "xgtc_tb_restart.svh"
 
   xgtc_ds dut (
     .tm_valid        (tm_valid),
@@ -67,17 +68,8 @@ module xgtc_ds_tb;
     .scan_out        (scan_out)
   );
 
-  // Test selection and end of run
-  initial begin : main
-    read_plusargs();
-    clear_shadows();
-    check_hec_vectors();
-    start_clocks();
-    fork
-      watchdog();
-    join_none
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":    test_workload();
       "throughput":  test_throughput();
       "rst_sys":     test_reset_sys();
@@ -101,8 +93,35 @@ module xgtc_ds_tb;
       "s_ploam_reset":   test_s_ploam_reset();
       "s_axi_follow":    test_s_axi_follow();
       "s_owner_tag":     test_s_owner_tag();
-      default:       fail($sformatf("unknown test %s", test_name));
+      default:       fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Test selection and end of run. Each phase ends by stopping the models
+  // and whatever the phase left running in the background.
+  initial begin : main
+    read_plusargs();
+    clear_shadows();
+    check_hec_vectors();
+    start_clocks();
+    fork
+      watchdog();
+    join_none
+
+    foreach (test_phases[p]) begin
+      if (p > 0) begin
+        finish_phase();
+        restart_bench();
+      end
+      test_name = test_phases[p];
+      fork
+        begin
+          start_models();
+          run_test(test_name);
+          disable fork;
+        end
+      join
+    end
 
     finish_run();
   end

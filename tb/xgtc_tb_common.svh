@@ -113,6 +113,7 @@
   real     line_period = 6.4301;
   bit      throughput_mode = 0;
   realtime run_limit_ns = 1500000.0;
+  realtime phase_start_ns = 0;
   int      error_count = 0;
   bit      run_finished = 0;
 
@@ -126,10 +127,13 @@
   int          active_half = 0;
   int          group_first [512];
 
-  // Errors
+  // Errors, the first 30 of each phase printed
+  int phase_errors = 0;
+
   function automatic void fail(input string message);
     error_count++;
-    if (error_count <= 30) begin
+    phase_errors++;
+    if (phase_errors <= 30) begin
       $display("[%0t] ERROR %s", $time, message);
     end
   endfunction

@@ -1,12 +1,28 @@
 // Clocks, resets, the PHY, the traffic manager, the upstream receiver and the AXI master
 
-  // Clocks
+  // A run is a list of phases separated by commas, and the first one
+  // chooses the clocks for the whole run
+  string test_phases [$];
+
   task automatic read_plusargs();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    string list;
+    int    from;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
+    from = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list.getc(k) == ",") begin
+        test_phases.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+    test_name = test_phases[0];
     void'($value$plusargs("period_ns=%f", sys_period));
     throughput_mode = test_name == "throughput";
+    if (throughput_mode && test_phases.size() > 1) begin
+      fail("throughput runs alone, because its line clock holds for the whole run");
+    end
     if (throughput_mode) begin
       line_period = sys_period / 2.0;
     end
@@ -35,6 +51,12 @@
           end
         end
       end
+    join_none
+  endtask
+
+  // The models start again in every phase of a run
+  task automatic start_models();
+    fork
       phy_model();
       sdu_driver();
       report_driver();
@@ -42,7 +64,7 @@
   endtask
 
   task automatic watchdog();
-    while ($realtime < run_limit_ns) begin
+    while ($realtime - phase_start_ns < run_limit_ns) begin
       #(10000.0);
     end
     fail($sformatf("watchdog: run still busy after %0.0f ns", run_limit_ns));

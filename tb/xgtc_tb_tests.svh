@@ -2295,12 +2295,8 @@
     end
   endfunction
 
-  // End of run
-  task automatic finish_run();
-    if (run_finished) begin
-      return;
-    end
-    run_finished = 1'b1;
+  // End of a phase and of the run
+  function automatic void finish_phase();
     for (int b = 0; b < 2; b++) begin
       if (ploam_armed[b]) begin
         fail($sformatf("PLOAM buffer %0d never sent", b));
@@ -2323,6 +2319,15 @@
                    cfg_releases_checked, wakes_checked));
     note($sformatf("first FS frame judged after %0d enables with tm_valid low and %0d with it high", enables_checked[0],
                    enables_checked[1]));
+    note($sformatf("phase %s done, %0d errors so far in the run", test_name, error_count));
+  endfunction
+
+  task automatic finish_run();
+    if (run_finished) begin
+      return;
+    end
+    run_finished = 1'b1;
+    finish_phase();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
