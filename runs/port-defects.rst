@@ -15,8 +15,9 @@ no. defect                                       mend             test          
     unequal: stale table answers, a write                         ``s_ploam_reset``,    PLOAM lost after 6 of 12 resets;
     carried out after SLVERR, a lost PLOAM                        ``s_table_pending``   ``s_table_pending`` passes
 2   a PLOAM goes out in two FS frames            10abdcb          ``f_ploam``           FS frame 11 repeats the message
-3   the tail of a cut SDU goes out as a whole    299adcd          ``f_cut_tail``        FS frame 5 opens with the tail
-    XGEM frame after an early frame start                                               (LF 1)
+3   the tail of a cut SDU goes out as a whole    299adcd,         ``f_cut_tail``,       FS frame 5 opens with the tail
+    XGEM frame after an early frame start        7345a9a,         ``f_cut_sweep``       (LF 1); the sweep fails at 19,410
+                                                 f571820                                and 19,435
 4   the FS frame runs dry in idle fill after     a122387          ``f_ready_fill``      2 and 4 ready slots without a word,
     short SDUs                                                                          frames cut, 224 SDUs lost
 5   the map builder waits for a stalled header   7e0ccbe          ``m_late_map``,       map 6 complete 7,153 cycles after
@@ -57,7 +58,14 @@ Causes and mends
    ``header_done`` fired twice. The item now becomes idle.
 3. A frame discard (an early frame start, or a TX FIFO reset) kept an SDU
    that had sent a fragment at the head. It is now dropped with its staging
-   words when the discard ends.
+   words when the discard ends. A frame start that finds a beat of an
+   earlier frame still in the framer's pipeline now discards as well, which
+   covers a pulse at count 19,410 and 19,411, where the framer waited
+   between frames. A pulse at count 19,435, the last ready slot, cuts only
+   the last word of frame N-1, which the framer cannot see, so ``phy_if``
+   now drops frame N too when a frame start drops an untaken word.
+   ``f_cut_sweep`` moves the pulse from 19,390 to 19,438 in steps of three
+   after a first pulse at 19,410, and passes on main.
 4. In quiet idle fill an SDU reaching the staging output cancelled the due
    idle run. The SDU now waits at the staging output until the run is
    written.
@@ -73,6 +81,11 @@ Causes and mends
    tag counts. It costs 512 flops (25,082 um2 in synthesis).
 9. The sys frame timer wraps once without a line start and then waits at
    cycle 15,551, so a map number is never built twice.
+
+The bench has at most twelve runs, so each of the ten runs after
+``workload`` and ``throughput`` goes on after its first phase with one or
+more of the new tests as further phases, after a restart of the block and
+the bench (tb/README.rst, Runs).
 
 Synthesis of the mended RTL (before the tail drop of item 3 was extended)
 gave 44,091 cells and 2,277,777 um2, against 41,893 and 2,248,338 for
@@ -100,10 +113,3 @@ The same probe showed that the bench samples ``line_rst_n`` only on clock
 edges, so a pulse shorter than a line cycle, which the design does see, can
 be missed by the bench's line model or its sys numbering. The bench's runs
 apply no such pulse.
-
-The tail drop of defect 3 misses one position of the early pulse. At count
-19,435 only the last word of frame ``N-1`` is dropped while the first word of
-frame ``N`` is already at the FIFO head, so frame ``N`` opens with the tail of
-the cut SDU as a whole XGEM frame. The framer issued that tail long before
-and cannot see this case. A sweep of the pulse from 19,385 to 19,440 in a
-copy of ``f_cut_tail`` found only this position.

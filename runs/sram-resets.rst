@@ -44,6 +44,9 @@ netlist                      RTL        result         note
 1_synth.odb                  7badc88    13 violations  all ten macros, exit 1
 same, ``--inject``           7badc88    14 violations  ``u_framer.read_ptr[0]``, exit 1
 same, ``--inject``           7badc88    14 violations  ``u_dba.u_ports.cred_enable``, exit 1
+1_synth.odb, route 19        5d04a76    PASS           all ten macros
+same, ``--inject``           5d04a76    1 violation    ``u_framer.read_ptr[0]``, exit 1
+same, ``--inject``           5d04a76    1 violation    ``u_dba.u_ports.cred_enable``, exit 1
 ============================ ========== ============== ======================
 
 The 13 violations are the FIFO's ``write_live``, ``write_gray[2:0]``,
@@ -53,3 +56,12 @@ stages of the four read-pointer synchronizers, all reaching
 
   SRAM  u_fifo.write_live$_DFF_PN0_ (sys_clk_free) RESET_B on u_clk.u_xfer_sys_rst.rst_out_n from u_clk.u_xfer_sys_rst.u_bypass, reaches u_stage.u_sdu_ram0.u_sram/B_MEN
   SRAM_RESETS FAIL 13 violations
+
+On the mended RTL (route 19's synthesis) the FIFO's write side clears
+synchronously two sys edges after ``xfer_sys_rst_n`` falls, and the
+read-pointer synchronizers pass one more register before the full test, so
+the check passes over all ten macros::
+
+  10 SRAMs, 1484 input pins, 486 sources in their cones
+  996 cfg_clk registers sample 55 sys registers
+  SRAM_RESETS PASS

@@ -38,9 +38,34 @@ run of late pulses. The SRAM reset check traces all ten macros again
 
 **The mended RTL is not laid out or signed off yet.** The layout, the
 release run and the targets table below are release 1.0's, of the RTL of
-7badc88, and none of the mends is in that layout. FLOW_STATUS
+7badc88, and none of the mends is in that layout. Route 19, the flow on
+the mended RTL (commit 5d04a76, 12 threads), started at 07:05 UTC on 24
+December; ROUTE19_STATUS
 
-MAIN_FIGURES
+Measured on main:
+
+| check | result | run |
+|---|---|---|
+| bench, design check | 12 runs of 24 phases pass; the design check passes (at most twelve runs) | CI dry run on CI_COMMIT |
+| coverage | COVERAGE_FIGURES | CI dry run on CI_COMMIT |
+| mutants | MUTANT_FIGURES | CI dry run on CI_COMMIT |
+| SRAM reset check, all ten macros | pass on the synthesized netlist (13 violations on the RTL of release 1.0); each bad-input run exits 1 with its register flagged | `make check-sram-resets`, `make check-sram-resets-bad`, route 19 synthesis |
+| synthesis, global placement | 35,679 logic cells and 9,073 flip-flops (release 1.0: 34,071 and 8,793), 2,277,924 um2 with macros; 51.47% of the core at global placement | route 19 |
+
+Open on main:
+- The layout and the sign-off of the mended RTL (route 19, above).
+- A line reset in the first few line cycles of a line frame can lose a sys
+  frame start, and with it one map and one FS frame, when the sys side
+  leaves reset first. A probe found it, and it is not mended
+  ([runs/port-defects.rst](runs/port-defects.rst)).
+- `s_table_pending` (case C of the sys reset handshakes) passes on the RTL
+  before the mends too, because zero-delay simulation does not show that
+  case; it fails on a copy of that RTL with cfg's toggle alignment removed.
+  The line reset crossing into the framer (defect 6) is judged only by the
+  SRAM reset check, for the same reason.
+- The mends add about 1.3% of synthesized area, most of it the 512 flops
+  that mark written owner tags, so the placed utilization may pass the top
+  of our check's range (52 to 54%); route 19's placement gives the figure.
 
 ## Release 1.0
 
@@ -241,7 +266,7 @@ bad input.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; wrappers hold the kit cells and SRAMs |
-| tb/ | the self-checking top-level testbench, twelve runs |
+| tb/ | the self-checking top-level testbench, twelve runs of 24 phases |
 | model/ | the Python reference model and the generator of tests/cases |
 | tests/ | generated cases and the benches of our own checks, and the capture bench |
 | constraints/ | SDC by mode (func, shift, capture) and for the flow |
