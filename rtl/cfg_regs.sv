@@ -162,8 +162,8 @@ module cfg_regs
   // Front end on the root clock
   // A request on any AXI channel, and a sys reset, open the gate two cycles
   // later. After a cfg reset the gate stays open until the master has been
-  // idle for four cycles, so that a transfer in the first cycle after the
-  // release is taken at once.
+  // idle for four cycles, so that a transfer offered when the readies first
+  // rise is taken at once.
   port_wake u_request_wake (
     .clk     (clk_root),
     .rst_n   (rst_n),

@@ -205,8 +205,8 @@ module dba_ports
   // request of the passes or the builder reaches its macro. It also runs while
   // a report waits at the port or in the FIFO and while a table access is
   // pending. After a sys reset it stays open until the report port has been
-  // idle for four cycles, so that a report in the first cycle after the
-  // release is taken at once.
+  // idle for four cycles, so that a report offered when the ready first
+  // rises is taken at once.
   logic       report_seen;
   logic       release_holding;
   logic       tables_needed;

@@ -2,7 +2,7 @@
 // A change of the synchronized line toggle samples the line frame number, and one cycle
 // later the timer starts that frame. Without a line start it wraps once after 15,551 and
 // counts the number on, then waits for the line start. build_phase steps at every frame
-// start, modulo the fixed-schedule cycle.
+// start and returns to 0 where the step reaches the fixed-schedule cycle.
 module frame_timer
   import xgtc_pkg::*;
 (

@@ -253,8 +253,8 @@ module sdu_stage (
   // The branch enable register sits at the clock root, so the wake-up comes
   // from a register on the free branch rather than from the tm_valid port.
   // After a sys reset the branch stays open, and the ready high, until tm_valid
-  // has been low for four cycles, so that a beat in the first cycle after the
-  // release is taken at once.
+  // has been low for four cycles, so that a beat offered when the ready first
+  // rises is taken at once.
   port_wake u_ingress_wake (
     .clk     (clk_free),
     .rst_n   (rst_n),
