@@ -107,17 +107,17 @@ A port's ready is 0 while the branch behind it is closed, so an access never
 meets a register that gets no edge. The cost is a short wait on the first
 transfer after a quiet spell:
 
-=================== ================= ====================================================
-port                branch            when valid rises in cycle ``c`` with the branch
-                                      closed
-=================== ================= ====================================================
-``usr_rpt_``        ``sys_clk_tbl``   ``usr_rpt_ready`` is 0 in ``c`` and ``c+1``, then
-                                      follows the report FIFO
-``axi_aw``, ``axi_w``, ``cfg_clk``    the ready is 0 in ``c`` and ``c+1``, then follows
-``axi_ar``                            the channel's own rule
-``tm_``             ``sys_clk_frm``   ``tm_ready`` rises only after ``tm_valid`` has been
-                                      seen (see the framer document)
-=================== ================= ====================================================
+====================== ================= ====================================================
+port                   branch            when valid rises in cycle ``c`` with the branch
+                                         closed
+====================== ================= ====================================================
+``usr_rpt_``           ``sys_clk_tbl``   ``usr_rpt_ready`` is 0 in ``c`` and ``c+1``, then
+                                         follows the report FIFO
+``axi_aw``, ``axi_w``, ``cfg_clk``       the ready is 0 in ``c`` and ``c+1``, then follows
+``axi_ar``                               the channel's own rule
+``tm_``                ``sys_clk_frm``   ``tm_ready`` rises only after ``tm_valid`` has been
+                                         seen (see the framer document)
+====================== ================= ====================================================
 
 After a reset, a closed gate would make the first access wait in the same
 way, although a port may take a transfer as soon as its logic leaves reset

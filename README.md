@@ -39,7 +39,7 @@ run of late pulses. The SRAM reset check traces all ten macros again
 **The mended RTL is not laid out or signed off yet.** The layout, the
 release run and the targets table below are release 1.0's, of the RTL of
 7badc88, and none of the mends is in that layout. Route 19, the flow on
-the mended RTL (commit 5d04a76, 12 threads), started at 07:05 UTC on 24
+the mended RTL (commit 3376e7e, 12 threads), started at 07:08 UTC on 24
 December; ROUTE19_STATUS
 
 Measured on main:
