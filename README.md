@@ -81,9 +81,9 @@ record, file for file: the synthesized, placed, clock-tree, routed and
 final databases and the final netlists of the base, ECO and patch variants
 have the MD5 sums of that build, the synthesized Verilog differs only in
 the source paths that Yosys writes into it, and the views differ only in
-the date of the SPEF files and the GDS time stamps. The commits after c695d90
-change only documents, run records and the reason text of signoff/pending,
-and no file that the flow reads.
+the date of the SPEF files and the GDS time stamps. The commits from c695d90
+to 06f523a changed only documents, run records and the reason text of
+signoff/pending, and no file that the flow reads.
 
 **The design is not signed off.** `signoff run --release` says **SIGNOFF FAIL**, with 28 checks passed and
 only the mutants failed: the bench catches 23 of 30 (26 needed) at a
@@ -182,7 +182,7 @@ The routed layouts before are described in their records, and their
 figures are kept in [runs/earlier-results.md](runs/earlier-results.md).
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 cd9775b in 1,841 s (exit status 0), and on c4d18cc in 1,949 s while the
-release run's sign-off shared the machine.
+release run's sign-off shared the machine. CI_MAIN_SENTENCE
 
 ## Weaknesses and notes
 
