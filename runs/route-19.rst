@@ -1,0 +1,47 @@
+Route 19: the mended RTL
+========================
+
+Route 19 takes the RTL with the mends of the port defects
+(runs/port-defects.rst) through the flow of release 1.0, unchanged:
+``make -k -j3 signoff SIGNOFF_FLAGS=--record`` in a clean clone of 3376e7e
+with an empty build folder, at 12 threads, from 07:08 UTC on 24 December.
+An earlier start on 267ea5e was stopped in placement when the ``phy_if``
+mend for an early pulse at count 19,435 (f571820) came in, and one on
+5d04a76 in synthesis, when four RTL comments were corrected.
+
+Stages
+------
+
+=============== ========= ========== =====================================================
+stage           ended     minutes    result
+=============== ========= ========== =====================================================
+synthesis       07:09:09  1.0        35,679 logic cells, 9,073 flip-flops, 346 clock
+                                     gates, 8,273 buffers (not counted); 2,277,924 um2
+                                     with macros
+floorplan       07:09:26  0.3
+global place    07:11:07  1.7        51.47% of the core
+placement       07:29:20  18.2       54.32% (1.0240 mm2 of cells), repair ended at
+                                     +0.209 ns (estimate, 0.2 ns margin)
+clock tree      07:38:57  9.6        4 hold buffers; 171 SRAM input nets buffered
+STAGES_LATER
+=============== ========= ========== =====================================================
+
+Utilization
+-----------
+
+``scripts/utilization.py`` on the placed database::
+
+  standard cells      1.0240 mm2
+  macros              1.5049 mm2 (10)
+  core                4.6556 mm2 (2576.64 x 1806.84 um)
+  utilization          54.32 %  (allowed 52 to 54 %)
+  UTILIZATION FAIL: utilization 54.32% outside 52 to 54%
+
+Release 1.0 placed 0.9859 mm2 of cells (53.54%). Synthesis gives 280 more
+flip-flops than release 1.0. 256 of them come from the owner-tag marks (512
+bits in place of the 256 window bits), and most of the rest from the TX
+FIFO's synchronous clear and its extra pointer registers. The outline is the frozen one, so the check fails and stays
+listed in the README.
+
+The SRAM reset check passes on the synthesized and on the placed database
+(runs/sram-resets.rst).

@@ -46,11 +46,12 @@ Measured on main:
 
 | check | result | run |
 |---|---|---|
-| bench, design check | 12 runs of 24 phases pass; the design check passes (at most twelve runs) | CI dry run on CI_COMMIT |
-| coverage | COVERAGE_FIGURES | CI dry run on CI_COMMIT |
-| mutants | MUTANT_FIGURES | CI dry run on CI_COMMIT |
+| bench, design check | 12 runs of 24 phases pass; the design check passes (at most twelve runs) | CI dry run on 3376e7e |
+| coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 3376e7e |
+| mutants | open: 24 of 30 (26 needed) and 20 of 20 in control logic with the capture bench, 23 and 19 by the design's own bench; six survivors, listed in tb/README.rst | CI dry run on 3376e7e |
 | SRAM reset check, all ten macros | pass on the synthesized netlist (13 violations on the RTL of release 1.0); each bad-input run exits 1 with its register flagged | `make check-sram-resets`, `make check-sram-resets-bad`, route 19 synthesis |
-| synthesis, global placement | 35,679 logic cells and 9,073 flip-flops (release 1.0: 34,071 and 8,793), 2,277,924 um2 with macros; 51.47% of the core at global placement | route 19 |
+| synthesis, placement | 35,679 logic cells and 9,073 flip-flops (release 1.0: 34,071 and 8,793), 2,277,924 um2 with macros; 51.47% of the core at global placement, 54.32% placed (fails our 52 to 54% check); the placement repair ended at +0.209 ns, its estimate of the worst setup slack | route 19 |
+| SRAM reset check on the placed database | pass | route 19, `scripts/check_sram_resets.py` on 3_place.odb |
 
 Open on main:
 - The layout and the sign-off of the mended RTL (route 19, above).
@@ -63,9 +64,11 @@ Open on main:
   case; it fails on a copy of that RTL with cfg's toggle alignment removed.
   The line reset crossing into the framer (defect 6) is judged only by the
   SRAM reset check, for the same reason.
-- The mends add about 1.3% of synthesized area, most of it the 512 flops
-  that mark written owner tags, so the placed utilization may pass the top
-  of our check's range (52 to 54%); route 19's placement gives the figure.
+- Utilization: route 19's placement reads 54.32% (1.0240 mm2 of cells and
+  1.5049 mm2 of macros in the fixed core of 4.6556 mm2), above the range of
+  our check (52 to 54%, release 1.0 53.54%), so `make check-utilization`
+  fails. The mends add about 1.3% of synthesized area, most of it the 512
+  flops that mark written owner tags, and the outline stays as frozen.
 
 ## Release 1.0
 
@@ -182,7 +185,8 @@ The routed layouts before are described in their records, and their
 figures are kept in [runs/earlier-results.md](runs/earlier-results.md).
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 cd9775b in 1,841 s (exit status 0), and on c4d18cc in 1,949 s while the
-release run's sign-off shared the machine. CI_MAIN_SENTENCE
+release run's sign-off shared the machine. On 3376e7e, the code of the mended RTL with its bench, CI passed in
+2,039 s (exit status 0) while route 19 shared the machine.
 
 ## Weaknesses and notes
 
