@@ -23,6 +23,9 @@ global place    07:11:07  1.7        51.47% of the core
 placement       07:29:20  18.2       54.32% (1.0240 mm2 of cells), repair ended at
                                      +0.209 ns (estimate, 0.2 ns margin)
 clock tree      07:38:57  9.6        4 hold buffers; 171 SRAM input nets buffered
+global route    07:54     15         no overflow (Metal2 44.93%, Metal3 42.83%); the
+                                     repair ended at +0.166 ns (estimate), 242 hold
+                                     buffers
 STAGES_LATER
 =============== ========= ========== =====================================================
 
@@ -45,3 +48,21 @@ listed in the README.
 
 The SRAM reset check passes on the synthesized and on the placed database
 (runs/sram-resets.rst).
+
+Clock tree
+----------
+
+``make check-clock-skew`` on the tree database (base variant) passes:
+
+======== ====== ============ ========= ==========================
+clock    sinks  insertion    skew      release 1.0 (tree)
+======== ====== ============ ========= ==========================
+sys_clk  7,961  2.858        0.542     2.905 / 0.530
+line_clk 147    2.054        0.434     1.990 / 0.403
+cfg_clk  996    2.784        0.428     2.911 / 0.481
+======== ====== ============ ========= ==========================
+
+Every SRAM clock leads its registers by 0.052 to 0.147 ns. The check's own
+timing, with placement estimates on the tree database before the repair
+at global route, reads a worst setup slack of -0.03 ns and a worst hold
+slack of +0.23 ns.
