@@ -25,8 +25,9 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 ## Main after release 1.0
 
 Main holds the mends of nine defects at the ports that were found after
-release 1.0 with legal input, each with a bench test that fails on the RTL
-of release 1.0 and passes on main
+release 1.0 with legal input, each with a test that fails on the RTL of
+release 1.0 and passes on main, a phase of the bench or, for the line reset
+crossing, the SRAM reset check, with the one exception listed below
 ([runs/port-defects.rst](runs/port-defects.rst)): the cfg/sys handshakes
 across a sys reset, a PLOAM sent in two FS frames, the tail of a cut SDU
 sent as a whole XGEM frame, an FS frame running dry in idle fill, late and
@@ -64,6 +65,9 @@ Open on main:
   case; it fails on a copy of that RTL with cfg's toggle alignment removed.
   The line reset crossing into the framer (defect 6) is judged only by the
   SRAM reset check, for the same reason.
+- The specification allows sys_clk 1,000 ppm fast or slow against
+  line_clk. No bench run here applies such an offset: the bench's clocks
+  keep their rated ratio, to within their rounding to 1 ps.
 - Utilization: route 19's placement reads 54.32% (1.0240 mm2 of cells and
   1.5049 mm2 of macros in the fixed core of 4.6556 mm2), above the range of
   our check (52 to 54%, release 1.0 53.54%), so `make check-utilization`
