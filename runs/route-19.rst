@@ -26,6 +26,9 @@ clock tree      07:38:57  9.6        4 hold buffers; 171 SRAM input nets buffere
 global route    07:54     15         no overflow (Metal2 44.93%, Metal3 42.83%); the
                                      repair ended at +0.166 ns (estimate), 242 hold
                                      buffers
+detailed route  08:09:29  15         no router violation (390, 19 and 11 on the way),
+                                     no antenna violation
+final           08:13:25  4          GDS of the base variant
 STAGES_LATER
 =============== ========= ========== =====================================================
 
@@ -66,3 +69,13 @@ Every SRAM clock leads its registers by 0.052 to 0.147 ns. The check's own
 timing, with placement estimates on the tree database before the repair
 at global route, reads a worst setup slack of -0.03 ns and a worst hold
 slack of +0.23 ns.
+
+Layout
+------
+
+.. image:: route19_final.png
+   :width: 480
+
+The base variant's final layout (``flow/scripts/layout_dump.py`` on
+6_final.odb, drawn by ``flow/scripts/layout_image.py``; macros blue,
+standard cells orange) has release 1.0's floorplan.
