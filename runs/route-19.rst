@@ -79,3 +79,29 @@ Layout
 The base variant's final layout (``flow/scripts/layout_dump.py`` on
 6_final.odb, drawn by ``flow/scripts/layout_image.py``; macros blue,
 standard cells orange) has release 1.0's floorplan.
+
+Sign-off timing of the base variant
+-----------------------------------
+
+``signoff run --only parasitics,slack,clocks -D results=...base`` on the
+base variant's final layout, while the ECO stage ran (as release 1.0's flow
+does, the ECO and patch stages repair on sign-off's extraction of this
+layout, so these are the figures that they start from)::
+
+  FAIL  slack        54 of 57 items passed, 260 s
+        fail setup/func/slow_1p08V_125C: -0.24699 ns (at least 0), u_framer.s2_ploam_group[2]$_DFFE_PN0P_/Q to u_framer.s3_word[87]$_SDFFCE_PN0P_/D; 20 of 19290 endpoints miss, by 1.784 ns in all
+        fail setup/shift/slow_1p08V_125C: -1.0599 ns (at least 0), u_fifo.write_gray[0]$_SDFFE_PN0P_/Q to u_clk.u_sys_ctrl.branch_pulse_enable[2]$_DFF_P_/D; 1 of 19290 endpoints miss, by 1.06 ns in all
+  PASS  clocks       27 of 27 items passed, 692 s
+  figures: period_ns=8.0376 setup_slack_ns=-1.0599 hold_slack_ns=0.042078
+
+The func misses are of the kind that the ECO stage repaired on route 18.
+The shift miss is new. In shift mode the paths from scan_clk registers into
+the branch pulse enable registers have a bound of 6.4301 ns (the shift
+constraints, "Scan registers into the pulse logic"), and the framer
+branch's request now comes 7.33 ns after the TX FIFO's write pointer
+(31 cells), while release 1.0 met that bound with +0.064 ns of shift setup
+slack overall. Which mend lengthened the path was not traced. The flow's constraints do not carry that
+bound, so neither the ECO nor the patch stage sees this path, and it is
+expected to fail sign-off's slack in shift mode. Shortening that request
+path, or putting the bound into the flow's constraints so that the repairs
+see it, is the next step after the patch stage.
