@@ -29,7 +29,6 @@ global route    07:54     15         no overflow (Metal2 44.93%, Metal3 42.83%);
 detailed route  08:09:29  15         no router violation (390, 19 and 11 on the way),
                                      no antenna violation
 final           08:13:25  4          GDS of the base variant
-STAGES_LATER
 =============== ========= ========== =====================================================
 
 Utilization

@@ -41,7 +41,15 @@ run of late pulses. The SRAM reset check traces all ten macros again
 release run and the targets table below are release 1.0's, of the RTL of
 7badc88, and none of the mends is in that layout. Route 19, the flow on
 the mended RTL (commit 3376e7e, 12 threads), started at 07:08 UTC on 24
-December; ROUTE19_STATUS
+December. By this commit it had passed synthesis, placement, the clock
+tree, global and detailed routing and the final stage, with no overflow and
+no router violation, and the clock-tree check passes on its tree. Sign-off's
+timing of the base variant's final layout misses setup by 0.247 ns on 20
+endpoints in func and capture mode, of the kind that the ECO stage mended on
+route 18, and by 1.060 ns on one path in shift mode, the framer branch's
+request from the TX FIFO's write pointer, which the flow's constraints do
+not present to the repairs ([runs/route-19.rst](runs/route-19.rst)). The
+ECO and patch stages were still to run.
 
 Measured on main:
 
@@ -55,7 +63,8 @@ Measured on main:
 | SRAM reset check on the placed database | pass | route 19, `scripts/check_sram_resets.py` on 3_place.odb |
 
 Open on main:
-- The layout and the sign-off of the mended RTL (route 19, above).
+- The layout and the sign-off of the mended RTL (route 19, above), with the
+  shift-mode path above to mend first.
 - A line reset in the first few line cycles of a line frame can lose a sys
   frame start, and with it one map and one FS frame, when the sys side
   leaves reset first. A probe found it, and it is not mended
