@@ -29,6 +29,8 @@ global route    07:54     15         no overflow (Metal2 44.93%, Metal3 42.83%);
 detailed route  08:09:29  15         no router violation (390, 19 and 11 on the way),
                                      no antenna violation
 final           08:13:25  4          GDS of the base variant
+ECO             08:49     36         sign-off's extraction, repair and routing again
+patch           09:03     14         the layout that sign-off reads
 =============== ========= ========== =====================================================
 
 Utilization
@@ -104,3 +106,24 @@ bound, so neither the ECO nor the patch stage sees this path, and it is
 expected to fail sign-off's slack in shift mode. Shortening that request
 path, or putting the bound into the flow's constraints so that the repairs
 see it, is the next step after the patch stage.
+
+Sign-off of the patch variant
+-----------------------------
+
+At the commit that brought this record in, ``signoff run --record`` on the
+patch variant was still running (mutants, gate-level bench, IR drop and the
+rest had not ended). Of the checks that had ended, only slack failed::
+
+  FAIL  slack        56 of 57 items passed, 2050 s
+        fail setup/shift/slow_1p08V_125C: -0.39645 ns (at least 0), u_fifo.read_gray_seen[3]$_DFF_P_/Q to u_clk.u_sys_ctrl.branch_pulse_enable[2]$_DFF_P_/D; 1 of 19290 endpoints miss, by 0.3965 ns in all
+
+Design, size, structure, parasitics, crossings, placement, LVS, antenna,
+equivalence, electrical, corners, bench, coverage, DRC, routing,
+constrained, clocks, exceptions, SDC, power and grid passed. Our clock
+check on the final layout failed::
+
+  CLOCK SKEW FAIL: sys_clk insertion 3.117 ns over 3.000; sys_clk skew 0.604 ns over 0.600; cfg_clk insertion 3.131 ns over 3.000; u_dba.u_cred_ram.u_sram port A clocked 0.057 ns after its read registers
+
+The tree check, four-state (RTL and netlist), capture and scan shift
+passed, and the views were written and read back with 483 pins. The idle
+power checks had not ended.

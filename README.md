@@ -41,15 +41,19 @@ run of late pulses. The SRAM reset check traces all ten macros again
 release run and the targets table below are release 1.0's, of the RTL of
 7badc88, and none of the mends is in that layout. Route 19, the flow on
 the mended RTL (commit 3376e7e, 12 threads), started at 07:08 UTC on 24
-December. By this commit it had passed synthesis, placement, the clock
-tree, global and detailed routing and the final stage, with no overflow and
-no router violation, and the clock-tree check passes on its tree. Sign-off's
-timing of the base variant's final layout misses setup by 0.247 ns on 20
-endpoints in func and capture mode, of the kind that the ECO stage mended on
-route 18, and by 1.060 ns on one path in shift mode, the framer branch's
-request from the TX FIFO's write pointer, which the flow's constraints do
-not present to the repairs ([runs/route-19.rst](runs/route-19.rst)). The
-ECO and patch stages were still to run.
+December. Its stages ran through the patch variant by 09:03 with no
+overflow and no router violation, and its `signoff run --record` was still
+running at this commit. Of the checks that had ended, only slack fails: one
+path in shift mode misses setup by 0.396 ns at the slow corner, the framer
+branch's request from the TX FIFO's pointer, which the flow's constraints
+do not present to the repairs (1.060 ns on the base variant before the ECO
+and patch stages). Design, size, structure, crossings, placement, LVS,
+antenna, equivalence, electrical, corners, bench, coverage, DRC, routing,
+constraints, clocks, power and grid pass. Of our checks, the clock check on
+the final layout fails (sys_clk insertion 3.117 ns and skew 0.604 ns,
+cfg_clk insertion 3.131 ns, against 3.0 and 0.6 ns), while the tree check,
+four-state, capture and scan shift pass and the views read back 483 pins;
+placed utilization is 54.32% ([runs/route-19.rst](runs/route-19.rst)).
 
 Measured on main:
 
@@ -63,8 +67,9 @@ Measured on main:
 | SRAM reset check on the placed database | pass | route 19, `scripts/check_sram_resets.py` on 3_place.odb |
 
 Open on main:
-- The layout and the sign-off of the mended RTL (route 19, above), with the
-  shift-mode path above to mend first.
+- The sign-off of the mended RTL (route 19, above): the shift-mode path
+  and the clock check on the final layout are to mend, and the run's
+  remaining checks had not ended at this commit.
 - A line reset in the first few line cycles of a line frame can lose a sys
   frame start, and with it one map and one FS frame, when the sys side
   leaves reset first. A probe found it, and it is not mended
