@@ -30,7 +30,7 @@ detailed route  08:09:29  15         no router violation (390, 19 and 11 on the 
                                      no antenna violation
 final           08:13:25  4          GDS of the base variant
 ECO             08:49     36         sign-off's extraction, repair and routing again
-patch           09:03     14         the layout that sign-off reads
+patch           08:59     10         the layout that sign-off reads
 =============== ========= ========== =====================================================
 
 Utilization

@@ -65,6 +65,7 @@ route 18 eco2 p3   e973a99 sign-off  +0.064   0        +0.025 0        0     1.1
 release 1.0        c695d90 sign-off  +0.064   0        +0.025 0        0     1.155     release-1.0.rst
 route 19           3376e7e placement +0.209   0        n/a    n/a      n/a   1.024     route-19.rst
 route 19           3376e7e glob. rt. +0.166   0        +0.100 0        n/a   n/a       route-19.rst
+route 19 patch     3376e7e sign-off  -0.396   -0.396   n/a    0        0     n/a       route-19.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
@@ -97,6 +98,8 @@ was stopped during its sign-off, after slack had failed, p2 (50e9a9a) before
 sign-off, and p3 (e973a99) is the layout of record. The release run
 rebuilt it from a clean checkout of c695d90. Route 19 runs the same flow
 on the mended RTL after release 1.0 (3376e7e); its placement and global-route
-rows give the repairs' estimates at the end of those stages. Their WNS is the worst
+rows give the repairs' estimates at the end of those stages, and its patch
+row the checks of its sign-off that had ended (the shift-mode miss; hold
+was not read out). Their WNS is the worst
 setup over all modes at the slow corner and their hold the worst at the fast
 corner over all modes (shift).

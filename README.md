@@ -41,7 +41,7 @@ run of late pulses. The SRAM reset check traces all ten macros again
 release run and the targets table below are release 1.0's, of the RTL of
 7badc88, and none of the mends is in that layout. Route 19, the flow on
 the mended RTL (commit 3376e7e, 12 threads), started at 07:08 UTC on 24
-December. Its stages ran through the patch variant by 09:03 with no
+December. Its stages ran through the patch variant by 08:59 with no
 overflow and no router violation, and its `signoff run --record` was still
 running at this commit. Of the checks that had ended, only slack fails: one
 path in shift mode misses setup by 0.396 ns at the slow corner, the framer
@@ -204,7 +204,8 @@ figures are kept in [runs/earlier-results.md](runs/earlier-results.md).
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 cd9775b in 1,841 s (exit status 0), and on c4d18cc in 1,949 s while the
 release run's sign-off shared the machine. On 3376e7e, the code of the mended RTL with its bench, CI passed in
-2,039 s (exit status 0) while route 19 shared the machine.
+2,039 s (exit status 0) while route 19 shared the machine, and on 95a0654,
+whose later commits change only documents and run records, in 2,192 s.
 
 ## Weaknesses and notes
 
