@@ -190,15 +190,12 @@ The ready is 0 in reset, and it is 1 only in cycles whose clock edge the
 unit has requested. The wake-up request comes from a register on the
 free-running branch that samples ``tm_valid``, because the branch enable
 register is captured at the clock root, too early for a path from the port.
-So ``tm_ready`` can be 1 in cycle ``t`` only if ``tm_valid`` was 1 in
-``t-2``, and, unless ``sys_clk_frm`` runs for other work, also in ``t-3``.
-If ``tm_valid`` rises in cycle ``c`` after two or more cycles without it,
-the ready is 0 in ``c`` and ``c+1``, and also in ``c+2`` unless
-``sys_clk_frm`` is already running. After a single cycle without
-``tm_valid`` the ready can stay 1 in ``c``, but it is 0 in ``c+1``, and also
-in ``c+2`` unless ``sys_clk_frm`` is already running. After a sys reset
-these rules apply only once ``tm_valid`` has been 0 for four consecutive
-cycles, because the branch is held open until then.
+If ``tm_valid`` rises in cycle ``c`` after a cycle without it, ``tm_ready``
+can be 0 up to ``c+2``, or up to ``c+1`` while ``sys_clk_frm`` runs for
+other work. From then on it is 1 while ``tm_valid`` stays 1 and there is
+room. Whether it is 1 earlier is not fixed. After a sys reset this rule
+applies only once ``tm_valid`` has been 0 for four consecutive cycles,
+because the branch is held open until then.
 
 Beat pipeline
 -------------

@@ -244,12 +244,8 @@ written 0.
 
 A descriptor describes one T-CONT. A T-CONT keeps its index for its whole
 life, and the indices of one ONU are consecutive, because the map builder
-forms ONU groups from runs of equal ``onu_id``. Software can change
-``onu_id`` at any time, and the change applies from the next map. If it
-joins two runs and the rotation index of that map's walk (:doc:`dba`, ONU
-groups) falls inside the joined run, that map cuts the run at the rotation
-index, so the ONU gets two groups in it. The next map's walk starts after
-the first of them.
+forms ONU groups from runs of equal ``onu_id``. Software changes
+``onu_id`` only while ``dba_enable`` is 0.
 
 ======= ========================================================================
 bits    descriptor field
