@@ -70,9 +70,11 @@ module phy_if
   // time the next frame start is at least 9,720 cycles away. It rises a cycle
   // after the number changes and falls 16 cycles before an early pulse can
   // change it, so the number is stable while the synchronized level is 1.
+  // A reset sets the count to 0, so the flag is 1 through the reset and the
+  // frame timer can join the frame that the reset has restarted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_frame_fresh <= 1'b0;
+      line_frame_fresh <= 1'b1;
     end else begin
       line_frame_fresh <= count < FRESH_COUNT;
     end
