@@ -42,6 +42,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks line_clk] 
 # Asynchronous clocks, sampled through sync_2ff
 set_false_path -hold -from [get_clocks line_clk] -to $fresh_sync
 
+# Frame open and first-word levels
+# Both change once a frame, a line cycle after the toggle, and enter the frame timer's synchronizers.
+set level_sync [matched get_pins {u_timer.u_open_sync.u_stage1/D u_timer.u_taken_sync.u_stage1/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks line_clk] -to $level_sync
+# Asynchronous clocks, sampled through sync_2ff
+set_false_path -hold -from [get_clocks line_clk] -to $level_sync
+
 # Frame number
 # line_frame_number is held for the whole frame and sampled only when the synchronized toggle changes,
 # or after a sys reset while the synchronized fresh flag is 1, at least two sys_clk edges after it was

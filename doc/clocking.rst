@@ -653,6 +653,14 @@ sets ``frame_cycle`` to 0. After a sys reset it starts the line's frame. With
 the pulses on time at least 9,720 line cycles, and with them the map deadline,
 then remain before the next line start.
 
+The timer also synchronizes ``line_frame_open`` and ``line_first_taken``
+from ``phy_if`` (:doc:`framer`, PHY interface). They change one line cycle
+after the toggle, so their synchronized values belong to the new frame from
+the sys edge after the line start is seen. The timer takes them with the
+low four bits of the line frame number one edge later, and shows the three
+to the framer until the next line start. After ``xfer_sys_rst_n`` they show
+no frame as dropped.
+
 ``build_phase`` steps at every frame start by the rule of :doc:`spec`
 (Frame starts and numbers).
 

@@ -236,6 +236,15 @@ testbench.
      - Sign-off crossings (synchronizer). ``rst_sys`` releases the sys reset
        in the first half of a line frame and must see that frame's successor
        as the first FS frame.
+   * - line_clk to ``u_timer.u_open_sync.u_stage1/D`` and
+       ``u_timer.u_taken_sync.u_stage1/D``
+     - func, capture, flow
+     - 6.4301
+     - Open and first-word levels of the line frame under way into the frame
+       timer's ``sync_2ff``. They change once a frame, one line cycle after
+       the toggle.
+     - Sign-off crossings (synchronizer). ``f_early_sdus`` judges the SDUs
+       after an early pulse that drops a frame.
    * - ``u_phy.line_frame_number*`` to sys_clk
      - func, capture, flow
      - 6.4301
@@ -304,7 +313,7 @@ Every sys_clk and line_clk bound is the line_clk period, the shorter of the
 two. Gray coding only needs the skew between bits to stay under one period of
 the faster clock, and the qualified words have two destination edges of
 slack, so the one figure serves all of them. The pointers, the toggle and the
-fresh flag are bounded from the launching clock to the first synchronizer
+frame levels are bounded from the launching clock to the first synchronizer
 stage, and the held data from its launching registers to the receiving clock.
 Both pick out exactly the crossing paths. The second form matters because the
 FIFO's read data is combinational out of ``tx_fifo`` and is first registered
@@ -367,6 +376,7 @@ launching registers or pins                          scheme        modes        
 ``u_fifo.entry_data*``, ``u_fifo.entry_flags*``      qualified     func, capture   FIFO entries behind the write pointer
 ``u_phy.line_frame_toggle*``                         synchronizer  func, capture   frame start toggle
 ``u_phy.line_frame_fresh*``                          synchronizer  func, capture   frame fresh flag
+``u_phy.gate_open*``, ``u_phy.first_taken*``         synchronizer  func, capture   open and first-word levels of the line frame
 ``u_phy.line_frame_number*``                         qualified     func, capture   frame number, sampled on the toggle or after a
                                                                                    sys reset while the fresh flag is 1
 ``sys_rst_n``, ``line_rst_n``, ``cfg_rst_n``         reset         func            released through ``rst_sync``

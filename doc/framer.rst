@@ -292,6 +292,16 @@ still in its pipeline at the frame start, also between frames. ``phy_if``
 drops that beat, so its frame is cut, and it holds the first word of frame N,
 which comes behind it, to the next frame start.
 
+The frame timer also shows, for the line frame under way, whether ``phy_if``
+opened it with its first word and whether that word was at the FIFO head at
+the frame start (:doc:`clocking`, Frame timer). When line frame K began
+without its first word and the framer is still on frame K, the framer
+discards the rest of frame K at once, within eight sys cycles of the line
+start. If it had already written the first beat of frame K and that word was
+not at the FIFO head at the frame start, ``phy_if`` holds the word there to
+the next frame start and drops frame K+1 too, so the target becomes K+2.
+Otherwise it is K+1.
+
 The first beat of a frame carries ``wr_sof`` and ``wr_number`` = K[3:0].
 
 TX FIFO
@@ -351,11 +361,17 @@ frame start increments ``line_frame_number`` and flips
 reset clears the count but not the number, which is reset only while the sys
 and line reset pins are both low.
 
-``line_frame_fresh`` is a register that is 1 while the count is below 9,704.
-It rises one cycle after the number changes and falls 16 cycles before an
-early pulse could change it, so the frame timer can sample the number
-whenever the synchronized level is 1. The timer uses it after a reset to join
-the frame under way.
+``line_frame_fresh`` is a register that is 1 while the count is below 9,704,
+and during a line reset, which sets the count to 0. It rises one cycle after
+the number changes and falls 16 cycles before an early pulse could change it,
+so the frame timer can sample the number whenever the synchronized level is
+1. The timer uses it after a reset to join the frame under way.
+
+``line_frame_open`` is 1 while the frame under way was opened with its first
+word at the frame start. ``line_first_taken`` is 1 if the word at the FIFO
+head at the frame start was that frame's first word, loaded or dropped. Both
+change one cycle after the number and hold to the next frame start. A line
+reset clears them.
 
 A word with ``rd_sof`` waits at the FIFO head. At the next frame start it is
 loaded if ``rd_number`` equals the new frame number's low 4 bits, and
@@ -386,11 +402,13 @@ still in the framer's pipeline at the sys frame start, the framer discards
 frame N (see Frame numbering) and FS frames resume in line frame N+1. Once
 the rest is all in the FIFO, ``phy_if`` drops it at the frame start, and it
 holds the first word of frame N to the next frame start and drops frame N
-there. The frame start N+1 then finds the framer behind on frame N, so FS
-frames resume in line frame N+2. A PLOAM in the header of frame N is lost in
-this case, because its buffer was released when the header was assembled,
-and so are the SDUs that the framer had put into frame N. In the
-top-level testbench a pulse at count 19,400 still
+there. The framer discards frame N as soon as the frame timer shows that line
+frame N began without its first word, and targets frame N+2 (see Frame
+numbering), so FS frames resume in line frame N+2. A PLOAM in the header of
+frame N is lost in this case, because its buffer was released when the header
+was assembled, and so are the SDUs that the framer had put into frame N up to
+eight sys cycles after the pulse. The SDUs accepted after that are sent from
+frame N+2 on. In the top-level testbench a pulse at count 19,400 still
 gives FS frames from line frame N+1, and one at 19,420 from N+2. A pulse at
 count 19,435, the last ready slot, finds the last word of frame N-1 in
 ``phy_data`` not yet taken. ``phy_if`` drops that word and frame N with it,
@@ -519,7 +537,8 @@ These signals connect ``sdu_stage`` and ``framer``.
 ``tx_fifo`` has the extra input ``rd_clk_free`` (``line_clk_free``) for its
 write pointer synchronizer. ``phy_if`` has ``clk_dp`` (``line_clk_dp``) for its
 word path, ``number_rst_n`` (``line_number_rst_n``) for the frame number and
-the output ``line_frame_fresh`` to the frame timer. The framer has
+the outputs ``line_frame_fresh``, ``line_frame_open`` and ``line_first_taken``
+to the frame timer. The framer has
 ``fifo_rst_n`` (``xfer_sys_rst_n``), the reset of the FIFO's write side.
 
 Unit test

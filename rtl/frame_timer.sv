@@ -13,11 +13,16 @@ module frame_timer
   input  logic                         line_frame_toggle,
   input  logic [FRAME_NUMBER_BITS-1:0] line_frame_number,
   input  logic                         line_frame_fresh,
+  input  logic                         line_frame_open,
+  input  logic                         line_first_taken,
   input  logic [3:0]                   fixed_cycle,
   output logic                         frame_start,
   output logic [FRAME_NUMBER_BITS-1:0] frame_number,
   output logic [13:0]                  frame_cycle,
-  output logic [2:0]                   build_phase
+  output logic [2:0]                   build_phase,
+  output logic [3:0]                   line_open_number,
+  output logic                         line_open,
+  output logic                         line_taken
 );
 
   localparam logic [13:0] LAST_CYCLE = 14'(FRAME_CYCLES - 1);
@@ -25,6 +30,9 @@ module frame_timer
   logic                         toggle_sync;
   logic                         toggle_seen;
   logic                         fresh_sync;
+  logic                         open_sync;
+  logic                         taken_sync;
+  logic                         line_seen;
   logic [1:0]                   settle;
   logic                         settled;
   logic                         resume;
@@ -52,6 +60,20 @@ module frame_timer
     .rst_n (xfer_rst_n),
     .d     (line_frame_fresh),
     .q     (fresh_sync)
+  );
+
+  sync_2ff u_open_sync (
+    .clk   (clk),
+    .rst_n (xfer_rst_n),
+    .d     (line_frame_open),
+    .q     (open_sync)
+  );
+
+  sync_2ff u_taken_sync (
+    .clk   (clk),
+    .rst_n (xfer_rst_n),
+    .d     (line_first_taken),
+    .q     (taken_sync)
   );
 
   // After a reset the first synchronized values are taken as the reference, so
@@ -83,6 +105,28 @@ module frame_timer
       line_number <= '0;
     end else if (line_start) begin
       line_number <= line_frame_number;
+    end
+  end
+
+  // Line frame sent or dropped
+  // phy_if sets its two levels one line cycle after the toggle, so the
+  // synchronized levels belong to the new frame from the edge after
+  // line_pending on. The number and the levels are taken together one edge
+  // later and stay consistent until the next line start. A reset shows no
+  // frame as dropped.
+  always_ff @(posedge clk or negedge xfer_rst_n) begin
+    if (!xfer_rst_n) begin
+      line_seen <= 1'b0;
+      line_open_number <= '0;
+      line_open <= 1'b1;
+      line_taken <= 1'b1;
+    end else begin
+      line_seen <= line_pending;
+      if (line_seen) begin
+        line_open_number <= line_number[3:0];
+        line_open <= open_sync;
+        line_taken <= taken_sync;
+      end
     end
   end
 

@@ -18,6 +18,9 @@ module framer
   input  logic                         framer_enable,
   input  logic                         frame_start,
   input  logic [FRAME_NUMBER_BITS-1:0] frame_number,
+  input  logic [3:0]                   line_open_number,
+  input  logic                         line_open,
+  input  logic                         line_taken,
   output logic                         map_rd_en,
   output logic                         map_rd_half,
   output logic [7:0]                   map_rd_pair,
@@ -378,6 +381,7 @@ module framer
   logic start_event;
   logic retarget;
   logic start_seen;
+  logic frame_held;
 
   // frame_start lasts one cycle, in which this branch may be closed. The
   // framer acts on a copy one cycle later and asks for that edge.
@@ -430,7 +434,7 @@ module framer
           next_number <= active_number + 16'd1;
         end
       end else if (retarget) begin
-        next_number <= frame_number + 16'd1;
+        next_number <= frame_number + (frame_held ? 16'd2 : 16'd1);
       end
     end
   end
@@ -1157,6 +1161,8 @@ module framer
   logic        fifo_live;
   logic [15:0] active_lead;
   logic        overtaken;
+  logic        missed;
+  logic        sof_written;
 
   sync_2ff u_flush_sync (
     .clk   (clk_free),
@@ -1184,10 +1190,34 @@ module framer
   assign active_lead = active_number - frame_number;
   assign overtaken = start_event && ((frame_active && active_lead[15]) || pipeline_behind);
 
-  // A reset of the FIFO, or an overtaken frame, cuts the frame under way at the
-  // PHY. We still plan the rest of it, so that the SDU in progress ends
-  // cleanly, but start no new SDU in it and write none of its beats. Otherwise
-  // SDUs taken after the cut would be lost in a frame that the PHY drops.
+  // A line frame that began without its first word is dropped whole by
+  // phy_if. Once the frame timer shows this for the frame under way, the
+  // framer discards the rest of it at once. Waiting for the next frame start
+  // would let the room that phy_if makes there reach the planner first, and a
+  // new SDU could start in the dropped frame.
+  assign missed = frame_active && active_number[3:0] == line_open_number && !line_open;
+
+  // A first word that was not at the FIFO head at its frame start waits there
+  // until the next frame start, so that frame is dropped too. The target is
+  // then the frame after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_written <= 1'b0;
+    end else if (!fifo_live || (step && !frame_active)) begin
+      sof_written <= 1'b0;
+    end else if (out_valid && out_sof && fifo_wr_ready && !discard) begin
+      sof_written <= 1'b1;
+    end
+  end
+
+  assign frame_held = discard && sof_written && active_number == frame_number
+                   && !(line_taken && line_open_number == active_number[3:0]);
+
+  // A reset of the FIFO, or an overtaken or dropped frame, cuts the frame under
+  // way at the PHY. We still plan the rest of it, so that the SDU in progress
+  // ends cleanly, but start no new SDU in it and write none of its beats.
+  // Otherwise SDUs taken after the cut would be lost in a frame that the PHY
+  // drops.
   logic discard_end;
 
   assign discard_end = discard && fifo_live && !overtaken && !frame_active
@@ -1196,7 +1226,7 @@ module framer
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       discard <= 1'b0;
-    end else if (!fifo_live || overtaken) begin
+    end else if (!fifo_live || overtaken || missed) begin
       discard <= 1'b1;
     end else if (discard_end) begin
       discard <= 1'b0;
@@ -1286,7 +1316,7 @@ module framer
              || (start_seen && !framer_enable)
              || (go_next != go)
              || (read_active_next != read_active)
-             || (!fifo_live && !discard)
+             || ((!fifo_live || missed) && !discard)
              || (sdu_valid && second_free)
              || run_request
              || (run_step && run_words_after < 16'd29);

@@ -28,6 +28,8 @@ module phy_if
   output logic                         line_frame_toggle,
   output logic [FRAME_NUMBER_BITS-1:0] line_frame_number,
   output logic                         line_frame_fresh,
+  output logic                         line_frame_open,
+  output logic                         line_first_taken,
   output logic                         line_dp_clk_en_next
 );
 
@@ -102,6 +104,7 @@ module phy_if
   logic head;
   logic gate_open;
   logic gate_toggle;
+  logic first_taken;
   logic dropping;
   logic frame_current;
   logic take;
@@ -149,10 +152,19 @@ module phy_if
 
   assign fifo_rd_ready = pop;
 
+  // The frame under way is sent only if its first word was loaded at the frame
+  // start. line_first_taken is 1 if that word was at the head then, loaded or
+  // dropped. Otherwise it will wait there to the next frame start, and the
+  // frame after it is lost too. Both levels change one cycle after
+  // line_frame_toggle and hold until the next frame start or a line reset.
+  assign line_frame_open = gate_open;
+  assign line_first_taken = first_taken;
+
   always_ff @(posedge clk or negedge xfer_rst_n) begin
     if (!xfer_rst_n) begin
       gate_open <= 1'b0;
       gate_toggle <= 1'b0;
+      first_taken <= 1'b0;
       dropping <= 1'b0;
       phy_valid <= 1'b0;
       phy_sof <= 1'b0;
@@ -164,6 +176,7 @@ module phy_if
       if (frame_started) begin
         gate_open <= load;
         gate_toggle <= line_frame_toggle;
+        first_taken <= head && fifo_rd_sof && fifo_rd_number == line_frame_number[3:0];
         dropping <= head && !load;
         phy_valid <= load;
         phy_sof <= load;

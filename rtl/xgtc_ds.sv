@@ -96,6 +96,11 @@ module xgtc_ds (
   logic                         line_frame_toggle;
   logic [FRAME_NUMBER_BITS-1:0] line_frame_number;
   logic                         line_frame_fresh;
+  logic                         line_frame_open;
+  logic                         line_first_taken;
+  logic                         line_taken;
+  logic [3:0]                   line_open_number;
+  logic                         line_open;
   logic                         frame_start;
   logic [FRAME_NUMBER_BITS-1:0] frame_number;
   logic [13:0]                  frame_cycle;
@@ -242,11 +247,16 @@ module xgtc_ds (
     .line_frame_toggle (line_frame_toggle),
     .line_frame_number (line_frame_number),
     .line_frame_fresh  (line_frame_fresh),
+    .line_frame_open   (line_frame_open),
+    .line_first_taken  (line_first_taken),
     .fixed_cycle       (fixed_cycle),
     .frame_start       (frame_start),
     .frame_number      (frame_number),
     .frame_cycle       (frame_cycle),
-    .build_phase       (build_phase)
+    .build_phase       (build_phase),
+    .line_open_number  (line_open_number),
+    .line_open         (line_open),
+    .line_taken        (line_taken)
   );
 
   dba_engine u_dba (
@@ -375,6 +385,9 @@ module xgtc_ds (
     .framer_enable      (framer_enable),
     .frame_start        (frame_start),
     .frame_number       (frame_number),
+    .line_open_number   (line_open_number),
+    .line_open          (line_open),
+    .line_taken         (line_taken),
     .map_rd_en          (map_rd_en),
     .map_rd_half        (map_rd_half),
     .map_rd_pair        (map_rd_pair),
@@ -461,6 +474,8 @@ module xgtc_ds (
     .line_frame_toggle       (line_frame_toggle),
     .line_frame_number       (line_frame_number),
     .line_frame_fresh        (line_frame_fresh),
+    .line_frame_open         (line_frame_open),
+    .line_first_taken        (line_first_taken),
     .line_dp_clk_en_next     (line_dp_clk_en_next)
   );
 

@@ -96,6 +96,11 @@ from = ["u_phy.line_frame_fresh*"]
 reason = "line frame fresh flag, 1 in the first half of a line frame, through sync_2ff in the frame timer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_phy.gate_open*", "u_phy.first_taken*"]
+reason = "open and first-word levels of the line frame under way, through sync_2ff in the frame timer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_phy.line_frame_number*"]
 reason = "line frame number, held for the whole frame and sampled when the synchronized toggle changes, or after a sys reset while the synchronized fresh flag is 1"
