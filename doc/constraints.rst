@@ -330,10 +330,14 @@ line_clk at the line controller's pulse registers, which TEST_CTRL bit 1 feeds.
 
 Note that cfg_clk is defined on the cfg mux output, which stops scan_clk
 there, so the flow constraints do not time scan_clk into the cfg registers.
-The AXI inputs into cfg, the scan paths into and out of cfg and the
-controllers' own registers are therefore repaired once more after global
-routing, in a session that reads ``shift.sdc`` (``flow/scripts/shift_hold.tcl``).
-Route 5 had missed hold there by up to 0.06 ns.
+The exclusive group also hides the shift bound from the scan registers into
+the branch pulse enables (6.4301 ns without clock latency). These paths are
+therefore repaired once more after global routing, and again in the ECO stage,
+in a session that reads ``shift.sdc`` (``flow/scripts/shift_repair.tcl``).
+It repairs setup with a margin of 0.1 ns and then hold. Route 5 had missed
+hold there by up to 0.06 ns, and route 19 missed the pulse enable bound by
+1.060 ns at sign-off. On route 19 the global-route estimate of that path was
+within 0.07 ns of sign-off's extraction, and on the pessimistic side.
 
 Two more bounds are added in the flow only. ``flow.sdc`` limits every data
 net to 0.75 ns of slew, because nets repaired only to the cells' own limit of

@@ -178,8 +178,12 @@ export FLOW_SDC = $(PROJECT_DIR)/build/flow/sdc/flow.sdc
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_ndr.tcl
 
-# The hold repair in shift after global routing reads the shift constraints
+# The repair in shift after global routing reads the shift constraints
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+# On route 19 the global-route estimate of the shift bound into the branch pulse enables came within
+# 0.07 ns of sign-off's extraction (-1.067 against -1.060 ns on the base variant, -0.460 against
+# -0.396 ns on the eco variant, the estimate the later of the two both times), so setup keeps 0.1 ns
+export SHIFT_SETUP_MARGIN = 0.1
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl

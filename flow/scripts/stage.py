@@ -37,16 +37,16 @@ STAGES = {
             ["cts_setup.tcl", "clock_tree_trunk.tcl", "clock_tree_balance.tcl", "clock_arrivals.tcl", "cts_repair.tcl",
              "sram_inputs.tcl", "global_connect.tcl"],
             ["do-cts"], "4_cts.odb"),
-    # Hold in shift is repaired after the stock global route, by the project's own script
-    "global-route": ("cts", ["Routing"], ["grt_ndr.tcl", "fastroute.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl"],
-                     ["do-5_1_grt", "run", f"RUN_SCRIPT={SCRIPTS / 'shift_hold.tcl'}",
-                      "RUN_LOG_NAME_STEM=5_1_shift_hold"], "5_1_grt.odb"),
+    # Setup and hold in shift are repaired after the stock global route, by the project's own script
+    "global-route": ("cts", ["Routing"], ["grt_ndr.tcl", "fastroute.tcl", "shift_repair.tcl", "sram_inputs.tcl", "global_connect.tcl"],
+                     ["do-5_1_grt", "run", f"RUN_SCRIPT={SCRIPTS / 'shift_repair.tcl'}",
+                      "RUN_LOG_NAME_STEM=5_1_shift_repair"], "5_1_grt.odb"),
     "route": ("global-route", ["Routing"], [], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
               "5_route.odb"),
     "final": ("route", ["Final"], ["final_names.tcl"], ["do-finish", "do-gds"], "6_final.gds"),
     # Repair of the global route on sign-off's extraction of the final layout, then routing again, as the
     # flow variant "eco"
-    "eco": ("final", ["ECO"], ["eco_repair.tcl", "eco_clock.tcl", "eco_slew.tcl", "shift_hold.tcl", "sram_inputs.tcl", "global_connect.tcl",
+    "eco": ("final", ["ECO"], ["eco_repair.tcl", "eco_clock.tcl", "eco_slew.tcl", "shift_repair.tcl", "sram_inputs.tcl", "global_connect.tcl",
              "final_names.tcl"],
             ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc", "do-finish", "do-gds"],
             "6_final.gds"),
@@ -143,7 +143,7 @@ def run_eco(command, results, output):
     environment = start_variant(results, "base", ("[1-4]_*", "5_1_grt.*"), ECO_SPEF)
     command = command + ["FLOW_VARIANT=eco"]
     for script, stem, result in (("eco_repair.tcl", "5_1_eco", "5_1_grt_eco.odb"),
-                                 ("shift_hold.tcl", "5_1_shift_hold", "5_1_grt_shift_hold.odb")):
+                                 ("shift_repair.tcl", "5_1_shift_repair", "5_1_grt_shift_repair.odb")):
         status = subprocess.call(command + ["run", f"RUN_SCRIPT={SCRIPTS / script}", f"RUN_LOG_NAME_STEM={stem}"],
                                  stdout=output, stderr=subprocess.STDOUT, env=environment)
         if status != 0:
@@ -227,7 +227,7 @@ def main():
         # The placed database handed to the clock tree is the one after the flow's timing repair
         shutil.copyfile(results / "3_6_place_repair_timing.odb", results / "3_place.odb")
     if args.stage == "global-route":
-        shutil.copyfile(results / "5_1_grt_shift_hold.odb", results / "5_1_grt.odb")
+        shutil.copyfile(results / "5_1_grt_shift_repair.odb", results / "5_1_grt.odb")
     stamp.parent.mkdir(parents=True, exist_ok=True)
     stamp.write_text(digest + "\n")
     print(f"{args.stage}: done")
