@@ -390,6 +390,12 @@ divider. Since d312fad the ECO stage does more, in this order:
 * A root buffer that a branch gate drives alone moves beside the gate when
   it stands 20 um or more from it. The cfg root buffer was 92 um from the cfg
   root gate, whose ``sg13g2_slgcp_1`` took 0.385 ns to drive it.
+* A root or trunk buffer above a group later than the goal is sized again
+  for its extracted load, by the same table (``CLOCK_IDLE_SIZES``) that the
+  tree stage applies to the placement estimate. On route 19 the sys root
+  buffer in front of the branch gates, an ``sg13g2_buf_4`` for up to
+  0.08 pF, drove 0.064 pF by the estimate and 0.083 pF extracted, and the
+  cfg front end's root buffer drove 0.313 pF as an ``sg13g2_buf_8``.
 * A group later than the goal whose sinks, eight at most, hang on two
   levels of leaf buffers loses the lower level, and the upper buffer drives
   them itself (the latest cfg group took 0.33 ns in two levels of
@@ -397,7 +403,11 @@ divider. Since d312fad the ECO stage does more, in this order:
 * Each domain's target is its goal (``ECO_CLOCK_GOAL``, 2.85 ns), or, if that
   is later, the latest arrival that its groups could reach with every
   removable delay buffer out, their own and those of the shared chains above
-  them; never later than the old target.
+  them. It is never later than ``ECO_CLOCK_LIMIT`` (2.90 ns). A group that
+  cannot come back to the limit stays late by itself and does not raise the
+  others.
+* A group later than its target loses the fewest chain buffers that bring it
+  to the target, as long as its earliest sink stays inside the skew window.
 * The shared chains, in front of a root or trunk buffer, a branch gate, a
   root mux or the divider, are trimmed from the top down: balancing buffers
   come out from the bottom of a chain until every group below it, with its

@@ -208,6 +208,9 @@ export ECO_CLOCK_FINE_CELL = sg13g2_buf_4
 # cfg 2.908 and line 1.894 ns on its estimate; route 18's final extraction read cfg_clk 0.058 ns later
 # than the ECO's estimate, so the goal keeps 0.15 ns.
 export ECO_CLOCK_GOAL = 2.85
+# No domain's target goes past this (ns). Route 19's final extraction read sys_clk 0.081 ns later than the
+# ECO's target (3.117 against 3.036 ns), so the limit keeps 0.1 ns under the 3.0 ns insertion limit.
+export ECO_CLOCK_LIMIT = 2.90
 # Patch
 # Setup repair on sign-off's extraction of the eco variant's routed layout, by sizing and input swaps only,
 # with only the changed cells' nets routed again, as the variant "patch" (flow/scripts/patch_route.tcl).

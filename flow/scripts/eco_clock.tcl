@@ -236,7 +236,7 @@ proc eco_clock_has_delay_cell { chain } {
   return 0
 }
 
-proc eco_clock_plan { record gap { limit {} } } {
+proc eco_clock_plan { record gap { limit {} } { lowest {} } } {
   set length [llength [dict get $record chain]]
   # A chain with delay cells (the trees that run on every edge) is left as it is, because taking out or
   # resizing one of its cells would move the group by about 0.6 ns; such a group only gets new buffers.
@@ -260,6 +260,22 @@ proc eco_clock_plan { record gap { limit {} } } {
           set best [list $error $cost [dict create remove $remove add $add upsize $upsize shift $moved]]
         }
       }
+    }
+  }
+  # A late group with a lowest move goes to the plan closest to its target that ends at or before it and no
+  # earlier than its window allows. Without this rule route 19's free cluster stayed 0.073 ns late, because
+  # its own buffer (0.211 ns) overshot the gap by more than that.
+  if { $lowest != {} && $gap < 0 } {
+    set under {}
+    for { set remove 1 } { $remove <= $length } { incr remove } {
+      set moved [expr { -$remove * $per }]
+      if { $moved <= $gap + 0.005 && $moved >= $lowest } {
+        set under [dict create remove $remove add 0 upsize 0 shift $moved]
+        break
+      }
+    }
+    if { $under != {} } {
+      return $under
     }
   }
   if { $best == {} } {
@@ -428,8 +444,9 @@ proc eco_clock_chain_delays { chain } {
   return $out
 }
 
-# Before the balancing: the root buffer that a branch gate drives alone moves beside the gate, and a late
-# group's leaf tree of two levels for eight sinks or fewer loses its lower level.
+# Before the balancing: the root buffer that a branch gate drives alone moves beside the gate, tree cells
+# above late groups are sized for their extracted load, and a late group's leaf tree of two levels for
+# eight sinks or fewer loses its lower level.
 # On route 18's extraction of the base layout the cfg root gate (sg13g2_slgcp_1) drove its root buffer
 # (sg13g2_buf_16) 92 um away in 0.385 ns, against 0.23 ns for a sys branch gate with 0.02 pF, and every
 # cfg_clk register came after it. The latest cfg group, eight registers below one unit gate, took two
@@ -466,6 +483,56 @@ proc eco_clock_restructure { goal } {
     lappend nets [$net getName] [[eco_clock_output $root] getName]
     incr moved
     utl::info FLW 989 [format "Clock ECO: root buffer %s moved %.0f um, beside its gate %s." [$root getName] $distance [$inst getName]]
+  }
+
+  # Roots and trunk repeaters above a group later than the goal, resized for their extracted load by the
+  # tree stage's own table (CLOCK_IDLE_SIZES), which it applies to the placement estimate. On route 19 the
+  # sys root buffer in front of the branch gates, sg13g2_buf_4 for up to 0.08 pF, drove 0.064 pF on that
+  # estimate and 0.083 pF extracted, in 0.27 ns, ahead of every sys group. The nets keep their wires, so
+  # they keep the extraction.
+  eco_clock_update
+  set above_late [dict create]
+  foreach group [eco_clock_groups] {
+    lassign $group pin kind chain
+    if { $kind in {scan port divider} } {
+      continue
+    }
+    set late [lindex [eco_clock_span [lmap sink [eco_clock_sinks [$block findITerm $pin]] { $sink getName }]] 1]
+    if { $late != {} && $late > $goal } {
+      foreach name [eco_clock_ancestors $pin $chain] {
+        dict set above_late $name 1
+      }
+    }
+  }
+  set sizes $::env(CLOCK_IDLE_SIZES)
+  set resized 0
+  foreach name [dict keys $above_late] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if { $index < 0 || $index % 2 } {
+      continue
+    }
+    set load [expr { [[[sta::find_pin $name/X] net] capacitance [sta::find_scene slow] max] * 1e12 }]
+    if { $load <= [lindex $sizes [expr { $index + 1 }]] } {
+      continue
+    }
+    set cell sg13g2_buf_16
+    foreach {size range} $sizes {
+      if { $load <= $range } {
+        set cell $size
+        break
+      }
+    }
+    utl::info FLW 987 [format "Clock ECO: %s from %s to %s for %.3f pF on the extraction." $name \
+      [[$inst getMaster] getName] $cell $load]
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    incr resized
+  }
+  if { $resized } {
+    eco_clock_update
   }
 
   set tops {}
@@ -521,7 +588,7 @@ proc eco_clock_restructure { goal } {
     lappend nets [[eco_clock_output [$block findInst $name]] getName]
   }
   eco_clock_refresh $nets
-  utl::info FLW 990 "Clock ECO: [llength $lower] leaf buffers taken out below [llength $tops] groups later than $goal ns; $moved root buffers moved."
+  utl::info FLW 990 "Clock ECO: [llength $lower] leaf buffers taken out below [llength $tops] groups later than $goal ns; $moved root buffers moved, $resized resized."
 }
 
 proc eco_clock_rebalance { } {
@@ -651,9 +718,14 @@ proc eco_clock_rebalance { } {
   set records $updated
 
   set insertion_goal [expr { [info exists ::env(ECO_CLOCK_GOAL)] ? $::env(ECO_CLOCK_GOAL) : 1e9 }]
+  # A target past ECO_CLOCK_LIMIT is held there. On route 19 the framer's unit gates reached 3.001 ns on the
+  # extraction with no delay buffer above them, the balancing raised every sys and cfg group towards that,
+  # and the final layout read sys_clk at 3.117 and cfg_clk at 3.131 ns. Groups that cannot come back to the
+  # limit now stay late on their own.
+  set insertion_limit [expr { [info exists ::env(ECO_CLOCK_LIMIT)] ? $::env(ECO_CLOCK_LIMIT) : 1e9 }]
   set target [dict create]
   foreach clock {sys_clk line_clk cfg_clk} {
-    dict set target $clock [expr { max([dict get $hard $clock], min([dict get $natural $clock], $insertion_goal)) }]
+    dict set target $clock [expr { min(max([dict get $hard $clock], min([dict get $natural $clock], $insertion_goal)), $insertion_limit) }]
   }
   dict set target cfg_clk [expr { max([dict get $target cfg_clk], [dict get $target sys_clk]) }]
   utl::info FLW 981 [format "Clock ECO: targets sys %.3f, line %.3f, cfg %.3f ns (without the shared chains' buffers at least %.3f, %.3f, %.3f; with them %.3f, %.3f, %.3f); the chains' buffers take %.3f ns each on average." \
@@ -757,13 +829,15 @@ proc eco_clock_rebalance { } {
       }
     }
     set limit {}
+    set lowest {}
     if { [dict get $record late] > $goal } {
       set gap [expr { $goal - [dict get $record late] }]
+      set lowest [expr { ($floor - [dict get $record early]) / 0.95 }]
     } else {
       set gap [expr { max(($floor - [dict get $record early]) / 0.95, 0.0) }]
       set limit [expr { $goal - [dict get $record late] }]
     }
-    set plan [eco_clock_plan $record $gap $limit]
+    set plan [eco_clock_plan $record $gap $limit $lowest]
     lappend changes [list $record $plan]
     foreach sink [dict get $record sinks] {
       dict set shift $sink [expr { [dict get $record preshift] + [dict get $plan shift] }]
