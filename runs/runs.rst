@@ -76,7 +76,8 @@ excerpts; ``signoff.csv`` holds route 18 patch's figures since its --record run)
 of route 9 eco2), ``signoff-route7eco.rst`` and
 ``signoff-route4.rst`` (those of route 7 eco and route 4), ``mutants.rst``
 (the bench against mutants), ``sram-resets.rst`` (the synchronous reset at the SRAMs) and
-``idle-power.rst`` (the idle power check on route 9 eco3 patch and its breakdown by clock branch).
+``idle-power.rst`` (the idle power check on route 9 eco3 patch and its breakdown by clock branch) and
+``route-19-mends.rst`` (dry runs of the shift repair and the ECO clock balancing on route 19's data).
 Routes 10 to 13 have the RTL of the second freeze (004fcee); route 10 was
 stopped after placement, routes 12 and 13 rebuilt only route 11's clock tree,
 and the clock rows give the tree stage's setup and hold after its repair.
