@@ -67,9 +67,13 @@ Measured on main:
 | SRAM reset check on the placed database | pass | route 19, `scripts/check_sram_resets.py` on 3_place.odb |
 
 Open on main:
-- The sign-off of the mended RTL (route 19, above): the shift-mode path
-  and the clock check on the final layout are to mend, and the run's
-  remaining checks had not ended at this commit.
+- The sign-off of the mended RTL (route 19, above): the run's remaining
+  checks had not ended at this commit. The flow now repairs setup under the
+  shift constraints after the global route and in the ECO stage, and the ECO
+  stage holds its clock targets at 2.90 ns. Both were run only on copies of
+  route 19's data (shift setup +0.14 ns on the global route's estimate, the
+  ECO's clock estimate sys 2.942 / 0.551 ns and cfg 2.955 ns), not through
+  routing and sign-off ([runs/route-19-mends.rst](runs/route-19-mends.rst)).
 - A line reset in the first few line cycles of a line frame can lose a sys
   frame start, and with it one map and one FS frame, when the sys side
   leaves reset first. A probe found it, and it is not mended
