@@ -334,7 +334,8 @@ The exclusive group also hides the shift bound from the scan registers into
 the branch pulse enables (6.4301 ns without clock latency). These paths are
 therefore repaired once more after global routing, and again in the ECO stage,
 in a session that reads ``shift.sdc`` (``flow/scripts/shift_repair.tcl``).
-It repairs setup with a margin of 0.1 ns and then hold. Route 5 had missed
+It repairs setup with a margin of 0.1 ns, without taking buffers out
+because it cannot see func, and then hold. Route 5 had missed
 hold there by up to 0.06 ns, and route 19 missed the pulse enable bound by
 1.060 ns at sign-off. On route 19 the global-route estimate of that path was
 within 0.07 ns of sign-off's extraction, and on the pessimistic side.

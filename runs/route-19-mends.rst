@@ -44,6 +44,21 @@ The setup repair removed 2 buffers, inserted 5, sized up 3 cells and swapped
 4 pins on the one path. The func figure for route 19 is its own
 ``5_1_grt.odb``, read with the flow's constraints.
 
+The same step on a copy of the eco variant's ``5_1_grt_eco.odb``, as the ECO
+stage runs it, mended shift setup (-0.452 to +0.16 ns) but lost func setup
+(+0.06 to -0.01 ns at ``u_framer.beat[13]``), because the repair cannot see
+func and took 2 buffers out. The step therefore runs without buffer removal
+(``-sequence "sizeup,swap,buffer"``), which gave:
+
+=============================== ================ ================ ==============
+database (copy)                 shift setup      func WNS / TNS   before (func)
+=============================== ================ ================ ==============
+base ``5_1_grt.odb``            -1.067 to +0.09  +0.03 / 0        -0.08 / -0.28
+eco ``5_1_grt_eco.odb``         -0.452 to +0.11  +0.06 / 0        +0.06 / 0
+=============================== ================ ================ ==============
+
+The run from ``4_cts.odb`` above used the first form of the step.
+
 Clock insertion on the final layout
 -----------------------------------
 

@@ -25,7 +25,9 @@ report_worst_slack -min
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -verbose
+# No buffer removal, because this session cannot see func. On route 19's eco database the repair with it
+# took 2 buffers out and cost the framer's beat counter 0.07 ns of func setup; without it func was unchanged.
+repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file dirname [file normalize [info script]]]/sram_inputs.tcl
 sram_input_buffers
