@@ -71,7 +71,7 @@ Open on main:
   checks had not ended at this commit. The flow now repairs setup under the
   shift constraints after the global route and in the ECO stage, and the ECO
   stage holds its clock targets at 2.90 ns. Both were run only on copies of
-  route 19's data (shift setup +0.14 ns on the global route's estimate, the
+  route 19's data (shift setup +0.09 ns on the global route's estimate, the
   ECO's clock estimate sys 2.942 / 0.551 ns and cfg 2.955 ns), not through
   routing and sign-off ([runs/route-19-mends.rst](runs/route-19-mends.rst)).
 - A line reset in the first few line cycles of a line frame can lose a sys
