@@ -239,8 +239,11 @@ A delay that every group below a root or trunk buffer needs is put once in
 front of that buffer, so a branch near the root is brought up to its
 domain's insertion by one chain at its root rather than by delay cells at its
 leaves. Before any delay goes in, the latest sys and cfg groups are moved
-up the trunk, each to the nearest trunk net above it with fewer than 8 loads,
-and a move is kept only if its domain's latest arrival gets earlier. Up to
+up the trunk, each to the nearest trunk net above it with fewer than 8 loads.
+Every group within half a delay step of its domain's latest moves in the same
+round, because moving only the latest of several tied groups makes no domain
+earlier. A move is kept only if the group and its domain's latest arrival both
+get earlier. Up to
 five passes are then run on a legalized placement, because a chain of delay
 buffers that is dropped on one spot spreads out when it is legalized. The
 targets stay at the first pass's latest arrivals, so a chain that comes out

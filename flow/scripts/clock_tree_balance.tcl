@@ -329,9 +329,9 @@ estimate_parasitics -placement
 # The latest groups set each domain's insertion, and every other group is delayed to them. On route 13
 # they were unit clock gates with deep leaf trees (150 to 273 registers, or a few dozen spread over 400 um):
 # the framer gate _61402_ at 2.933 ns and three DBA gates at 2.89 to 2.91 ns, where the next sys group
-# came at 2.81 ns. The latest group of sys_clk and of cfg_clk moves to the input net of its trunk repeater,
-# or of the next one up where that net has eight loads already, which saves a repeater (0.12 to 0.19 ns
-# there), and a move that does not make its domain's latest group earlier is taken back.
+# came at 2.81 ns. The latest groups of sys_clk and of cfg_clk move to the input net of their trunk
+# repeater, or of the next one up where that net has eight loads already, which saves a repeater (0.12 to
+# 0.19 ns there). A move that does not make both its group and its domain's latest group earlier is taken back.
 proc clock_latest_groups { } {
   set latest [dict create]
   foreach group $::clock_groups {
@@ -345,6 +345,23 @@ proc clock_latest_groups { } {
     }
   }
   return $latest
+}
+
+# Groups within half a delay step of their domain's latest, which move up together: on route 20 three
+# DBA gates stood within 0.006 ns of each other at 3.07 ns, so moving only the latest made no domain earlier
+proc clock_near_latest { latest window } {
+  set near [dict create]
+  foreach group $::clock_groups {
+    lassign $group domain kind name pin
+    if { $kind ni {gate tap} || ![dict exists $latest $domain] } {
+      continue
+    }
+    set late [lindex [clock_group_span $group] 1]
+    if { $late != {} && $late >= [lindex [dict get $latest $domain] 0] - $window } {
+      dict lappend near $domain [list $late $pin $group]
+    }
+  }
+  return $near
 }
 
 proc clock_input_loads { net } {
@@ -364,31 +381,39 @@ set kept {}
 set fixed {}
 for { set round 0 } { $round < 12 } { incr round } {
   set moves {}
+  set before $latest
+  set near [clock_near_latest $latest [expr { $balance_step / 2 }]]
   foreach domain {sys cfg} {
     lassign [dict get $latest $domain] late pin kind
-    if { $kind ni {gate tap} || $pin in $fixed } {
+    if { $kind ni {gate tap} || $pin in $fixed || ![dict exists $near $domain] } {
       continue
     }
-    # The nearest trunk net above the group with room for another load
-    set iterm [$block findITerm $pin]
-    set parent {}
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    while { [string match clk_trunk_* [$driver getName]] } {
-      set above [[$driver findITerm A] getNet]
-      if { [clock_input_loads $above] < 8 } {
-        set parent $above
-        break
+    foreach candidate [lsort -real -decreasing -index 0 [dict get $near $domain]] {
+      lassign $candidate late pin group
+      if { $pin in $fixed } {
+        continue
       }
-      set driver [[$above getFirstOutput] getInst]
+      # The nearest trunk net above the group with room for another load
+      set iterm [$block findITerm $pin]
+      set parent {}
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      while { [string match clk_trunk_* [$driver getName]] } {
+        set above [[$driver findITerm A] getNet]
+        if { [clock_input_loads $above] < 8 } {
+          set parent $above
+          break
+        }
+        set driver [[$above getFirstOutput] getInst]
+      }
+      if { $parent == {} } {
+        lappend fixed $pin
+        continue
+      }
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      lappend moves [list $domain $pin $net $late $group]
     }
-    if { $parent == {} } {
-      lappend fixed $pin
-      continue
-    }
-    set net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $parent
-    lappend moves [list $domain $pin $net $late]
   }
   if { [llength $moves] == 0 } {
     break
@@ -398,8 +423,10 @@ for { set round 0 } { $round < 12 } { incr round } {
   set latest [clock_latest_groups]
   set undone 0
   foreach move $moves {
-    lassign $move domain pin net late
-    if { [lindex [dict get $latest $domain] 0] > $late - 0.005 } {
+    lassign $move domain pin net late group
+    # Kept only if the group itself and its domain's latest both get earlier
+    if { [lindex [clock_group_span $group] 1] > $late - 0.005 ||
+         [lindex [dict get $latest $domain] 0] > [lindex [dict get $before $domain] 0] - 0.005 } {
       set iterm [$block findITerm $pin]
       $iterm disconnect
       $iterm connect $net
