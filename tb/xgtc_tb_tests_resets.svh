@@ -147,9 +147,18 @@
   // SLVERR and must not be carried out afterwards. A read outside the window
   // before each write sets the toggles to either parity. Each write goes to
   // its own descriptor, whose upper word is read back in the next frame.
+  // Four more attempts hold the write for 1,490 cycles instead of 300 and
+  // reset for one cycle, in both phases and both parities. Only a reset that
+  // late, long after the passes of the empty map, made the RTL before the
+  // toggle pairs were kept equal carry out the write after its SLVERR. The
+  // credit table is cleared, so that the map is empty whatever an earlier
+  // phase of the run left in it.
   localparam int PENDING_FIRST = 301;
   localparam int PENDING_WRITE_CYCLE = 20;
   localparam int PENDING_RESET_DELAY = 300;
+  localparam int PENDING_LATE_DELAY = 1490;
+  localparam int PENDING_EARLY_ATTEMPTS = 32;
+  localparam int PENDING_ATTEMPTS = 36;
   localparam int PENDING_CHECK_CYCLE = 6500;
 
   task automatic test_s_table_pending();
@@ -158,23 +167,33 @@
     bit          aborted;
     int          lengths [8] = '{1, 2, 3, 4, 6, 8, 10, 12};
     int          attempt;
+    int          delay;
     int          index;
     int          pending_count;
     int          length;
     int          phase;
     int          parity;
     realtime     answer_time;
-    run_limit_ns = 3000000.0;
+    run_limit_ns = 1000000.0 + 130000.0 * PENDING_ATTEMPTS;
     probe_config();
+    clear_credits = 1'b1;
     bring_up(1'b1);
     write_registers();
     write_tables(1'b0);
     set_control(1'b1, 1'b0);
     pending_count = 0;
-    for (attempt = 0; attempt < 32; attempt++) begin
-      length = lengths[attempt / 4];
-      phase = attempt % 2;
-      parity = (attempt / 2) % 2;
+    for (attempt = 0; attempt < PENDING_ATTEMPTS; attempt++) begin
+      if (attempt < PENDING_EARLY_ATTEMPTS) begin
+        length = lengths[attempt / 4];
+        delay = PENDING_RESET_DELAY;
+        phase = attempt % 2;
+        parity = (attempt / 2) % 2;
+      end else begin
+        length = 1;
+        delay = PENDING_LATE_DELAY;
+        phase = (attempt / 2) % 2;
+        parity = attempt % 2;
+      end
       index = PENDING_FIRST + attempt;
 
       // Outside the window: the word written before, and the toggle parity
@@ -194,7 +213,7 @@
           answer_time = $realtime;
         end
         begin
-          sys_cycles(PENDING_RESET_DELAY);
+          sys_cycles(delay);
           sys_reset_in_phase(phase[0], length);
         end
       join
@@ -213,8 +232,8 @@
       wait_sys_frame(sys_index, PENDING_CHECK_CYCLE);
       axi_read(TABLE_DESC + 16'(8 * index), data, response, aborted);
       if (response != RESP_OKAY || data != desc_shadow[index][63:32]) begin
-        fail($sformatf("descriptor %0d reads %08h (answer %0d) after a write that a %0d-cycle sys reset in phase %0d ended (parity %0d), it held %08h",
-                       index, data, response, length, phase, parity, desc_shadow[index][63:32]));
+        fail($sformatf("descriptor %0d reads %08h (answer %0d) after a write that a %0d-cycle sys reset in phase %0d ended (parity %0d, reset %0d cycles after the write), it held %08h",
+                       index, data, response, length, phase, parity, delay, desc_shadow[index][63:32]));
       end
     end
     if (pending_count < attempt - 2) begin
