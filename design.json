@@ -88,7 +88,7 @@
       "+test=r3_overload,m_late_map",
       "+test=r4_edits,m_early_map",
       "+test=r5_reports,m_late_run",
-      "+test=r6_ends,f_ready_fill",
+      "+test=r6_ends,f_ready_fill,f_line_reset",
       "+test=r7_phy,f_ploam"
     ]
   },

@@ -117,6 +117,10 @@
   // first line cycle after release.
   task automatic pulse_line_reset(input int cycles);
     line_edge();
+    line_reset_now(cycles);
+  endtask
+
+  task automatic line_reset_now(input int cycles);
     line_rst_n = 1'b0;
     check_reset_asserted("line");
     mark_disruption();

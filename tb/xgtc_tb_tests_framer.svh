@@ -272,3 +272,54 @@
     note($sformatf("%0d series of short SDUs after a long one, %0d FS frames with every ready slot filled, %0d with a gap",
                    series, fill_frames_checked, fill_gap_frames));
   endtask
+
+  // f_line_reset: line_rst_n falls at count 0 to 4 of line frame M and is
+  // held 1, 4, 7 or 10 line cycles. The framer builds the frame for the first
+  // line frame start after the release, so M+1 must carry an FS frame. Each
+  // attempt takes two line frames.
+  localparam int START_RESET_LAST_COUNT = 4;
+
+  int start_reset_lengths [4] = '{1, 4, 7, 10};
+
+  task automatic start_reset_attempt(input int count, input int length);
+    int starts;
+    int label;
+    starts = line_start_events;
+    while (line_start_events == starts) begin
+      line_edge();
+    end
+    repeat (count) begin
+      line_edge();
+    end
+    if (line_count != count) begin
+      fail($sformatf("bench: line reset meant for count %0d comes at count %0d", count, line_count));
+    end
+    label = line_index;
+    resume_label = -1;
+    line_reset_now(length);
+    while (resume_label < 0 && line_index <= label + 2) begin
+      sys_edge();
+    end
+    if (resume_label != label + 1) begin
+      fail($sformatf("line reset at count %0d of line frame %0d for %0d cycles: the first FS frame after it is in line frame %0d, expected %0d",
+                     count, label, length, resume_label, label + 1));
+    end
+  endtask
+
+  task automatic test_f_line_reset();
+    int attempts;
+    run_limit_ns = 1000000.0 + 300000.0 * 4 * (START_RESET_LAST_COUNT + 1);
+    bring_up(1'b0);
+    write_registers();
+    framer_enable_inside();
+    wait_stream(1);
+    attempts = 0;
+    for (int count = 0; count <= START_RESET_LAST_COUNT; count++) begin
+      foreach (start_reset_lengths[k]) begin
+        start_reset_attempt(count, start_reset_lengths[k]);
+        attempts++;
+      end
+    end
+    wait_stream(2);
+    note($sformatf("%0d line resets at counts 0 to %0d", attempts, START_RESET_LAST_COUNT));
+  endtask
