@@ -86,7 +86,7 @@
       "+test=r1_idle,s_table_pending",
       "+test=r2_windows,s_owner_tag",
       "+test=r3_overload,m_late_map",
-      "+test=r4_edits,m_early_map",
+      "+test=r4_edits,m_early_map,f_early_sdus",
       "+test=r5_reports,m_late_run",
       "+test=r6_ends,f_ready_fill,f_line_reset",
       "+test=r7_phy,f_ploam"

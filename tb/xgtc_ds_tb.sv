@@ -86,6 +86,7 @@ module xgtc_ds_tb;
       "f_cut_tail":  test_f_cut_tail();
       "f_cut_sweep": test_f_cut_sweep();
       "f_ready_fill": test_f_ready_fill();
+      "f_early_sdus": test_f_early_sdus();
       "f_line_reset": test_f_line_reset();
       "m_late_map":  test_m_late_map();
       "m_early_map": test_m_early_map();

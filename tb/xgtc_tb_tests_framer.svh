@@ -1,4 +1,4 @@
-// Framer runs: a PLOAM beside a short SDU, the tail of a cut SDU, short SDUs in idle fill
+// Framer runs: PLOAM and short SDU, cut SDU tails, idle fill, SDUs after an early pulse, early line resets
 
   // The framer is enabled well inside a frame with the DBA off, so that every
   // map is empty and the first FS frame is the one two frames on.
@@ -271,6 +271,114 @@
     wait_sdus_delivered(2);
     note($sformatf("%0d series of short SDUs after a long one, %0d FS frames with every ready slot filled, %0d with a gap",
                    series, fill_frames_checked, fill_gap_frames));
+  endtask
+
+  // f_early_sdus: an early pulse at count 19,418 to 19,421 of line frame N-1
+  // comes after the framer has started frame N in idle fill. One to three
+  // SDUs are offered 20 to 2,000 cycles after it, while the TX FIFO holds the
+  // head of frame N and the framer waits. phy_if drops frame N at the next
+  // frame start, and every SDU accepted after the pulse must still go out
+  // whole. The +early_repeat plusarg runs the table of attempts more times.
+  localparam int EARLY_ATTEMPTS = 6;
+  localparam int EARLY_ACCEPT_LIMIT = 2500;
+
+  int early_counts [EARLY_ATTEMPTS] = '{19418, 19420, 19421, 19418, 19420, 19421};
+  int early_sdus [EARLY_ATTEMPTS] = '{1, 2, 3, 1, 2, 3};
+  int early_offsets [EARLY_ATTEMPTS][3] = '{'{28, 0, 0}, '{278, 890, 0}, '{20, 1266, 2000}, '{890, 0, 0},
+                                            '{1266, 1700, 0}, '{150, 600, 1400}};
+  int early_lengths [EARLY_ATTEMPTS][3] = '{'{1500, 0, 0}, '{64, 1, 0}, '{700, 1500, 13}, '{300, 0, 0},
+                                            '{1500, 1500, 0}, '{9, 1024, 200}};
+  int early_repeat = 1;
+  int early_late_resumes = 0;
+
+  task automatic early_sdu_attempt(input int attempt);
+    int      count;
+    int      label;
+    int      received;
+    int      accepted;
+    int      offered;
+    int      recorded;
+    int      taken [3];
+    realtime pulse_time;
+    string   offsets;
+    count = early_counts[attempt];
+    if (line_count > EARLY_THRESHOLD) begin
+      wait_line_starts(1);
+    end
+
+    // Pulse near the end of the FS frame
+    phy_pulse_cycle = count;
+    wait_line_starts(1);
+    mark_disruption();
+    disruption_release = line_start_time;
+    pulse_time = line_start_time;
+    resume_label = -1;
+    label = line_index;
+    received = sdus_received;
+    accepted = sdus_accepted;
+
+    // SDUs while the framer waits on frame N
+    offered = 0;
+    recorded = 0;
+    offsets = "";
+    while (recorded < early_sdus[attempt] && $realtime < pulse_time + EARLY_ACCEPT_LIMIT * sys_period) begin
+      if (offered < early_sdus[attempt] && $realtime >= pulse_time + early_offsets[attempt][offered] * sys_period) begin
+        sdu_push_own(early_lengths[attempt][offered]);
+        offered++;
+      end
+      sys_edge();
+      if (sdus_accepted - accepted > recorded) begin
+        taken[recorded] = int'(($realtime - pulse_time) / sys_period);
+        recorded++;
+      end
+    end
+    for (int k = 0; k < early_sdus[attempt]; k++) begin
+      if (k >= recorded) begin
+        fail($sformatf("SDU of %0d bytes offered %0d cycles after the early pulse not taken by cycle %0d",
+                       early_lengths[attempt][k], early_offsets[attempt][k], EARLY_ACCEPT_LIMIT));
+      end else begin
+        offsets = {offsets, $sformatf(" %0d", taken[k])};
+      end
+    end
+
+    // FS frames resume in N+1 or N+2 with every one of them
+    while (resume_label < 0 && line_index <= label + 3) begin
+      sys_edge();
+    end
+    if (resume_label < label + 1 || resume_label > label + 2) begin
+      fail($sformatf("early pulse at count %0d starts line frame %0d, the first FS frame after it is in %0d", count,
+                     label, resume_label));
+    end
+    if (resume_label == label + 2) begin
+      early_late_resumes++;
+    end
+    wait_sdus_delivered(2);
+    if (sdus_received - received != early_sdus[attempt]) begin
+      fail($sformatf("early pulse at count %0d: %0d of %0d SDUs taken after it delivered", count,
+                     sdus_received - received, early_sdus[attempt]));
+    end
+    note($sformatf("early pulse at count %0d starts line frame %0d, SDUs taken%s cycles after it, FS frames resume in %0d",
+                   count, label, offsets, resume_label));
+  endtask
+
+  task automatic test_f_early_sdus();
+    void'($value$plusargs("early_repeat=%d", early_repeat));
+    run_limit_ns = 1000000.0 + 600000.0 * EARLY_ATTEMPTS * early_repeat;
+    early_late_resumes = 0;
+    bring_up(1'b0);
+    write_registers();
+    framer_enable_inside();
+    wait_stream(1);
+    for (int r = 0; r < early_repeat; r++) begin
+      for (int attempt = 0; attempt < EARLY_ATTEMPTS; attempt++) begin
+        early_sdu_attempt(attempt);
+      end
+    end
+    note($sformatf("%0d early pulses, %0d with FS frames resuming in line frame N+2", EARLY_ATTEMPTS * early_repeat,
+                   early_late_resumes));
+    if (early_late_resumes == 0) begin
+      fail("bench: no early pulse found the framer on frame N with the rest of frame N-1 in the TX FIFO");
+    end
   endtask
 
   // f_line_reset: line_rst_n falls at count 0 to 4 of line frame M and is
