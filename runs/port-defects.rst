@@ -13,7 +13,7 @@ no. defect                                       mend             test          
 === ============================================ ================ ===================== ===================================
 1   a sys reset leaves the cfg/sys toggle pairs  5a2b33a          ``s_table_reset``,    stale DESC answers (12 errors),
     unequal: stale table answers, a write                         ``s_ploam_reset``,    PLOAM lost after 6 of 12 resets;
-    carried out after SLVERR, a lost PLOAM                        ``s_table_pending``   ``s_table_pending`` passes
+    carried out after SLVERR, a lost PLOAM                        ``s_table_pending``   a write carried out after SLVERR
 2   a PLOAM goes out in two FS frames            10abdcb          ``f_ploam``           FS frame 11 repeats the message
 3   the tail of a cut SDU goes out as a whole    299adcd,         ``f_cut_tail``,       FS frame 5 opens with the tail
     XGEM frame after an early frame start        7345a9a,         ``f_cut_sweep``       (LF 1); the sweep fails at 19,410
@@ -49,10 +49,10 @@ Causes and mends
    ``sys_srst_n``. The sys side now copies cfg's toggle during the reset and
    one cycle after it, starts no table request until then, and keeps
    ``ploam_sent_toggle``. Case C of the defect (a pending write carried out
-   after its SLVERR) does not show in zero-delay simulation, where cfg sees
-   ``sys_srst_n`` on the same edge as the sys side. ``s_table_pending``
-   passes on 06f523a and fails 21 times on a copy of that RTL in which cfg
-   does not align the request toggle during a sys reset.
+   after its SLVERR) shows for a write that has waited about 1,500 cycles
+   in the DBA window, with a 1-cycle reset in phase 0, but not after 300
+   cycles. ``s_table_pending`` fails on 06f523a in its late attempts of that
+   kind.
 2. A header ending in word 0 of a beat, with a 12-byte XGEM frame filling the
    rest, left the planner's item at the header kind with no words left, so
    ``header_done`` fired twice. The item now becomes idle.

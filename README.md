@@ -74,11 +74,8 @@ Open on main:
   frame start, and with it one map and one FS frame, when the sys side
   leaves reset first. A probe found it, and it is not mended
   ([runs/port-defects.rst](runs/port-defects.rst)).
-- `s_table_pending` (case C of the sys reset handshakes) passes on the RTL
-  before the mends too, because zero-delay simulation does not show that
-  case; it fails on a copy of that RTL with cfg's toggle alignment removed.
-  The line reset crossing into the framer (defect 6) is judged only by the
-  SRAM reset check, for the same reason.
+- The line reset crossing into the framer (defect 6) is judged only by the
+  SRAM reset check, because zero-delay simulation does not show it.
 - The specification allows sys_clk 1,000 ppm fast or slow against
   line_clk. No bench run here applies such an offset: the bench's clocks
   keep their rated ratio, to within their rounding to 1 ps.
