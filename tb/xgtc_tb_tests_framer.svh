@@ -341,7 +341,7 @@
       end
     end
 
-    // FS frames resume in N+1 or N+2 with every one of them
+    // FS frames resume in N+1 or N+2, and every SDU arrives
     while (resume_label < 0 && line_index <= label + 3) begin
       sys_edge();
     end
