@@ -13,7 +13,8 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 978 "Global route: non-default rule taken off $ndr_nets nets."
 
 # Metal3 capacity
-# Route 20's repair after the global route stopped with GRT-0232 on six horizontal gcells of the framer,
-# each over by one track, with Metal3 45% used. The floorplan's adjustment of 0.5 (fastroute.tcl), which
-# global placement also reads, is lowered for the global route only.
-set_global_routing_layer_adjustment Metal3 0.45
+# Route 20's repair after the global route stopped with GRT-0232 on horizontal gcells of the framer in
+# one column at x = 1757 to 1764 um, each over by one track: six at an adjustment of 0.5, two at 0.45,
+# with Metal3 43 to 45% used. The floorplan's adjustment of 0.5 (fastroute.tcl), which global placement
+# also reads, is lowered for the global route only.
+set_global_routing_layer_adjustment Metal3 0.4
