@@ -91,25 +91,60 @@ Synthesis of the mended RTL (before the tail drop of item 3 was extended)
 gave 44,091 cells and 2,277,777 um2, against 41,893 and 2,248,338 for
 06f523a, and global placement 51.46% of the core (0.891 mm2 of cells).
 
-Found by probes and left open
------------------------------
+Two more defects
+----------------
 
-A probe with short line resets (a copy of the bench with one extra task, not
-committed) found a defect that is not among the nine and is not mended. When
-``line_rst_n`` falls in the first few line cycles after a line frame start
-(count 0 to about 4), before ``frame_timer`` has started that frame, the
-toggle edge in flight is cleared with the crossing reset. If the sys side
-then leaves reset more than about 1.6 ns before the line side,
-``frame_timer`` samples ``line_frame_fresh`` as 0 at its single chance to
-resume, so sys frame ``N+1`` never starts: map ``N+2`` is not built and FS
-frame ``N+2`` is missing (2 of 20 pulses in that window with one phase step,
-0 of 20 with another). The cause is that ``phy_if`` clears
-``line_frame_fresh`` in the line reset and raises it only on the third line
-edge after the pin. Setting it to 1 in reset, where the count is 0 and the
-number cannot change, made every resume fire in a throwaway copy of the RTL,
-and all 23 runs passed there.
+Two more defects at the ports were found on the mended RTL (66f5e8a), and
+the test of case C of item 1 was found not to fail before its mend. Each
+test below is a bench phase, run alone with Verilator on the RTL named.
 
-The same probe showed that the bench samples ``line_rst_n`` only on clock
+=== ============================================ ========= =================== ============================== ==================
+no. defect                                       mend      test                before the mend                after the mend
+=== ============================================ ========= =================== ============================== ==================
+10  SDUs accepted after an early pulse in the    bba8763   ``f_early_sdus``    66f5e8a: FAIL, 10 errors, the  bba8763: PASS
+    last few dozen cycles of a line frame are                                  first SDU after the pulse lost
+    lost                                                                       in each of the 5 attempts that
+                                                                               resume in N+2
+11  a line reset at count 0 to 4 of a line       18dd3bc   ``f_line_reset``    66f5e8a: FAIL, 10 errors, the  18dd3bc and
+    frame loses the FS frame of the next line                                  first FS frame after the reset bba8763: PASS,
+    frame                                                                      in M+2 in 10 of 20 cases       20 of 20
+1   case C of item 1 (a table write pending at   5a2b33a   ``s_table_pending`` 06f523a: FAIL, 2 errors, a     main: PASS, 36 of
+    a sys reset)                                                               write carried out after SLVERR 36 writes pending
+=== ============================================ ========= =================== ============================== ==================
+
+10. After an early pulse at counts 19,418 to 19,421, ``phy_if`` drops the rest
+    of frame N-1 and holds the first word of frame N at the FIFO head to
+    frame start N+1. The framer learned that frame N was lost only at that
+    frame start, while the room that ``phy_if`` made there by dropping frame
+    N reached the planner one cycle before or in the same cycle, so the SDU
+    at the head was started in the discarded frame. ``phy_if`` now shows
+    whether the line frame under way was opened with its first word and
+    whether that word was at the FIFO head at the frame start. The frame
+    timer synchronizes both levels and takes them with the frame number, and
+    the framer discards a dropped frame within eight sys cycles of the pulse.
+    If its first word blocks the FIFO head, the target is the frame after
+    the next one, as before. f_early_sdus also fails on 18dd3bc, which holds
+    only the mend of item 11.
+11. A line reset in the first line cycles of a frame clears the toggle edge in
+    flight at the frame timer's synchronizer, so the timer's only chance to
+    start that frame is its resume after the reset. ``phy_if`` cleared
+    ``line_frame_fresh`` in the reset and raised it only on the third line
+    edge after the release, so the resume could see it at 0. The flag is now
+    1 in the reset, where the count is 0. On 66f5e8a one FS frame was lost
+    (first FS frame in M+2, not M+1).
+
+For case C of item 1, ``s_table_pending`` now also resets the sys side for
+one cycle about 1,511 cycles after the frame start that a waiting DESC write
+follows, in both cfg phases and both toggle parities, and clears the credit
+table at bring-up. On 06f523a the resets in cfg phase 0 fail.
+
+The bench still has twelve runs: ``f_early_sdus`` runs after
+``r4_edits,m_early_map`` and ``f_line_reset`` after ``r6_ends,f_ready_fill``.
+
+Left open
+---------
+
+A probe showed that the bench samples ``line_rst_n`` only on clock
 edges, so a pulse shorter than a line cycle, which the design does see, can
 be missed by the bench's line model or its sys numbering. The bench's runs
 apply no such pulse.
