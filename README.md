@@ -24,70 +24,57 @@ The specification is in [doc/](doc/index.rst): [spec](doc/spec.rst),
 
 ## Main after release 1.0
 
-Main holds the mends of nine defects at the ports that were found after
-release 1.0 with legal input, each with a test that fails on the RTL of
-release 1.0 and passes on main, a phase of the bench or, for the line reset
-crossing, the SRAM reset check, with the one exception listed below
+Main holds the mends of eleven defects at the ports that were found after
+release 1.0 with legal input, each with a test that fails on the RTL before
+its mend and passes on main, a phase of the bench or, for the line reset
+crossing, the SRAM reset check
 ([runs/port-defects.rst](runs/port-defects.rst)): the cfg/sys handshakes
 across a sys reset, a PLOAM sent in two FS frames, the tail of a cut SDU
 sent as a whole XGEM frame, an FS frame running dry in idle fill, late and
 lost maps behind a stalled header read, a line reset reaching the framer's
 pipeline and SRAM enables asynchronously, a wait after the cfg gate's last
-open cycle, a stale owner tag, and a BWmap other than the north map after a
-run of late pulses. The SRAM reset check traces all ten macros again
-([runs/sram-resets.rst](runs/sram-resets.rst)).
+open cycle, a stale owner tag, a BWmap other than the north map after a run
+of late pulses, SDUs lost after an early pulse in the last few dozen cycles
+of a line frame, and the FS frame of the next line frame lost after a line
+reset in the first line cycles of a frame. The SRAM reset check traces all
+ten macros ([runs/sram-resets.rst](runs/sram-resets.rst)).
 
-**The mended RTL is not laid out or signed off yet.** The layout, the
-release run and the targets table below are release 1.0's, of the RTL of
-7badc88, and none of the mends is in that layout. Route 19, the flow on
-the mended RTL (commit 3376e7e, 12 threads), started at 07:08 UTC on 24
-December. Its stages ran through the patch variant by 08:59 with no
-overflow and no router violation, and its `signoff run --record` was still
-running at this commit. Of the checks that had ended, only slack fails: one
-path in shift mode misses setup by 0.396 ns at the slow corner, the framer
-branch's request from the TX FIFO's pointer, which the flow's constraints
-do not present to the repairs (1.060 ns on the base variant before the ECO
-and patch stages). Design, size, structure, crossings, placement, LVS,
-antenna, equivalence, electrical, corners, bench, coverage, DRC, routing,
-constraints, clocks, power and grid pass. Of our checks, the clock check on
-the final layout fails (sys_clk insertion 3.117 ns and skew 0.604 ns,
-cfg_clk insertion 3.131 ns, against 3.0 and 0.6 ns), while the tree check,
-four-state, capture and scan shift pass and the views read back 483 pins;
-placed utilization is 54.32% ([runs/route-19.rst](runs/route-19.rst)).
+Route 20 ([runs/route-20.rst](runs/route-20.rst)) lays out this RTL, with
+the flow mends of route 19's misses: setup repair under the shift
+constraints, the ECO clock step's target limit and root sizing, and the
+tree stage's balancing of tied groups. From the global route on it ran
+commit aeded08 (`make -k -j3 signoff SIGNOFF_FLAGS=--record`, 12 threads,
+24 December). The layout that sign-off reads is route 20 patch.
 
-Measured on main:
+**Route 20 is not signed off at this commit.** Its stages ran through the
+final stage with no overflow and no router violation, and the ECO stage was
+still routing at this commit. Sign-off's extraction of the base variant's
+final layout reads setup -1.00 ns in func at the slow corner, and our clock
+script on it reads sys_clk 3.538 ns of insertion and 1.173 ns of skew
+(limits 3.0 and 0.6 ns): the framer's trunk is about 0.7 ns later there than
+in the tree stage's estimate (2.833 ns), and the ECO stage's clock step found
+groups that cannot come under 3.44 ns without changing the trunk. The tree
+check (sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns), the
+SRAM reset check on the synthesized and the base final netlists, and the
+shift setup repair (-0.83 to +0.07 ns at the global route) pass.
 
-| check | result | run |
-|---|---|---|
-| bench, design check | 12 runs of 24 phases pass; the design check passes (at most twelve runs) | CI dry run on 3376e7e |
-| coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 3376e7e |
-| mutants | open: 24 of 30 (26 needed) and 20 of 20 in control logic with the capture bench, 23 and 19 by the design's own bench; six survivors, listed in tb/README.rst | CI dry run on 3376e7e |
-| SRAM reset check, all ten macros | pass on the synthesized netlist (13 violations on the RTL of release 1.0); each bad-input run exits 1 with its register flagged | `make check-sram-resets`, `make check-sram-resets-bad`, route 19 synthesis |
-| synthesis, placement | 35,679 logic cells and 9,073 flip-flops (release 1.0: 34,071 and 8,793), 2,277,924 um2 with macros; 51.47% of the core at global placement, 54.32% placed (fails our 52 to 54% check); the placement repair ended at +0.209 ns, its estimate of the worst setup slack | route 19 |
-| SRAM reset check on the placed database | pass | route 19, `scripts/check_sram_resets.py` on 3_place.odb |
+Release 1.0 stays the last release. Its layout, release run and targets
+table below are of the RTL of 7badc88 and hold none of these mends.
 
 Open on main:
-- The sign-off of the mended RTL (route 19, above): the run's remaining
-  checks had not ended at this commit. The flow now repairs setup under the
-  shift constraints after the global route and in the ECO stage, and the ECO
-  stage holds its clock targets at 2.90 ns. Both were run only on copies of
-  route 19's data (shift setup +0.09 ns on the global route's estimate, the
-  ECO's clock estimate sys 2.942 / 0.551 ns and cfg 2.955 ns), not through
-  routing and sign-off ([runs/route-19-mends.rst](runs/route-19-mends.rst)).
-- A line reset in the first few line cycles of a line frame can lose a sys
-  frame start, and with it one map and one FS frame, when the sys side
-  leaves reset first. A probe found it, and it is not mended
-  ([runs/port-defects.rst](runs/port-defects.rst)).
-- The line reset crossing into the framer (defect 6) is judged only by the
-  SRAM reset check, because zero-delay simulation does not show it.
+- The sign-off of route 20 (above), and its clock insertion and skew on the
+  final layout, which the trunk of the framer branch sets.
 - The specification allows sys_clk 1,000 ppm fast or slow against
   line_clk. No bench run here applies such an offset: the bench's clocks
   keep their rated ratio, to within their rounding to 1 ps.
-- Utilization: route 19's placement reads 54.32% (1.0240 mm2 of cells and
-  1.5049 mm2 of macros in the fixed core of 4.6556 mm2), above the range of
-  our check (52 to 54%, release 1.0 53.54%), so `make check-utilization`
-  fails. The mends add about 1.3% of synthesized area, most of it the 512
-  flops that mark written owner tags, and the outline stays as frozen.
+- The bench samples `line_rst_n` only on clock edges, so a line reset pulse
+  shorter than a line cycle, which the design does see, can be missed by the
+  bench's line model. The bench's runs apply no such pulse.
+- Utilization: route 20's placement reads 54.38% (route 19 54.32%), above
+  the range of our check (52 to 54%, release 1.0 53.54%), so
+  `make check-utilization` fails. The mends add about 1.3% of synthesized
+  area, most of it the 512 flops that mark written owner tags, and the
+  outline stays as frozen.
 
 ## Release 1.0
 
