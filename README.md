@@ -58,6 +58,17 @@ check (sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns), the
 SRAM reset check on the synthesized and the base final netlists, and the
 shift setup repair (-0.83 to +0.07 ns at the global route) pass.
 
+Measured on main:
+
+| check | result | run |
+|---|---|---|
+| bench, design check | 12 runs of 27 phases pass (87 s of runs); the design check passes (at most twelve runs) | CI dry run on 11fb50f |
+| coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 11fb50f |
+| mutants | open: 25 of 30 caught (26 needed; one more proved equivalent by the tool), survivors 10, 13, 27, 29 and 30, listed in tb/README.rst | CI dry run on 11fb50f |
+| SRAM reset check, all ten macros | pass on the synthesized netlist and on the base variant's final database; each bad-input run exits 1 with its register flagged | route 20, `scripts/check_sram_resets.py` |
+| synthesis, placement | 35,836 logic cells and 9,086 flip-flops (release 1.0: 34,071 and 8,793); 51.49% of the core at global placement, 54.38% placed (fails our 52 to 54% check) | route 20 |
+| clock tree | pass: sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns | route 20, `make check-clock-skew` |
+
 Release 1.0 stays the last release. Its layout, release run and targets
 table below are of the RTL of 7badc88 and hold none of these mends.
 
