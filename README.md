@@ -62,7 +62,7 @@ Measured on main:
 
 | check | result | run |
 |---|---|---|
-| bench, design check | 12 runs of 27 phases pass (87 s of runs); the design check passes (at most twelve runs) | CI dry run on 11fb50f |
+| bench, design check | 12 runs of 26 phases pass (87 s of runs); the design check passes (at most twelve runs) | CI dry run on 11fb50f |
 | coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 11fb50f |
 | mutants | open: 25 of 30 caught (26 needed; one more proved equivalent by the tool), survivors 10, 13, 27, 29 and 30, listed in tb/README.rst | CI dry run on 11fb50f |
 | SRAM reset check, all ten macros | pass on the synthesized netlist and on the base variant's final database; each bad-input run exits 1 with its register flagged | route 20, `scripts/check_sram_resets.py` |
@@ -288,7 +288,7 @@ bad input.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; wrappers hold the kit cells and SRAMs |
-| tb/ | the self-checking top-level testbench, twelve runs of 24 phases |
+| tb/ | the self-checking top-level testbench, twelve runs of 26 phases |
 | model/ | the Python reference model and the generator of tests/cases |
 | tests/ | generated cases and the benches of our own checks, and the capture bench |
 | constraints/ | SDC by mode (func, shift, capture) and for the flow |
