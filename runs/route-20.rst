@@ -77,3 +77,59 @@ Clock tree
 
 On the tree stage's first run (c34c132) the same check read sys_clk 3.061 /
 0.541 and cfg_clk 3.052 ns and failed.
+
+Clock insertion on the final layout
+-----------------------------------
+
+Our clock script on the base variant's final database with sign-off's slow
+extraction (the one that the ECO stage repairs on)::
+
+  clock      sinks   earliest     latest  insertion       skew
+  sys_clk     7973      2.364      3.538      3.538      1.173
+          latest at u_framer.accumulator[1]$_DFFE_PN0P_/CLK
+  line_clk     148      1.734      2.161      2.161      0.427
+  cfg_clk      996      2.552      3.031      3.031      0.480
+
+Route 19's base extraction read sys_clk 3.156 ns. The capture path of the
+latest sink, stage by stage at the slow corner (ns):
+
+======================================== ========= ============ =========== ==========
+figure                                   tree      global route global route extraction
+                                         estimate  alone        after repair
+======================================== ========= ============ =========== ==========
+arrival at u_framer.accumulator[1]       2.789     3.214        3.418       3.538
+wire of trunk net frm_23 into frm_24     0.027     0.087        0.207       0.215
+frm_24 (sg13g2_buf_16) and its load, pF  0.167     0.222        0.289       0.305
+                                         (0.167)   (0.269)      (0.246)     (0.308)
+======================================== ========= ============ =========== ==========
+
+The "global route alone" column is a global route of a copy of route 20's
+tree database without the repair that follows it. Most of the loss comes
+in the global-route stage:
+
+- The trunk nets route at 1.195 times their half-perimeter (route 19 1.112).
+  The worst, frm_23, runs 1,573 um for 627 um through the framer's column
+  near x = 1,760 um, where the stage's GRT-0232 stops were, and routed use
+  there is Metal3 51% and Metal4/Metal5 46/48% (route 19 38% and 45/43%).
+- The repair after the global route moved 104 balancing delay buffers and 4
+  trunk repeaters by up to 103 um, since the tree stage leaves the tree's
+  cells PLACED. The 31 trunk and root nets with a moved cell were routed
+  again incrementally at 1.356 times their half-perimeter, and lost the
+  Metal4 and Metal5 restriction of clock nets: frm_24's guides went from
+  about 50 um to 482 um of Metal3, and 22 of its 52 cuts are Via3. The 109
+  untouched trunk nets route at 1.141 times, as in route 19.
+
+The ECO stage's clock step then found groups that cannot come under 3.44 ns
+without delay cells to take out::
+
+  [INFO FLW-0981] Clock ECO: targets sys 2.900, line 2.032, cfg 2.900 ns (without the shared chains' buffers at least 3.466, 2.032, 2.726; with them 3.466, 2.032, 2.893)
+  [INFO FLW-0985] Clock ECO: sys_clk over 8477 sinks, latest 3.440 ns, skew 1.048 ns after the changes.
+
+The fix for the next run, not applied or tried through routing: keep the
+tree's cells LOCKED through the global-route stage and the shift repair
+(the ECO clock step would unlock the cells that it moves), which on the
+global-route estimate is worth about 0.20 ns at this sink, and judge the
+clock on the global-route estimate right after the first global route. The
+rest, about 0.38 ns between the tree estimate and the first global route,
+is the congestion of that column, which the tree stage's estimate does not
+see.
