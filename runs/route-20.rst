@@ -93,15 +93,15 @@ extraction (the one that the ECO stage repairs on)::
 Route 19's base extraction read sys_clk 3.156 ns. The capture path of the
 latest sink, stage by stage at the slow corner (ns):
 
-======================================== ========= ============ =========== ==========
-figure                                   tree      global route global route extraction
-                                         estimate  alone        after repair
-======================================== ========= ============ =========== ==========
-arrival at u_framer.accumulator[1]       2.789     3.214        3.418       3.538
-wire of trunk net frm_23 into frm_24     0.027     0.087        0.207       0.215
-frm_24 (sg13g2_buf_16) and its load, pF  0.167     0.222        0.289       0.305
-                                         (0.167)   (0.269)      (0.246)     (0.308)
-======================================== ========= ============ =========== ==========
+========================================= ========= ============ ============= ==========
+figure                                    tree      global route global route  extraction
+                                          estimate  alone        after repair
+========================================= ========= ============ ============= ==========
+arrival at u_framer.accumulator[1]        2.789     3.214        3.418         3.538
+wire of trunk net frm_23 into frm_24      0.027     0.087        0.207         0.215
+frm_24 (sg13g2_buf_16)                    0.167     0.222        0.289         0.305
+load of frm_24, pF                        0.167     0.269        0.246         0.308
+========================================= ========= ============ ============= ==========
 
 The "global route alone" column is a global route of a copy of route 20's
 tree database without the repair that follows it. Most of the loss comes
