@@ -45,7 +45,20 @@ clock tree      17:05     10         sys 2.833 / 0.509, line 2.150 / 0.427, cfg 
 global route    17:45     30         no overflow (Metal2 45.40%, Metal3 41.35%); the
                                      repair ended at +0.201 ns (estimate); shift setup
                                      -0.83 -> +0.07 ns, 253 hold buffers in shift
+detailed route  18:19     30         no router violation
+final           18:23     4          GDS of the base variant
+ECO             19:55     92         sign-off's extraction (func setup -1.00 ns), repair
+                                     (setup estimate +0.275 ns with its margin, 27
+                                     buffers, 60 hold buffers), clock step (sys 3.440 /
+                                     1.048 ns on its estimate), routing again without
+                                     router violations (its detailed route needed 4,233
+                                     violations down to 0 over its second run)
 =============== ========= ========== =====================================================
+
+On sign-off's extraction of the eco variant, as the patch stage reads it,
+func setup is -0.36 ns and hold +0.23 ns (slow), and our clock script reads
+sys_clk 3.544 / 1.164 ns, line_clk 2.086 / 0.374 ns and cfg_clk 3.043 /
+0.501 ns (CLOCK SKEW FAIL).
 
 Utilization
 -----------
