@@ -146,3 +146,32 @@ clock on the global-route estimate right after the first global route. The
 rest, about 0.38 ns between the tree estimate and the first global route,
 is the congestion of that column, which the tree stage's estimate does not
 see.
+
+Sign-off of the ECO variant
+---------------------------
+
+The patch stage was still routing at the commit of this record, so the
+patch variant, the layout that sign-off reads, had no sign-off yet. The ECO
+variant was signed off in part, ``signoff run signoff/xgtc_ds.toml --only
+parasitics,slack,clocks -D results=build/flow/results/ihp-sg13g2/xgtc_ds/eco``::
+
+  PASS  parasitics   3 of 3 items passed, 240 s
+  FAIL  slack        53 of 57 items passed, 241 s
+        fail setup/func/slow_1p08V_125C: -0.40115 ns (at least 0), phy_frame_start to u_phy.count[4]$_DFF_PN0_/D; 11 of 19317 endpoints miss, by 3.053 ns in all
+        fail setup/shift/slow_1p08V_125C: -0.02482 ns (at least 0), u_fifo.write_gray[0]$_SDFFE_PN0P_/Q to u_clk.u_sys_ctrl.branch_pulse_enable[2]$_DFF_P_/D; 1 of 19316 endpoints miss, by 0.02482 ns in all
+        fail hold/shift/slow_1p08V_125C: -0.046663 ns (at least 0), phy_ready to u_phy.phy_valid$_DFFE_PN0P_/D; 2 of 19301 endpoints miss, by 0.06098 ns in all
+        fail setup/capture/slow_1p08V_125C: -0.40115 ns (at least 0), phy_frame_start to u_phy.count[4]$_DFF_PN0_/D; 11 of 19318 endpoints miss, by 3.053 ns in all
+  PASS  clocks       27 of 27 items passed, 541 s
+
+The func miss is one input: the hold repair put ``hold24295``
+(sg13g2_dlygate4sd3_1) on ``phy_frame_start``, and it drives 0.143 pF with
+a slew of 0.75 ns, 1.37 ns in all. The patch stage's sizing read that
+extraction and ended at +0.204 ns with its margin, so the patch variant may
+meet it; that was not measured. The shift setup path is the one that route
+19 missed by 0.396 ns. The SRAM reset check passes on the ECO variant's
+final database.
+
+Not run on route 20 at this commit: the patch variant's sign-off (bench,
+gate-level bench, equivalence, DRC, LVS, antenna, IR, power, electrical and
+the rest), our checks on its final layout (scan shift, four-state netlist,
+idle power), and the views.

@@ -66,6 +66,10 @@ release 1.0        c695d90 sign-off  +0.064   0        +0.025 0        0     1.1
 route 19           3376e7e placement +0.209   0        n/a    n/a      n/a   1.024     route-19.rst
 route 19           3376e7e glob. rt. +0.166   0        +0.100 0        n/a   n/a       route-19.rst
 route 19 patch     3376e7e sign-off  -0.396   -0.396   n/a    0        0     n/a       route-19.rst
+route 20           bba8763 placement +0.185   0        n/a    n/a      n/a   1.027     route-20.rst
+route 20           aeded08 glob. rt. +0.201   0        +0.10  0        n/a   n/a       route-20.rst
+route 20           aeded08 routing   n/a      n/a      n/a    0        0     n/a       route-20.rst
+route 20 eco       aeded08 sign-off  -0.401   -3.053   -0.047 0        n/a   n/a       route-20.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
@@ -77,7 +81,7 @@ of route 9 eco2), ``signoff-route7eco.rst`` and
 ``signoff-route4.rst`` (those of route 7 eco and route 4), ``mutants.rst``
 (the bench against mutants), ``sram-resets.rst`` (the synchronous reset at the SRAMs) and
 ``idle-power.rst`` (the idle power check on route 9 eco3 patch and its breakdown by clock branch) and
-``route-19-mends.rst`` (dry runs of the shift repair and the ECO clock balancing on route 19's data).
+``route-19-mends.rst`` (dry runs of the shift repair and the ECO clock balancing on route 19's data). The route 20 eco row is sign-off's slack check alone on that variant (func setup; hold is the shift mode's).
 Routes 10 to 13 have the RTL of the second freeze (004fcee); route 10 was
 stopped after placement, routes 12 and 13 rebuilt only route 11's clock tree,
 and the clock rows give the tree stage's setup and hold after its repair.

@@ -46,17 +46,35 @@ tree stage's balancing of tied groups. From the global route on it ran
 commit aeded08 (`make -k -j3 signoff SIGNOFF_FLAGS=--record`, 12 threads,
 24 December). The layout that sign-off reads is route 20 patch.
 
-**Route 20 is not signed off at this commit.** Its stages ran through the
-final stage with no overflow and no router violation, and the ECO stage was
-still routing at this commit. Sign-off's extraction of the base variant's
-final layout reads setup -1.00 ns in func at the slow corner, and our clock
-script on it reads sys_clk 3.538 ns of insertion and 1.173 ns of skew
-(limits 3.0 and 0.6 ns): the framer's trunk is about 0.7 ns later there than
-in the tree stage's estimate (2.833 ns), and the ECO stage's clock step found
-groups that cannot come under 3.44 ns without changing the trunk. The tree
-check (sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns), the
-SRAM reset check on the synthesized and the base final netlists, and the
-shift setup repair (-0.83 to +0.07 ns at the global route) pass.
+<img src="runs/route20eco_final.png" width="480" alt="routed layout of route 20 eco (macros blue, standard cells orange)">
+
+**Route 20 is not signed off.** Its stages ran through the ECO variant with
+no overflow and no router violation (the global route needed a lower Metal3
+adjustment, and the tree stage a mend in its balancing). At this commit the
+patch stage was still routing, so the layout that sign-off reads and its
+full `signoff run` had not ended. `signoff run --only parasitics,slack,clocks`
+on the ECO variant says SIGNOFF FAIL:
+
+- func and capture setup -0.401 ns at the slow corner, on 11 endpoints, all
+  from `phy_frame_start` into `u_phy.count`: the hold repair put a delay
+  cell on that input, and it drives 0.143 pF;
+- shift setup -0.025 ns (the framer's branch request from the TX FIFO's
+  write pointer, the path that route 19 missed by 0.396 ns, now repaired
+  under the shift constraints but 25 ps short after the ECO stage);
+- shift hold -0.047 ns, `phy_ready` into `u_phy.phy_valid`;
+- the clocks check passes, 27 of 27.
+
+Our clock check on the final layout fails by much more than route 19's:
+on sign-off's extraction of the ECO variant, sys_clk reads 3.544 ns of
+insertion and 1.164 ns of skew, cfg_clk 3.043 ns, against 3.0 and 0.6 ns
+(line_clk 2.086 / 0.374 ns passes). The tree database passes (sys 2.833 /
+0.509 ns). The loss comes in the global-route stage: the repair after the
+global route moves tree cells, whose trunk nets are then routed again around
+the congested framer column and off Metal4 and Metal5, and the ECO stage's
+clock step cannot take out what the trunk adds
+([runs/route-20.rst](runs/route-20.rst), Clock insertion on the final
+layout, with the fix for the next run). The SRAM reset check passes on the
+synthesized netlist and on the base and ECO variants' final databases.
 
 Measured on main:
 
@@ -73,8 +91,11 @@ Release 1.0 stays the last release. Its layout, release run and targets
 table below are of the RTL of 7badc88 and hold none of these mends.
 
 Open on main:
-- The sign-off of route 20 (above), and its clock insertion and skew on the
-  final layout, which the trunk of the framer branch sets.
+- The sign-off of route 20 (above): its patch variant and full sign-off had
+  not ended at this commit, the ECO variant misses setup in func and shift
+  and hold in shift, and the clock check on the final layout fails (sys_clk
+  3.544 / 1.164 ns, cfg_clk 3.043 ns). The fix of the trunk routing is
+  described in the run record and not yet run.
 - The specification allows sys_clk 1,000 ppm fast or slow against
   line_clk. No bench run here applies such an offset: the bench's clocks
   keep their rated ratio, to within their rounding to 1 ps.
