@@ -5,8 +5,9 @@ Nine defects of the RTL of release 1.0 (7badc88) were found with legal
 input at the ports. Each broke a rule of the requirements or of the
 specification. They are mended together on main, each with a bench test
 that fails on the RTL of 06f523a (the same RTL as 7badc88) and passes on the
-mended RTL. The mended RTL has not been through the flow yet, so release
-1.0's layout does not contain these mends.
+mended RTL. Release 1.0's layout does not contain these mends. Route 20
+(runs/route-20.rst) lays out the RTL with these nine mends and the two
+below, and is not signed off.
 
 === ============================================ ================ ===================== ===================================
 no. defect                                       mend             test                  on the RTL of 06f523a

@@ -225,7 +225,11 @@ CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 cd9775b in 1,841 s (exit status 0), and on c4d18cc in 1,949 s while the
 release run's sign-off shared the machine. On 3376e7e, the code of the mended RTL with its bench, CI passed in
 2,039 s (exit status 0) while route 19 shared the machine, and on 95a0654,
-whose later commits change only documents and run records, in 2,192 s.
+whose later commits change only documents and run records, in 2,192 s. On
+11fb50f, the code of route 20's RTL with its bench, CI passed in 2,344 s
+while route 20 shared the machine; the later commits change the global
+route's capacity (grt_ndr.tcl, outside CI's flow), documents and run
+records.
 
 ## Weaknesses and notes
 
