@@ -381,7 +381,8 @@ launching registers or pins                          scheme        modes        
 ``u_fifo.entry_data*``, ``u_fifo.entry_flags*``      qualified     func, capture   FIFO entries behind the write pointer
 ``u_phy.line_frame_toggle*``                         synchronizer  func, capture   frame start toggle
 ``u_phy.line_frame_fresh*``                          synchronizer  func, capture   frame fresh flag
-``u_phy.gate_open*``, ``u_phy.first_taken*``         synchronizer  func, capture   open and first-word levels of the line frame
+``u_phy.line_frame_open*``,                          synchronizer  func, capture   open and first-word levels of the line frame
+``u_phy.line_first_taken*``
 ``u_phy.line_frame_number*``                         qualified     func, capture   frame number, sampled on the toggle or after a
                                                                                    sys reset while the fresh flag is 1
 ``sys_rst_n``, ``line_rst_n``, ``cfg_rst_n``         reset         func            released through ``rst_sync``

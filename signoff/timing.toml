@@ -97,7 +97,7 @@ reason = "line frame fresh flag, 1 in the first half of a line frame, through sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_phy.gate_open*", "u_phy.first_taken*"]
+from = ["u_phy.line_frame_open*", "u_phy.line_first_taken*"]
 reason = "open and first-word levels of the line frame under way, through sync_2ff in the frame timer"
 
 [[crossing]]
