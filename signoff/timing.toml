@@ -77,8 +77,8 @@ reason = "the flow replaces flops by scan flops and stitches the chains after sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray*", "u_fifo.read_gray*"]
-reason = "TX FIFO Gray pointers, each bit through sync_2ff in the other domain. The read side takes the write side's own copy of the pointer (write_gray_line), and synthesis merges the top bit of the read count into read_gray[3]"
+from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_fifo.read_bin[3]"]
+reason = "TX FIFO Gray pointers, each bit through sync_2ff in the other domain. The read side takes the write side's own copy of the pointer (write_gray_line), and synthesis merges the top bit of the read count with the top Gray bit, under the name read_gray[3] or read_bin[3]"
 
 [[crossing]]
 scheme = "qualified"
