@@ -171,6 +171,14 @@ meet it; that was not measured. The shift setup path is the one that route
 19 missed by 0.396 ns. The SRAM reset check passes on the ECO variant's
 final database.
 
+``signoff run --only crossings`` on the ECO variant first failed: three
+crossings were unlisted, because synthesis names the two new frame-level
+registers after ``phy_if``'s output ports (``u_phy.line_frame_open``,
+``u_phy.line_first_taken``) and kept the name ``u_fifo.read_bin[3]`` for
+the read pointer's merged top bit, while ``signoff/timing.toml`` named
+``gate_open``, ``first_taken`` and ``read_gray*``. With the entries named
+as synthesis names them (35fd0ef, 269282b) it passes, 15 of 15.
+
 Not run on route 20 at this commit: the patch variant's sign-off (bench,
 gate-level bench, equivalence, DRC, LVS, antenna, IR, power, electrical and
 the rest), our checks on its final layout (scan shift, four-state netlist,

@@ -62,7 +62,11 @@ on the ECO variant says SIGNOFF FAIL:
   write pointer, the path that route 19 missed by 0.396 ns, now repaired
   under the shift constraints but 25 ps short after the ECO stage);
 - shift hold -0.047 ns, `phy_ready` into `u_phy.phy_valid`;
-- the clocks check passes, 27 of 27.
+- the clocks check passes, 27 of 27;
+- the crossings check passes, 15 of 15, once `signoff/timing.toml` names
+  the registers as synthesis names them (269282b).
+
+These misses stand in signoff/pending with their figures.
 
 Our clock check on the final layout fails by much more than route 19's:
 on sign-off's extraction of the ECO variant, sys_clk reads 3.544 ns of
