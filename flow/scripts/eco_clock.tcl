@@ -72,6 +72,18 @@ proc eco_clock_scan_arrival { pin } {
 }
 
 # Arrivals are read from the timing graph, which a worst-slack query brings up to date
+# The global-route stage locks the tree's cells (grt_ndr.tcl), so that legalisation after a repair moves
+# none of them. A cell that this step moves, resizes or removes is placed again first.
+proc eco_clock_unlock { names } {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 proc eco_clock_update { } {
   report_worst_slack -max
 }
@@ -479,6 +491,7 @@ proc eco_clock_restructure { goal } {
     if { $distance < 20 } {
       continue
     }
+    eco_clock_unlock [list [$root getName]]
     $root setLocation [expr { $gx + [[$inst getMaster] getWidth] }] $gy
     lappend nets [$net getName] [[eco_clock_output $root] getName]
     incr moved
@@ -528,6 +541,7 @@ proc eco_clock_restructure { goal } {
     }
     utl::info FLW 987 [format "Clock ECO: %s from %s to %s for %.3f pF on the extraction." $name \
       [[$inst getMaster] getName] $cell $load]
+    eco_clock_unlock [list $name]
     $inst swapMaster [[ord::get_db] findMaster $cell]
     incr resized
   }
@@ -581,6 +595,7 @@ proc eco_clock_restructure { goal } {
     }
   }
   if { [llength $lower] } {
+    eco_clock_unlock $lower
     remove_buffers {*}$lower
   }
   detailed_placement
@@ -912,6 +927,7 @@ proc eco_clock_rebalance { } {
   }
   lappend removed {*}$shared_removed
   if { [llength $removed] } {
+    eco_clock_unlock $removed
     remove_buffers {*}$removed
   }
   detailed_placement
@@ -1029,6 +1045,7 @@ proc eco_clock_rebalance { } {
     if { $count > 0 } {
       eco_clock_add $pin $count
     } elseif { $count < 0 } {
+      eco_clock_unlock [lrange [lreverse $chain] 0 [expr { -$count - 1 }]]
       remove_buffers {*}[lrange [lreverse $chain] 0 [expr { -$count - 1 }]]
     }
     if { $count != 0 } {
