@@ -4,8 +4,20 @@
 # with sign-off's extraction, cells on the failing paths are only sized or have their inputs swapped,
 # every other cell stays where it is, and only the nets on a changed cell lose their wires and are
 # routed again. Fill cells are taken out first and put back at the end.
+# PATCH_SDC names the constraints of another mode (the shift mode in the stage's second round); the flow's
+# own functional constraints are read otherwise.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if { [env_var_exists_and_non_empty PATCH_SDC] } {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(PATCH_SDC)
+  source $::env(LAYER_PARASITICS_FILE)
+  utl::info FLW 993 "Patch: constraints $::env(PATCH_SDC)"
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -29,17 +41,22 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# A macro that is its domain's earliest clock pin, with the skew over PATCH_CLOCK_SKEW, is clocked later
+# A macro that is its domain's earliest clock pin, with the skew over PATCH_CLOCK_SKEW, is clocked later.
+# The stage's second round (PATCH_SECOND = 1) leaves the tree alone.
+set second [expr { [info exists ::env(PATCH_SECOND)] && $::env(PATCH_SECOND) }]
 source [file dirname [file normalize [info script]]]/eco_clock.tcl
 source [file dirname [file normalize [info script]]]/patch_clock.tcl
-eco_clock_macro_trim $::env(PATCH_CLOCK_SKEW)
+if { !$second } {
+  eco_clock_macro_trim $::env(PATCH_CLOCK_SKEW)
+}
 # The trim's new net has no parasitics, and repair_timing stops on that state (EST-0104): the estimate and
 # the extraction are read again, as above, so that only the new net keeps the placement estimate
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
 }
-repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -sequence $::env(PATCH_SEQUENCE) \
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) \
+  -sequence $::env([expr { $second ? "PATCH_SECOND_SEQUENCE" : "PATCH_SEQUENCE" }]) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose
 

@@ -57,6 +57,7 @@ STAGES = {
 }
 ECO_SPEF = PROJECT / "build" / "signoff" / "xgtc_ds.eco_spef" / "parasitics"
 PATCH_SPEF = PROJECT / "build" / "signoff" / "xgtc_ds.patch_spef" / "parasitics"
+PATCH2_SPEF = PROJECT / "build" / "signoff" / "xgtc_ds.patch2_spef" / "parasitics"
 ECO_CORNERS = ("slow_1p08V_125C.spef", "fast_1p32V_m40C.spef")
 
 
@@ -152,15 +153,11 @@ def run_eco(command, results, output):
     return subprocess.call(command + STAGES["eco"][3], stdout=output, stderr=subprocess.STDOUT)
 
 
-def run_patch(command, results, output):
-    # The variant starts from the eco variant's routed layout
-    status = extract_final(output, "eco", PATCH_SPEF)
-    if status != 0:
-        return status
-    environment = start_variant(results, "eco", ("[1-5]_*",), PATCH_SPEF)
-    command = command + ["FLOW_VARIANT=patch"]
+def patch_round(command, results, output, environment, stem):
+    # One session of flow/scripts/patch_route.tcl on the variant's routed layout, whose result becomes it
+    (results / "5_route_patch.odb").unlink(missing_ok=True)
     status = subprocess.call(command + ["run", f"RUN_SCRIPT={SCRIPTS / 'patch_route.tcl'}",
-                                        "RUN_LOG_NAME_STEM=5_4_patch"],
+                                        f"RUN_LOG_NAME_STEM={stem}"],
                              stdout=output, stderr=subprocess.STDOUT, env=environment)
     if status != 0:
         return status
@@ -168,6 +165,43 @@ def run_patch(command, results, output):
         print(f"patch: no {results / '5_route_patch.odb'}", file=output, flush=True)
         return 1
     shutil.copyfile(results / "5_route_patch.odb", results / "5_route.odb")
+    return 0
+
+
+def run_patch(command, results, output):
+    # The variant starts from the eco variant's routed layout. The first round sizes on sign-off's
+    # extraction of the eco variant under the functional constraints. Its rerouted nets are judged only
+    # on the placement estimate, and it does not see the shift mode: on route 20 sign-off then read func
+    # setup -0.090 ns and shift setup -0.132 ns on its result. The second round extracts the first
+    # round's layout again and repairs on it (PATCH_SECOND_SEQUENCE), under the functional constraints and
+    # then under the shift constraints, with the tree left alone.
+    status = extract_final(output, "eco", PATCH_SPEF)
+    if status != 0:
+        return status
+    environment = start_variant(results, "eco", ("[1-5]_*",), PATCH_SPEF)
+    command = command + ["FLOW_VARIANT=patch"]
+    status = patch_round(command, results, output, environment, "5_4_patch")
+    if status != 0:
+        return status
+    status = subprocess.call(command + STAGES["patch"][3], stdout=output, stderr=subprocess.STDOUT)
+    if status != 0:
+        return status
+    return patch_second_round(command, results, output)
+
+
+def patch_second_round(command, results, output):
+    status = extract_final(output, "patch", PATCH2_SPEF)
+    if status != 0:
+        return status
+    environment = dict(os.environ, ECO_SPEF_DIR=str(PATCH2_SPEF), ECO_SPEF_SLOW=ECO_CORNERS[0],
+                       ECO_SPEF_FAST=ECO_CORNERS[1], PATCH_SECOND="1")
+    status = patch_round(command, results, output, environment, "5_5_patch_func")
+    if status != 0:
+        return status
+    environment["PATCH_SDC"] = str(PROJECT / "constraints" / "shift.sdc")
+    status = patch_round(command, results, output, environment, "5_6_patch_shift")
+    if status != 0:
+        return status
     return subprocess.call(command + STAGES["patch"][3], stdout=output, stderr=subprocess.STDOUT)
 
 
