@@ -223,8 +223,13 @@ export PATCH_HOLD_MARGIN = 0.03
 export PATCH_SEQUENCE = sizeup,swap
 # The second round (flow/scripts/stage.py) may also buffer. On route 20's patch variant sign-off read func
 # setup -0.090 ns on a framer path through sg13g2_o21ai_1 cells that drive 73 and 88 fF with 0.74 and 1.35 ns
-# of slew, a cell without a larger size in the kit; that round by sizing alone reached -0.03 ns on its estimate.
+# of slew, a cell without a larger size in the kit;
+# that round by sizing alone reached -0.03 ns on its estimate, and with buffering too the resizer's
+# rebuffering failed on both nets (RSZ-0075). In the second round a driver on a path still under the margin
+# with more than this slew (ns) and net capacitance (fF) at the slow corner gets a buffer beside it.
 export PATCH_SECOND_SEQUENCE = sizeup,swap,buffer
+export PATCH_SLOW_DRIVER_SLEW = 0.5
+export PATCH_SLOW_DRIVER_CAP = 40
 export PATCH_NEIGHBOUR_X = 10
 export PATCH_NEIGHBOUR_Y = 4
 # The clock trim (flow/scripts/patch_clock.tcl) acts on a domain whose skew, as it measures it on the

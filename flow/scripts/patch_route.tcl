@@ -117,6 +117,14 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# In the second round, weak drivers with slow edges on the paths still under the setup margin get a buffer beside
+# them (eco_slew.tcl), which the placement then legalizes.
+if { $second } {
+  source [file dirname [file normalize [info script]]]/eco_slew.tcl
+  if { [setup_slow_driver_buffers $::env(PATCH_SETUP_MARGIN) $::env(PATCH_SLOW_DRIVER_SLEW) $::env(PATCH_SLOW_DRIVER_CAP)] } {
+    detailed_placement
+  }
+}
 
 # The nets of every new, resized or moved cell lose their wires and are routed again
 set changed {}
