@@ -60,6 +60,14 @@ repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose
 
+# In the second round, weak drivers with slow edges on the paths still under the setup margin get a buffer
+# beside them (eco_slew.tcl), placed with the other new cells below. On route 20's patch variant a legalization
+# of their own after the locked one moved about a hundred other cells.
+if { $second } {
+  source [file dirname [file normalize [info script]]]/eco_slew.tcl
+  setup_slow_driver_buffers $::env(PATCH_SETUP_MARGIN) $::env(PATCH_SLOW_DRIVER_SLEW) $::env(PATCH_SLOW_DRIVER_CAP)
+}
+
 # Cells on the paths that end under the setup margin stay where they are, unless they changed themselves.
 # Route 18 eco2's first patch stage moved a fanout buffer on the framer's words_left path 7.7 um to make
 # room for a resized neighbour; with its nets routed again the path lost 0.13 ns and missed by 0.022 ns.
@@ -116,14 +124,6 @@ utl::info FLW 976 "Patch: [llength $windows] changed cells, [llength $locked] ce
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
-}
-# In the second round, weak drivers with slow edges on the paths still under the setup margin get a buffer beside
-# them (eco_slew.tcl), which the placement then legalizes.
-if { $second } {
-  source [file dirname [file normalize [info script]]]/eco_slew.tcl
-  if { [setup_slow_driver_buffers $::env(PATCH_SETUP_MARGIN) $::env(PATCH_SLOW_DRIVER_SLEW) $::env(PATCH_SLOW_DRIVER_CAP)] } {
-    detailed_placement
-  }
 }
 
 # The nets of every new, resized or moved cell lose their wires and are routed again
