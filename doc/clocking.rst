@@ -249,7 +249,10 @@ buffers that is dropped on one spot spreads out when it is legalized. The
 targets stay at the first pass's latest arrivals, so a chain that comes out
 slower than planned does not raise them. The tree cells stay locked from the
 last pass to the end of the repair, so that the repair's legalization cannot
-move a chain. The balancing reads the slow corner's late arrival at each
+move a chain, and are locked again before the global route and kept so
+through every later stage, so that no legalization after a repair moves a
+tree cell and reroutes its trunk net; the ECO stage's clock step places
+again only the cells that it moves, resizes or removes. The balancing reads the slow corner's late arrival at each
 clock pin and takes 0.95/1.05 of it as the early one, which is how
 ``scripts/clock_skew.tcl`` derates; in the flow's two-corner session the
 early arrivals that the timer gives come from the fast corner, and those of a

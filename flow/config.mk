@@ -221,7 +221,7 @@ export ECO_CLOCK_LIMIT = 2.90
 export PATCH_SETUP_MARGIN = 0.2
 export PATCH_HOLD_MARGIN = 0.03
 export PATCH_SEQUENCE = sizeup,swap
-# The second round (flow/scripts/stage.py) may also buffer. On route 20's patch variant sign-off read func
+# The second round (flow/scripts/stage.py) may also buffer, under the functional constraints. On route 20's patch variant sign-off read func
 # setup -0.090 ns on a framer path through sg13g2_o21ai_1 cells that drive 73 and 88 fF with 0.74 and 1.35 ns
 # of slew, a cell without a larger size in the kit;
 # that round by sizing alone reached -0.03 ns on its estimate, and with buffering too the resizer's

@@ -55,8 +55,14 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
 }
-repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) \
-  -sequence $::env([expr { $second ? "PATCH_SECOND_SEQUENCE" : "PATCH_SEQUENCE" }]) \
+# The second round may also buffer under the functional constraints. Under the shift constraints, on route
+# 20's patch variant after the functional session, the rebuffering stopped the session on a net whose global
+# route did not reach both pins (RSZ-0074), so that session only sizes and swaps.
+set sequence PATCH_SEQUENCE
+if { $second && ![env_var_exists_and_non_empty PATCH_SDC] } {
+  set sequence PATCH_SECOND_SEQUENCE
+}
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -sequence $::env($sequence) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose
 
