@@ -221,13 +221,11 @@ export ECO_CLOCK_LIMIT = 2.90
 export PATCH_SETUP_MARGIN = 0.2
 export PATCH_HOLD_MARGIN = 0.03
 export PATCH_SEQUENCE = sizeup,swap
-# The second round (flow/scripts/stage.py) may also buffer, under the functional constraints. On route 20's patch variant sign-off read func
-# setup -0.090 ns on a framer path through sg13g2_o21ai_1 cells that drive 73 and 88 fF with 0.74 and 1.35 ns
-# of slew, a cell without a larger size in the kit;
-# that round by sizing alone reached -0.03 ns on its estimate, and with buffering too the resizer's
-# rebuffering failed on both nets (RSZ-0075). In the second round a driver on a path still under the margin
-# with more than this slew (ns) and net capacitance (fF) at the slow corner gets a buffer beside it.
-export PATCH_SECOND_SEQUENCE = sizeup,swap,buffer
+# The second round (flow/scripts/stage.py) also buffers weak drivers. On route 20's patch variant sign-off read
+# func setup -0.090 ns on a framer path through sg13g2_o21ai_1 cells that drive 73 and 88 fF with 0.74 and
+# 1.35 ns of slew, a cell without a larger size in the kit; the resizer's rebuffering failed on both nets
+# (RSZ-0075). In the second round a driver on a path still under the margin with more than this slew (ns) and
+# net capacitance (fF) at the slow corner gets a buffer beside it.
 export PATCH_SLOW_DRIVER_SLEW = 0.5
 export PATCH_SLOW_DRIVER_CAP = 40
 export PATCH_NEIGHBOUR_X = 10

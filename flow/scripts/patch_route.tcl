@@ -55,14 +55,10 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
 }
-# The second round may also buffer under the functional constraints. Under the shift constraints, on route
-# 20's patch variant after the functional session, the rebuffering stopped the session on a net whose global
-# route did not reach both pins (RSZ-0074), so that session only sizes and swaps.
-set sequence PATCH_SEQUENCE
-if { $second && ![env_var_exists_and_non_empty PATCH_SDC] } {
-  set sequence PATCH_SECOND_SEQUENCE
-}
-repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -sequence $::env($sequence) \
+# Sizing and input swaps only. The resizer's rebuffering was tried in the second round: on route 20's and
+# route 21's patch variants it stopped the session on a net whose global route reached one of its two pins
+# (RSZ-0074, net10964 from the placement repair), and where it ran it inserted nothing.
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -sequence $::env(PATCH_SEQUENCE) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose
 

@@ -173,8 +173,8 @@ def run_patch(command, results, output):
     # extraction of the eco variant under the functional constraints. Its rerouted nets are judged only
     # on the placement estimate, and it does not see the shift mode: on route 20 sign-off then read func
     # setup -0.090 ns and shift setup -0.132 ns on its result. The second round extracts the first
-    # round's layout again and repairs on it (PATCH_SECOND_SEQUENCE), under the functional constraints and
-    # then under the shift constraints, with the tree left alone.
+    # round's layout again and sizes on it, with a buffer beside each weak driver with a slow edge, under the
+    # functional constraints and then under the shift constraints, with the tree left alone.
     status = extract_final(output, "eco", PATCH_SPEF)
     if status != 0:
         return status

@@ -299,7 +299,7 @@ off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make -k signoff` | (with `SIGNOFF_FLAGS=--release` for a release; `signoff run` refuses it together with `--record`) the whole flow to the GDS with the ECO and patch variants, the whole `signoff run`, our own checks on that layout (`make checks checks-layout check-sram-resets check-floorplan`) and the hand-off views |
 | `make final` | the flow alone: synthesis, floorplan and grid, scan, placement, our clock tree, routing, fill and the GDS |
 | `make eco` | after `make final`: sign-off's extraction of the final layout, the repair of the global route on it, and routing again as the variant `eco` |
-| `make patch` | after `make eco`: sign-off's extraction of the eco layout, sizing on it, and routing again only the changed cells' nets; then a second round on sign-off's extraction of that result, under the functional and then the shift constraints, with buffering and a buffer beside each weak driver with a slow edge on a path under the margin; as the variant `patch`, which sign-off and our layout checks read |
+| `make patch` | after `make eco`: sign-off's extraction of the eco layout, sizing on it, and routing again only the changed cells' nets; then a second round on sign-off's extraction of that result, under the functional and then the shift constraints, by sizing and with a buffer beside each weak driver with a slow edge on a path under the margin; as the variant `patch`, which sign-off and our layout checks read |
 | `make views` | after `make patch`: the hand-off views in build/views ([doc/integration.rst](doc/integration.rst)) |
 | `make trial` | the flow through placement, the placed timing report and the layout picture |
 | `make repair-buffers` | after `make place`: the buffers of the repair after placement by kind, and the least that the cells' fanout limit forces (an analysis, not a check) |
