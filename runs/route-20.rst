@@ -183,3 +183,9 @@ Not run on route 20 at this commit: the patch variant's sign-off (bench,
 gate-level bench, equivalence, DRC, LVS, antenna, IR, power, electrical and
 the rest), our checks on its final layout (scan shift, four-state netlist,
 idle power), and the views.
+
+The patch stage ended after this record's commit. ``signoff run --only
+parasitics,slack,clocks`` on the patch variant then read func and capture
+setup -0.090 ns on one framer endpoint, shift setup -0.132 ns and shift hold
+-0.007 ns; the second patch round that these misses led to, and its trial
+on this variant, are in runs/route-21.rst.

@@ -70,18 +70,21 @@ route 20           bba8763 placement +0.185   0        n/a    n/a      n/a   1.0
 route 20           aeded08 glob. rt. +0.201   0        +0.10  0        n/a   n/a       route-20.rst
 route 20           aeded08 routing   n/a      n/a      n/a    0        0     n/a       route-20.rst
 route 20 eco       aeded08 sign-off  -0.401   -3.053   -0.047 0        n/a   n/a       route-20.rst
+route 20 patch     aeded08 sign-off  -0.090   -0.090   -0.007 0        n/a   n/a       route-21.rst
+route 21           f63f2a1 routing   n/a      n/a      n/a    0        0     n/a       route-21.rst
+route 21 patch     0157a4d sign-off  -0.161   -0.161   +0.068 0        0     1.212     route-21.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
 extraction, as the patch stage read it; that layout had no sign-off of its
 own. Other records: ``signoff-route9eco3.rst`` (the sign-off of route 9
 eco3 patch), ``signoff-route9patch.rst`` (the sign-off of route 9 patch in
-excerpts; ``signoff.csv`` holds route 18 patch's figures since its --record run), ``signoff-route9eco.rst`` (that
+excerpts; ``signoff.csv`` holds route 21 patch's figures since its --record run), ``signoff-route9eco.rst`` (that
 of route 9 eco2), ``signoff-route7eco.rst`` and
 ``signoff-route4.rst`` (those of route 7 eco and route 4), ``mutants.rst``
 (the bench against mutants), ``sram-resets.rst`` (the synchronous reset at the SRAMs) and
 ``idle-power.rst`` (the idle power check on route 9 eco3 patch and its breakdown by clock branch) and
-``route-19-mends.rst`` (dry runs of the shift repair and the ECO clock balancing on route 19's data). The route 20 eco row is sign-off's slack check alone on that variant (func setup; hold is the shift mode's).
+``route-19-mends.rst`` (dry runs of the shift repair and the ECO clock balancing on route 19's data). The route 20 eco and route 20 patch rows are sign-off's slack check alone on those variants (func setup; hold is the shift mode's).
 Routes 10 to 13 have the RTL of the second freeze (004fcee); route 10 was
 stopped after placement, routes 12 and 13 rebuilt only route 11's clock tree,
 and the clock rows give the tree stage's setup and hold after its repair.
