@@ -39,74 +39,75 @@ of a line frame, and the FS frame of the next line frame lost after a line
 reset in the first line cycles of a frame. The SRAM reset check traces all
 ten macros ([runs/sram-resets.rst](runs/sram-resets.rst)).
 
-Route 20 ([runs/route-20.rst](runs/route-20.rst)) lays out this RTL, with
-the flow mends of route 19's misses: setup repair under the shift
-constraints, the ECO clock step's target limit and root sizing, and the
-tree stage's balancing of tied groups. From the global route on it ran
-commit aeded08 (`make -k -j3 signoff SIGNOFF_FLAGS=--record`, 12 threads,
-24 December). The layout that sign-off reads is route 20 patch.
+Route 21 ([runs/route-21.rst](runs/route-21.rst)) lays out this RTL. It
+keeps route 20's synthesis, placement and tree ([runs/route-20.rst](runs/route-20.rst))
+and adds two flow mends of route 20's misses: the tree's cells stay locked
+from the global route on, and the patch stage runs a second round on
+sign-off's extraction of its first, under the functional and then the shift
+constraints, with a buffer beside each weak driver with a slow edge. Its
+stages ran on commits f63f2a1 to 0157a4d, and from the ECO stage on with the
+flow files of 0157a4d; sign-off, our checks and the views ran from `make -k
+-j3 signoff SIGNOFF_FLAGS=--record` on 0157a4d (12 threads, 24 and 25
+December). The run record lists which stage ran on which commit. The layout
+that sign-off reads is route 21 patch.
 
-<img src="runs/route20eco_final.png" width="480" alt="routed layout of route 20 eco (macros blue, standard cells orange)">
+<img src="runs/route21patch_final.png" width="480" alt="routed layout of route 21 patch (macros blue, standard cells orange)">
 
-**Route 20 is not signed off.** Its stages ran through the ECO variant with
-no overflow and no router violation (the global route needed a lower Metal3
-adjustment, and the tree stage a mend in its balancing). At this commit the
-patch stage was still routing, so the layout that sign-off reads and its
-full `signoff run` had not ended. `signoff run --only parasitics,slack,clocks`
-on the ECO variant says SIGNOFF FAIL:
+**Route 21 is not signed off.** `signoff run` says SIGNOFF FAIL: 26 checks
+passed (among them equivalence, the gate-level bench, crossings, DRC, LVS,
+antenna, IR, electrical, clocks and power), slack failed and mutants are
+open:
 
-- func and capture setup -0.401 ns at the slow corner, on 11 endpoints, all
-  from `phy_frame_start` into `u_phy.count`: the hold repair put a delay
-  cell on that input, and it drives 0.143 pF;
-- shift setup -0.025 ns (the framer's branch request from the TX FIFO's
-  write pointer, the path that route 19 missed by 0.396 ns, now repaired
-  under the shift constraints but 25 ps short after the ECO stage);
-- shift hold -0.047 ns, `phy_ready` into `u_phy.phy_valid`;
-- the clocks check passes, 27 of 27;
-- the crossings check passes, 15 of 15, once `signoff/timing.toml` names
-  the registers as synthesis names them (269282b).
+- func and capture setup at the slow corner: -0.161 ns on one endpoint, the
+  framer path from `s2_ploam_group[0]` into `s3_word[109]` through an
+  `sg13g2_o21ai_1` that drives 97 fF with 1.47 ns of slew. The patch stage's
+  second round ended at +0.19 ns on its estimate; why the path lost 0.15 ns
+  in it was not traced.
+- Every other setup and hold item passes in all three modes at every
+  corner; shift setup, which routes 19 and 20 missed, reads +0.050 ns.
+- mutants: 25 of 30 caught, 26 needed.
 
-These misses stand in signoff/pending with their figures.
-
-Our clock check on the final layout fails by much more than route 19's:
-on sign-off's extraction of the ECO variant, sys_clk reads 3.544 ns of
-insertion and 1.164 ns of skew, cfg_clk 3.043 ns, against 3.0 and 0.6 ns
-(line_clk 2.086 / 0.374 ns passes). The tree database passes (sys 2.833 /
-0.509 ns). The loss comes in the global-route stage: the repair after the
-global route moves tree cells, whose trunk nets are then routed again around
-the congested framer column and off Metal4 and Metal5, and the ECO stage's
-clock step cannot take out what the trunk adds
-([runs/route-20.rst](runs/route-20.rst), Clock insertion on the final
-layout, with the fix for the next run). The SRAM reset check passes on the
-synthesized netlist and on the base and ECO variants' final databases.
+These stand in signoff/pending with their figures.
 
 Measured on main:
 
 | check | result | run |
 |---|---|---|
-| bench, design check | 12 runs of 26 phases pass (87 s of runs); the design check passes (at most twelve runs) | CI dry run on 11fb50f |
-| coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 11fb50f |
-| mutants | open: 25 of 30 caught (26 needed; one more proved equivalent by the tool), survivors 10, 13, 27, 29 and 30, listed in tb/README.rst | CI dry run on 11fb50f |
-| SRAM reset check, all ten macros | pass on the synthesized netlist and on the base variant's final database; each bad-input run exits 1 with its register flagged | route 20, `scripts/check_sram_resets.py` |
-| synthesis, placement | 35,836 logic cells and 9,086 flip-flops (release 1.0: 34,071 and 8,793); 51.49% of the core at global placement, 54.38% placed (fails our 52 to 54% check) | route 20 |
-| clock tree | pass: sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns | route 20, `make check-clock-skew` |
+| bench, design check | 12 runs of 26 phases pass; the design check passes | CI dry run on 0157a4d (2,808 s with flow runs beside it) |
+| coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 0157a4d |
+| mutants | open: 25 of 30 caught (26 needed; one more proved equivalent by the tool), survivors 10, 13, 27, 29 and 30, listed in tb/README.rst | CI dry run on 0157a4d; route 21 sign-off |
+| synthesis, placement | 35,836 logic cells and 9,086 flip-flops (release 1.0: 34,071 and 8,793); 51.49% of the core at global placement, 54.38% placed | route 20 (kept by route 21) |
+| setup / hold, all modes and corners | fail: func and capture setup -0.161 ns at slow on one endpoint; func hold +0.254 / +0.141 / +0.068 ns, shift setup +0.050 ns, shift hold +0.234 / +0.124 / +0.068 ns (slow / typical / fast) | route 21 sign-off |
+| DRC (main rules), LVS, antenna, routing, electrical, IR, clocks | pass (IR VDD 0.070%, VSS 0.079%; clocks 27 of 27) | route 21 sign-off |
+| equivalence, gate-level bench, crossings | pass: 6 of 6, 24 of 24, 15 of 15 | route 21 sign-off |
+| power, workload | 18.52 mW | route 21 sign-off |
+| clock tree database | pass: sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns | route 20's tree, `make check-clock-skew` in route 21 |
+| clock, final layout | fail: sys 3.247 / 0.933 ns, cfg 3.049 ns, line 2.108 / 0.375 ns (3.0 / 0.6 ns) | route 21, `make check-clock-skew-final` |
+| idle power | tree database fail: 16.9% (limit 16%); final layout pass: 17.3% (limit 18%) | route 21 |
+| scan shift, four-state netlist, capture, SRAM reset check, floorplan | pass | route 21 |
+| hand-off views | built and read back, 483 pins | route 21 |
 
 Release 1.0 stays the last release. Its layout, release run and targets
 table below are of the RTL of 7badc88 and hold none of these mends.
 
 Open on main:
-- The sign-off of route 20 (above): its patch variant and full sign-off had
-  not ended at this commit, the ECO variant misses setup in func and shift
-  and hold in shift, and the clock check on the final layout fails (sys_clk
-  3.544 / 1.164 ns, cfg_clk 3.043 ns). The fix of the trunk routing is
-  described in the run record and not yet run.
+- Route 21's func and capture setup miss (above), which keeps the mended
+  RTL from a signed-off layout.
+- Our clock check on the final layout fails: sys_clk 3.247 ns of insertion
+  and 0.933 ns of skew, cfg_clk 3.049 ns, against 3.0 and 0.6 ns. Locking the
+  tree gained about 0.2 ns on route 20 (3.544 / 1.164 ns); the latest sink,
+  `u_framer.accumulator[1]`, stays behind the framer's trunk through the
+  congested column near x = 1,760 um, which the tree stage's estimate does
+  not see ([runs/route-21.rst](runs/route-21.rst), Clock insertion).
+- Idle power on the tree database: 16.9% against 16% (release 1.0 15.2%);
+  not traced. The final layout passes at 17.3% against 18%.
 - The specification allows sys_clk 1,000 ppm fast or slow against
   line_clk. No bench run here applies such an offset: the bench's clocks
   keep their rated ratio, to within their rounding to 1 ps.
 - The bench samples `line_rst_n` only on clock edges, so a line reset pulse
   shorter than a line cycle, which the design does see, can be missed by the
   bench's line model. The bench's runs apply no such pulse.
-- Utilization: route 20's placement reads 54.38% (route 19 54.32%), above
+- Utilization: route 20's placement, which route 21 keeps, reads 54.38% (route 19 54.32%), above
   the range of our check (52 to 54%, release 1.0 53.54%), so
   `make check-utilization` fails. The mends add about 1.3% of synthesized
   area, most of it the 512 flops that mark written owner tags, and the
