@@ -232,9 +232,11 @@ release run's sign-off shared the machine. On 3376e7e, the code of the mended RT
 2,039 s (exit status 0) while route 19 shared the machine, and on 95a0654,
 whose later commits change only documents and run records, in 2,192 s. On
 11fb50f, the code of route 20's RTL with its bench, CI passed in 2,344 s
-while route 20 shared the machine; the later commits change the global
-route's capacity (grt_ndr.tcl, outside CI's flow), documents and run
-records.
+while route 20 shared the machine. On 0157a4d, the flow of route 21, CI
+passed in 2,808 s (exit status 0) while route 21's patch stage and
+sign-off shared the machine; the later commits change only documents, run
+records, runs/signoff.csv and signoff/pending (`signoff run --only
+lock,design` passes on them).
 
 ## Weaknesses and notes
 
