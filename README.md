@@ -75,17 +75,17 @@ Measured on main:
 |---|---|---|
 | bench, design check | 12 runs of 26 phases pass; the design check passes | CI dry run on 0157a4d (2,808 s with flow runs beside it) |
 | coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 0157a4d |
-| mutants | open: 25 of 30 caught (26 needed; one more proved equivalent by the tool), survivors 10, 13, 27, 29 and 30, listed in tb/README.rst | CI dry run on 0157a4d; route 21 sign-off |
-| synthesis, placement | 35,836 logic cells and 9,086 flip-flops (release 1.0: 34,071 and 8,793); 51.49% of the core at global placement, 54.38% placed | route 20 (kept by route 21) |
-| setup / hold, all modes and corners | fail: func and capture setup -0.161 ns at slow on one endpoint; func hold +0.254 / +0.141 / +0.068 ns, shift setup +0.050 ns, shift hold +0.234 / +0.124 / +0.068 ns (slow / typical / fast) | route 21 sign-off |
-| DRC (main rules), LVS, antenna, routing, electrical, IR, clocks | pass (IR VDD 0.070%, VSS 0.079%; clocks 27 of 27) | route 21 sign-off |
-| equivalence, gate-level bench, crossings | pass: 6 of 6, 24 of 24, 15 of 15 | route 21 sign-off |
-| power, workload | 18.52 mW | route 21 sign-off |
-| clock tree database | pass: sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns | route 20's tree, `make check-clock-skew` in route 21 |
-| clock, final layout | fail: sys 3.247 / 0.933 ns, cfg 3.049 ns, line 2.108 / 0.375 ns (3.0 / 0.6 ns) | route 21, `make check-clock-skew-final` |
-| idle power | tree database fail: 16.9% (limit 16%); final layout pass: 17.3% (limit 18%) | route 21 |
-| scan shift, four-state netlist, capture, SRAM reset check, floorplan | pass | route 21 |
-| hand-off views | built and read back, 483 pins | route 21 |
+| mutants | open: 25 of 30 caught (26 needed; one more proved equivalent by the tool), survivors 10, 13, 27, 29 and 30, listed in tb/README.rst | CI dry run on 0157a4d; route 21 sign-off, 0157a4d |
+| synthesis, placement | 35,836 logic cells and 9,086 flip-flops (release 1.0: 34,071 and 8,793); 51.49% of the core at global placement, 54.38% placed | route 20 (bba8763), kept by route 21 |
+| setup / hold, all modes and corners | fail: func and capture setup -0.161 ns at slow on one endpoint; func hold +0.254 / +0.141 / +0.068 ns, shift setup +0.050 ns, shift hold +0.234 / +0.124 / +0.068 ns (slow / typical / fast) | route 21 sign-off, 0157a4d |
+| DRC (main rules), LVS, antenna, routing, electrical, IR, clocks | pass (IR VDD 0.070%, VSS 0.079%; clocks 27 of 27) | route 21 sign-off, 0157a4d |
+| equivalence, gate-level bench, crossings | pass: 6 of 6, 24 of 24, 15 of 15 | route 21 sign-off, 0157a4d |
+| power, workload | 18.52 mW | route 21 sign-off, 0157a4d |
+| clock tree database | pass: sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns | route 20's tree (bba8763), `make check-clock-skew` in route 21, 0157a4d |
+| clock, final layout | fail: sys 3.247 / 0.933 ns, cfg 3.049 ns, line 2.108 / 0.375 ns (3.0 / 0.6 ns) | route 21, `make check-clock-skew-final`, 0157a4d |
+| idle power | tree database fail: 16.9% (limit 16%); final layout pass: 17.3% (limit 18%) | route 21, 0157a4d |
+| scan shift, four-state netlist, capture, SRAM reset check, floorplan | pass | route 21, 0157a4d |
+| hand-off views | built and read back, 483 pins | route 21, 0157a4d |
 
 Release 1.0 stays the last release. Its layout, release run and targets
 table below are of the RTL of 7badc88 and hold none of these mends.
