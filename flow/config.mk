@@ -212,7 +212,7 @@ export ECO_CLOCK_GOAL = 2.85
 # ECO's target (3.117 against 3.036 ns), so the limit keeps 0.1 ns under the 3.0 ns insertion limit.
 export ECO_CLOCK_LIMIT = 2.90
 # Patch
-# Setup repair on sign-off's extraction of the eco variant's routed layout, by sizing and input swaps only,
+# Setup repair on sign-off's extraction of the eco variant's routed layout, by sizing only,
 # with only the changed cells' nets routed again, as the variant "patch" (flow/scripts/patch_route.tcl).
 # Cells within the reach of a resized cell may move to make room for it.
 # Route 18 eco2's first patch stage (margin 0.1) repaired to +0.112 ns, read +0.05 ns once the cells that it
@@ -220,14 +220,22 @@ export ECO_CLOCK_LIMIT = 2.90
 # those cells' nets were routed again; the margin is now 0.2 ns.
 export PATCH_SETUP_MARGIN = 0.2
 export PATCH_HOLD_MARGIN = 0.03
-export PATCH_SEQUENCE = sizeup,swap
-# The second round (flow/scripts/stage.py) also buffers weak drivers. On route 20's patch variant sign-off read
+# Sizing only. Pin swaps change which net meets which pin, which the stage did not count as a change, and the
+# swapped nets were then judged on the old extraction: on route 21's patch variant the second round swapped
+# the inputs of two framer cells (_64171_, _64195_), the swapped net was routed again from 38 to 84 fF, and
+# sign-off read -0.161 ns where the round had estimated +0.19 ns.
+export PATCH_SEQUENCE = sizeup
+# The later rounds (flow/scripts/stage.py) also buffer weak drivers. On route 20's patch variant sign-off read
 # func setup -0.090 ns on a framer path through sg13g2_o21ai_1 cells that drive 73 and 88 fF with 0.74 and
 # 1.35 ns of slew, a cell without a larger size in the kit; the resizer's rebuffering failed on both nets
-# (RSZ-0075). In the second round a driver on a path still under the margin with more than this slew (ns) and
+# (RSZ-0075). In a later round a driver on a path still under the margin with more than this slew (ns) and
 # net capacitance (fF) at the slow corner gets a buffer beside it.
 export PATCH_SLOW_DRIVER_SLEW = 0.5
 export PATCH_SLOW_DRIVER_CAP = 40
+# Later rounds, each on sign-off's extraction of the round before it, run until a round finds no setup or hold
+# slack under PATCH_CLEAN_MARGIN (ns) in either mode on that extraction, and at most to this round in all
+export PATCH_ROUNDS = 3
+export PATCH_CLEAN_MARGIN = 0.02
 export PATCH_NEIGHBOUR_X = 10
 export PATCH_NEIGHBOUR_Y = 4
 # The clock trim (flow/scripts/patch_clock.tcl) acts on a domain whose skew, as it measures it on the

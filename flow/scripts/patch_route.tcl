@@ -1,10 +1,10 @@
 # Setup repair on the routed layout, rerouting only the nets of the cells it changes
 # Routing the whole design again after a repair on the global route moved long framer paths by 0.2 to
 # 0.3 ns (route 9 eco2: repaired to +0.29 ns, -0.036 ns at sign-off). Here the routed layout is read
-# with sign-off's extraction, cells on the failing paths are only sized or have their inputs swapped,
-# every other cell stays where it is, and only the nets on a changed cell lose their wires and are
-# routed again. Fill cells are taken out first and put back at the end.
-# PATCH_SDC names the constraints of another mode (the shift mode in the stage's second round); the flow's
+# with sign-off's extraction, cells on the failing paths are only sized, every other cell stays where it
+# is, and only the nets on a changed cell lose their wires and are routed again. Fill cells are taken out
+# first and put back at the end.
+# PATCH_SDC names the constraints of another mode (the shift mode in the stage's later rounds); the flow's
 # own functional constraints are read otherwise.
 source $::env(SCRIPTS_DIR)/load.tcl
 if { [env_var_exists_and_non_empty PATCH_SDC] } {
@@ -33,6 +33,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A later round (PATCH_SECOND = 1) whose extraction has no setup or hold slack under PATCH_CLEAN_MARGIN in
+# this mode changes nothing: it writes the layout as read and leaves a mark for flow/scripts/stage.py
+set second [expr { [info exists ::env(PATCH_SECOND)] && $::env(PATCH_SECOND) }]
+if { $second && [sta::worst_slack -max] >= $::env(PATCH_CLEAN_MARGIN) &&
+     [sta::worst_slack -min] >= $::env(PATCH_CLEAN_MARGIN) } {
+  utl::info FLW 947 "Patch: no setup or hold slack under $::env(PATCH_CLEAN_MARGIN) ns; the layout is left as it is."
+  write_db $::env(RESULTS_DIR)/5_route_patch.odb
+  set mark [open $::env(RESULTS_DIR)/5_route_patch.clean w]
+  puts $mark "[sta::worst_slack -max] [sta::worst_slack -min]"
+  close $mark
+  exit
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -42,8 +55,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # A macro that is its domain's earliest clock pin, with the skew over PATCH_CLOCK_SKEW, is clocked later.
-# The stage's second round (PATCH_SECOND = 1) leaves the tree alone.
-set second [expr { [info exists ::env(PATCH_SECOND)] && $::env(PATCH_SECOND) }]
+# The stage's later rounds (PATCH_SECOND = 1) leave the tree alone.
 source [file dirname [file normalize [info script]]]/eco_clock.tcl
 source [file dirname [file normalize [info script]]]/patch_clock.tcl
 if { !$second } {
@@ -55,14 +67,14 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
 }
-# Sizing and input swaps only. The resizer's rebuffering was tried in the second round: on route 20's and
-# route 21's patch variants it stopped the session on a net whose global route reached one of its two pins
-# (RSZ-0074, net10964 from the placement repair), and where it ran it inserted nothing.
+# Sizing only (PATCH_SEQUENCE, flow/config.mk). The resizer's rebuffering was tried in the second round: on
+# route 20's and route 21's patch variants it stopped the session on a net whose global route reached one of
+# its two pins (RSZ-0074, net10964 from the placement repair), and where it ran it inserted nothing.
 repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -sequence $::env(PATCH_SEQUENCE) \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose
 
-# In the second round, weak drivers with slow edges on the paths still under the setup margin get a buffer
+# In the later rounds, weak drivers with slow edges on the paths still under the setup margin get a buffer
 # beside them (eco_slew.tcl), placed with the other new cells below. On route 20's patch variant a legalization
 # of their own after the locked one moved about a hundred other cells.
 if { $second } {

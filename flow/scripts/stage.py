@@ -74,6 +74,15 @@ def config_sections():
     return sections
 
 
+def config_value(name):
+    # A variable that the project's own steps read from flow/config.mk
+    for line in CONFIG.read_text().splitlines():
+        match = re.fullmatch(rf"export {name} = (\S+)", line.strip())
+        if match:
+            return match.group(1)
+    raise SystemExit(f"flow/config.mk sets no {name}")
+
+
 def design_files(standin):
     if standin:
         rtl = PROJECT / "rtl"
@@ -172,9 +181,10 @@ def run_patch(command, results, output):
     # The variant starts from the eco variant's routed layout. The first round sizes on sign-off's
     # extraction of the eco variant under the functional constraints. Its rerouted nets are judged only
     # on the placement estimate, and it does not see the shift mode: on route 20 sign-off then read func
-    # setup -0.090 ns and shift setup -0.132 ns on its result. The second round extracts the first
-    # round's layout again and sizes on it, with a buffer beside each weak driver with a slow edge, under the
-    # functional constraints and then under the shift constraints, with the tree left alone.
+    # setup -0.090 ns and shift setup -0.132 ns on its result. Each later round extracts the round before
+    # it again and sizes on that, with a buffer beside each weak driver with a slow edge, under the
+    # functional constraints and then under the shift constraints, with the tree left alone. The rounds
+    # end when both sessions of one find no slack under PATCH_CLEAN_MARGIN, or after PATCH_ROUNDS.
     status = extract_final(output, "eco", PATCH_SPEF)
     if status != 0:
         return status
@@ -186,23 +196,36 @@ def run_patch(command, results, output):
     status = subprocess.call(command + STAGES["patch"][3], stdout=output, stderr=subprocess.STDOUT)
     if status != 0:
         return status
-    return patch_second_round(command, results, output)
+    rounds = int(config_value("PATCH_ROUNDS"))
+    for number in range(2, rounds + 1):
+        status, clean = patch_later_round(command, results, output, number)
+        if status != 0 or clean:
+            return status
+    return 0
 
 
-def patch_second_round(command, results, output):
+def patch_later_round(command, results, output, number):
+    """Return the status, and whether both of the round's sessions found its extraction clean"""
     status = extract_final(output, "patch", PATCH2_SPEF)
     if status != 0:
-        return status
+        return status, False
     environment = dict(os.environ, ECO_SPEF_DIR=str(PATCH2_SPEF), ECO_SPEF_SLOW=ECO_CORNERS[0],
                        ECO_SPEF_FAST=ECO_CORNERS[1], PATCH_SECOND="1")
-    status = patch_round(command, results, output, environment, "5_5_patch_func")
-    if status != 0:
-        return status
-    environment["PATCH_SDC"] = str(PROJECT / "constraints" / "shift.sdc")
-    status = patch_round(command, results, output, environment, "5_6_patch_shift")
-    if status != 0:
-        return status
-    return subprocess.call(command + STAGES["patch"][3], stdout=output, stderr=subprocess.STDOUT)
+    clean = []
+    for mode, sdc in (("func", None), ("shift", PROJECT / "constraints" / "shift.sdc")):
+        if sdc:
+            environment["PATCH_SDC"] = str(sdc)
+        mark = results / "5_route_patch.clean"
+        mark.unlink(missing_ok=True)
+        stem = f"5_{2 * number + (1 if mode == 'func' else 2)}_patch_{mode}"
+        status = patch_round(command, results, output, environment, stem)
+        if status != 0:
+            return status, False
+        clean.append(mark.exists())
+        print(f"patch: round {number}, {mode}: {'clean' if mark.exists() else 'repaired'}", file=output, flush=True)
+    if all(clean):
+        return 0, True
+    return subprocess.call(command + STAGES["patch"][3], stdout=output, stderr=subprocess.STDOUT), False
 
 
 def write_sdc_wrapper():
