@@ -73,13 +73,14 @@ route 20 eco       aeded08 sign-off  -0.401   -3.053   -0.047 0        n/a   n/a
 route 20 patch     aeded08 sign-off  -0.090   -0.090   -0.007 0        n/a   n/a       route-21.rst
 route 21           f63f2a1 routing   n/a      n/a      n/a    0        0     n/a       route-21.rst
 route 21 patch     0157a4d sign-off  -0.161   -0.161   +0.068 0        0     1.212     route-21.rst
+route 22 patch     fc3f72e sign-off  +0.112   0        +0.068 0        0     1.212     route-22.rst
 ================== ======= ========= ======== ======== ====== ======== ===== ========= ============================
 
 The route 9 eco3 row gives setup on the eco layout with sign-off's slow
 extraction, as the patch stage read it; that layout had no sign-off of its
 own. Other records: ``signoff-route9eco3.rst`` (the sign-off of route 9
 eco3 patch), ``signoff-route9patch.rst`` (the sign-off of route 9 patch in
-excerpts; ``signoff.csv`` holds route 21 patch's figures since its --record run), ``signoff-route9eco.rst`` (that
+excerpts; ``signoff.csv`` holds route 22 patch's figures since its --record run), ``signoff-route9eco.rst`` (that
 of route 9 eco2), ``signoff-route7eco.rst`` and
 ``signoff-route4.rst`` (those of route 7 eco and route 4), ``mutants.rst``
 (the bench against mutants), ``sram-resets.rst`` (the synchronous reset at the SRAMs) and
