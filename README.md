@@ -39,63 +39,61 @@ of a line frame, and the FS frame of the next line frame lost after a line
 reset in the first line cycles of a frame. The SRAM reset check traces all
 ten macros ([runs/sram-resets.rst](runs/sram-resets.rst)).
 
-Route 21 ([runs/route-21.rst](runs/route-21.rst)) lays out this RTL. It
-keeps route 20's synthesis, placement and tree ([runs/route-20.rst](runs/route-20.rst))
-and adds two flow mends of route 20's misses: the tree's cells stay locked
-from the global route on, and the patch stage runs a second round on
-sign-off's extraction of its first, under the functional and then the shift
-constraints, with a buffer beside each weak driver with a slow edge. Its
-stages ran on commits f63f2a1 to 0157a4d, and from the ECO stage on with the
-flow files of 0157a4d; sign-off, our checks and the views ran from `make -k
--j3 signoff SIGNOFF_FLAGS=--record` on 0157a4d (12 threads, 24 and 25
-December). The run record lists which stage ran on which commit. The layout
-that sign-off reads is route 21 patch.
+Route 22 ([runs/route-22.rst](runs/route-22.rst)) lays out this RTL. It
+keeps route 21's stages up to and including the ECO stage by their stamps (route 20's
+synthesis, placement and tree, [runs/route-20.rst](runs/route-20.rst), and
+route 21's global route, routing and ECO with the tree's cells locked,
+[runs/route-21.rst](runs/route-21.rst)), and runs the patch stage of
+fc3f72e: sizing alone, in rounds on sign-off's extraction of the round
+before, under the functional and then the shift constraints, until a round
+finds both modes clean. Route 21 had missed func setup by 0.161 ns after its
+second round swapped pins on the failing framer path and routed the swapped
+net again at more than twice its load. The patch stage, sign-off, our checks
+and the views ran from `make patch` and `make -k -j3 signoff
+SIGNOFF_FLAGS=--record` on fc3f72e (12 threads, 25 December); the record
+run of sign-off was repeated on 2217f6a, which only takes the two pending
+rows of route 21's miss out. The layout that sign-off reads is route 22
+patch.
 
-<img src="runs/route21patch_final.png" width="480" alt="routed layout of route 21 patch (macros blue, standard cells orange)">
+<img src="runs/route22patch_final.png" width="480" alt="routed layout of route 22 patch (macros blue, standard cells orange)">
 
-**Route 21 is not signed off.** `signoff run` says SIGNOFF FAIL: 26 checks
-passed (among them equivalence, the gate-level bench, crossings, DRC, LVS,
-antenna, IR, electrical, clocks and power), slack failed and mutants are
-open:
-
-- func and capture setup at the slow corner: -0.161 ns on one endpoint, the
-  framer path from `s2_ploam_group[0]` into `s3_word[109]` through an
-  `sg13g2_o21ai_1` that drives 97 fF with 1.47 ns of slew. The patch stage's
-  second round ended at +0.19 ns on its estimate; why the path lost 0.15 ns
-  in it was not traced.
-- Every other setup and hold item passes in all three modes at every
-  corner; shift setup, which routes 19 and 20 missed, reads +0.050 ns.
-- mutants: 25 of 30 caught, 26 needed.
-
-These stand in signoff/pending with their figures.
+**Route 22 is not signed off, and mutants is the one open item.**
+`signoff run` says SIGNOFF OPEN: 27 checks pass, among them slack at every
+mode and corner (57 of 57), equivalence, the gate-level bench, crossings,
+DRC, LVS, antenna, IR, electrical, clocks and power; mutants is open at 25
+of 30 caught (26 needed), as signoff/pending says. Our own clock check on
+the final layout, the idle estimate on the tree database and the
+utilization check fail (below). Route 21's layout and its patch stage, with
+pin swaps and a fixed second round, are those of 0157a4d.
 
 Measured on main:
 
 | check | result | run |
 |---|---|---|
-| bench, design check | 12 runs of 26 phases pass; the design check passes | CI dry run on 0157a4d (2,808 s with flow runs beside it) |
-| coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 0157a4d |
-| mutants | open: 25 of 30 caught (26 needed; one more proved equivalent by the tool), survivors 10, 13, 27, 29 and 30, listed in tb/README.rst | CI dry run on 0157a4d; route 21 sign-off, 0157a4d |
-| synthesis, placement | 35,836 logic cells and 9,086 flip-flops (release 1.0: 34,071 and 8,793); 51.49% of the core at global placement, 54.38% placed | route 20 (bba8763), kept by route 21 |
-| setup / hold, all modes and corners | fail: func and capture setup -0.161 ns at slow on one endpoint; func hold +0.254 / +0.141 / +0.068 ns, shift setup +0.050 ns, shift hold +0.234 / +0.124 / +0.068 ns (slow / typical / fast) | route 21 sign-off, 0157a4d |
-| DRC (main rules), LVS, antenna, routing, electrical, IR, clocks | pass (IR VDD 0.070%, VSS 0.079%; clocks 27 of 27) | route 21 sign-off, 0157a4d |
-| equivalence, gate-level bench, crossings | pass: 6 of 6, 24 of 24, 15 of 15 | route 21 sign-off, 0157a4d |
-| power, workload | 18.52 mW | route 21 sign-off, 0157a4d |
-| clock tree database | pass: sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns | route 20's tree (bba8763), `make check-clock-skew` in route 21, 0157a4d |
-| clock, final layout | fail: sys 3.247 / 0.933 ns, cfg 3.049 ns, line 2.108 / 0.375 ns (3.0 / 0.6 ns) | route 21, `make check-clock-skew-final`, 0157a4d |
-| idle power | tree database fail: 16.9% (limit 16%); final layout pass: 17.3% (limit 18%) | route 21, 0157a4d |
-| scan shift, four-state netlist, capture, SRAM reset check, floorplan | pass | route 21, 0157a4d |
-| hand-off views | built and read back, 483 pins | route 21, 0157a4d |
+| bench, design check | 12 runs of 26 phases pass; the design check passes | CI dry run on 2217f6a (1,865 s with sign-off beside it) |
+| coverage | pass: 98.5% of lines and 97.7% of branches by the design's own bench | CI dry run on 2217f6a |
+| mutants | open: 25 of 30 caught (26 needed; one more proved equivalent by the tool), survivors 10, 13, 27, 29 and 30, listed in tb/README.rst | CI dry run on 2217f6a; route 22 sign-off, 2217f6a |
+| synthesis, placement | 35,836 logic cells and 9,086 flip-flops (release 1.0: 34,071 and 8,793); 51.49% of the core at global placement, 54.38% placed | route 20 (bba8763), kept by routes 21 and 22 |
+| setup / hold, all modes and corners | pass: func setup +0.112 / +1.305 / +1.813 ns, hold +0.253 / +0.141 / +0.068 ns; shift setup +0.105 / +2.557 / +3.871 ns, hold +0.232 / +0.123 / +0.068 ns; capture as func (slow / typical / fast) | route 22 sign-off, fc3f72e; the same on 2217f6a |
+| DRC (main rules), LVS, antenna, routing, electrical, IR, clocks | pass (IR VDD 0.07%, 0.84 mV; VSS 0.08%, 0.94 mV; clocks 27 of 27) | route 22 sign-off, fc3f72e |
+| equivalence, gate-level bench, crossings | pass: 6 of 6, 24 of 24, 15 of 15 | route 22 sign-off, fc3f72e |
+| power, workload | 18.52 mW | route 22 sign-off, fc3f72e |
+| clock tree database | pass: sys 2.833 / 0.509, line 2.150 / 0.428, cfg 2.736 / 0.428 ns | route 20's tree (bba8763), `make check-clock-skew` in route 22, fc3f72e |
+| clock, final layout | fail: sys 3.251 / 0.937 ns, cfg 3.048 ns, line 2.109 / 0.376 ns (3.0 / 0.6 ns) | route 22, `make check-clock-skew-final`, fc3f72e |
+| idle power | tree database fail: 16.9% (limit 16%); final layout pass: 17.3% (limit 18%) | route 22, fc3f72e |
+| scan shift, four-state netlist, capture, SRAM reset check, floorplan | pass | route 22, fc3f72e |
+| hand-off views | built and read back, 483 pins | route 22, fc3f72e |
 
 Release 1.0 stays the last release. Its layout, release run and targets
 table below are of the RTL of 7badc88 and hold none of these mends.
 
 Open on main:
-- Route 21's func and capture setup miss (above), which keeps the mended
-  RTL from a signed-off layout.
-- Our clock check on the final layout fails: sys_clk 3.247 ns of insertion
-  and 0.933 ns of skew, cfg_clk 3.049 ns, against 3.0 and 0.6 ns. Locking the
-  tree gained about 0.2 ns on route 20 (3.544 / 1.164 ns); the latest sink,
+- Mutants: 25 of 30 caught, 26 needed (above), the one item that keeps
+  route 22 from SIGNOFF PASS.
+- Our clock check on the final layout fails: sys_clk 3.251 ns of insertion
+  and 0.937 ns of skew, cfg_clk 3.048 ns, against 3.0 and 0.6 ns (route 22;
+  route 21 3.247 / 0.933 ns). Locking the tree gained about 0.2 ns on route
+  20 (3.544 / 1.164 ns); the latest sink,
   `u_framer.accumulator[1]`, stays behind the framer's trunk through the
   congested column near x = 1,760 um, which the tree stage's estimate does
   not see ([runs/route-21.rst](runs/route-21.rst), Clock insertion).
@@ -107,7 +105,7 @@ Open on main:
 - The bench samples `line_rst_n` only on clock edges, so a line reset pulse
   shorter than a line cycle, which the design does see, can be missed by the
   bench's line model. The bench's runs apply no such pulse.
-- Utilization: route 20's placement, which route 21 keeps, reads 54.38% (route 19 54.32%), above
+- Utilization: route 20's placement, which routes 21 and 22 keep, reads 54.38% (route 19 54.32%), above
   the range of our check (52 to 54%, release 1.0 53.54%), so
   `make check-utilization` fails. The mends add about 1.3% of synthesized
   area, most of it the 512 flops that mark written owner tags, and the
@@ -236,7 +234,10 @@ while route 20 shared the machine. On 0157a4d, the flow of route 21, CI
 passed in 2,808 s (exit status 0) while route 21's patch stage and
 sign-off shared the machine; the later commits change only documents, run
 records, runs/signoff.csv and signoff/pending (`signoff run --only
-lock,design` passes on them).
+lock,design` passes on them). On 2217f6a, the flow of route 22 with its
+pending rows, CI passed in 1,865 s (exit status 0) while route 22's record
+run of sign-off shared the machine; the later commits change only documents
+and run records.
 
 ## Weaknesses and notes
 
@@ -302,7 +303,7 @@ off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make -k signoff` | (with `SIGNOFF_FLAGS=--release` for a release; `signoff run` refuses it together with `--record`) the whole flow to the GDS with the ECO and patch variants, the whole `signoff run`, our own checks on that layout (`make checks checks-layout check-sram-resets check-floorplan`) and the hand-off views |
 | `make final` | the flow alone: synthesis, floorplan and grid, scan, placement, our clock tree, routing, fill and the GDS |
 | `make eco` | after `make final`: sign-off's extraction of the final layout, the repair of the global route on it, and routing again as the variant `eco` |
-| `make patch` | after `make eco`: sign-off's extraction of the eco layout, sizing on it, and routing again only the changed cells' nets; then a second round on sign-off's extraction of that result, under the functional and then the shift constraints, by sizing and with a buffer beside each weak driver with a slow edge on a path under the margin; as the variant `patch`, which sign-off and our layout checks read |
+| `make patch` | after `make eco`: sign-off's extraction of the eco layout, sizing on it, and routing again only the changed cells' nets; then later rounds, each on sign-off's extraction of the round before, under the functional and then the shift constraints, by sizing and with a buffer beside each weak driver with a slow edge on a path under the margin, until both modes are clean on an extraction (at most three rounds in all); as the variant `patch`, which sign-off and our layout checks read |
 | `make views` | after `make patch`: the hand-off views in build/views ([doc/integration.rst](doc/integration.rst)) |
 | `make trial` | the flow through placement, the placed timing report and the layout picture |
 | `make repair-buffers` | after `make place`: the buffers of the repair after placement by kind, and the least that the cells' fanout limit forces (an analysis, not a check) |
