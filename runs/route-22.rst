@@ -126,6 +126,27 @@ after its first round, and its clock trim added nothing in that round. The
 tree database, the idle estimate on it and the utilization are route 20's,
 kept by their stamps.
 
+``make idle-breakdown-cts`` on this tree database (same activity windows,
+after the sign-off run) splits the idle estimate by clock branch; in mW,
+load / idle::
+
+  - other                   5.084     1.357
+  sys_clk_dba  tree, sink, gated, macro   2.384  0.830
+  sys_clk_free tree, sink, gated          0.853  0.862
+  line_clk_free tree, sink, gated         0.638  0.647
+  sys_clk_frm  tree, sink, gated, macro  31.828  0.411
+  sys_clk_tbl  tree, sink, gated, macro   1.284  0.316
+  cfg_clk_root tree, sink                 0.106  0.106
+  sys_clk_fifo, line_clk_dp, cfg_clk      3.535  0.043
+  standard cells           26.398     4.447
+  idle / load 16.8%
+
+(the branch lines are sums of the script's rows; the macro rows are the
+SRAMs, which the ratio leaves out; the check itself read 16.9%, 4.449 of
+26.350 mW). No breakdown of release 1.0's tree
+(15.2%) was at hand to compare with, so which part grew with the mends is
+still not known.
+
 The views were built and read back (the LEF and nine models with the same
 483 signal pins).
 
