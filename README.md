@@ -98,7 +98,9 @@ Open on main:
   congested column near x = 1,760 um, which the tree stage's estimate does
   not see ([runs/route-21.rst](runs/route-21.rst), Clock insertion).
 - Idle power on the tree database: 16.9% against 16% (release 1.0 15.2%);
-  not traced. The final layout passes at 17.3% against 18%.
+  not traced: route 22's record splits it by clock branch, but there is no
+  breakdown of release 1.0's tree to compare with. The final layout passes
+  at 17.3% against 18%.
 - The specification allows sys_clk 1,000 ppm fast or slow against
   line_clk. No bench run here applies such an offset: the bench's clocks
   keep their rated ratio, to within their rounding to 1 ps.
