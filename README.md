@@ -238,8 +238,8 @@ sign-off shared the machine; the later commits change only documents, run
 records, runs/signoff.csv and signoff/pending (`signoff run --only
 lock,design` passes on them). On 2217f6a, the flow of route 22 with its
 pending rows, CI passed in 1,865 s (exit status 0) while route 22's record
-run of sign-off shared the machine; the later commits change only documents
-and run records.
+run of sign-off shared the machine, and on ea2c5a6 in 1,863 s; the later
+commits change only documents and run records.
 
 ## Weaknesses and notes
 
